@@ -5,6 +5,10 @@ include flow/config.mk
 FLOW := build/flow
 THREADS := 4
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
+# Detailed routing runs on more threads. Both counts are fixed, since a run repeats exactly
+# only at the same count.
+ROUTE_THREADS := 8
+ROUTER := openroad -no_init -exit -threads $(ROUTE_THREADS)
 STAGE := python3 flow/stage.py
 ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=$(THREADS)
 ORFS_RESULTS := $(WORK_HOME)/results/sky130hd/lohja_demod/base
@@ -24,6 +28,7 @@ PLACE_SETTINGS := PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUT
 REPORT_SETTINGS := $(PLACE_SETTINGS) GRT_ADJUSTMENTS
 
 .PHONY: synth floorplan pdn scan_replace place_global scan_stitch place_repair place_detail place \
+        route_global route_detail fill eco_func eco final gds \
         place_reports power cts ci-flow check-floorplan test-flow bench signoff clean-flow model-test unit-test \
         four-state early ci
 
@@ -171,6 +176,65 @@ early: ci-flow
 # the whole check of every landing
 ci: model-test unit-test four-state bench early test-flow
 	@echo "ci: every check passed"
+
+# routing
+ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER GRT_ADJUSTMENTS
+
+route_global: cts
+	@$(STAGE) route_global --output $(FLOW)/route_global.odb \
+	    --inputs $(FLOW)/cts.odb flow/route.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
+	    env ROUTE_STEP=global INPUT_DB=$(FLOW)/cts.odb OUTPUT_DB=$(FLOW)/route_global.odb \
+	    $(OPENROAD) flow/route.tcl
+
+route_detail: route_global
+	@$(STAGE) route_detail --output $(FLOW)/routed.odb \
+	    --inputs $(FLOW)/route_global.odb flow/route.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
+	    env ROUTE_STEP=detail INPUT_DB=$(FLOW)/route_global.odb OUTPUT_DB=$(FLOW)/routed.odb \
+	    $(ROUTER) flow/route.tcl
+
+fill: route_detail
+	@$(STAGE) fill --output $(FLOW)/filled.odb \
+	    --inputs $(FLOW)/routed.odb flow/route.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
+	    env ROUTE_STEP=fill INPUT_DB=$(FLOW)/routed.odb OUTPUT_DB=$(FLOW)/filled.odb \
+	    $(OPENROAD) flow/route.tcl
+
+# ECO fixes of the last violations on the filled database, first in func and then in shift.
+# Each round extracts the routed wires in a session of its own and repairs in the next.
+ECO_RUN = mkdir -p $(FLOW)/eco_$(1) && \
+    env ECO_STEP=extract ECO_MODE=$(1) ECO_SPEF_DIR=$(FLOW)/eco_$(1) INPUT_DB=$(2) $(OPENROAD) flow/eco.tcl && \
+    env ECO_STEP=repair ECO_MODE=$(1) ECO_SPEF_DIR=$(FLOW)/eco_$(1) INPUT_DB=$(2) OUTPUT_DB=$(3) $(ROUTER) flow/eco.tcl
+
+eco_func: fill
+	@$(STAGE) eco_func --output $(FLOW)/eco_func.odb \
+	    --inputs $(FLOW)/filled.odb flow/eco.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
+	    sh -c '$(call ECO_RUN,func,$(FLOW)/filled.odb,$(FLOW)/eco_func.odb)'
+
+eco: eco_func
+	@$(STAGE) eco_shift --output $(FLOW)/eco.odb \
+	    --inputs $(FLOW)/eco_func.odb flow/eco.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
+	    sh -c '$(call ECO_RUN,shift,$(FLOW)/eco_func.odb,$(FLOW)/eco.odb)'
+
+# final database, DEF, netlists, abstract and GDS
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+MACRO_GDS := $(foreach master,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8, \
+           $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(master).gds)
+
+final: eco
+	@$(STAGE) final --output $(FLOW)/final.odb \
+	    --inputs $(FLOW)/eco.odb flow/final.tcl $(LOAD) -- \
+	    env INPUT_DB=$(FLOW)/eco.odb $(OPENROAD) flow/final.tcl
+
+gds: final
+	@$(STAGE) gds --output $(FLOW)/final.gds \
+	    --inputs $(FLOW)/final.def $(VIEWS) -- \
+	    sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt \
+	               --output $(FLOW)/klayout.lyt --reference-dir $(FLOW) \
+	               --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	                           $(filter %.lef,$(VIEWS)) && \
+	           klayout -zz -rd design_name=lohja_demod -rd in_def=$(FLOW)/final.def \
+	               -rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(MACRO_GDS)" -rd seal_file= \
+	               -rd out_file=$(FLOW)/final.gds -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map= \
+	               -r $(FLOW_HOME)/util/def2stream.py'
 
 signoff:
 

@@ -61,7 +61,7 @@ export PDN_MET5_WIDTH = 1.6
 export PDN_MET5_PITCH = 27.2
 
 # placement
-export PLACE_DENSITY = 0.5
+export PLACE_DENSITY = 0.35
 
 # routing
 export MIN_ROUTING_LAYER = met1

@@ -338,8 +338,8 @@ foreach port {rx_clk0 rx_clk1 rx_clk2 ring_clk} {
 }
 
 # Legalize the scripted cells and hold them while the builder runs, since it would move
-# each gate to the middle of its sinks and stretch the H-tree after it.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# each gate to the middle of its sinks and stretch the H-tree after it. Ties are placed
+# without padding, as in placement, because the legalizer crashes in its padding check.
 detailed_placement
 set held {}
 foreach inst [concat $scripted [dict values $mux_of] {*}[dict values $gates_of] {*}[dict values $gates_in]] {
@@ -504,6 +504,37 @@ proc delay_net {net cell level} {
         -location [free_point $x $y] -buffer_name clock_balance -net_name clock_balance_net
 }
 
+# Give the far sinks of a leaf net a leaf buffer of their own, fed by the same net as the
+# leaf's buffer, so that they keep the tree's depth. Sign-off holds register clock pins to
+# 0.15 ns at tt, which is about 0.22 ns at ss on these nets.
+set sink_slew_limit 0.22
+set split 0
+foreach root $core_roots {
+    foreach leaf [lsort -unique [leaf_nets $root]] {
+        set slow {}
+        foreach load [direct_sinks $leaf] {
+            if {[get_property [sta_pin $load] slew_max] > $sink_slew_limit} {
+                lappend slow $load
+            }
+        }
+        set driver [[driver_of $leaf] getInst]
+        if {[llength $slow] == 0 || [$driver findITerm A] eq "NULL"} {
+            continue
+        }
+        set x 0.0
+        set y 0.0
+        foreach load $slow {
+            lassign [pin_point $load] load_x load_y
+            set x [expr {$x + $load_x / [llength $slow]}]
+            set y [expr {$y + $load_y / [llength $slow]}]
+        }
+        add_buffer "[$leaf getName]_far" sky130_fd_sc_hd__clkbuf_16 $x $y [[$driver findITerm A] getNet] $slow
+        incr split
+    }
+}
+note "$split leaf nets split for slew at their far sinks"
+estimate_parasitics -placement
+
 set balance_buffers 0
 foreach {level window cell rounds} {tree 0.35 sky130_fd_sc_hd__clkbuf_8 6 leaf 0.45 sky130_fd_sc_hd__clkbuf_16 4} {
     for {set round 0} {$round < $rounds} {incr round} {
@@ -533,7 +564,6 @@ foreach {level window cell rounds} {tree 0.35 sky130_fd_sc_hd__clkbuf_8 6 leaf 0
 note "$balance_buffers balancing buffers"
 
 # legalize
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement
 

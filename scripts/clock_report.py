@@ -24,7 +24,7 @@ def measure(options, corner, mode):
     environment = dict(os.environ, CLOCK_DB=str(options.db), CLOCK_CORNER=liberty, CLOCK_MODE=mode,
                        CLOCK_RC_SCALE=str(scale), CLOCK_OUT=str(output))
     if options.spef_dir:
-        environment["CLOCK_SPEF"] = str(options.spef_dir / f"{name}.spef")
+        environment["CLOCK_SPEF"] = str(options.spef_dir / f"{liberty}.spef")
     with log.open("w") as stream:
         status = subprocess.run(["openroad", "-no_init", "-exit", "scripts/clock_report.tcl"],
                                 env=environment, stdout=stream, stderr=subprocess.STDOUT).returncode
@@ -59,7 +59,7 @@ def main():
     parser.add_argument("--db", type=pathlib.Path, default=pathlib.Path("build/scan_cts/4_cts.odb"))
     parser.add_argument("--work", type=pathlib.Path, default=pathlib.Path("build/scan_cts/clock_report"))
     parser.add_argument("--spef-dir", type=pathlib.Path,
-                        help="extracted parasitics as ss.spef, tt.spef and ff.spef")
+                        help="extracted parasitics, one CORNER.spef for each Liberty corner")
     parser.add_argument("--core-insertion", type=float, default=3.5)
     parser.add_argument("--core-skew", type=float, default=0.6)
     parser.add_argument("--rx-insertion", type=float, default=3.0)

@@ -1,0 +1,116 @@
+# Lohja-DEMOD ECO on the routed database
+
+source flow/load.tcl
+load_stage $::env(INPUT_DB)
+set ::clock_tree_built 1
+set mode $::env(ECO_MODE)
+read_mode $mode
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+set work build/flow/eco_$mode
+file mkdir $work
+
+proc figure {text} {
+    puts "eco: $text"
+}
+
+proc slack_figures {label} {
+    foreach corner {ss ff} {
+        figure [format "%s %s %s: setup WNS %.3f ns, hold WNS %.3f ns" $label $::mode $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+    }
+}
+
+# Extract the routed wires with the kit's rules, maximum RC for ss and minimum for ff, at the
+# via resistances that sign-off uses. Extraction drops the router's patches from the
+# database, so it runs in a session of its own that writes nothing but the parasitics.
+if {$::env(ECO_STEP) eq "extract"} {
+    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+    foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    foreach {corner rc} {ss max ff min} {
+        extract_parasitics -ext_model_file $rules.$rc.calibre
+        write_spef $::env(ECO_SPEF_DIR)/$corner.spef
+    }
+    exit
+}
+
+foreach corner {ss ff} {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+}
+slack_figures "routed"
+set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+set hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]],
+                    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]])}]
+report_checks -path_delay min -group_path_count 20 -format end > $work/hold_before.rpt
+report_checks -path_delay max -group_path_count 20 -format end > $work/setup_before.rpt
+
+if {$setup >= 0.0 && $hold >= 0.0} {
+    figure "no violation in $mode, database passed on unchanged"
+    file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
+    exit
+}
+
+# Hold every cell in place, so that only new and resized cells move when legalized.
+set before {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+    }
+}
+set nets_before {}
+foreach net [$block getNets] {
+    dict set nets_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+}
+
+# Repair on the extracted wires, new and resized cells estimated from placement.
+remove_fillers
+global_route -start_incremental
+if {$hold < 0.0} {
+    repair_timing -hold -hold_margin 0.02 -verbose
+}
+if {$setup < 0.0} {
+    repair_timing -setup -setup_margin 0.02 -verbose
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Take the wires off every net whose pins changed or whose cells moved or were resized, and
+# route those nets again.
+set changed 0
+foreach net [$block getNets] {
+    set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+    set touched [expr {![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne $pins}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![dict exists $before [$inst getName]] ||
+                [dict get $before [$inst getName]] ne [list [$inst getMaster] [$inst getLocation]]} {
+                set touched 1
+                break
+            }
+        }
+    }
+    if {$touched && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr changed
+    }
+}
+figure "$changed nets to route again"
+global_route -end_incremental -congestion_report_file $work/congestion.rpt
+detailed_route -output_drc $work/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+check_antennas -report_file $work/antennas.rpt
+write_db $::env(OUTPUT_DB)

@@ -1,0 +1,86 @@
+# Lohja-DEMOD routing
+
+source flow/load.tcl
+load_stage $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_mode func
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set reports build/flow/reports
+
+proc figure {text} {
+    puts "route: $text"
+}
+
+proc report_slack {label} {
+    foreach corner {ss ff} {
+        figure [format "%s %s: setup WNS %.3f ns, hold WNS %.3f ns" $label $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+    }
+}
+
+switch $::env(ROUTE_STEP) {
+    global {
+        foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+
+        # Route without accepting overflow, since the detailed router can't finish a route
+        # that the global router already overflows.
+        pin_access
+        global_route -congestion_report_file $reports/congestion_route.rpt -verbose
+        estimate_parasitics -global_routing
+        report_slack "global route"
+
+        # Mend slew and capacitance on the routed wires, then setup and hold, and route what
+        # the repairs changed.
+        repair_design -slew_margin 10 -cap_margin 10
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+        estimate_parasitics -global_routing
+        repair_timing -setup -hold -hold_margin 0.05 -setup_margin 0.05 -repair_tns 100 -verbose
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+        estimate_parasitics -global_routing
+        report_slack "global route, repaired"
+
+        # The SRAM views carry gate areas on their inputs (flow/macro_views.py), so the nets into
+        # them are judged too. Diodes go in before the detailed route.
+        repair_antennas -iterations 5 -ratio_margin 30
+        check_placement -verbose
+        check_antennas -report_file $reports/antennas_global.rpt
+        estimate_parasitics -global_routing
+        report_slack "global route, antennas repaired"
+        report_design_area
+    }
+    detail {
+        detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 \
+            -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+            -verbose 1
+
+        # Repair what the detailed wires break, and route again, up to three rounds.
+        for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+            repair_antennas -ratio_margin 10
+            detailed_route -output_drc $reports/route_drc.rpt \
+                -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+                -verbose 1
+        }
+        check_antennas -report_file $reports/antennas_detail.rpt
+        if {![design_is_routed]} {
+            error "route: the design has unrouted nets"
+        }
+    }
+    fill {
+        filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+        global_connect
+        check_placement -verbose
+    }
+    default {
+        error "route: unknown step $::env(ROUTE_STEP)"
+    }
+}
+
+write_db $::env(OUTPUT_DB)
