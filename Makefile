@@ -146,6 +146,7 @@ check-floorplan:
 
 test-flow:
 	python3 tests/flow/test_check_floorplan.py
+	python3 tests/flow/test_gray_report.py
 
 # model, unit and four-state tests
 SIGNOFF_CONFIG := signoff/lohja_demod.toml
@@ -236,7 +237,26 @@ gds: final
 	               -rd out_file=$(FLOW)/final.gds -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map= \
 	               -r $(FLOW_HOME)/util/def2stream.py'
 
-signoff:
+# The whole sign-off: every result rebuilt to GDS, the sign-off command, then the project's own
+# checks on the final layout at the command's extracted parasitics. Every check runs, and the
+# target fails where any of them failed.
+SIGNOFF_OUT := build/signoff/lohja_demod
+FINAL_REPORTS := $(FLOW)/reports/final
+
+signoff: gds
+	@mkdir -p $(FINAL_REPORTS); failed=""; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 || failed="$$failed sign-off"; \
+	env SCAN_WORK=$(FINAL_REPORTS)/scan_shift bash tests/scan/run.sh $(FLOW)/final.odb $(FLOW)/chains.txt \
+	    || failed="$$failed scan-shift"; \
+	python3 scripts/clock_report.py --db $(FLOW)/final.odb --spef-dir $(SIGNOFF_OUT)/parasitics \
+	    --work $(FINAL_REPORTS)/clock || failed="$$failed clock-report"; \
+	python3 scripts/gray_report.py --db $(FLOW)/final.odb --spef-dir $(SIGNOFF_OUT)/parasitics \
+	    --work $(FINAL_REPORTS)/gray || failed="$$failed gray-report"; \
+	python3 scripts/check_floorplan.py --settings flow/config.mk --floorplan $(FLOW)/floorplan.odb \
+	    --placed $(FLOW)/final.odb --require-scan || failed="$$failed floorplan"; \
+	bash tests/four_state/run.sh || failed="$$failed four-state"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the command and every own check passed"
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -161,6 +161,11 @@ The SRAMs' clock pins come off the gates before the builder runs, and each pin t
 ``clkbuf_16`` of its own beside it, fed by the same net as the leaf buffer nearest to it in its gate's
 tree. The macros therefore sit at the depth of the flops around them.
 
+A leaf net whose far sinks see more than 0.22 ns of slew at ss (about sign-off's 0.15 ns at tt)
+gives those sinks a ``clkbuf_16`` of their own at their centre, fed by the same net as the leaf's
+buffer, so that they keep the tree's depth. Where every sink of a leaf is that slow, the leaf's
+buffer moves to their centre instead.
+
 The builder balances each tree on its own, and its trees differ by up to three levels. The script
 therefore balances all core trees at ss: it delays a whole tree below its gate (``clkbuf_8``) while
 its latest sink is more than 0.35 ns early, and then the sinks of single leaf nets (``clkbuf_16``,

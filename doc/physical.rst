@@ -10,8 +10,8 @@ constraints were derived, and how the placed result is checked.
 Running the flow
 ----------------
 
-Every target runs from the root of the checkout and writes only under ``build/flow``. Each tool runs
-with four threads.
+Every target runs from the root of the checkout and writes only under ``build/``. Each tool runs
+with four threads, the detailed router with eight.
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +35,14 @@ with four threads.
      - power and static drop at tt on the placed database
      - ``reports/power.rpt``, ``reports/ir_VDD.csv``
    * - ``make cts``
-     - the trial clock tree
+     - the clock tree, with timing repair in both modes
      - ``cts.odb``
+   * - ``make gds``
+     - routing, fill, the ECO rounds, the final database and the GDS (see `Routing`_)
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``
+   * - ``make signoff``
+     - the whole sign-off run and the project's own checks on the final layout
+     - ``build/signoff/lohja_demod``, ``reports/final``
    * - ``make ci-flow``
      - the flow through global placement and its checks
      - ``logs/check_flow_func.log``, ``logs/check_flow_shift.log``
@@ -58,6 +64,10 @@ The stages run in this order, each reading the database of the one before:
 #. ``place_repair``: ``repair.odb``
 #. ``place_detail``: ``placed.odb``
 #. ``cts``: ``cts.odb`` (``flow/cts.tcl``)
+#. ``route_global``, ``route_detail``, ``fill``: ``route_global.odb``, ``routed.odb``, ``filled.odb``
+   (``flow/route.tcl``)
+#. ``eco_func``, ``eco_shift``: ``eco_func.odb``, ``eco.odb`` (``flow/eco.tcl``)
+#. ``final``, ``gds``: ``final.odb`` and the hand-off files, ``final.gds`` (``flow/final.tcl``)
 
 When the script of a scan stage is missing, its stage copies the database on unchanged, so the flow
 runs before scan exists. A stage passes its databases in ``INPUT_DB`` and ``OUTPUT_DB``.
@@ -298,25 +308,84 @@ Placement
 
 Placement runs in three steps, each from the database of the step before.
 
-#. Global placement at a target density of 0.5, driven by wirelength alone, after the tie cells
+#. Global placement at a target density of 0.35, driven by wirelength alone, after the tie cells
    are split, one for each constant load, so that no ``conb_1`` drives constants across a unit and
-   the placer puts each beside its load. The low density leaves
-   room for repair buffers and the clock tree, and keeps cells near their SRAMs. The timing-driven
-   mode ran a full ``repair_design`` inside the placer for over 20 minutes on this netlist, where
-   the placement itself takes under two. Routability inflation is left off, because it packs the
-   channels between the SRAMs.
+   the placer puts each beside its load. The core less the keep-out and the macros leaves about
+   4.3 mm2 for 0.9 mm2 of cells, so the density sets how tightly each unit packs. At 0.5 the
+   add-compare-select between the survivor macros asked for one track more than its tiles hold, and
+   the global router's detours around that overflow cost the equalizer 6.4 ns (runs, record 15).
+   At 0.35 the global route has no overflow. The timing-driven mode ran a full ``repair_design``
+   inside the placer for over 20 minutes on this netlist, where the placement itself takes under
+   two. Routability inflation is left off, because it packs the channels between the SRAMs and
+   still overflowed.
 #. Port buffers and ``repair_design`` at both corners, with 10% margin on slew and capacitance and
    gain-based buffering of the large nets first. The case analysis on ``test_mode``, ``scan_en``
    and ``scan_in`` is lifted for this step, because those nets switch in shift. Under it the
    resizer leaves them whole, ``scan_en`` with its 8,925 pins among them. Without the gain-based
    buffering, or with ``scan_en`` left whole, the repair re-estimated the largest nets after every
    buffer and ran for 16 to over 50 minutes, against one minute now.
-#. Detailed placement and mirroring, with ``conb_1`` kept one site from its neighbours, because it
-   breaks npc.2 when it abuts some cells.
+#. Detailed placement and mirroring. The legalizer crashes in its padding check on this netlist
+   (signal 11 in ``checkPadding``), so ``conb_1`` is placed without the one site of padding that
+   keeps it from breaking npc.2 beside some cells. The DRC deck of the sign-off run is what
+   catches such a case.
 
 The placer counts the keep-out's blockage against every fence region and then diverges (GPL-0302,
 GPL-0305). The global step therefore lifts the blockage while it places and puts it back unchanged.
 The keep-out has no rows, so the placer's own filler holds it free.
+
+Routing
+-------
+
+Routing starts from the clock tree's database (see the clock tree guide) and runs in these stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - does
+     - writes
+   * - ``route_global``
+     - pin access, global route with the layer adjustments of ``GRT_ADJUSTMENTS``, ``repair_design``
+       and ``repair_timing`` on the global-route parasitics, then antenna repair with diodes
+     - ``route_global.odb``, ``reports/congestion_*.rpt``, ``reports/antennas_global.rpt``
+   * - ``route_detail``
+     - detailed route on met1 to met4, then up to three rounds of antenna repair and rerouting
+     - ``routed.odb``, ``reports/route_drc.rpt``, ``reports/antennas_detail.rpt``
+   * - ``fill``
+     - filler cells and the supply connections of every cell
+     - ``filled.odb``
+   * - ``eco_func``, ``eco_shift``
+     - the ECO rounds on the routed database, one for each mode
+     - ``eco_func.odb``, ``eco.odb``, ``eco_func/``, ``eco_shift/``
+   * - ``final``
+     - the final database, DEF, netlists and abstract
+     - ``final.odb``, ``final.def``, ``final.v``, ``final_power.v``, ``final.lef``
+   * - ``gds``
+     - KLayout streams the DEF with the cells' and the SRAMs' GDS from the PDK
+     - ``final.gds``, ``klayout.lyt``
+
+The global route runs without accepting overflow, so a congested placement stops the flow there and
+not in the detailed router. Global routing uses met1 to met4 for signals and met3 to met4 for clocks.
+The adjustments (met1 0.45, met2 0.35, met3 and met4 0.1) keep room for pin access on the lower
+layers, where the cells' pins and the rails lie.
+
+The detailed router runs on eight threads (``ROUTE_THREADS``), every other tool on four
+(``THREADS``). Both counts are part of each stage's stamp, because a run repeats exactly only at the
+same count.
+
+An ECO round works on the filled database. It extracts the routed wires with the kit's OpenRCX
+rules (maximum RC for ss, minimum for ff) at the via resistances that the sign-off command uses, in
+a session of its own, since extraction drops the router's patches from the database. The next
+session reads both parasitic files and times the mode. Where nothing fails, the database passes on
+unchanged. Otherwise every placed cell is locked, fillers are removed, ``repair_timing`` mends hold
+and then setup, the new and resized cells are legalized, the wires of every net whose pins changed
+or whose cells moved are removed, and those nets are routed again, globally and in detail, before
+fill goes back in.
+
+``make signoff`` builds the GDS and then runs the sign-off command on the whole design, followed by
+the project's own checks on the final layout at the command's extracted parasitics: the scan shift
+simulation, the clock report, the Gray pointer report, the floorplan check and the four-state reset
+simulation. It runs every check and fails when any of them failed.
 
 Constraints
 -----------

@@ -495,6 +495,9 @@ proc delay_net {net cell level} {
     set x 0.0
     set y 0.0
     set sinks [direct_sinks $net]
+    if {[llength $sinks] == 0} {
+        return
+    }
     foreach load $sinks {
         lassign [pin_point $load] load_x load_y
         set x [expr {$x + $load_x / [llength $sinks]}]
@@ -528,11 +531,15 @@ foreach root $core_roots {
             set x [expr {$x + $load_x / [llength $slow]}]
             set y [expr {$y + $load_y / [llength $slow]}]
         }
-        add_buffer "[$leaf getName]_far" sky130_fd_sc_hd__clkbuf_16 $x $y [[$driver findITerm A] getNet] $slow
+        if {[llength $slow] == [llength [direct_sinks $leaf]]} {
+            move_cell $driver $x $y
+        } else {
+            add_buffer "[$leaf getName]_far" sky130_fd_sc_hd__clkbuf_16 $x $y [[$driver findITerm A] getNet] $slow
+        }
         incr split
     }
 }
-note "$split leaf nets split for slew at their far sinks"
+note "$split leaf nets split or their buffer moved for slew at their far sinks"
 estimate_parasitics -placement
 
 set balance_buffers 0

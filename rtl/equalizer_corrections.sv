@@ -25,7 +25,9 @@ module equalizer_corrections (
 );
 
   logic [15:0] bank [3][16];
-  logic [15:0] staging [1:15];
+  // Keep the staging words packed. As an unpacked array synthesis widened them into a memory of
+  // 64-bit rows, whose flop names (staging[1][0] for word 5) collide with the RTL's own words.
+  logic [15:1][15:0] staging;
   logic [2:0]  bank_valid;
 
   // read both neighbours of the tone

@@ -127,6 +127,20 @@ def check_placed(report, block, settings):
         report.check("keepout_placed", False, "the placed database has no keep-out")
         return
 
+    # Utilization as placed: cells, taps and macros, without fill, over the core less the keep-out.
+    used = 0.0
+    macros = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if re.search(r"__(fill|decap)_", master.getName()):
+            continue
+        area = um(block, master.getWidth()) * um(block, master.getHeight())
+        used += area
+        macros += area if master.isBlock() else 0.0
+    free = (core[2] - core[0]) * (core[3] - core[1]) - (keepout[2] - keepout[0]) * (keepout[3] - keepout[1])
+    report.note("utilization_placed", f"{100.0 * used / free:.2f}% of the core less the keep-out, "
+                f"{used - macros:.0f} um2 of cells and taps and {macros:.0f} um2 of macros")
+
     # Routing blockages on met1 to met4 cover the keep-out, and nothing is placed in it. On met1
     # the blockage may stop up to one rail width (0.48 um) short of the top edge, where the rail of
     # the first row above the keep-out runs.
