@@ -28,7 +28,7 @@ PLACE_SETTINGS := PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUT
 REPORT_SETTINGS := $(PLACE_SETTINGS) GRT_ADJUSTMENTS
 
 .PHONY: synth floorplan pdn scan_replace place_global scan_stitch place_repair place_detail place \
-        route_global route_detail fill eco_func eco final gds \
+        route_global route_detail fill eco_func eco final gds handoff \
         place_reports power cts ci-flow check-floorplan test-flow bench signoff clean-flow model-test unit-test \
         four-state early ci
 
@@ -236,6 +236,23 @@ gds: final
 	               -rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(MACRO_GDS)" -rd seal_file= \
 	               -rd out_file=$(FLOW)/final.gds -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map= \
 	               -r $(FLOW_HOME)/util/def2stream.py'
+
+# hand-off views for the top: GDS, LEF, netlist, DEF, SDC of both modes, and SPEF and Liberty
+# at each corner
+HANDOFF := build/handoff
+
+handoff: gds
+	@mkdir -p $(HANDOFF)
+	cp $(FLOW)/final.gds $(FLOW)/final.lef $(FLOW)/final.v $(FLOW)/final.def $(HANDOFF)/
+	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(HANDOFF)/
+	@for corner in ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min; do \
+	    name=$${corner%%:*}; rc=$${corner##*:}; \
+	    env HANDOFF_STEP=extract HANDOFF_CORNER=$$name HANDOFF_RC=$$rc $(OPENROAD) flow/handoff.tcl \
+	        > $(HANDOFF)/extract_$$name.log 2>&1 && \
+	    env HANDOFF_STEP=model HANDOFF_CORNER=$$name HANDOFF_RC=$$rc $(OPENROAD) flow/handoff.tcl \
+	        > $(HANDOFF)/model_$$name.log 2>&1 || { echo "handoff: $$name failed, see $(HANDOFF)"; exit 1; }; \
+	    echo "handoff: $$name SPEF and Liberty written"; \
+	done
 
 # The whole sign-off: every result rebuilt to GDS, the sign-off command, then the project's own
 # checks on the final layout at the command's extracted parasitics. Every check runs, and the

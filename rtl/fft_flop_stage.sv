@@ -14,8 +14,10 @@ module fft_flop_stage #(
   output logic signed [WIDTH-1:0] out_q
 );
 
-  logic signed [WIDTH-1:0] line_i [DELAY];
-  logic signed [WIDTH-1:0] line_q [DELAY];
+  // Keep the delay lines packed. As unpacked arrays synthesis widened them into memories of
+  // longer rows, whose flop names collide with the RTL's own words.
+  logic [DELAY-1:0][WIDTH-1:0] line_i;
+  logic [DELAY-1:0][WIDTH-1:0] line_q;
   logic signed [WIDTH-1:0] sum_i;
   logic signed [WIDTH-1:0] sum_q;
   logic signed [WIDTH-1:0] difference_i;
