@@ -68,3 +68,4 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export GRT_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
+export GRT_CONGESTION_ITERATIONS = 15

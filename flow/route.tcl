@@ -27,12 +27,14 @@ switch $::env(ROUTE_STEP) {
         }
 
         # The SRAM pins on a macro's data edge reach 0.8 um into the tile above the edge, whose
-        # vertical capacity the global router takes as zero. After the clock tree the nets into
-        # those pins leave overflow in that row of tiles, so the route goes on with it and the
-        # detailed router, which is not held to tile capacities, takes those pins. The overflow
-        # is counted below and recorded.
+        # vertical capacity the global router takes as zero, so the nets into those pins always
+        # leave overflow there. Every extra iteration rips up and reroutes around it, and after
+        # 50 of them the reset tree and the equalizer ran 4 to 5 ns late on detours. The router
+        # therefore stops after GRT_CONGESTION_ITERATIONS and leaves the rest to the detailed
+        # router, which is not held to tile capacities. The overflow is counted and recorded.
         pin_access
-        global_route -allow_congestion -congestion_report_file $reports/congestion_route.rpt -verbose
+        global_route -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
+            -congestion_report_file $reports/congestion_route.rpt -verbose
         set overflow [llength [regexp -all -inline {violation type} [read [set channel [open $reports/congestion_route.rpt]]]]]
         close $channel
         figure "global route: $overflow tiles over capacity"
