@@ -16,7 +16,9 @@ ALL_CASES = make_cases.CASES + make_cases.DECODED_CASES
 
 
 def test_cases_present():
-    names = sorted(folder.name for folder in CASES_FOLDER.iterdir() if folder.is_dir())
+    # Folders with a generator of their own hold the flow checks' cases.
+    names = sorted(folder.name for folder in CASES_FOLDER.iterdir()
+                   if folder.is_dir() and not (folder / "make_cases.py").is_file())
     assert names == sorted(case.name for case in ALL_CASES), names
 
 
