@@ -41,27 +41,15 @@ switch $::env(ROUTE_STEP) {
         estimate_parasitics -global_routing
         report_slack "global route"
 
-        # Mend slew and capacitance on the routed wires, then setup and hold, and route what
-        # the repairs changed.
-        repair_design -slew_margin 10 -cap_margin 10
-        global_route -start_incremental
-        detailed_placement
-        global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
-        estimate_parasitics -global_routing
-        repair_timing -setup -hold -hold_margin 0.05 -setup_margin 0.05 -repair_tns 100 -verbose
-        global_route -start_incremental
-        detailed_placement
-        global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
-        estimate_parasitics -global_routing
-        report_slack "global route, repaired"
+        # No repair runs on the global route. With the overflow that stays in the SRAM pin rows,
+        # the incremental route after repair_design had not ended after 30 minutes. Slew and
+        # timing are mended by the ECO rounds on the routed database instead.
 
         # The SRAM views carry gate areas on their inputs (flow/macro_views.py), so the nets into
         # them are judged too. Diodes go in before the detailed route.
         repair_antennas -iterations 5 -ratio_margin 30
         check_placement -verbose
         check_antennas -report_file $reports/antennas_global.rpt
-        estimate_parasitics -global_routing
-        report_slack "global route, antennas repaired"
         report_design_area
     }
     detail {
