@@ -49,7 +49,10 @@ set hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene s
 report_checks -path_delay min -group_path_count 20 -format end > $work/hold_before.rpt
 report_checks -path_delay max -group_path_count 20 -format end > $work/setup_before.rpt
 
-if {$setup >= 0.0 && $hold >= 0.0} {
+set slews [sta::max_slew_violation_count]
+set capacitances [sta::max_capacitance_violation_count]
+figure "$slews slew and $capacitances capacitance violations"
+if {$setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $capacitances == 0} {
     figure "no violation in $mode, database passed on unchanged"
     file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
     exit
@@ -68,9 +71,12 @@ foreach net [$block getNets] {
     dict set nets_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
 }
 
-# Repair on the extracted wires, new and resized cells estimated from placement.
+# Repair on the extracted wires, new and resized cells estimated from placement. The
+# overflow that stays in the SRAM pin rows would keep the incremental route ripping up for
+# good, so it is allowed and its iterations are bounded, as in the first global route.
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
+repair_design -slew_margin 0 -cap_margin 0
 if {$hold < 0.0} {
     repair_timing -hold -hold_margin 0.02 -verbose
 }
@@ -106,7 +112,8 @@ foreach net [$block getNets] {
     }
 }
 figure "$changed nets to route again"
-global_route -end_incremental -congestion_report_file $work/congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
+    -congestion_report_file $work/congestion.rpt
 detailed_route -output_drc $work/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
