@@ -41,15 +41,10 @@ switch $::env(ROUTE_STEP) {
         estimate_parasitics -global_routing
         report_slack "global route"
 
-        # No repair runs on the global route. With the overflow that stays in the SRAM pin rows,
-        # the incremental route after repair_design had not ended after 30 minutes. Slew and
-        # timing are mended by the ECO rounds on the routed database instead.
-
-        # The SRAM views carry gate areas on their inputs (flow/macro_views.py), so the nets into
-        # them are judged too. Diodes go in before the detailed route.
-        repair_antennas -iterations 5 -ratio_margin 30
-        check_placement -verbose
-        check_antennas -report_file $reports/antennas_global.rpt
+        # Neither repair nor antenna repair runs on the global route. With the overflow that stays
+        # in the SRAM pin rows, the incremental route after repair_design had not ended after 30
+        # minutes, nor the one inside repair_antennas after 10. Slew and timing are mended by the
+        # ECO rounds on the routed database, and the antennas are counted after the detailed route.
         report_design_area
     }
     detail {
@@ -57,13 +52,6 @@ switch $::env(ROUTE_STEP) {
             -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
             -verbose 1
 
-        # Repair what the detailed wires break, and route again, up to three rounds.
-        for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-            repair_antennas -ratio_margin 10
-            detailed_route -output_drc $reports/route_drc.rpt \
-                -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-                -verbose 1
-        }
         check_antennas -report_file $reports/antennas_detail.rpt
         if {![design_is_routed]} {
             error "route: the design has unrouted nets"
