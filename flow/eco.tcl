@@ -114,8 +114,7 @@ foreach net [$block getNets] {
 figure "$changed nets to route again"
 global_route -end_incremental -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
     -congestion_report_file $work/congestion.rpt
-detailed_route -output_drc $work/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $work/route_drc.rpt -verbose 1
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose

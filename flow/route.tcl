@@ -49,7 +49,6 @@ switch $::env(ROUTE_STEP) {
     }
     detail {
         detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 \
-            -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
             -verbose 1
 
         check_antennas -report_file $reports/antennas_detail.rpt
