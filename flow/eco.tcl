@@ -58,13 +58,10 @@ if {$setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $capacitances == 0} {
     exit
 }
 
-# Hold every cell in place, so that only new and resized cells move when legalized.
+# Note every cell's master and place, to find the nets that the repair touches.
 set before {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
-    }
+    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
 }
 set nets_before {}
 foreach net [$block getNets] {
@@ -83,12 +80,9 @@ if {$hold < 0.0} {
 if {$setup < 0.0} {
     repair_timing -setup -setup_margin 0.02 -verbose
 }
+# Legalize with every cell free to move a little. Locked in place, the add-compare-select left
+# 209 new buffers without a site (DPL-0036).
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
 
 # Take the wires off every net whose pins changed or whose cells moved or were resized, and
 # route those nets again.
@@ -115,8 +109,14 @@ figure "$changed nets to route again"
 global_route -end_incremental -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
     -congestion_report_file $work/congestion.rpt
 detailed_route -output_drc $work/route_drc.rpt -verbose 1
+
+# Protect the nets that break the antenna rule with diodes, and route what they changed.
+if {[check_antennas] > 0} {
+    repair_antennas -ratio_margin 10
+    detailed_route -output_drc $work/route_drc.rpt -verbose 1
+}
+check_antennas -report_file $work/antennas.rpt
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose
-check_antennas -report_file $work/antennas.rpt
 write_db $::env(OUTPUT_DB)
