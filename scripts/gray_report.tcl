@@ -39,8 +39,10 @@ foreach lane {0 1 2} {
                 continue
             }
             set capture [get_pins [regsub {/D$} [get_full_name $pin] /CLK]]
+            # Count from the rising edge at the source flop, since the clock pin's latest arrival
+            # is its falling edge half a period later.
             set arrival [latest $pin]
-            set delay [expr {$arrival - [latest $source]}]
+            set delay [expr {$arrival - [get_property $source arrival_max_rise]}]
             set skewed [expr {$arrival - [get_property $capture arrival_max_rise]}]
             puts $lines "bit\t$bus\t[get_full_name $source]\t[get_full_name $pin]\t$delay\t$skewed"
         }
