@@ -314,10 +314,9 @@ exits with 1 where anything is over.
 Measured tree
 -------------
 
-The figures come from run 13 (``runs/13_trial_clock_tree.rst``): the first unit netlist, placed in
-the build folder without timing repair, because the flow's placed database did not exist yet. Wires
-are placement estimates, and the SRAM delays rest on their typical view, so every figure is an
-estimate.
+The figures come from the routed layout of run 18 (``runs/18_first_signoff.rst``), measured by
+``scripts/clock_report.py`` with the sign-off run's extracted parasitics. The SRAM delays rest on
+their typical view, so figures that include them are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -329,49 +328,50 @@ estimate.
      - limits
    * - ``core_clk``
      - ss
-     - 4.31 to 5.29 ns
-     - 0.51 ns
-     - 3.5 and 0.6 ns, insertion over
+     - 3.82 to 5.52 ns
+     - 1.29 ns
+     - 3.5 and 0.6 ns, both over
    * - ``core_clk``
      - tt
-     - 2.35 to 2.90 ns
-     - 0.29 ns
-     - met
+     - 2.11 to 3.05 ns
+     - 0.71 ns
+     - skew over
    * - ``core_clk``
      - ff
-     - 1.54 to 1.90 ns
-     - 0.20 ns
+     - 1.41 to 2.00 ns
+     - 0.43 ns
      - met
    * - ``rx_clk0`` to ``rx_clk2``
      - ss
-     - 1.72 to 1.96 ns
-     - 0.03 ns
+     - 1.70 to 1.93 ns
+     - 0.035 ns
      - 3.0 and 0.5 ns, met
    * - ``rx_clk0`` to ``rx_clk2``
-     - tt
-     - 0.91 to 1.04 ns
-     - 0.02 ns
-     - met
-   * - ``rx_clk0`` to ``rx_clk2``
      - ff
-     - 0.60 to 0.68 ns
-     - 0.01 ns
+     - 0.59 to 0.68 ns
+     - 0.012 ns
      - met
    * - ``ring_clk``
      - ss
-     - 2.89 to 3.25 ns
-     - 0.02 ns
+     - 1.55 to 1.74 ns
+     - 0.03 ns
      - none
    * - ``test_clk``, core sinks
      - ss
-     - 5.69 to 6.82 ns
-     - 0.51 ns
-     - skew 0.6 ns, met
+     - 5.53 to 7.41 ns
+     - 1.29 ns
+     - skew 0.6 ns, over
 
-In shift the latest sinks of the five domains lie within 0.4 ns of each other at ss (6.42 to 6.82 ns).
-The tree holds about 600 balancing buffers and 18 delay cells on the test inputs of the muxes, and
-timing repair added 24 hold buffers in func and 261 in shift.
+On placement estimates the same tree had 0.50 ns of skew at ss (4.41 to 5.38 ns). The balancing runs
+on those estimates, and the routed wires of the add-compare-select's leaves came out later than the
+rest, so the skew at ss more than doubled after routing. The latest sink is
+``u_viterbi/u_acs/metric[121]`` and the earliest ``u_equalizer/u_store_high/read_address_q[3]``.
 
-Three items are over: the core insertion at ss (5.3 ns against 3.5), 48 register clock pins at tt
-over sign-off's 0.15 ns (worst 0.20 ns, on small leaf nets with long wires), and 4 pins of the ring
-mux's delay cells over the SDC's 0.75 ns design limit at ss in shift.
+The leaf split gave 56 leaf nets a buffer of their own for their far sinks and brought the register
+clock pins over 0.15 ns at tt from 43 to 18 on placement estimates. After routing 47 pins are over
+(worst 0.39 ns at ``u_deinterleaver/u_memory/read_data[0]``). At ss, 45 pins of the core
+tree are over the design's 0.75 ns slew limit (worst 1.07 ns at ``clkbuf_leaf_6_fft_clk_nw/A``), and
+none is at tt or ff.
+
+Four items stay open: the core insertion at ss, the core skew at ss and tt, the clock-pin slew at
+tt, and the slew of 45 core tree pins at ss.

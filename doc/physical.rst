@@ -345,11 +345,11 @@ Routing starts from the clock tree's database (see the clock tree guide) and run
      - does
      - writes
    * - ``route_global``
-     - pin access, global route with the layer adjustments of ``GRT_ADJUSTMENTS``, ``repair_design``
-       and ``repair_timing`` on the global-route parasitics, then antenna repair with diodes
-     - ``route_global.odb``, ``reports/congestion_*.rpt``, ``reports/antennas_global.rpt``
+     - pin access and global route with the layer adjustments of ``GRT_ADJUSTMENTS``, stopped after
+       ``GRT_CONGESTION_ITERATIONS``
+     - ``route_global.odb``, ``reports/congestion_route.rpt``
    * - ``route_detail``
-     - detailed route on met1 to met4, then up to three rounds of antenna repair and rerouting
+     - detailed route on met1 to met4, and the count of antenna violations
      - ``routed.odb``, ``reports/route_drc.rpt``, ``reports/antennas_detail.rpt``
    * - ``fill``
      - filler cells and the supply connections of every cell
@@ -364,8 +364,14 @@ Routing starts from the clock tree's database (see the clock tree guide) and run
      - KLayout streams the DEF with the cells' and the SRAMs' GDS from the PDK
      - ``final.gds``, ``klayout.lyt``
 
-The global route runs without accepting overflow, so a congested placement stops the flow there and
-not in the detailed router. Global routing uses met1 to met4 for signals and met3 to met4 for clocks.
+Global routing uses met1 to met4 for signals and met3 to met4 for clocks. The SRAM pins on a macro's
+data edge reach into a row of tiles that the global router gives no vertical capacity, so some overflow
+always stays there. The router therefore stops after 15 congestion iterations (``GRT_CONGESTION_ITERATIONS``):
+with its stock 50 it kept rerouting around that row, and the nets it moved cost 4 to 5 ns of setup on
+detours (runs, record 16). The detailed router, which is not held to tile capacities, ends without
+violations (record 17). For the same reason no repair runs on the global route, because the
+incremental route after ``repair_design`` or inside ``repair_antennas`` never ended there. Slew,
+timing and antennas are mended by the ECO rounds on the routed database.
 The adjustments (met1 0.45, met2 0.35, met3 and met4 0.1) keep room for pin access on the lower
 layers, where the cells' pins and the rails lie.
 
@@ -379,8 +385,10 @@ a session of its own, since extraction drops the router's patches from the datab
 session reads both parasitic files and times the mode. Where nothing fails, the database passes on
 unchanged. Otherwise every placed cell is locked, fillers are removed, ``repair_timing`` mends hold
 and then setup, the new and resized cells are legalized, the wires of every net whose pins changed
-or whose cells moved are removed, and those nets are routed again, globally and in detail, before
-fill goes back in.
+or whose cells moved are removed, and those nets are routed again, globally and in detail. The
+incremental global route accepts the overflow of the pin rows and stops after the same iteration
+count. Diodes then go on the nets that break the antenna rule, the changed nets are routed once more,
+and fill goes back in.
 
 ``make signoff`` builds the GDS and then runs the sign-off command on the whole design, followed by
 the project's own checks on the final layout at the command's extracted parasitics: the scan shift

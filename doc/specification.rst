@@ -519,3 +519,34 @@ widths 11 to 14, 11 comes nearest the planned count, so it is the default.
      - 36,200
      - 89,531
      - 578,328
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b70caca, after the first whole sign-off run (runs, record 18) and the two
+changes that the RTL comparison called for: the equalizer's staging words and the FFT's flop delay
+lines are packed arrays, so that synthesis keeps their flops under the RTL's names. Every later change
+to ``rtl/`` needs a reason from a report, a review or a failing test, and goes in as an ECO.
+
+The outline is fixed from the area measured on the routed layout of record 18. Cells, taps and macros
+take 3,331,146 um2 (883,675 um2 of cells, 71,216 um2 of taps and 2,376,255 um2 of macros), so 45% of the
+core less the keep-out at 1.6:1 gives ``H = sqrt(3,331,146 / (0.45 x 1.56)) = 2,178 um``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - at RTL freeze, from the measured area
+     - as built in record 18
+   * - core
+     - 3,485 x 2,179 um (7,577 sites by 801 rows)
+     - 3,320.74 x 2,075.36 um
+   * - die
+     - about 3,496 x 2,190 um
+     - 3,331.78 x 2,086.24 um
+   * - keep-out
+     - about 436 um square
+     - 414.92 x 416.16 um
+   * - utilization, cells, taps and macros over the core less the keep-out
+     - 45%
+     - 49.58%

@@ -315,8 +315,10 @@ lock,design,bench``, in 13.1 s of simulation. ``symbol_cycles`` is 1079.96 and `
 2684, which is above the specification's target of 2,160 cycles. The ``slow`` run receives all 2,160
 bytes of the noisy case equal to the bit-accurate model's.
 
-The mutation check (``signoff run signoff/lohja_demod.toml --only mutants``) draws the same mutants
-before and after the present bench, because the RTL did not change.
+The mutation check (``signoff run signoff/lohja_demod.toml --only mutants``) draws its mutants from
+each expression's text. The packing of the equalizer's staging words at RTL freeze changed the text of
+``rtl/equalizer_corrections.sv`` and so the draw there, and the frozen RTL's figures are those of the
+last row.
 
 .. list-table::
    :header-rows: 1
@@ -332,6 +334,9 @@ before and after the present bench, because the RTL did not change.
      - 19 of 20
    * - present bench, ``DSP_WIDTH`` 11
      - 26 of 30
+     - 19 of 20
+   * - present bench, frozen RTL (runs, record 18)
+     - 27 of 30
      - 19 of 20
 
 The noisy case catches six numeric mutants in the FFT and equalizer, a lane buffer that writes in every
@@ -351,7 +356,8 @@ the bench cannot place from the ports.
 - ``gap_reserved`` of the deinterleaver when a stream gap comes in the cycle in which the newest half is
   released. A stale abort is then left on a free half, but only a gap and a release in the same core
   cycle make it, and the bench has no way to align the two from the ports.
-- At ``DSP_WIDTH`` 11 a fifth survivor returns: bit 48 of the pilot correction bank read
-  (``rtl/equalizer_corrections.sv``), inverted. The noisy case caught it at width 12 and does not at
-  width 11, where the changed correction moves no soft value across a decoder decision. It is a real
-  numeric change, and a better test is still owed.
+- At ``DSP_WIDTH`` 11, before RTL freeze, a fifth survivor was drawn: bit 48 of the pilot correction
+  bank read (``rtl/equalizer_corrections.sv``), inverted. The noisy case caught it at width 12 and not at
+  width 11, where the changed correction moves no soft value across a decoder decision. The frozen
+  RTL's draw no longer holds it, but the weakness stays: no bench run checks the corrections at
+  width 11 bit by bit, and a better test is still owed.

@@ -2,7 +2,7 @@ Run 17: first detailed route
 ============================
 
 ``make gds`` on the netlist of commit b70caca (both array fixes in), from the clock tree to the
-routed, filled database. Routing scripts of commit 211c2c0 and later: global route stopped after 15
+routed, filled database. Routing scripts of commit 0533a44: global route stopped after 15
 congestion iterations (run 16), no repair and no antenna repair on the global route, detailed route
 on eight threads.
 

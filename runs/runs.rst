@@ -103,3 +103,35 @@ measure are left empty.
      -
      -
      -
+   * - 15, placement density 0.35
+     - detailed placement, global route with 0 overflow
+     - +0.216 ns (ss, global route); +1.585 ns (placement)
+     - 0.000 ns (placement)
+     - +0.486 / +0.151 ns (func, ss / ff, placement)
+     - 0
+     -
+     - 3,277,801 um2, 48%
+   * - 16, global route iterations
+     - global route on the clock tree, 15 of 50 congestion iterations
+     - -0.08 ns (ss, global route, 15 iterations); -4.32 ns at 50
+     - -0.08 ns (15 iterations); -105.17 ns (50)
+     - -0.17 ns (15 iterations)
+     - 194 (15 iterations); 76 (50)
+     -
+     -
+   * - 17, first detailed route
+     - detailed route and fill, 868 antenna nets
+     - -0.400 ns (ss, extracted)
+     - -0.400 ns
+     - -0.037 / -0.095 ns (func, ss / ff)
+     - 149 (global route)
+     - 0 (router)
+     - 3,331,146 um2, 48%
+   * - 18, first whole sign-off run
+     - SIGNOFF FAIL, 24 passed; antenna, drc, slack, clocks, electrical failed
+     - func -0.400 ns (ss); shift +19.758 ns (ss)
+     - func -0.400 ns (ss); shift 0 ns
+     - func -0.037 / -0.095 ns, shift -0.284 / -0.112 ns (ss / ff); shift removal -1.360 / -0.386 ns
+     -
+     - 1 (npc.2); 0 router violations
+     - 883,675 um2 cells, 48.34%

@@ -14,11 +14,33 @@ with ten SRAM macros.
 
 The design is **not signed off**. The RTL is frozen, and the flow runs from the RTL to GDS with its own
 scripts: synthesis, scan, floorplan, power grid, placement, clock tree, routing, fill, the ECO rounds
-and the GDS. The whole sign-off run in both modes and at every corner has been made on that layout
-(runs, record 18) and is open. The figures below come from commit COMMIT; each names the run that made
-it, and every miss stands in `signoff/pending` with its figure.
+and the GDS. The whole sign-off run, in both modes and at every corner, has been made on the routed
+and filled layout before the ECO rounds (runs, record 18), and is open. The figures below come from
+the layout that the scripts of commit 0533a44 build from the RTL of commit b70caca, judged by the
+sign-off configuration of commit 734ac18. Each names the run that made it, and every miss stands in
+`signoff/pending` with its figure.
 
-TABLE
+| target | limit | measured | run |
+|---|---|---|---|
+| throughput, core cycles per decoded symbol, remote clock 150 ppm fast | at most 1,080 | 1,079.96 | sign-off `bench`, run `workload` (record 18) |
+| 40-symbol hand-off run, skews up to 128 samples, remote 150 ppm fast | no bit error | 2,880 of 2,880 bytes | bench run `handoff` |
+| last byte after the last sample of a frame | 2,160 cycles | 2,684 cycles, open | bench run `handoff` |
+| mutants caught, all modules / control | 85% / 70% | 90% / 95% | sign-off `mutants` (record 18) |
+| line and branch coverage | 90% | 99.3% / 99.3% | sign-off `coverage` (record 18) |
+| gate-level bench, equivalence, RTL comparison, LVS | pass | pass | sign-off `gatesim`, `equiv`, `rtl`, `lvs` (record 18) |
+| utilization at the floorplan / as routed | 45% | 45.03% / 48.34% | records 07 and 18 |
+| setup WNS, `func`, ss | 0 ns | -0.400 ns, open | sign-off `slack` (record 18) |
+| hold WNS, `func`, ss / ff | 0 ns | -0.037 / -0.095 ns, open | sign-off `slack` (record 18) |
+| setup WNS, `shift`, ss | 0 ns | +19.758 ns | sign-off `slack` (record 18) |
+| hold / removal WNS, `shift`, ss | 0 ns | -0.284 / -1.360 ns, open | sign-off `slack` (record 18) |
+| hold / removal WNS, `shift`, ff | 0 ns | -0.112 / -0.386 ns, open | sign-off `slack` (record 18) |
+| `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 5.52 / 1.29 ns, open | `scripts/clock_report.py` (record 18) |
+| each `rx_clkN` insertion / skew at ss, routed | 3.0 / 0.5 ns | 1.93 / 0.035 ns | `scripts/clock_report.py` (record 18) |
+| Gray pointer buses at ss and ff, source to first synchronizer / spread | 6.0 / 1.0 ns | 2.55 / 0.484 ns | `scripts/gray_report.py` (record 18) |
+| static IR drop per rail, fed at the met5 strap ends | 3% | 0.54% | sign-off `ir` (record 18) |
+| power on the workload, tt | | 199.6 mW | sign-off `power` (record 18) |
+| routing, DRC | clean | 0 router violations; 1 npc.2 marker, open | sign-off `routing`, `drc` (record 18) |
+| antennas, slew and capacitance, clock-pin slew | clean | 868 nets; 3,742 slew pins; 47 clock pins, open | sign-off `antenna`, `electrical`, `clocks` (record 18) |
 
 Flat timing across a hierarchy does not apply, because `lohja_demod` is one flat level without
 partitions.
