@@ -582,3 +582,32 @@ targets.
    * - scan chains
      - once scan flops exist, twelve chains from ``scan_in`` to ``scan_out``: eight in
        ``core_clk``, one in each ``rx_clkN`` and one in ``ring_clk``
+
+Gray pointer report
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/gray_report.py`` measures the six Gray pointer buses (the write and read pointers of each
+lane's elastic buffer) on the final database, at ss and at ff, each corner in an OpenROAD session of
+its own with the sign-off run's extracted parasitics (``--spef-dir``). For every bit it finds the
+source flop on the worst path into the first ``sync_2ff`` stage and reads two figures: the delay from
+the source flop's rising clock edge to the first stage's D pin, and the arrival at that pin counted
+from the capturing clock's edge at the first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - limit
+     - option
+   * - delay of the slowest bit of each bus
+     - 6.0 ns
+     - ``--delay``
+   * - spread of the arrivals across the four bits of a bus
+     - 1.0 ns
+     - ``--spread``
+
+The report writes ``gray_report.txt`` and exits with 1 where a bus is over, where a bus has other
+than four bits, where a line of the measurement is not understood, or where a corner was not
+measured. ``tests/flow/test_gray_report.py`` feeds it the cases of ``tests/cases/gray`` (written by
+their ``make_cases.py``) through ``--measured`` and checks that a slow bit, a wide spread, a missing
+bit, a garbled line and a missing corner each fail, and that the clean case passes.
