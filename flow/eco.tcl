@@ -110,9 +110,11 @@ global_route -end_incremental -allow_congestion -congestion_iterations $::env(GR
     -congestion_report_file $work/congestion.rpt
 detailed_route -output_drc $work/route_drc.rpt -verbose 1
 
-# Protect the nets that break the antenna rule with diodes, and route what they changed.
+# Protect the nets that break the antenna rule with diodes, and route what they changed. The
+# repair's own global route must accept the pin rows' overflow too, or the detailed route
+# refuses its guides (DRT-0352).
 if {[check_antennas] > 0} {
-    repair_antennas -ratio_margin 10
+    repair_antennas -ratio_margin 10 -allow_congestion
     detailed_route -output_drc $work/route_drc.rpt -verbose 1
 }
 check_antennas -report_file $work/antennas.rpt
