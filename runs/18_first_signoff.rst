@@ -118,8 +118,14 @@ ECO rounds
 
 The func round on ``filled.odb`` added 178 buffers for slew, 31 for hold and one resize, legalized,
 routed 1,500 nets again and ended its detailed route with 44 violations after 64 iterations, against
-none before. It then placed 3,079 diodes. It had not finished when this record was written, so its
-result is not in this run.
+none before. It then placed 3,079 diodes for 871 nets, and the detailed route after them stopped::
+
+    [ERROR DRT-0352] Input route guides are congested.
+
+The antenna repair's own global route had not been told to accept the overflow of the SRAM pin rows.
+The round now passes ``-allow_congestion`` to ``repair_antennas``. It had not been run again to the
+end when this record was written, so no ECO change is in this sign-off run, and the flow's ``make
+gds`` does not yet pass the ECO stages.
 
 Not checked
 -----------

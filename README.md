@@ -15,7 +15,9 @@ with ten SRAM macros.
 The design is **not signed off**. The RTL is frozen, and the flow runs from the RTL to GDS with its own
 scripts: synthesis, scan, floorplan, power grid, placement, clock tree, routing, fill, the ECO rounds
 and the GDS. The whole sign-off run, in both modes and at every corner, has been made on the routed
-and filled layout before the ECO rounds (runs, record 18), and is open. The figures below come from
+and filled layout before the ECO rounds (runs, record 18), and is open. The ECO rounds have not yet
+run to the end: the first stopped in its detailed route after antenna repair (DRT-0352), so `make gds`
+and `make signoff` stop at the ECO stage until it does. The figures below come from
 the layout that the scripts of commit 0533a44 build from the RTL of commit b70caca, judged by the
 sign-off configuration of commit 734ac18. Each names the run that made it, and every miss stands in
 `signoff/pending` with its figure.
