@@ -16,7 +16,9 @@ Verdict
 
 Passed: lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, crossings,
 placement, macros, grid, routing (0 router violations), power, ir, lvs, corners, parasitics, sdc,
-constrained, exceptions and goals. ``record`` wrote ``runs/signoff.csv``.
+constrained, exceptions and goals. ``record`` wrote ``runs/signoff.csv``. The run took 29 minutes on
+six jobs. Its misses were entered in ``signoff/pending`` after it, so it reads FAIL; with those rows
+``signoff run signoff/lohja_demod.toml --only antenna`` on the same layout reads OPEN.
 
 Timing
 ------
