@@ -30,7 +30,7 @@ sign-off configuration of commit 734ac18. Each names the run that made it, and e
 | mutants caught, all modules / control | 85% / 70% | 90% / 95% | sign-off `mutants` (record 18) |
 | line and branch coverage | 90% | 99.3% / 99.3% | sign-off `coverage` (record 18) |
 | gate-level bench, equivalence, RTL comparison, LVS | pass | pass | sign-off `gatesim`, `equiv`, `rtl`, `lvs` (record 18) |
-| utilization at the floorplan / as routed | 45% | 45.03% / 48.34% | records 07 and 18 |
+| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.03% / 49.58% (48.34% of the whole core) | records 07 and 18 |
 | setup WNS, `func`, ss | 0 ns | -0.400 ns, open | sign-off `slack` (record 18) |
 | hold WNS, `func`, ss / ff | 0 ns | -0.037 / -0.095 ns, open | sign-off `slack` (record 18) |
 | setup WNS, `shift`, ss | 0 ns | +19.758 ns | sign-off `slack` (record 18) |
