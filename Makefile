@@ -179,7 +179,8 @@ ci: model-test unit-test four-state bench early test-flow
 	@echo "ci: every check passed"
 
 # routing
-ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER GRT_ADJUSTMENTS GRT_CONGESTION_ITERATIONS
+ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER GRT_ADJUSTMENTS GRT_CONGESTION_ITERATIONS \
+    ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN
 
 route_global: cts
 	@$(STAGE) route_global --output $(FLOW)/route_global.odb \

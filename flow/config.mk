@@ -69,3 +69,8 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export GRT_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
 export GRT_CONGESTION_ITERATIONS = 15
+
+# Repair margins on the global route. From global route to extraction, setup at ss lost up
+# to 0.32 ns in record 18.
+export ROUTE_SETUP_MARGIN = 0.3
+export ROUTE_HOLD_MARGIN = 0.05

@@ -509,8 +509,9 @@ proc delay_net {net cell level} {
 
 # Give the far sinks of a leaf net a leaf buffer of their own, fed by the same net as the
 # leaf's buffer, so that they keep the tree's depth. Sign-off holds register clock pins to
-# 0.15 ns at tt, which is about 0.22 ns at ss on these nets.
-set sink_slew_limit 0.22
+# 0.15 ns at tt, which is about 0.22 ns at ss on these nets. Routed wires added up to 0.1 ns
+# to the placement estimate beside the SRAM data edges (record 18), so the limit here is lower.
+set sink_slew_limit 0.17
 set split 0
 foreach root $core_roots {
     foreach leaf [lsort -unique [leaf_nets $root]] {

@@ -41,10 +41,26 @@ switch $::env(ROUTE_STEP) {
         estimate_parasitics -global_routing
         report_slack "global route"
 
-        # Neither repair nor antenna repair runs on the global route. With the overflow that stays
-        # in the SRAM pin rows, the incremental route after repair_design had not ended after 30
-        # minutes, nor the one inside repair_antennas after 10. Slew and timing are mended by the
-        # ECO rounds on the routed database, and the antennas are counted after the detailed route.
+        # Repair slew, capacitance, setup and hold on the global route's parasitics, so that the
+        # detailed route starts from a clean netlist and the ECO rounds have little left to do.
+        # Each incremental route accepts the SRAM pin rows' overflow, or it rips up around it
+        # without end, and its iterations are bounded like the first route's.
+        global_route -start_incremental -allow_congestion
+        repair_design -slew_margin 20 -cap_margin 20 -verbose
+        repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
+        repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+        detailed_placement
+        global_route -end_incremental -allow_congestion \
+            -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
+            -congestion_report_file $reports/congestion_repair.rpt
+        estimate_parasitics -global_routing
+        report_slack "repaired"
+        figure "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+
+        # Protect the long nets with diodes while only guides exist, so that the detailed route
+        # places them once. The margin covers the difference between guide and routed lengths.
+        repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+        check_placement
         report_design_area
     }
     detail {
