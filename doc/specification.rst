@@ -528,25 +528,23 @@ changes that the RTL comparison called for: the equalizer's staging words and th
 lines are packed arrays, so that synthesis keeps their flops under the RTL's names. Every later change
 to ``rtl/`` needs a reason from a report, a review or a failing test, and goes in as an ECO.
 
-The outline is fixed from the area measured on the routed layout of record 18. Cells, taps and macros
-take 3,331,146 um2 (883,675 um2 of cells, 71,216 um2 of taps and 2,376,255 um2 of macros), so 45% of the
-core less the keep-out at 1.6:1 gives ``H = sqrt(3,331,146 / (0.45 x 1.56)) = 2,178 um``.
+The outline is fixed at the one that the frozen netlist gives at the starting utilization of 45%. The
+floorplan stage sizes the core from the synthesized cells, taps and macros, and the frozen RTL maps to
+the same netlist on every run, so the outline below is the one that every later run builds. Scan, the
+clock tree and repair add about 300,000 um2 of cells, so the routed layout stands near 50%.
 
 .. list-table::
    :header-rows: 1
 
    * - outline
-     - at RTL freeze, from the measured area
-     - as built in record 18
+     - frozen
    * - core
-     - 3,485 x 2,179 um (7,577 sites by 801 rows)
-     - 3,320.74 x 2,075.36 um
+     - 3,320.74 x 2,075.36 um (7,219 sites by 763 rows)
    * - die
-     - about 3,496 x 2,190 um
      - 3,331.78 x 2,086.24 um
    * - keep-out
-     - about 436 um square
      - 414.92 x 416.16 um
-   * - utilization, cells, taps and macros over the core less the keep-out
-     - 45%
+   * - utilization at the floorplan, cells, taps and macros over the core less the keep-out
+     - 45.02%
+   * - utilization as routed (record 18)
      - 49.58%
