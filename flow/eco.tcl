@@ -80,9 +80,26 @@ if {$hold < 0.0} {
 if {$setup < 0.0} {
     repair_timing -setup -setup_margin 0.02 -verbose
 }
-# Legalize with every cell free to move a little. Locked in place, the add-compare-select left
-# 209 new buffers without a site (DPL-0036).
-detailed_placement
+# Legalize with the unchanged cells locked, so that only new and resized cells move and few
+# wires need routing again. Where the locked cells leave a new cell no site (DPL-0036, seen
+# with 209 buffers in the add-compare-select), every cell is freed and legalizing runs again.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [lindex [dict get $before $name] 0] eq [$inst getMaster]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set legal [expr {![catch {detailed_placement} message]}]
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+if {!$legal} {
+    figure "legalizing around locked cells failed ($message), so every cell is free"
+    detailed_placement
+}
 
 # Take the wires off every net whose pins changed or whose cells moved or were resized, and
 # route those nets again.
