@@ -346,8 +346,9 @@ Routing starts from the clock tree's database (see the clock tree guide) and run
      - writes
    * - ``route_global``
      - pin access and global route with the layer adjustments of ``GRT_ADJUSTMENTS``, stopped after
-       ``GRT_CONGESTION_ITERATIONS``
-     - ``route_global.odb``, ``reports/congestion_route.rpt``
+       ``GRT_CONGESTION_ITERATIONS``, then slew, capacitance, setup and hold repair on its
+       parasitics and diodes on the long nets
+     - ``route_global.odb``, ``reports/congestion_route.rpt``, ``reports/congestion_repair.rpt``
    * - ``route_detail``
      - detailed route on met1 to met4, and the count of antenna violations
      - ``routed.odb``, ``reports/route_drc.rpt``, ``reports/antennas_detail.rpt``
@@ -369,9 +370,15 @@ data edge reach into a row of tiles that the global router gives no vertical cap
 always stays there. The router therefore stops after 15 congestion iterations (``GRT_CONGESTION_ITERATIONS``):
 with its stock 50 it kept rerouting around that row, and the nets it moved cost 4 to 5 ns of setup on
 detours (runs, record 16). The detailed router, which is not held to tile capacities, ends without
-violations (record 17). For the same reason no repair runs on the global route, because the
-incremental route after ``repair_design`` or inside ``repair_antennas`` never ended there. Slew,
-timing and antennas are mended by the ECO rounds on the routed database.
+violations (record 17).
+
+Repair follows on the global route's parasitics: ``repair_design`` with 20% margins on slew and
+capacitance, then setup repair with a margin of 0.3 ns (``ROUTE_SETUP_MARGIN``), since setup at ss
+lost up to 0.32 ns from global route to extraction in record 18, and hold repair with 0.05 ns
+(``ROUTE_HOLD_MARGIN``). Each incremental global route accepts the pin rows' overflow and stops after
+the same iteration count, since without ``-allow_congestion`` it had not ended after 30 minutes.
+``repair_antennas`` then puts diodes on the nets that break the antenna ratio by the guides' lengths
+with a 30% margin, so that the detailed route places them once.
 The adjustments (met1 0.45, met2 0.35, met3 and met4 0.1) keep room for pin access on the lower
 layers, where the cells' pins and the rails lie.
 
@@ -383,8 +390,10 @@ An ECO round works on the filled database. It extracts the routed wires with the
 rules (maximum RC for ss, minimum for ff) at the via resistances that the sign-off command uses, in
 a session of its own, since extraction drops the router's patches from the database. The next
 session reads both parasitic files and times the mode. Where nothing fails, the database passes on
-unchanged. Otherwise every placed cell is locked, fillers are removed, ``repair_timing`` mends hold
-and then setup, the new and resized cells are legalized, the wires of every net whose pins changed
+unchanged. Otherwise fillers are removed, ``repair_design`` mends slew and capacitance,
+``repair_timing`` mends hold and then setup, and the new and resized cells are legalized with every
+other cell locked. Where that leaves a new cell without a site, every cell is freed and legalized
+again. The wires of every net whose pins changed
 or whose cells moved are removed, and those nets are routed again, globally and in detail. The
 incremental global route accepts the overflow of the pin rows and stops after the same iteration
 count. Diodes then go on the nets that break the antenna rule, the changed nets are routed once more,
