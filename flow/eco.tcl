@@ -15,6 +15,36 @@ proc figure {text} {
     puts "eco: $text"
 }
 
+# Route in detail. A cell that legalizing set beside an unchanged one can leave that one's pin
+# without an access point (DRT-1231), on a net that the round never touched. The wires of the
+# nets named are then removed and the route runs again, at most three times.
+proc route_detail {work} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $work/route_drc.rpt -verbose 1} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        if {[llength $pins] == 0} {
+            error $message
+        }
+        foreach {line pin} $pins {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+                error "eco: pin $pin named by the router is not in the database"
+            }
+            figure "route attempt $attempt: $pin has no access point, wires of [$net getName] removed"
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    error "eco: the detailed route failed three times for pins without access points"
+}
+
 proc slack_figures {label} {
     foreach corner {ss ff} {
         figure [format "%s %s %s: setup WNS %.3f ns, hold WNS %.3f ns" $label $::mode $corner \
@@ -125,14 +155,14 @@ foreach net [$block getNets] {
 figure "$changed nets to route again"
 global_route -end_incremental -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
     -congestion_report_file $work/congestion.rpt
-detailed_route -output_drc $work/route_drc.rpt -verbose 1
+route_detail $work
 
 # Protect the nets that break the antenna rule with diodes, and route what they changed. The
 # repair's own global route must accept the pin rows' overflow too, or the detailed route
 # refuses its guides (DRT-0352).
 if {[check_antennas] > 0} {
     repair_antennas -ratio_margin 10 -allow_congestion
-    detailed_route -output_drc $work/route_drc.rpt -verbose 1
+    route_detail $work
 }
 check_antennas -report_file $work/antennas.rpt
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
