@@ -98,7 +98,8 @@ foreach net [$block getNets] {
     dict set nets_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
 }
 
-# Repair on the extracted wires, new and resized cells estimated from placement. The
+# Repair on the extracted wires. Nets that the repair changes have no estimate in this
+# session (EST-0027), so the resizer times those by wire load model. The
 # overflow that stays in the SRAM pin rows would keep the incremental route ripping up for
 # good, so it is allowed and its iterations are bounded, as in the first global route.
 remove_fillers
@@ -131,8 +132,8 @@ if {!$legal} {
     detailed_placement
 }
 
-# Take the wires off every net whose pins changed or whose cells moved or were resized, and
-# route those nets again.
+# Count the nets whose pins changed or whose cells moved or were resized. The incremental
+# global route follows them.
 set changed 0
 foreach net [$block getNets] {
     set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
@@ -147,23 +148,24 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {$touched && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr changed
-    }
+    incr changed $touched
 }
-figure "$changed nets to route again"
+figure "$changed nets changed"
 global_route -end_incremental -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
     -congestion_report_file $work/congestion.rpt
-route_detail $work
 
-# Protect the nets that break the antenna rule with diodes, and route what they changed. The
-# repair's own global route must accept the pin rows' overflow too, or the detailed route
-# refuses its guides (DRT-0352).
-if {[check_antennas] > 0} {
-    repair_antennas -ratio_margin 10 -allow_congestion
-    route_detail $work
+# Protect the long nets with diodes on the guides, as the global-route stage does.
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+
+# Route every signal net again in detail from its guide. Routed incrementally, the new cells'
+# pins shorted with unchanged wires above them, and 532 violations stayed after 64 iterations.
+# The whole detailed route takes about a quarter of an hour and ends clean.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
 }
+route_detail $work
 check_antennas -report_file $work/antennas.rpt
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
