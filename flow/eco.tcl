@@ -104,7 +104,7 @@ foreach net [$block getNets] {
 # good, so it is allowed and its iterations are bounded, as in the first global route.
 remove_fillers
 global_route -start_incremental -allow_congestion
-repair_design -slew_margin 0 -cap_margin 0
+repair_design_unheld $mode -slew_margin 0 -cap_margin 0
 if {$hold < 0.0} {
     repair_timing -hold -hold_margin 0.02 -verbose
 }

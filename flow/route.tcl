@@ -46,7 +46,7 @@ switch $::env(ROUTE_STEP) {
         # Each incremental route accepts the SRAM pin rows' overflow, or it rips up around it
         # without end, and its iterations are bounded like the first route's.
         global_route -start_incremental -allow_congestion
-        repair_design -slew_margin 20 -cap_margin 20 -verbose
+        repair_design_unheld func -slew_margin 20 -cap_margin 20 -verbose
         repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
         repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
         detailed_placement
