@@ -184,19 +184,19 @@ ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER GRT_
 
 route_global: cts
 	@$(STAGE) route_global --output $(FLOW)/route_global.odb \
-	    --inputs $(FLOW)/cts.odb flow/route.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
+	    --inputs $(FLOW)/cts.odb flow/route.tcl flow/repair.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
 	    env ROUTE_STEP=global INPUT_DB=$(FLOW)/cts.odb OUTPUT_DB=$(FLOW)/route_global.odb \
 	    $(OPENROAD) flow/route.tcl
 
 route_detail: route_global
 	@$(STAGE) route_detail --output $(FLOW)/routed.odb \
-	    --inputs $(FLOW)/route_global.odb flow/route.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
+	    --inputs $(FLOW)/route_global.odb flow/route.tcl flow/repair.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
 	    env ROUTE_STEP=detail INPUT_DB=$(FLOW)/route_global.odb OUTPUT_DB=$(FLOW)/routed.odb \
 	    $(ROUTER) flow/route.tcl
 
 fill: route_detail
 	@$(STAGE) fill --output $(FLOW)/filled.odb \
-	    --inputs $(FLOW)/routed.odb flow/route.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
+	    --inputs $(FLOW)/routed.odb flow/route.tcl flow/repair.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
 	    env ROUTE_STEP=fill INPUT_DB=$(FLOW)/routed.odb OUTPUT_DB=$(FLOW)/filled.odb \
 	    $(OPENROAD) flow/route.tcl
 
@@ -208,12 +208,12 @@ ECO_RUN = mkdir -p $(FLOW)/eco_$(1) && \
 
 eco_func: fill
 	@$(STAGE) eco_func --output $(FLOW)/eco_func.odb \
-	    --inputs $(FLOW)/filled.odb flow/eco.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
+	    --inputs $(FLOW)/filled.odb flow/eco.tcl flow/repair.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
 	    sh -c '$(call ECO_RUN,func,$(FLOW)/filled.odb,$(FLOW)/eco_func.odb)'
 
 eco: eco_func
 	@$(STAGE) eco_shift --output $(FLOW)/eco.odb \
-	    --inputs $(FLOW)/eco_func.odb flow/eco.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
+	    --inputs $(FLOW)/eco_func.odb flow/eco.tcl flow/repair.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
 	    sh -c '$(call ECO_RUN,shift,$(FLOW)/eco_func.odb,$(FLOW)/eco.odb)'
 
 # final database, DEF, netlists, abstract and GDS

@@ -1,6 +1,7 @@
 # Lohja-DEMOD routing
 
 source flow/load.tcl
+source flow/repair.tcl
 load_stage $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_mode func
