@@ -393,11 +393,18 @@ session reads both parasitic files and times the mode. Where nothing fails, the 
 unchanged. Otherwise fillers are removed, ``repair_design`` mends slew and capacitance,
 ``repair_timing`` mends hold and then setup, and the new and resized cells are legalized with every
 other cell locked. Where that leaves a new cell without a site, every cell is freed and legalized
-again. The wires of every net whose pins changed
-or whose cells moved are removed, and those nets are routed again, globally and in detail. The
-incremental global route accepts the overflow of the pin rows and stops after the same iteration
-count. Diodes then go on the nets that break the antenna rule, the changed nets are routed once more,
-and fill goes back in.
+again. The changed nets are routed again globally, with the pin rows' overflow accepted and the same
+iteration count, and diodes go on the guides that break the antenna rule. Every signal wire is then
+removed and the whole design is routed again in detail from its guides, which takes about a quarter
+of an hour. Routed incrementally instead, the new cells' pins shorted with the unchanged wires above
+them and 532 violations stayed after 64 iterations. Where the router finds a pin without an access
+point (DRT-1231), the wires of that pin's net are removed too and the route runs again. Fill goes
+back in last.
+
+The resizer leaves alone every net that a mode holds constant by case analysis, and this left the
+scan enable and test mode trees without buffers in both modes. ``flow/repair.tcl`` therefore lifts
+the mode's case analysis on ``test_mode``, ``scan_en`` and ``scan_in`` while ``repair_design`` runs
+on the global route and in the ECO rounds, and sets it again afterwards.
 
 ``make signoff`` builds the GDS and then runs the sign-off command on the whole design, followed by
 the project's own checks on the final layout at the command's extracted parasitics: the scan shift
