@@ -106,6 +106,7 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental -allow_congestion
 repair_design_unheld $mode -slew_margin 0 -cap_margin 0
+upsize_slow_drivers
 if {$hold < 0.0} {
     repair_timing -hold -hold_margin 0.02 -verbose
 }

@@ -13,3 +13,51 @@ proc repair_design_unheld {mode args} {
         set_case_analysis $value [get_ports $port]
     }
 }
+
+# The resizer also never visits a net without a timed path, such as the FFT's unused twiddle
+# and butterfly terms, which still count against the slew limit. Each such net's driver is
+# swapped for the strongest size of its own cell, in up to three rounds, since a stronger cell
+# loads its own driver more.
+proc upsize_slow_drivers {} {
+    for {set round 1} {$round <= 3 && [sta::max_slew_violation_count] > 0} {incr round} {
+        upsize_round $round
+    }
+}
+
+proc upsize_round {round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
+        }
+    }
+    set swapped 0
+    foreach inst [dict keys $drivers] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} $master -> base size]} {
+            continue
+        }
+        set strongest $master
+        foreach candidate {2 4 8 12 16} {
+            set cell "${base}_$candidate"
+            if {$candidate > $size && [[ord::get_db] findMaster $cell] ne "NULL"} {
+                set strongest $cell
+            }
+        }
+        if {$strongest ne $master} {
+            $inst swapMaster [[ord::get_db] findMaster $strongest]
+            incr swapped
+        }
+    }
+    puts "repair: round $round, [dict size $drivers] drivers of nets over the slew limit, $swapped upsized"
+}

@@ -48,6 +48,7 @@ switch $::env(ROUTE_STEP) {
         # without end, and its iterations are bounded like the first route's.
         global_route -start_incremental -allow_congestion
         repair_design_unheld func -slew_margin 20 -cap_margin 20 -verbose
+        upsize_slow_drivers
         repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
         repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
         detailed_placement
