@@ -404,7 +404,12 @@ back in last.
 The resizer leaves alone every net that a mode holds constant by case analysis, and this left the
 scan enable and test mode trees without buffers in both modes. ``flow/repair.tcl`` therefore lifts
 the mode's case analysis on ``test_mode``, ``scan_en`` and ``scan_in`` while ``repair_design`` runs
-on the global route and in the ECO rounds, and sets it again afterwards.
+on the global route and in the ECO rounds, and sets it again afterwards. The resizer also never
+visits a net without a timed path, such as the FFT's unused twiddle and butterfly terms, which
+still count against the slew limit. The drivers of the nets that stay over the limit are swapped for
+the strongest size of their own cell, in up to three rounds. On the global-route database of
+record 19, with placement estimates, the two steps took the slew misses from 362 pins to 203 and
+then to 0.
 
 ``make signoff`` builds the GDS and then runs the sign-off command on the whole design, followed by
 the project's own checks on the final layout at the command's extracted parasitics: the scan shift
