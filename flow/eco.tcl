@@ -113,6 +113,38 @@ if {$hold < 0.0} {
 if {$setup < 0.0} {
     repair_timing -setup -setup_margin 0.02 -verbose
 }
+
+# In shift the resets and scan inputs come straight from their ports, whose delays count from
+# the test clock's mean arrival, while the ring and lane domains clock up to 1.5 ns later.
+# repair_timing mends no removal check, so delay cells go in after each such port until its
+# paths meet removal and hold at both corners, with at most eight cells a port.
+if {$mode eq "shift"} {
+    foreach port [get_ports {ring_rst_n rx_rst_n* core_rst_n scan_in*}] {
+        set added 0
+        while {1} {
+            set worst 1e9
+            foreach corner {ss ff} {
+                foreach path [find_timing_paths -from $port -path_delay min -corner $corner -group_path_count 1] {
+                    set worst [expr {min($worst, [get_property $path slack])}]
+                }
+            }
+            if {$worst >= 0.02 || $added == 8} {
+                break
+            }
+            set iterms [[[$block findBTerm [get_full_name $port]] getNet] getITerms]
+            set loads [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+            lassign [[[lindex $iterms 0] getInst] getLocation] x y
+            set dbu [expr {double([$block getDbUnitsPerMicron])}]
+            insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
+                -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+                -buffer_name port_delay -net_name port_delay_net
+            incr added
+        }
+        if {$added > 0} {
+            figure [format "%s: %d delay cells, worst removal or hold slack %.3f ns" [get_full_name $port] $added $worst]
+        }
+    }
+}
 # Legalize with the unchanged cells locked, so that only new and resized cells move and few
 # wires need routing again. Where the locked cells leave a new cell no site (DPL-0036, seen
 # with 209 buffers in the add-compare-select), every cell is freed and legalizing runs again.
