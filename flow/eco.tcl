@@ -114,12 +114,12 @@ if {$setup < 0.0} {
     repair_timing -setup -setup_margin 0.02 -verbose
 }
 
-# In shift the resets and scan inputs come straight from their ports, whose delays count from
-# the test clock's mean arrival, while the ring and lane domains clock up to 1.5 ns later.
-# repair_timing mends no removal check, so delay cells go in after each such port until its
-# paths meet removal and hold at both corners, with at most eight cells a port.
+# In shift the tester's inputs, resets included, count from the test clock's mean arrival,
+# while the ring and lane domains clock up to 1.5 ns later. repair_timing mends no removal
+# check and left one ring input short of hold, so delay cells go in after each such port until
+# its paths meet removal and hold at both corners, with at most eight cells a port.
 if {$mode eq "shift"} {
-    foreach port [get_ports {ring_rst_n rx_rst_n* core_rst_n scan_in*}] {
+    foreach port [get_ports {scan_in* rx_data* rx_rst_n* core_rst_n ring_rst_n byte_ready ring_in_*}] {
         set added 0
         while {1} {
             set worst 1e9
