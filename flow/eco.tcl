@@ -105,6 +105,63 @@ foreach net [$block getNets] {
 # good, so it is allowed and its iterations are bounded, as in the first global route.
 remove_fillers
 global_route -start_incremental -allow_congestion
+
+# Split the leaf clock nets whose register clock pins see a slow edge on the extracted wires.
+# Where a leaf's sinks lie on both sides of a macro, the placement estimate took the straight
+# way over it, while the routed wire goes round. Sinks over 150 um from the leaf buffer move to
+# a clkbuf_16 of their own at their centre, fed by the leaf buffer's own input net, so they keep
+# the tree's depth. 0.22 ns at ss is about the sign-off limit of 150 ps at tt.
+if {$mode eq "func"} {
+    set slow_leaves {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > 0.22} {
+            dict set slow_leaves [sta::sta_to_db_net [get_nets -of_objects $pin]] 1
+        }
+    }
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    set split 0
+    foreach leaf [dict keys $slow_leaves] {
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set far {}
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            if {(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu > 150.0} {
+                lappend far $iterm
+            }
+        }
+        if {[llength $far] == 0} {
+            continue
+        }
+        set x 0.0
+        set y 0.0
+        foreach iterm $far {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            set x [expr {$x + $load_x / [llength $far]}]
+            set y [expr {$y + $load_y / [llength $far]}]
+        }
+        incr split
+        set output [odb::dbNet_create $block eco_clock_split_${split}]
+        $output setSigType CLOCK
+        set buffer [odb::dbInst_create $block $buffer_master eco_clock_split_${split}_buffer]
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+        [$buffer findITerm X] connect $output
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        figure "[$leaf getName]: [llength $far] far sinks on a leaf buffer of their own"
+    }
+}
 repair_design_unheld $mode -slew_margin 0 -cap_margin 0
 upsize_slow_drivers
 if {$hold < 0.0} {
