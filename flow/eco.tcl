@@ -164,6 +164,36 @@ if {$mode eq "func"} {
 }
 repair_design_unheld $mode -slew_margin 0 -cap_margin 0
 upsize_slow_drivers
+
+# The resizer leaves an SRAM output over the view's 27.56 fF when its reader sits across a
+# channel, so each such pin gets a buffer beside it that drives the old loads.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set text [sta::redirect_string_end]
+foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+        continue
+    }
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+        if {$load ne $iterm} {
+            lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        }
+    }
+    lassign [$iterm getAvgXY] found x y
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_4 \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name macro_output
+    figure "$name: buffer beside the pin"
+}
 if {$hold < 0.0} {
     repair_timing -hold -hold_margin 0.02 -verbose
 }
