@@ -135,3 +135,12 @@ measure are left empty.
      -
      - 1 (npc.2); 0 router violations
      - 883,675 um2 cells, 48.34%
+   * - 19, repair on the global route, ECO rounds to the end
+     - ``make signoff`` to the end: SIGNOFF FAIL, 24 passed; slack and record failed, antenna, drc,
+       clocks, electrical open
+     - func +0.214 ns (ss); shift +19.021 ns (ss)
+     - func 0 ns; shift 0 ns
+     - func +0.248 / +0.040 ns, shift -0.033 / -0.003 ns (ss / ff); shift removal +0.535 / +0.253 ns
+     - 149 (global route)
+     - 1 (npc.2); 0 router violations
+     - 923,050 um2 cells, 48.91%
