@@ -598,8 +598,9 @@ targets.
    * - pins
      - the edges of the pin table, lane 0 highest and lane 2 above the keep-out, core clock and
        reset beside the keep-out, signal pins on met2 and met3
-   * - signal wires
-     - none above met4
+   * - routing layers
+     - signals on met1 to met4 and clocks from met3 in the flow's settings; the routed wires are
+       held to met4 by the sign-off command's ``routing`` check
    * - scan chains
      - once scan flops exist, twelve chains from ``scan_in`` to ``scan_out``: eight in
        ``core_clk``, one in each ``rx_clkN`` and one in ``ring_clk``

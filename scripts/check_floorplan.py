@@ -244,33 +244,6 @@ def check_placed(report, block, settings):
     expect("pins_byte_link", [n for n in names if n.startswith("byte_")], "east")
     expect("pins_ring", [n for n in names if n.startswith("ring_")], "north")
 
-    # No signal wire runs above the top routing layer.
-    top = settings.get("MAX_ROUTING_LAYER", "met4")
-    high = set()
-    for net in block.getNets():
-        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
-            continue
-        decoder = net.getWire()
-        for shape in odb_shapes(decoder):
-            if shape in LAYERS and LAYERS.index(shape) > LAYERS.index(top):
-                high.add(clean(net.getName()))
-    report.check("signal_wires", not high,
-                 f"no signal wire above {top}" if not high else f"{len(high)} nets above {top}")
-
-
-def odb_shapes(wire):
-    import odb
-    layers = set()
-    decoder = odb.dbWireShapeItr()
-    decoder.begin(wire)
-    while True:
-        shape = odb.dbShape()
-        if not decoder.next(shape):
-            break
-        if not shape.isVia():
-            layers.add(shape.getTechLayer().getName())
-    return layers
-
 
 def clock_root(block, iterm, depth=0):
     # Walk the clock net back through buffers and gates to the clock_mux of its domain.
