@@ -98,7 +98,15 @@ Sign-off
 
 ``slack`` failed on the hold miss and on two pending rows that no longer match a miss, and ``record``
 on figures that differ from ``runs/signoff.csv``. Routing, LVS, IR drop (0.54%) and power (200.8 mW)
-passed. The scan shift simulation passed on all twelve chains.
+passed.
+
+The project's own checks on the same layout: the scan shift simulation passed on all twelve chains,
+and its broken copy failed on chain 3 alone. The Gray pointer report passed (2.55 ns at worst, spread
+0.490 ns). The four-state simulation passed. The clock report failed on ``core_clk`` at ss, with an
+insertion delay of 5.14 ns and a skew of 0.94 ns (1.29 ns in record 18), and on the 47 slow clock
+pins. The floorplan check stopped with a Python error while it walked the routed wires (odb's Python
+API has no shape iterator). That walk repeated the sign-off command's ``routing`` check and was taken
+out, and the check then passed on the same database, 22 of 22.
 
 Diagnosis
 ---------
