@@ -8,41 +8,47 @@ soft bits across the lanes and decodes them with a 64-state Viterbi decoder. Byt
 valid/ready link at the 75 MHz core clock. The block is one flat level, `lohja_demod`, in sky130hd
 with ten SRAM macros.
 
-![Routed layout](runs/17_routed.png)
+![Routed layout](runs/20_final.png)
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen, and the flow runs from the RTL to GDS with its own
-scripts: synthesis, scan, floorplan, power grid, placement, clock tree, routing, fill, the ECO rounds
-and the GDS. The whole sign-off run, in both modes and at every corner, has been made on the routed
-and filled layout before the ECO rounds (runs, record 18), and is open. The ECO rounds have not yet
-run to the end: the first stopped in its detailed route after antenna repair (DRT-0352), so `make gds`
-and `make signoff` stop at the ECO stage until it does. The figures below come from
-the layout that the scripts of commit 0533a44 build from the RTL of commit b70caca, judged by the
-sign-off configuration of commit 734ac18. Each names the run that made it, and every miss stands in
-`signoff/pending` with its figure.
+The design is **not signed off**. The RTL is frozen, and `make signoff` runs the flow from the RTL to
+GDS with its own scripts (synthesis, scan, floorplan, power grid, placement, clock tree, routing,
+fill, two ECO rounds and the GDS), then the whole sign-off run and the project's own checks. Setup,
+hold and removal are met in both modes at every corner, and DRC, LVS, routing, IR drop and the Gray
+pointer report pass. Open are 24 antenna nets, 250 slew pins and one capacitance pin, one register
+clock pin over the clock slew limit, the insertion delay and skew of `core_clk`, and the latency of
+the last byte of a frame.
+
+The figures below come from run 20 (`runs/20_unheld_repair.rst`): the layout that the scripts of
+commit 2d32079 build from the RTL of commit b70caca, judged by the sign-off configuration of that
+commit. Each names the run that made it, and every miss stands in `signoff/pending` with its figure.
+That run read SIGNOFF FAIL, because three pending rows of earlier misses no longer matched a miss and
+the recorded figures had moved. The rows were then removed and the figures recorded.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, core cycles per decoded symbol, remote clock 150 ppm fast | at most 1,080 | 1,079.96 | sign-off `bench`, run `workload` (record 18) |
+| throughput, core cycles per decoded symbol, remote clock 150 ppm fast | at most 1,080 | 1,079.96 | sign-off `bench`, run `workload` (record 20) |
 | 40-symbol hand-off run, skews up to 128 samples, remote 150 ppm fast | no bit error | 2,880 of 2,880 bytes | bench run `handoff` |
 | last byte after the last sample of a frame | 2,160 cycles | 2,684 cycles, open | bench run `handoff` |
-| mutants caught, all modules / control | 85% / 70% | 90% / 95% | sign-off `mutants` (record 18) |
-| line and branch coverage | 90% | 99.3% / 99.3% | sign-off `coverage` (record 18) |
-| gate-level bench, equivalence, RTL comparison, LVS | pass | pass | sign-off `gatesim`, `equiv`, `rtl`, `lvs` (record 18) |
-| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.03% / 49.58% (48.34% of the whole core) | records 07 and 18 |
-| setup WNS, `func`, ss | 0 ns | -0.400 ns, open | sign-off `slack` (record 18) |
-| hold WNS, `func`, ss / ff | 0 ns | -0.037 / -0.095 ns, open | sign-off `slack` (record 18) |
-| setup WNS, `shift`, ss | 0 ns | +19.758 ns | sign-off `slack` (record 18) |
-| hold / removal WNS, `shift`, ss | 0 ns | -0.284 / -1.360 ns, open | sign-off `slack` (record 18) |
-| hold / removal WNS, `shift`, ff | 0 ns | -0.112 / -0.386 ns, open | sign-off `slack` (record 18) |
-| `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 5.52 / 1.29 ns, open | `scripts/clock_report.py` (record 18) |
-| each `rx_clkN` insertion / skew at ss, routed | 3.0 / 0.5 ns | 1.93 / 0.035 ns | `scripts/clock_report.py` (record 18) |
-| Gray pointer buses at ss and ff, source to first synchronizer / spread | 6.0 / 1.0 ns | 2.55 / 0.484 ns | `scripts/gray_report.py` (record 18) |
-| static IR drop per rail, fed at the met5 strap ends | 3% | 0.54% | sign-off `ir` (record 18) |
-| power on the workload, tt | | 199.6 mW | sign-off `power` (record 18) |
-| routing, DRC | clean | 0 router violations; 1 npc.2 marker, open | sign-off `routing`, `drc` (record 18) |
-| antennas, slew and capacitance, clock-pin slew | clean | 868 nets; 3,742 slew pins; 47 clock pins, open | sign-off `antenna`, `electrical`, `clocks` (record 18) |
+| mutants caught, all modules / control | 85% / 70% | 90% / 95% | sign-off `mutants` (record 20) |
+| line and branch coverage | 90% | 99.3% / 99.3% | sign-off `coverage` (record 20) |
+| gate-level bench, equivalence, RTL comparison, LVS | pass | pass | sign-off `gatesim`, `equiv`, `rtl`, `lvs` (record 20) |
+| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.02% / 50.24% | `scripts/check_floorplan.py` (record 20) |
+| setup WNS, `func`, ss | 0 ns | +0.155 ns | sign-off `slack` (record 20) |
+| hold WNS, `func`, ss / ff | 0 ns | +0.175 / +0.029 ns | sign-off `slack` (record 20) |
+| setup WNS, `shift`, ss | 0 ns | +19.327 ns | sign-off `slack` (record 20) |
+| hold / removal WNS, `shift`, ss | 0 ns | +0.175 / +0.110 ns | sign-off `slack` (record 20) |
+| hold / removal WNS, `shift`, ff | 0 ns | +0.011 / +0.118 ns | sign-off `slack` (record 20) |
+| `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 5.07 / 0.89 ns, open | `scripts/clock_report.py` (record 20) |
+| each `rx_clkN` insertion / skew at ss, routed | 3.0 / 0.5 ns | 1.93 / 0.033 ns | `scripts/clock_report.py` (record 20) |
+| Gray pointer buses at ss and ff, source to first synchronizer / spread | 6.0 / 1.0 ns | 2.55 / 0.496 ns | `scripts/gray_report.py` (record 20) |
+| static IR drop per rail, fed at the met5 strap ends | 3% | 0.54% | sign-off `ir` (record 20) |
+| power on the workload, tt | | 200.7 mW | sign-off `power` (record 20) |
+| routing, DRC | clean | 0 router violations, 0 DRC markers | sign-off `routing`, `drc` (record 20) |
+| antennas | clean | 24 nets, open | sign-off `antenna` (record 20) |
+| slew and capacitance | clean | 250 slew pins at ss (worst 1.67 ns), 1 capacitance pin, open | sign-off `electrical` (record 20) |
+| register clock-pin slew at tt | 150 ps | 185 ps at 1 of 8,684 pins, open | sign-off `clocks` (record 20) |
 
 Flat timing across a hierarchy does not apply, because `lohja_demod` is one flat level without
 partitions.
