@@ -314,7 +314,7 @@ exits with 1 where anything is over.
 Measured tree
 -------------
 
-The figures come from the routed layout of run 18 (``runs/18_first_signoff.rst``), measured by
+The figures come from the routed layout of run 20 (``runs/20_unheld_repair.rst``), measured by
 ``scripts/clock_report.py`` with the sign-off run's extracted parasitics. The SRAM delays rest on
 their typical view, so figures that include them are estimates.
 
@@ -328,50 +328,55 @@ their typical view, so figures that include them are estimates.
      - limits
    * - ``core_clk``
      - ss
-     - 3.82 to 5.52 ns
-     - 1.29 ns
+     - 3.78 to 5.07 ns
+     - 0.89 ns
      - 3.5 and 0.6 ns, both over
    * - ``core_clk``
      - tt
-     - 2.11 to 3.05 ns
-     - 0.71 ns
-     - skew over
+     - 2.10 to 2.80 ns
+     - 0.48 ns
+     - met
    * - ``core_clk``
      - ff
-     - 1.41 to 2.00 ns
-     - 0.43 ns
+     - 1.39 to 1.85 ns
+     - 0.31 ns
      - met
    * - ``rx_clk0`` to ``rx_clk2``
      - ss
      - 1.70 to 1.93 ns
-     - 0.035 ns
+     - 0.033 ns
      - 3.0 and 0.5 ns, met
    * - ``rx_clk0`` to ``rx_clk2``
      - ff
-     - 0.59 to 0.68 ns
+     - 0.60 to 0.68 ns
      - 0.012 ns
      - met
    * - ``ring_clk``
      - ss
      - 1.55 to 1.74 ns
-     - 0.03 ns
+     - 0.023 ns
      - none
    * - ``test_clk``, core sinks
      - ss
-     - 5.53 to 7.41 ns
-     - 1.29 ns
+     - 5.51 to 6.98 ns
+     - 0.89 ns
      - skew 0.6 ns, over
 
-On placement estimates the same tree had 0.50 ns of skew at ss (4.41 to 5.38 ns). The balancing runs
-on those estimates, and the routed wires of the add-compare-select's leaves came out later than the
-rest, so the skew at ss more than doubled after routing. The latest sink is
-``u_viterbi/u_acs/metric[121]`` and the earliest ``u_equalizer/u_store_high/read_address_q[3]``.
+In run 18 the same tree had 1.29 ns of skew at ss and 0.71 ns at tt after routing, against 0.50 ns
+at ss on placement estimates. The balancing runs on those estimates, and the routed wires of the
+add-compare-select's leaves came out later than the rest. The repair on the global route and the
+ECO rounds (runs 19 and 20) took the skew at ss to 0.89 ns. The latest sink is now
+``u_viterbi/u_survivor_low/write_data_q[8]`` and the earliest
+``u_deinterleaver/u_memory/read_data[5]``.
 
-The leaf split gave 56 leaf nets a buffer of their own for their far sinks and brought the register
-clock pins over 0.15 ns at tt from 43 to 18 on placement estimates. After routing 47 pins are over
-(worst 0.39 ns at ``u_deinterleaver/u_memory/read_data[0]``). At ss, 45 pins of the core
-tree are over the design's 0.75 ns slew limit (worst 1.07 ns at ``clkbuf_leaf_6_fft_clk_nw/A``), and
-none is at tt or ff.
+The leaf split of the clock tree stage brought the register clock pins over 0.15 ns at tt from 43 to
+18 on placement estimates, but after routing 47 were over, because the leaf nets beside the
+deinterleaver's and lane 2's SRAMs carry sinks on both sides of the macro and the routed wire goes
+round it. The ECO func round splits such leaves on the extracted wires (see the physical design
+guide), and one pin stays over (0.185 ns at ``u_deinterleaver/u_memory/read_data[3]``). At ss, 10 pins
+of the core tree are over the design's 0.75 ns slew limit (worst 0.78 ns at
+``clkbuf_leaf_29_fft_clk_nw/A``), and none is at tt or ff.
 
-Four items stay open: the core insertion at ss, the core skew at ss and tt, the clock-pin slew at
-tt, and the slew of 45 core tree pins at ss.
+Four items stay open: the core insertion at ss, the core skew at ss, the clock-pin slew at tt, and
+the slew of 10 core tree pins at ss.
+

@@ -81,10 +81,11 @@ First pass
      - An element-by-element budget of 2.9 ns at ss: a scripted trunk of paralleled ``clkbuf_16``, an
        H-tree to four taps, exactly one clock gate level on every sink at equal depth, and at most two
        leaf levels.
-     - trial clock tree (runs, record 13) and the tree of the routed layout (runs, record 18), each
-       with ``scripts/clock_report.py``: skew is met at every corner and insertion at tt and ff, but
-       insertion at ss stays over 3.5 ns, so this row stays open. The leaf trees under the gates of
-       about 1,950 sinks need four to five levels, against the budget's two
+     - trial clock tree (runs, record 13) and the tree of the routed layout (runs, records 18 and 20),
+       each with ``scripts/clock_report.py``: insertion and skew are met at tt and ff, but at ss the
+       routed tree of record 20 has 5.07 ns of insertion and 0.89 ns of skew, so this row stays open.
+       The leaf trees under the gates of about 1,950 sinks need four to five levels, against the
+       budget's two
    * - 8
      - Port 1's address pins sit on the right side and partly on the bottom, and the 512x32's clock on
        the left. With R0 only, the upper macro of a stack faced its read data away from its logic. No
@@ -94,7 +95,7 @@ First pass
        register beside its pin (the wrappers register them), and the address and mask pins are listed
        with the SDC's own limit.
      - placed timing of every SRAM path at ss (runs, record 08), the sign-off run's timing and
-       electrical checks on the routed layout with the listed pins (runs, record 18), and the floorplan
+       electrical checks on the routed layout with the listed pins (runs, records 18 and 20), and the floorplan
        check of orientation and channels
    * - 9
      - The 64-state add-compare-select with ripple adders was estimated at about 13.3 ns of the 13.333 ns
@@ -103,7 +104,7 @@ First pass
      - Branch metrics are precomputed and registered, synthesis maps for delay, and the decisions are
        registered before the survivor write.
      - placed timing of the add-compare-select at ss (runs, record 08) and setup at ss on the routed
-       layout (runs, record 18)
+       layout, -0.400 ns in record 18 and +0.155 ns in record 20 at the same endpoint
 
 Second pass
 -----------

@@ -401,6 +401,16 @@ them and 532 violations stayed after 64 iterations. Where the router finds a pin
 point (DRT-1231), the wires of that pin's net are removed too and the route runs again. Fill goes
 back in last.
 
+Each round also mends three things that the resizer leaves. An SRAM output over its view's 27.56 fF
+gets a ``buf_4`` beside the pin. In the func round, a leaf clock net with a register clock pin over
+0.22 ns at ss (about the sign-off limit of 150 ps at tt) gives its sinks over 150 um from the leaf
+buffer a ``clkbuf_16`` of their own at their centre, fed from the leaf buffer's input net, so that
+they keep the tree's depth. Such leaves carry sinks on both sides of an SRAM, where the placement
+estimate crosses the macro and the routed wire goes round it. In the shift round, delay cells
+(``dlygate4sd3_1``) go in after each tester input whose removal or hold slack stays under 0.02 ns
+after hold repair, since ``repair_timing`` mends no removal check. In run 20 the hold repair alone met
+them, and no delay cell went in.
+
 The resizer leaves alone every net that a mode holds constant by case analysis, and this left the
 scan enable and test mode trees without buffers in both modes. ``flow/repair.tcl`` therefore lifts
 the mode's case analysis on ``test_mode``, ``scan_en`` and ``scan_in`` while ``repair_design`` runs

@@ -143,7 +143,7 @@ measure are left empty.
      - func +0.248 / +0.040 ns, shift -0.033 / -0.003 ns (ss / ff); shift removal +0.535 / +0.253 ns
      - 149 (global route)
      - 1 (npc.2); 0 router violations
-     - 923,050 um2 cells, 48.91%
+     - 923,050 um2 cells, 48.91% of the whole core
    * - 20, repair of held nets, SRAM outputs and far clock sinks
      - ``make signoff`` to the end: SIGNOFF FAIL on stale pending rows and moved figures; timing met in
        both modes at every corner; antenna, clocks, electrical open
@@ -152,4 +152,4 @@ measure are left empty.
      - func +0.175 / +0.029 ns, shift +0.175 / +0.011 ns (ss / ff); shift removal +0.110 / +0.118 ns
      - 149 (global route)
      - 0; 0 router violations
-     - 928,194 um2 cells, 50.24%
+     - 928,194 um2 cells, 50.24% of the core less the keep-out
