@@ -104,7 +104,7 @@ First pass
      - Branch metrics are precomputed and registered, synthesis maps for delay, and the decisions are
        registered before the survivor write.
      - placed timing of the add-compare-select at ss (runs, record 08) and setup at ss on the routed
-       layout, -0.400 ns in record 18 and +0.155 ns in record 20 at the same endpoint
+       layout, -0.400 ns in record 18 and +0.155 ns in record 20, both in the add-compare-select
 
 Second pass
 -----------
