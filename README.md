@@ -18,7 +18,9 @@ fill, two ECO rounds and the GDS), then the whole sign-off run and the project's
 hold and removal are met in both modes at every corner, and DRC, LVS, routing, IR drop and the Gray
 pointer report pass. Open are 24 antenna nets, 250 slew pins and one capacitance pin, one register
 clock pin over the clock slew limit, the insertion delay and skew of `core_clk`, and the latency of
-the last byte of a frame.
+the last byte of a frame. The global route also keeps 149 tiles of overflow in the rows above the
+SRAM data edges, whose vertical capacity the global router takes as zero. The detailed route ends
+without violations there.
 
 The figures below come from run 20 (`runs/20_unheld_repair.rst`): the layout that the scripts of
 commit 2d32079 build from the RTL of commit b70caca, judged by the sign-off configuration of that
