@@ -62,11 +62,14 @@ Sign-off
     SIGNOFF FAIL lohja_demod (not signed off): 24 passed; failed: drc, slack, record; open: antenna,
     clocks, electrical; not applicable: frozen, rebuilt, levels, faults
 
-``drc`` and ``slack`` failed only on pending rows of earlier misses that no longer matched a miss
+``drc`` and ``slack`` failed only on four pending rows of earlier misses that no longer matched a miss
 (npc.2, setup in func, hold, removal in shift), and ``record`` on figures that had moved. The rows were
 removed, and ``signoff run signoff/lohja_demod.toml --record --only slack,size,placement`` on the same
-layout then passed those three checks and wrote ``runs/signoff.csv``. The whole run was not repeated
-after that, so its verdict with the new rows was not read.
+layout then passed those three checks and wrote ``runs/signoff.csv``. The whole run, repeated on the
+same layout with the configuration of commit 6820b14, then read::
+
+    SIGNOFF OPEN lohja_demod (not signed off): 27 passed; open: antenna, clocks, electrical; not
+    applicable: frozen, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1

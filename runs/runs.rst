@@ -145,8 +145,8 @@ measure are left empty.
      - 1 (npc.2); 0 router violations
      - 923,050 um2 cells, 48.91% of the whole core
    * - 20, repair of held nets, SRAM outputs and far clock sinks
-     - ``make signoff`` to the end: SIGNOFF FAIL on stale pending rows and moved figures; timing met in
-       both modes at every corner; antenna, clocks, electrical open
+     - ``make signoff`` to the end: SIGNOFF FAIL on stale pending rows and moved figures; with those
+       updated, SIGNOFF OPEN, 27 passed; antenna, clocks, electrical open
      - func +0.155 ns (ss); shift +19.327 ns (ss)
      - func 0 ns; shift 0 ns
      - func +0.175 / +0.029 ns, shift +0.175 / +0.011 ns (ss / ff); shift removal +0.110 / +0.118 ns

@@ -25,8 +25,11 @@ without violations there.
 The figures below come from run 20 (`runs/20_unheld_repair.rst`): the layout that the scripts of
 commit 2d32079 build from the RTL of commit b70caca, judged by the sign-off configuration of that
 commit. Each names the run that made it, and every miss stands in `signoff/pending` with its figure.
-That run read SIGNOFF FAIL, because three pending rows of earlier misses no longer matched a miss and
-the recorded figures had moved. The rows were then removed and the figures recorded.
+That run read SIGNOFF FAIL, because four pending rows of earlier misses no longer matched a miss and
+the recorded figures had moved. The rows were then removed and the figures recorded, and the whole
+sign-off run of commit 6820b14 on the same layout reads:
+
+    SIGNOFF OPEN lohja_demod (not signed off): 27 passed; open: antenna, clocks, electrical
 
 | target | limit | measured | run |
 |---|---|---|---|
