@@ -184,10 +184,16 @@ foreach port $ports {
 }
 
 # Buffer each clock port. The test clock's tree starts at a buf_16, since the builder
-# leaves alone a net that a clock buffer drives.
+# leaves alone a net that a clock buffer drives. core_clk has no port buffer and a mux2_8,
+# to save 0.25 ns of its insertion at ss, since its mux sits at the port and is its only load.
 foreach port [concat $ports test_clk] {
     set net [[$block findBTerm $port] getNet]
     lassign [port_point $port] x y
+    if {$port eq "core_clk"} {
+        [dict get $mux_of $port] swapMaster [$db findMaster sky130_fd_sc_hd__mux2_8]
+        set port_at($port) [list $x $y]
+        continue
+    }
     set cell [expr {$port eq "test_clk" ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__clkbuf_8"}]
     set buffered($port) [add_buffer ${port}_port $cell $x $y $net [loads_of $net]]
     set port_at($port) [list $x $y]
@@ -235,16 +241,26 @@ foreach gate [dict get $gates_of core_clk] {
 }
 set centre_x [expr {($x_low + $x_high) / 2.0}]
 set centre_y [expr {($y_low + $y_high) / 2.0}]
-set quarter_x [expr {($x_high - $x_low) / 4.0}]
-set quarter_y [expr {($y_high - $y_low) / 4.0}]
 note [format "core_clk sinks span %.0f %.0f to %.0f %.0f, centre %.0f %.0f" $x_low $y_low $x_high $y_high $centre_x $centre_y]
 
-proc quadrant_of {x y} {
-    return [expr {$y < $::centre_y ? "s" : "n"}][expr {$x < $::centre_x ? "w" : "e"}]
+# The core is cut into four columns and four rows of regions, named by column and row
+# from the south-west corner, and each quadrant holds four of them.
+set region_width [expr {($x_high - $x_low) / 4.0}]
+set region_height [expr {($y_high - $y_low) / 4.0}]
+
+proc region_of {x y} {
+    set column [expr {min(3, max(0, int(($x - $::x_low) / $::region_width)))}]
+    set row [expr {min(3, max(0, int(($y - $::y_low) / $::region_height)))}]
+    return r$column$row
 }
 
-# Split every core gate into one gate per quadrant that holds its sinks. Each copy keeps
-# the enable and test enable. The original serves its largest quadrant and keeps its name.
+proc quadrant_of_region {region} {
+    return [expr {[string index $region 2] < 2 ? "s" : "n"}][expr {[string index $region 1] < 2 ? "w" : "e"}]
+}
+
+# Split every core gate into one gate per region that holds its sinks, so that each leaf
+# tree spans one region and needs two levels. Each copy keeps the enable and test enable.
+# The original serves its largest region and keeps its name.
 # Macro clock pins come off the gates here and go onto the leaf trees later, since the
 # tree builder would otherwise give them a tree of their own.
 set gate_count 0
@@ -253,50 +269,77 @@ set leaf_roots {}
 foreach gate [dict get $gates_of core_clk] {
     set gated [[$gate findITerm GCLK] getNet]
     set sinks {}
+    set macro_loads {}
     foreach load [loads_of $gated] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+            lappend macro_loads $load
+            continue
+        }
         lassign [pin_point $load] x y
-        dict lappend sinks [quadrant_of $x $y] $load
+        dict lappend sinks [region_of $x $y] $load
+    }
+
+    # Give a macro clock pin the region of the gate's nearest flop, so that no region's
+    # gate drives macro pins alone and every pin has a leaf tree to join.
+    foreach load $macro_loads {
+        lassign [pin_point $load] x y
+        set best ""
+        set best_distance 1e9
+        dict for {region members} $sinks {
+            foreach member $members {
+                lassign [pin_point $member] member_x member_y
+                set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
+                if {$distance < $best_distance} {
+                    set best $region
+                    set best_distance $distance
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "cts: [$gate getName] drives macro clock pins and no flop"
+        }
+        dict lappend sinks $best $load
     }
     set ranked [lsort -integer -decreasing -stride 2 -index 1 \
-        [concat {*}[lmap quadrant [dict keys $sinks] {list $quadrant [llength [dict get $sinks $quadrant]]}]]]
-    foreach {quadrant count} $ranked {
-        if {$quadrant eq [lindex $ranked 0]} {
+        [concat {*}[lmap region [dict keys $sinks] {list $region [llength [dict get $sinks $region]]}]]]
+    foreach {region count} $ranked {
+        if {$region eq [lindex $ranked 0]} {
             set copy $gate
             set net $gated
         } else {
-            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$quadrant"]
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$region"]
             foreach pin {GATE SCE} {
                 [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }
-            set net [odb::dbNet_create $block "[$gated getName]_$quadrant"]
+            set net [odb::dbNet_create $block "[$gated getName]_$region"]
             $net setSigType CLOCK
             [$copy findITerm GCLK] connect $net
             [$copy findITerm CLK] connect [[$gate findITerm CLK] getNet]
-            foreach load [dict get $sinks $quadrant] {
+            foreach load [dict get $sinks $region] {
                 $load disconnect
                 $load connect $net
             }
         }
-        foreach load [dict get $sinks $quadrant] {
+        foreach load [dict get $sinks $region] {
             if {[[[$load getInst] getMaster] isBlock]} {
                 lappend macro_pins [list $load $net]
                 $load disconnect
             }
         }
-        dict lappend gates_in $quadrant $copy
+        dict lappend gates_in $region $copy
         lappend leaf_roots $net
         incr gate_count
     }
 }
-note "core_clk: $gate_count gates after splitting by quadrant, [llength $macro_pins] macro clock pins held back"
+note "core_clk: $gate_count gates after splitting by region, [llength $macro_pins] macro clock pins held back"
 
-# Run the trunk from the mux along the pin's edge and then to the centre, and drive each
-# branch of the H-tree from its own clkbuf_16 at the centre. At ss a clkbuf_16 costs
-# about 0.2 ns plus 1 ns per pF and a clkinv_16 about 0.13 ns plus 0.66 ns per pF, so the
-# trunk is an even number of clkinv_16 at most 1.25 mm apart, which keeps its slew near
-# 0.3 ns at ss.
+# Run the trunk from the mux along the pin's edge and then to the centre, and build the
+# H-tree from there. At ss a clkbuf_16 costs about 0.2 ns plus 1 ns per pF and a clkinv_16
+# about 0.13 ns plus 0.66 ns per pF, so the trunk is an even number of clkinv_16 at most
+# 1.25 mm apart, which keeps its slew near 0.3 ns at ss, and the H-tree's two levels are
+# clkinv_16 as well. With clkbuf_16 there the latest sink came 0.22 ns later.
 set tree_inverter sky130_fd_sc_hd__clkinv_16
-set branch_cell sky130_fd_sc_hd__clkbuf_16
+set branch_cell sky130_fd_sc_hd__clkinv_16
 lassign [[dict get $mux_of core_clk] getLocation] mux_x mux_y
 set mux_x [um $mux_x]
 set mux_y [um $mux_y]
@@ -305,21 +348,39 @@ set trunk_nets [add_run core_trunk $tree_inverter 1250.0 $mux_x $mux_y $centre_x
 set net [lindex $trunk_nets end]
 note [format "core_clk trunk from %.0f %.0f to the centre, %d stages" $mux_x $mux_y [llength $trunk_nets]]
 
-# Every gate sits at the tap of its quadrant.
+# The centre drives one inverter at each quadrant's tap, which drives one inverter for each
+# region of the quadrant, beside it. Every gate sits at the tap of its region.
 foreach quadrant {sw nw se ne} {
-    set tap_x [expr {$centre_x + ([string index $quadrant 1] eq "w" ? -1 : 1) * $quarter_x}]
-    set tap_y [expr {$centre_y + ([string index $quadrant 0] eq "s" ? -1 : 1) * $quarter_y}]
+    set tap_x [expr {$centre_x + ([string index $quadrant 1] eq "w" ? -1 : 1) * $region_width}]
+    set tap_y [expr {$centre_y + ([string index $quadrant 0] eq "s" ? -1 : 1) * $region_height}]
     lassign [free_point $tap_x $tap_y] tap_x tap_y
-    set tap_loads [lmap gate [dict get $gates_in $quadrant] {$gate findITerm CLK}]
-    lappend trunk_nets [add_buffer core_branch_$quadrant $branch_cell $centre_x $centre_y $net $tap_loads]
-    set column 0
-    foreach gate [dict get $gates_in $quadrant] {
-        set gate_x [expr {$tap_x + 24.0 * ($column / 4)}]
-        set gate_y [expr {$tap_y + 2.72 * ($column % 4 - 1.5)}]
-        move_cell $gate $gate_x $gate_y
-        incr column
+    set regions {}
+    foreach region [lsort [dict keys $gates_in]] {
+        if {[quadrant_of_region $region] eq $quadrant} {
+            lappend regions $region
+        }
     }
-    note [format "core_clk tap %s at %.0f %.0f, %d gates" $quadrant $tap_x $tap_y $column]
+    if {[llength $regions] == 0} {
+        continue
+    }
+    set quadrant_net [add_buffer core_branch_$quadrant $branch_cell $centre_x $centre_y $net {}]
+    lappend trunk_nets $quadrant_net
+    foreach region $regions {
+        set column [string index $region 1]
+        set row [string index $region 2]
+        set region_x [expr {$x_low + ($column + 0.5) * $region_width}]
+        set region_y [expr {$y_low + ($row + 0.5) * $region_height}]
+        lassign [free_point $region_x $region_y] region_x region_y
+        set region_loads [lmap gate [dict get $gates_in $region] {$gate findITerm CLK}]
+        lappend trunk_nets [add_buffer core_branch_$region $branch_cell $tap_x $tap_y $quadrant_net $region_loads]
+        set slot 0
+        foreach gate [dict get $gates_in $region] {
+            move_cell $gate [expr {$region_x + 24.0 * ($slot / 4)}] [expr {$region_y + 2.72 * ($slot % 4 - 1.5)}]
+            incr slot
+        }
+        note [format "core_clk region %s at %.0f %.0f from the %s tap at %.0f %.0f, %d gates" \
+            $region $region_x $region_y $quadrant $tap_x $tap_y $slot]
+    }
 }
 
 # Route the trunk and H-tree at double width and spacing.
@@ -408,7 +469,13 @@ foreach item $macro_pins {
             set best_distance $distance
         }
     }
-    set parent [[[[driver_of $best] getInst] findITerm A] getNet]
+    set parent [[[driver_of $best] getInst] findITerm A]
+    if {$parent eq "NULL"} {
+        # A gate with few sinks drives them without a tree.
+        set parent $best
+    } else {
+        set parent [$parent getNet]
+    }
     set name "[[$pin getInst] getName]_[[$pin getMTerm] getName]"
     $pin connect [add_buffer $name sky130_fd_sc_hd__clkbuf_16 $x $y $parent {}]
     note [format "macro pin %s/%s on its own leaf buffer beside %s, %.0f um away" [[$pin getInst] getName] \
