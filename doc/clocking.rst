@@ -137,19 +137,24 @@ Clock tree
 Core clock
 ~~~~~~~~~~
 
-``core_clk`` enters on the south edge beside the keep-out. Its port buffer (``clkbuf_8``) and mux sit
-at the pin. The trunk runs from the mux along the south edge and then north to the centre of the
-sinks' box, with an even number of ``clkinv_16`` at most 1.25 mm apart (two for the trial's 2.3 mm).
-Four ``clkbuf_16`` at the centre drive one branch of the H-tree each, to one tap in the middle of
-each quadrant of the sinks' box. A tap that would fall on a macro or its halo moves to the nearest
-free place. The trunk and the H-tree have a non-default rule of double width and spacing on met3 and
-met4. No stage has paralleled buffers, because OpenSTA credits their drive at the driver pins but
-not in the slew that it passes to the next stage (run 13).
+``core_clk`` enters on the south edge beside the keep-out. Its mux (``mux2_8``) sits at the pin and
+is the port's only load, so the port has no buffer. The trunk runs from the mux along the south edge
+and then north to the centre of the sinks' box, with an even number of ``clkinv_16`` at most 1.25 mm
+apart (two for the 2.3 mm here). The sinks' box is cut into four columns and four rows of regions.
+Four ``clkinv_16`` at the centre drive one branch each to the tap in the middle of a quadrant, and
+at each tap one ``clkinv_16`` for each region of that quadrant drives the wire to the region's
+centre. Every path from the pin to a gate therefore passes four inverters. A tap or region centre
+that would fall on a macro or its halo moves to the nearest free place. The trunk and the H-tree have
+a non-default rule of double width and spacing on met3 and met4. No stage has paralleled cells,
+because OpenSTA credits their drive at the driver pins but not in the slew that it passes to the next
+stage (run 13).
 
-Every gate of the RTL is split into one gate per quadrant that holds its sinks, each with the
-original enable and test enable. The original gate serves its largest quadrant and keeps its name,
-and the copies take the quadrant as a suffix (``u_fft_gate/u_cell_nw``). The trial has 21 gates. All
-gates sit at their tap, so every sink lies below exactly one gate at equal depth.
+Every gate of the RTL is split into one gate per region that holds its sinks, each with the original
+enable and test enable. The original gate serves its largest region and keeps its name, and the
+copies take the region as a suffix (``u_fft_gate/u_cell_r12`` for column 1, row 2, counted from the
+south-west). An SRAM clock pin goes with its gate's nearest flop, so that no copy drives macro pins
+alone. There are 44 gates. All gates sit at their region's centre, so every sink lies below exactly
+one gate at equal depth.
 
 The tree builder (``clock_tree_synthesis -clk_nets``) makes only the leaf tree below each gate. While
 it runs, the scripted cells and the gates are held in place, because the builder would otherwise
@@ -169,8 +174,7 @@ buffer moves to their centre instead.
 The builder balances each tree on its own, and its trees differ by up to three levels. The script
 therefore balances all core trees at ss: it delays a whole tree below its gate (``clkbuf_8``) while
 its latest sink is more than 0.35 ns early, and then the sinks of single leaf nets (``clkbuf_16``,
-placed among those sinks) while they are more than 0.45 ns early. The trial added about 600 such
-buffers.
+placed among those sinks) while they are more than 0.45 ns early. Run 22 added 181 such buffers.
 
 Lane, ring and test clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -215,38 +219,47 @@ kit's Liberty, with a 0.22 ns input slew:
      - 0.29 ns (0.23 pF)
      - 0.84 ns (1.06 pF)
 
-The path from ``core_clk`` to the latest flop passes the port buffer, the mux, two trunk inverters,
-a branch buffer, the gate and five leaf levels, with the 5% late derate of the SDC on top. The split
-of the latest arrival at ss, with the platform's wire estimate (the report's ss scale adds 0.24 ns):
+The path from ``core_clk`` to the latest flop passes the mux, two trunk inverters, two H-tree
+inverters, the gate and the leaf tree, with the 5% late derate of the SDC on top. The split of the
+latest arrival at ss, in run 21 (quadrant gates, on its sign-off parasitics) and run 22 (region
+gates, on placement estimates):
 
 .. list-table::
    :header-rows: 1
 
    * - element
      - budget at ss
-     - measured at ss
+     - run 21
+     - run 22
    * - port buffer and test clock mux
      - 0.5 ns
      - 0.67 ns
+     - 0.42 ns
    * - trunk to the centre, 2.3 mm
      - 0.7 ns
+     - 0.53 ns
      - 0.78 ns
    * - H-tree to the gate's pin
      - 0.5 ns
-     - 0.70 ns
+     - 0.53 ns
+     - 0.98 ns
    * - clock gate
      - 0.5 ns
      - 0.46 ns
+     - 0.38 ns
    * - leaf tree
      - 0.7 ns (two levels)
-     - 2.44 ns (five levels)
+     - 2.44 ns (four levels and a balancing buffer)
+     - 1.71 ns (four levels)
    * - total
      - 2.9 ns
-     - 5.05 ns
+     - 4.63 ns
+     - 4.27 ns
 
-The upstream part is within 0.4 ns of its budget. The leaf trees are not: the builder needs four to
-five levels for the largest gates (about 1,950 sinks in the FFT's and the equalizer's main quadrants),
-and two levels of ``clkbuf_16`` can't drive that many sinks at ss.
+The part up to the gate's output meets its 2.2 ns budget in run 21 (2.19 ns) and is 0.36 ns over it
+in run 22, which has one H-tree level more. The leaf trees are not: the builder needs four levels even for a region's
+gate, and at ss no ``clkbuf_16`` level costs less than about 0.35 ns. Larger sink clusters did not
+remove a level (run 22).
 
 Clock report
 ------------

@@ -414,7 +414,7 @@ around the kept wires instead, the diodes' nets shorted with their neighbours an
 stayed. Fill goes back in last.
 
 Each round also mends four things that the resizer leaves. Every tie input gets a ``conb_1`` of
-its own beside it, because the clock tree step copies a clock gate into each quadrant and the
+its own beside it, because the clock tree step copies a clock gate into each region and the
 copies kept the first gate's tie cell up to a millimetre away. The first input keeps the old cell,
 which moves beside it. An SRAM output over its view's 27.56 fF
 gets a ``buf_4`` beside the pin. In the func round, a leaf clock net with a register clock pin over

@@ -433,7 +433,7 @@ with insertion delay at most 3.5 ns and skew at most 0.6 ns at every corner. The
      - 0.5 ns
    * - trunk to the centre of the sinks, 2.2 mm, paralleled ``clkbuf_16`` about every 1.5 mm on wide met4 and met3
      - 0.7 ns
-   * - H-tree to one tap per quadrant, 1.3 mm
+   * - H-tree to one tap per quadrant, 1.3 mm, and on to the centre of each of sixteen regions
      - 0.5 ns
    * - one clock gate level below each tap
      - 0.5 ns
@@ -442,8 +442,9 @@ with insertion delay at most 3.5 ns and skew at most 0.6 ns at every corner. The
    * - total
      - 2.9 ns
 
-The trunk and H-tree are placed by script, and the tree builder makes only the leaf trees from the taps.
-Every sink lies below exactly one clock gate at equal depth. The macros' clock pins hang on the leaf
+The trunk and H-tree are placed by script, and the tree builder makes only the leaf trees below the
+gates. Each clock gate is copied into every region that holds its sinks and sits at that region's
+centre, so every sink lies below exactly one clock gate at equal depth. The macros' clock pins hang on the leaf
 trees of the flops around them. Each ``rx_clkN`` tree stays inside its fence, for insertion at most
 3.0 ns and skew at most 0.5 ns.
 

@@ -162,3 +162,12 @@ measure are left empty.
      - 149 (global route)
      - 0; 0 router violations
      - 916,695 um2 cells, 50.07% of the core less the keep-out
+   * - 22, clock gates by region and an inverter H-tree, on run 21's placement
+     - clock tree stage; ``core_clk`` insertion 4.476 ns and skew 0.475 ns at ss on placement
+       estimates, against 5.343 and 0.506 ns for run 21's tree
+     - func +0.96 ns (ss, placement estimate)
+     -
+     - func +0.05 ns (stage repair margin)
+     -
+     -
+     -
