@@ -492,7 +492,11 @@ set index 0
 foreach entry $diodes {
     [lindex $entry 1] rename ANTENNA_[incr index]
 }
-repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+# Repair in one iteration, as the router asks where the routing source is the detailed route
+# (GRT-0121). Its second iteration rerouted around the first one's jumpers, took the clock trunk's
+# rule off a branch and stopped with GRT-0183 (heap underflow) on an SRAM net. The further
+# iterations had put their diodes beside gates that already had them, and pruning took those off.
+repair_antennas -iterations 1 -ratio_margin 30 -allow_congestion
 prune_diodes
 
 # Route every signal net again in detail from its guide. Routed incrementally, the new cells'
