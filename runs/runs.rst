@@ -171,3 +171,12 @@ measure are left empty.
      -
      -
      -
+   * - 23, clean build of run 21's scripts with the two untried ECO changes
+     - ``make signoff`` from an empty build; stopped in the ECO func round with GRT-0183 in the
+       antenna repair's second iteration
+     - func +0.362 ns (ss, global route after repair)
+     -
+     - func +0.252 / +0.030 ns (ss / ff, global route after repair)
+     - 151 (global route)
+     -
+     -
