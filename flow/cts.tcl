@@ -445,6 +445,16 @@ proc direct_sinks {net} {
     return $sinks
 }
 
+# Nets by name, each once. Sorted as handles, whose text holds an address, the order of the
+# leaves, and with it the buffers' names and places, changed from one run to the next.
+proc unique_nets {nets} {
+    set by_name {}
+    foreach net $nets {
+        dict set by_name [$net getName] $net
+    }
+    return [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
+}
+
 proc leaf_nets {net} {
     set found {}
     foreach inst [tree_outputs $net] {
@@ -461,7 +471,7 @@ foreach item $macro_pins {
     lassign [pin_point $pin] x y
     set best ""
     set best_distance 1e9
-    foreach leaf [lsort -unique [leaf_nets $root]] {
+    foreach leaf [unique_nets [leaf_nets $root]] {
         lassign [pin_point [driver_of $leaf]] driver_x driver_y
         set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         if {$distance < $best_distance} {
@@ -581,7 +591,7 @@ proc delay_net {net cell level} {
 set sink_slew_limit 0.17
 set split 0
 foreach root $core_roots {
-    foreach leaf [lsort -unique [leaf_nets $root]] {
+    foreach leaf [unique_nets [leaf_nets $root]] {
         set slow {}
         foreach load [direct_sinks $leaf] {
             if {[get_property [sta_pin $load] slew_max] > $sink_slew_limit} {
@@ -615,7 +625,7 @@ foreach {level window cell rounds} {tree 0.35 sky130_fd_sc_hd__clkbuf_8 6 leaf 0
     for {set round 0} {$round < $rounds} {incr round} {
         set nets {}
         foreach root $core_roots {
-            lappend nets {*}[expr {$level eq "tree" ? [list $root] : [lsort -unique [leaf_nets $root]]}]
+            lappend nets {*}[expr {$level eq "tree" ? [list $root] : [unique_nets [leaf_nets $root]]}]
         }
         set arrivals [lmap net $nets {
             latest_arrival [expr {$level eq "tree" ? [sink_pins $net] : [lmap load [direct_sinks $net] {sta_pin $load}]}]

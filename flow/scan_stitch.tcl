@@ -288,9 +288,15 @@ dict for {index chain} $chains {
     lappend old_ties [connect_scan_output $index $previous]
 }
 
-# remove ties that no longer drive anything
+# Remove ties that no longer drive anything, in the order of their nets' names. Sorted as
+# handles, whose text holds an address, the order changed from one run to the next.
 set removed 0
-foreach net [lsort -unique $old_ties] {
+set tie_nets {}
+foreach net $old_ties {
+    dict set tie_nets [$net getName] $net
+}
+foreach name [lsort [dict keys $tie_nets]] {
+    set net [dict get $tie_nets $name]
     if {[$net getITermCount] == 1 && [llength [$net getBTerms]] == 0} {
         set tie [[lindex [$net getITerms] 0] getInst]
         set used 0
