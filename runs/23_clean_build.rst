@@ -54,8 +54,13 @@ the same, so the later stages differ slightly:
      - 161
      - 157
 
-The cause of the difference after stitching was not found. It is listed as a weakness: a rebuild of
-the same commit reproduces the figures closely but not exactly.
+The cause was found afterwards. Scan stitching removed its old tie nets in the order of their
+handles sorted as text, and the clock tree stage sorted its leaf nets the same way, while a handle's
+text holds a memory address that changes from run to run. Commit 3e3d186 visits those nets by name.
+Two stitching runs on run 23's globally placed database then wrote identical databases, and so did
+two clock tree runs on its placed database. Runs 24 and 25 were started before that commit, so a
+rebuild of their scripts reproduces their figures closely but not exactly. The later stages were not
+tested for repeatability.
 
 Next
 ----
