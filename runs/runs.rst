@@ -180,3 +180,12 @@ measure are left empty.
      - 151 (global route)
      -
      -
+   * - 24, region clock tree and one-iteration ECO antenna repair, to sign-off
+     - ``make signoff SIGNOFF_FLAGS=--record`` to the end: SIGNOFF FAIL, 26 passed; slack failed on
+       its stale pending row alone, antenna and electrical open
+     - func +0.712 ns (ss); shift +18.376 ns (ss)
+     - func 0 ns; shift 0 ns
+     - func +0.178 / +0.036 ns, shift +0.178 / +0.036 ns (ss / ff); shift removal +0.289 / +0.236 ns
+     - 135 (global route)
+     - 0; 0 router violations
+     - 911,873 um2 cells, 50.00% of the core less the keep-out
