@@ -204,9 +204,11 @@ The width that the columns leave is shared out as 30% for the lanes' strip on th
 each of the three channels between columns and 25% for the traceback and byte output on the east
 edge. The script stops if a channel between columns comes out under 60 um.
 
-Each macro's top edge lies 0.8 um above a multiple of 6.9 um from the die origin, where SRAM pins
-were seen to route. A macro that meets a core edge must be flush with it, because rows of less than
-14 um get no tap. Taps keep 5 um from every macro, and rows shorter than 30 um are removed.
+Each macro's top edge lies on a multiple of 6.9 um from the die origin, the global router's tile
+grid. With the edge 0.8 um above the grid, the row of tiles that held the macro's top 0.8 um and its
+pins got no vertical capacity and kept about 130 tiles of overflow (runs, record 26). A macro that
+meets a core edge must be flush with it, because rows of less than 14 um get no tap. Taps keep 5 um
+from every macro, and rows shorter than 30 um are removed.
 
 Pins
 ~~~~

@@ -145,7 +145,9 @@ if {$channel < $::env(MACRO_SPACING)} {
 
 # Stack each column evenly, lane buffers above the keep-out. From the bottom up the macros
 # alternate R0 and MX, so that each stacked pair turns its read edges (dout1) to their
-# shared channel. Each top edge lies 0.8 um above a multiple of 6.9 um.
+# shared channel. Each top edge lies on the global router's 6.9 um tile grid. With the edge
+# 0.8 um above it, the row of tiles that held the top 0.8 um of a macro and its pins got no
+# vertical capacity and kept 130 tiles of overflow (record 26).
 set x $west_strip
 foreach column $columns width $column_widths {
     set bottom [expr {$column eq $lane_buffers ? $keepout_y1 : $core_y0}]
@@ -155,7 +157,7 @@ foreach column $columns width $column_widths {
     set count [llength $column]
     foreach inst $column height $heights index [lsearch -all $column *] {
         set top [expr {$top - $gap}]
-        set snapped_top [expr {floor(($top - 0.8) / 6.9) * 6.9 + 0.8}]
+        set snapped_top [expr {floor($top / 6.9) * 6.9}]
         set macro_width [um [[$inst getMaster] getWidth]]
         set macro_x [snap [expr {$core_x0 + $x + ($width - $macro_width) / 2.0}] $site_width]
         set macro_y [expr {$snapped_top - $height}]

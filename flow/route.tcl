@@ -27,12 +27,11 @@ switch $::env(ROUTE_STEP) {
             set_global_routing_layer_adjustment $layer $adjustment
         }
 
-        # The SRAM pins on a macro's data edge reach 0.8 um into the tile above the edge, whose
-        # vertical capacity the global router takes as zero, so the nets into those pins always
-        # leave overflow there. Every extra iteration rips up and reroutes around it, and after
-        # 50 of them the reset tree and the equalizer ran 4 to 5 ns late on detours. The router
-        # therefore stops after GRT_CONGESTION_ITERATIONS and leaves the rest to the detailed
-        # router, which is not held to tile capacities. The overflow is counted and recorded.
+        # Overflow that the router can't remove makes every extra iteration rip up and reroute
+        # around it. With the SRAM pin rows overflowing, 50 iterations made the reset tree and the
+        # equalizer run 4 to 5 ns late on detours. The router therefore stops after
+        # GRT_CONGESTION_ITERATIONS and leaves the rest to the detailed router, which is not held
+        # to tile capacities. The overflow is counted and recorded.
         pin_access
         global_route -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
             -congestion_report_file $reports/congestion_route.rpt -verbose

@@ -189,3 +189,12 @@ measure are left empty.
      - 135 (global route)
      - 0; 0 router violations
      - 911,873 um2 cells, 50.00% of the core less the keep-out
+   * - 26, SRAM top edges on the router's tile grid, on run 24's clock tree database
+     - first global route only, macros moved in place: 25 tiles over capacity with the top edges on
+       the grid, against 135 at 0.8 um above it
+     -
+     -
+     -
+     - 25 (global route)
+     -
+     -

@@ -1,0 +1,51 @@
+Run 26: SRAM top edges on the global router's tile grid
+=======================================================
+
+Every global route since run 16 left about 130 to 150 tiles over capacity, and run 24's route
+(135 tiles) had all but a few of them in five rows of tiles::
+
+    violation type: Vertical congestion
+        srcs: net:u_fft/g_pair\[0\].g_memory.u_first/u_delay_line/net6508
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (1145.4000, 1649.1000) - (1152.3000, 1656.0000) on Layer -
+
+Each such row starts 0.8 um below the top edge of an SRAM (1649.9 um for the FFT's first delay
+line). The floorplan put every top edge 0.8 um above a multiple of the 6.9 um tile, so the row holds
+the macro's top 0.8 um and the pins along it, and the router gives those tiles no vertical capacity.
+
+Trial
+-----
+
+Run 24's clock tree database was loaded, every macro was moved by less than half a tile so that its
+top edge came to the stated offset above the tile grid, and the first global route of the routing
+stage was run with the stage's settings (layer adjustments, 15 congestion iterations) at four
+threads. The cells were not moved again, so a few of them overlap a macro's halo, and the moved
+macros no longer sit on their power grid. The count is of tiles in the congestion report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top edge above the tile grid
+     - tiles over capacity
+     - with no vertical capacity
+   * - 0.8 um (run 24's floorplan)
+     - 135
+     - 104
+   * - 0 um
+     - 25
+     - 4
+   * - 3.45 um
+     - 41
+     - 23
+
+With the edge on the grid, no row of tiles holds a strip of a macro, and the SRAM rows leave the
+report. The remaining 25 tiles lie in the logic, most with one track too many, where the routing
+stage's repair and iterations can work.
+
+Change
+------
+
+The floorplan script now puts every macro's top edge on the tile grid, in the commit of this record. The floorplan check of
+CI passed on the new floorplan (60 um channels, orientations, utilization 45.02%). No full run has
+used it yet, so the overflow after the routing stage and its effect on timing and the detailed route
+are not known.
