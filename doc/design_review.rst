@@ -81,12 +81,12 @@ First pass
      - An element-by-element budget of 2.9 ns at ss: a scripted trunk of paralleled ``clkbuf_16``, an
        H-tree to four taps, exactly one clock gate level on every sink at equal depth, and at most two
        leaf levels.
-     - trial clock tree (runs, record 13) and the tree of the routed layout (runs, records 18 and 20),
-       each with ``scripts/clock_report.py``: insertion and skew are met at tt and ff, but at ss the
-       routed tree of record 20 has 5.07 ns of insertion and 0.89 ns of skew (5.09 and 0.90 ns in
-       record 21), so this row stays open.
-       The leaf trees under the gates of about 1,950 sinks need four to five levels, against the
-       budget's two
+     - trial clock tree (runs, record 13) and the tree of the routed layout (runs, records 18, 20, 21
+       and 25), each with ``scripts/clock_report.py``: insertion and skew are met at tt and ff, but at
+       ss the routed tree of record 21 has 5.09 ns of insertion and 0.90 ns of skew. Gates split over
+       sixteen regions under an inverter H-tree (record 22) brought that to 4.05 and 0.69 ns in
+       record 25, so this row stays open. The leaf trees below the largest gates still need four
+       levels, against the budget's two
    * - 8
      - Port 1's address pins sit on the right side and partly on the bottom, and the 512x32's clock on
        the left. With R0 only, the upper macro of a stack faced its read data away from its logic. No
@@ -107,7 +107,8 @@ First pass
      - placed timing of the add-compare-select at ss (runs, record 08) and setup at ss on the routed
        layout, -0.400 ns in record 18 and +0.155 ns in record 20, both in the add-compare-select.
        Record 21 reads -0.937 ns at one decision flop, behind a ``clkbuf_1`` that the ECO's repair put
-       on its net, not in the recursion itself
+       on its net, not in the recursion itself. With that buffer size barred, record 25 meets setup at
+       ss by 0.685 ns, on a path in the equalizer
 
 Second pass
 -----------

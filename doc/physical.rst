@@ -402,7 +402,9 @@ below runs. Otherwise fillers are removed, ``repair_design`` mends slew and capa
 ``repair_timing`` mends hold and then setup, and the new and resized cells are legalized with every
 other cell locked. Where that leaves a new cell without a site, every cell is freed and legalized
 again. The changed nets are routed again globally, with the pin rows' overflow accepted and the same
-iteration count, and diodes go on the guides that break the antenna rule. Every signal wire is then
+iteration count, and diodes go on the guides that break the antenna rule, in one iteration of the
+repair, as the router asks where the routing source is the detailed route. A second iteration had
+stopped a round with GRT-0183 (runs, record 23). Every signal wire is then
 removed and the whole design is routed again in detail from its guides, which takes about a quarter
 of an hour. Routed incrementally instead, the new cells' pins shorted with the unchanged wires above
 them and 532 violations stayed after 64 iterations. Where the router finds a pin without an access
@@ -410,10 +412,10 @@ point (DRT-1231), the wires of that pin's net are removed too and the route runs
 
 The shift round is the last to route, and it then mends the antenna violations that the detailed
 route leaves. Each gate that the check names gets diodes beside it, enough for the side-area rule
-on its layer with a fifth to spare, every other cell stays locked while they are legalized, and the
-whole design is routed again from its guides. This runs in up to two rounds. Routed incrementally
-around the kept wires instead, the diodes' nets shorted with their neighbours and 215 violations
-stayed. Fill goes back in last.
+on its layer with a fifth to spare and at most eight, every other cell stays locked while they are
+legalized, and the whole design is routed again from its guides. This runs in up to two rounds.
+Routed incrementally around the kept wires instead, the diodes' nets shorted with their neighbours
+and 215 violations stayed. Fill goes back in last.
 
 Each round also mends four things that the resizer leaves. Every tie input gets a ``conb_1`` of
 its own beside it, because the clock tree step copies a clock gate into each region and the

@@ -198,3 +198,12 @@ measure are left empty.
      - 25 (global route)
      -
      -
+   * - 25, one ``make signoff`` from a clean checkout of 64f2c62
+     - ``make signoff SIGNOFF_FLAGS=--record`` to the end in 164 min: SIGNOFF FAIL, 26 passed; slack
+       failed on its stale pending row alone, antenna and electrical open
+     - func +0.685 ns (ss); shift +18.415 ns (ss)
+     - func 0 ns; shift 0 ns
+     - func +0.180 / +0.048 ns, shift +0.180 / +0.048 ns (ss / ff); shift removal +0.277 / +0.231 ns
+     - 135 (global route)
+     - 0; 0 router violations
+     - 911,823 um2 cells, 50.00% of the core less the keep-out

@@ -1,16 +1,16 @@
 name,figure,value
 lohja_demod,bench_last_byte_cycles,2684
 lohja_demod,bench_symbol_cycles,1079.96
-lohja_demod,cell_area_um2,916695
+lohja_demod,cell_area_um2,911823
 lohja_demod,core_area_um2,6.89173e+06
 lohja_demod,die_area_um2,6.95089e+06
-lohja_demod,excepted_endpoints,332
+lohja_demod,excepted_endpoints,330
 lohja_demod,exceptions,14
-lohja_demod,hold_slack_ns,0.001623
+lohja_demod,hold_slack_ns,0.048445
 lohja_demod,max_delays_ns,19.333
 lohja_demod,period_ns,13.333
-lohja_demod,power_mw,200.466
-lohja_demod,setup_slack_ns,-0.936543
+lohja_demod,power_mw,196.554
+lohja_demod,setup_slack_ns,0.684812
 lohja_demod,synth_cells,89577
-lohja_demod,timed_endpoints,43732
-lohja_demod,wire_length_um,5.08085e+06
+lohja_demod,timed_endpoints,43775
+lohja_demod,wire_length_um,5.09233e+06

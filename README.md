@@ -8,54 +8,54 @@ soft bits across the lanes and decodes them with a 64-state Viterbi decoder. Byt
 valid/ready link at the 75 MHz core clock. The block is one flat level, `lohja_demod`, in sky130hd
 with ten SRAM macros.
 
-![Routed layout](runs/21_final.png)
+![Routed layout](runs/25_final.png)
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen, and `make signoff` runs the flow from the RTL to
 GDS with its own scripts (synthesis, scan, floorplan, power grid, placement, clock tree, routing,
-fill, two ECO rounds and the GDS), then the whole sign-off run and the project's own checks. Hold
-and removal are met in both modes at every corner, setup in `shift` and at tt and ff in `func`, and
-DRC, LVS, routing, clock-pin slew, IR drop and the Gray pointer report pass. Open are setup at ss in
-`func` at one endpoint, 47 antenna nets, 79 slew pins and 2 capacitance pins, the insertion delay
-and skew of `core_clk`, and the latency of the last byte of a frame. The global route also keeps 149
-tiles of overflow in the rows above the SRAM data edges, whose vertical capacity the global router
-takes as zero. The detailed route ends without violations there.
+fill, two ECO rounds and the GDS), then the whole sign-off run and the project's own checks. Setup,
+hold, recovery and removal are met in both modes at every corner, and DRC, LVS, routing, clock-pin
+slew, IR drop, scan shift and the Gray pointer report pass. Open are 24 antenna nets, 95 slew pins
+and 1 capacitance pin, the insertion delay and skew of `core_clk` at ss, and the latency of the last
+byte of a frame.
 
-The figures below come from run 21 (`runs/21_diodes_and_ties.rst`): the layout that the flow scripts
-of commit 3e74a6c build from the RTL of commit b70caca, judged by the sign-off configuration of that
-commit with `signoff/pending` as it stands here. Each names the run that made it, and every miss
-stands in `signoff/pending` with its figure. The one setup miss comes from a `clkbuf_1` that the ECO
-shift round's repair put on a long net, and the antenna count rose from run 20's 24 with the stacked
-diodes pruned and the ECO's antenna rounds held to two diodes a gate. The scripts here carry the fixes for both (commits
-609940d and 7c1f105), which no run has taken to sign-off yet. The whole
-sign-off run of run 21, which also renewed `runs/signoff.csv`, reads:
+The figures below come from run 25 (`runs/25_clean_signoff.rst`): one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 64f2c62, which also renewed
+`runs/signoff.csv`. Its whole sign-off run read
 
-    SIGNOFF OPEN lohja_demod (not signed off): 26 passed; open: antenna, slack, electrical
+    SIGNOFF FAIL lohja_demod (not signed off): 26 passed; failed: slack; open: antenna, electrical
+
+because the pending row of run 21's setup miss no longer failed. `signoff/pending` here has that row
+removed and the other rows renewed from run 25. The scripts here carry two later changes that no run
+has taken to sign-off yet: scan stitching and the clock tree visit nets by name, so that a rebuild
+repeats exactly (record 23), and the SRAMs' top edges lie on the global router's tile grid, which
+cut the first global route's overflow from 135 tiles to 25 in a trial (record 26).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, core cycles per decoded symbol, remote clock 150 ppm fast | at most 1,080 | 1,079.96 | sign-off `bench`, run `workload` (record 21) |
-| 40-symbol hand-off run, skews up to 128 samples, remote 150 ppm fast | no bit error | 2,880 of 2,880 bytes | bench run `handoff` |
-| last byte after the last sample of a frame | 2,160 cycles | 2,684 cycles, open | bench run `handoff` |
-| mutants caught, all modules / control | 85% / 70% | 90% / 95% | sign-off `mutants` (record 21) |
-| line and branch coverage | 90% | 99.3% / 99.3% | sign-off `coverage` (record 21) |
-| gate-level bench, equivalence, RTL comparison, LVS | pass | pass | sign-off `gatesim`, `equiv`, `rtl`, `lvs` (record 21) |
-| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.02% / 50.07% | `scripts/check_floorplan.py` (record 21) |
-| setup WNS / TNS, `func`, ss | 0 ns | -0.937 / -0.937 ns, 1 endpoint, open | sign-off `slack` (record 21) |
-| hold WNS, `func`, ss / ff | 0 ns | +0.206 / +0.032 ns | sign-off `slack` (record 21) |
-| setup WNS, `shift`, ss | 0 ns | +19.255 ns | sign-off `slack` (record 21) |
-| hold / removal WNS, `shift`, ss | 0 ns | +0.164 / +0.164 ns | sign-off `slack` (record 21) |
-| hold / removal WNS, `shift`, ff | 0 ns | +0.002 / +0.133 ns | sign-off `slack` (record 21) |
-| `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 5.09 / 0.90 ns, open | `scripts/clock_report.py` (record 21) |
-| each `rx_clkN` insertion / skew at ss, routed | 3.0 / 0.5 ns | 1.93 / 0.035 ns | `scripts/clock_report.py` (record 21) |
-| Gray pointer buses at ss and ff, source to first synchronizer / spread | 6.0 / 1.0 ns | 2.55 / 0.500 ns | `scripts/gray_report.py` (record 21) |
-| static IR drop per rail, fed at the met5 strap ends | 3% | 0.54% | sign-off `ir` (record 21) |
-| power on the workload, tt | | 200.5 mW | sign-off `power` (record 21) |
-| routing, DRC | clean | 0 router violations, 0 DRC markers | sign-off `routing`, `drc` (record 21) |
-| antennas | clean | 47 nets, open | sign-off `antenna` (record 21) |
-| slew and capacitance | clean | 79 slew pins at ss (worst 3.08 ns), 2 capacitance pins, open | sign-off `electrical` (record 21) |
-| register clock-pin slew at tt | 150 ps | 115 ps | sign-off `clocks` (record 21) |
+| throughput, core cycles per decoded symbol, remote clock 150 ppm fast | at most 1,080 | 1,079.96 | sign-off `bench`, run `workload` (record 25) |
+| 40-symbol hand-off run, skews up to 128 samples, remote 150 ppm fast | no bit error | 2,880 of 2,880 bytes | sign-off `bench`, run `handoff` (record 25) |
+| last byte after the last sample of a frame | 2,160 cycles | 2,684 cycles, open | sign-off `bench`, run `handoff` (record 25) |
+| mutants caught, all modules / control | 85% / 70% | 90% / 95% | sign-off `mutants` (record 25) |
+| line and branch coverage | 90% | 99.28% / 99.27% | sign-off `coverage` (record 25) |
+| gate-level bench, equivalence, RTL comparison, LVS | pass | pass | sign-off `gatesim`, `equiv`, `rtl`, `lvs` (record 25) |
+| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.02% / 50.00% | `scripts/check_floorplan.py` (record 25) |
+| setup WNS / TNS, `func`, ss | 0 ns | +0.685 / 0 ns | sign-off `slack` (record 25) |
+| hold WNS, `func`, ss / ff | 0 ns | +0.180 / +0.048 ns | sign-off `slack` (record 25) |
+| setup WNS / TNS, `shift`, ss | 0 ns | +18.415 / 0 ns | sign-off `slack` (record 25) |
+| hold / removal WNS, `shift`, ss | 0 ns | +0.180 / +0.277 ns | sign-off `slack` (record 25) |
+| hold / removal WNS, `shift`, ff | 0 ns | +0.048 / +0.231 ns | sign-off `slack` (record 25) |
+| `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 4.053 / 0.694 ns, open | `scripts/clock_report.py` (record 25) |
+| each `rx_clkN` insertion / skew at ss, routed | 3.0 / 0.5 ns | 1.933 / 0.039 ns | `scripts/clock_report.py` (record 25) |
+| Gray pointer buses at ss and ff, source to first synchronizer / spread | 6.0 / 1.0 ns | 2.543 / 0.479 ns | `scripts/gray_report.py` (record 25) |
+| static IR drop per rail, fed at the met5 strap ends | 3% | 0.54% | sign-off `ir` (record 25) |
+| power on the workload, tt | | 196.6 mW | sign-off `power` (record 25) |
+| routing, DRC | clean | 0 router violations, 0 DRC markers | sign-off `routing`, `drc` (record 25) |
+| global route before the detailed route | no overflow | 135 tiles over capacity, open | routing stage (record 25) |
+| antennas | clean | 24 nets, open | sign-off `antenna` (record 25) |
+| slew and capacitance | clean | 95 slew pins at ss (worst 1.807 ns), 1 capacitance pin, open | sign-off `electrical` (record 25) |
+| register clock-pin slew at tt | 150 ps | 129 ps | sign-off `clocks` (record 25) |
 
 Flat timing across a hierarchy does not apply, because `lohja_demod` is one flat level without
 partitions.
