@@ -17,7 +17,11 @@ Verdict::
 As in run 24, ``slack`` failed only on its pending row for the setup miss of run 21, which no longer
 fails (``nothing fails under the pending row ... remove the row``). Every setup, hold, recovery and
 removal check passed in both modes at every corner. The row was removed after the run, and the
-pending rows for antennas, slew and the clock tree were renewed from this run's figures.
+pending rows for antennas, slew and the clock tree were renewed from this run's figures. With them,
+``signoff run --only slack,antenna,electrical`` on this build, in an output folder of its own, read::
+
+    PASS  slack        48 of 48 items passed, 278 s
+    SIGNOFF PARTIAL lohja_demod (not signed off): 1 passed; open: antenna, electrical; not run: lock, ...
 
 .. list-table::
    :header-rows: 1
