@@ -31,12 +31,18 @@ switch $::env(ROUTE_STEP) {
         # around it. With the SRAM pin rows overflowing, 50 iterations made the reset tree and the
         # equalizer run 4 to 5 ns late on detours. The router therefore stops after
         # GRT_CONGESTION_ITERATIONS and leaves the rest to the detailed router, which is not held
-        # to tile capacities. The overflow is counted and recorded.
+        # to tile capacities. The tiles over capacity are counted in the router's report, which it
+        # writes only where overflow remains, so an old report is removed first and a missing one
+        # means none.
         pin_access
+        file delete $reports/congestion_route.rpt
         global_route -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
             -congestion_report_file $reports/congestion_route.rpt -verbose
-        set overflow [llength [regexp -all -inline {violation type} [read [set channel [open $reports/congestion_route.rpt]]]]]
-        close $channel
+        set overflow 0
+        if {[file exists $reports/congestion_route.rpt]} {
+            set overflow [llength [regexp -all -inline {violation type} [read [set channel [open $reports/congestion_route.rpt]]]]]
+            close $channel
+        }
         figure "global route: $overflow tiles over capacity"
         estimate_parasitics -global_routing
         report_slack "global route"
