@@ -45,7 +45,43 @@ stage's repair and iterations can work.
 Change
 ------
 
-The floorplan script now puts every macro's top edge on the tile grid, in the commit of this record. The floorplan check of
-CI passed on the new floorplan (60 um channels, orientations, utilization 45.02%). No full run has
-used it yet, so the overflow after the routing stage and its effect on timing and the detailed route
-are not known.
+The floorplan script now puts every macro's top edge on the tile grid. The floorplan check of CI
+passed on the new floorplan (60 um channels, orientations, utilization 45.02%).
+
+Rebuild to the global route
+---------------------------
+
+A fresh clone of commit 2505913, which also carries the stitching and clock tree fixes of commit
+3e3d186, ran ``make route_global`` from an empty build folder. The global route left no overflow::
+
+    Total          2676893        727169           27.16%             0 /  0 /  0
+
+The routing stage then stopped, because the router writes its congestion report only where
+overflow remains and the stage read the report without checking for it. Commit 2ffab75 counts a
+missing report as no overflow, after removing any old one before the route, and the stage ran again
+from the kept clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 25
+     - rebuild
+   * - global route, tiles over capacity
+     - 135
+     - 0
+   * - setup / hold WNS at ss on the global route
+     - -0.429 / +0.041 ns
+     - -0.368 / +0.309 ns
+   * - after the stage's repair, setup / hold WNS at ss, hold at ff
+     - +0.187 / +0.275 / +0.053 ns
+     - +0.312 / +0.314 / +0.047 ns
+   * - slew / capacitance violations left on the global route
+     - 73 / 20
+     - 99 / 0
+   * - latest core sink at the clock tree stage, balancing buffers
+     - 4.273 ns, 181
+     - 4.348 ns, 247
+
+The rebuild stopped after the global-route stage, so the detailed route, the ECO rounds and sign-off
+on the new floorplan are not known.

@@ -190,12 +190,13 @@ measure are left empty.
      - 0; 0 router violations
      - 911,873 um2 cells, 50.00% of the core less the keep-out
    * - 26, SRAM top edges on the router's tile grid, on run 24's clock tree database
-     - first global route only, macros moved in place: 25 tiles over capacity with the top edges on
-       the grid, against 135 at 0.8 um above it
+     - first global route with macros moved in place: 25 tiles over capacity with the top edges on
+       the grid, against 135 at 0.8 um above it; a rebuild of commit 2ffab75 to the global-route
+       stage: no overflow
+     - func +0.312 ns (ss, global route after repair)
      -
-     -
-     -
-     - 25 (global route)
+     - func +0.314 / +0.047 ns (ss / ff, global route after repair)
+     - 0 (global route)
      -
      -
    * - 25, one ``make signoff`` from a clean checkout of 64f2c62

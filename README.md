@@ -30,7 +30,7 @@ because the pending row of run 21's setup miss no longer failed. `signoff/pendin
 removed and the other rows renewed from run 25. The scripts here carry two later changes that no run
 has taken to sign-off yet: scan stitching and the clock tree visit nets by name, so that a rebuild
 repeats exactly (record 23), and the SRAMs' top edges lie on the global router's tile grid, which
-cut the first global route's overflow from 135 tiles to 25 in a trial (record 26).
+left the global route of a rebuild with no overflow, against 135 tiles in run 25 (record 26).
 
 | target | limit | measured | run |
 |---|---|---|---|
