@@ -28,8 +28,8 @@ SIGNOFF_FLAGS=--record` from a clean checkout of commit 64f2c62, which also rene
 
 because the pending row of run 21's setup miss no longer failed. `signoff/pending` here has that row
 removed and the other rows renewed from run 25. The scripts here carry two later changes that no run
-has taken to sign-off yet: scan stitching and the clock tree visit nets by name, so that a rebuild
-repeats exactly (record 23), and the SRAMs' top edges lie on the global router's tile grid, which
+has taken to sign-off yet: scan stitching and the clock tree visit nets by name, so that two runs of
+either stage on one database write the same database (record 23), and the SRAMs' top edges lie on the global router's tile grid, which
 left the global route of a rebuild with no overflow, against 135 tiles in run 25 (record 26).
 
 | target | limit | measured | run |
