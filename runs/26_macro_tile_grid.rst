@@ -37,10 +37,15 @@ macros no longer sit on their power grid. The count is of tiles in the congestio
    * - 3.45 um
      - 41
      - 23
+   * - 6.0 um
+     - 6
+     - 4
 
-With the edge on the grid, no row of tiles holds a strip of a macro, and the SRAM rows leave the
-report. The remaining 25 tiles lie in the logic, most with one track too many, where the routing
-stage's repair and iterations can work.
+With the edge on the grid, or 0.9 um below a grid line, no row of tiles holds a thin strip of a
+macro with its pins, and the SRAM rows leave the report. The other tiles lie in the logic, most with
+one track too many, and the difference between 25 and 6 of them was not traced: the moved macros sit
+over cells that the trial did not move. The edge on the grid was taken, since it needs no margin
+below a grid line, and the rebuild below confirmed it.
 
 Change
 ------
