@@ -86,3 +86,9 @@ output_ns = [0.0, 40.0]
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 1080.0
+
+# outline fixed at RTL freeze: 45% utilization of the core less the keep-out at 1.6:1,
+# die 3,331.78 x 2,086.24 um
+[[goal]]
+figure = "die_area_um2"
+max = 6951000.0
