@@ -45,6 +45,10 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 # floorplan
 export CORE_UTILIZATION = 45
 export CORE_ASPECT_RATIO = 1.6
+# The outline was fixed at RTL freeze from the sizing at CORE_UTILIZATION and CORE_ASPECT_RATIO,
+# and later RTL changes keep it.
+export CORE_SITES = 7219
+export CORE_ROWS = 763
 export KEEPOUT_FRACTION = 0.2
 export MACRO_SPACING = 60
 export MACRO_HALO = 5

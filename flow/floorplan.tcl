@@ -60,12 +60,19 @@ set logic_area [expr {$cell_area + $macro_area * (1.0 - $tap_share)}]
 set core_height [expr {sqrt($logic_area / ($free_share * ($utilization - $tap_share)))}]
 set core_height [snap $core_height $row_height]
 set core_width [snap [expr {$aspect * $core_height}] $site_width]
+note $report [format "netlist sizing: core %.2f x %.2f um at %.0f%% and %.2f:1" \
+    $core_width $core_height $::env(CORE_UTILIZATION) $aspect]
+
+# Build the outline fixed at RTL freeze, whatever the netlist's area.
+set core_width [expr {$::env(CORE_SITES) * $site_width}]
+set core_height [expr {$::env(CORE_ROWS) * $row_height}]
+
 # The keep-out ends on a row in y and on a site in x, so its sides differ by up to half a row.
 set keepout_height [snap [expr {$::env(KEEPOUT_FRACTION) * $core_height}] $row_height]
 set keepout_width [snap [expr {$::env(KEEPOUT_FRACTION) * $core_height}] $site_width]
 note $report [format "cell area %.0f um2, macro area %.0f um2, tap share %.4f" $cell_area $macro_area $tap_share]
-note $report [format "core %.2f x %.2f um at %.0f%% and %.2f:1, keep-out %.2f x %.2f um" \
-    $core_width $core_height $::env(CORE_UTILIZATION) $aspect $keepout_width $keepout_height]
+note $report [format "core %.2f x %.2f um (%d sites by %d rows), keep-out %.2f x %.2f um" \
+    $core_width $core_height $::env(CORE_SITES) $::env(CORE_ROWS) $keepout_width $keepout_height]
 
 # outline and rows
 set margin_x [expr {12 * $site_width}]

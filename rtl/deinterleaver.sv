@@ -13,6 +13,7 @@ module deinterleaver (
   input  logic [1:0] group_kind,
   input  logic       group_start,
   input  logic       stream_gap,
+  input  logic       stream_idle,
   output logic       half_free,
   output logic       step_valid,
   output logic [3:0] step_soft0,
@@ -325,17 +326,20 @@ module deinterleaver (
 
   // Hold the idle timer while the decoder holds off a step or a frame end. Under back-pressure no
   // half comes free, so the deskew can start no group, and a running frame must not be cut.
+  // The flush follows the last group once the deskew reports the stream idle. The timeout stays for
+  // a stream that stops inside a symbol, which never becomes idle.
   assign held        = (step_valid && !step_ready) || (frame_end && !frame_end_ready);
-  assign queue_flush = timer == IDLE_TIMEOUT && groups_in_flight == 2'd0;
+  assign queue_flush = (timer == IDLE_TIMEOUT || (stream_idle && timer != TIMER_PARKED)) && groups_in_flight == 2'd0;
 
-  // Park the timer one past the timeout once the flush is queued, so that it stops until the next
-  // group start.
+  // Park the timer once the flush is queued, so that it stops until the next group start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       timer <= TIMER_PARKED;
     end else if (group_start) begin
       timer <= 11'd1;
-    end else if ((timer < IDLE_TIMEOUT && !held) || queue_flush) begin
+    end else if (queue_flush) begin
+      timer <= TIMER_PARKED;
+    end else if (timer < IDLE_TIMEOUT && !held) begin
       timer <= timer + 11'd1;
     end
   end

@@ -21,7 +21,9 @@ module deskew (
   input  logic            half_free,
   output logic            copy_point,
   output logic [2:0]      discard_event,
-  output logic            drop_event
+  output logic            drop_event,
+  input  logic [2:0]      lane_quiet,
+  output logic            stream_idle
 );
 
   localparam logic [9:0] WINDOW_CYCLES = 10'd540;
@@ -361,6 +363,17 @@ module deskew (
           fft_in_tag <= 7'd0;
         end
       end
+    end
+  end
+
+  // The stream has ended once every lane has stopped, the pairing window has closed and no group
+  // waits for a slot or is in one. The flag lags the window by a cycle, so a discard at the
+  // window's close reaches the decoder first.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_idle <= 1'b0;
+    end else begin
+      stream_idle <= (&lane_quiet) & ~window_open & ~(|queue_valid) & (issue_select == 3'd0);
     end
   end
 

@@ -16,7 +16,8 @@ module lane_frontend (
   output logic         symbol_training,
   output logic         symbol_abort,
   output logic         blank_event,
-  output logic         align_error_event
+  output logic         align_error_event,
+  output logic         quiet
 );
 
   logic [3:0]       write_pointer_sync;
@@ -125,6 +126,10 @@ module lane_frontend (
       end
     end
   end
+
+  // A lane in a running stream raises the marker of its next symbol on the sample after its 288th,
+  // so a count past 288 means that the remote has stopped sending symbols on it.
+  assign quiet = ~locked | (count > 9'd288);
 
   // The sum is |I| + |Q| less the sign of Q: the sign of I goes in as the carry, and the sign of
   // Q is added back in the threshold compare below, so one adder serves both magnitudes.

@@ -117,6 +117,7 @@ module lohja_demod #(
   logic [2:0]        symbol_abort;
   logic [2:0]        blank_event;
   logic [2:0]        align_error_event;
+  logic [2:0]        lane_quiet;
 
   for (genvar lane = 0; lane < 3; lane++) begin : g_lane
     logic rx_async_rst_n;
@@ -189,7 +190,8 @@ module lohja_demod #(
       .symbol_training  (symbol_training[lane]),
       .symbol_abort     (symbol_abort[lane]),
       .blank_event      (blank_event[lane]),
-      .align_error_event(align_error_event[lane])
+      .align_error_event(align_error_event[lane]),
+      .quiet            (lane_quiet[lane])
     );
   end
 
@@ -205,6 +207,7 @@ module lohja_demod #(
   logic       copy_point;
   logic [2:0] discard_event;
   logic       drop_event;
+  logic       stream_idle;
 
   clock_gate u_deskew_gate (
     .clk        (core_root_clk),
@@ -234,7 +237,9 @@ module lohja_demod #(
     .half_free      (half_free),
     .copy_point     (copy_point),
     .discard_event  (discard_event),
-    .drop_event     (drop_event)
+    .drop_event     (drop_event),
+    .lane_quiet     (lane_quiet),
+    .stream_idle    (stream_idle)
   );
 
   // A lost symbol breaks the code's trellis, so the decoder abandons the frame behind the groups
@@ -356,6 +361,7 @@ module lohja_demod #(
     .group_kind     (group_kind),
     .group_start    (group_start),
     .stream_gap     (stream_gap),
+    .stream_idle    (stream_idle),
     .half_free      (half_free),
     .step_valid     (step_valid),
     .step_soft0     (step_soft0),

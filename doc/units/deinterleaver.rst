@@ -67,12 +67,18 @@ it have been taken, and a discard half at once.
 Idle flush
 ^^^^^^^^^^
 
-A frame normally ends at the training group of the next frame. When the stream stops, a timer ends it.
-The timer counts core cycles since the last ``group_start``. When it reaches 1,792 and no group is in
-flight between its ``group_start`` and its token, a frame end is queued behind the halves that are
-waiting. It is raised, with ``frame_abort`` low, once those halves have been read, and only if steps
-have been delivered since the last frame end. The timer then stops until the next ``group_start``.
+A frame normally ends at the training group of the next frame. When the stream stops, the frame ends
+once the deskew raises ``stream_idle`` (see the lane units, Stream end): every lane has stopped, every
+completed symbol has been grouped or discarded, and no group waits for the FFT. In the first cycle in
+which ``stream_idle`` is high, no group is in flight between its ``group_start`` and its token, and a
+group has started since the last flush, a frame end is queued behind the halves that are waiting. It
+is raised, with ``frame_abort`` low, once those halves have been read, and only if steps have been
+delivered since the last frame end. In a stream that stops after its last symbol the flush is queued in
+the cycle after that group's token.
 
+A timer stays as the bound for a stream that stops inside a symbol, whose lane never becomes
+``quiet``. It counts core cycles since the last ``group_start``. When it reaches 1,792 and no group is
+in flight, a flush is queued as above. Either flush stops the timer until the next ``group_start``.
 If a group is still in flight when the timer reaches 1,792, the flush waits for its token and follows
 that group. When nothing waits, ``frame_end`` rises 1,794 cycles after the cycle of ``group_start``,
 because queueing and raising the frame end take one cycle each.
@@ -82,7 +88,7 @@ The timer does not count cycles in which ``step_valid`` is high and ``step_ready
 free, so the deskew can start no group, and without this rule the timeout would cut a running frame and
 trace it back from a state the encoder was never in.
 
-The timeout is derived from two bounds:
+The timeout is derived from two bounds, the same as when it was the only end of a stream:
 
 - A symbol arrives every 1,080 core cycles, or every 1,080.16 cycles when the remote transmitter is
   150 ppm slow. A group waits up to 256 cycles for an FFT slot (see Throughput), so two starts in a

@@ -94,6 +94,10 @@ removes the cyclic prefix and blanks impulses.
      - out
      - 1
      - strobes to the status counters
+   * - ``quiet``
+     - out
+     - 1
+     - the lane has stopped (see Stream end under Deskew)
 
 .. rubric:: Reading the buffer
 
@@ -154,6 +158,10 @@ A symbol whose marker is high at count 31 is a training symbol, and ``symbol_tra
 every delivered sample of it. Because every rising edge restarts the count, a marker that is high at
 count 31 has been high since count 0.
 
+``quiet`` is high while the lock flag is clear, or once a word with count 288 has arrived without a
+rising edge. In a running stream the marker of the next symbol rises on the word after count 287, so
+a lane whose count passes 287 has stopped sending symbols. ``quiet`` falls with the next rising edge.
+
 .. rubric:: Impulse blanking
 
 A delivered sample is blanked when ``|I| + |Q|`` exceeds ``blank_threshold``, with I and Q taken as
@@ -208,6 +216,10 @@ completion time, and feeds every matched group to the FFT in three consecutive s
      - out
      - 3, 1
      - strobes to the status counters
+   * - ``lane_quiet``, ``stream_idle``
+     - in, out
+     - 3, 1
+     - the lanes' ``quiet`` flags, and the end of the stream to the deinterleaver
 
 .. rubric:: Lane buffers
 
@@ -368,6 +380,14 @@ In an unused slot ``fft_in_valid`` is low and the samples and the tag are zero. 
 with ``fft_in_first`` of a group's first slot, and ``copy_point`` pulses with ``fft_in_first`` of every
 unused slot. The lane's blanked flag is taken when the slot is decided, because the half can be admitted
 again, and its flags rewritten, once its first read has been issued.
+
+.. rubric:: Stream end
+
+``stream_idle`` is registered and is high when, in the cycle before, all three lanes were ``quiet``,
+the pairing window was closed, no group waited and no slot was given to a group. Every completed
+symbol has then been grouped or discarded and every group has entered the FFT, so no later group can
+belong to the frame in progress. The flag lags the window's closing by one cycle, so a discard at the
+close reaches the deinterleaver as ``stream_gap`` before the stream is seen idle.
 
 .. rubric:: Unit tests
 
