@@ -349,7 +349,7 @@ Routing starts from the clock tree's database (see the clock tree guide) and run
    * - ``route_global``
      - pin access and global route with the layer adjustments of ``GRT_ADJUSTMENTS``, stopped after
        ``GRT_CONGESTION_ITERATIONS``, then slew, capacitance, setup and hold repair on its
-       parasitics and diodes on the long nets
+       parasitics, a new route that must end with no overflow, and diodes on the long nets
      - ``route_global.odb``, ``reports/congestion_route.rpt``, ``reports/congestion_repair.rpt``
    * - ``route_detail``
      - detailed route on met1 to met4, and the count of antenna violations
@@ -367,18 +367,24 @@ Routing starts from the clock tree's database (see the clock tree guide) and run
      - KLayout streams the DEF with the cells' and the SRAMs' GDS from the PDK
      - ``final.gds``, ``klayout.lyt``
 
-Global routing uses met1 to met4 for signals and met3 to met4 for clocks. The SRAM pins on a macro's
-data edge reach into a row of tiles that the global router gives no vertical capacity, so some overflow
-always stays there. The router therefore stops after 15 congestion iterations (``GRT_CONGESTION_ITERATIONS``):
-with its stock 50 it kept rerouting around that row, and the nets it moved cost 4 to 5 ns of setup on
-detours (runs, record 16). The detailed router, which is not held to tile capacities, ends without
-violations (record 17).
+Global routing uses met1 to met4 for signals and met3 to met4 for clocks. The first route stops after
+15 congestion iterations (``GRT_CONGESTION_ITERATIONS``). While the SRAMs' top edges lay off the
+router's tile grid, their pin rows kept overflow that no iteration could remove, and with the stock 50
+iterations the router kept rerouting around them, which cost 4 to 5 ns of setup on detours (runs,
+record 16). With the edges on the grid the first route leaves no tile over capacity (record 26).
+
+After the repair every net is routed again from scratch with 50 iterations
+(``GRT_REPAIR_ITERATIONS``), and the stage stops unless the router's final congestion table shows no
+overflow. The repair's own incremental route only warns of overflow (GRT-0115), and after its buffers
+it left some in the channel west of the equalizer's low store, even at 50 iterations. A new route at
+15 iterations left an overflow of 26 there, and one at 50 ended clean (runs, record 27). The
+congestion report files are kept for diagnosis but are no measure, because the router writes none
+where a route ends clean and listed a tile that its layer assignment had already cleared.
 
 Repair follows on the global route's parasitics: ``repair_design`` with 20% margins on slew and
 capacitance, then setup repair with a margin of 0.3 ns (``ROUTE_SETUP_MARGIN``), since setup at ss
 lost up to 0.32 ns from global route to extraction in record 18, and hold repair with 0.05 ns
-(``ROUTE_HOLD_MARGIN``). Each incremental global route accepts the pin rows' overflow and stops after
-the same iteration count, since without ``-allow_congestion`` it had not ended after 30 minutes.
+(``ROUTE_HOLD_MARGIN``).
 ``repair_antennas`` then puts diodes on the nets that break the antenna ratio by the guides' lengths
 with a 30% margin, so that the detailed route places them once. The global router's check misses a
 diode that legalizing moved into the next tile, so each of its five rounds put more diodes beside the

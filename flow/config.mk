@@ -73,6 +73,8 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export GRT_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
 export GRT_CONGESTION_ITERATIONS = 15
+# The route after the repair has more iterations, since it must end with no tile over capacity.
+export GRT_REPAIR_ITERATIONS = 50
 
 # Repair margins on the global route. From global route to extraction, setup at ss lost up
 # to 0.32 ns in record 18.

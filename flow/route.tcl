@@ -21,6 +21,16 @@ proc report_slack {label} {
     }
 }
 
+# Read the total overflow from the router's final congestion table. Its report file is no
+# measure: it is missing where the route ends clean, and after the repair it listed a tile whose
+# overflow the layer assignment had already removed.
+proc total_overflow {text} {
+    if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $text -> overflow]} {
+        error "route: no final congestion table in the global router's output"
+    }
+    return $overflow
+}
+
 switch $::env(ROUTE_STEP) {
     global {
         foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
@@ -29,28 +39,19 @@ switch $::env(ROUTE_STEP) {
 
         # Overflow that the router can't remove makes every extra iteration rip up and reroute
         # around it. With the SRAM pin rows overflowing, 50 iterations made the reset tree and the
-        # equalizer run 4 to 5 ns late on detours. The router therefore stops after
-        # GRT_CONGESTION_ITERATIONS and leaves the rest to the detailed router, which is not held
-        # to tile capacities. The tiles over capacity are counted in the router's report, which it
-        # writes only where overflow remains, so an old report is removed first and a missing one
-        # means none.
+        # equalizer run 4 to 5 ns late on detours, so the first route stops after
+        # GRT_CONGESTION_ITERATIONS.
         pin_access
-        file delete $reports/congestion_route.rpt
+        file delete $reports/congestion_route.rpt $reports/congestion_repair.rpt
+        utl::teeStringBegin
         global_route -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
             -congestion_report_file $reports/congestion_route.rpt -verbose
-        set overflow 0
-        if {[file exists $reports/congestion_route.rpt]} {
-            set overflow [llength [regexp -all -inline {violation type} [read [set channel [open $reports/congestion_route.rpt]]]]]
-            close $channel
-        }
-        figure "global route: $overflow tiles over capacity"
+        figure "global route: total overflow [total_overflow [utl::teeStringEnd]]"
         estimate_parasitics -global_routing
         report_slack "global route"
 
         # Repair slew, capacitance, setup and hold on the global route's parasitics, so that the
         # detailed route starts from a clean netlist and the ECO rounds have little left to do.
-        # Each incremental route accepts the SRAM pin rows' overflow, or it rips up around it
-        # without end, and its iterations are bounded like the first route's.
         global_route -start_incremental -allow_congestion
         repair_design_unheld func -slew_margin 20 -cap_margin 20 -verbose
         upsize_slow_drivers
@@ -58,10 +59,23 @@ switch $::env(ROUTE_STEP) {
         repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
         detailed_placement
         global_route -end_incremental -allow_congestion \
-            -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
-            -congestion_report_file $reports/congestion_repair.rpt
+            -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS)
+
+        # Route every net again from the repaired placement, and stop where any overflow stays
+        # rather than pass it on to the detailed router, which is not held to tile capacities and
+        # takes it on as detours. The incremental route above only warns of overflow (GRT-0115).
+        # After the repair's buffers it left overflow in the channel west of the equalizer's low
+        # store even at 50 iterations, and so did a new route at 15, while one at 50 ended clean.
+        utl::teeStringBegin
+        global_route -allow_congestion -congestion_iterations $::env(GRT_REPAIR_ITERATIONS) \
+            -congestion_report_file $reports/congestion_repair.rpt -verbose
+        set overflow [total_overflow [utl::teeStringEnd]]
         estimate_parasitics -global_routing
         report_slack "repaired"
+        figure "repaired global route: total overflow $overflow"
+        if {$overflow > 0} {
+            error "route: overflow of $overflow after the repair, see $reports/congestion_repair.rpt"
+        }
         figure "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 
         # Protect the long nets with diodes while only guides exist, so that the detailed route
