@@ -377,7 +377,7 @@ After the repair every net is routed again from scratch with 50 iterations
 (``GRT_REPAIR_ITERATIONS``), and the stage stops unless the router's final congestion table shows no
 overflow. The repair's own incremental route only warns of overflow (GRT-0115), and after its buffers
 it left some in the channel west of the equalizer's low store, even at 50 iterations. A new route at
-15 iterations left an overflow of 26 there, and one at 50 ended clean (runs, record 27). The
+15 iterations left an overflow of 26 there, and one at 50 ended clean (runs, record 29). The
 congestion report files are kept for diagnosis but are no measure, because the router writes none
 where a route ends clean and listed a tile that its layer assignment had already cleared.
 
