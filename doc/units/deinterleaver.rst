@@ -120,10 +120,12 @@ flush and an abort that are queued behind one half give a single frame end, with
 Unit test
 ^^^^^^^^^
 
-``tb_deinterleaver`` in ``tests/unit/control/`` plays the deskew and the equalizer for 96 groups, with
+``tb_deinterleaver`` in ``tests/unit/control/`` plays the deskew and the equalizer for 112 groups, with
 soft values in random order, and checks every step and frame end against a reference of the rules
-above. You run it with the other control tests by ``tests/unit/control/run.sh``, which makes three
-seeds. All three passed on the present RTL.
+above. The reference of the idle flush follows ``group_start``, ``group_end`` and ``stream_idle`` cycle
+by cycle. You run it with the other control tests by ``tests/unit/control/run.sh``, which makes three
+seeds. You can name benches to run only those (``tests/unit/control/run.sh tb_deinterleaver``), and
+``RTL=folder`` tests another copy of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -137,12 +139,22 @@ seeds. All three passed on the present RTL.
      - 576 steps of a half in 576 cycles
    * - ``step_ready`` random, stalls of 2,500 cycles, ``frame_end_ready`` held for 6,000 cycles
      - no extra frame end
-   * - idle flush after data, a training half, a late token and a discard
-     - ``frame_end`` 1,538 cycles after ``group_start`` when nothing waits, none without steps
+   * - ``stream_idle`` low, timer flush after data, a training half, a late token and a discard
+     - ``frame_end`` 1,794 cycles after ``group_start`` when nothing waits, none without steps
+   * - ``stream_idle`` high after reset, before the first group
+     - no frame end
+   * - ``stream_idle`` rising while the last data or discard group is in flight
+     - the flush follows the group's token and its steps, ``frame_end`` at most 12 cycles after the
+       last step
+   * - ``stream_idle`` rising after the last half has been read
+     - ``frame_end`` two cycles later
+   * - ``stream_idle`` after a training half, rising twice in one gap, and after a timer flush
+     - no further frame end
+   * - ``stream_gap`` one cycle before ``stream_idle``
+     - a single frame end, with ``frame_abort`` high
    * - stream gaps at the start, while both halves are reserved, with nothing reserved and at random
      - abort behind the group started last, data dropped until the next training half
    * - every cycle
      - no read and write of one address
 
 The test does not make a gap in the cycle in which the half of the group started last is released.
-

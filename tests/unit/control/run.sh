@@ -5,6 +5,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
 PDK_ROOT="${PDK_ROOT:-/opt/pdk}"
+RTL="${RTL:-rtl}"
 BUILD=build/unit_control
 TESTS=tests/unit/control
 SEEDS="1 2 3"
@@ -34,18 +35,31 @@ printf '`verilator_config\nlint_off -file "*/sram_512x32_model.v"\n' > "$BUILD/l
 for module in deinterleaver byte_output core_registers ring_node; do
   echo "lint $module"
   verilator --lint-only -Wall "$BUILD/lint.vlt" --top-module "$module" \
-    rtl/$module.sv rtl/sync_2ff.sv rtl/sram_512x32.sv "$BUILD/sram_512x32_model.v" \
+    $RTL/$module.sv $RTL/sync_2ff.sv $RTL/sram_512x32.sv "$BUILD/sram_512x32_model.v" \
     > "$BUILD/lint_$module.log" 2>&1
   record $? "lint $module" "$BUILD/lint_$module.log"
 done
 
 echo "parse with yosys read_slang"
-yosys -q -l "$BUILD/parse.log" -p "read_verilog -lib $MACRO; read_slang rtl/deinterleaver.sv \
-  rtl/byte_output.sv rtl/core_registers.sv rtl/ring_node.sv rtl/sync_2ff.sv rtl/sram_512x32.sv; \
+yosys -q -l "$BUILD/parse.log" -p "read_verilog -lib $MACRO; read_slang $RTL/deinterleaver.sv \
+  $RTL/byte_output.sv $RTL/core_registers.sv $RTL/ring_node.sv $RTL/sync_2ff.sv $RTL/sram_512x32.sv; \
   hierarchy -check" > /dev/null 2>&1
 record $? "yosys parse" "$BUILD/parse.log"
 
-# simulations
+# simulations, all benches unless some are named
+benches=" $* "
+
+wanted() {
+  [ "$benches" = "  " ] || [[ "$benches" == *" $1 "* ]]
+}
+
+for bench in "$@"; do
+  case $bench in
+    tb_deinterleaver | tb_byte_output | tb_registers) ;;
+    *) record 1 "unknown bench $bench" "$TESTS" ;;
+  esac
+done
+
 build_bench() {
   local bench=$1
   shift
@@ -67,17 +81,23 @@ run_bench() {
   done
 }
 
-build_bench tb_deinterleaver rtl/deinterleaver.sv rtl/sram_512x32.sv "$BUILD/sram_512x32_model.v"
-record $? "build tb_deinterleaver" "$BUILD/tb_deinterleaver.build.log"
-run_bench tb_deinterleaver
+if wanted tb_deinterleaver; then
+  build_bench tb_deinterleaver $RTL/deinterleaver.sv $RTL/sram_512x32.sv "$BUILD/sram_512x32_model.v"
+  record $? "build tb_deinterleaver" "$BUILD/tb_deinterleaver.build.log"
+  run_bench tb_deinterleaver
+fi
 
-build_bench tb_byte_output rtl/byte_output.sv
-record $? "build tb_byte_output" "$BUILD/tb_byte_output.build.log"
-run_bench tb_byte_output
+if wanted tb_byte_output; then
+  build_bench tb_byte_output $RTL/byte_output.sv
+  record $? "build tb_byte_output" "$BUILD/tb_byte_output.build.log"
+  run_bench tb_byte_output
+fi
 
-build_bench tb_registers rtl/ring_node.sv rtl/core_registers.sv rtl/sync_2ff.sv rtl/reset_sync.sv
-record $? "build tb_registers" "$BUILD/tb_registers.build.log"
-run_bench tb_registers
+if wanted tb_registers; then
+  build_bench tb_registers $RTL/ring_node.sv $RTL/core_registers.sv $RTL/sync_2ff.sv $RTL/reset_sync.sv
+  record $? "build tb_registers" "$BUILD/tb_registers.build.log"
+  run_bench tb_registers
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

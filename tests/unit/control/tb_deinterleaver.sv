@@ -5,7 +5,7 @@
 module tb_deinterleaver;
 
   localparam real PERIOD       = 13.333;
-  localparam int  GROUPS       = 96;
+  localparam int  GROUPS       = 112;
   localparam int  DATA         = 0;
   localparam int  TRAINING     = 1;
   localparam int  DISCARD      = 2;
@@ -34,6 +34,7 @@ module tb_deinterleaver;
   logic [1:0] group_kind = '0;
   logic       group_start = 1'b0;
   logic       stream_gap = 1'b0;
+  logic       stream_idle = 1'b0;
   logic       half_free;
   logic       step_valid;
   logic [3:0] step_soft0;
@@ -59,6 +60,7 @@ module tb_deinterleaver;
     .group_kind     (group_kind),
     .group_start    (group_start),
     .stream_gap     (stream_gap),
+    .stream_idle    (stream_idle),
     .half_free      (half_free),
     .step_valid     (step_valid),
     .step_soft0     (step_soft0),
@@ -78,6 +80,8 @@ module tb_deinterleaver;
   bit       flush_after[GROUPS];
   int       gap_delay[GROUPS];
   bit       gap_after[GROUPS];
+  int       idle_rise[GROUPS][2];
+  int       idle_fall[GROUPS][2];
   bit       referenced[GROUPS];
   bit [7:0] soft_value[GROUPS][3][192];
   longint   start_cycle[GROUPS];
@@ -111,6 +115,9 @@ module tb_deinterleaver;
   bit       measure_rate = 1'b0;
   int       stall_left = 0;
   int       flushes = 0;
+  int       idle_flushes = 0;
+  bit       idle_armed = 1'b0;
+  int       model_in_flight = 0;
   int       boundary_stalls = 0;
 
   function automatic int perm(int j);
@@ -131,6 +138,8 @@ module tb_deinterleaver;
     mode[group]        = group_mode;
     flush_after[group] = group_gap > 2 * IDLE_TIMEOUT;
     gap_delay[group]   = -1;
+    idle_rise[group]   = '{-1, -1};
+    idle_fall[group]   = '{-1, -1};
     for (int lane = 0; lane < 3; lane++) begin
       for (int index = 0; index < 192; index++) begin
         soft_value[group][lane][index] = 8'($urandom);
@@ -190,6 +199,70 @@ module tb_deinterleaver;
     latency[group] = 1950;
     group++;
 
+    // The deskew reports the stream idle while the last group is in flight, so the flush follows its
+    // token. Late in the gap the timer would have flushed long before.
+    add_group(group, TRAINING, 1080, ALWAYS_READY);
+    group++;
+    add_group(group, DATA, 1080, ALWAYS_READY);
+    group++;
+    add_group(group, DATA, 2600, ALWAYS_READY);
+    idle_rise[group][0] = 200;
+    idle_fall[group][0] = 2400;
+    group++;
+
+    // idle after the last half has been read, with nothing waiting
+    add_group(group, DATA, 1080, ALWAYS_READY);
+    group++;
+    add_group(group, DATA, 2600, ALWAYS_READY);
+    idle_rise[group][0] = 1700;
+    idle_fall[group][0] = 1720;
+    group++;
+
+    // idle while a discard is in flight behind a data half
+    add_group(group, DATA, 1080, ALWAYS_READY);
+    group++;
+    add_group(group, DISCARD, 2600, ALWAYS_READY);
+    idle_rise[group][0] = 100;
+    idle_fall[group][0] = 2000;
+    group++;
+
+    // Idle after a training half gives no frame end, and idle that rises again before the next
+    // start flushes nothing more.
+    add_group(group, DATA, 1080, ALWAYS_READY);
+    group++;
+    add_group(group, TRAINING, 2600, ALWAYS_READY);
+    idle_rise[group][0] = 900;
+    idle_fall[group][0] = 1100;
+    group++;
+    add_group(group, DATA, 1080, ALWAYS_READY);
+    group++;
+    add_group(group, DATA, 3800, ALWAYS_READY);
+    flush_after[group]  = 1'b0;
+    idle_rise[group]    = '{1200, 2500};
+    idle_fall[group]    = '{1300, 2600};
+    group++;
+
+    // A lane that stops inside a symbol never becomes quiet, so the timer ends the frame, and idle
+    // that comes after the timer's flush adds nothing.
+    add_group(group, DATA, 1080, ALWAYS_READY);
+    group++;
+    add_group(group, DATA, 3800, ALWAYS_READY);
+    idle_rise[group][0] = 2500;
+    idle_fall[group][0] = 3000;
+    group++;
+
+    // A discard at the window's close comes as a gap one cycle before the idle flag, and the two give
+    // a single abort.
+    add_group(group, TRAINING, 1080, ALWAYS_READY);
+    group++;
+    add_group(group, DATA, 1080, ALWAYS_READY);
+    group++;
+    add_group(group, DATA, 2600, ALWAYS_READY);
+    gap_delay[group] = 1400;
+    idle_rise[group][0] = 1401;
+    idle_fall[group][0] = 2000;
+    group++;
+
     // A stream gap abandons the frame behind the group started last, and data is dropped until the
     // next training group. The gap comes in the cycle of the start, while both halves are reserved,
     // and when nothing is reserved.
@@ -230,7 +303,7 @@ module tb_deinterleaver;
       roll = $urandom_range(0, 9);
       group_kind_value = roll < 6 ? DATA : roll < 8 ? TRAINING : roll < 9 ? DISCARD : ABORT;
       add_group(group, group_kind_value, 1080 + $urandom_range(0, 255),
-                group < 60 ? RANDOM_READY : LONG_STALLS);
+                group < 76 ? RANDOM_READY : LONG_STALLS);
       if ($urandom_range(0, 9) == 0) begin
         gap_delay[group] = $urandom_range(0, 1079);
       end
@@ -257,9 +330,13 @@ module tb_deinterleaver;
 
   // deskew model: start groups on credit
   initial begin
+    // Lanes are quiet after reset, so the deskew reports the stream idle before the first group.
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
-    repeat (20) @(negedge clk);
+    stream_idle = 1'b1;
+    repeat (15) @(negedge clk);
+    stream_idle = 1'b0;
+    repeat (5) @(negedge clk);
     for (int group = 0; group < GROUPS; group++) begin
       while (credits == 0) begin
         @(negedge clk);
@@ -273,6 +350,12 @@ module tb_deinterleaver;
         if (n == gap_delay[group]) begin
           stream_gap = 1'b1;
           gap_reference(group);
+        end
+        if (n inside {idle_rise[group][0], idle_rise[group][1]}) begin
+          stream_idle = 1'b1;
+        end
+        if (n inside {idle_fall[group][0], idle_fall[group][1]}) begin
+          stream_idle = 1'b0;
         end
         @(negedge clk);
         group_start = 1'b0;
@@ -384,7 +467,42 @@ module tb_deinterleaver;
       flushes++;
       reference_has_steps = 1'b0;
     end
+    if (flush_after[group]) begin
+      idle_armed = 1'b0;
+    end
   endfunction
+
+  // A flush is queued in the first cycle with stream_idle high, no group between its start and its
+  // token, and a group started since the last flush. It is raised two cycles later when nothing
+  // waits. Otherwise the steps that wait come at one a cycle, after a few cycles of read latency.
+  function automatic void idle_flush_reference();
+    int steps_left = 0;
+    foreach (expected_kind[item]) begin
+      steps_left += int'(expected_kind[item] == STEP);
+    end
+    idle_flushes++;
+    if (reference_has_steps) begin
+      expected_kind.push_back(FRAME_END);
+      expected_value.push_back(0);
+      expected_earliest.push_back(cycle + 2);
+      expected_latest.push_back(consumer_mode != ALWAYS_READY ? 0 :
+                                steps_left == 0 ? cycle + 2 : cycle + steps_left + 12);
+      reference_has_steps = 1'b0;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (stream_idle && idle_armed && model_in_flight == 0) begin
+        idle_flush_reference();
+        idle_armed = 1'b0;
+      end
+      if (group_start) begin
+        idle_armed = 1'b1;
+      end
+      model_in_flight += int'(group_start) - int'(group_end);
+    end
+  end
 
   // decoder model and checks
   always @(negedge clk) begin
@@ -515,8 +633,8 @@ module tb_deinterleaver;
     if (group_events != data_tokens) begin
       fail($sformatf("%0d group events for %0d data groups", group_events, data_tokens));
     end
-    $display("deinterleaver: %0d steps, %0d frame ends (%0d flushes, %0d gaps, %0d held), %0d checks, %0d errors",
-             steps_taken, frame_ends_taken, flushes, gaps, boundary_stalls, checks, errors);
+    $display("deinterleaver: %0d steps, %0d frame ends (%0d timer flushes, %0d idle flushes, %0d gaps, %0d held), %0d checks, %0d errors",
+             steps_taken, frame_ends_taken, flushes, idle_flushes, gaps, boundary_stalls, checks, errors);
     $display("RESULT tb_deinterleaver %s", errors == 0 ? "PASS" : "FAIL");
     $finish;
   end
