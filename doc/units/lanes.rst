@@ -397,4 +397,31 @@ in ``model/frontend.py`` on random streams with stray, short, late and training 
 thresholds and through a lane reset, and drive ``deskew`` with synthetic symbols of three lanes at
 skews of 0, 64 and 128 samples, with an aborted symbol, refused symbols, withheld credits, lane clears,
 a replaced member and a timeout in the cycle of a new group. You can give ``--rtl`` to test another
-copy of the RTL.
+copy of the RTL, and ``--only frontend`` or ``--only deskew`` to run one testbench.
+
+The front end test logs ``quiet`` once before each word is taken from the buffer, together with that
+word, and compares it with the rule above applied to the words of the stream. The words taken must
+form a run of the stream, because the first words can be lost to the resets. ``quiet`` must also be
+high throughout ``lane_clear``.
+
+The deskew test drives ``lane_quiet`` from its vectors and logs every change of ``stream_idle``.
+In the cases above the flags stay low and ``stream_idle`` must never rise. In five more cases every
+lane is quiet until its first marker and, if it stops, from the word after its last symbol, and the
+cycles of the changes are compared exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ``stream_idle`` rises in the cycle after
+   * - stream end after a group
+     - the last group's third slot
+   * - stream end with a late lane
+     - the late lane's ``quiet``, 300 cycles after the last slot
+   * - stream end with a lost symbol
+     - the timeout of the window of the last symbol, which lane 2 never sends, one cycle after the
+       discards
+   * - stream end with a group waiting
+     - the third slot of the last group, which waits for credits long after every lane is quiet
+   * - stream stops inside a symbol
+     - never, because lane 2 is never quiet

@@ -17,6 +17,7 @@ module deskew_tb;
   logic [2:0]      sample_blanked = '0;
   logic [2:0]      symbol_training = '0;
   logic [2:0]      symbol_abort = '0;
+  logic [2:0]      lane_quiet = '0;
   logic            half_free = 1'b0;
   logic            withhold = 1'b0;
 
@@ -29,6 +30,8 @@ module deskew_tb;
   logic            copy_point;
   logic [2:0]      discard_event;
   logic            drop_event;
+  logic            stream_idle;
+  logic            idle_previous;
 
   logic [127:0] vectors [MAX_CYCLES];
   int           cycle_count;
@@ -69,7 +72,9 @@ module deskew_tb;
     .half_free      (half_free),
     .copy_point     (copy_point),
     .discard_event  (discard_event),
-    .drop_event     (drop_event)
+    .drop_event     (drop_event),
+    .lane_quiet     (lane_quiet),
+    .stream_idle    (stream_idle)
   );
 
   // apply one vector per cycle
@@ -85,6 +90,7 @@ module deskew_tb;
       sample_valid[lane]    = vector[40 * lane + 30];
       symbol_abort[lane]    = vector[40 * lane + 31];
       lane_clear[lane]      = vector[40 * lane + 32];
+      lane_quiet[lane]      = vector[40 * lane + 33];
     end
     withhold = vector[120];
   endtask
@@ -134,6 +140,10 @@ module deskew_tb;
       if (drop_event) begin
         $fwrite(log_file, "drop %0d\n", cycle);
       end
+      if (stream_idle !== idle_previous) begin
+        $fwrite(log_file, "idle %0d %0d\n", cycle, stream_idle);
+      end
+      idle_previous = stream_idle;
       if (group_start) begin
         $fwrite(log_file, "start %0d\n", cycle);
         pending_release.push_back(cycle + RELEASE_DELAY);
@@ -165,6 +175,7 @@ module deskew_tb;
     log_file   = $fopen({directory, "/deskew.log"}, "w");
     errors     = 0;
     slot_start = -1;
+    idle_previous = 1'b0;
     $display("deskew_tb: %0d cycles", cycle_count);
 
     // Release reset between edges, so that cycle 0 is the first cycle with the slot counter at 0.

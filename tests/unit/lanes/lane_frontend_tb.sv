@@ -30,6 +30,11 @@ module lane_frontend_tb;
   logic         symbol_abort;
   logic         blank_event;
   logic         align_error_event;
+  logic         quiet;
+  logic [3:0]   read_pointer_previous;
+  logic [3:0]   read_binary_previous;
+  logic [167:0] buffer_data_previous;
+  logic         clear_previous;
 
   logic [20:0] words [MAX_WORDS];
   int          word_count;
@@ -92,7 +97,8 @@ module lane_frontend_tb;
     .symbol_training  (symbol_training),
     .symbol_abort     (symbol_abort),
     .blank_event      (blank_event),
-    .align_error_event(align_error_event)
+    .align_error_event(align_error_event),
+    .quiet            (quiet)
   );
 
   // log every delivered sample and event
@@ -119,6 +125,26 @@ module lane_frontend_tb;
         protocol_errors++;
       end
     end
+  end
+
+  // Log quiet once before each word is taken into the unit, with the word. A step of the read
+  // pointer outside a clear shows the word taken in the cycle before, which cannot yet have moved
+  // the flag.
+  assign read_binary_previous = read_pointer_previous ^ (read_pointer_previous >> 1)
+                              ^ (read_pointer_previous >> 2) ^ (read_pointer_previous >> 3);
+
+  always @(posedge core_clk) begin
+    if (core_rst_sync_n) begin
+      if (read_pointer !== read_pointer_previous && !clear_previous) begin
+        $fwrite(log_file, "quiet %0d %06h\n", quiet, buffer_data_previous[21 * read_binary_previous[2:0] +: 21]);
+      end
+      if (lane_clear && clear_previous && quiet !== 1'b1) begin
+        $fwrite(log_file, "quiet_in_clear %0d\n", quiet);
+      end
+    end
+    read_pointer_previous <= read_pointer;
+    buffer_data_previous  <= buffer_data;
+    clear_previous        <= lane_clear;
   end
 
   // mark the clear, so the log can be split at the lane reset
@@ -171,6 +197,7 @@ module lane_frontend_tb;
     end
 
     repeat (DRAIN_CYCLES) @(posedge core_clk);
+    $fwrite(log_file, "quiet_end %0d\n", quiet);
     $fwrite(log_file, "end %0d\n", protocol_errors);
     $fclose(log_file);
     $display("lane_frontend_tb: done, %0d protocol errors", protocol_errors);

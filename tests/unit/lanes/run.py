@@ -126,8 +126,32 @@ def random_stream(generator, threshold, symbols):
     return words + idle_words(generator, SYMBOL_SAMPLES + LEAD_SAMPLES)
 
 
+def quiet_states(words):
+    """quiet before the first word and after each word: high while unlocked or once a word of count
+    288 or more has arrived since the last rising edge"""
+    locked = False
+    marker_previous = True
+    count = 0
+    states = [True]
+    for word in words:
+        marker = bool((word >> 20) & 1)
+        if marker and not marker_previous:
+            locked = True
+            count = 0
+        else:
+            count = min(count + 1, frontend.COUNT_LIMIT)
+        marker_previous = marker
+        states.append(not locked or count >= SYMBOL_SAMPLES)
+    return states
+
+
+def new_part():
+    return {"samples": [], "align": 0, "blank": 0, "abort": 0, "quiet": [], "quiet_in_clear": 0}
+
+
 def read_frontend_log(path):
-    parts = [{"samples": [], "align": 0, "blank": 0, "abort": 0}]
+    parts = [new_part()]
+    quiet_end = None
     protocol_errors = None
     for line in path.read_text().split("\n"):
         fields = line.split()
@@ -138,13 +162,39 @@ def read_frontend_log(path):
             parts[-1]["samples"].append(frontend.Sample(index, i, q, bool(training), bool(blanked)))
         elif fields[0] in ("align", "blank", "abort"):
             parts[-1][fields[0]] += 1
+        elif fields[0] == "quiet":
+            parts[-1]["quiet"].append((bool(int(fields[1])), int(fields[2], 16)))
         elif fields[0] == "clear":
-            parts.append({"samples": [], "align": 0, "blank": 0, "abort": 0})
+            parts.append(new_part())
+        elif fields[0] == "quiet_in_clear":
+            parts[-1]["quiet_in_clear"] += 1
+        elif fields[0] == "quiet_end":
+            quiet_end = bool(int(fields[1]))
         elif fields[0] == "end":
             protocol_errors = int(fields[1])
-    if protocol_errors is None:
+    if protocol_errors is None or quiet_end is None:
         raise RuntimeError(f"{path} has no end line")
-    return parts, protocol_errors
+    return parts, quiet_end, protocol_errors
+
+
+def compare_quiet(observed, words, stale=0):
+    """Compare quiet before each word taken with the model. The words taken must be a run of the
+    stream, since the first words can be lost to the resets and the last one is taken again while the
+    port holds it. Up to stale words at the start may be old buffer words that a lane reset cuts off."""
+    stream = words + [words[-1]] * len(observed)
+    for skipped in range(stale + 1):
+        taken = [word for _, word in observed[skipped:]]
+        offsets = [offset for offset in range(len(words)) if stream[offset:offset + len(taken)] == taken]
+        if taken and offsets:
+            break
+    else:
+        return ["the words taken are not a run of the stream"]
+    states = quiet_states(stream)
+    for number, (seen, word) in enumerate(observed[skipped:]):
+        wanted = states[offsets[0] + number]
+        if seen != wanted:
+            return [f"quiet {int(seen)} before word {offsets[0] + number}, expected {int(wanted)}"]
+    return []
 
 
 def compare_frontend(observed, expected):
@@ -180,17 +230,26 @@ def frontend_case(binary, name, seed, threshold, symbols=30, reset=False):
     case_directory.mkdir(parents=True, exist_ok=True)
     (case_directory / "words.hex").write_text("".join(f"{word:06x}\n" for word in words))
     simulate(binary, case_directory, arguments + [f"+words={len(words)}"], seed)
-    parts, protocol_errors = read_frontend_log(case_directory / "frontend.log")
+    parts, quiet_end, protocol_errors = read_frontend_log(case_directory / "frontend.log")
 
     problems = []
     if protocol_errors:
         problems.append(f"{protocol_errors} abort or blank events without the right sample_valid")
+    low_in_clear = sum(part["quiet_in_clear"] for part in parts)
+    if low_in_clear:
+        problems.append(f"quiet low in {low_in_clear} cycles of lane_clear")
     if reset_word is None:
         if len(parts) != 1:
             problems.append(f"{len(parts) - 1} unexpected lane clears")
         expected = frontend.run(words, threshold)
         problems += compare_frontend(parts[0], expected)
-        summary = f"{len(expected.samples)} samples, {expected.align_errors} alignment errors, {expected.blanked} blanked"
+        states = quiet_states(words)
+        problems += compare_quiet(parts[0]["quiet"], words)
+        if quiet_end != states[-1]:
+            problems.append(f"quiet {int(quiet_end)} after the last word, expected {int(states[-1])}")
+        rises = sum(1 for before, after in zip(states, states[1:]) if after and not before)
+        summary = (f"{len(expected.samples)} samples, {expected.align_errors} alignment errors, "
+                   f"{expected.blanked} blanked, quiet rises {rises} times")
     else:
         if len(parts) != 2:
             problems.append(f"{len(parts) - 1} lane clears, expected 1")
@@ -199,6 +258,12 @@ def frontend_case(binary, name, seed, threshold, symbols=30, reset=False):
         if parts[0]["samples"] != before.samples[:len(parts[0]["samples"])]:
             problems.append("samples before the lane reset are not a prefix of the model's")
         problems += compare_frontend(parts[-1], after)
+
+        states = quiet_states(words[reset_word:])
+        problems += compare_quiet(parts[0]["quiet"], words)
+        problems += compare_quiet(parts[-1]["quiet"], words[reset_word:], stale=4)
+        if quiet_end != states[-1]:
+            problems.append(f"quiet {int(quiet_end)} after the last word, expected {int(states[-1])}")
         summary = f"{len(parts[0]['samples'])} samples before the reset, {len(after.samples)} after"
     return problems, summary
 
@@ -215,6 +280,8 @@ class DeskewCase:
         self.discards = [0, 0, 0]
         self.drops = 0
         self.last_cycle = 0
+        self.quiet_spans = []
+        self.idle = []
 
     def sample_cycle(self, lane, position):
         return self.offset + math.floor((LEAD_SAMPLES + self.skews[lane] + position) * SAMPLE_CYCLES)
@@ -256,12 +323,19 @@ class DeskewCase:
         for cycle in range(start, end):
             self.set_bits(cycle, 1 << 120)
 
+    def quiet(self, lane, start, end=None):
+        """Hold the lane's quiet flag from start, to the end of the case unless end is given."""
+        self.quiet_spans.append((lane, start, end))
+
     def expect_group(self, order, symbol_ids, training, blanked=(False, False, False), gap=False):
         self.groups.append({"slots": [(lane, symbol_ids[lane]) for lane in order],
                             "training": training, "blanked": tuple(blanked), "gap": gap})
 
     def write(self, directory):
         cycles = self.last_cycle + 2000
+        for lane, start, end in self.quiet_spans:
+            for cycle in range(start, cycles if end is None else end):
+                self.vectors[cycle] = self.vectors.get(cycle, 0) | (1 << (40 * lane + 33))
         lines = [f"{self.vectors.get(cycle, 0):032x}\n" for cycle in range(cycles)]
         (directory / "vectors.hex").write_text("".join(lines))
         return cycles
@@ -388,8 +462,107 @@ def timeout_case():
     return case
 
 
+def boundary_after(cycle):
+    """the first cycle after the given one in which the slot counter is 255"""
+    return cycle + 1 + (254 - cycle) % 256
+
+
+def stream_end(case, symbols, stopped=(0, 1, 2)):
+    """Make each lane quiet before its first symbol, and after its last one on the lanes that stop
+    there. Return the cycle in which the last lane's quiet flag rises, or None if a lane never stops."""
+    for lane in range(3):
+        case.quiet(lane, 0, case.sample_cycle(lane, 0))
+        if lane in stopped:
+            case.quiet(lane, case.sample_cycle(lane, symbols[lane] * SYMBOL_SAMPLES))
+    # stream_idle is high from cycle 1 and falls a cycle after the first marker
+    case.idle = [(1, 1), (min(case.sample_cycle(lane, 0) for lane in range(3)) + 1, 0)]
+    if len(stopped) < 3:
+        return None
+    return max(case.sample_cycle(lane, symbols[lane] * SYMBOL_SAMPLES) for lane in range(3))
+
+
+def slots_free(case, symbol, earliest=0):
+    """the first cycle without a slot after the group of the given symbol, which starts at the first
+    boundary after its last completion and after the cycle earliest"""
+    completion = max(case.index_cycle(lane, symbol, 255) for lane in range(3))
+    return boundary_after(max(completion, earliest)) + 3 * 256 + 1
+
+
+def stream_end_case():
+    # The last group's three slots end well after every lane is quiet.
+    case = DeskewCase("stream end after a group", (0, 64, 128))
+    for symbol in range(4):
+        for lane in range(3):
+            case.symbol(lane, symbol)
+        case.expect_group((0, 1, 2), [symbol + 1] * 3, False)
+    quiet = stream_end(case, (4, 4, 4))
+    case.idle.append((max(quiet, slots_free(case, 3)) + 1, 1))
+    return case
+
+
+def late_quiet_case():
+    # Lane 1 becomes quiet 300 cycles after the last group's slots.
+    case = DeskewCase("stream end with a late lane", (64, 0, 128))
+    for symbol in range(3):
+        for lane in range(3):
+            case.symbol(lane, symbol)
+        case.expect_group((1, 0, 2), [symbol + 1] * 3, False)
+    stream_end(case, (3, 3, 3), stopped=(0, 2))
+    late = slots_free(case, 2) + 300
+    case.quiet(1, late)
+    case.idle.append((late + 1, 1))
+    return case
+
+
+def lost_symbol_case():
+    # Lane 2 stops one symbol early. The window of the other lanes' last symbol times out, their
+    # members are discarded, and the stream is idle one cycle after the discard events.
+    case = DeskewCase("stream end with a lost symbol", (0, 0, 0))
+    for symbol in range(4):
+        for lane in range(3 if symbol < 3 else 2):
+            case.symbol(lane, symbol)
+        if symbol < 3:
+            case.expect_group((0, 1, 2), [symbol + 1] * 3, False)
+    quiet = stream_end(case, (4, 4, 3))
+    closed = case.index_cycle(0, 3, 255) + 541
+    case.idle.append((max(quiet, closed, slots_free(case, 2)) + 1, 1))
+    case.discards = [1, 1, 0]
+    return case
+
+
+def waiting_group_case():
+    # Credits are withheld from before the release of group 1, so group 3 waits in the queue long
+    # after every lane is quiet, and starts at the first boundary after the credits return.
+    case = DeskewCase("stream end with a group waiting", (0, 64, 128))
+    for symbol in range(4):
+        for lane in range(3):
+            case.symbol(lane, symbol)
+        case.expect_group((0, 1, 2), [symbol + 1] * 3, False)
+    start_1 = boundary_after(max(case.index_cycle(lane, 1, 255) for lane in range(3))) + 4
+    returned = max(case.index_cycle(lane, 3, 255) for lane in range(3)) + 600
+    case.withhold(start_1 + 400, returned)
+    quiet = stream_end(case, (4, 4, 4))
+    case.idle.append((max(quiet, slots_free(case, 3, earliest=returned)) + 1, 1))
+    return case
+
+
+def cut_symbol_case():
+    # Lane 2 stops inside its last symbol and never becomes quiet, so the stream is never idle.
+    case = DeskewCase("stream stops inside a symbol", (0, 64, 128))
+    for symbol in range(4):
+        for lane in range(3):
+            until = case.index_cycle(2, 3, 100) if (lane, symbol) == (2, 3) else None
+            case.symbol(lane, symbol, until=until)
+        if symbol < 3:
+            case.expect_group((0, 1, 2), [symbol + 1] * 3, False)
+    stream_end(case, (4, 4, 4), stopped=(0, 1))
+    case.discards = [1, 1, 0]
+    return case
+
+
 def read_deskew_log(path):
-    result = {"slots": [], "discards": [0, 0, 0], "drops": 0, "starts": 0, "copies": 0, "errors": []}
+    result = {"slots": [], "discards": [0, 0, 0], "drops": 0, "starts": 0, "copies": 0, "errors": [],
+              "idle": []}
     ended = False
     for line in path.read_text().split("\n"):
         fields = line.split()
@@ -403,6 +576,8 @@ def read_deskew_log(path):
             result["discards"][int(fields[2])] += 1
         elif fields[0] == "drop":
             result["drops"] += 1
+        elif fields[0] == "idle":
+            result["idle"].append((int(fields[1]), int(fields[2])))
         elif fields[0] == "start":
             result["starts"] += 1
         elif fields[0] == "copy":
@@ -471,7 +646,11 @@ def deskew_case(binary, case, seed):
     unused = sum(1 for slot in result["slots"] if not slot["valid"])
     if result["copies"] != unused:
         problems.append(f"{result['copies']} copy points for {unused} unused slots")
+    if result["idle"] != case.idle:
+        problems.append(f"stream_idle changes at (cycle, value) {result['idle']}, expected {case.idle}")
     summary = f"{len(groups)} groups, discards {result['discards']}, {result['drops']} drops"
+    if case.idle:
+        summary += f", stream_idle {case.idle}"
     return problems, summary
 
 
@@ -508,7 +687,8 @@ def main():
         cases = [skew_case("skews 0 64 128", (0, 64, 128), (0, 1, 2)),
                  skew_case("skews 128 0 64", (128, 0, 64), (1, 2, 0), symbols=5),
                  skew_case("skews 64 64 0", (64, 64, 0), (2, 0, 1), symbols=5),
-                 abort_case(), refused_case(), reading_case(), clear_case(), replace_case(), timeout_case()]
+                 abort_case(), refused_case(), reading_case(), clear_case(), replace_case(), timeout_case(),
+                 stream_end_case(), late_quiet_case(), lost_symbol_case(), waiting_group_case(), cut_symbol_case()]
         try:
             deskew_binary = build("deskew", "deskew_tb",
                                   [quiet_sram_model(), rtl / "sram_512x32.sv", rtl / "deskew.sv", HERE / "deskew_tb.sv"])
