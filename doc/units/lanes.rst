@@ -406,22 +406,24 @@ high throughout ``lane_clear``.
 
 The deskew test drives ``lane_quiet`` from its vectors and logs every change of ``stream_idle``.
 In the cases above the flags stay low and ``stream_idle`` must never rise. In five more cases every
-lane is quiet until its first marker and, if it stops, from the word after its last symbol, and the
-cycles of the changes are compared exactly:
+lane is quiet until its first marker and, if it stops, from the word after its last symbol. The
+test expects ``stream_idle`` high from cycle 1 to the cycle after the first marker, and again from the
+cycle after the first cycle in which every condition of the rule holds. The cycles of the changes are
+compared exactly.
 
 .. list-table::
    :header-rows: 1
 
    * - case
-     - ``stream_idle`` rises in the cycle after
+     - condition met last
    * - stream end after a group
-     - the last group's third slot
+     - no slot given, after the last group's third slot
    * - stream end with a late lane
      - the late lane's ``quiet``, 300 cycles after the last slot
    * - stream end with a lost symbol
-     - the timeout of the window of the last symbol, which lane 2 never sends, one cycle after the
-       discards
+     - the window closed, by the timeout of the last symbol that lane 2 never sends, one cycle after
+       the discards
    * - stream end with a group waiting
-     - the third slot of the last group, which waits for credits long after every lane is quiet
+     - no group waiting, once withheld credits return long after every lane is quiet
    * - stream stops inside a symbol
-     - never, because lane 2 is never quiet
+     - none, because lane 2 is never quiet
