@@ -188,9 +188,11 @@ strobes, whose flops hold while the data path is stopped. It passed for the thre
        at a ``copy_point`` or while ``run`` is 0
    * - every load of the staging bank
      - a commit or an automatic request is waiting, and the synchronized acknowledge is low
-   * - 24 snapshots with random events, across stops, and 66,000 byte events
+   * - 24 snapshots with random events, across stops
      - bank against the counter model, ``STATUS`` 0x40000000 and a second request ignored during a
-       snapshot, saturation at 0xFFFF
+       snapshot
+   * - all 13 strobes high in every cycle for 66,000 cycles, then for 2,000 more
+     - every counter reads 0xFFFF after each, so it stops there and never wraps
    * - ``core_rst_n`` of 400 ns and 8 us, 0 to 38 ring cycles after a commit or a snapshot
      - 0x80000000 for status reads, the registers as they are copied afterwards, a bank of zeros
    * - ``ring_rst_n`` of 400 ns, 0 to 38 ring cycles after a commit, and both resets together

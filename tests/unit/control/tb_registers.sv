@@ -260,7 +260,7 @@ module tb_registers;
           next_strobes[i] = events_on && $urandom_range(1, 100) <= event_percent;
         end
         if (saturate) begin
-          next_strobes[12] = 1'b1;
+          next_strobes = '1;
         end
         strobes    <= next_strobes;
         copy_phase = (copy_phase + 1) % 256;
@@ -616,15 +616,18 @@ module tb_registers;
     wait_quiet();
     events_on = 1'b0;
 
-    // saturation
+    // Every counter strobes in every cycle, past 65,535 events and then on at 0xFFFF.
     $display("registers: counter saturation");
-    saturate = 1'b1;
-    #(CORE_PERIOD * 66000);
-    saturate = 1'b0;
-    ring_write(8'h09, 32'h0);
-    idle_words(20);
-    expect_read(8'h1D, 32'h0000FFFF);
-    expect_read(8'h1C, {16'd0, last_bank[16 * 11 +: 16]});
+    for (int round = 0; round < 2; round++) begin
+      saturate = 1'b1;
+      #(CORE_PERIOD * (round == 0 ? 66000 : 2000));
+      saturate = 1'b0;
+      ring_write(8'h09, 32'h0);
+      idle_words(20);
+      for (int i = 0; i < COUNTERS; i++) begin
+        expect_read(8'(8'h11 + i), 32'h0000FFFF);
+      end
+    end
 
     // core reset at every point of a copy and of a snapshot
     $display("registers: core resets");
