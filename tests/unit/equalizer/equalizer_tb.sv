@@ -10,6 +10,8 @@ module equalizer_tb;
 
   localparam logic [1:0] EVENT_SOFT  = 2'd1;
   localparam logic [1:0] EVENT_TOKEN = 2'd2;
+  localparam logic [1:0] CHECK_BIN   = 2'd1;
+  localparam logic [1:0] CHECK_BANK  = 2'd2;
 
   logic             clk = 1'b0;
   logic             rst_n = 1'b0;
@@ -33,10 +35,13 @@ module equalizer_tb;
 
   logic [63:0] stimulus [MAX_CYCLES];
   logic [63:0] expected [MAX_EVENTS];
-  logic [31:0] sizes [2];
+  logic [63:0] corrections [MAX_EVENTS];
+  logic [31:0] sizes [3];
   string       directory;
   int          cycle;
   int          next_event;
+  int          next_correction;
+  int          correction_checks;
   int          soft_count;
   int          token_count;
   int          passed;
@@ -115,11 +120,46 @@ module equalizer_tb;
                token_count, cycle, group_kind, soft_count);
     end
 
+    // Corrections are compared in their cycle, with a bank that is not valid reading as zero.
+    while (next_correction < sizes[2] && int'(corrections[next_correction][61:32]) <= cycle) begin
+      check_correction(corrections[next_correction]);
+      next_correction++;
+    end
+
     // A missing output shows as an expected event whose cycle has passed.
     while (next_event < sizes[1] && int'(expected[next_event][61:32]) < cycle) begin
       mismatch($sformatf("missing event %0d, word %h", next_event, expected[next_event]));
       next_event++;
     end
+  endtask
+
+  task automatic check_correction(input logic [63:0] item);
+    logic [15:0] got;
+    logic [1:0]  lane;
+    logic [3:0]  pilot;
+    if (int'(item[61:32]) != cycle) begin
+      mismatch($sformatf("correction check %h missed its cycle", item));
+      return;
+    end
+    if (item[63:62] == CHECK_BIN) begin
+      got = {dut.correction_q_9, dut.correction_i_9};
+      if (got != item[15:0]) begin
+        mismatch($sformatf("bin %0d correction %0d %0d, expected %0d %0d", item[23:16], $signed(got[7:0]),
+                           $signed(got[15:8]), $signed(item[7:0]), $signed(item[15:8])));
+        return;
+      end
+    end else begin
+      lane  = item[21:20];
+      pilot = item[19:16];
+      got = dut.u_corrections.bank_valid[lane] ? dut.u_corrections.bank[lane][pilot] : 16'd0;
+      if (got != item[15:0]) begin
+        mismatch($sformatf("lane %0d pilot %0d holds %0d %0d, expected %0d %0d", lane, pilot,
+                           $signed(got[7:0]), $signed(got[15:8]), $signed(item[7:0]), $signed(item[15:8])));
+        return;
+      end
+    end
+    passed++;
+    correction_checks++;
   endtask
 
   // The same address must never be read and written in one cycle.
@@ -142,15 +182,19 @@ module equalizer_tb;
     end
     sizes[0] = 0;
     sizes[1] = 0;
+    sizes[2] = 0;
     $readmemh({directory, "/sizes.hex"}, sizes);
     $readmemh({directory, "/stimulus.hex"}, stimulus, 0, MAX_CYCLES - 1);
     $readmemh({directory, "/expected.hex"}, expected, 0, MAX_EVENTS - 1);
-    if (sizes[0] == 0 || sizes[1] == 0 || sizes[0] > MAX_CYCLES || sizes[1] > MAX_EVENTS) begin
+    $readmemh({directory, "/corrections.hex"}, corrections, 0, MAX_EVENTS - 1);
+    if (sizes[0] == 0 || sizes[1] == 0 || sizes[2] == 0 || sizes[0] > MAX_CYCLES || sizes[1] > MAX_EVENTS
+        || sizes[2] > MAX_EVENTS) begin
       $display("equalizer_tb: FAIL vectors in %s are missing or too long", directory);
       $display("0 passed, 1 failed");
       $finish;
     end
-    $display("equalizer_tb: WIDTH %0d, %0d cycles, %0d expected events", WIDTH, sizes[0], sizes[1]);
+    $display("equalizer_tb: WIDTH %0d, %0d cycles, %0d expected events, %0d correction checks", WIDTH, sizes[0],
+             sizes[1], sizes[2]);
 
     // release the reset
     repeat (4) @(negedge clk);
@@ -180,7 +224,11 @@ module equalizer_tb;
     if (next_event != int'(sizes[1])) begin
       mismatch($sformatf("%0d expected events never came", int'(sizes[1]) - next_event));
     end
-    $display("equalizer_tb: %0d soft values and %0d group tokens seen", soft_count, token_count);
+    if (next_correction != int'(sizes[2])) begin
+      mismatch($sformatf("%0d correction checks never made", int'(sizes[2]) - next_correction));
+    end
+    $display("equalizer_tb: %0d soft values, %0d group tokens and %0d corrections seen", soft_count,
+             token_count, correction_checks);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -124,14 +124,35 @@ def frame_scenario(width, data_symbols, seed, snr_db):
     return link.entries
 
 
+@dataclass
+class Corrections:
+    """The corrections that a slot applies to its bins (empty unless the slot is tracked), and those
+    that its lane holds after it"""
+    bins: dict
+    held: list
+
+
 def run_model(entries, width):
-    """Run the model over the entries, return per slot (entry, soft values, token, state after the slot)."""
+    """Run the model over the entries, return per slot (entry, soft values, token, state after the slot,
+    corrections or None)."""
     model = equalizer.Equalizer(width)
     results = []
     for entry in entries:
         model.weight_shift, model.reliability_shift = entry.tracking
-        soft, token = ([], None) if entry.slot is None else model.process(entry.slot)
-        results.append((entry, soft, token, (model.trained, model.frame_open)))
+        corrections = None
+        if entry.slot is None:
+            soft, token = [], None
+        else:
+            lane = model.lanes[entry.slot.lane]
+            bins = {}
+            if (model.kind_of(entry.slot) == equalizer.KIND_DATA and lane.trained
+                    and not entry.slot.blanked):
+                for b in range(256):
+                    if equalizer.TONES[b].kind != equalizer.NULL:
+                        bins[b] = tuple(model.correction(lane, equalizer.TONES[b]))
+            soft, token = model.process(entry.slot)
+            corrections = Corrections(bins, list(lane.corrections))
+        results.append((entry, soft, token, (model.trained, model.frame_open), corrections))
     return results
 
 
@@ -141,7 +162,7 @@ def decision_errors(results):
     zeros = 0
     decisions = 0
     data_bins = equalizer.tones.data_bins()
-    for entry, soft, _, _ in results:
+    for entry, soft, _, _, _ in results:
         for _, index, soft_i, soft_q in soft:
             point = entry.points[data_bins[index]]
             for value, sent in ((soft_i, point.real), (soft_q, point.imag)):
