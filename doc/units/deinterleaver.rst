@@ -154,7 +154,12 @@ seeds. You can name benches to run only those (``tests/unit/control/run.sh tb_de
      - a single frame end, with ``frame_abort`` high
    * - stream gaps at the start, while both halves are reserved, with nothing reserved and at random
      - abort behind the group started last, data dropped until the next training half
+   * - a stream gap in the cycle in which the half of the group started last is released
+     - abort due at once, the next data half dropped
+   * - a stream gap while the half of the group started last waits behind the half being read
+     - abort behind the waiting half, after its steps
    * - every cycle
      - no read and write of one address
 
-The test does not make a gap in the cycle in which the half of the group started last is released.
+The last two gaps are placed from the state of the read side (``release_half``, ``read_half`` and
+``half_ready``), which the test reads inside the unit, because no input fixes their cycle.

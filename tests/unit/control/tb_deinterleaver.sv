@@ -18,6 +18,11 @@ module tb_deinterleaver;
   localparam int  RANDOM_READY = 1;
   localparam int  LONG_STALLS  = 2;
 
+  // gaps placed by the state of the read side
+  localparam int  GAP_AT_DELAY   = 0;
+  localparam int  GAP_AT_RELEASE = 1;
+  localparam int  GAP_WAITING    = 2;
+
   // expected item kinds
   localparam int  STEP         = 0;
   localparam int  FRAME_END    = 1;
@@ -79,6 +84,7 @@ module tb_deinterleaver;
   int       mode[GROUPS];
   bit       flush_after[GROUPS];
   int       gap_delay[GROUPS];
+  int       gap_moment[GROUPS];
   bit       gap_after[GROUPS];
   int       idle_rise[GROUPS][2];
   int       idle_fall[GROUPS][2];
@@ -116,6 +122,7 @@ module tb_deinterleaver;
   int       stall_left = 0;
   int       flushes = 0;
   int       idle_flushes = 0;
+  int       gaps_placed = 0;
   bit       idle_armed = 1'b0;
   int       model_in_flight = 0;
   int       boundary_stalls = 0;
@@ -138,6 +145,7 @@ module tb_deinterleaver;
     mode[group]        = group_mode;
     flush_after[group] = group_gap > 2 * IDLE_TIMEOUT;
     gap_delay[group]   = -1;
+    gap_moment[group]  = GAP_AT_DELAY;
     idle_rise[group]   = '{-1, -1};
     idle_fall[group]   = '{-1, -1};
     for (int lane = 0; lane < 3; lane++) begin
@@ -263,6 +271,29 @@ module tb_deinterleaver;
     idle_fall[group][0] = 2000;
     group++;
 
+    // A gap in the cycle in which the half of the group started last is released finds nothing
+    // reserved, so the abort is due at once and the next data group is dropped.
+    add_group(group, TRAINING, 1080, ALWAYS_READY);
+    group++;
+    add_group(group, DATA, 1080, ALWAYS_READY);
+    group++;
+    add_group(group, DATA, 2600, ALWAYS_READY);
+    gap_moment[group] = GAP_AT_RELEASE;
+    group++;
+    add_group(group, DATA, 1080, ALWAYS_READY);
+    group++;
+
+    // A gap while the half of the group started last waits behind the half being read goes behind
+    // the waiting half, so its steps are delivered before the abort.
+    add_group(group, TRAINING, 1080, RANDOM_READY);
+    group++;
+    add_group(group, DATA, 1080, RANDOM_READY);
+    group++;
+    add_group(group, DATA, 2600, RANDOM_READY);
+    latency[group]    = 50;
+    gap_moment[group] = GAP_WAITING;
+    group++;
+
     // A stream gap abandons the frame behind the group started last, and data is dropped until the
     // next training group. The gap comes in the cycle of the start, while both halves are reserved,
     // and when nothing is reserved.
@@ -350,6 +381,19 @@ module tb_deinterleaver;
         if (n == gap_delay[group]) begin
           stream_gap = 1'b1;
           gap_reference(group);
+        end
+
+        // Halves are used in turn, so group k reads half k mod 2. The read side is sampled after the
+        // decoder model has set step_ready for the cycle.
+        if (gap_moment[group] != GAP_AT_DELAY && referenced[group]) begin
+          #1;
+          if (gap_moment[group] == GAP_AT_RELEASE ? dut.release_half && dut.read_half == 1'(group % 2)
+              : dut.half_ready[group % 2] && dut.read_half != 1'(group % 2)) begin
+            stream_gap = 1'b1;
+            gap_reference(group);
+            gaps_placed++;
+            gap_moment[group] = GAP_AT_DELAY;
+          end
         end
         if (n inside {idle_rise[group][0], idle_rise[group][1]}) begin
           stream_idle = 1'b1;
@@ -632,6 +676,9 @@ module tb_deinterleaver;
     end
     if (group_events != data_tokens) begin
       fail($sformatf("%0d group events for %0d data groups", group_events, data_tokens));
+    end
+    if (gaps_placed != 2) begin
+      fail($sformatf("%0d gaps placed by the state of the read side, expected 2", gaps_placed));
     end
     $display("deinterleaver: %0d steps, %0d frame ends (%0d timer flushes, %0d idle flushes, %0d gaps, %0d held), %0d checks, %0d errors",
              steps_taken, frame_ends_taken, flushes, idle_flushes, gaps, boundary_stalls, checks, errors);
