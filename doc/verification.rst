@@ -25,7 +25,7 @@ those runs, and ``RTL=folder`` builds another copy of the RTL::
     tests/bench/run.sh "+test=ring +seed=1"
     RTL=build/tb/my_rtl tests/bench/run.sh "+test=markers"
 
-The build takes about two minutes, and all twelve runs together take about 13 s of simulation. Each run
+The build takes about two minutes, and all twelve runs together take about 12 s of simulation. Each run
 prints its steps as it goes and ends with a line such as ``96 passed, 0 failed``, followed by
 ``BENCH PASS`` or ``BENCH FAIL``. A run fails on any failed check, on a fault seen by a monitor, or on
 its watchdog. Its log is ``build/tb/run_NAME.log``.
@@ -163,12 +163,16 @@ Runs
      - what it checks
      - review finding
    * - ``workload``
-     - Two frames of 2 + 20 symbols at 150 ppm fast: every byte, a mid-frame snapshot (``STATUS`` shows
-       ready, three lanes trained and a frame open), the final counters, and the throughput figure.
-     - equalizer weight width, at the width of the top level
+     - Two frames of 2 + 20 symbols at 150 ppm fast, with skews of 0, 0 and 128 samples, so that two
+       lanes complete every symbol together and the third 128 samples later: every byte, a mid-frame
+       snapshot (``STATUS`` shows ready, three lanes trained and a frame open), the final counters (no
+       discard or drop), and the throughput figure.
+     - equalizer weight width, at the width of the top level; a lane read second while its next symbol
+       but one arrives
    * - ``handoff``
      - One frame of 2 + 40 symbols with skews of 0, 128 and 61 samples at 150 ppm fast: all 2,880 bytes
-       without an error, no alignment error, and the figure for the release of the last byte.
+       without an error, no alignment error, and the last byte at most 2,500 core cycles after the last
+       sample of the frame on the latest lane. The run prints the figure and the hand-off lines.
      - training marker held for the prefix; end of frame and release of the last bytes
    * - ``slow``
      - One frame of 2 + 30 symbols of the noisy case at 150 ppm slow. ``BLANK_THRESHOLD`` is written and
@@ -253,8 +257,8 @@ Two runs print figures for the sign-off command.
    * - ``FIGURE last_byte_cycles N``
      - ``handoff``
      - core cycles from the launch of the last sample of the frame, on the latest lane, to the transfer
-       of its last byte. The specification's target is two symbol periods (2,160 cycles). The run
-       reports the figure and fails only on missing or wrong bytes.
+       of its last byte. The run fails above the specification's bound of 2,500 cycles, or when the
+       last byte is missing. The plan's target of two symbol periods (2,160 cycles) stays open.
 
 The first byte of every symbol leaves on the 256-cycle slot grid of the FFT, so consecutive symbols are
 1,024 or 1,280 cycles apart, and a mean over two end points moves by up to 13 cycles with the slot
@@ -262,6 +266,29 @@ phase. ``symbol_cycles`` is therefore the least-squares slope of the first-byte 
 symbols against their places in the stream. At 150 ppm fast the lanes deliver a symbol every 1,079.87
 cycles, and a block that keeps up gives that value within about one cycle. Note that this margin is
 smaller than the noise, so a figure just above 1,080 can come from the slot phase alone.
+
+Run ``handoff`` also prints these lines for the hand-off report, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - value in the run
+   * - ``HANDOFF skew_samples A B C``
+     - the lane skews of the case in samples (0, 128 and 61)
+   * - ``HANDOFF remote_ppm P``
+     - the remote clock's offset in ppm against the nominal relation of 3.75 core periods per sample,
+       positive when fast. With ``+period_ns=13.333`` and a remote period of 50 / 1.00015 ns it reads
+       125.0, because the core clock itself runs 25 ppm above 75 MHz.
+   * - ``HANDOFF symbols T D``
+     - training and data symbols of the frame (2 and 40)
+   * - ``HANDOFF bytes_sent N``
+     - payload bytes sent (2,880)
+   * - ``HANDOFF bytes_received N``
+     - bytes taken on the byte link
+   * - ``HANDOFF bit_errors N``
+     - bits that differ between each received byte and the payload byte at its place in the sent
+       order, over all received bytes
 
 Four-state simulation
 ---------------------
@@ -302,7 +329,11 @@ What is not checked
 - Counter saturation at 0xFFFF is not reached. Only ``BLANK_COUNTn`` could reach it in a short run
   (with ``BLANK_THRESHOLD`` at 0 it counts 256 samples per symbol, so 256 symbols or 3.7 ms of lane
   time). Every other counter counts at most one event per symbol, or 72 per symbol for
-  ``BYTE_COUNT``, which needs 910 symbols.
+  ``BYTE_COUNT``, which needs 910 symbols. The core registers unit test saturates all 13 counters
+  instead (see the unit document of the registers).
+- A stream that stops inside a symbol, whose frame the deinterleaver's idle timer ends, does not occur
+  in any run, because every pass ends on idle words that make the lanes quiet. The deinterleaver unit
+  test checks the timer to the cycle.
 - The exact bytes of a frame with decoder errors are checked only in the ``slow`` run, and only at
   ``DSP_WIDTH`` = 12 and the reset values of ``TRACKING``, where the model chain is bit-accurate.
 - Scan (``test_mode``, ``scan_en``) is not exercised by this bench.

@@ -20,6 +20,8 @@ module lohja_demod_tb;
   localparam int PRINT_LIMIT    = 12;
 
   localparam real REMOTE_NOMINAL = 50.0;
+  localparam real SAMPLE_CYCLES  = 3.75;
+  localparam real LAST_BYTE_LIMIT = 2500.0;
   localparam real RING_PERIOD    = 100.0;
   localparam real RX_DRIVE       = 10.0;
   localparam real BYTE_OUTPUT_DELAY = 6.0;
@@ -1350,6 +1352,7 @@ module lohja_demod_tb;
     real last_sample_time;
     real cycles;
     int  last;
+    int  bit_errors;
     start_run("handoff", 150.0, 1, 0);
     watchdog_ns = 1.6e6;
 
@@ -1374,7 +1377,23 @@ module lohja_demod_tb;
     if (position_seen[last]) begin
       cycles = (position_time[last] - last_sample_time) / core_period;
       $display("FIGURE last_byte_cycles %0.0f", cycles);
+      check(cycles <= LAST_BYTE_LIMIT, $sformatf("last byte %0.0f core cycles after the last sample, at most %0.0f",
+                                                 cycles, LAST_BYTE_LIMIT));
+    end else begin
+      check(0, "last byte of the frame received, so that its latency can be measured");
     end
+
+    // hand-off figures, bit errors over the received bytes in order against the payload
+    bit_errors = 0;
+    for (int k = 0; k < received_count && k < RECEIVED_MAX && k < pass_total * case_bytes; k++) begin
+      bit_errors += $countones(received_data[k] ^ case_byte[k % case_bytes][7:0]);
+    end
+    $display("HANDOFF skew_samples %0d %0d %0d", skew[0], skew[1], skew[2]);
+    $display("HANDOFF remote_ppm %0.1f", (SAMPLE_CYCLES * core_period / remote_period - 1.0) * 1.0e6);
+    $display("HANDOFF symbols %0d %0d", TRAINING, data_symbols);
+    $display("HANDOFF bytes_sent %0d", pass_total * case_bytes);
+    $display("HANDOFF bytes_received %0d", received_count);
+    $display("HANDOFF bit_errors %0d", bit_errors);
   endtask
 
   // Decoder errors and blanking on every lane at 150 ppm slow. The decoded case carries a short training
