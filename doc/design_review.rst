@@ -129,8 +129,8 @@ Second pass
      - high
      - A half may be refilled once its read has started, because reads run one word per cycle in
        ascending order and stay ahead of writes, which come every 3.75 cycles.
-     - deskew unit test of admission into a half whose read has started, and bench runs ``handoff``
-       and ``slow`` (skews 0, 128, 61 and 61, 128, 0 samples)
+     - deskew unit test of admission into a half whose read has started, and bench runs ``workload``,
+       ``handoff`` and ``slow`` (skews 0, 0, 128, then 0, 128, 61 and 61, 128, 0 samples)
    * - 11
      - Group starts fall on 256-cycle slots, so they are 1,024 or 1,280 cycles apart. A timeout of 1,080
        cycles fired in mid-frame and traced back from state 0 where the true state is arbitrary, and at

@@ -37,7 +37,7 @@ class Case:
 # Impulses are (lane, frame, data symbol, samples), markers (lane, frame, data symbol or training symbol)
 CASES = (
     Case("handoff", 1, 1, 40, (0, 128, 61)),
-    Case("workload", 2, 2, 20, (17, 90, 3)),
+    Case("workload", 2, 2, 20, (0, 0, 128)),
     Case("blanking", 3, 1, 12, (0, 40, 80), impulses=((1, 0, 3, 3), (1, 0, 4, 2), (1, 0, 9, 3))),
     Case("markers", 4, 2, 8, (0, 64, 128), stray_marker=(2, 0, 4), short_training_marker=(0, 0, 0),
          damaged_frames=(0,)),
