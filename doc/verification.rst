@@ -314,6 +314,27 @@ RTL, the script says so and simulates instead the RTL as Yosys reads it (``read_
 X where the RTL's ``if`` takes one branch, so the check is then somewhat stricter than on the RTL
 itself. When the RTL does not elaborate at all, the script fails.
 
+Unit tests
+----------
+
+You run every unit test with ``make unit-test``. Each unit section of the specification describes its
+own test under "Unit test". The unit tests check, among other things, what the bench cannot reach from
+the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit test
+     - checks that the bench cannot make
+   * - lanes (``tests/unit/lanes/run.py``)
+     - the front end's ``quiet`` before every word taken, and the deskew's ``stream_idle`` to the cycle
+       in five stream end cases
+   * - equalizer (``tests/unit/equalizer/run.py``)
+     - every soft value, and the pilot corrections bit by bit, at ``WIDTH`` 11, 12 and 14
+   * - control (``tests/unit/control/run.sh``)
+     - the deinterleaver's idle flush by ``stream_idle`` and by the timer to the cycle, and stream gaps
+       at the release of the newest half and while it waits; saturation of all 13 status counters
+
 What is not checked
 -------------------
 
@@ -341,15 +362,40 @@ What is not checked
 Results
 -------
 
-Every run passes on the RTL in ``rtl/``, as made by the sign-off command with ``--only
-lock,design,bench``, in 13.1 s of simulation. ``symbol_cycles`` is 1079.96 and ``last_byte_cycles`` is
-2684, which is above the specification's target of 2,160 cycles. The ``slow`` run receives all 2,160
-bytes of the noisy case equal to the bit-accurate model's.
+The figures of this section come from the sign-off command's function checks, ``signoff run
+signoff/lohja_demod.toml --only lock,design,bench,coverage,mutants``, run on commit 5b75a00. That
+commit holds the RTL with the stream end (the lanes' ``quiet`` and the deskew's ``stream_idle``) and
+the present bench. Every run passes, in 10.8 s of simulation as the sign-off command counts it and
+12.2 s as ``tests/bench/run.sh`` does. ``symbol_cycles`` is 1079.55 at skews of 0, 0 and 128 samples.
+``last_byte_cycles`` is 2338, within the specification's bound of 2,500 cycles and above the plan's
+target of 2,160. The ``slow`` run receives all 2,160 bytes of the noisy case equal to the bit-accurate
+model's, and ``handoff`` reports 2,880 bytes received with no bit error.
 
-The mutation check (``signoff run signoff/lohja_demod.toml --only mutants``) draws its mutants from
-each expression's text. The packing of the equalizer's staging words at RTL freeze changed the text of
-``rtl/equalizer_corrections.sv`` and so the draw there, and the frozen RTL's figures are those of the
-last row.
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - bar
+   * - line coverage
+     - 99.43% (1,390 of 1,398)
+     - 90%
+   * - branch coverage
+     - 99.40% (822 of 827)
+     - 90%
+   * - mutants, all modules
+     - 27 of 30
+     - 26 of 30
+   * - mutants, control logic
+     - 18 of 20
+     - 14 of 20
+
+``make unit-test`` passes on the same commit.
+
+The mutation check draws its mutants from each expression's text. The packing of the equalizer's
+staging words at RTL freeze changed the text of ``rtl/equalizer_corrections.sv`` and so the draw
+there, and the stream end changed it in the deinterleaver. The RTL with the stream end gave the same
+figures with the bench before its last changes (sign-off run on commit c09cde5).
 
 .. list-table::
    :header-rows: 1
@@ -369,13 +415,18 @@ last row.
    * - present bench, frozen RTL (runs, record 18)
      - 27 of 30
      - 19 of 20
+   * - bench of commit c09cde5, RTL with the stream end
+     - 27 of 30
+     - 18 of 20
+   * - present bench, RTL with the stream end (commit 5b75a00)
+     - 27 of 30
+     - 18 of 20
 
 The noisy case catches six numeric mutants in the FFT and equalizer, a lane buffer that writes in every
 cycle without a request, the lost count of ``BLANK_COUNT2`` and a training flag of lane 2 that is
 taken after its group closed. The byte link timing monitor catches a byte output clocked on the falling
 edge, and the placement of the lane reset release catches a lane reset that skips its synchronizer.
-Three of the four survivors change no output under any input, and the fourth needs a coincidence that
-the bench cannot place from the ports.
+Three of the five survivors change no output under any input:
 
 - ``output_delay`` of the traceback without a reset. Its three stages are only read together with
   ``valid_delay``, which is reset and has the same depth, so a stale bit never reaches a shift.
@@ -384,11 +435,24 @@ the bench cannot place from the ports.
   valid load. The condition exists for the clock-domain crossing and has no effect in simulation.
 - A half of the deskew that never returns from reading to free. Both states are eligible for admission
   and leave only by admission, so the lane behaves the same.
-- ``gap_reserved`` of the deinterleaver when a stream gap comes in the cycle in which the newest half is
-  released. A stale abort is then left on a free half, but only a gap and a release in the same core
-  cycle make it, and the bench has no way to align the two from the ports.
-- At ``DSP_WIDTH`` 11, before RTL freeze, a fifth survivor was drawn: bit 48 of the pilot correction
-  bank read (``rtl/equalizer_corrections.sv``), inverted. The noisy case caught it at width 12 and not at
-  width 11, where the changed correction moves no soft value across a decoder decision. The frozen
-  RTL's draw no longer holds it, but the weakness stays: no bench run checks the corrections at
-  width 11 bit by bit, and a better test is still owed.
+
+The other two are misses of the bench. The deinterleaver unit test fails on both, and the bench does
+not:
+
+- ``gap_reserved`` of the deinterleaver with its release term stuck at 0, so a gap finds the newest
+  half reserved only while its group is in flight. A gap that comes while that half waits behind the
+  half being read is then due at once, and the waiting half's symbol is lost with the abort. The hold
+  of run ``backpressure`` does make this happen. With this mutant its frame 0 gives 276 bytes
+  instead of 348, and the run still passes, because the bench cannot tell from the ports which symbol
+  a hold loses, so it cannot tell 72 ``h`` - 12 bytes from 72 (``h`` - 1) - 12. The unit test places
+  the gap from the state of the read side, and fails on this mutant and on its inverse.
+- The idle timer of the deinterleaver loaded with 9 instead of 1 at a group start, so a timer flush
+  comes 8 cycles early. Every pass of the bench ends on idle words, so the lanes become quiet and the
+  frame ends by ``stream_idle``, and no run reaches the timer. The unit test checks the timer flush at
+  1,794 cycles after ``group_start``.
+
+At ``DSP_WIDTH`` 11, before RTL freeze, another survivor was drawn: bit 48 of the pilot correction bank
+read (``rtl/equalizer_corrections.sv``), inverted. The noisy case caught it at width 12 and not at
+width 11, where the changed correction moves no soft value across a decoder decision. The equalizer
+unit test now compares the corrections bit by bit at ``WIDTH`` 11. An inverted read of bit 0 of pilot
+3 of lane 0 changes no soft value there, and fails 108 of its correction checks.
