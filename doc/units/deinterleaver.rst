@@ -144,8 +144,8 @@ seeds. You can name benches to run only those (``tests/unit/control/run.sh tb_de
    * - ``stream_idle`` high after reset, before the first group
      - no frame end
    * - ``stream_idle`` rising while the last data or discard group is in flight
-     - the flush follows the group's token and its steps, ``frame_end`` at most 12 cycles after the
-       last step
+     - the flush queued in the cycle after the group's token and raised after its steps, within one
+       cycle per waiting step and 12 cycles more
    * - ``stream_idle`` rising after the last half has been read
      - ``frame_end`` two cycles later
    * - ``stream_idle`` after a training half, rising twice in one gap, and after a timer flush
