@@ -19,7 +19,6 @@ module lohja_demod_tb;
   localparam int NODE           = 5;
   localparam int PRINT_LIMIT    = 12;
 
-  localparam real REMOTE_NOMINAL = 50.0;
   localparam real SAMPLE_CYCLES  = 3.75;
   localparam real LAST_BYTE_LIMIT = 2500.0;
   localparam real RING_PERIOD    = 100.0;
@@ -1238,20 +1237,80 @@ module lohja_demod_tb;
     note($sformatf("%0d bytes received in %0d runs", received_count, runs));
   endtask
 
+  // Received bytes from index on agree with the stream from position on, over the next four bytes or
+  // as many as were received.
+  function automatic bit stream_agrees(input int index, input int position, input int count, input int total);
+    if (index >= count) begin
+      return 0;
+    end
+    for (int k = 0; k < 4 && index + k < count; k++) begin
+      if (position + k >= total || received_data[index + k] != expected_byte(position + k)) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Count bit errors over the received bytes aligned to the sent stream. A mismatch is taken as up to
+  // eight lost bytes, or else up to eight extra ones, where the stream agrees again after them, so that
+  // one lost byte does not turn every later byte into errors. Lost and extra bytes add no bit error.
+  function automatic int aligned_bit_errors();
+    int count;
+    int total;
+    int index;
+    int position;
+    int skip;
+    int errors;
+    count = received_count < RECEIVED_MAX ? received_count : RECEIVED_MAX;
+    total = pass_total * case_bytes;
+    index = 0;
+    position = 0;
+    errors = 0;
+    while (index < count && position < total) begin
+      if (received_data[index] == expected_byte(position)) begin
+        index++;
+        position++;
+        continue;
+      end
+      skip = 0;
+      for (int d = 1; d <= 8 && skip == 0; d++) begin
+        if (stream_agrees(index, position + d, count, total)) begin
+          skip = d;
+        end
+      end
+      if (skip > 0) begin
+        position = position + skip;
+        continue;
+      end
+      for (int d = 1; d <= 8 && skip == 0; d++) begin
+        if (stream_agrees(index + d, position, count, total)) begin
+          skip = d;
+        end
+      end
+      if (skip > 0) begin
+        index = index + skip;
+        continue;
+      end
+      errors += $countones(received_data[index] ^ expected_byte(position));
+      index++;
+      position++;
+    end
+    return errors;
+  endfunction
+
   // run steps
 
   task automatic start_run(input string name, input real ppm, input int passes, input int gap);
     load_case(name);
-    if (ppm >= 0.0) begin
-      remote_period = REMOTE_NOMINAL / (1.0 + ppm * 1.0e-6);
-    end else begin
-      remote_period = REMOTE_NOMINAL * (1.0 - ppm * 1.0e-6);
-    end
+
+    // Set the offset against core_clk as run rather than against 75 MHz, because +period_ns=13.333 is
+    // itself 25 ppm fast.
+    remote_period = SAMPLE_CYCLES * core_period / (1.0 + ppm * 1.0e-6);
     for (int lane = 0; lane < 3; lane++) begin
       lane_phase[lane] = real'($urandom_range(49_000, 1_000)) / 1000.0;
     end
-    note($sformatf("core_clk %0.3f ns, remote clock %0.4f ns (%0.0f ppm), ring_clk %0.1f ns", core_period,
-                   remote_period, ppm, RING_PERIOD));
+    note($sformatf("core_clk %0.3f ns, remote clock %0.4f ns (%0.0f ppm against core_clk), ring_clk %0.1f ns",
+                   core_period, remote_period, ppm, RING_PERIOD));
     latency_bound = 6.0 * SYMBOL_SAMPLES * remote_period;
     schedule_passes(passes, gap);
     clocks_ready = 1'b1;
@@ -1383,11 +1442,8 @@ module lohja_demod_tb;
       check(0, "last byte of the frame received, so that its latency can be measured");
     end
 
-    // hand-off figures, bit errors over the received bytes in order against the payload
-    bit_errors = 0;
-    for (int k = 0; k < received_count && k < RECEIVED_MAX && k < pass_total * case_bytes; k++) begin
-      bit_errors += $countones(received_data[k] ^ case_byte[k % case_bytes][7:0]);
-    end
+    // hand-off figures
+    bit_errors = aligned_bit_errors();
     $display("HANDOFF skew_samples %0d %0d %0d", skew[0], skew[1], skew[2]);
     $display("HANDOFF remote_ppm %0.1f", (SAMPLE_CYCLES * core_period / remote_period - 1.0) * 1.0e6);
     $display("HANDOFF symbols %0d %0d", TRAINING, data_symbols);
