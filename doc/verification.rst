@@ -25,7 +25,7 @@ those runs, and ``RTL=folder`` builds another copy of the RTL::
     tests/bench/run.sh "+test=ring +seed=1"
     RTL=build/tb/my_rtl tests/bench/run.sh "+test=markers"
 
-The build takes about two minutes, and all twelve runs together take about 12 s of simulation. Each run
+The build takes about two minutes, and all twelve runs together take about 9 s of simulation. Each run
 prints its steps as it goes and ends with a line such as ``96 passed, 0 failed``, followed by
 ``BENCH PASS`` or ``BENCH FAIL``. A run fails on any failed check, on a fault seen by a monitor, or on
 its watchdog. Its log is ``build/tb/run_NAME.log``.
@@ -35,7 +35,7 @@ its watchdog. Its log is ``build/tb/run_NAME.log``.
 
    * - plusargs
      - case
-     - remote clock
+     - remote clock against ``core_clk``
    * - ``+test=workload``
      - workload
      - 150 ppm fast
@@ -72,6 +72,10 @@ its watchdog. Its log is ``build/tb/run_NAME.log``.
    * - ``+test=reset_sweep +seed=5``
      - blanking, four passes
      - 150 ppm fast
+
+Every remote clock offset is taken against ``core_clk`` as run, not against 75 MHz. With
+``+period_ns=13.333`` the core clock itself runs 25 ppm fast, and a remote clock 150 ppm fast then runs
+175 ppm above the nominal 20 MHz.
 
 The seed sets ``$urandom`` and so chooses the moments of the resets and holds, the lane phases and the
 ring idle words. The bench reads its cases with ``$readmemh`` and writes no files.
@@ -112,8 +116,9 @@ passes apart by time.
    * - ``core_clk``
      - ``+period_ns``, edges placed to the picosecond so that the mean period is exact
    * - ``rx_clk0`` to ``rx_clk2``
-     - one remote period of 50 ns, 50 / 1.00015 ns when fast and 50 x 1.00015 ns when slow, with a random
-       phase per lane that steps by 1 to 5 ps every 200 to 400 cycles, within 0.3 ns
+     - one remote period of 3.75 core periods divided by 1.00015 when fast and by 0.99985 when slow
+       (49.9913 and 50.0063 ns at ``+period_ns=13.333``), with a random phase per lane that steps by 1
+       to 5 ps every 200 to 400 cycles, within 0.3 ns
    * - ``rx_data0`` to ``rx_data2``
      - driven 10 ns after the rising edge of the lane's clock, starting at the first edge after the
        resets end
@@ -263,7 +268,7 @@ Two runs print figures for the sign-off command.
 The first byte of every symbol leaves on the 256-cycle slot grid of the FFT, so consecutive symbols are
 1,024 or 1,280 cycles apart, and a mean over two end points moves by up to 13 cycles with the slot
 phase. ``symbol_cycles`` is therefore the least-squares slope of the first-byte times of all 40 data
-symbols against their places in the stream. At 150 ppm fast the lanes deliver a symbol every 1,079.87
+symbols against their places in the stream. At 150 ppm fast the lanes deliver a symbol every 1,079.84
 cycles, and a block that keeps up gives that value within about one cycle. Note that this margin is
 smaller than the noise, so a figure just above 1,080 can come from the slot phase alone.
 
@@ -277,9 +282,8 @@ Run ``handoff`` also prints these lines for the hand-off report, in this order:
    * - ``HANDOFF skew_samples A B C``
      - the lane skews of the case in samples (0, 128 and 61)
    * - ``HANDOFF remote_ppm P``
-     - the remote clock's offset in ppm against the nominal relation of 3.75 core periods per sample,
-       positive when fast. With ``+period_ns=13.333`` and a remote period of 50 / 1.00015 ns it reads
-       125.0, because the core clock itself runs 25 ppm above 75 MHz.
+     - the remote clock's offset in ppm against ``core_clk`` as run, at the nominal relation of 3.75
+       core periods per sample, positive when fast (150.0)
    * - ``HANDOFF symbols T D``
      - training and data symbols of the frame (2 and 40)
    * - ``HANDOFF bytes_sent N``
@@ -287,8 +291,10 @@ Run ``handoff`` also prints these lines for the hand-off report, in this order:
    * - ``HANDOFF bytes_received N``
      - bytes taken on the byte link
    * - ``HANDOFF bit_errors N``
-     - bits that differ between each received byte and the payload byte at its place in the sent
-       order, over all received bytes
+     - bits that differ between each received byte and the payload byte that it is aligned to (0).
+       Where a byte differs, the count first tries to skip up to eight payload bytes as lost, and then
+       up to eight received bytes as extra, and takes the first skip after which the next four
+       received bytes agree with the payload. Lost and extra bytes add no bit error.
 
 Four-state simulation
 ---------------------
@@ -357,19 +363,38 @@ What is not checked
   test checks the timer to the cycle.
 - The exact bytes of a frame with decoder errors are checked only in the ``slow`` run, and only at
   ``DSP_WIDTH`` = 12 and the reset values of ``TRACKING``, where the model chain is bit-accurate.
+- ``HANDOFF bit_errors`` is a figure for the hand-off report and decides nothing, since the byte
+  checker fails the run on any lost, extra or wrong byte. Its alignment holds across at most eight lost
+  or eight extra bytes in a row. After a longer gap every later byte is compared by its place in the
+  received order, and a bit error within four bytes after a gap counts up to four misaligned bytes
+  as well. A lost byte together with an extra byte leaves ``HANDOFF bytes_received`` equal to the
+  bytes sent. In a copy of the bench that lost four received bytes, repeated one and inverted one bit
+  of another, run ``handoff`` printed ``HANDOFF bit_errors 1`` and failed.
 - Scan (``test_mode``, ``scan_en``) is not exercised by this bench.
 
 Results
 -------
 
-The figures of this section come from the sign-off command's function checks, ``signoff run
-signoff/lohja_demod.toml --only lock,design,bench,coverage,mutants``, run on commit 5b75a00. That
-commit holds the RTL with the stream end (the lanes' ``quiet`` and the deskew's ``stream_idle``) and
-the present bench. Every run passes, in 10.8 s of simulation as the sign-off command counts it and
-12.2 s as ``tests/bench/run.sh`` does. ``symbol_cycles`` is 1079.55 at skews of 0, 0 and 128 samples.
-``last_byte_cycles`` is 2338, within the specification's bound of 2,500 cycles and above the plan's
-target of 2,160. The ``slow`` run receives all 2,160 bytes of the noisy case equal to the bit-accurate
-model's, and ``handoff`` reports 2,880 bytes received with no bit error.
+The bench figures come from ``tests/bench/run.sh`` on commit 253dcda, which holds the RTL with the
+stream end (the lanes' ``quiet`` and the deskew's ``stream_idle``) and the bench with every remote
+clock offset taken against ``core_clk`` as run. All twelve runs pass, in 9.8 s of simulation. The
+workload run prints ``FIGURE symbol_cycles 1079.55`` at skews of 0, 0 and 128 samples, and run
+``handoff`` prints ``FIGURE last_byte_cycles 2339``, within the specification's bound of 2,500 cycles
+and above the plan's target of 2,160. Run ``handoff`` also prints ``HANDOFF remote_ppm 150.0`` and
+reports 2,880 bytes received with no bit error. The ``slow`` run receives all 2,160 bytes of the noisy
+case equal to the bit-accurate model's.
+
+The sign-off command's lock, design and bench checks (``signoff run signoff/lohja_demod.toml --only
+lock,design,bench``) pass on the same commit, with the same two figures and 11.1 s of simulation as
+it counts it. The verdict is ``SIGNOFF PARTIAL``, because that run leaves out every other check.
+
+Before the offsets were taken against ``core_clk`` (commit 5b75a00), every remote clock ran 25 ppm
+slower against ``core_clk`` than its run states, so the fast runs were 125 ppm fast and the slow runs
+175 ppm slow. That bench gave ``symbol_cycles`` 1079.55 and ``last_byte_cycles`` 2338.
+
+The coverage and mutant figures below come from the sign-off command's function checks, ``signoff run
+signoff/lohja_demod.toml --only lock,design,bench,coverage,mutants``, run on commit 5b75a00. They were
+not run again with the bench of commit 253dcda.
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +415,7 @@ model's, and ``handoff`` reports 2,880 bytes received with no bit error.
      - 18 of 20
      - 14 of 20
 
-``make unit-test`` passes on the same commit.
+``make unit-test`` passes on commit 5b75a00.
 
 The mutation check draws its mutants from each expression's text. The packing of the equalizer's
 staging words at RTL freeze changed the text of ``rtl/equalizer_corrections.sv`` and so the draw
@@ -436,16 +461,17 @@ Three of the five survivors change no output under any input:
 - A half of the deskew that never returns from reading to free. Both states are eligible for admission
   and leave only by admission, so the lane behaves the same.
 
-The other two are misses of the bench. The deinterleaver unit test fails on both, and the bench does
-not:
+The other two are misses of the bench. Each of them, in a copy of the RTL, still passes all twelve runs
+of the bench of commit 253dcda, and the deinterleaver unit test fails on both:
 
 - ``gap_reserved`` of the deinterleaver with its release term stuck at 0, so a gap finds the newest
   half reserved only while its group is in flight. A gap that comes while that half waits behind the
   half being read is then due at once, and the waiting half's symbol is lost with the abort. The hold
-  of run ``backpressure`` does make this happen. With this mutant its frame 0 gives 276 bytes
-  instead of 348, and the run still passes, because the bench cannot tell from the ports which symbol
-  a hold loses, so it cannot tell 72 ``h`` - 12 bytes from 72 (``h`` - 1) - 12. The unit test places
-  the gap from the state of the read side, and fails on this mutant and on its inverse.
+  of run ``backpressure`` does make this happen. With this mutant and the bench of commit 253dcda its
+  frame 0 gives 204 bytes instead of 276, and the run still passes, because the bench cannot tell from
+  the ports which symbol a hold loses, so it cannot tell 72 ``h`` - 12 bytes from 72 (``h`` - 1) - 12.
+  The unit test places the gap from the state of the read side, and fails on this mutant and on its
+  inverse.
 - The idle timer of the deinterleaver loaded with 9 instead of 1 at a group start, so a timer flush
   comes 8 cycles early. Every pass of the bench ends on idle words, so the lanes become quiet and the
   frame ends by ``stream_idle``, and no run reaches the timer. The unit test checks the timer flush at
