@@ -25,7 +25,7 @@ those runs, and ``RTL=folder`` builds another copy of the RTL::
     tests/bench/run.sh "+test=ring +seed=1"
     RTL=build/tb/my_rtl tests/bench/run.sh "+test=markers"
 
-The build takes about two minutes, and all twelve runs together take about 13 s of simulation. Each run
+The build takes about two minutes, and all twelve runs together take about 9 s of simulation. Each run
 prints its steps as it goes and ends with a line such as ``96 passed, 0 failed``, followed by
 ``BENCH PASS`` or ``BENCH FAIL``. A run fails on any failed check, on a fault seen by a monitor, or on
 its watchdog. Its log is ``build/tb/run_NAME.log``.
@@ -35,7 +35,7 @@ its watchdog. Its log is ``build/tb/run_NAME.log``.
 
    * - plusargs
      - case
-     - remote clock
+     - remote clock against ``core_clk``
    * - ``+test=workload``
      - workload
      - 150 ppm fast
@@ -72,6 +72,10 @@ its watchdog. Its log is ``build/tb/run_NAME.log``.
    * - ``+test=reset_sweep +seed=5``
      - blanking, four passes
      - 150 ppm fast
+
+Every remote clock offset is taken against ``core_clk`` as run, not against 75 MHz. With
+``+period_ns=13.333`` the core clock itself runs 25 ppm fast, and a remote clock 150 ppm fast then runs
+175 ppm above the nominal 20 MHz.
 
 The seed sets ``$urandom`` and so chooses the moments of the resets and holds, the lane phases and the
 ring idle words. The bench reads its cases with ``$readmemh`` and writes no files.
@@ -112,8 +116,9 @@ passes apart by time.
    * - ``core_clk``
      - ``+period_ns``, edges placed to the picosecond so that the mean period is exact
    * - ``rx_clk0`` to ``rx_clk2``
-     - one remote period of 50 ns, 50 / 1.00015 ns when fast and 50 x 1.00015 ns when slow, with a random
-       phase per lane that steps by 1 to 5 ps every 200 to 400 cycles, within 0.3 ns
+     - one remote period of 3.75 core periods divided by 1.00015 when fast and by 0.99985 when slow
+       (49.9913 and 50.0063 ns at ``+period_ns=13.333``), with a random phase per lane that steps by 1
+       to 5 ps every 200 to 400 cycles, within 0.3 ns
    * - ``rx_data0`` to ``rx_data2``
      - driven 10 ns after the rising edge of the lane's clock, starting at the first edge after the
        resets end
@@ -163,12 +168,16 @@ Runs
      - what it checks
      - review finding
    * - ``workload``
-     - Two frames of 2 + 20 symbols at 150 ppm fast: every byte, a mid-frame snapshot (``STATUS`` shows
-       ready, three lanes trained and a frame open), the final counters, and the throughput figure.
-     - equalizer weight width, at the width of the top level
+     - Two frames of 2 + 20 symbols at 150 ppm fast, with skews of 0, 0 and 128 samples, so that two
+       lanes complete every symbol together and the third 128 samples later: every byte, a mid-frame
+       snapshot (``STATUS`` shows ready, three lanes trained and a frame open), the final counters (no
+       discard or drop), and the throughput figure.
+     - equalizer weight width, at the width of the top level; a lane read second while its next symbol
+       but one arrives
    * - ``handoff``
      - One frame of 2 + 40 symbols with skews of 0, 128 and 61 samples at 150 ppm fast: all 2,880 bytes
-       without an error, no alignment error, and the figure for the release of the last byte.
+       without an error, no alignment error, and the last byte at most 2,500 core cycles after the last
+       sample of the frame on the latest lane. The run prints the figure and the hand-off lines.
      - training marker held for the prefix; end of frame and release of the last bytes
    * - ``slow``
      - One frame of 2 + 30 symbols of the noisy case at 150 ppm slow. ``BLANK_THRESHOLD`` is written and
@@ -253,15 +262,39 @@ Two runs print figures for the sign-off command.
    * - ``FIGURE last_byte_cycles N``
      - ``handoff``
      - core cycles from the launch of the last sample of the frame, on the latest lane, to the transfer
-       of its last byte. The specification's target is two symbol periods (2,160 cycles). The run
-       reports the figure and fails only on missing or wrong bytes.
+       of its last byte. The run fails above the specification's bound of 2,500 cycles, or when the
+       last byte is missing. The plan's target of two symbol periods (2,160 cycles) stays open.
 
 The first byte of every symbol leaves on the 256-cycle slot grid of the FFT, so consecutive symbols are
 1,024 or 1,280 cycles apart, and a mean over two end points moves by up to 13 cycles with the slot
 phase. ``symbol_cycles`` is therefore the least-squares slope of the first-byte times of all 40 data
-symbols against their places in the stream. At 150 ppm fast the lanes deliver a symbol every 1,079.87
+symbols against their places in the stream. At 150 ppm fast the lanes deliver a symbol every 1,079.84
 cycles, and a block that keeps up gives that value within about one cycle. Note that this margin is
 smaller than the noise, so a figure just above 1,080 can come from the slot phase alone.
+
+Run ``handoff`` also prints these lines for the hand-off report, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - value in the run
+   * - ``HANDOFF skew_samples A B C``
+     - the lane skews of the case in samples (0, 128 and 61)
+   * - ``HANDOFF remote_ppm P``
+     - the remote clock's offset in ppm against ``core_clk`` as run, at the nominal relation of 3.75
+       core periods per sample, positive when fast (150.0)
+   * - ``HANDOFF symbols T D``
+     - training and data symbols of the frame (2 and 40)
+   * - ``HANDOFF bytes_sent N``
+     - payload bytes sent (2,880)
+   * - ``HANDOFF bytes_received N``
+     - bytes taken on the byte link
+   * - ``HANDOFF bit_errors N``
+     - bits that differ between each received byte and the payload byte that it is aligned to (0).
+       Where a byte differs, the count first tries to skip up to eight payload bytes as lost, and then
+       up to eight received bytes as extra, and takes the first skip after which the next four
+       received bytes agree with the payload. Lost and extra bytes add no bit error.
 
 Four-state simulation
 ---------------------
@@ -287,6 +320,27 @@ RTL, the script says so and simulates instead the RTL as Yosys reads it (``read_
 X where the RTL's ``if`` takes one branch, so the check is then somewhat stricter than on the RTL
 itself. When the RTL does not elaborate at all, the script fails.
 
+Unit tests
+----------
+
+You run every unit test with ``make unit-test``. Each unit section of the specification describes its
+own test under "Unit test". The unit tests check, among other things, what the bench cannot reach from
+the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit test
+     - checks that the bench cannot make
+   * - lanes (``tests/unit/lanes/run.py``)
+     - the front end's ``quiet`` before every word taken, and the deskew's ``stream_idle`` to the cycle
+       in five stream end cases
+   * - equalizer (``tests/unit/equalizer/run.py``)
+     - every soft value, and the pilot corrections bit by bit, at ``WIDTH`` 11, 12 and 14
+   * - control (``tests/unit/control/run.sh``)
+     - the deinterleaver's idle flush by ``stream_idle`` and by the timer to the cycle, and stream gaps
+       at the release of the newest half and while it waits; saturation of all 13 status counters
+
 What is not checked
 -------------------
 
@@ -302,23 +356,71 @@ What is not checked
 - Counter saturation at 0xFFFF is not reached. Only ``BLANK_COUNTn`` could reach it in a short run
   (with ``BLANK_THRESHOLD`` at 0 it counts 256 samples per symbol, so 256 symbols or 3.7 ms of lane
   time). Every other counter counts at most one event per symbol, or 72 per symbol for
-  ``BYTE_COUNT``, which needs 910 symbols.
+  ``BYTE_COUNT``, which needs 910 symbols. The core registers unit test saturates all 13 counters
+  instead (see the unit document of the registers).
+- A stream that stops inside a symbol, whose frame the deinterleaver's idle timer ends, does not occur
+  in any run, because every pass ends on idle words that make the lanes quiet. The deinterleaver unit
+  test checks the timer to the cycle.
 - The exact bytes of a frame with decoder errors are checked only in the ``slow`` run, and only at
   ``DSP_WIDTH`` = 12 and the reset values of ``TRACKING``, where the model chain is bit-accurate.
+- ``HANDOFF bit_errors`` is a figure for the hand-off report and decides nothing, since the byte
+  checker fails the run on any lost, extra or wrong byte. Its alignment holds across at most eight lost
+  or eight extra bytes in a row. After a longer gap every later byte is compared by its place in the
+  received order, and a bit error within four bytes after a gap counts up to four misaligned bytes
+  as well. A lost byte together with an extra byte leaves ``HANDOFF bytes_received`` equal to the
+  bytes sent. In a copy of the bench that lost four received bytes, repeated one and inverted one bit
+  of another, run ``handoff`` printed ``HANDOFF bit_errors 1`` and failed.
 - Scan (``test_mode``, ``scan_en``) is not exercised by this bench.
 
 Results
 -------
 
-Every run passes on the RTL in ``rtl/``, as made by the sign-off command with ``--only
-lock,design,bench``, in 13.1 s of simulation. ``symbol_cycles`` is 1079.96 and ``last_byte_cycles`` is
-2684, which is above the specification's target of 2,160 cycles. The ``slow`` run receives all 2,160
-bytes of the noisy case equal to the bit-accurate model's.
+The bench figures come from ``tests/bench/run.sh`` on commit 253dcda, which holds the RTL with the
+stream end (the lanes' ``quiet`` and the deskew's ``stream_idle``) and the bench with every remote
+clock offset taken against ``core_clk`` as run. All twelve runs pass, in 9.8 s of simulation. The
+workload run prints ``FIGURE symbol_cycles 1079.55`` at skews of 0, 0 and 128 samples, and run
+``handoff`` prints ``FIGURE last_byte_cycles 2339``, within the specification's bound of 2,500 cycles
+and above the plan's target of 2,160. Run ``handoff`` also prints ``HANDOFF remote_ppm 150.0`` and
+reports 2,880 bytes received with no bit error. The ``slow`` run receives all 2,160 bytes of the noisy
+case equal to the bit-accurate model's.
 
-The mutation check (``signoff run signoff/lohja_demod.toml --only mutants``) draws its mutants from
-each expression's text. The packing of the equalizer's staging words at RTL freeze changed the text of
-``rtl/equalizer_corrections.sv`` and so the draw there, and the frozen RTL's figures are those of the
-last row.
+The sign-off command's lock, design and bench checks (``signoff run signoff/lohja_demod.toml --only
+lock,design,bench``) pass on the same commit, with the same two figures and 11.1 s of simulation as
+it counts it. The verdict is ``SIGNOFF PARTIAL``, because that run leaves out every other check.
+
+Before the offsets were taken against ``core_clk`` (commit 5b75a00), every remote clock ran 25 ppm
+slower against ``core_clk`` than its run states, so the fast runs were 125 ppm fast and the slow runs
+175 ppm slow. That bench gave ``symbol_cycles`` 1079.55 and ``last_byte_cycles`` 2338.
+
+The coverage and mutant figures below come from the sign-off command's function checks, ``signoff run
+signoff/lohja_demod.toml --only lock,design,bench,coverage,mutants``, run on commit 5b75a00. They were
+not run again with the bench of commit 253dcda.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - bar
+   * - line coverage
+     - 99.43% (1,390 of 1,398)
+     - 90%
+   * - branch coverage
+     - 99.40% (822 of 827)
+     - 90%
+   * - mutants, all modules
+     - 27 of 30
+     - 26 of 30
+   * - mutants, control logic
+     - 18 of 20
+     - 14 of 20
+
+``make unit-test`` passes on commit 5b75a00.
+
+The mutation check draws its mutants from each expression's text. The packing of the equalizer's
+staging words at RTL freeze changed the text of ``rtl/equalizer_corrections.sv`` and so the draw
+there, and the stream end changed it in the deinterleaver. The RTL with the stream end gave the same
+figures with the bench before its last changes (sign-off run on commit c09cde5).
 
 .. list-table::
    :header-rows: 1
@@ -338,13 +440,18 @@ last row.
    * - present bench, frozen RTL (runs, record 18)
      - 27 of 30
      - 19 of 20
+   * - bench of commit c09cde5, RTL with the stream end
+     - 27 of 30
+     - 18 of 20
+   * - present bench, RTL with the stream end (commit 5b75a00)
+     - 27 of 30
+     - 18 of 20
 
 The noisy case catches six numeric mutants in the FFT and equalizer, a lane buffer that writes in every
 cycle without a request, the lost count of ``BLANK_COUNT2`` and a training flag of lane 2 that is
 taken after its group closed. The byte link timing monitor catches a byte output clocked on the falling
 edge, and the placement of the lane reset release catches a lane reset that skips its synchronizer.
-Three of the four survivors change no output under any input, and the fourth needs a coincidence that
-the bench cannot place from the ports.
+Three of the five survivors change no output under any input:
 
 - ``output_delay`` of the traceback without a reset. Its three stages are only read together with
   ``valid_delay``, which is reset and has the same depth, so a stale bit never reaches a shift.
@@ -353,11 +460,25 @@ the bench cannot place from the ports.
   valid load. The condition exists for the clock-domain crossing and has no effect in simulation.
 - A half of the deskew that never returns from reading to free. Both states are eligible for admission
   and leave only by admission, so the lane behaves the same.
-- ``gap_reserved`` of the deinterleaver when a stream gap comes in the cycle in which the newest half is
-  released. A stale abort is then left on a free half, but only a gap and a release in the same core
-  cycle make it, and the bench has no way to align the two from the ports.
-- At ``DSP_WIDTH`` 11, before RTL freeze, a fifth survivor was drawn: bit 48 of the pilot correction
-  bank read (``rtl/equalizer_corrections.sv``), inverted. The noisy case caught it at width 12 and not at
-  width 11, where the changed correction moves no soft value across a decoder decision. The frozen
-  RTL's draw no longer holds it, but the weakness stays: no bench run checks the corrections at
-  width 11 bit by bit, and a better test is still owed.
+
+The other two are misses of the bench. Each of them, in a copy of the RTL, still passes all twelve runs
+of the bench of commit 253dcda, and the deinterleaver unit test fails on both:
+
+- ``gap_reserved`` of the deinterleaver with its release term stuck at 0, so a gap finds the newest
+  half reserved only while its group is in flight. A gap that comes while that half waits behind the
+  half being read is then due at once, and the waiting half's symbol is lost with the abort. The hold
+  of run ``backpressure`` does make this happen. With this mutant and the bench of commit 253dcda its
+  frame 0 gives 204 bytes instead of 276, and the run still passes, because the bench cannot tell from
+  the ports which symbol a hold loses, so it cannot tell 72 ``h`` - 12 bytes from 72 (``h`` - 1) - 12.
+  The unit test places the gap from the state of the read side, and fails on this mutant and on its
+  inverse.
+- The idle timer of the deinterleaver loaded with 9 instead of 1 at a group start, so a timer flush
+  comes 8 cycles early. Every pass of the bench ends on idle words, so the lanes become quiet and the
+  frame ends by ``stream_idle``, and no run reaches the timer. The unit test checks the timer flush at
+  1,794 cycles after ``group_start``.
+
+At ``DSP_WIDTH`` 11, before RTL freeze, another survivor was drawn: bit 48 of the pilot correction bank
+read (``rtl/equalizer_corrections.sv``), inverted. The noisy case caught it at width 12 and not at
+width 11, where the changed correction moves no soft value across a decoder decision. The equalizer
+unit test now compares the corrections bit by bit at ``WIDTH`` 11. An inverted read of bit 0 of pilot
+3 of lane 0 changes no soft value there, and fails 108 of its correction checks.
