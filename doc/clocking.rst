@@ -140,41 +140,64 @@ Core clock
 ``core_clk`` enters on the south edge beside the keep-out. Its mux (``mux2_8``) sits at the pin and
 is the port's only load, so the port has no buffer. The trunk runs from the mux along the south edge
 and then north to the centre of the sinks' box, with an even number of ``clkinv_16`` at most 1.25 mm
-apart (two for the 2.3 mm here). The sinks' box is cut into four columns and four rows of regions.
-Four ``clkinv_16`` at the centre drive one branch each to the tap in the middle of a quadrant, and
-at each tap one ``clkinv_16`` for each region of that quadrant drives the wire to the region's
-centre. Every path from the pin to a gate therefore passes four inverters. A tap or region centre
-that would fall on a macro or its halo moves to the nearest free place. The trunk and the H-tree have
-a non-default rule of double width and spacing on met3 and met4. No stage has paralleled cells,
-because OpenSTA credits their drive at the driver pins but not in the slew that it passes to the next
-stage (run 13).
+apart (two for the 2.2 mm here).
 
-Every gate of the RTL is split into one gate per region that holds its sinks, each with the original
-enable and test enable. The original gate serves its largest region and keeps its name, and the
-copies take the region as a suffix (``u_fft_gate/u_cell_r12`` for column 1, row 2, counted from the
-south-west). An SRAM clock pin goes with its gate's nearest flop, so that no copy drives macro pins
-alone. There are 44 gates. All gates sit at their region's centre, so every sink lies below exactly
-one gate at equal depth.
+From the centre a four-level H-tree of ``clkinv_16`` reaches the clock gates. The sinks' box is cut
+into 16 columns and 16 rows of cells, about 204 by 123 um each, numbered from the south-west corner.
+At every level the centre of a cell holds one inverter for each of its four quarters that contains a
+gate, and that inverter drives the wire to the quarter's centre, where the next level starts. The
+inverters of the last level drive the clock pins of the gates in their cell. Every path from the pin
+to a gate therefore passes six inverters. The script stops if a change of cells makes that count
+odd, because the gates' latches would then open on the wrong phase. A centre that would fall on a
+macro or its halo moves to the nearest free place. The trunk and every H-tree net have a non-default
+rule of double width and spacing on met3 and met4. No stage has paralleled cells, because OpenSTA
+credits their drive at the driver pins but not in the slew that it passes to the next stage (run 13).
 
-The tree builder (``clock_tree_synthesis -clk_nets``) makes only the leaf tree below each gate. While
-it runs, the scripted cells and the gates are held in place, because the builder would otherwise
-move each gate to the middle of its sinks and stretch the H-tree after it. Afterwards the root
-buffer of each leaf tree is pulled beside its gate, so that the ``clkbuf_16`` rather than the gate
-drives the wire from the tap to the sinks.
+Gate copies
+~~~~~~~~~~~
 
-The SRAMs' clock pins come off the gates before the builder runs, and each pin then gets a
-``clkbuf_16`` of its own beside it, fed by the same net as the leaf buffer nearest to it in its gate's
-tree. The macros therefore sit at the depth of the flops around them.
+Every core clock gate of the RTL is cloned down to the leaf. The sinks of a gate, flops and SRAM
+clock pins alike, are grouped by fence, and each group is halved across the longer side of its box
+until the estimated load of every part fits one ``clkbuf_16``:
 
-A leaf net whose far sinks see more than 0.22 ns of slew at ss (about sign-off's 0.15 ns at tt)
-gives those sinks a ``clkbuf_16`` of their own at their centre, fed by the same net as the leaf's
-buffer, so that they keep the tree's depth. Where every sink of a leaf is that slow, the leaf's
-buffer moves to their centre instead.
+.. list-table::
+   :header-rows: 1
 
-The builder balances each tree on its own, and its trees differ by up to three levels. The script
-therefore balances all core trees at ss: it delays a whole tree below its gate (``clkbuf_8``) while
-its latest sink is more than 0.35 ns early, and then the sinks of single leaf nets (``clkbuf_16``,
-placed among those sinks) while they are more than 0.45 ns early. Run 22 added 181 such buffers.
+   * - item
+     - value
+   * - load limit of a cluster
+     - 0.09 pF
+   * - flop clock pin
+     - 2.0 fF
+   * - SRAM clock pin
+     - 6.9 fF
+   * - wire
+     - 0.215 fF/um (met3) over 0.7 sqrt(n w h), or over w + h where that is longer
+
+Each cluster gets its own copy of the gate (``sdlclkp_4``) and a ``clkbuf_16`` at its centroid,
+with the gate beside the buffer. Every sink therefore lies one gate and one buffer below the H-tree.
+The original gate serves its largest cluster outside the fences and keeps its name. A copy takes its
+cell's column and row and a count as a suffix (``u_fft_gate/u_cell_c0705_2``), and so does its gated
+net. A cluster inside a lane's fence puts its gate and buffer into the fence's group.
+
+Each copy keeps its gate's enable and test enable. Where the enable is a tie, every copy gets a
+``conb_1`` of its own beside it. A copy's test enable comes from the scan enable net of the first
+flop of its cluster, once the script has followed that net back through buffers to ``scan_en``, so
+that the net needs no wire across the core. The functional enables now reach hundreds of gates. They
+are ordinary data nets, which the design repair after the tree buffers, and they are timed at each
+gate's setup and hold checks.
+
+``clock_tree_synthesis`` builds no part of the core tree. It makes only the trees of the lanes, the
+ring and the test clock, while the scripted cells and the gates are held in place.
+
+A leaf net whose far sinks see more than 0.17 ns of slew at ss on the placement estimate gives those
+sinks a second ``clkbuf_16`` beside the first, driven by the same gate. Sign-off's 0.15 ns at tt is
+about 0.22 ns at ss, and the limit is lower because routed wires added up to 0.1 ns beside the SRAMs
+in run 18.
+
+The script then balances the tree at ss. A copy whose latest sink is more than 0.35 ns earlier than
+the core's latest sink gets a ``clkbuf_8`` on its clock pin, for up to four rounds. The buffer sits
+above the gate, so the sinks keep one gate and one leaf buffer below them.
 
 Lane, ring and test clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -185,14 +208,15 @@ fence's group, since clock buffers join no group by themselves. ``ring_clk`` is 
 with ``clkbuf_16`` every 1 mm from the mux to the gate where the two lie more than 400 um apart.
 
 ``test_clk`` gets a ``buf_16`` at its port and an ordinary tree to the five muxes. In shift every
-domain runs on ``test_clk``, and the lanes' and the ring's trees are about 3 ns shorter than the
+domain runs on ``test_clk``, and the lanes' and the ring's trees are about 2.5 ns shorter than the
 core's at ss. The script delays ``test_clk`` at each small domain's mux (``clkdlybuf4s25_2`` on the
 mux's test input) until that domain's latest sink is within 0.6 ns of the core's. The delay is on the
 test path only, so func mode keeps its insertion. Without it, every path between domains would need
 hold buffers in shift.
 
-After the tree the script reads the func SDC again with ``::clock_tree_built`` set, repairs setup and
-hold, and then repairs hold in shift. OpenSTA can't read ``shift.sdc`` over ``func.sdc`` in one
+After the tree the script reads the func SDC again with ``::clock_tree_built`` set, repairs slew,
+capacitance and fanout (which buffers the gates' enables), repairs setup and hold, and then repairs
+hold in shift. OpenSTA can't read ``shift.sdc`` over ``func.sdc`` in one
 session, because the port delays carry reference pins, so the script sets up shift by hand
 (``test_mode`` and ``scan_en`` at 1, ``test_clk`` propagated). That step times only the paths inside
 the block.
@@ -200,66 +224,60 @@ the block.
 Budget and stage delays
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-At ss (1.60 V, 100 C) every stage of a clock cell costs at least 0.3 ns, and more with load. From the
-kit's Liberty, with a 0.22 ns input slew:
+The specification limits ``core_clk`` to 3.5 ns of insertion and 0.6 ns of skew at ss. The budget
+below is derived from the kit's ss Liberty (``ss_100C_1v60``) and the platform's wire figures for
+clock nets (met3, 0.157 ohm/um and 0.215 fF/um), with the loads of the tree's geometry. It leaves
+out the 5% late derate of the SDC, which you add on top.
+
+At ss a ``clkinv_16`` driving 0.1 to 0.45 pF costs about 0.15 ns plus 0.8 ns per pF, and its output
+slew grows by about 1 ns per pF. A ``clkbuf_16`` costs about 0.3 ns plus 1 ns per pF. The wire
+itself is almost pure load: 1.25 mm of met3 has an Elmore delay of 26 ps, against 0.22 ns for the
+driver to charge its 0.27 pF. The classic repeater spacing, which balances the driver's resistance
+against the wire's, comes to about 2.5 mm, but by then the slew at the next stage is over 0.6 ns.
+The delay per mm falls with the stage's length (0.51 ns at 0.6 mm, 0.34 ns at 1.25 mm, 0.25 ns at
+2.5 mm, each into one more ``clkinv_16``), so the spacing is set by slew instead. A stage that also
+drives four ``clkinv_16`` of the next level (0.15 pF) reaches 0.45 ns of slew at about 1.25 mm of
+wire, which is the trunk's spacing, and the H-tree's first level (1.3 mm) lies just over it. The
+estimate does not see the non-default rule.
 
 .. list-table::
    :header-rows: 1
 
-   * - cell
-     - delay at 0.04 pF
-     - delay at 0.18 pF
-     - delay at 0.79 pF
-   * - ``clkbuf_16``
-     - 0.32 ns
-     - 0.48 ns
-     - 1.10 ns
-   * - ``clkinv_16``
-     - 0.17 ns (0.05 pF)
-     - 0.29 ns (0.23 pF)
-     - 0.84 ns (1.06 pF)
-
-The path from ``core_clk`` to the latest flop passes the mux, two trunk inverters, two H-tree
-inverters, the gate and the leaf tree, with the 5% late derate of the SDC on top. The split of the
-latest arrival at ss, in run 21 (quadrant gates, on its sign-off parasitics) and run 22 (region
-gates, on placement estimates):
-
-.. list-table::
-   :header-rows: 1
-
-   * - element
+   * - segment
+     - cells
+     - load per stage
      - budget at ss
-     - run 21
-     - run 22
-   * - port buffer and test clock mux
-     - 0.5 ns
-     - 0.67 ns
-     - 0.42 ns
-   * - trunk to the centre, 2.3 mm
-     - 0.7 ns
-     - 0.53 ns
-     - 0.78 ns
-   * - H-tree to the gate's pin
-     - 0.5 ns
-     - 0.53 ns
-     - 0.98 ns
+   * - test clock mux
+     - ``mux2_8``
+     - 0.05 pF
+     - 0.40 ns
+   * - trunk, 2.2 mm
+     - two ``clkinv_16``, 1.1 mm apart
+     - 0.28 and 0.39 pF
+     - 0.76 ns
+   * - H-tree, levels 1 to 4 (1,309, 654, 327 and 164 um, and about 300 um to the gates of a cell)
+     - four ``clkinv_16``
+     - 0.44, 0.29, 0.22 and 0.10 pF
+     - 1.54 ns
    * - clock gate
-     - 0.5 ns
-     - 0.46 ns
-     - 0.38 ns
-   * - leaf tree
-     - 0.7 ns (two levels)
-     - 2.44 ns (four levels and a balancing buffer)
-     - 1.71 ns (four levels)
+     - ``sdlclkp_4``
+     - 0.01 pF
+     - 0.33 ns
+   * - leaf
+     - ``clkbuf_16``
+     - up to 0.09 pF
+     - 0.32 ns
    * - total
-     - 2.9 ns
-     - 4.63 ns
-     - 4.27 ns
+     -
+     -
+     - 3.35 ns, 3.51 ns with the derate
 
-The part up to the gate's output meets its 2.2 ns budget in run 21 (2.19 ns) and is 0.36 ns over it
-in run 22, which has one H-tree level more. The leaf trees are not: the builder needs four levels even for a region's
-gate, and at ss no ``clkbuf_16`` level costs less than about 0.35 ns. Larger sink clusters did not
-remove a level (run 22).
+The budget therefore just reaches the limit on the placement estimate, and the margin has to come
+from the routed wire, most of which lies on met4 (0.148 fF/um against met3's 0.215). The part up to
+the gate's output takes 3.03 ns against run 22's 2.56 ns, because the H-tree has two levels more,
+but the leaf costs one stage in place of four. Skew is not budgeted by stage. It comes from the
+spread of the last two levels' loads and of the clusters, which the balancing holds to about
+0.35 ns on the estimate.
 
 Clock report
 ------------
