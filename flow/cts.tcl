@@ -243,155 +243,243 @@ set centre_x [expr {($x_low + $x_high) / 2.0}]
 set centre_y [expr {($y_low + $y_high) / 2.0}]
 note [format "core_clk sinks span %.0f %.0f to %.0f %.0f, centre %.0f %.0f" $x_low $y_low $x_high $y_high $centre_x $centre_y]
 
-# The core is cut into four columns and four rows of regions, named by column and row
-# from the south-west corner, and each quadrant holds four of them.
-set region_width [expr {($x_high - $x_low) / 4.0}]
-set region_height [expr {($y_high - $y_low) / 4.0}]
+# The sinks' box is cut into a grid of cells, halved in both directions at every level of
+# the H-tree, and cells are named by column and row from the south-west corner.
+set branch_cells [lrepeat 4 sky130_fd_sc_hd__clkinv_16]
+set levels [llength $branch_cells]
+set grid [expr {1 << $levels}]
+set cell_width [expr {($x_high - $x_low) / $grid}]
+set cell_height [expr {($y_high - $y_low) / $grid}]
 
-proc region_of {x y} {
-    set column [expr {min(3, max(0, int(($x - $::x_low) / $::region_width)))}]
-    set row [expr {min(3, max(0, int(($y - $::y_low) / $::region_height)))}]
-    return r$column$row
+proc cell_of {x y} {
+    set column [expr {min($::grid - 1, max(0, int(($x - $::x_low) / $::cell_width)))}]
+    set row [expr {min($::grid - 1, max(0, int(($y - $::y_low) / $::cell_height)))}]
+    return [list $column $row]
 }
 
-proc quadrant_of_region {region} {
-    return [expr {[string index $region 2] < 2 ? "s" : "n"}][expr {[string index $region 1] < 2 ? "w" : "e"}]
+# Estimate a cluster's load as its pins plus a Steiner tree of 0.7 times the root of its
+# size times its box's area, or its box's half perimeter where that is longer, on the
+# platform's clock layer (met3, 0.215 fF per um).
+set wire_cap 0.000215
+set leaf_load_limit 0.09
+set macro_pin_cap 0.0069
+set flop_pin_cap 0.0020
+
+proc cluster_load {members} {
+    set xs [lmap member $members {lindex $member 0}]
+    set ys [lmap member $members {lindex $member 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set wire [expr {max($width + $height, 0.7 * sqrt([llength $members] * $width * $height))}]
+    return [expr {[tcl::mathop::+ 0.0 {*}[lmap member $members {lindex $member 2}]] + $wire * $::wire_cap}]
 }
 
-# Split every core gate into one gate per region that holds its sinks, so that each leaf
-# tree spans one region and needs two levels. Each copy keeps the enable and test enable.
-# The original serves its largest region and keeps its name.
-# Macro clock pins come off the gates here and go onto the leaf trees later, since the
-# tree builder would otherwise give them a tree of their own.
-set gate_count 0
-set macro_pins {}
-set leaf_roots {}
-foreach gate [dict get $gates_of core_clk] {
-    set gated [[$gate findITerm GCLK] getNet]
-    set sinks {}
-    set macro_loads {}
-    foreach load [loads_of $gated] {
-        if {[[[$load getInst] getMaster] isBlock]} {
-            lappend macro_loads $load
-            continue
-        }
-        lassign [pin_point $load] x y
-        dict lappend sinks [region_of $x $y] $load
+# Halve a cluster across its longer side until each part is under the load limit.
+proc split_cluster {members} {
+    if {[llength $members] < 2 || [cluster_load $members] <= $::leaf_load_limit} {
+        return [list $members]
     }
+    set xs [lmap member $members {lindex $member 0}]
+    set ys [lmap member $members {lindex $member 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -real -index $axis $members]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_cluster [lrange $sorted 0 $half-1]] [split_cluster [lrange $sorted $half end]]]
+}
 
-    # Give a macro clock pin the region of the gate's nearest flop, so that no region's
-    # gate drives macro pins alone and every pin has a leaf tree to join.
-    foreach load $macro_loads {
-        lassign [pin_point $load] x y
-        set best ""
-        set best_distance 1e9
-        dict for {region members} $sinks {
-            foreach member $members {
-                lassign [pin_point $member] member_x member_y
-                set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
-                if {$distance < $best_distance} {
-                    set best $region
-                    set best_distance $distance
-                }
+proc centroid {members} {
+    set count [llength $members]
+    return [list [expr {[tcl::mathop::+ 0.0 {*}[lmap member $members {lindex $member 0}]] / $count}] \
+                 [expr {[tcl::mathop::+ 0.0 {*}[lmap member $members {lindex $member 1}]] / $count}]]
+}
+
+# Follow a net back through buffers and report whether scan_en drives it.
+proc from_scan_enable {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_en"} {
+                return 1
             }
         }
-        if {$best eq ""} {
-            error "cts: [$gate getName] drives macro clock pins and no flop"
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
         }
-        dict lappend sinks $best $load
+        if {$driver eq "" || ![regexp {__(buf|clkbuf)_} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
     }
-    set ranked [lsort -integer -decreasing -stride 2 -index 1 \
-        [concat {*}[lmap region [dict keys $sinks] {list $region [llength [dict get $sinks $region]]}]]]
-    foreach {region count} $ranked {
-        if {$region eq [lindex $ranked 0]} {
+    return 0
+}
+
+# Clone every core gate down to its clusters of sinks. A gate's sinks are grouped by fence,
+# and each group is halved until its load fits one clkbuf_16.
+# Each cluster gets a copy of the gate and a clkbuf_16 at its centre, so every sink lies
+# exactly one gate and one buffer below the H-tree. The original gate serves its largest
+# cluster and keeps its name.
+# A constant enable gets a tie cell of its own at every copy, and the test enable comes from
+# the scan enable net of the cluster's first flop, so that neither crosses the core.
+set copies {}
+set copies_in {}
+set core_roots {}
+set tie_count 0
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $gates_of core_clk]] {
+    set gated [[$gate findITerm GCLK] getNet]
+    set groups {}
+    foreach load [lsort -command {apply {{a b} {string compare \
+            "[[$a getInst] getName]/[[$a getMTerm] getName]" "[[$b getInst] getName]/[[$b getMTerm] getName]"}}} \
+            [loads_of $gated]] {
+        set inst [$load getInst]
+        lassign [pin_point $load] x y
+        set macro [[$inst getMaster] isBlock]
+        set fence [expr {[$inst getGroup] eq "NULL" ? "" : [[$inst getGroup] getName]}]
+        set cap [expr {$macro ? $macro_pin_cap : $flop_pin_cap}]
+        dict lappend groups $fence [list $x $y $cap $load]
+    }
+    set clusters {}
+    foreach key [lsort [dict keys $groups]] {
+        foreach members [split_cluster [dict get $groups $key]] {
+            lappend clusters [list $key $members]
+        }
+    }
+    set clusters [lsort -decreasing -command {apply {{a b} {
+        expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} $clusters]
+
+    set enable [[$gate findITerm GATE] getNet]
+    set enable_driver [driver_of $enable]
+    set tied [string match *conb* [[[$enable_driver getInst] getMaster] getName]]
+    set counts {}
+    set kept 0
+    foreach cluster $clusters {
+        lassign $cluster fence members
+        lassign [free_point {*}[centroid $members]] x y
+        lassign [cell_of $x $y] column row
+        dict incr counts "$column $row"
+        set suffix c[format %02d%02d $column $row]_[dict get $counts "$column $row"]
+        if {!$kept && $fence eq ""} {
+            set kept 1
             set copy $gate
             set net $gated
         } else {
-            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$region"]
-            foreach pin {GATE SCE} {
-                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-            }
-            set net [odb::dbNet_create $block "[$gated getName]_$region"]
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$suffix"]
+            set net [odb::dbNet_create $block "[$gated getName]_$suffix"]
             $net setSigType CLOCK
             [$copy findITerm GCLK] connect $net
-            [$copy findITerm CLK] connect [[$gate findITerm CLK] getNet]
-            foreach load [dict get $sinks $region] {
-                $load disconnect
-                $load connect $net
+            if {$tied} {
+                set tie [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__conb_1] "[$copy getName]_tie"]
+                set tie_net [odb::dbNet_create $block "[$copy getName]_enable"]
+                [$tie findITerm [[$enable_driver getMTerm] getName]] connect $tie_net
+                [$copy findITerm GATE] connect $tie_net
+                move_cell $tie [expr {$x - 14.0}] $y
+                incr tie_count
+            } else {
+                [$copy findITerm GATE] connect $enable
+            }
+            set scan_net [[$gate findITerm SCE] getNet]
+            foreach member $members {
+                set pin [[[lindex $member 3] getInst] findITerm SCE]
+                if {$pin ne "NULL" && [from_scan_enable [$pin getNet]]} {
+                    set scan_net [$pin getNet]
+                    break
+                }
+            }
+            if {![from_scan_enable $scan_net]} {
+                error "cts: no scan enable net found for [$copy getName]"
+            }
+            [$copy findITerm SCE] connect $scan_net
+        }
+        move_cell $copy [expr {$x - 8.0}] $y
+        add_buffer "[$net getName]_leaf" sky130_fd_sc_hd__clkbuf_16 $x $y $net [lmap member $members {lindex $member 3}]
+        if {$fence ne ""} {
+            set group [$block findGroup $fence]
+            foreach inst [list $copy [[driver_of [[lindex $members 0 3] getNet]] getInst]] {
+                if {[$inst getGroup] eq "NULL"} {
+                    $group addInst $inst
+                }
             }
         }
-        foreach load [dict get $sinks $region] {
-            if {[[[$load getInst] getMaster] isBlock]} {
-                lappend macro_pins [list $load $net]
-                $load disconnect
-            }
-        }
-        dict lappend gates_in $region $copy
-        lappend leaf_roots $net
-        incr gate_count
+        lappend copies $copy
+        dict lappend copies_in "$column $row" $copy
+        lappend core_roots $net
+    }
+    if {!$kept} {
+        error "cts: [$gate getName] has no sinks outside the fences"
     }
 }
-note "core_clk: $gate_count gates after splitting by region, [llength $macro_pins] macro clock pins held back"
+note "core_clk: [llength $copies] gate copies with a leaf buffer each, $tie_count enable ties"
 
-# Run the trunk from the mux along the pin's edge and then to the centre, and build the
-# H-tree from there. At ss a clkbuf_16 costs about 0.2 ns plus 1 ns per pF and a clkinv_16
-# about 0.13 ns plus 0.66 ns per pF, so the trunk is an even number of clkinv_16 at most
-# 1.25 mm apart, which keeps its slew near 0.3 ns at ss, and the H-tree's two levels are
-# clkinv_16 as well. With clkbuf_16 there the latest sink came 0.22 ns later.
+# Run the trunk from the mux along the pin's edge and then to the centre. Its clkinv_16 come
+# in pairs at most 1.25 mm apart, which holds the slew near 0.45 ns at ss.
 set tree_inverter sky130_fd_sc_hd__clkinv_16
-set branch_cell sky130_fd_sc_hd__clkinv_16
 lassign [[dict get $mux_of core_clk] getLocation] mux_x mux_y
 set mux_x [um $mux_x]
 set mux_y [um $mux_y]
 set trunk_nets [add_run core_trunk $tree_inverter 1250.0 $mux_x $mux_y $centre_x $centre_y \
     [[[dict get $mux_of core_clk] findITerm X] getNet]]
-set net [lindex $trunk_nets end]
 note [format "core_clk trunk from %.0f %.0f to the centre, %d stages" $mux_x $mux_y [llength $trunk_nets]]
 
-# The centre drives one inverter at each quadrant's tap, which drives one inverter for each
-# region of the quadrant, beside it. Every gate sits at the tap of its region.
-foreach quadrant {sw nw se ne} {
-    set tap_x [expr {$centre_x + ([string index $quadrant 1] eq "w" ? -1 : 1) * $region_width}]
-    set tap_y [expr {$centre_y + ([string index $quadrant 0] eq "s" ? -1 : 1) * $region_height}]
-    lassign [free_point $tap_x $tap_y] tap_x tap_y
-    set regions {}
-    foreach region [lsort [dict keys $gates_in]] {
-        if {[quadrant_of_region $region] eq $quadrant} {
-            lappend regions $region
-        }
-    }
-    if {[llength $regions] == 0} {
-        continue
-    }
-    set quadrant_net [add_buffer core_branch_$quadrant $branch_cell $centre_x $centre_y $net {}]
-    lappend trunk_nets $quadrant_net
-    foreach region $regions {
-        set column [string index $region 1]
-        set row [string index $region 2]
-        set region_x [expr {$x_low + ($column + 0.5) * $region_width}]
-        set region_y [expr {$y_low + ($row + 0.5) * $region_height}]
-        lassign [free_point $region_x $region_y] region_x region_y
-        set region_loads [lmap gate [dict get $gates_in $region] {$gate findITerm CLK}]
-        lappend trunk_nets [add_buffer core_branch_$region $branch_cell $tap_x $tap_y $quadrant_net $region_loads]
-        set slot 0
-        foreach gate [dict get $gates_in $region] {
-            move_cell $gate [expr {$region_x + 24.0 * ($slot / 4)}] [expr {$region_y + 2.72 * ($slot % 4 - 1.5)}]
-            incr slot
-        }
-        note [format "core_clk region %s at %.0f %.0f from the %s tap at %.0f %.0f, %d gates" \
-            $region $region_x $region_y $quadrant $tap_x $tap_y $slot]
-    }
+# Every path from the mux to a gate copy must pass an even number of inverters, since the
+# gates' latches would otherwise open on the wrong phase.
+set inverters [llength $trunk_nets]
+foreach cell $branch_cells {
+    incr inverters [string match *inv* $cell]
 }
+if {$inverters % 2} {
+    error "cts: $inverters inverters from the mux to the gates"
+}
+
+# Build the H-tree. Each cell's centre holds one driver for each of its four quarters that
+# contain a gate copy, which drives the wire to the quarter's centre, and the drivers of
+# the last level drive the clock pins of the copies in their cell.
+proc build_branch {level column row x y net} {
+    set cell [lindex $::branch_cells $level-1]
+    set size [expr {1 << ($::levels - $level)}]
+    set nets {}
+    foreach {dx dy} {0 0 0 1 1 0 1 1} {
+        set child_column [expr {2 * $column + $dx}]
+        set child_row [expr {2 * $row + $dy}]
+        set gates {}
+        dict for {place members} $::copies_in {
+            lassign $place leaf_column leaf_row
+            if {$leaf_column / $size == $child_column && $leaf_row / $size == $child_row} {
+                lappend gates {*}$members
+            }
+        }
+        if {[llength $gates] == 0} {
+            continue
+        }
+        set child_x [expr {$::x_low + ($child_column + 0.5) * $size * $::cell_width}]
+        set child_y [expr {$::y_low + ($child_row + 0.5) * $size * $::cell_height}]
+        set loads [expr {$level == $::levels ? [lmap gate $gates {$gate findITerm CLK}] : {}}]
+        set branch [add_buffer core_branch_$level\_[format %02d%02d $child_column $child_row] $cell $x $y $net $loads]
+        lappend nets $branch
+        if {$level < $::levels} {
+            lassign [free_point $child_x $child_y] child_x child_y
+            lappend nets {*}[build_branch [expr {$level + 1}] $child_column $child_row $child_x $child_y $branch]
+        } else {
+            note [format "core_clk cell %d %d driven from %.0f %.0f, %d gate copies" \
+                $child_column $child_row $x $y [llength $gates]]
+        }
+    }
+    return $nets
+}
+
+set branch_nets [build_branch 1 0 0 $centre_x $centre_y [lindex $trunk_nets end]]
+note "core_clk H-tree: [llength $branch_nets] drivers on $levels levels"
 
 # Route the trunk and H-tree at double width and spacing.
 create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
-foreach net $trunk_nets {
+foreach net [concat $trunk_nets $branch_nets] {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# Leaf trees below every gate, a tree for each small domain and one for the test clock.
-# Without the list of nets the builder would buffer the trunk again.
-set core_roots $leaf_roots
+# Trees for each small domain and one for the test clock. Without the list of nets the
+# builder would buffer the core tree again.
+set leaf_roots {}
 foreach port {rx_clk0 rx_clk1 rx_clk2 ring_clk} {
     foreach gate [dict get $gates_of $port] {
         lappend leaf_roots [[$gate findITerm GCLK] getNet]
@@ -399,11 +487,11 @@ foreach port {rx_clk0 rx_clk1 rx_clk2 ring_clk} {
 }
 
 # Legalize the scripted cells and hold them while the builder runs, since it would move
-# each gate to the middle of its sinks and stretch the H-tree after it. Ties are placed
-# without padding, as in placement, because the legalizer crashes in its padding check.
+# each gate copy to the middle of the sinks on its net. Ties are placed without padding, as
+# in placement, because the legalizer crashes in its padding check.
 detailed_placement
 set held {}
-foreach inst [concat $scripted [dict values $mux_of] {*}[dict values $gates_of] {*}[dict values $gates_in]] {
+foreach inst [concat $scripted [dict values $mux_of] {*}[dict values $gates_of] $copies] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus FIRM
         lappend held $inst
@@ -420,21 +508,15 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 
-# Pull the root buffer of each core tree beside its gate, and the test clock's beside its
-# port buffer, so that the clkbuf_16 drives the wire to the middle of the sinks.
-set pulled 0
-foreach net [concat $core_roots $buffered(test_clk)] {
-    set roots [tree_outputs $net]
-    if {[llength $roots] == 1 && [llength [loads_of $net]] == 1} {
-        lassign [pin_point [driver_of $net]] x y
-        move_cell [lindex $roots 0] [expr {$x + 8.0}] $y
-        incr pulled
-    }
+# Pull the test clock's root buffer beside its port buffer, so that the clkbuf_16 drives the
+# wire to the middle of the sinks.
+set roots [tree_outputs $buffered(test_clk)]
+if {[llength $roots] == 1 && [llength [loads_of $buffered(test_clk)]] == 1} {
+    lassign [pin_point [driver_of $buffered(test_clk)]] x y
+    move_cell [lindex $roots 0] [expr {$x + 8.0}] $y
+    note "test_clk root buffer pulled beside its port buffer"
 }
-note "$pulled root buffers pulled beside their gates"
 
-# Hang each macro's clock pins on a leaf buffer of their own, fed by the same net as the
-# leaf buffer nearest to them in their gate's tree, so that they sit at the flops' depth.
 proc direct_sinks {net} {
     set sinks {}
     foreach load [loads_of $net] {
@@ -453,43 +535,6 @@ proc unique_nets {nets} {
         dict set by_name [$net getName] $net
     }
     return [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
-}
-
-proc leaf_nets {net} {
-    set found {}
-    foreach inst [tree_outputs $net] {
-        lappend found {*}[leaf_nets [[$inst findITerm X] getNet]]
-    }
-    if {[llength $found] == 0 || [llength [direct_sinks $net]] > 0} {
-        lappend found $net
-    }
-    return $found
-}
-
-foreach item $macro_pins {
-    lassign $item pin root
-    lassign [pin_point $pin] x y
-    set best ""
-    set best_distance 1e9
-    foreach leaf [unique_nets [leaf_nets $root]] {
-        lassign [pin_point [driver_of $leaf]] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    set parent [[[driver_of $best] getInst] findITerm A]
-    if {$parent eq "NULL"} {
-        # A gate with few sinks drives them without a tree.
-        set parent $best
-    } else {
-        set parent [$parent getNet]
-    }
-    set name "[[$pin getInst] getName]_[[$pin getMTerm] getName]"
-    $pin connect [add_buffer $name sky130_fd_sc_hd__clkbuf_16 $x $y $parent {}]
-    note [format "macro pin %s/%s on its own leaf buffer beside %s, %.0f um away" [[$pin getInst] getName] \
-        [[$pin getMTerm] getName] [$best getName] $best_distance]
 }
 
 # Keep each lane's tree inside its fence, since clock buffers join no group by themselves.
@@ -526,9 +571,7 @@ foreach lane {0 1 2} {
     note "rx_clk$lane: $added clock buffers added to fence rx_lane$lane"
 }
 
-# Balance the core trees at ss by delaying the early ones, first whole trees below their
-# gates and then single leaf nets. The builder balances each tree alone, and its trees
-# differ by up to three levels.
+# Balance the core tree at ss on the placement estimate.
 set ::clock_tree_built 1
 read_mode func
 estimate_parasitics -placement
@@ -560,91 +603,56 @@ proc latest_arrival {pins} {
     return $latest
 }
 
-# Delay a whole tree below its gate, or only the sinks that a leaf net drives itself, with
-# the new buffer in the middle of those sinks to keep their wires short.
-proc delay_net {net cell level} {
-    if {$level eq "tree"} {
-        lassign [pin_point [driver_of $net]] x y
-        insert_buffer -net [$net getName] -buffer_cell $cell -location [list [expr {$x + 6.0}] $y] \
-            -buffer_name clock_balance -net_name clock_balance_net
-        return
-    }
-    set x 0.0
-    set y 0.0
-    set sinks [direct_sinks $net]
-    if {[llength $sinks] == 0} {
-        return
-    }
-    foreach load $sinks {
-        lassign [pin_point $load] load_x load_y
-        set x [expr {$x + $load_x / [llength $sinks]}]
-        set y [expr {$y + $load_y / [llength $sinks]}]
-    }
-    insert_buffer -load_pins [lmap load $sinks {sta_pin $load}] -buffer_cell $cell \
-        -location [free_point $x $y] -buffer_name clock_balance -net_name clock_balance_net
-}
-
-# Give the far sinks of a leaf net a leaf buffer of their own, fed by the same net as the
-# leaf's buffer, so that they keep the tree's depth. Sign-off holds register clock pins to
-# 0.15 ns at tt, which is about 0.22 ns at ss on these nets. Routed wires added up to 0.1 ns
-# to the placement estimate beside the SRAM data edges (record 18), so the limit here is lower.
+# Give the far sinks of a leaf net a clkbuf_16 of their own beside the leaf's buffer, fed by
+# the same gate copy, so that they keep the tree's depth and the gate's output stays short.
+# Sign-off holds register clock pins to 0.15 ns at tt, which is about 0.22 ns at ss on these
+# nets. Routed wires added up to 0.1 ns to the placement estimate beside the SRAM data edges
+# (record 18), so the limit here is lower.
 set sink_slew_limit 0.17
 set split 0
-foreach root $core_roots {
-    foreach leaf [unique_nets [leaf_nets $root]] {
+foreach root [unique_nets $core_roots] {
+    foreach leaf_buffer [tree_outputs $root] {
+        set leaf [[$leaf_buffer findITerm X] getNet]
         set slow {}
         foreach load [direct_sinks $leaf] {
             if {[get_property [sta_pin $load] slew_max] > $sink_slew_limit} {
                 lappend slow $load
             }
         }
-        set driver [[driver_of $leaf] getInst]
-        if {[llength $slow] == 0 || [$driver findITerm A] eq "NULL"} {
+        if {[llength $slow] == 0 || [llength $slow] == [llength [direct_sinks $leaf]]} {
             continue
         }
-        set x 0.0
-        set y 0.0
-        foreach load $slow {
-            lassign [pin_point $load] load_x load_y
-            set x [expr {$x + $load_x / [llength $slow]}]
-            set y [expr {$y + $load_y / [llength $slow]}]
-        }
-        if {[llength $slow] == [llength [direct_sinks $leaf]]} {
-            move_cell $driver $x $y
-        } else {
-            add_buffer "[$leaf getName]_far" sky130_fd_sc_hd__clkbuf_16 $x $y [[$driver findITerm A] getNet] $slow
-        }
+        lassign [pin_point [$leaf_buffer findITerm A]] x y
+        add_buffer "[$leaf getName]_far" sky130_fd_sc_hd__clkbuf_16 [expr {$x + 6.0}] $y $root $slow
         incr split
     }
 }
-note "$split leaf nets split or their buffer moved for slew at their far sinks"
+note "$split leaf nets split for slew at their far sinks"
 estimate_parasitics -placement
 
+# Delay the gate copies whose sinks come early with a clkbuf_8 on their clock pin, which
+# keeps every sink one gate and one leaf buffer below the H-tree.
+set window 0.35
 set balance_buffers 0
-foreach {level window cell rounds} {tree 0.35 sky130_fd_sc_hd__clkbuf_8 6 leaf 0.45 sky130_fd_sc_hd__clkbuf_16 4} {
-    for {set round 0} {$round < $rounds} {incr round} {
-        set nets {}
-        foreach root $core_roots {
-            lappend nets {*}[expr {$level eq "tree" ? [list $root] : [unique_nets [leaf_nets $root]]}]
+for {set round 0} {$round < 4} {incr round} {
+    set arrivals [lmap copy $copies {latest_arrival [sink_pins [[$copy findITerm GCLK] getNet]]}]
+    set target [tcl::mathfunc::max {*}$arrivals]
+    set early 0
+    foreach copy $copies arrival $arrivals {
+        if {$arrival < $target - $window} {
+            lassign [pin_point [$copy findITerm CLK]] x y
+            set clock_net [[$copy findITerm CLK] getNet]
+            add_buffer "[$copy getName]_balance$round" sky130_fd_sc_hd__clkbuf_8 [expr {$x - 6.0}] $y \
+                $clock_net [list [$copy findITerm CLK]]
+            incr early
         }
-        set arrivals [lmap net $nets {
-            latest_arrival [expr {$level eq "tree" ? [sink_pins $net] : [lmap load [direct_sinks $net] {sta_pin $load}]}]
-        }]
-        set target [tcl::mathfunc::max {*}$arrivals]
-        set early 0
-        foreach net $nets arrival $arrivals {
-            if {$arrival < $target - $window} {
-                delay_net $net $cell $level
-                incr early
-            }
-        }
-        note [format "balance %s round %d: latest %.3f ns, %d nets delayed" $level $round $target $early]
-        incr balance_buffers $early
-        if {$early == 0} {
-            break
-        }
-        estimate_parasitics -placement
     }
+    note [format "balance round %d: latest %.3f ns, %d gate copies delayed" $round $target $early]
+    incr balance_buffers $early
+    if {$early == 0} {
+        break
+    }
+    estimate_parasitics -placement
 }
 note "$balance_buffers balancing buffers"
 
@@ -652,9 +660,12 @@ note "$balance_buffers balancing buffers"
 detailed_placement
 check_placement
 
-# Time the built tree and mend setup and hold, as the flow does after its own tree.
+# Time the built tree and mend setup and hold, as the flow does after its own tree. The
+# enables of the gate copies are now data nets with hundreds of loads, which the design
+# repair buffers first.
 read_mode func
 estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -hold -hold_margin 0.05 -verbose
 detailed_placement
 estimate_parasitics -placement
