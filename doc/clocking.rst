@@ -199,6 +199,8 @@ The script then balances the tree at ss. A copy whose latest sink is more than 0
 the core's latest sink gets a ``clkbuf_8`` on its clock pin, for up to four rounds. The buffer sits
 above the gate, so the sinks keep one gate and one leaf buffer below them.
 
+Run 27 made 626 gate copies with 33 tie cells, 235 H-tree inverters and 20 balancing buffers.
+
 Lane, ring and test clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -247,35 +249,48 @@ estimate does not see the non-default rule.
      - cells
      - load per stage
      - budget at ss
+     - run 27, latest sink
    * - test clock mux
      - ``mux2_8``
      - 0.05 pF
      - 0.40 ns
+     - 0.42 ns
    * - trunk, 2.2 mm
      - two ``clkinv_16``, 1.1 mm apart
      - 0.28 and 0.39 pF
      - 0.76 ns
+     - 0.78 ns
    * - H-tree, levels 1 to 4 (1,309, 654, 327 and 164 um, and about 300 um to the gates of a cell)
      - four ``clkinv_16``
      - 0.44, 0.29, 0.22 and 0.10 pF
      - 1.54 ns
+     - 1.79 ns
    * - clock gate
      - ``sdlclkp_4``
      - 0.01 pF
      - 0.33 ns
+     - 0.38 ns
    * - leaf
      - ``clkbuf_16``
      - up to 0.09 pF
      - 0.32 ns
+     - 0.33 ns
    * - total
      -
      -
      - 3.35 ns, 3.51 ns with the derate
+     - 3.70 ns
+
+The run 27 column is the latest sink's path on the stage's placement estimate, with the derate. Its
+H-tree is 0.18 ns over the budget with the derate, mostly because its last-level inverter drives
+eleven gates (0.17 pF) and the first level's 0.46 ns of slew slows the second.
 
 The budget therefore just reaches the limit on the placement estimate, and the margin has to come
-from the routed wire, most of which lies on met4 (0.148 fF/um against met3's 0.215). The part up to
+from the routed wire, whose vertical runs lie on met4 (0.148 fF/um against met3's 0.215). The part up to
 the gate's output takes 3.03 ns against run 22's 2.56 ns, because the H-tree has two levels more,
-but the leaf costs one stage in place of four. Skew is not budgeted by stage. It comes from the
+but the leaf costs one stage in place of four. On run 27's global route, after the routing stage's
+repair, the clock report read 3.82 ns of insertion and 0.51 ns of skew at ss. Skew is not budgeted
+by stage. It comes from the
 spread of the last two levels' loads and of the clusters, which the balancing holds to about
 0.35 ns on the estimate.
 

@@ -208,3 +208,13 @@ measure are left empty.
      - 135 (global route)
      - 0; 0 router violations
      - 911,823 um2 cells, 50.00% of the core less the keep-out
+   * - 27, clock gates cloned to the leaf under a four-level inverter H-tree, on the floorplan of
+       record 26
+     - global route; ``core_clk`` insertion 3.815 ns and skew 0.512 ns at ss on the global route's
+       parasitics, against 4.642 and 0.711 ns for the committed tree on the same placement
+     - func +0.185 ns (ss, global route after repair)
+     -
+     - func +0.354 / +0.052 ns (ss / ff, global route after repair)
+     - 0 (global route)
+     -
+     -
