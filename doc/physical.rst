@@ -657,8 +657,17 @@ from the capturing clock's edge at the first stage.
      - 1.0 ns
      - ``--spread``
 
-The report writes ``gray_report.txt`` and exits with 1 where a bus is over, where a bus has other
-than four bits, where a line of the measurement is not understood, or where a corner was not
+Each first stage must be fed straight from the pointer flop of its own bit: ``stage1[b]`` of a write
+bus from ``write_pointer[b]`` of the lane capture, and of a read bus from ``read_pointer[b]`` of the
+lane front end. A Gray pointer that passed logic on its way, or a bit crossed with another, would no
+longer change one bit at a time at the synchronizer. The measurement of each corner must also name
+the Liberty corner that its session loaded.
+
+The report prints a table of the buses and then each bus with its source flops, first stages, delays
+and arrivals, writes them to ``gray_report.txt`` and exits with 1 where a bus is over, where a bus has
+other than four bits, where a first stage is fed from another flop, where a measurement names
+another corner, where a line of the measurement is not understood, or where a corner was not
 measured. ``tests/flow/test_gray_report.py`` feeds it the cases of ``tests/cases/gray`` (written by
 their ``make_cases.py``) through ``--measured`` and checks that a slow bit, a wide spread, a missing
-bit, a garbled line and a missing corner each fail, and that the clean case passes.
+bit, a garbled line, a crossed bit, a measurement of the wrong corner and a missing corner each
+fail, and that the clean case passes.

@@ -5,12 +5,32 @@ import argparse
 import concurrent.futures
 import os
 import pathlib
+import re
 import subprocess
 import sys
 
 CORNERS = [("ss", "ss_100C_1v60"), ("ff", "ff_n40C_1v95")]
 BUSES = [f"{kind}{lane}" for lane in range(3) for kind in ("write", "read")]
 BITS = 4
+
+# Each write pointer leaves the lane capture for the front end, and each read pointer goes back.
+# Yosys adds a cell suffix ($_DFF_PN0_ and the like) to every flop name.
+ENDS = {
+    "write": (r"g_lane\[{lane}\]\.u_capture/write_pointer\[(\d+)\]",
+              r"g_lane\[{lane}\]\.u_frontend/u_write_pointer_sync/stage1\[(\d+)\]"),
+    "read": (r"g_lane\[{lane}\]\.u_frontend/read_pointer\[(\d+)\]",
+             r"g_lane\[{lane}\]\.u_capture/u_read_pointer_sync/stage1\[(\d+)\]"),
+}
+
+
+def instance(pin):
+    return pin.rsplit("/", 1)[0]
+
+
+def bit_of(pattern, bus, pin):
+    """The bit index of a flop of the bus, or None where the pin is not one of its flops."""
+    found = re.match(pattern.format(lane=bus[-1]) + r"(\$\S*)?/[A-Z_]+$", pin)
+    return int(found.group(1)) if found else None
 
 
 def measure(options, corner):
@@ -32,12 +52,14 @@ def measure(options, corner):
 
 
 def judge(corner, text, delay_limit, spread_limit):
-    """Check one corner's measurement and return table rows and failures."""
+    """Check one corner's measurement and return table rows, bus details and failures."""
     bits = {bus: [] for bus in BUSES}
     failures = []
+    measured_at = None
     for number, line in enumerate(text.splitlines(), 1):
         fields = line.split("\t")
-        if fields[0] == "corner" and len(fields) == 2:
+        if fields[0] == "corner" and len(fields) == 2 and measured_at is None:
+            measured_at = fields[1]
             continue
         if fields[0] == "bit" and len(fields) == 6 and fields[1] in bits:
             try:
@@ -46,23 +68,46 @@ def judge(corner, text, delay_limit, spread_limit):
             except ValueError:
                 pass
         failures.append(f"{corner}: line {number} not understood: {line}")
+    # The header names the Liberty corner that the session loaded.
+    expected = dict(CORNERS).get(corner)
+    if measured_at != expected:
+        failures.append(f"{corner}: measured at {measured_at or 'no named corner'}, not {expected}")
+
     rows = []
+    details = {}
     for bus, items in bits.items():
+        over = []
         if len(items) != BITS:
             failures.append(f"{corner} {bus}: {len(items)} bits measured, {BITS} expected")
             if not items:
                 continue
+
+        # Check that each first stage is fed straight from the pointer flop of its own bit.
+        source_pattern, stage_pattern = ENDS[bus.rstrip("012")]
+        stages = []
+        for source, stage, _, _ in items:
+            source_bit = bit_of(source_pattern, bus, source)
+            stage_bit = bit_of(stage_pattern, bus, stage)
+            stages.append(stage_bit)
+            if stage_bit is None:
+                over.append(f"{stage} is no first stage of {bus}")
+            elif source_bit != stage_bit:
+                over.append(f"stage1[{stage_bit}] fed from {source}, not from its own pointer bit")
+        if sorted(bit for bit in stages if bit is not None) != list(range(BITS)) and len(items) == BITS:
+            over.append(f"first stages {sorted(stages, key=str)} are not bits 0 to {BITS - 1}")
+
         worst = max(items, key=lambda item: item[2])
         spread = max(item[3] for item in items) - min(item[3] for item in items)
-        over = []
         if worst[2] > delay_limit:
             over.append(f"delay {worst[2]:.3f} > {delay_limit}")
         if spread > spread_limit:
             over.append(f"spread {spread:.3f} > {spread_limit}")
         if over:
             failures.append(f"{corner} {bus}: {', '.join(over)} (worst bit {worst[1]})")
-        rows.append((corner, bus, len(items), worst[2], spread, "FAIL " + ", ".join(over) if over else "pass"))
-    return rows, failures
+        verdict = "FAIL " + ", ".join(over) if over else "pass"
+        rows.append((corner, bus, len(items), worst[2], spread, verdict))
+        details[(corner, bus)] = (sorted(items, key=lambda item: item[1]), verdict)
+    return rows, details, failures
 
 
 def main():
@@ -95,14 +140,17 @@ def main():
 
     # judge each corner
     rows = []
+    details = {}
     failures = []
     for corner in [name for name, _ in CORNERS]:
         output, problem = results.get(corner, (None, "not measured"))
         if output is None or problem:
             failures.append(f"{corner}: {problem or 'not measured'}")
             continue
-        corner_rows, corner_failures = judge(corner, output.read_text(), options.delay, options.spread)
+        corner_rows, corner_details, corner_failures = judge(corner, output.read_text(), options.delay,
+                                                             options.spread)
         rows += corner_rows
+        details.update(corner_details)
         failures += corner_failures
 
     lines = [f"Gray pointer report, {options.delay} ns from source flop to first stage, "
@@ -111,6 +159,18 @@ def main():
     for corner, bus, count, delay, spread, verdict in rows:
         lines.append(f"{corner:6} {bus:7} {count:4d} {delay:8.3f} {spread:9.3f}  {verdict}")
     lines.append("")
+
+    # List each bus with its flops, bit by bit.
+    for bus in BUSES:
+        for corner in [name for name, _ in CORNERS]:
+            if (corner, bus) not in details:
+                continue
+            items, verdict = details[(corner, bus)]
+            lines.append(f"{bus} at {corner}: {verdict}")
+            lines.append(f"  {'source flop':52} {'first synchronizer stage':60} {'delay ns':>8} {'arrival ns':>10}")
+            for source, stage, delay, arrival in items:
+                lines.append(f"  {instance(source):52} {instance(stage):60} {delay:8.3f} {arrival:10.3f}")
+            lines.append("")
     lines += [f"over: {failure}" for failure in failures]
     lines.append(f"{len(failures)} over the limits" if failures else "every bus within its limits")
     text = "\n".join(lines) + "\n"

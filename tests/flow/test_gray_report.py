@@ -15,6 +15,8 @@ EXPECTED = {
     "wide_spread.tsv": "ss write2: spread 1.700 > 1.0",
     "missing_bit.tsv": "ss write0: 3 bits measured, 4 expected",
     "garbled.tsv": "not understood",
+    "crossed_bit.tsv": "ss read1: stage1[2] fed from g_lane[1].u_frontend/read_pointer[1]/CLK, not from its own pointer bit",
+    "wrong_corner.tsv": "ss: measured at ff_n40C_1v95, not ss_100C_1v60",
 }
 
 
