@@ -147,6 +147,7 @@ check-floorplan:
 test-flow:
 	python3 tests/flow/test_check_floorplan.py
 	python3 tests/flow/test_gray_report.py
+	python3 tests/flow/test_handoff_reports.py
 
 # model, unit and four-state tests
 SIGNOFF_CONFIG := signoff/lohja_demod.toml

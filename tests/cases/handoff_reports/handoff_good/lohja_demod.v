@@ -1,0 +1,1 @@
+v stand-in

@@ -1,0 +1,2 @@
+library (lohja_demod_ss_100C_1v60) {
+}

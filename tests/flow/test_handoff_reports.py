@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+"""Hand-off report tests"""
+import pathlib
+import shutil
+import subprocess
+import sys
+
+CASES = pathlib.Path("tests/cases/handoff_reports")
+WORK = pathlib.Path("build/flow/tests/handoff_reports")
+
+# Each case gives the arguments of one script and the text that its failure must show, or None
+# where it must pass.
+RUN = [sys.executable, "scripts/handoff_run.py"]
+IR = [sys.executable, "scripts/ir_report.py"]
+MANIFEST = [sys.executable, "scripts/handoff_manifest.py"]
+LEF = [sys.executable, "scripts/handoff_lef.py"]
+PENDING = ["--pending", str(CASES / "pending_last_byte")]
+EXPECTED = {
+    "run good, last byte pending": (RUN + ["--log", str(CASES / "run_good.log")] + PENDING, None),
+    "run good, last byte in time": (RUN + ["--log", str(CASES / "run_fast_last_byte.log"), "--pending",
+                                           str(CASES / "pending_none")], None),
+    "run without bit errors line": (RUN + ["--log", str(CASES / "run_no_bit_errors.log")] + PENDING,
+                                    'the bench printed no line "FIGURE bit_errors N"'),
+    "run with bit errors": (RUN + ["--log", str(CASES / "run_bit_errors.log")] + PENDING, "bit errors: 3 against 0"),
+    "run without a lane at 128": (RUN + ["--log", str(CASES / "run_short_skew.log")] + PENDING,
+                                  "lane skews, samples: 0 / 127 / 61"),
+    "run with lost bytes": (RUN + ["--log", str(CASES / "run_lost_bytes.log")] + PENDING, "bytes received: 2808"),
+    "run that the bench failed": (RUN + ["--log", str(CASES / "run_bench_fail.log")] + PENDING,
+                                  "bench verdict: BENCH FAIL"),
+    "run with a doubled figure": (RUN + ["--log", str(CASES / "run_doubled.log")] + PENDING,
+                                  'printed 2 lines "FIGURE last_byte_cycles N"'),
+    "run late, nothing pending": (RUN + ["--log", str(CASES / "run_good.log"), "--pending",
+                                         str(CASES / "pending_none")], "last byte after the last sample"),
+    "run log missing": (RUN + ["--log", str(CASES / "no_such.log")] + PENDING, "no_such.log is missing"),
+    "IR good": (IR + ["--signoff", str(CASES / "ir_good"), "--supply-pins", str(CASES / "supply_pins.tsv")], None),
+    "IR without VSS": (IR + ["--signoff", str(CASES / "ir_no_vss"), "--supply-pins", str(CASES / "supply_pins.tsv")],
+                       "has no drop for VSS"),
+    "IR garbled item": (IR + ["--signoff", str(CASES / "ir_garbled"), "--supply-pins",
+                              str(CASES / "supply_pins.tsv")], "ir item drop/VSS not understood"),
+    "IR pin on the north edge": (IR + ["--signoff", str(CASES / "ir_good"), "--supply-pins",
+                                       str(CASES / "supply_pins_north.tsv")], "VDD has a pin on the north edge"),
+    "IR without sign-off run": (IR + ["--signoff", str(CASES / "no_such_run"), "--supply-pins",
+                                      str(CASES / "supply_pins.tsv")], "report.json is missing"),
+    "abstract good": (LEF + ["--lef", str(CASES / "abstract.lef"), "--keepout", str(CASES / "keepout.tsv")], None),
+    "abstract without met4 keep-out": (LEF + ["--lef", str(CASES / "abstract.lef"), "--keepout",
+                                              str(CASES / "keepout_no_met4.tsv")], "no keep-out blockage on met4"),
+    "abstract obstructed in part": (LEF + ["--lef", str(CASES / "abstract_partial.lef"), "--keepout",
+                                           str(CASES / "keepout.tsv")], "met2 is obstructed by 0 0 1000 2086.24"),
+    "manifest good": (MANIFEST + ["--handoff", "handoff_good"], None),
+    "manifest without tt model": (MANIFEST + ["--handoff", "handoff_no_tt_model"],
+                                  "lohja_demod_tt_025C_1v80.lib is missing or empty"),
+    "manifest with a sourcing SDC": (MANIFEST + ["--handoff", "handoff_sourcing_sdc"],
+                                     "lohja_demod_shift.sdc sources another file"),
+    "manifest with a hold miss": (MANIFEST + ["--handoff", "handoff_hold_miss"],
+                                  "timing_func_ff_n40C_1v95.rpt: 2 hold endpoints violated"),
+    "manifest with a wrong model": (MANIFEST + ["--handoff", "handoff_wrong_model"],
+                                    "lohja_demod_ff_n40C_1v95.lib is not the library lohja_demod_ff_n40C_1v95"),
+}
+
+
+def main():
+    failures = 0
+    shutil.rmtree(WORK, ignore_errors=True)
+    WORK.mkdir(parents=True)
+    for number, (case, (command, expected)) in enumerate(EXPECTED.items()):
+        # Give every case its own output, and a copy of its hand-off folder, which the manifest writes into.
+        command = list(command)
+        if command[1] == "scripts/handoff_manifest.py":
+            folder = WORK / command[-1]
+            shutil.copytree(CASES / command[-1], folder)
+            command[-1] = str(folder)
+        else:
+            command += ["--out", str(WORK / f"case_{number}.txt")]
+        run = subprocess.run(command, capture_output=True, text=True)
+        if expected is None:
+            good = run.returncode == 0
+        else:
+            good = run.returncode == 1 and expected in run.stdout
+        print(f"test_handoff_reports: {case}: {'pass' if good else 'FAIL'}")
+        if not good:
+            print(run.stdout + run.stderr)
+            failures += 1
+    print(f"test_handoff_reports: {failures} failed" if failures else "test_handoff_reports: every case behaved")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
