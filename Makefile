@@ -239,22 +239,58 @@ gds: final
 	               -rd out_file=$(FLOW)/final.gds -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map= \
 	               -r $(FLOW_HOME)/util/def2stream.py'
 
-# hand-off views for the top: GDS, LEF, netlist, DEF, SDC of both modes, and SPEF and Liberty
-# at each corner
+# Hand-off views and reports for the top, from the final layout and the whole sign-off run's
+# IR check. Every step runs, and the target fails where any of them failed.
 HANDOFF := build/handoff
+HANDOFF_WORK := $(FLOW)/handoff
+HANDOFF_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+HANDOFF_RUN = env HANDOFF_STEP=$(1) $(2) $(OPENROAD) flow/handoff.tcl > $(HANDOFF_WORK)/$(3).log 2>&1
 
 handoff: gds
-	@mkdir -p $(HANDOFF)
-	cp $(FLOW)/final.gds $(FLOW)/final.lef $(FLOW)/final.v $(FLOW)/final.def $(HANDOFF)/
-	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(HANDOFF)/
-	@for corner in ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min; do \
-	    name=$${corner%%:*}; rc=$${corner##*:}; \
-	    env HANDOFF_STEP=extract HANDOFF_CORNER=$$name HANDOFF_RC=$$rc $(OPENROAD) flow/handoff.tcl \
-	        > $(HANDOFF)/extract_$$name.log 2>&1 && \
-	    env HANDOFF_STEP=model HANDOFF_CORNER=$$name HANDOFF_RC=$$rc $(OPENROAD) flow/handoff.tcl \
-	        > $(HANDOFF)/model_$$name.log 2>&1 || { echo "handoff: $$name failed, see $(HANDOFF)"; exit 1; }; \
-	    echo "handoff: $$name SPEF and Liberty written"; \
-	done
+	@rm -rf $(HANDOFF) $(HANDOFF_WORK); mkdir -p $(HANDOFF) $(HANDOFF_WORK)/parasitics; failed=""; \
+	for kind in gds v def; do \
+	    cp $(FLOW)/final.$$kind $(HANDOFF)/lohja_demod.$$kind || failed="$$failed $$kind"; \
+	done; \
+	cp $(FLOW)/chains.txt $(HANDOFF)/lohja_demod_chains.txt || failed="$$failed chains"; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    name=$${corner%%:*}; \
+	    $(call HANDOFF_RUN,extract,HANDOFF_CORNER=$$name HANDOFF_RC=$${corner##*:},extract_$$name) \
+	        && ln -f $(HANDOFF_WORK)/parasitics/$$name.spef $(HANDOFF)/lohja_demod_$$name.spef \
+	        && echo "handoff: $$name extracted" || failed="$$failed extract-$$name"; \
+	done; \
+	for mode in func shift; do \
+	    $(call HANDOFF_RUN,sdc,HANDOFF_MODE=$$mode,sdc_$$mode) \
+	        && echo "handoff: $$mode SDC resolved" || failed="$$failed sdc-$$mode"; \
+	done; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    name=$${corner%%:*}; \
+	    $(call HANDOFF_RUN,model,HANDOFF_CORNER=$$name,model_$$name) \
+	        && echo "handoff: $$name timing model written" || failed="$$failed model-$$name"; \
+	done; \
+	for mode in func shift; do \
+	    for name in ss_100C_1v60 ff_n40C_1v95; do \
+	        $(call HANDOFF_RUN,timing,HANDOFF_MODE=$$mode HANDOFF_CORNER=$$name,timing_$${mode}_$$name) \
+	            && echo "handoff: $$mode timed at $$name" || failed="$$failed timing-$$mode-$$name"; \
+	    done; \
+	done; \
+	$(call HANDOFF_RUN,pins,,pins) && echo "handoff: pins listed" || failed="$$failed pins"; \
+	python3 scripts/handoff_lef.py --lef $(FLOW)/final.lef --keepout $(HANDOFF_WORK)/keepout.tsv \
+	    --out $(HANDOFF)/lohja_demod.lef || failed="$$failed lef"; \
+	python3 scripts/gray_report.py --db $(FLOW)/final.odb --spef-dir $(HANDOFF_WORK)/parasitics \
+	    --work $(HANDOFF_WORK)/gray > $(HANDOFF_WORK)/gray.log 2>&1 || failed="$$failed gray-report"; \
+	cp $(HANDOFF_WORK)/gray/gray_report.txt $(HANDOFF)/; \
+	echo "handoff: Gray pointer report: $$(tail -n 1 $(HANDOFF_WORK)/gray.log)"; \
+	python3 scripts/clock_report.py --db $(FLOW)/final.odb --spef-dir $(HANDOFF_WORK)/parasitics \
+	    --work $(HANDOFF_WORK)/clock --jobs 2 > $(HANDOFF_WORK)/clock.log 2>&1; \
+	cp $(HANDOFF_WORK)/clock/clock_report.txt $(HANDOFF)/ || failed="$$failed clock-report"; \
+	echo "handoff: clock report: $$(tail -n 1 $(HANDOFF_WORK)/clock.log)"; \
+	python3 scripts/ir_report.py --signoff $(SIGNOFF_OUT) --supply-pins $(HANDOFF_WORK)/supply_pins.tsv \
+	    --out $(HANDOFF)/ir_report.txt > $(HANDOFF_WORK)/ir.log 2>&1 || failed="$$failed ir-report"; \
+	echo "handoff: IR report: $$(tail -n 1 $(HANDOFF_WORK)/ir.log)"; \
+	python3 scripts/handoff_run.py --out $(HANDOFF)/handoff_run.txt || failed="$$failed handoff-run"; \
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) || failed="$$failed manifest"; \
+	if [ -n "$$failed" ]; then echo "handoff: failed:$$failed, logs in $(HANDOFF_WORK)"; exit 1; fi; \
+	echo "handoff: every view and report written to $(HANDOFF)"
 
 # The whole sign-off: every result rebuilt to GDS, the sign-off command, then the project's own
 # checks on the final layout at the command's extracted parasitics. Every check runs, and the
