@@ -148,6 +148,7 @@ test-flow:
 	python3 tests/flow/test_check_floorplan.py
 	python3 tests/flow/test_gray_report.py
 	python3 tests/flow/test_handoff_reports.py
+	python3 tests/flow/test_release_notes.py
 
 # model, unit and four-state tests
 SIGNOFF_CONFIG := signoff/lohja_demod.toml
@@ -299,9 +300,13 @@ SIGNOFF_OUT := build/signoff/lohja_demod
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_FLAGS :=
 FINAL_REPORTS := $(FLOW)/reports/final
+# The run's output is kept beside the command's folder, which the command empties, so that the
+# release notes can quote the verdict.
+SIGNOFF_LOG := build/signoff/signoff.log
 
 signoff: gds
-	@mkdir -p $(FINAL_REPORTS); failed=""; \
+	@mkdir -p $(FINAL_REPORTS) $(dir $(SIGNOFF_LOG)); rm -f $(SIGNOFF_LOG).status; \
+	{ failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	env SCAN_WORK=$(FINAL_REPORTS)/scan_shift bash tests/scan/run.sh $(FLOW)/final.odb $(FLOW)/chains.txt \
 	    || failed="$$failed scan-shift"; \
@@ -312,8 +317,15 @@ signoff: gds
 	python3 scripts/check_floorplan.py --settings flow/config.mk --floorplan $(FLOW)/floorplan.odb \
 	    --placed $(FLOW)/final.odb --require-scan || failed="$$failed floorplan"; \
 	bash tests/four_state/run.sh || failed="$$failed four-state"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the command and every own check passed"
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; echo 1 > $(SIGNOFF_LOG).status; \
+	else echo "signoff: the command and every own check passed"; echo 0 > $(SIGNOFF_LOG).status; fi; \
+	} 2>&1 | tee $(SIGNOFF_LOG); \
+	[ "$$(cat $(SIGNOFF_LOG).status 2>/dev/null)" = 0 ]
+
+# release notes from the release run's sign-off and hand-off, into build/handoff
+.PHONY: release-notes
+release-notes:
+	python3 scripts/release_notes.py --out $(HANDOFF)/release_notes.rst
 
 clean-flow:
 	rm -rf $(FLOW)

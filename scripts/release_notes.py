@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+# Lohja-DEMOD release notes from the release run
+
+import argparse
+import hashlib
+import json
+import pathlib
+import re
+import subprocess
+import sys
+
+
+def table(header, rows, indent="   "):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"{indent}* - {row[0]}")
+        lines += [f"{indent}  - {cell}" for cell in row[1:]]
+    return "\n".join(lines)
+
+
+def digest(path):
+    return hashlib.sha256(path.read_bytes()).hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--template", type=pathlib.Path, default=pathlib.Path("doc/release_notes.rst"))
+    parser.add_argument("--signoff-log", type=pathlib.Path, default=pathlib.Path("build/signoff/signoff.log"))
+    parser.add_argument("--report", type=pathlib.Path, default=pathlib.Path("build/signoff/lohja_demod/report.json"))
+    parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
+    parser.add_argument("--manifest", type=pathlib.Path, default=pathlib.Path("build/handoff/manifest.txt"))
+    parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("build/handoff/release_notes.rst"))
+    parser.add_argument("--allow-changes", action="store_true",
+                        help="accept a checkout with changes, for the script's own test only")
+    options = parser.parse_args()
+    failures = []
+    fields = {}
+
+    # The template still holds its fields.
+    template = options.template.read_text() if options.template.is_file() else ""
+    if "{commit}" not in template:
+        failures.append(f"{options.template} holds no template fields")
+
+    # Take the commit of a clean checkout.
+    head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True)
+    changed = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True)
+    if head.returncode != 0:
+        failures.append("git rev-parse HEAD failed")
+    elif changed.stdout.strip() and not options.allow_changes:
+        failures.append("the checkout has changes: " + ", ".join(changed.stdout.split()[1::2][:5]))
+    fields["commit"] = f"``{head.stdout.strip()}``"
+
+    # Quote the sign-off command's verdict and the own checks' last line.
+    log = options.signoff_log.read_text().splitlines() if options.signoff_log.is_file() else []
+    if not log:
+        failures.append(f"{options.signoff_log} is missing or empty")
+    verdicts = [line for line in log if line.startswith("SIGNOFF ")]
+    own = [line for line in log if line.startswith("signoff: ")]
+    if not verdicts or not own:
+        failures.append(f"{options.signoff_log} holds no SIGNOFF verdict or no line of the own checks")
+    fields["verdict_line"] = verdicts[-1] if verdicts else ""
+    fields["own_checks_line"] = own[-1] if own else ""
+    fields["verdict"] = fields["verdict_line"].split(" lohja_demod")[0].removeprefix("SIGNOFF ") or "none"
+
+    # Check that the sign-off run read this checkout's files, and list its checks.
+    report = json.loads(options.report.read_text()) if options.report.is_file() else {}
+    if not report:
+        failures.append(f"{options.report} is missing or empty")
+    for name, sha in report.get("inputs", {}).items():
+        path = pathlib.Path(name)
+        if not name.startswith("build/") and (not path.is_file() or digest(path) != sha):
+            failures.append(f"the sign-off run read another version of {name}")
+    rows = []
+    for name, check in report.get("checks", {}).items():
+        items = check.get("items", [])
+        passed = sum(1 for item in items if item.get("status") == "pass")
+        rows.append((f"``{name}``", check.get("status", "none"), f"{passed} of {len(items)}"))
+    fields["checks_table"] = table(("check", "outcome", "items passed"), rows)
+    not_run = report.get("not_run", [])
+    fields["run_text"] = ("Every check of the sign-off command ran." if not not_run else
+                          f"{len(not_run)} checks of the sign-off command did not run: " +
+                          ", ".join(f"``{name}``" for name in not_run) + ".")
+
+    # Copy the pending rows as they stand.
+    pending = []
+    for line in options.pending.read_text().splitlines() if options.pending.is_file() else []:
+        if line.strip() and not line.startswith("#"):
+            key, _, reason = line.partition(" ")
+            pending.append((f"``{key}``", reason.strip()))
+    fields["pending_table"] = table(("item", "figure and cause"), pending) if pending else "No item was pending."
+
+    # List the hand-off files from the manifest, which must be complete.
+    manifest = options.manifest.read_text().splitlines() if options.manifest.is_file() else []
+    if not manifest or manifest[-1] != "every view and report is present":
+        failures.append(f"{options.manifest} is missing or reports a failure")
+    files = [line.split() for line in manifest if re.match(r"^\S+\s+\d+\s+[0-9a-f]{64}$", line)]
+    fields["files_table"] = table(("file", "bytes", "SHA-256"), [(f"``{name}``", f"{int(size):,}", f"``{sha}``")
+                                                                 for name, size, sha in files])
+
+    if failures:
+        for failure in failures:
+            print(f"release_notes: FAIL: {failure}")
+        print(f"release_notes: {len(failures)} failed, no notes written")
+        return 1
+
+    # Fill the template and mark the result as written.
+    body = template.split("\n\n", 1)[1] if template.startswith("..") else template
+    notes = (f".. Written by scripts/release_notes.py from the release run of commit {head.stdout.strip()[:7]},\n"
+             f"   from the template in the commit before it.\n\n" + body.format(**fields))
+    options.out.parent.mkdir(parents=True, exist_ok=True)
+    options.out.write_text(notes)
+    print(f"release_notes: wrote {options.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
