@@ -42,7 +42,13 @@ with four threads, the detailed router with eight.
      - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``
    * - ``make signoff``
      - the whole sign-off run and the project's own checks on the final layout
-     - ``build/signoff/lohja_demod``, ``reports/final``
+     - ``build/signoff/lohja_demod``, ``build/signoff/signoff.log``, ``reports/final``
+   * - ``make handoff``
+     - the views and reports for the top, after ``make signoff`` (see `Hand-off`_)
+     - ``build/handoff``
+   * - ``make release-notes``
+     - the release notes from the release run's sign-off and hand-off
+     - ``build/handoff/release_notes.rst``
    * - ``make ci-flow``
      - the flow through global placement and its checks
      - ``logs/check_flow_func.log``, ``logs/check_flow_shift.log``
@@ -671,3 +677,126 @@ measured. ``tests/flow/test_gray_report.py`` feeds it the cases of ``tests/cases
 their ``make_cases.py``) through ``--measured`` and checks that a slow bit, a wide spread, a missing
 bit, a garbled line, a crossed bit, a measurement of the wrong corner and a missing corner each
 fail, and that the clean case passes.
+
+Hand-off
+--------
+
+``make handoff`` writes the views and reports that the top receives to ``build/handoff``, from
+``final.odb`` and from the IR check of the whole sign-off run, so it runs after ``make signoff``. Its
+work files and logs go to ``build/flow/handoff``. Every step runs, and the target fails where any of
+them failed. The integration notes (Lohja-DEMOD integration notes) describe the files for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - does
+     - writes
+   * - copies
+     - GDS, netlist, DEF and scan chains of the final stage
+     - ``lohja_demod.gds``, ``.v``, ``.def``, ``lohja_demod_chains.txt``
+   * - ``extract``
+     - OpenRCX at ss, tt and ff (maximum, nominal and minimum RC), each in a session of its own,
+       at the sign-off command's via resistances
+     - ``lohja_demod_CORNER.spef``
+   * - ``sdc``
+     - each mode's SDC read with all three corners and their parasitics, and written out by
+       ``write_sdc``
+     - ``lohja_demod_func.sdc``, ``lohja_demod_shift.sdc``
+   * - ``model``
+     - ``write_timing_model`` of ``func`` at each corner, with that corner alone loaded and the
+       SDC's port drivers left out
+     - ``lohja_demod_CORNER.lib``
+   * - ``timing``
+     - each mode at ss and ff on the hand-off's own SPEF and SDC
+     - ``timing_MODE_CORNER.rpt``
+   * - ``pins``
+     - every port's edge, place, layer and centre, the supply pins and the keep-out's blockages
+     - ``lohja_demod_pins.txt``
+   * - ``scripts/handoff_lef.py``
+     - the abstract of the final stage with its obstructions cut back around the keep-out on every
+       layer below met5
+     - ``lohja_demod.lef``
+   * - ``scripts/gray_report.py``, ``scripts/clock_report.py``
+     - the Gray pointer buses and the clock trees on the hand-off's SPEF
+     - ``gray_report.txt``, ``clock_report.txt``
+   * - ``scripts/ir_report.py``
+     - each rail's drop from the sign-off run's ``ir`` check, with the feed points of the final layout
+     - ``ir_report.txt``
+   * - ``scripts/handoff_run.py``
+     - the testbench run ``+test=handoff`` and its report
+     - ``handoff_run.txt``
+   * - ``scripts/handoff_manifest.py``
+     - checks that every file is present and consistent, and lists each with its size and SHA-256
+     - ``manifest.txt``
+
+The steps in OpenROAD are those of ``flow/handoff.tcl``, chosen by ``HANDOFF_STEP``. The timing
+models are written from the resolved ``func`` SDC without its ``set_driving_cell`` lines, because
+``write_timing_model`` adds the clock port's driver to every arc: in run 25's layout the
+``buf_4`` drivers moved the ff model's values by up to 0.023 ns. The SDC is resolved with all
+corners loaded, so each ``-reference_pin`` names the register nearest the mean clock arrival at every
+corner. Timed with the resolved SDC, run 25's layout gave the sign-off run's worst setup and hold
+slack in both modes at ss and ff to the picosecond.
+
+The clock report's limits belong to the sign-off target, and what is over them stands on the
+project's pending list. The hand-off takes the report as written and fails only where a corner or
+mode was not measured. The manifest fails where a file is missing or empty, where an SDC sources
+another file or creates no clock, where a timing model is not the block at its own corner, where a
+port lies on no edge, where a timing report has no summary or a violated endpoint, or where the
+clock report lacks a corner or mode.
+
+40-symbol run report
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/handoff_run.py`` runs ``tests/bench/run.sh +test=handoff`` and reads its log (or the log
+given by ``--log``). It finds each of these lines exactly once and fails where one is missing or
+repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line of the testbench
+     - gives
+     - must be
+   * - ``case handoff: F frames of T + D symbols, skews S0 S1 S2, B bytes``
+     - frames, training and data symbols, lane skews, bytes sent
+     - 1 frame of 2 + 40 symbols, every skew at most 128 samples and one at 128, 2,880 bytes
+   * - ``core_clk P ns, remote clock R ns (O ppm), ring_clk Q ns``
+     - the remote clock's offset from ``core_clk``
+     - 150 ppm
+   * - ``N bytes received in R runs``
+     - bytes received
+     - every byte sent
+   * - ``FIGURE bit_errors N``
+     - bits received wrong
+     - 0
+   * - ``FIGURE last_byte_cycles N``
+     - core cycles from the frame's last sample to its last byte
+     - at most 2,160, or open under the pending row ``last_byte_cycles``
+   * - ``BENCH PASS``
+     - the testbench's verdict
+     - ``BENCH PASS`` and no ``FAILED`` line
+
+``tests/flow/test_handoff_reports.py`` feeds it the logs of ``tests/cases/handoff_reports`` (written
+by their ``make_cases.py``) and checks that a missing bit-error line, bit errors, a skew short of
+128 samples, lost bytes, a failed testbench, a repeated figure, a late last byte without a pending
+row and a missing log each fail, and that the clean logs pass. The same test holds the IR report, the
+abstract and the manifest to cases that must fail.
+
+Release notes
+~~~~~~~~~~~~~
+
+``make signoff`` keeps the output of its whole run in ``build/signoff/signoff.log``, beside the
+sign-off command's own folder, which the command empties at every run. ``make release-notes`` runs
+``scripts/release_notes.py`` after the release run's ``make signoff`` and ``make handoff``. It fills
+the fields of the template ``doc/release_notes.rst`` with the commit, the sign-off verdict and the
+own checks' last line quoted from that log, the pending list as committed, the outcome of every
+check from the sign-off report and the files of the hand-off manifest, and writes the notes to
+``build/handoff/release_notes.rst``. They replace the template in the release commit.
+
+The script writes nothing, and fails, where the checkout has changes, where the log holds no verdict,
+where the sign-off run read another version of a committed file, where the manifest reports a
+failure or where the template has no fields left. ``tests/flow/test_release_notes.py`` checks each
+of these but the first on the cases of ``tests/cases/release_notes``, and that the clean case fills
+every field.
+

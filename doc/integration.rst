@@ -1,0 +1,440 @@
+Lohja-DEMOD integration notes
+=============================
+
+``lohja_demod`` is the three-lane OFDM demodulator of the coupler modem, one flat hard block in
+sky130hd with ten OpenRAM SRAM macros. It takes three lanes of samples, each on its own recovered
+clock, and hands decoded bytes to the link MAC on ``core_clk``. This guide tells you how to place,
+power, clock, reset and constrain the block in the chip top. The function of the ports is given in
+the interface document (Lohja-DEMOD interface, section Ports), and the block's limits in the
+specification (Lohja-DEMOD specification).
+
+Unless a figure names another run, it comes from run 25 of the run records, the last whole sign-off
+run (runs, record 25).
+
+Hand-off files
+--------------
+
+``make handoff`` writes every view from the final routed database to ``build/handoff``, and
+``manifest.txt`` lists each file with its size and SHA-256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``lohja_demod.gds``
+     - layout, with the standard cells and the SRAMs merged
+   * - ``lohja_demod.lef``
+     - abstract: outline, pins, and obstructions over the whole block except the keep-out below met5
+   * - ``lohja_demod.v``
+     - gate netlist without fill, taps and decaps
+   * - ``lohja_demod.def``
+     - routed design
+   * - ``lohja_demod_ss_100C_1v60.spef``, ``_tt_025C_1v80``, ``_ff_n40C_1v95``
+     - parasitics, extracted with the kit's maximum, nominal and minimum RC rules
+   * - ``lohja_demod_ss_100C_1v60.lib``, ``_tt_025C_1v80``, ``_ff_n40C_1v95``
+     - timing model of ``func`` at each corner
+   * - ``lohja_demod_func.sdc``, ``lohja_demod_shift.sdc``
+     - the block's constraints of each mode, resolved so that they read no other file
+   * - ``lohja_demod_pins.txt``
+     - every signal port with its edge, place along the edge, direction, layer and centre
+   * - ``lohja_demod_chains.txt``
+     - the scan chains, flop by flop from ``scan_in`` to ``scan_out``
+   * - ``timing_MODE_CORNER.rpt``
+     - setup and hold summary and worst paths of each mode at ss and ff, on the SPEF above
+   * - ``clock_report.txt``
+     - insertion delay and skew of every clock at each corner and mode
+   * - ``gray_report.txt``
+     - delay and spread of the six Gray pointer buses at ss and ff
+   * - ``ir_report.txt``
+     - static drop of each rail and the supply feed points
+   * - ``handoff_run.txt``
+     - the 40-symbol hand-off run of the testbench
+
+Each timing model was written in an OpenROAD session that loaded its own corner alone, because with
+several corners loaded the fast model takes the slow delays and hides hold misses. The port drivers
+of the SDC were left out of the models, because ``write_timing_model`` adds the driver of the clock
+port to every arc. Your own drivers then count once. The models describe ``func`` only. Time
+``shift`` with the netlist, the SPEF and ``lohja_demod_shift.sdc``.
+
+The SDC files were written out by OpenSTA after reading the project's constraints on the final
+layout with every corner loaded. Each port budget that the project gives against the mean clock
+arrival is resolved to a ``-reference_pin`` on the register nearest that mean at every corner. These
+reference pins are inside the block, so the SDC serves when you time the block's netlist flat, not
+with the Liberty model. The SRAM derates name the SRAM libraries by the names in their typical
+views (for example ``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib``), so you must load those
+views. Timed with these files, run 25's layout reads the same worst slacks as the sign-off run.
+
+Outline and keep-out
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - lower left (um)
+     - upper right (um)
+   * - die
+     - 0, 0
+     - 3,331.78, 2,086.24
+   * - core
+     - 5.52, 5.44
+     - 3,326.26, 2,080.80
+   * - keep-out, free on every layer up to met1
+     - 0, 0
+     - 420.44, 421.12
+   * - keep-out, free on met2 to met4
+     - 0, 0
+     - 420.44, 421.60
+
+Positions and edges in this guide are those of the block placed in R0. The keep-out at the
+south-west corner holds the PLL. It contains no
+cell, macro or signal wire of the block. Only the block's met5 power straps cross it, so the PLL
+and its wiring must stay on met4 and below there. Everywhere else the block obstructs every layer
+from the wells to met5, and the top routes nothing over it.
+
+Pins
+----
+
+Signal pins are on met3 on the west and east edges and on met2 on the north and south edges, each on
+the routing tracks. ``lohja_demod_pins.txt`` gives each pin's place along its edge, counted from the
+south on the west and east edges and from the west on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports, in order along the edge
+     - span (um)
+     - pitch
+   * - west
+     - ``rx_data2[20:0]``, ``rx_rst_n2``, ``rx_clk2``, then lane 1 and lane 0 alike
+     - y 702.78 to 762.62, 1,220.26 to 1,280.10, 1,737.74 to 1,797.58
+     - 2.72 um
+   * - south
+     - ``core_clk``, ``core_rst_n``, ``test_clk``, ``test_mode``, ``scan_en``, ``scan_in[11:0]``,
+       ``scan_out[11:0]``
+     - x 440.45 to 543.49
+     - 3.68 um
+   * - east
+     - ``byte_ready``, ``byte_valid``, ``byte_data[7:0]``
+     - y 1,032.58 to 1,057.06
+     - 2.72 um
+   * - north
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_frame``, ``ring_in_data[15:0]``, ``ring_out_frame``,
+       ``ring_out_data[15:0]``
+     - x 1,600.11 to 1,728.91
+     - 3.68 um
+
+Each lane's pins stand in front of its lane buffer, so the three groups on the west edge are about
+517 um apart. Route each lane's ``rx_dataN`` and ``rx_clkN`` together, because the lane data is
+timed against ``rx_clkN`` at the block's pin.
+
+Power
+-----
+
+``VDD`` and ``VSS`` reach the block's cells through met1 rails, vertical met4 straps and horizontal
+met5 straps. The met5 straps run the whole width of the die, over the keep-out and the SRAMs, and
+end on the east and west edges in block pins 2 um long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - met5 straps
+     - first and last strap centre (y, um)
+     - pitch
+     - width
+   * - ``VDD``
+     - 76
+     - 32.64 to 2,072.64
+     - 27.2 um
+     - 1.6 um
+   * - ``VSS``
+     - 76
+     - 19.04 to 2,059.04
+     - 27.2 um
+     - 1.6 um
+
+You must feed every strap at both ends, on the east and on the west edge, where the chip grid joins
+it. ``ir_report.txt`` lists every feed point. The block uses met1 to met4 for signals and met4 for
+its vertical straps, and met5 carries only its power straps.
+
+The specification holds the static drop from the met5 strap ends to any cell or SRAM pin to 3% of
+each rail (54 mV). That is the block's share of the chip's supply budget. The drop in the chip grid
+up to the strap ends comes on top of it and must be budgeted by the top. In run 25 the sign-off
+run's drop, fed at the strap ends with ideal supplies on the workload power of 196.6 mW at tt, was
+0.541% on ``VDD`` (9.75 mV) and 0.528% on ``VSS`` (9.51 mV).
+
+Clocks
+------
+
+Every clock enters on its own port and passes a test clock mux beside the pin. The functional
+clocks are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - edge
+     - period
+     - source in the chip
+   * - ``core_clk``
+     - south, beside the keep-out
+     - 13.333 ns (75 MHz)
+     - PLL
+   * - ``rx_clk0``, ``rx_clk1``, ``rx_clk2``
+     - west
+     - 50 ns (20 MHz)
+     - lane CDRs
+   * - ``ring_clk``
+     - north
+     - 100 ns (10 MHz)
+     - configuration controller
+   * - ``test_clk``
+     - south
+     - 50 ns (20 MHz)
+     - test controller
+
+The port budgets count from the mean clock arrival at the block's registers. Balance the registers
+of the top that talk to the block against that arrival, so that the budgets below hold as given. The
+insertion delay from the port to the registers in run 25, on the sign-off run's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean arrival
+     - earliest to latest sink
+     - skew
+   * - ``core_clk``
+     - ss
+     - 3.515 ns
+     - 3.036 to 4.053 ns
+     - 0.694 ns
+   * - ``core_clk``
+     - tt
+     - 2.003 ns
+     - 1.733 to 2.328 ns
+     - 0.412 ns
+   * - ``core_clk``
+     - ff
+     - 1.351 ns
+     - 1.175 to 1.555 ns
+     - 0.256 ns
+   * - ``rx_clkN``, latest lane
+     - ss / tt / ff
+     - 1.825 / 0.968 / 0.639 ns
+     - up to 1.933 / 1.027 / 0.678 ns
+     - at most 0.039 ns
+   * - ``ring_clk``
+     - ss / tt / ff
+     - 1.636 / 0.865 / 0.570 ns
+     - up to 1.733 / 0.919 / 0.606 ns
+     - at most 0.026 ns
+   * - ``test_clk``, ``shift``
+     - ss / tt / ff
+     - 5.371 / 3.055 / 2.040 ns
+     - up to 6.542 / 3.598 / 2.341 ns
+     - 0.694 ns at ss, within the ``core_clk`` sinks
+
+The mean arrivals are the sign-off run's, and the sinks are those of ``clock_report.txt``. In
+``shift`` the ring and lane domains are delayed on the test path to within 0.6 ns of the core's
+latest sink, so their sinks are the latest there. The
+Liberty models carry the insertion delay of each clock as its ``min_clock_tree_path`` and
+``max_clock_tree_path``.
+
+Test clock and test mode
+------------------------
+
+``test_mode`` is static. Hold it low in normal operation. Driven high, it makes every clock mux pass
+``test_clk``, so that every domain runs on the test clock, and it bypasses every reset synchronizer.
+``scan_en`` high makes every scan flop take its scan input and opens every clock gate. The block is
+constrained in two modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``scan_in``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - ``core_clk``, ``rx_clkN``, ``ring_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - tester
+     - ``test_clk``
+
+In ``shift`` the tester drives every input and samples every output on ``test_clk``, with 10 ns (a
+fifth of the period) on each side. Hold ``scan_in`` low outside shift, because ``func`` assumes it.
+
+Resets
+------
+
+Each domain has its own active-low reset. Each is asserted asynchronously and released through a
+synchronizer in every domain that it reaches. Hold each reset asserted for at least its minimum
+length with the clocks running (Lohja-DEMOD specification, section Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``rx_rst_nN``
+     - lane N's capture and its elastic buffer
+     - 250 ns
+   * - ``core_rst_n``
+     - the core pipeline, the status counters and the core's copy of the configuration
+     - 400 ns
+   * - ``ring_rst_n``
+     - the ring node and the configuration registers
+     - 400 ns
+
+The SDC bounds each reset port to one ``core_clk`` period (13.333 ns) with no hold check, so that no
+reset path is left untimed. You can drive the resets from any clock or from none.
+
+Port budgets and crossings
+--------------------------
+
+Each budget below is the top's share of the path. Every input is driven by a
+``sky130_fd_sc_hd__buf_4`` and every output sees 10 fF in the block's own timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - budget
+     - against
+   * - ``rx_dataN``
+     - ``func``
+     - changes 3.0 to 22.0 ns after the rising edge
+     - ``rx_clkN`` at the block's pin
+   * - ``byte_ready``
+     - ``func``
+     - input delay 6.7 ns
+     - mean arrival of ``core_clk``
+   * - ``byte_data``, ``byte_valid``
+     - ``func``
+     - output delay 6.0 ns
+     - mean arrival of ``core_clk``
+   * - ``ring_in_data``, ``ring_in_frame``
+     - ``func``
+     - input delay 45 ns
+     - mean arrival of ``ring_clk``
+   * - ``ring_out_data``, ``ring_out_frame``
+     - ``func``
+     - output delay 40 ns
+     - mean arrival of ``ring_clk``
+   * - ``scan_out``
+     - ``func``
+     - bounded to 13.333 ns, no hold check
+     - the port
+   * - every input but the clocks, ``test_mode`` and ``scan_en``
+     - ``shift``
+     - input delay 10 ns
+     - mean arrival of ``test_clk``
+   * - every output
+     - ``shift``
+     - output delay 10 ns
+     - mean arrival of ``test_clk``
+
+Minimum delays are 0 ns except on the lane data. An output delay of 6.0 ns on ``byte_data`` means
+that the block leaves 6.0 ns of the ``core_clk`` cycle, counted from the mean arrival, for your wire
+and your register's setup. Time your side of each port on the same clock, with your registers
+balanced as described in `Clocks`_.
+
+Every crossing between the block's clocks lies inside the block and passes a two-flop synchronizer
+or is held data selected by a synchronized signal. Each is bounded by ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold``: 6.0 ns on the Gray pointers of each lane's
+elastic buffer and 13.333 ns on the others. When you time the block flat, keep these exceptions
+from ``lohja_demod_func.sdc``, and never declare the block's clocks asynchronous with
+``set_clock_groups``, because that removes the bounds. ``gray_report.txt`` gives the delay of each
+pointer bus against its bound.
+
+The timing models hold no combinational arc, so no path runs from an input port straight to an
+output port. Drive each input from the domain of its own clock in the top.
+
+Scan chains
+-----------
+
+Scan is full, with twelve chains between ``scan_in[i]`` and ``scan_out[i]``. Each chain stays
+inside one clock domain, so it needs no lockup latch, and both ends of every chain lie near the south
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - flops per chain, run 25
+   * - 0 to 7
+     - ``core_clk``
+     - 997 or 996
+   * - 8, 9, 10
+     - ``rx_clk0``, ``rx_clk1``, ``rx_clk2``
+     - 204
+   * - 11
+     - ``ring_clk``
+     - 100
+
+``lohja_demod_chains.txt`` lists each chain as a line ``chain INDEX DOMAIN LENGTH`` followed by
+its flops, one a line, from ``scan_in`` to ``scan_out``. The lengths follow the flow's stitching and
+must be taken from the file of the release.
+
+SRAM views and estimates
+------------------------
+
+The ten SRAMs (five ``sky130_sram_2kbyte_1rw1r_32x512_8`` and five
+``sky130_sram_1kbyte_1rw1r_32x256_8``) have a typical timing view only (1.8 V, 25 C). Every corner
+uses it, with 10% of derate on the SRAMs' delays and on their setup and hold times. These figures
+therefore rest on it and are estimates:
+
+- every path to or from an SRAM, at ss and ff, and so the slack of the groups where such a path is
+  the worst,
+- the clock insertion and skew of ``core_clk``, which include the SRAMs' clock pins,
+- the workload power and the drop, whose SRAM share (85.4 mW of the 196.6 mW of run 25) comes
+  from the typical view,
+- the Liberty models, wherever an arc passes an SRAM.
+
+Sign-off status
+---------------
+
+The block is **not signed off**. Run 25 met setup, hold, recovery and removal in both modes at every
+corner, and DRC, LVS, routing, clock-pin slew, IR drop, scan shift and the Gray pointer report passed.
+The project's pending list holds the items that remain open, each with the run that measured it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure, run 25
+     - limit
+   * - antennas
+     - 24 nets over the ratio, the worst 1,269.59 against 400
+     - 0 nets
+   * - slew and capacitance
+     - 95 pins over 0.75 ns at ss (worst 1.807 ns), 16 at tt, 1 at ff, and 1 capacitance pin
+     - 0 pins
+   * - ``core_clk`` insertion at ss
+     - 4.053 ns
+     - 3.5 ns
+   * - ``core_clk`` skew at ss
+     - 0.694 ns
+     - 0.6 ns
+   * - last byte of a frame after its last sample
+     - 2,684 core cycles
+     - 2,160 cycles
+
+The global route of run 25 left 135 tiles over capacity before a clean detailed route. A rebuild with
+the SRAM tops on the router's tile grid left none (runs, record 26), and no sign-off run has been
+made of it yet. The release notes (Lohja-DEMOD release 1.0) give the verdict and the pending items of
+the release run.

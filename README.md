@@ -85,7 +85,8 @@ tests of the floorplan check and of the Gray pointer report (`make test-flow`). 
 | `make cts` | the clock tree, with timing repair in both modes |
 | `make gds` | routing, fill, the ECO rounds, the final database, DEF, netlist and GDS |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run and the project's own checks on the final layout; fails where any of them fails |
-| `make handoff` | the views for the top in `build/handoff`: GDS, LEF, netlist, DEF, SDC of both modes, and SPEF and Liberty at ss, tt and ff |
+| `make handoff` | after `make signoff`, the views and reports for the top in `build/handoff`: GDS, LEF, netlist, DEF, SPEF and Liberty at ss, tt and ff, stand-alone SDC of both modes, pin order, scan chains, timing, clock, Gray pointer, IR and 40-symbol run reports, and a manifest |
+| `make release-notes` | the release notes from the release run's sign-off and hand-off, in `build/handoff` |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `python3 -m model.make_cases` | regenerates the test cases in `tests/cases` |
 
@@ -98,5 +99,7 @@ Every result is rebuilt from the committed files into `build/`.
 - `doc/interface.rst`: ports, register ring and registers
 - `doc/design_review.rst`: the review of the plan and the test of each finding
 - `doc/verification.rst`, `doc/model.rst`: the testbench and the reference model
-- `doc/physical.rst`, `doc/clocking.rst`: the flow, floorplan, grid, constraints, clock tree and scan
+- `doc/physical.rst`, `doc/clocking.rst`: the flow, floorplan, grid, constraints, clock tree, scan and hand-off
+- `doc/integration.rst`: integration notes for the chip top
+- `doc/release_notes.rst`: the template of the release notes, which the release run fills
 - `runs/`: the runs table and the records of the runs that decided something
