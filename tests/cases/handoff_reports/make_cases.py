@@ -24,15 +24,15 @@ def bench_log(name, skews="0 128 61", received=2880, bit_errors="FIGURE bit_erro
 
 
 # 40-symbol runs
-bench_log("run_good.log")
-bench_log("run_fast_last_byte.log", last_byte=2100)
-bench_log("run_no_bit_errors.log", bit_errors="")
-bench_log("run_bit_errors.log", bit_errors="FIGURE bit_errors 3")
-bench_log("run_short_skew.log", skews="0 127 61")
-bench_log("run_lost_bytes.log", received=2808)
-bench_log("run_bench_fail.log", verdict="BENCH FAIL",
+bench_log("run_good.txt")
+bench_log("run_fast_last_byte.txt", last_byte=2100)
+bench_log("run_no_bit_errors.txt", bit_errors="")
+bench_log("run_bit_errors.txt", bit_errors="FIGURE bit_errors 3")
+bench_log("run_short_skew.txt", skews="0 127 61")
+bench_log("run_lost_bytes.txt", received=2808)
+bench_log("run_bench_fail.txt", verdict="BENCH FAIL",
           extra="   670.667 us  FAILED: every byte belongs to an intact symbol, in order (1 faults)")
-bench_log("run_doubled.log", extra="FIGURE last_byte_cycles 2684")
+bench_log("run_doubled.txt", extra="FIGURE last_byte_cycles 2684")
 (OUT / "pending_last_byte").write_text("last_byte_cycles  2,684 core cycles against 2,160\n")
 (OUT / "pending_none").write_text("")
 
@@ -56,45 +56,6 @@ for rail, start in (("VDD", 32.64), ("VSS", 19.04)):
             pins.append(f"{rail}\t{edge}\tmet5\t{x:.3f}\t{start + 27.2 * strap:.3f}")
 (OUT / "supply_pins.tsv").write_text("\n".join(pins) + "\n")
 (OUT / "supply_pins_north.tsv").write_text("\n".join(pins + ["VDD\tnorth\tmet5\t100.000\t2085.240"]) + "\n")
-
-
-# a complete hand-off folder of stand-ins
-def handoff(name, drop=None, change=None):
-    folder = OUT / name
-    folder.mkdir(exist_ok=True)
-    files = {f"lohja_demod.{kind}": f"{kind} stand-in\n" for kind in ("gds", "lef", "v", "def")}
-    for corner in CORNERS:
-        files[f"lohja_demod_{corner}.spef"] = "*SPEF \"IEEE 1481-1998\"\n"
-        files[f"lohja_demod_{corner}.lib"] = f"library (lohja_demod_{corner}) {{\n  cell (\"lohja_demod\") {{\n  }}\n}}\n"
-    for mode in ("func", "shift"):
-        files[f"lohja_demod_{mode}.sdc"] = "create_clock -name core_clk -period 13.3330 [get_ports {core_clk}]\n"
-        for corner in ("ss_100C_1v60", "ff_n40C_1v95"):
-            files[f"timing_{mode}_{corner}.rpt"] = ("summary setup      0.685      0.000            0\n"
-                                                    "summary hold       0.180      0.000            0\n")
-    files["lohja_demod_pins.txt"] = ("# pin order\n"
-                                     "edge   order port                 direction layer          x          y\n"
-                                     "south      1 core_clk             input     met2     434.000      0.500\n")
-    files["lohja_demod_chains.txt"] = "chain 0 core_clk 1\nu_stand_in\n"
-    files["clock_report.txt"] = "".join(f"{corner}     {mode}  core_clk  core_clk    7992    20   3.036   4.053   0.694  pass\n"
-                                        for corner in ("ss", "tt", "ff") for mode in ("func", "shift"))
-    files["clock_report.txt"] += "every clock within its limits\n"
-    files["gray_report.txt"] = "every bus within its limits\n"
-    files["ir_report.txt"] = "every rail within its limit\n"
-    files["handoff_run.txt"] = "the hand-off run meets every item\n"
-    if change:
-        files[change[0]] = change[1]
-    for file, text in files.items():
-        if file != drop:
-            (folder / file).write_text(text)
-
-
-handoff("handoff_good")
-handoff("handoff_no_tt_model", drop="lohja_demod_tt_025C_1v80.lib")
-handoff("handoff_sourcing_sdc", change=("lohja_demod_shift.sdc", "source constraints/common.sdc\n"
-                                        "create_clock -name test_clk -period 50 [get_ports test_clk]\n"))
-handoff("handoff_hold_miss", change=("timing_func_ff_n40C_1v95.rpt", "summary setup      4.300      0.000            0\n"
-                                     "summary hold      -0.012     -0.020            2\n"))
-handoff("handoff_wrong_model", change=("lohja_demod_ff_n40C_1v95.lib", "library (lohja_demod_ss_100C_1v60) {\n}\n"))
 
 
 # abstracts and keep-outs

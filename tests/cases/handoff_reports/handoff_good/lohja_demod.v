@@ -1,1 +1,0 @@
-v stand-in

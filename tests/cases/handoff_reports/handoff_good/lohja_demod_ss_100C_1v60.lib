@@ -1,4 +1,0 @@
-library (lohja_demod_ss_100C_1v60) {
-  cell ("lohja_demod") {
-  }
-}

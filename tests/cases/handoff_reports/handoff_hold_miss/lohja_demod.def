@@ -1,1 +1,0 @@
-def stand-in

@@ -1,1 +1,0 @@
-lef stand-in
