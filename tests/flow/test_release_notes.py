@@ -9,13 +9,13 @@ CASES = pathlib.Path("tests/cases/release_notes")
 WORK = pathlib.Path("build/flow/tests/release_notes")
 
 # Each case replaces one input of the clean case and names the failure it must give.
-CLEAN = {"--template": "doc/release_notes.rst", "--signoff-log": str(CASES / "signoff.log"),
+CLEAN = {"--template": "doc/release_notes.rst", "--signoff-log": str(CASES / "signoff_log.txt"),
          "--report": str(CASES / "report.json"), "--pending": str(CASES / "pending"),
          "--manifest": str(CASES / "manifest.txt")}
 EXPECTED = {
     "clean": ({}, None),
-    "no verdict": ({"--signoff-log": str(CASES / "signoff_no_verdict.log")}, "holds no SIGNOFF verdict"),
-    "no log": ({"--signoff-log": str(CASES / "no_such.log")}, "no_such.log is missing or empty"),
+    "no verdict": ({"--signoff-log": str(CASES / "signoff_no_verdict.txt")}, "holds no SIGNOFF verdict"),
+    "no log": ({"--signoff-log": str(CASES / "no_such.txt")}, "no_such.txt is missing or empty"),
     "other SDC": ({"--report": str(CASES / "report_other_sdc.json")},
                   "the sign-off run read another version of constraints/func.sdc"),
     "failed hand-off": ({"--manifest": str(CASES / "manifest_failed.txt")}, "reports a failure"),

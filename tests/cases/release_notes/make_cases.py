@@ -9,8 +9,8 @@ OUT = pathlib.Path(__file__).parent
 log = ["signoff: stand-in of the release run's log",
        "SIGNOFF OPEN lohja_demod (not signed off): 28 passed; open: antenna, electrical",
        "signoff: the command and every own check passed"]
-(OUT / "signoff.log").write_text("\n".join(log) + "\n")
-(OUT / "signoff_no_verdict.log").write_text("\n".join(log[:1] + log[2:]) + "\n")
+(OUT / "signoff_log.txt").write_text("\n".join(log) + "\n")
+(OUT / "signoff_no_verdict.txt").write_text("\n".join(log[:1] + log[2:]) + "\n")
 
 checks = {"slack": {"status": "pass", "items": [{"status": "pass"}] * 48},
           "antenna": {"status": "open", "items": [{"status": "fail"}]}}
