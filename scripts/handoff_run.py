@@ -45,15 +45,18 @@ def main():
     parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
     options = parser.parse_args()
 
-    # Run the bench, or take the given log.
+    # Run the bench, or take the given log. Remove the last run's log first, so that a bench
+    # that fails to build leaves no log behind to be read.
     log = options.log
+    failures = []
     if log is None:
+        log = pathlib.Path("build/tb/run_test_handoff.log")
+        log.unlink(missing_ok=True)
         print("handoff_run: running tests/bench/run.sh +test=handoff", flush=True)
         bench = subprocess.run(["bash", "tests/bench/run.sh", "+test=handoff"], capture_output=True, text=True)
         print(bench.stdout, end="")
-        log = pathlib.Path("build/tb/run_test_handoff.log")
         if bench.returncode != 0:
-            print(f"handoff_run: the bench failed (status {bench.returncode}), see {log}")
+            failures.append(f"tests/bench/run.sh stopped with status {bench.returncode}")
     if not log.is_file():
         print(f"handoff_run: FAIL, {log} is missing")
         return 1
@@ -62,7 +65,6 @@ def main():
 
     # Find each line once.
     found = {}
-    failures = []
     for name, (pattern, form) in LINES.items():
         matches = [match for match in (re.search(pattern, line) for line in lines) if match]
         if len(matches) == 1:
