@@ -37,7 +37,8 @@ Hand-off files
    * - ``lohja_demod_func.sdc``, ``lohja_demod_shift.sdc``
      - the block's constraints of each mode, resolved so that they read no other file
    * - ``lohja_demod_pins.txt``
-     - every signal port with its edge, place along the edge, direction, layer and centre
+     - every port with its edge, place along the edge, direction, layer and centre, the signal pins
+       first and then ``VDD`` and ``VSS`` at each strap end
    * - ``lohja_demod_chains.txt``
      - the scan chains, flop by flop from ``scan_in`` to ``scan_out``
    * - ``timing_MODE_CORNER.rpt``
@@ -63,7 +64,9 @@ arrival is resolved to a ``-reference_pin`` on the register nearest that mean at
 reference pins are inside the block, so the SDC serves when you time the block's netlist flat, not
 with the Liberty model. The SRAM derates name the SRAM libraries by the names in their typical
 views (for example ``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib``), so you must load those
-views. Timed with these files, run 25's layout reads the same worst slacks as the sign-off run.
+views. The flow times the block with copies of the kit's views that differ only in their LEF antenna
+gate areas and in the transition limit of ``addr0``, ``addr1`` and ``wmask0``, which the SDC replaces
+by 0.75 ns (Lohja-DEMOD physical design, section Running the flow). Timed with these files, run 25's layout reads the same worst slacks as the sign-off run.
 
 Outline and keep-out
 --------------------

@@ -170,6 +170,22 @@ if {$step eq "pins"} {
             puts $lines [format "%-6s %5d %-20s %-9s %-5s %10.3f %10.3f" $edge $order $name $direction $layer $x $y]
         }
     }
+
+    # List the supply pins once for each strap end, where each end has several shapes.
+    puts $lines "# supply pins, one at each end of every met5 strap"
+    foreach edge {west south east north inside} {
+        set order 0
+        set seen {}
+        foreach entry [lsort -real -index 1 [lsearch -all -inline -index 0 $supplies $edge]] {
+            lassign $entry edge along name direction layer x y
+            if {"$name $layer $along" in $seen} {
+                continue
+            }
+            lappend seen "$name $layer $along"
+            incr order
+            puts $lines [format "%-6s %5d %-20s %-9s %-5s %10.3f %10.3f" $edge $order $name $direction $layer $x $y]
+        }
+    }
     close $lines
 
     # Write the routing blockages that start at the die's corner, which make the keep-out.
@@ -189,7 +205,7 @@ if {$step eq "pins"} {
         puts $lines [join [list $name $edge $layer [format %.3f $x] [format %.3f $y]] "\t"]
     }
     close $lines
-    puts "handoff: wrote $out/lohja_demod_pins.txt with [llength $ports] signal pins and [llength $supplies] supply pins"
+    puts "handoff: wrote $out/lohja_demod_pins.txt with [llength $ports] signal pins and [llength $supplies] supply pin shapes"
     exit
 }
 
