@@ -91,10 +91,10 @@ Outline and keep-out
      - 420.44, 421.60
 
 Positions and edges in this guide are those of the block placed in R0. The keep-out at the
-south-west corner holds the PLL. It contains no
-cell, macro or signal wire of the block. Only the block's met5 power straps cross it, so the PLL
-and its wiring must stay on met4 and below there. Everywhere else the block obstructs every layer
-from the wells to met5, and the top routes nothing over it.
+south-west corner holds the PLL. It contains no cell, macro or signal wire of the block. Only the
+block's met5 power straps cross it, so the PLL and its wiring must stay on met4 and below there.
+Everywhere else the block obstructs every layer from the wells to met5, and the top routes nothing
+over it.
 
 Pins
 ----
@@ -172,8 +172,8 @@ run's drop, fed at the strap ends with ideal supplies on the workload power of 1
 Clocks
 ------
 
-Every clock enters on its own port and passes a test clock mux beside the pin. The functional
-clocks are asynchronous to each other.
+Each functional clock enters on its own port and passes a test clock mux beside its pin, whose
+other input is ``test_clk``. The functional clocks are asynchronous to each other.
 
 .. list-table::
    :header-rows: 1
@@ -244,9 +244,8 @@ insertion delay from the port to the registers in run 25, on the sign-off run's 
 
 The mean arrivals are the sign-off run's, and the sinks are those of ``clock_report.txt``. In
 ``shift`` the ring and lane domains are delayed on the test path to within 0.6 ns of the core's
-latest sink, so their sinks are the latest there. The
-Liberty models carry the insertion delay of each clock as its ``min_clock_tree_path`` and
-``max_clock_tree_path``.
+latest sink, so their sinks are the latest there. The Liberty models carry the insertion delay of
+each clock as its ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
 Test clock and test mode
 ------------------------
@@ -357,8 +356,8 @@ balanced as described in `Clocks`_.
 
 Every crossing between the block's clocks lies inside the block and passes a two-flop synchronizer
 or is held data selected by a synchronized signal. Each is bounded by ``set_max_delay
--ignore_clock_latency`` with ``set_false_path -hold``: 6.0 ns on the Gray pointers of each lane's
-elastic buffer and 13.333 ns on the others. When you time the block flat, keep these exceptions
+-ignore_clock_latency`` with ``set_false_path -hold``, to 6.0 ns on the Gray pointers of each lane's
+elastic buffer and to 13.333 ns on the others. When you time the block flat, keep these exceptions
 from ``lohja_demod_func.sdc``, and never declare the block's clocks asynchronous with
 ``set_clock_groups``, because that removes the bounds. ``gray_report.txt`` gives the delay of each
 pointer bus against its bound.
