@@ -732,7 +732,7 @@ them failed. The integration notes (Lohja-DEMOD integration notes) describe the 
 
 The steps in OpenROAD are those of ``flow/handoff.tcl``, chosen by ``HANDOFF_STEP``. The timing
 models are written from the resolved ``func`` SDC without its ``set_driving_cell`` lines, because
-``write_timing_model`` adds the clock port's driver to every arc: in run 25's layout the
+``write_timing_model`` adds the clock port's driver to every arc. In run 25's layout the
 ``buf_4`` drivers moved the ff model's values by up to 0.023 ns. The SDC is resolved with all
 corners loaded, so each ``-reference_pin`` names the register nearest the mean clock arrival at every
 corner. Timed with the resolved SDC, run 25's layout gave the sign-off run's worst setup and hold
