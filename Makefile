@@ -274,6 +274,10 @@ handoff: gds
 	            && echo "handoff: $$mode timed at $$name" || failed="$$failed timing-$$mode-$$name"; \
 	    done; \
 	done; \
+	for mode in func shift; do \
+	    $(call HANDOFF_RUN,alone,HANDOFF_MODE=$$mode HANDOFF_CORNER=ss_100C_1v60,alone_$$mode) \
+	        && echo "handoff: $$mode timed again from the hand-off files alone" || failed="$$failed alone-$$mode"; \
+	done; \
 	$(call HANDOFF_RUN,pins,,pins) && echo "handoff: pins listed" || failed="$$failed pins"; \
 	python3 scripts/handoff_lef.py --lef $(FLOW)/final.lef --keepout $(HANDOFF_WORK)/keepout.tsv \
 	    --out $(HANDOFF)/lohja_demod.lef || failed="$$failed lef"; \

@@ -66,7 +66,9 @@ with the Liberty model. The SRAM derates name the SRAM libraries by the names in
 views (for example ``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib``), so you must load those
 views. The flow times the block with copies of the kit's views that differ only in their LEF antenna
 gate areas and in the transition limit of ``addr0``, ``addr1`` and ``wmask0``, which the SDC replaces
-by 0.75 ns (Lohja-DEMOD physical design, section Running the flow). Timed with these files, run 25's layout reads the same worst slacks as the sign-off run.
+by 0.75 ns (Lohja-DEMOD physical design, section Running the flow). Read from the hand-off's netlist, SPEF and SDC with the kit's own views and no database, run
+25's layout gives the sign-off run's worst setup and hold slack in both modes at ss (+0.685 and
++0.180 ns in ``func``).
 
 Outline and keep-out
 --------------------

@@ -710,6 +710,10 @@ them failed. The integration notes (Lohja-DEMOD integration notes) describe the 
    * - ``timing``
      - each mode at ss and ff on the hand-off's own SPEF and SDC
      - ``timing_MODE_CORNER.rpt``
+   * - ``alone``
+     - each mode at ss again, from the hand-off's netlist, SPEF and SDC with the kit's own LEF and
+       Liberty and no database, held to the ``timing`` step's worst slacks
+     - ``build/flow/handoff/alone_MODE.log``
    * - ``pins``
      - every port's edge, place, layer and centre, the supply pins and the keep-out's blockages
      - ``lohja_demod_pins.txt``
@@ -736,7 +740,9 @@ models are written from the resolved ``func`` SDC without its ``set_driving_cell
 ``buf_4`` drivers moved the ff model's values by up to 0.023 ns. The SDC is resolved with all
 corners loaded, so each ``-reference_pin`` names the register nearest the mean clock arrival at every
 corner. Timed with the resolved SDC, run 25's layout gave the sign-off run's worst setup and hold
-slack in both modes at ss and ff to the picosecond.
+slack in both modes at ss and ff to the picosecond, and the ``alone`` step found the same slacks
+without the database. That step fails where the SDC needs a file outside the hand-off or where the
+two sessions differ by more than 0.5 ps.
 
 The clock report's limits belong to the sign-off target, and what is over them stands on the
 project's pending list. The hand-off takes the report as written and fails only where a corner or

@@ -119,6 +119,43 @@ if {$step eq "timing"} {
     exit
 }
 
+# Time one mode from the hand-off's netlist, SPEF and SDC with the kit's own views and no
+# database, and hold the result to the hand-off's timing report, so that an SDC that needs
+# anything outside the hand-off fails here.
+if {$step eq "alone"} {
+    set corner $::env(HANDOFF_CORNER)
+    set mode $::env(HANDOFF_MODE)
+    set macros $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+    read_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+    read_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+    read_liberty $cell_libs/sky130_fd_sc_hd__$corner.lib
+    foreach master $macro_masters {
+        read_lef $macros/lef/$master.lef
+        read_liberty $macros/lib/${master}_TT_1p8V_25C.lib
+    }
+    read_verilog $out/lohja_demod.v
+    link_design lohja_demod
+    read_spef $out/lohja_demod_$corner.spef
+    read_sdc $out/lohja_demod_$mode.sdc
+
+    set report [open $out/timing_${mode}_$corner.rpt]
+    set text [read $report]
+    close $report
+    set differ 0
+    foreach {check side} {setup max hold min} {
+        set alone [format %.3f [sta::worst_slack -$side]]
+        if {![regexp "summary $check +(\\S+)" $text -> reported]} {
+            puts "handoff: timing_${mode}_$corner.rpt has no $check summary"
+            exit 1
+        }
+        puts "handoff: $mode $corner $check, from the hand-off files $alone ns, timing report $reported ns"
+        if {abs($alone - $reported) > 0.0005} {
+            set differ 1
+        }
+    }
+    exit $differ
+}
+
 # List every signal port with its edge, layer, centre and place along the edge, counted from
 # the south on the west and east edges and from the west on the north and south edges. The
 # supply pins go to a list of their own, for the feed points of the IR report.
