@@ -218,3 +218,12 @@ measure are left empty.
      - 0 (global route)
      -
      -
+   * - 29, routing stage stops on overflow after its repair, on the record 26 rebuild's tree
+     - global route; the repair's incremental route warned of congestion (GRT-0115) without a
+       report; a new route of every net at 15 iterations left an overflow of 26, at 50 none
+     - func +0.270 ns (ss, global route after the new route)
+     -
+     - func +0.180 / -0.022 ns (ss / ff, global route after the new route)
+     - 0 (global route after repair, 50 iterations)
+     -
+     -
