@@ -11,28 +11,43 @@ TRAINING = 2
 DATA_SYMBOLS = 40
 SYMBOL_BYTES = 72
 MAX_SKEW = 128
-PPM = 150.0
+REMOTE_PPM = 150.0
+LAST_BYTE_BOUND = 2500
 
-# Lines of the bench log that the report reads, with the figures that each gives. The bench
-# prints each line once, in this form.
-LINES = {
-    "case": (r"case handoff: (\d+) frames of (\d+) \+ (\d+) symbols, skews (\d+) (\d+) (\d+), (\d+) bytes",
-             "NNN.NNN us  case handoff: F frames of T + D symbols, skews S0 S1 S2, B bytes"),
-    "clock": (r"core_clk ([\d.]+) ns, remote clock ([\d.]+) ns \((-?[\d.]+) ppm\)",
-              "NNN.NNN us  core_clk P ns, remote clock R ns (O ppm), ring_clk Q ns"),
-    "received": (r"(\d+) bytes received in (\d+) runs", "NNN.NNN us  N bytes received in R runs"),
-    "bit_errors": (r"^FIGURE bit_errors (\d+)$", "FIGURE bit_errors N"),
-    "last_byte": (r"^FIGURE last_byte_cycles (\d+)$", "FIGURE last_byte_cycles N"),
+# Each figure comes from one line of the bench log, given by its first two words.
+FIGURES = {
+    "skew_samples": (r"HANDOFF skew_samples (\d+) (\d+) (\d+)", "HANDOFF skew_samples A B C"),
+    "remote_ppm": (r"HANDOFF remote_ppm (-?\d+(?:\.\d+)?)", "HANDOFF remote_ppm P"),
+    "symbols": (r"HANDOFF symbols (\d+) (\d+)", "HANDOFF symbols T D"),
+    "bytes_sent": (r"HANDOFF bytes_sent (\d+)", "HANDOFF bytes_sent N"),
+    "bytes_received": (r"HANDOFF bytes_received (\d+)", "HANDOFF bytes_received N"),
+    "bit_errors": (r"HANDOFF bit_errors (\d+)", "HANDOFF bit_errors N"),
+    "last_byte_cycles": (r"FIGURE last_byte_cycles (\d+)", "FIGURE last_byte_cycles N"),
 }
 
 
-def pending_keys(path):
-    keys = set()
-    if path.is_file():
-        for line in path.read_text().splitlines():
-            if line.strip() and not line.startswith("#"):
-                keys.add(line.split()[0])
-    return keys
+def read_figures(lines, failures):
+    printed = {name: [] for name in FIGURES}
+    for line in lines:
+        words = line.split()
+        if len(words) < 2 or words[0] not in ("HANDOFF", "FIGURE"):
+            continue
+        if words[1] in printed and FIGURES[words[1]][0].startswith(words[0]):
+            printed[words[1]].append(line.strip())
+        elif words[0] == "HANDOFF":
+            failures.append(f"the bench printed \"{line.strip()}\", which this report does not read")
+
+    found = {}
+    for name, (pattern, form) in FIGURES.items():
+        if not printed[name]:
+            failures.append(f"the bench printed no line \"{form}\"")
+        elif len(printed[name]) > 1:
+            failures.append(f"the bench printed {len(printed[name])} lines \"{form}\", one expected")
+        elif not (match := re.fullmatch(pattern, printed[name][0])):
+            failures.append(f"the bench line \"{printed[name][0]}\" is not of the form \"{form}\"")
+        else:
+            found[name] = [float(value) for value in match.groups()]
+    return found
 
 
 def main():
@@ -41,7 +56,7 @@ def main():
                         help="read this bench log instead of running tests/bench/run.sh +test=handoff")
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("build/handoff/handoff_run.txt"))
     parser.add_argument("--last-byte", type=float, default=2160.0,
-                        help="cycles from the last sample of the frame to its last byte, two symbol periods")
+                        help="target in core cycles from the last sample of the frame to its last byte")
     parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
     options = parser.parse_args()
 
@@ -60,75 +75,78 @@ def main():
     if not log.is_file():
         print(f"handoff_run: FAIL, {log} is missing")
         return 1
+    if not options.pending.is_file():
+        print(f"handoff_run: FAIL, {options.pending} is missing")
+        return 1
+    print(f"handoff_run: reading {log}", flush=True)
     text = log.read_text(errors="replace")
     lines = text.splitlines()
-
-    # Find each line once.
-    found = {}
-    for name, (pattern, form) in LINES.items():
-        matches = [match for match in (re.search(pattern, line) for line in lines) if match]
-        if len(matches) == 1:
-            found[name] = [float(value) for value in matches[0].groups()]
-        elif not matches:
-            failures.append(f"the bench printed no line \"{form}\"")
-        else:
-            failures.append(f"the bench printed {len(matches)} lines \"{form}\", one expected")
+    found = read_figures(lines, failures)
+    pending = {line.split()[0] for line in options.pending.read_text().splitlines()
+               if line.strip() and not line.startswith("#")}
 
     rows = []
+    opens = []
 
-    def row(item, figure, limit, good, open_key=None):
+    def row(item, name, figure, limit, good, open_key=None):
+        if name not in found:
+            rows.append((item, "not read", limit, "FAIL"))
+            return
         if good:
             verdict = "pass"
-        elif open_key and open_key in pending_keys(options.pending):
+        elif open_key in pending:
             verdict = f"open, pending row {open_key}"
+            opens.append(open_key)
         else:
             verdict = "FAIL"
             failures.append(f"{item}: {figure} against {limit}")
         rows.append((item, figure, limit, verdict))
 
-    # frame and skews
-    if "case" in found:
-        frames, training, data, *skews, sent = [int(value) for value in found["case"]]
-        row("frame", f"{frames} of {training} + {data} symbols", f"1 of {TRAINING} + {DATA_SYMBOLS}",
-            (frames, training, data) == (1, TRAINING, DATA_SYMBOLS))
-        row("lane skews, samples", " / ".join(str(skew) for skew in skews), f"at most {MAX_SKEW}, one at {MAX_SKEW}",
-            max(skews) == MAX_SKEW and min(skews) >= 0)
-        row("bytes sent", str(sent), str(DATA_SYMBOLS * SYMBOL_BYTES), sent == DATA_SYMBOLS * SYMBOL_BYTES)
-    else:
-        sent = None
-    if "clock" in found:
-        core, remote, ppm = found["clock"]
-        row("remote clock against core_clk", f"{remote:.4f} ns, {ppm:+.0f} ppm (core_clk {core:.3f} ns)",
-            f"{PPM:.0f} ppm", abs(abs(ppm) - PPM) < 0.5)
-    if "received" in found:
-        received = int(found["received"][0])
-        row("bytes received", str(received), "every byte sent", sent is not None and received == sent)
-    if "bit_errors" in found:
-        errors = int(found["bit_errors"][0])
-        row("bit errors", str(errors), "0", errors == 0)
-    if "last_byte" in found:
-        cycles = found["last_byte"][0]
-        row("last byte after the last sample, core cycles", f"{cycles:.0f}", f"at most {options.last_byte:.0f}",
-            cycles <= options.last_byte, open_key="last_byte_cycles")
+    # lanes and remote clock
+    skews = [int(value) for value in found.get("skew_samples", [])]
+    row("lane skews, samples", "skew_samples", " / ".join(str(skew) for skew in skews),
+        f"0 to {MAX_SKEW}, one at {MAX_SKEW}", bool(skews) and min(skews) >= 0 and max(skews) == MAX_SKEW)
+    ppm = found.get("remote_ppm", [0.0])[0]
+    row("remote clock against core_clk, ppm", "remote_ppm", f"{ppm:+.1f}", f"{REMOTE_PPM:+.1f}",
+        abs(ppm - REMOTE_PPM) < 0.05)
 
-    # Show every figure that the bench did not print.
-    labels = {"case": "frame, skews and bytes sent", "clock": "remote clock against core_clk",
-              "received": "bytes received", "bit_errors": "bit errors",
-              "last_byte": "last byte after the last sample, core cycles"}
-    rows += [(labels[name], "not printed", LINES[name][1].split("  ")[-1], "FAIL") for name in LINES if name not in found]
+    # frame and bytes
+    symbols = [int(value) for value in found.get("symbols", [])]
+    row("training and data symbols", "symbols", " + ".join(str(count) for count in symbols),
+        f"{TRAINING} + {DATA_SYMBOLS}", symbols == [TRAINING, DATA_SYMBOLS])
+    sent = int(found.get("bytes_sent", [0])[0])
+    row("bytes sent", "bytes_sent", str(sent), str(DATA_SYMBOLS * SYMBOL_BYTES), sent == DATA_SYMBOLS * SYMBOL_BYTES)
+    received = int(found.get("bytes_received", [0])[0])
+    row("bytes received", "bytes_received", str(received), "every byte sent",
+        "bytes_sent" in found and received == sent)
+    errors = int(found.get("bit_errors", [0])[0])
+    row("bit errors", "bit_errors", str(errors), "0", errors == 0)
 
-    # The bench's own verdict is its last line that is no simulator message.
+    # last byte, against the target and the bound
+    cycles = int(found.get("last_byte_cycles", [0])[0])
+    row("last byte after the last sample, target", "last_byte_cycles", str(cycles),
+        f"at most {options.last_byte:.0f} cycles", cycles <= options.last_byte, open_key="last_byte_cycles")
+    row("last byte after the last sample, specification's bound", "last_byte_cycles", str(cycles),
+        f"at most {LAST_BYTE_BOUND} cycles", cycles <= LAST_BYTE_BOUND)
+
+    # The bench's verdict is its last BENCH line, and no check of the run may have failed.
     verdict_lines = [line for line in lines if line.startswith("BENCH ")]
     bench_verdict = verdict_lines[-1] if verdict_lines else "none"
-    row("bench verdict", bench_verdict, "BENCH PASS", bench_verdict == "BENCH PASS" and "FAILED" not in text)
+    found["verdict"] = [bench_verdict]
+    row("bench verdict", "verdict", bench_verdict, "BENCH PASS", bench_verdict == "BENCH PASS" and "FAILED" not in text)
 
     # report
     out = [f"Lohja-DEMOD 40-symbol hand-off run (+test=handoff), from {log}", "",
-           f"{'item':46} {'figure':44} {'limit':28} verdict"]
-    out += [f"{item:46} {figure:44} {limit:28} {verdict}" for item, figure, limit, verdict in rows]
+           f"{'item':54} {'figure':20} {'limit':28} verdict"]
+    out += [f"{item:54} {figure:20} {limit:28} {verdict}" for item, figure, limit, verdict in rows]
     out.append("")
     out += [f"FAIL: {failure}" for failure in failures]
-    out.append(f"{len(failures)} failed" if failures else "the hand-off run meets every item")
+    if failures:
+        out.append(f"{len(failures)} failed")
+    elif opens:
+        out.append(f"the hand-off run meets every item but {', '.join(opens)}, open on the pending list")
+    else:
+        out.append("the hand-off run meets every item")
     report = "\n".join(out) + "\n"
     options.out.parent.mkdir(parents=True, exist_ok=True)
     options.out.write_text(report)
