@@ -761,8 +761,10 @@ clock report lacks a corner or mode.
 ~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/handoff_run.py`` runs ``tests/bench/run.sh +test=handoff`` and reads its log (or the log
-given by ``--log``). It finds each of these lines exactly once and fails where one is missing or
-repeated.
+given by ``--log``). It takes its figures from the lines below, which the testbench prints at the end
+of the run (Lohja-DEMOD verification, section Figures). Each line must appear exactly once and in
+this form, and the report fails where one is missing, repeated or not understood, or where the
+testbench prints a ``HANDOFF`` line that the report does not read.
 
 .. list-table::
    :header-rows: 1
@@ -770,30 +772,43 @@ repeated.
    * - line of the testbench
      - gives
      - must be
-   * - ``case handoff: F frames of T + D symbols, skews S0 S1 S2, B bytes``
-     - frames, training and data symbols, lane skews, bytes sent
-     - 1 frame of 2 + 40 symbols, every skew at most 128 samples and one at 128, 2,880 bytes
-   * - ``core_clk P ns, remote clock R ns (O ppm), ring_clk Q ns``
-     - the remote clock's offset from ``core_clk``
-     - 150 ppm
-   * - ``N bytes received in R runs``
+   * - ``HANDOFF skew_samples A B C``
+     - lane skews in samples
+     - at most 128, with one lane at 128
+   * - ``HANDOFF remote_ppm P``
+     - the remote clock's offset against ``core_clk`` as run
+     - +150.0 ppm
+   * - ``HANDOFF symbols T D``
+     - training and data symbols
+     - 2 and 40
+   * - ``HANDOFF bytes_sent N``
+     - payload bytes sent
+     - 2,880
+   * - ``HANDOFF bytes_received N``
      - bytes received
      - every byte sent
-   * - ``FIGURE bit_errors N``
+   * - ``HANDOFF bit_errors N``
      - bits received wrong
      - 0
    * - ``FIGURE last_byte_cycles N``
      - core cycles from the frame's last sample to its last byte
-     - at most 2,160, or open under the pending row ``last_byte_cycles``
+     - at most 2,160, or open under the pending row ``last_byte_cycles``, and never above the
+       specification's bound of 2,500
    * - ``BENCH PASS``
      - the testbench's verdict
      - ``BENCH PASS`` and no ``FAILED`` line
 
+The report holds the last byte to both limits in separate rows, so the pending row can leave the
+target open but never excuse a figure above 2,500 cycles. Its last line names any item left open.
+
 ``tests/flow/test_handoff_reports.py`` feeds it the logs of ``tests/cases/handoff_reports`` (written
-by their ``make_cases.py``) and checks that a missing bit-error line, bit errors, a skew short of
-128 samples, lost bytes, a failed testbench, a repeated figure, a late last byte without a pending
-row and a missing log each fail, and that the clean logs pass. The same test holds the IR report, the
-abstract and the manifest to cases that must fail.
+by their ``make_cases.py``). It checks that each of these fails: a missing ``HANDOFF bit_errors`` or
+``FIGURE last_byte_cycles`` line, a repeated figure or ``HANDOFF`` line, a skew line with two lanes, a
+``HANDOFF`` line that the report does not read, bit errors, a skew short of 128 samples, the remote
+clock at 125 ppm, 39 data symbols, lost bytes, a failed testbench, a late last byte without a pending
+row, a last byte above 2,500 cycles with the pending row, and a missing log or pending list. The
+clean logs must pass. The same test holds the IR report, the abstract and the manifest to cases that
+must fail.
 
 Release notes
 ~~~~~~~~~~~~~
