@@ -16,16 +16,42 @@ proc figure {text} {
     puts "eco: $text"
 }
 
+# Take the clock tree's non-default rule off its nets, or put it back. The global routes of a
+# round run without it: where the router dropped the rule from a congested H-tree net (GRT-0273)
+# during the antenna repair, it then stopped with a heap underflow (GRT-0183, runs, record 30).
+# Every detailed route runs with the rule, so the tree's wires keep their width and spacing.
+proc clock_rules {state} {
+    global rule_nets
+    if {$state eq "off"} {
+        set rule_nets {}
+        foreach net [[ord::get_db_block] getNets] {
+            set rule [$net getNonDefaultRule]
+            if {$rule ne "NULL"} {
+                lappend rule_nets $net $rule
+                $net setNonDefaultRule NULL
+            }
+        }
+        puts "eco: non-default rule off [expr {[llength $rule_nets] / 2}] clock nets"
+    } else {
+        foreach {net rule} $rule_nets {
+            $net setNonDefaultRule $rule
+        }
+        set rule_nets {}
+    }
+}
+
 # Route in detail. A cell that legalizing set beside an unchanged one can leave that one's pin
 # without an access point (DRT-1231), on a net that the round never touched. The wires of the
 # nets named are then removed and the route runs again, at most three times.
 proc route_detail {work} {
     set block [ord::get_db_block]
+    clock_rules on
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $work/route_drc.rpt -verbose 1} message]
         set text [utl::teeStringEnd]
         if {!$failed} {
+            clock_rules off
             return
         }
         set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
@@ -162,6 +188,7 @@ if {$::env(ECO_STEP) eq "extract"} {
 foreach corner {ss ff} {
     read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
 }
+clock_rules off
 slack_figures "routed"
 set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
 set hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]],
@@ -181,6 +208,7 @@ if {$setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $capacitances == 0} {
     filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
     global_connect
     check_placement -verbose
+    clock_rules on
     write_db $::env(OUTPUT_DB)
     exit
 }
@@ -518,4 +546,5 @@ if {$mode eq "shift"} {
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose
+clock_rules on
 write_db $::env(OUTPUT_DB)
