@@ -413,10 +413,13 @@ session reads both parasitic files and times the mode. Where nothing fails, only
 below runs. Otherwise fillers are removed, ``repair_design`` mends slew and capacitance,
 ``repair_timing`` mends hold and then setup, and the new and resized cells are legalized with every
 other cell locked. Where that leaves a new cell without a site, every cell is freed and legalized
-again. The changed nets are routed again globally, with the pin rows' overflow accepted and the same
+again. The changed nets are routed again globally, with any overflow accepted and the same
 iteration count, and diodes go on the guides that break the antenna rule, in one iteration of the
 repair, as the router asks where the routing source is the detailed route. A second iteration had
-stopped a round with GRT-0183 (runs, record 23). Every signal wire is then
+stopped a round with GRT-0183 (runs, record 23). The clock tree's non-default rule is off its nets
+while a round routes globally, and on again for every detailed route: where the antenna repair's
+route dropped the rule from a congested H-tree net (GRT-0273), it stopped with GRT-0183 as well
+(record 30). Every signal wire is then
 removed and the whole design is routed again in detail from its guides, which takes about a quarter
 of an hour. Routed incrementally instead, the new cells' pins shorted with the unchanged wires above
 them and 532 violations stayed after 64 iterations. Where the router finds a pin without an access
