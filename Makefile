@@ -28,7 +28,7 @@ PLACE_SETTINGS := PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUT
 REPORT_SETTINGS := $(PLACE_SETTINGS) GRT_ADJUSTMENTS
 
 .PHONY: synth floorplan pdn scan_replace place_global scan_stitch place_repair place_detail place \
-        route_global route_detail fill eco_func eco final gds handoff \
+        route_global route_detail fill eco_func eco close final gds handoff \
         place_reports power cts ci-flow check-floorplan test-flow bench signoff clean-flow model-test unit-test \
         four-state early ci
 
@@ -216,15 +216,34 @@ eco: eco_func
 	    --inputs $(FLOW)/eco_func.odb flow/eco.tcl flow/repair.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
 	    sh -c '$(call ECO_RUN,shift,$(FLOW)/eco_func.odb,$(FLOW)/eco.odb)'
 
+# Closing of the antenna, slew and capacitance violations that the ECO rounds leave. Each round
+# extracts the routed wires in a session of its own and mends in the next, with only the changed
+# nets routed again. A round that finds nothing over a limit ends the stage, and the last round
+# only measures.
+CLOSE_ROUNDS := 3
+
+close: eco
+	@$(STAGE) close --output $(FLOW)/closed.odb \
+	    --inputs $(FLOW)/eco.odb flow/close.tcl flow/eco.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
+	    sh -c 'rm -rf $(FLOW)/close; input=$(FLOW)/eco.odb; \
+	        for round in $$(seq 1 $(CLOSE_ROUNDS)); do \
+	            work=$(FLOW)/close/round_$$round; mkdir -p $$work; \
+	            env ECO_STEP=extract ECO_MODE=func ECO_SPEF_DIR=$$work INPUT_DB=$$input $(OPENROAD) flow/eco.tcl || exit 1; \
+	            env CLOSE_ROUND=$$round CLOSE_ROUNDS=$(CLOSE_ROUNDS) CLOSE_DIR=$$work INPUT_DB=$$input \
+	                OUTPUT_DB=$$work.odb $(ROUTER) flow/close.tcl || exit 1; \
+	            [ -f $$work.odb ] || break; \
+	            input=$$work.odb; \
+	        done; cp $$input $(FLOW)/closed.odb'
+
 # final database, DEF, netlists, abstract and GDS
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 MACRO_GDS := $(foreach master,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8, \
            $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(master).gds)
 
-final: eco
+final: close
 	@$(STAGE) final --output $(FLOW)/final.odb \
-	    --inputs $(FLOW)/eco.odb flow/final.tcl $(LOAD) -- \
-	    env INPUT_DB=$(FLOW)/eco.odb $(OPENROAD) flow/final.tcl
+	    --inputs $(FLOW)/closed.odb flow/final.tcl $(LOAD) -- \
+	    env INPUT_DB=$(FLOW)/closed.odb $(OPENROAD) flow/final.tcl
 
 gds: final
 	@$(STAGE) gds --output $(FLOW)/final.gds \
