@@ -359,11 +359,66 @@ proc route_detail {work} {
     error "close: the detailed route failed three times for pins without access points"
 }
 
+# Give each clock net a copy of its wire whose first path is FIXED, which the detailed router
+# leaves alone, and keep the original aside. The copy opens with the first segment of the wire
+# drawn again. The decoder's opcodes are 0 for a path, 4 for a point, 11 for a rule and 12 for
+# the end.
+proc hold_clock_wires {} {
+    set block [ord::get_db_block]
+    set held {}
+    set decoder [odb::dbWireDecoder]
+    set encoder [odb::dbWireEncoder]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [set wire [$net getWire]] eq "NULL"} {
+            continue
+        }
+        $decoder begin $wire
+        set layer ""
+        set points {}
+        while {[llength $points] < 2} {
+            set opcode [$decoder next]
+            if {$opcode == 12} {
+                break
+            } elseif {$opcode == 0} {
+                set layer [$decoder getLayer]
+                set points {}
+            } elseif {$opcode == 4 && $layer ne ""} {
+                lappend points [$decoder getPoint]
+            } elseif {$opcode == 11} {
+                continue
+            } else {
+                set layer ""
+                set points {}
+            }
+        }
+        if {[llength $points] < 2} {
+            continue
+        }
+        $wire detach
+        set copy [odb::dbWire_create $net]
+        $encoder begin $copy
+        $encoder newPath $layer FIXED
+        $encoder addPoint {*}[lindex $points 0]
+        $encoder addPoint {*}[lindex $points 1]
+        $encoder end
+        $copy append $wire
+        lappend held $net $wire
+    }
+    return $held
+}
+
+proc release_clock_wires {held} {
+    foreach {net wire} $held {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $wire attach $net
+    }
+}
+
 # Legalize the edits with the unchanged cells locked, route the changed nets globally, and route
 # in detail only those and the nets whose wires on li1 and met1 cross a new or moved cell, since
-# those wires would block its pins. Clock nets keep their wires: a branch of the core clock tree
-# routed again in a trial came back with 670 um of met1 in place of met3, 0.91 ns of slew at ss,
-# and hold at ss fell from +0.180 to -0.216 ns in the equalizer.
+# those wires would block its pins. Clock nets keep their wires.
 proc reroute_changed {work} {
     set block [ord::get_db_block]
     set locked {}
@@ -377,8 +432,29 @@ proc reroute_changed {work} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+
+    # Keep the clock nets' wires out of the routers' reach. The global router removes the wires
+    # of every net that it routes again, and the detailed router rips up any wire that is not
+    # fixed. In trials a branch of the core clock tree came back with 670 um of met1 in place of
+    # met3, 0.91 ns of slew at ss, and hold at ss fell from +0.180 to -0.331 ns.
+    set kept {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [set wire [$net getWire]] ne "NULL"} {
+            $wire detach
+            lappend kept $net $wire
+        }
+    }
     global_route -end_incremental -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
         -congestion_report_file $work/congestion.rpt
+    foreach {net wire} $kept {
+        $wire attach $net
+    }
+    set unwired 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+            incr unwired
+        }
+    }
 
     # Find the changed nets and the boxes of the changed cells, on a 10 um grid.
     set changed {}
@@ -445,15 +521,17 @@ proc reroute_changed {work} {
             dict set changed $net 1
         }
     }
-    figure "$changed_count changed nets and [expr {[dict size $changed] - $changed_count}] nets over changed cells\
-        routed again"
+    figure "$changed_count changed nets, $unwired nets without wires after the global route and\
+        [expr {[dict size $changed] - $changed_count}] nets over changed cells routed again"
 
     foreach net [dict keys $changed] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+    set held [hold_clock_wires]
     route_detail $work
+    release_clock_wires $held
     return [dict keys $changed]
 }
 
