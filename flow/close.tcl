@@ -189,9 +189,8 @@ set classes [open $work/classes.rpt w]
 puts $classes "Antenna gates over a ratio on the routed wires, round $round"
 puts $classes [format "%-58s %-26s %-5s %9s %9s %6s %7s %6s %6s %-28s %5s %7s" \
     gate cell layer ratio required gate_um2 wire_um diodes beside driver loads net_um]
-set antenna_fixes {}
 foreach row $antennas {
-    lassign $row pin layer ratio required kind
+    lassign $row pin layer ratio required
     set iterm [$block findITerm $pin]
     set net [$iterm getNet]
     set area [gate_area $iterm]
