@@ -38,7 +38,8 @@ with four threads, the detailed router with eight.
      - the clock tree, with timing repair in both modes
      - ``cts.odb``
    * - ``make gds``
-     - routing, fill, the ECO rounds, the final database and the GDS (see `Routing`_)
+     - routing, fill, the ECO rounds, the closing stage, the final database and the GDS (see
+       `Routing`_)
      - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``
    * - ``make signoff``
      - the whole sign-off run and the project's own checks on the final layout
@@ -67,6 +68,7 @@ The stages run in this order, each reading the database of the one before:
 #. ``route_global``, ``route_detail``, ``fill``: ``route_global.odb``, ``routed.odb``, ``filled.odb``
    (``flow/route.tcl``)
 #. ``eco_func``, ``eco_shift``: ``eco_func.odb``, ``eco.odb`` (``flow/eco.tcl``)
+#. ``close``: ``closed.odb`` (``flow/close.tcl``)
 #. ``final``, ``gds``: ``final.odb`` and the hand-off files, ``final.gds`` (``flow/final.tcl``)
 
 When the script of a scan stage is missing, its stage copies the database on unchanged, so the flow
@@ -360,6 +362,10 @@ Routing starts from the clock tree's database (see the clock tree guide) and run
    * - ``eco_func``, ``eco_shift``
      - the ECO rounds on the routed database, one for each mode
      - ``eco_func.odb``, ``eco.odb``, ``eco_func/``, ``eco_shift/``
+   * - ``close``
+     - antenna, slew and capacitance violations mended at their cause, with only the changed nets
+       routed again, in up to three rounds
+     - ``closed.odb``, ``close/round_N/classes.rpt``, ``close/round_N/antennas.rpt``
    * - ``final``
      - the final database, DEF, netlists and abstract
      - ``final.odb``, ``final.def``, ``final.v``, ``final_power.v``, ``final.lef``
@@ -429,6 +435,58 @@ estimate crosses the macro and the routed wire goes round it. In the shift round
 (``dlygate4sd3_1``) go in after each tester input whose removal or hold slack stays under 0.02 ns
 after hold repair, since ``repair_timing`` mends no removal check. In run 20 the hold repair alone met
 them, and no delay cell went in.
+
+The closing stage (``make close``) takes what the ECO rounds leave. Each round extracts the routed
+wires in a session of its own, as an ECO round does, and the next session writes
+``close/round_N/classes.rpt``. It lists every gate over an antenna ratio with its layer, gate area,
+diodes and the wire that its side area stands for, and every net with a pin over the slew or
+capacitance limit at ss with its driver, routed length, loads and diodes. SRAM address and mask
+pins are counted against the SDC's 0.75 ns, as sign-off counts them.
+
+On the side-area rule a wire of length L on a layer of thickness t has 2Lt of side area, so a gate
+of area A carries at most 400 A / 2t of wire alone, and one ``diode_2`` raises the ratio along the
+kit's table from 400 to 2,774:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - area
+     - met1 or met2 (0.35 um)
+     - met3 or met4 (0.8 um)
+   * - SRAM input
+     - 0.060 um2
+     - 34 um
+     - 15 um
+   * - ``sdfxtp_1`` D
+     - 0.159 um2
+     - 91 um
+     - 40 um
+   * - ``buf_8`` A
+     - 0.7425 um2
+     - 424 um
+     - 186 um
+   * - ``buf_8`` A with one diode
+     - 0.7425 um2
+     - 2,942 um
+     - 1,287 um
+
+A gate with no diffusion on its wire gets the diodes that its ratio needs with 30% to spare, up to
+two. A gate whose wire carries diodes already, or that needs more, gets a ``buf_8`` beside it, so
+that the long wire ends on the buffer's larger gate with the old diodes beside it. A net over the
+slew or capacitance limit gets a ``buf_8`` halfway along its routed wire to the farthest load over
+the limit, and the repeater drives the loads beyond that point with their diodes. Its input gets a
+diode, because it ends a wire of up to 1.5 mm. A driver below its largest size on a net without
+diodes is upsized instead, unless it is a register.
+
+The changed cells are legalized with every other cell locked. Only the changed nets and the nets
+whose li1 or met1 wires cross a changed cell are routed again, and the antennas are checked and
+mended once more in the same session. Clock nets keep their wires: the global router removes the
+wires of every net that it routes again and the detailed router rips up any wire that is not fixed,
+so each clock wire is detached during the global route and replaced by a copy that opens with a
+FIXED path during the detailed route. A round that finds nothing over a limit ends the stage, and
+the third round only measures. On run 25's database the stage took 25 minutes and left no
+violation (runs, record 28).
 
 The resizer leaves alone every net that a mode holds constant by case analysis, and this left the
 scan enable and test mode trees without buffers in both modes. ``flow/repair.tcl`` therefore lifts

@@ -14,11 +14,12 @@ with ten SRAM macros.
 
 The design is **not signed off**. The RTL is frozen, and `make signoff` runs the flow from the RTL to
 GDS with its own scripts (synthesis, scan, floorplan, power grid, placement, clock tree, routing,
-fill, two ECO rounds and the GDS), then the whole sign-off run and the project's own checks. Setup,
-hold, recovery and removal are met in both modes at every corner, and DRC, LVS, routing, clock-pin
-slew, IR drop, scan shift and the Gray pointer report pass. Open are 24 antenna nets, 95 slew pins
-and 1 capacitance pin, the insertion delay and skew of `core_clk` at ss, and the latency of the last
-byte of a frame.
+fill, two ECO rounds, the closing stage and the GDS), then the whole sign-off run and the project's
+own checks. Setup, hold, recovery and removal are met in both modes at every corner, and DRC, LVS,
+routing, clock-pin slew, IR drop, scan shift and the Gray pointer report pass. Open are the
+insertion delay and skew of `core_clk` at ss and the latency of the last byte of a frame. Run 25
+also left 24 antenna nets, 95 slew pins and 1 capacitance pin, which the closing stage mended on
+run 25's database (record 28).
 
 The figures below come from run 25 (`runs/25_clean_signoff.rst`): one `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of commit 64f2c62, which also renewed
@@ -30,7 +31,9 @@ because the pending row of run 21's setup miss no longer failed. `signoff/pendin
 removed and the other rows renewed from run 25. The scripts here carry two later changes that no run
 has taken to sign-off yet: scan stitching and the clock tree visit nets by name, so that two runs of
 either stage on one database write the same database (record 23), and the SRAMs' top edges lie on the global router's tile grid, which
-left the global route of a rebuild with no overflow, against 135 tiles in run 25 (record 26).
+left the global route of a rebuild with no overflow, against 135 tiles in run 25 (record 26). The
+closing stage between the ECO rounds and the final database was tried on run 25's database only,
+and the pending rows for antennas, slew and capacitance are removed after that trial (record 28).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -53,8 +56,8 @@ left the global route of a rebuild with no overflow, against 135 tiles in run 25
 | power on the workload, tt | | 196.6 mW | sign-off `power` (record 25) |
 | routing, DRC | clean | 0 router violations, 0 DRC markers | sign-off `routing`, `drc` (record 25) |
 | global route before the detailed route | no overflow | 135 tiles over capacity, open | routing stage (record 25) |
-| antennas | clean | 24 nets, open | sign-off `antenna` (record 25) |
-| slew and capacitance | clean | 95 slew pins at ss (worst 1.807 ns), 1 capacitance pin, open | sign-off `electrical` (record 25) |
+| antennas | clean | 24 nets in run 25, none after the closing stage | sign-off `antenna` (records 25 and 28) |
+| slew and capacitance | clean | 95 slew pins at ss (worst 1.807 ns) and 1 capacitance pin in run 25, none after the closing stage | sign-off `electrical` (records 25 and 28) |
 | register clock-pin slew at tt | 150 ps | 129 ps | sign-off `clocks` (record 25) |
 
 Flat timing across a hierarchy does not apply, because `lohja_demod` is one flat level without
