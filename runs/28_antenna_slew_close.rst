@@ -200,8 +200,8 @@ With the two rows removed, a second run in an output folder of its own,
     PASS  electrical   19 of 19 items passed, 465 s
     PASS  routing      6 of 6 items passed, 541 s
     PASS  lvs          11 of 11 items passed, 1090 s
-
-The DRC check of that run had not finished when this record was written.
+    PASS  drc          3 of 3 items passed, 1843 s
+    SIGNOFF PARTIAL lohja_demod (not signed off): 5 passed; not run: lock, design, ...
 
 The scan shift simulation (``tests/scan/run.sh`` on the final database) passed on all twelve chains,
 and its broken copy failed on chain 3 alone, as it must::
