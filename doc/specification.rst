@@ -166,7 +166,10 @@ cycles for the remote's offset and for the elastic buffers' phase.
 
 The frame ends at the cause. Every lane reports when it has passed the end of a symbol without the
 next marker, and the deskew reports the stream idle once all three have, the pairing window has
-closed and no group waits. The decoder then traces the frame back as soon as its last group has
+closed and no group waits. The deskew keeps each lane's report until the next group forms, and the
+deinterleaver keeps the idle report until the flush is queued. The flush therefore follows the last
+group however soon the next stream starts, provided that every lane is silent between the two streams
+for longer than the lane skew. The decoder then traces the frame back as soon as its last group has
 reached the deinterleaver. The idle timer of 1,792 cycles ends only a stream that stops inside a
 symbol.
 

@@ -77,6 +77,7 @@ module deinterleaver (
 
   logic [10:0]      timer;
   logic             held;
+  logic             idle_pending;
   logic             queue_flush;
   logic             newest_waiting;
   logic             gap_half;
@@ -327,9 +328,21 @@ module deinterleaver (
   // Hold the idle timer while the decoder holds off a step or a frame end. Under back-pressure no
   // half comes free, so the deskew can start no group, and a running frame must not be cut.
   // The flush follows the last group once the deskew reports the stream idle. The timeout stays for
-  // a stream that stops inside a symbol, which never becomes idle.
+  // a lane clock that stops before its lane can report the stop.
   assign held        = (step_valid && !step_ready) || (frame_end && !frame_end_ready);
-  assign queue_flush = (timer == IDLE_TIMEOUT || (stream_idle && timer != TIMER_PARKED)) && groups_in_flight == 2'd0;
+  assign queue_flush = (timer == IDLE_TIMEOUT || ((stream_idle || idle_pending) && timer != TIMER_PARKED)) && groups_in_flight == 2'd0;
+
+  // Hold the idle report until the flush is queued. The last group can still be in flight when the
+  // deskew reports the stream idle, and the report falls as soon as a lane starts again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_pending <= 1'b0;
+    end else if (group_start || queue_flush) begin
+      idle_pending <= 1'b0;
+    end else if (stream_idle && timer != TIMER_PARKED) begin
+      idle_pending <= 1'b1;
+    end
+  end
 
   // Park the timer once the flush is queued, so that it stops until the next group start.
   always_ff @(posedge clk or negedge rst_n) begin

@@ -92,6 +92,7 @@ module deskew (
   logic            group_drop;
   logic [2:0]      discard;
   logic            gap_flag;
+  logic [2:0]      stopped;
   logic [2:0]      ahead;
   logic [2:0]      ahead_next;
   logic [2:0]      formed_half;
@@ -369,11 +370,15 @@ module deskew (
   // The stream has ended once every lane has stopped, the pairing window has closed and no group
   // waits for a slot or is in one. The flag lags the window by a cycle, so a discard at the
   // window's close reaches the decoder first.
+  // Keep each lane's stop until the next group forms, because the earliest lane of a stream that
+  // restarts soon can send again before the last group has left its slots.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      stopped     <= 3'd0;
       stream_idle <= 1'b0;
     end else begin
-      stream_idle <= (&lane_quiet) & ~window_open & ~(|queue_valid) & (issue_select == 3'd0);
+      stopped     <= group_form ? 3'd0 : (stopped | lane_quiet);
+      stream_idle <= (&(stopped | lane_quiet)) & ~window_open & ~(|queue_valid) & (issue_select == 3'd0);
     end
   end
 

@@ -69,12 +69,16 @@ Idle flush
 
 A frame normally ends at the training group of the next frame. When the stream stops, the frame ends
 once the deskew raises ``stream_idle`` (see the lane units, Stream end): every lane has stopped, every
-completed symbol has been grouped or discarded, and no group waits for the FFT. In the first cycle in
-which ``stream_idle`` is high, no group is in flight between its ``group_start`` and its token, and a
-group has started since the last flush, a frame end is queued behind the halves that are waiting. It
-is raised, with ``frame_abort`` low, once those halves have been read, and only if steps have been
-delivered since the last frame end. In a stream that stops after its last symbol the flush is queued in
-the cycle after that group's token.
+completed symbol has been grouped or discarded, and no group waits for the FFT. The deinterleaver
+keeps a report of ``stream_idle`` from the cycle in which it is high, while a group has started since
+the last flush, until the flush is queued or a group starts. The last group can still be in flight
+when ``stream_idle`` rises, and a lane that starts again drops ``stream_idle`` before that group's
+token, so the kept report lets the flush follow the token whatever the remote sends next. In the first
+cycle in which ``stream_idle`` is high or reported, no group is in flight between its ``group_start``
+and its token, and a group has started since the last flush, a frame end is queued behind the halves
+that are waiting. It is raised, with ``frame_abort`` low, once those halves have been read, and only if
+steps have been delivered since the last frame end. In a stream that stops after its last symbol the
+flush is queued in the cycle after that group's token.
 
 A timer stays as the bound for a stream that stops inside a symbol, whose lane never becomes
 ``quiet``. It counts core cycles since the last ``group_start``. When it reaches 1,792 and no group is

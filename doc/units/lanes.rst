@@ -383,11 +383,22 @@ again, and its flags rewritten, once its first read has been issued.
 
 .. rubric:: Stream end
 
-``stream_idle`` is registered and is high when, in the cycle before, all three lanes were ``quiet``,
+``stream_idle`` is registered and is high when, in the cycle before, all three lanes had stopped,
 the pairing window was closed, no group waited and no slot was given to a group. Every completed
 symbol has then been grouped or discarded and every group has entered the FFT, so no later group can
 belong to the frame in progress. The flag lags the window's closing by one cycle, so a discard at the
 close reaches the deinterleaver as ``stream_gap`` before the stream is seen idle.
+
+A lane has stopped while it is ``quiet``, and it stays stopped until the next group forms. The stop is
+kept because the lanes end a stream up to the skew apart, and the earliest lane of a stream that starts
+again soon can send its next symbol before the last group of the old one has left its slots. Without the
+kept stop, ``stream_idle`` would not rise between the two streams, and the old frame would end only at
+the new frame's training group. The kept stop is cleared in the cycle in which a group forms, so a lane
+that is still ``quiet`` in that cycle is stopped again in the next. A lane that starts again before the
+last group of the old stream has formed loses its stop at that group, so the stream is seen idle only
+when every lane stays silent between two streams for longer than the skew between lanes (128 samples).
+After a reset every lane is stopped, and ``stream_idle`` stays high until the first symbol completes and
+opens the pairing window.
 
 .. rubric:: Unit tests
 
