@@ -173,6 +173,26 @@ for longer than the lane skew. The decoder then traces the frame back as soon as
 reached the deinterleaver. The idle timer of 1,792 cycles ends only a stream that stops inside a
 symbol.
 
+Lost symbols
+~~~~~~~~~~~~
+
+A symbol lost on one or two lanes leaves its partners waiting in the deskew's pairing window, and the
+window's timeout discards them and abandons the frame. A symbol lost on all three lanes at once leaves
+nothing in the window, and is found in one of two ways:
+
+- A lane reset or a stray marker frees the symbol on every lane while it is written. The deskew sets
+  its gap flag, and the frame is abandoned at the next group, or once the stream is idle if it ends
+  first.
+- A missing marker stops every lane. The next group's three symbols all follow a stop, and a data
+  group of that kind carries the gap flag and abandons the frame.
+
+A missing marker on all three lanes can't be told apart from the end of the stream until the next
+marker arrives. The deskew sees the stream idle during the missing symbol, because its last group
+leaves its slots within 1,100 cycles of the last completion, so the frame is ended as a good frame
+behind the last whole symbol, and its last bytes are traced back from state 0. The symbols that follow are discarded up to the next training
+group. At the very end of a stream the missing symbol is not seen at all, and the frame leaves one
+symbol short with ``frame_abort`` low.
+
 Units
 -----
 
@@ -282,7 +302,8 @@ Deskew to FFT
 Deskew to deinterleaver
   ``group_start`` (a group has entered the FFT; it holds one deinterleaver half from here on) and the
   return ``half_free`` (the deinterleaver has released a half). The deskew starts a group only while it
-  holds a free half. ``stream_gap`` pulses when a symbol of the stream is lost (a drop or a discard):
+  holds a free half. ``stream_gap`` pulses when a symbol of the stream is lost (a drop, a discard, or a
+  symbol lost on every lane, reported when the stream ends):
   the deinterleaver then abandons the frame behind the halves that are already reserved, so the decoder
   neither waits for the lost symbol nor flushes the frame from a wrong state. ``stream_idle`` is high
   while the stream has ended (every lane stopped, the pairing window closed, no group waiting), and the

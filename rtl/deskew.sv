@@ -23,7 +23,8 @@ module deskew (
   output logic [2:0]      discard_event,
   output logic            drop_event,
   input  logic [2:0]      lane_quiet,
-  output logic            stream_idle
+  output logic            stream_idle,
+  output logic            lost_event
 );
 
   localparam logic [9:0] WINDOW_CYCLES = 10'd540;
@@ -48,6 +49,8 @@ module deskew (
   logic [2:0][1:0] half_waiting;
   logic [2:0][1:0] half_training;
   logic [2:0][1:0] half_blanked;
+  logic [2:0][1:0] half_after_stop;
+  logic [2:0]      lane_stopped;
   logic [2:0]      refused;
 
   // lane decode
@@ -93,11 +96,13 @@ module deskew (
   logic [2:0]      discard;
   logic            gap_flag;
   logic [2:0]      stopped;
+  logic            stream_ended;
   logic [2:0]      ahead;
   logic [2:0]      ahead_next;
   logic [2:0]      formed_half;
   logic [2:0][1:0] formed_rank;
   logic [2:0]      member_training;
+  logic [2:0]      member_after_stop;
   logic            formed_training;
   group_record_t   formed_record;
 
@@ -161,12 +166,14 @@ module deskew (
       half_state_t state;
       logic        training;
       logic        blanked;
+      logic        after_stop;
 
       assign half_eligible[lane][half] = (state == HALF_FREE) | (state == HALF_READING);
       assign half_writing[lane][half]  = (state == HALF_WRITING);
       assign half_waiting[lane][half]  = (state == HALF_WAITING);
       assign half_training[lane][half] = training;
       assign half_blanked[lane][half]  = blanked;
+      assign half_after_stop[lane][half] = after_stop;
 
       // step the half through its states
       always_ff @(posedge clk or negedge rst_n) begin
@@ -204,8 +211,9 @@ module deskew (
       // collect the flags while the half is written
       always_ff @(posedge clk) begin
         if (admit[lane] && admit_half[lane] == half[0]) begin
-          training <= symbol_training[lane];
-          blanked  <= sample_blanked[lane];
+          training   <= symbol_training[lane];
+          blanked    <= sample_blanked[lane];
+          after_stop <= lane_stopped[lane];
         end else if (accept[lane] && half_writing[lane][half]) begin
           blanked <= blanked | sample_blanked[lane];
         end
@@ -215,8 +223,22 @@ module deskew (
     // record the member's half, and its flags for the slot
     assign formed_half[lane]     = complete_real[lane] ? write_half[lane] : waiting_half[lane];
     assign member_training[lane] = half_training[lane][formed_half[lane]];
+    assign member_after_stop[lane] = half_after_stop[lane][formed_half[lane]];
     assign next_select[lane]     = (group_continue | queue_pop) & (next_record.rank[lane] == next_position);
     assign next_blanked[lane]    = half_blanked[lane][next_record.half[lane]];
+
+    // Note a stop between two symbols of the lane. A group whose three halves were admitted after a
+    // stop starts a new stream or follows a symbol lost on every lane, and only its training vote
+    // tells the two apart.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_stopped[lane] <= 1'b1;
+      end else if (first_sample[lane]) begin
+        lane_stopped[lane] <= 1'b0;
+      end else if (lane_quiet[lane]) begin
+        lane_stopped[lane] <= 1'b1;
+      end
+    end
   end
 
   // remember a refused symbol until its last sample
@@ -253,7 +275,7 @@ module deskew (
   assign formed_rank[1]   = {1'b0, ahead_next[0]} + {1'b0, ~ahead_next[2]};
   assign formed_rank[2]   = {1'b0, ahead_next[1]} + {1'b0, ahead_next[2]};
   assign formed_training  = (member_training[0] & member_training[1]) | (member_training[0] & member_training[2]) | (member_training[1] & member_training[2]);
-  assign formed_record    = {gap_flag | (|discard), formed_training, formed_half, formed_rank};
+  assign formed_record    = {gap_flag | (|discard) | (&member_after_stop), formed_training, formed_half, formed_rank};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -283,7 +305,7 @@ module deskew (
 
       if (group_form) begin
         gap_flag <= 1'b0;
-      end else if (|discard || group_drop) begin
+      end else if (|discard || group_drop || |(writing & (lane_clear | symbol_abort))) begin
         gap_flag <= 1'b1;
       end
     end
@@ -372,13 +394,20 @@ module deskew (
   // window's close reaches the decoder first.
   // Keep each lane's stop until the next group forms, because the earliest lane of a stream that
   // restarts soon can send again before the last group has left its slots.
+  assign stream_ended = (&(stopped | lane_quiet)) & ~window_open & ~(|queue_valid) & (issue_select == 3'd0);
+
+  // A symbol freed on every lane while it was written leaves no member to discard, so report the
+  // loss once the stream has ended. Reporting it at the clear would abandon the frame ahead of an
+  // intact group that still waits for its slot.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stopped     <= 3'd0;
       stream_idle <= 1'b0;
+      lost_event  <= 1'b0;
     end else begin
       stopped     <= group_form ? 3'd0 : (stopped | lane_quiet);
-      stream_idle <= (&(stopped | lane_quiet)) & ~window_open & ~(|queue_valid) & (issue_select == 3'd0);
+      stream_idle <= stream_ended;
+      lost_event  <= stream_ended & ~stream_idle & gap_flag;
     end
   end
 

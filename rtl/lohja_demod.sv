@@ -208,6 +208,7 @@ module lohja_demod #(
   logic [2:0] discard_event;
   logic       drop_event;
   logic       stream_idle;
+  logic       lost_event;
 
   clock_gate u_deskew_gate (
     .clk        (core_root_clk),
@@ -239,7 +240,8 @@ module lohja_demod #(
     .discard_event  (discard_event),
     .drop_event     (drop_event),
     .lane_quiet     (lane_quiet),
-    .stream_idle    (stream_idle)
+    .stream_idle    (stream_idle),
+    .lost_event     (lost_event)
   );
 
   // A lost symbol breaks the code's trellis, so the decoder abandons the frame behind the groups
@@ -247,7 +249,7 @@ module lohja_demod #(
   logic stream_gap;
   logic restart;
 
-  assign stream_gap = drop_event | (|discard_event) | restart;
+  assign stream_gap = drop_event | (|discard_event) | restart | lost_event;
 
   // FFT
   logic         fft_clk;

@@ -220,6 +220,10 @@ completion time, and feeds every matched group to the FFT in three consecutive s
      - in, out
      - 3, 1
      - the lanes' ``quiet`` flags, and the end of the stream to the deinterleaver
+   * - ``lost_event``
+     - out
+     - 1
+     - a symbol lost on every lane, reported when the stream ends
 
 .. rubric:: Lane buffers
 
@@ -330,10 +334,21 @@ going in ascending lane order, and a member that replaced an older one keeps the
 A group is a training group when at least two of its three symbols are training symbols.
 
 The deskew sets a gap flag on every ``drop_event`` and ``discard_event``, those from ``lane_clear``
-included. The next group to be formed takes the flag into its record and clears it, and carries it in
-all three of its slots. A loss decided in the cycle in which a group forms is of an older symbol, so that
-group carries it too. The decoder abandons the frame on a gap, because a missing symbol breaks the
+included, and in every cycle in which ``lane_clear`` or ``symbol_abort`` frees a half that is still
+being written. The next group to be formed takes the flag into its record and clears it, and carries it
+in all three of its slots. A loss decided in the cycle in which a group forms is of an older symbol, so
+that group carries it too. The decoder abandons the frame on a gap, because a missing symbol breaks the
 code's trellis.
+
+A freed half that was being written has no member in the window, so a symbol lost on every lane at once
+(a lane reset on all three lanes, or a stray marker on all three) gives no discard. The gap flag then
+reaches the decoder with the next group, or through ``lost_event`` when the stream ends first (see
+Stream end). A missing marker on all three lanes frees nothing, because the lanes only stop. Each half
+therefore records whether its lane had stopped since the lane's previous admission, and a group whose
+three halves all did carries the gap flag as well. Such a group either opens a new stream, where it is a
+training group and the flag has no effect, or follows a symbol lost on every lane. A group with one or
+two such halves is not marked, because a late marker on one lane leaves its symbol whole, and a lane
+that lost its symbol alone has its partners discarded by the window.
 
 At most two groups wait at once, because each lane has two halves.
 
@@ -399,6 +414,15 @@ last group of the old stream has formed loses its stop at that group, so the str
 when every lane stays silent between two streams for longer than the skew between lanes (128 samples).
 After a reset every lane is stopped, and ``stream_idle`` stays high until the first symbol completes and
 opens the pairing window.
+
+``lost_event`` is registered and pulses in the cycle in which ``stream_idle`` rises while the gap flag
+is set. It reaches the deinterleaver as ``stream_gap``, and the frame is abandoned behind the last group
+that has started. The loss is reported at the stream's end and not at the clear, because a group that
+formed before the loss can still wait for its slot, and an abort queued at the clear would go ahead of
+it and cut that intact symbol. The gap flag stays set until the next group forms, and if the stream goes
+on, that group carries it as above. A stream that goes idle again without a group, for example after a
+window timeout, can pulse ``lost_event`` a second time, and the deinterleaver gives no second frame end
+because no step has been delivered since the first.
 
 .. rubric:: Unit tests
 
