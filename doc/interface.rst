@@ -164,6 +164,22 @@ two-stage synchronizer. Samples at the first two edges are not taken. The sample
 lane ignores samples until the frame marker rises. A marker that is already high on the first sample
 taken after a reset is not a rising edge.
 
+A stream ends when the remote stops sending symbols after the last sample of a whole symbol. Each
+``rx_clkN`` must then run for at least three more rising edges with the frame marker low. The lane
+takes the last sample into its buffer at the second edge and sees at the third that no marker follows.
+If the clock stops after one edge, the last sample never reaches the buffer and the last symbol is lost.
+If it stops after two, the lane never reports the stop, and the frame ends on the decoder's idle timer,
+later than the specification's bound. A clock recovery that stops ``rx_clkN`` sooner than three edges
+must assert ``rx_rst_nN`` between 1 us and 10 us after the last sample. After two edges the core has
+then taken the last sample, and the reset reports the stop before the last group reaches the decoder.
+After one edge the reset frees the unfinished symbol, and the frame is abandoned.
+
+The lane can't tell a symbol that the remote left unfinished from a whole one while ``rx_clkN`` runs,
+because it takes every word after the remote stops as a sample. The clock recovery of each lane must
+therefore assert ``rx_rst_nN`` when it loses lock. A reset that comes before the lane has taken the
+symbol's last sample (288 samples after its marker) frees the symbol, and the frame is abandoned. A
+symbol that the lane completes before the reset is decoded as received, and its bytes are sent.
+
 Byte link
 ---------
 
@@ -176,7 +192,8 @@ and every byte of a frame leaves once the frame has ended (see the specification
 
 When ``byte_ready`` is held low the decoder stops and the pipeline backs up to the lane buffers, which
 then drop whole symbols. Each dropped group is counted once in ``DROP_COUNT``. No byte of a dropped or
-damaged symbol is sent.
+damaged symbol is sent, provided that the lanes end their streams as given under Lanes. The
+specification lists the losses that the block can't see (section Lost symbols).
 
 Register ring
 -------------

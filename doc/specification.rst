@@ -130,8 +130,15 @@ Latency of the last byte
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 When the stream stops after a frame, its last byte leaves at most 2,500 core cycles after the last
-sample of the frame on the latest lane. The chain below is that of bench run ``handoff``, with each
-step's length read from a trace of the run's unit signals.
+sample of the frame on the latest lane, provided that:
+
+- ``byte_ready`` is high from the last sample on,
+- every lane ends the stream as the interface requires (section Lanes), with ``rx_clkN`` running for
+  at least three rising edges after the last sample, or ``rx_rst_nN`` asserted in the time given there,
+- every lane is silent between this stream and the next for longer than the lane skew (128 samples).
+
+The chain below is that of bench run ``handoff``, with each step's length read from a trace of the
+run's unit signals.
 
 .. list-table::
    :header-rows: 1
@@ -170,8 +177,15 @@ closed and no group waits. The deskew keeps each lane's report until the next gr
 deinterleaver keeps the idle report until the flush is queued. The flush therefore follows the last
 group however soon the next stream starts, provided that every lane is silent between the two streams
 for longer than the lane skew. The decoder then traces the frame back as soon as its last group has
-reached the deinterleaver. The idle timer of 1,792 cycles ends only a stream that stops inside a
-symbol.
+reached the deinterleaver. The idle timer of 1,792 cycles ends a frame only when a lane clock
+stops before its lane can report the stop, and the bound does not hold then.
+
+A remote that stops inside a symbol while its lane clock runs sends idle words, which the lane takes as
+the rest of the symbol. The symbol completes, the stream goes idle, and the frame is flushed as a good
+frame with a symbol that the remote never finished. The block can't tell such a symbol from a whole
+one, so the clock recovery must assert ``rx_rst_nN`` when it loses lock (see the interface, section
+Lanes). A reset that comes while the symbol is still written frees it, and the frame is abandoned (see
+Lost symbols).
 
 Lost symbols
 ~~~~~~~~~~~~
@@ -603,6 +617,10 @@ One change followed, because the bench's last-byte figure failed (2,684 cycles a
 stream now ends at its cause rather than on the idle timer (see Latency of the last byte). It adds
 the lanes' ``quiet`` flags and the deskew's ``stream_idle``, a few dozen cells, and the full flow is
 run again from synthesis.
+
+Two further changes complete the stream end. The flush follows the last group even when the next
+stream starts soon, and a symbol lost on all three lanes at once abandons the frame (see Latency of the
+last byte and Lost symbols). Together they add 14 flops to the deskew and the deinterleaver.
 
 The outline is fixed at the one that the frozen netlist gave at the starting utilization of 45%. The
 floorplan stage builds it from the numbers of sites and rows in the flow settings, whatever the area of

@@ -80,9 +80,9 @@ that are waiting. It is raised, with ``frame_abort`` low, once those halves have
 steps have been delivered since the last frame end. In a stream that stops after its last symbol the
 flush is queued in the cycle after that group's token.
 
-A timer stays as the bound for a stream that stops inside a symbol, whose lane never becomes
-``quiet``. It counts core cycles since the last ``group_start``. When it reaches 1,792 and no group is
-in flight, a flush is queued as above. Either flush stops the timer until the next ``group_start``.
+A timer stays as the bound for a lane whose clock stops before the lane can become ``quiet`` (see the
+interface, section Lanes). It counts core cycles since the last ``group_start``. When it reaches 1,792
+and no group is in flight, a flush is queued as above. Either flush stops the timer until the next ``group_start``.
 If a group is still in flight when the timer reaches 1,792, the flush waits for its token and follows
 that group. When nothing waits, ``frame_end`` rises 1,794 cycles after the cycle of ``group_start``,
 because queueing and raising the frame end take one cycle each.
