@@ -95,6 +95,7 @@ module deskew (
   logic            group_drop;
   logic [2:0]      discard;
   logic            gap_flag;
+  logic            write_lost;
   logic [2:0]      stopped;
   logic            stream_ended;
   logic [2:0]      ahead;
@@ -264,6 +265,7 @@ module deskew (
   assign group_form     = all_members & ~|refused_next;
   assign group_drop     = all_members & |refused_next;
   assign discard        = waiting & ~kept;
+  assign write_lost     = |(writing & (lane_clear | symbol_abort));
 
   // A lane that joins goes behind every member that stays, and ahead of every lane that is not
   // yet a member. Lanes that join in one cycle are ordered by lane number.
@@ -303,9 +305,11 @@ module deskew (
       discard_event  <= discard;
       drop_event     <= group_drop;
 
+      // A half freed while a group forms holds a later symbol than the group's, so its loss goes to
+      // the next group.
       if (group_form) begin
-        gap_flag <= 1'b0;
-      end else if (|discard || group_drop || |(writing & (lane_clear | symbol_abort))) begin
+        gap_flag <= write_lost;
+      end else if (|discard || group_drop || write_lost) begin
         gap_flag <= 1'b1;
       end
     end

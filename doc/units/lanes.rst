@@ -337,7 +337,8 @@ The deskew sets a gap flag on every ``drop_event`` and ``discard_event``, those 
 included, and in every cycle in which ``lane_clear`` or ``symbol_abort`` frees a half that is still
 being written. The next group to be formed takes the flag into its record and clears it, and carries it
 in all three of its slots. A loss decided in the cycle in which a group forms is of an older symbol, so
-that group carries it too. The decoder abandons the frame on a gap, because a missing symbol breaks the
+that group carries it too, except a half freed while it is written, which holds a later symbol than the
+group's and sets the flag for the next group. The decoder abandons the frame on a gap, because a missing symbol breaks the
 code's trellis.
 
 A freed half that was being written has no member in the window, so a symbol lost on every lane at once
