@@ -195,17 +195,17 @@ window's timeout discards them and abandons the frame. A symbol lost on all thre
 nothing in the window, and is found in one of two ways:
 
 - A lane reset or a stray marker frees the symbol on every lane while it is written. The deskew sets
-  its gap flag, and the frame is abandoned at the next group, or once the stream is idle if it ends
-  first.
+  its gap flag, and every lane stops. Once the groups formed before the loss have started, the stream
+  is seen idle, and the frame is abandoned behind them.
 - A missing marker stops every lane. The next group's three symbols all follow a stop, and a data
   group of that kind carries the gap flag and abandons the frame.
 
-A missing marker on all three lanes can't be told apart from the end of the stream until the next
-marker arrives. The deskew sees the stream idle during the missing symbol, because its last group
-leaves its slots within 1,100 cycles of the last completion, so the frame is ended as a good frame
-behind the last whole symbol, and its last bytes are traced back from state 0. The symbols that follow are discarded up to the next training
-group. At the very end of a stream the missing symbol is not seen at all, and the frame leaves one
-symbol short with ``frame_abort`` low.
+A missing marker on all three lanes can't be told apart from the end of the stream until the next marker
+arrives. The deskew sees the stream idle before the next symbol completes, because the last group leaves
+its slots within 1,100 cycles of its completion. The frame is therefore ended as a good frame behind the
+last whole symbol, and its last bytes are traced back from state 0. The symbols that follow are
+discarded up to the next training group. At the very end of a stream the missing symbol is not seen at
+all, and the frame leaves one symbol short with ``frame_abort`` low.
 
 Units
 -----

@@ -82,10 +82,10 @@ flush is queued in the cycle after that group's token.
 
 A timer stays as the bound for a lane whose clock stops before the lane can become ``quiet`` (see the
 interface, section Lanes). It counts core cycles since the last ``group_start``. When it reaches 1,792
-and no group is in flight, a flush is queued as above. Either flush stops the timer until the next ``group_start``.
-If a group is still in flight when the timer reaches 1,792, the flush waits for its token and follows
-that group. When nothing waits, ``frame_end`` rises 1,794 cycles after the cycle of ``group_start``,
-because queueing and raising the frame end take one cycle each.
+and no group is in flight, a flush is queued as above. Either flush stops the timer until the next
+``group_start``. If a group is still in flight when the timer reaches 1,792, the flush waits for its
+token and follows that group. When nothing waits, ``frame_end`` rises 1,794 cycles after the cycle of
+``group_start``, because queueing and raising the frame end take one cycle each.
 
 The timer does not count cycles in which ``step_valid`` is high and ``step_ready`` low, or in which
 ``frame_end`` is high and ``frame_end_ready`` low. Under back-pressure from the byte link no half comes

@@ -338,18 +338,19 @@ included, and in every cycle in which ``lane_clear`` or ``symbol_abort`` frees a
 being written. The next group to be formed takes the flag into its record and clears it, and carries it
 in all three of its slots. A loss decided in the cycle in which a group forms is of an older symbol, so
 that group carries it too, except a half freed while it is written, which holds a later symbol than the
-group's and sets the flag for the next group. The decoder abandons the frame on a gap, because a missing symbol breaks the
-code's trellis.
+group's and sets the flag for the next group. The decoder abandons the frame on a gap, because a missing
+symbol breaks the code's trellis.
 
 A freed half that was being written has no member in the window, so a symbol lost on every lane at once
-(a lane reset on all three lanes, or a stray marker on all three) gives no discard. The gap flag then
-reaches the decoder with the next group, or through ``lost_event`` when the stream ends first (see
-Stream end). A missing marker on all three lanes frees nothing, because the lanes only stop. Each half
-therefore records whether its lane had stopped since the lane's previous admission, and a group whose
-three halves all did carries the gap flag as well. Such a group either opens a new stream, where it is a
-training group and the flag has no effect, or follows a symbol lost on every lane. A group with one or
-two such halves is not marked, because a late marker on one lane leaves its symbol whole, and a lane
-that lost its symbol alone has its partners discarded by the window.
+(a lane reset on all three lanes, or a stray marker on all three) gives no discard. Every lane stops as
+well, so the stream is seen idle once the groups formed before the loss have started, and the loss
+reaches the decoder through ``lost_event`` (see Stream end). The next group carries the flag too. A
+missing marker on all three lanes frees nothing, because the lanes only stop. Each half therefore
+records whether its lane had stopped since the lane's previous admission, or since a reset, and a group
+whose three halves all did carries the gap flag as well. Such a group either opens a new stream, where
+it is a training group and the flag has no effect, or follows a symbol lost on every lane. A group with
+one or two such halves is not marked, because a late marker on one lane leaves its symbol whole, and a
+lane that lost its symbol alone has its partners discarded by the window.
 
 At most two groups wait at once, because each lane has two halves.
 
