@@ -124,6 +124,7 @@ module tb_deinterleaver;
   int       idle_flushes = 0;
   int       gaps_placed = 0;
   bit       idle_armed = 1'b0;
+  bit       idle_pending = 1'b0;
   int       model_in_flight = 0;
   int       boundary_stalls = 0;
 
@@ -226,6 +227,15 @@ module tb_deinterleaver;
     idle_fall[group][0] = 1720;
     group++;
 
+    // The stream starts again before the last token, so the idle report falls while the group is in
+    // flight, and the flush must still follow the token.
+    add_group(group, DATA, 1080, ALWAYS_READY);
+    group++;
+    add_group(group, DATA, 2600, ALWAYS_READY);
+    idle_rise[group][0] = 100;
+    idle_fall[group][0] = 180;
+    group++;
+
     // idle while a discard is in flight behind a data half
     add_group(group, DATA, 1080, ALWAYS_READY);
     group++;
@@ -250,8 +260,8 @@ module tb_deinterleaver;
     idle_fall[group]    = '{1300, 2600};
     group++;
 
-    // A lane that stops inside a symbol never becomes quiet, so the timer ends the frame, and idle
-    // that comes after the timer's flush adds nothing.
+    // A lane clock that stops early never lets its lane report quiet, so the timer ends the frame,
+    // and idle that comes after the timer's flush adds nothing.
     add_group(group, DATA, 1080, ALWAYS_READY);
     group++;
     add_group(group, DATA, 3800, ALWAYS_READY);
@@ -516,8 +526,9 @@ module tb_deinterleaver;
     end
   endfunction
 
-  // A flush is queued in the first cycle with stream_idle high, no group between its start and its
-  // token, and a group started since the last flush. It is raised two cycles later when nothing
+  // A flush is queued in the first cycle with no group between its start and its token, a group
+  // started since the last flush, and stream_idle high in that cycle or in an earlier one since the
+  // last group start. It is raised two cycles later when nothing
   // waits. Otherwise the steps that wait come at one a cycle, after a few cycles of read latency.
   function automatic void idle_flush_reference();
     int steps_left = 0;
@@ -537,9 +548,14 @@ module tb_deinterleaver;
 
   always @(posedge clk) begin
     if (rst_n) begin
-      if (stream_idle && idle_armed && model_in_flight == 0) begin
+      if ((stream_idle || idle_pending) && idle_armed && model_in_flight == 0) begin
         idle_flush_reference();
-        idle_armed = 1'b0;
+        idle_armed   = 1'b0;
+        idle_pending = 1'b0;
+      end else if (group_start) begin
+        idle_pending = 1'b0;
+      end else if (stream_idle && idle_armed) begin
+        idle_pending = 1'b1;
       end
       if (group_start) begin
         idle_armed = 1'b1;

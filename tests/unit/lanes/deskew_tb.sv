@@ -31,6 +31,7 @@ module deskew_tb;
   logic [2:0]      discard_event;
   logic            drop_event;
   logic            stream_idle;
+  logic            lost_event;
   logic            idle_previous;
 
   logic [127:0] vectors [MAX_CYCLES];
@@ -74,7 +75,8 @@ module deskew_tb;
     .discard_event  (discard_event),
     .drop_event     (drop_event),
     .lane_quiet     (lane_quiet),
-    .stream_idle    (stream_idle)
+    .stream_idle    (stream_idle),
+    .lost_event     (lost_event)
   );
 
   // apply one vector per cycle
@@ -139,6 +141,12 @@ module deskew_tb;
       end
       if (drop_event) begin
         $fwrite(log_file, "drop %0d\n", cycle);
+      end
+      if (lost_event !== 1'b0) begin
+        $fwrite(log_file, "lost %0d %0d\n", cycle, lost_event);
+      end
+      if (dut.group_form) begin
+        $fwrite(log_file, "form %0d\n", cycle);
       end
       if (stream_idle !== idle_previous) begin
         $fwrite(log_file, "idle %0d %0d\n", cycle, stream_idle);

@@ -282,6 +282,8 @@ class DeskewCase:
         self.last_cycle = 0
         self.quiet_spans = []
         self.idle = []
+        self.lost = []
+        self.forming = []
 
     def sample_cycle(self, lane, position):
         return self.offset + math.floor((LEAD_SAMPLES + self.skews[lane] + position) * SAMPLE_CYCLES)
@@ -328,6 +330,8 @@ class DeskewCase:
         self.quiet_spans.append((lane, start, end))
 
     def expect_group(self, order, symbol_ids, training, blanked=(False, False, False), gap=False):
+        # The first group after reset follows a stop on every lane, so it carries the gap.
+        gap = gap or not self.groups
         self.groups.append({"slots": [(lane, symbol_ids[lane]) for lane in order],
                             "training": training, "blanked": tuple(blanked), "gap": gap})
 
@@ -474,11 +478,16 @@ def stream_end(case, symbols, stopped=(0, 1, 2)):
         case.quiet(lane, 0, case.sample_cycle(lane, 0))
         if lane in stopped:
             case.quiet(lane, case.sample_cycle(lane, symbols[lane] * SYMBOL_SAMPLES))
-    # stream_idle is high from cycle 1 and falls a cycle after the first marker
-    case.idle = [(1, 1), (min(case.sample_cycle(lane, 0) for lane in range(3)) + 1, 0)]
+    # The lanes stay stopped until the first group forms, so stream_idle is high from cycle 1 until
+    # two cycles after the first completion, once the pairing window has opened.
+    case.idle = [(1, 1), (first_completion(case, 0) + 2, 0)]
     if len(stopped) < 3:
         return None
     return max(case.sample_cycle(lane, symbols[lane] * SYMBOL_SAMPLES) for lane in range(3))
+
+
+def first_completion(case, symbol):
+    return min(case.index_cycle(lane, symbol, 255) for lane in range(3))
 
 
 def slots_free(case, symbol, earliest=0):
@@ -526,6 +535,7 @@ def lost_symbol_case():
     quiet = stream_end(case, (4, 4, 3))
     closed = case.index_cycle(0, 3, 255) + 541
     case.idle.append((max(quiet, closed, slots_free(case, 2)) + 1, 1))
+    case.lost = [case.idle[-1][0]]
     case.discards = [1, 1, 0]
     return case
 
@@ -560,9 +570,85 @@ def cut_symbol_case():
     return case
 
 
+def every_lane_case(name, loss):
+    # Symbol 4 is lost on every lane while it is written and no lane reports quiet, so only the
+    # freed halves can mark group 5.
+    case = DeskewCase(name, (0, 64, 128))
+    cut = case.index_cycle(2, 4, 50)
+    for symbol in range(8):
+        for lane in range(3):
+            if symbol != 4:
+                case.symbol(lane, symbol)
+            elif loss == "clear":
+                case.clear(lane, cut, 30)
+                case.symbol(lane, symbol, until=cut)
+            else:
+                case.symbol(lane, symbol, abort_at=100)
+        if symbol != 4:
+            case.expect_group((0, 1, 2), [symbol + 1] * 3, False, gap=symbol == 5)
+    return case
+
+
+def lost_at_idle_case():
+    # Every lane is reset inside symbol 4 and is quiet from the reset to the marker of symbol 5. The
+    # stream is idle once group 3 has left its slots, and lost_event reports the loss there.
+    case = DeskewCase("symbol lost on every lane, stream idle", (0, 64, 128))
+    cut = case.index_cycle(2, 4, 50)
+    for symbol in range(8):
+        for lane in range(3):
+            if symbol == 4:
+                case.clear(lane, cut, 30)
+                case.quiet(lane, cut, case.sample_cycle(lane, 5 * SYMBOL_SAMPLES))
+            case.symbol(lane, symbol, until=cut if symbol == 4 else None)
+        if symbol != 4:
+            case.expect_group((0, 1, 2), [symbol + 1] * 3, False, gap=symbol == 5)
+    quiet = stream_end(case, (8, 8, 8))
+    lost = max(cut, slots_free(case, 3)) + 1
+    case.idle += [(lost, 1), (first_completion(case, 5) + 2, 0), (max(quiet, slots_free(case, 7)) + 1, 1)]
+    case.lost = [lost]
+    return case
+
+
+def restart_case():
+    # Every lane pauses for one symbol period between two streams. Lane 0 starts again while group 3
+    # still has slots to come, and its kept stop lets the stream be idle between the two.
+    case = DeskewCase("stop kept while the earliest lane restarts", (0, 64, 128))
+    for symbol in (0, 1, 2, 3, 5, 6, 7):
+        for lane in range(3):
+            case.symbol(lane, symbol)
+        case.expect_group((0, 1, 2), [symbol + 1] * 3, False, gap=symbol == 5)
+    quiet = stream_end(case, (8, 8, 8))
+    for lane in range(3):
+        case.quiet(lane, case.sample_cycle(lane, 4 * SYMBOL_SAMPLES), case.sample_cycle(lane, 5 * SYMBOL_SAMPLES))
+    ended = max(case.sample_cycle(2, 4 * SYMBOL_SAMPLES), slots_free(case, 3))
+    if case.sample_cycle(0, 5 * SYMBOL_SAMPLES) >= ended:
+        raise ValueError(f"{case.name}: lane 0 starts again after the stream has ended")
+    case.idle += [(ended + 1, 1), (first_completion(case, 5) + 2, 0), (max(quiet, slots_free(case, 7)) + 1, 1)]
+    return case
+
+
+def form_abort_case():
+    # Lanes 0 and 1 see a stray marker while they write symbol 4, in the cycle in which lane 2
+    # completes symbol 3 and group 3 forms, and lane 2 never sends symbol 4. Group 3 stays whole and
+    # group 5 carries the loss. A lane clear would discard the lane's member and no group would form.
+    case = DeskewCase("stray marker as a group forms", (0, 64, 128))
+    form = case.index_cycle(2, 3, 255)
+    for symbol in range(7):
+        for lane in range(3):
+            if symbol != 4:
+                case.symbol(lane, symbol)
+            elif lane != 2:
+                case.set_bits(form, 1 << (40 * lane + 31))
+                case.symbol(lane, symbol, until=form)
+        if symbol != 4:
+            case.expect_group((0, 1, 2), [symbol + 1] * 3, False, gap=symbol == 5)
+    case.forming = [form]
+    return case
+
+
 def read_deskew_log(path):
     result = {"slots": [], "discards": [0, 0, 0], "drops": 0, "starts": 0, "copies": 0, "errors": [],
-              "idle": []}
+              "idle": [], "lost": [], "forms": []}
     ended = False
     for line in path.read_text().split("\n"):
         fields = line.split()
@@ -578,6 +664,10 @@ def read_deskew_log(path):
             result["drops"] += 1
         elif fields[0] == "idle":
             result["idle"].append((int(fields[1]), int(fields[2])))
+        elif fields[0] == "lost":
+            result["lost"].append(int(fields[1]) if fields[2] == "1" else f"{fields[1]} ({fields[2]})")
+        elif fields[0] == "form":
+            result["forms"].append(int(fields[1]))
         elif fields[0] == "start":
             result["starts"] += 1
         elif fields[0] == "copy":
@@ -648,9 +738,16 @@ def deskew_case(binary, case, seed):
         problems.append(f"{result['copies']} copy points for {unused} unused slots")
     if result["idle"] != case.idle:
         problems.append(f"stream_idle changes at (cycle, value) {result['idle']}, expected {case.idle}")
+    if result["lost"] != case.lost:
+        problems.append(f"lost_event in cycles {result['lost']}, expected {case.lost}")
+    for cycle in case.forming:
+        if cycle not in result["forms"]:
+            problems.append(f"no group forms in cycle {cycle}, so the case misses its aim")
     summary = f"{len(groups)} groups, discards {result['discards']}, {result['drops']} drops"
     if case.idle:
         summary += f", stream_idle {case.idle}"
+    if case.lost:
+        summary += f", lost_event {case.lost}"
     return problems, summary
 
 
@@ -688,7 +785,10 @@ def main():
                  skew_case("skews 128 0 64", (128, 0, 64), (1, 2, 0), symbols=5),
                  skew_case("skews 64 64 0", (64, 64, 0), (2, 0, 1), symbols=5),
                  abort_case(), refused_case(), reading_case(), clear_case(), replace_case(), timeout_case(),
-                 stream_end_case(), late_quiet_case(), lost_symbol_case(), waiting_group_case(), cut_symbol_case()]
+                 stream_end_case(), late_quiet_case(), lost_symbol_case(), waiting_group_case(), cut_symbol_case(),
+                 every_lane_case("lane clear on every lane", "clear"),
+                 every_lane_case("stray marker on every lane", "abort"),
+                 lost_at_idle_case(), restart_case(), form_abort_case()]
         try:
             deskew_binary = build("deskew", "deskew_tb",
                                   [quiet_sram_model(), rtl / "sram_512x32.sv", rtl / "deskew.sv", HERE / "deskew_tb.sv"])
