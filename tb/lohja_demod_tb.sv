@@ -153,6 +153,7 @@ module lohja_demod_tb;
   // lane state
   int  lane_sample [3];
   real lane_edge_time [3];
+  int  clock_stop [3] = '{-1, -1, -1};
   real lane_phase [3];
 
   // core side
@@ -521,8 +522,12 @@ module lohja_demod_tb;
     endcase
   endtask
 
+  function automatic bit clock_stopped(input int lane);
+    return clock_stop[lane] >= 0 && lane_sample[lane] >= clock_stop[lane];
+  endfunction
+
   task automatic wait_sample(input int lane, input int sample);
-    while (lane_sample[lane] < sample) begin
+    while (lane_sample[lane] < sample && !clock_stopped(lane)) begin
       wait_lane_edge(lane);
     end
   endtask
@@ -619,6 +624,12 @@ module lohja_demod_tb;
         #(edge_time + remote_period / 2.0 - $realtime);
         rx_clk[lane] = 1'b0;
         edges++;
+
+        // stop the clock for good after its last edge
+        if (clock_stopped(lane)) begin
+          note($sformatf("rx_clk%0d stopped after sample %0d", lane, lane_sample[lane]));
+          wait (0);
+        end
 
         // step the phase
         until_step--;
@@ -1354,8 +1365,11 @@ module lohja_demod_tb;
     real sum_y;
     real sum_xx;
     real sum_xy;
-    start_run("workload", 150.0, 1, 0);
-    watchdog_ns = 1.6e6;
+    real last_sample_time;
+    int  last;
+    int  align [3];
+    start_run("workload", 150.0, 2, 0);
+    watchdog_ns = 3.2e6;
 
     // snapshot in mid-frame
     wait_symbol(0, 1, TRAINING + data_symbols / 2);
@@ -1365,13 +1379,39 @@ module lohja_demod_tb;
                 "mid-frame GROUP_COUNT");
     check_range(counter(FRAME_COUNT), 1, 1, "mid-frame FRAME_COUNT");
 
-    wait_pass_released(0);
+    // time the last sample of the first stream, which the second follows after its trailing words
+    last_sample_time = 0.0;
+    for (int lane = 0; lane < 3; lane++) begin
+      wait_sample(lane, symbol_sample(0, frames - 1, TRAINING + data_symbols, lane) - 1);
+      if (lane_edge_time[lane] > last_sample_time) begin
+        last_sample_time = lane_edge_time[lane];
+      end
+    end
+
+    wait_pass_released(1);
     take_snapshot("final snapshot");
     zeros = '{0, 0, 0};
-    check_counters("final", zeros, zeros, zeros, 0, frames * data_symbols, frames);
+
+    // The second stream's first marker ends a count above 288, which each lane counts as an alignment
+    // error.
+    for (int lane = 0; lane < 3; lane++) begin
+      align[lane] = 2 * alignment_errors(lane) + 1;
+    end
+    check_counters("final", zeros, align, zeros, 0, 2 * frames * data_symbols, 2 * frames);
     check_value(bank[0] & 32'hF, 32'hF, "final STATUS shows ready and three lanes trained");
     require_all();
     match_bytes();
+
+    last = frame_position(0, frames - 1) + frame_bytes - 1;
+    if (position_seen[last]) begin
+      cycles = (position_time[last] - last_sample_time) / core_period;
+      note($sformatf("last byte of the first stream %0.0f core cycles after its last sample", cycles));
+      check(cycles <= LAST_BYTE_LIMIT,
+            $sformatf("last byte of the first stream %0.0f core cycles after its last sample, at most %0.0f",
+                      cycles, LAST_BYTE_LIMIT));
+    end else begin
+      check(0, "last byte of the first stream received");
+    end
 
     // The first byte of a symbol leaves on the 256-cycle slot grid of the FFT, so the interval from one
     // symbol to the next is 1,024 or 1,280 cycles. The mean is the least-squares slope of the first-byte
@@ -1412,8 +1452,18 @@ module lohja_demod_tb;
     real cycles;
     int  last;
     int  bit_errors;
+    int  stop_edges;
     start_run("handoff", 150.0, 1, 0);
     watchdog_ns = 1.6e6;
+
+    // Stop each lane clock three edges after the lane's last sample, the fewest the interface allows.
+    // +stop_edges gives another count.
+    if (!$value$plusargs("stop_edges=%d", stop_edges)) begin
+      stop_edges = 3;
+    end
+    for (int lane = 0; lane < 3; lane++) begin
+      clock_stop[lane] = symbol_sample(0, 0, TRAINING + data_symbols, lane) - 1 + stop_edges;
+    end
 
     // time the last sample of the frame on the latest lane
     last_sample_time = 0.0;
@@ -2030,11 +2080,11 @@ module lohja_demod_tb;
 
   // minimum-length resets from traffic, alone and together
   task automatic run_reset_min();
-    int sets [7];
-    int order [7];
+    int sets [8];
+    int order [8];
     int trials;
-    trials = 7;
-    sets = '{1, 2, 4, 8, 16, 31, 0};
+    trials = 8;
+    sets = '{1, 2, 4, 8, 16, 31, 0, 7};
     sets[6] = int'($urandom_range(30, 3));
     for (int k = 0; k < trials; k++) begin
       order[k] = k;
@@ -2047,8 +2097,8 @@ module lohja_demod_tb;
       order[k] = order[other];
       order[other] = swap;
     end
-    start_run("resets", -150.0, 5, 4 * SYMBOL_SAMPLES);
-    watchdog_ns = 3.6e6;
+    start_run("resets", -150.0, 6, 4 * SYMBOL_SAMPLES);
+    watchdog_ns = 4.3e6;
 
     for (int t = 0; t < trials; t++) begin
       int set;
@@ -2066,6 +2116,16 @@ module lohja_demod_tb;
       // start away from the lanes' symbol boundaries, so that each lane loses one known symbol
       start_sample = symbol_sample(pass, frame, TRAINING + 1 + int'($urandom_range(4, 0)), 0)
                      + int'($urandom_range(SYMBOL_SAMPLES - 1, 0));
+      // Reset every lane while each one writes the same data symbol, so that no member waits in the
+      // pairing window and only the freed halves show the loss.
+      if (set == 7) begin
+        start_sample = symbol_sample(pass, frame, TRAINING + 3, 0) + PREFIX + 40;
+        for (int lane = 1; lane < 3; lane++) begin
+          if (symbol_sample(pass, frame, TRAINING + 3, lane) + PREFIX + 40 > start_sample) begin
+            start_sample = symbol_sample(pass, frame, TRAINING + 3, lane) + PREFIX + 40;
+          end
+        end
+      end
       while (!clear_of_boundaries(pass, start_sample, 10, 3) || near_window_close(pass, frame, start_sample)) begin
         start_sample = start_sample + 5;
       end
