@@ -25,7 +25,7 @@ those runs, and ``RTL=folder`` builds another copy of the RTL::
     tests/bench/run.sh "+test=ring +seed=1"
     RTL=build/tb/my_rtl tests/bench/run.sh "+test=markers"
 
-The build takes about two minutes, and all twelve runs together take about 9 s of simulation. Each run
+The build takes about two minutes, and all twelve runs together take about 11 s of simulation. Each run
 prints its steps as it goes and ends with a line such as ``96 passed, 0 failed``, followed by
 ``BENCH PASS`` or ``BENCH FAIL``. A run fails on any failed check, on a fault seen by a monitor, or on
 its watchdog. Its log is ``build/tb/run_NAME.log``.
@@ -37,7 +37,7 @@ its watchdog. Its log is ``build/tb/run_NAME.log``.
      - case
      - remote clock against ``core_clk``
    * - ``+test=workload``
-     - workload
+     - workload, two passes
      - 150 ppm fast
    * - ``+test=handoff``
      - handoff
@@ -67,7 +67,7 @@ its watchdog. Its log is ``build/tb/run_NAME.log``.
      - resets
      - 150 ppm fast
    * - ``+test=reset_min +seed=4``
-     - resets, five passes
+     - resets, six passes
      - 150 ppm slow
    * - ``+test=reset_sweep +seed=5``
      - blanking, four passes
@@ -171,13 +171,18 @@ Runs
      - Two frames of 2 + 20 symbols at 150 ppm fast, with skews of 0, 0 and 128 samples, so that two
        lanes complete every symbol together and the third 128 samples later: every byte, a mid-frame
        snapshot (``STATUS`` shows ready, three lanes trained and a frame open), the final counters (no
-       discard or drop), and the throughput figure.
+       discard or drop), and the throughput figure. The case is played twice, the second pass directly
+       after the first one's trailing idle words, so the lanes pause only for the case's idle words
+       and the earliest lane starts again before the first stream has been flushed. The last byte of the first stream must come at most 2,500 core cycles after
+       its last sample, and each lane counts one alignment error at the second stream's first marker.
      - equalizer weight width, at the width of the top level; a lane read second while its next symbol
        but one arrives
    * - ``handoff``
      - One frame of 2 + 40 symbols with skews of 0, 128 and 61 samples at 150 ppm fast: all 2,880 bytes
        without an error, no alignment error, and the last byte at most 2,500 core cycles after the last
-       sample of the frame on the latest lane. The run prints the figure and the hand-off lines.
+       sample of the frame on the latest lane. Each lane clock stops three edges after the lane's last
+       sample, the fewest that the interface allows (``+stop_edges=N`` gives another count). The run
+       prints the figure and the hand-off lines.
      - training marker held for the prefix; end of frame and release of the last bytes
    * - ``slow``
      - One frame of 2 + 30 symbols of the noisy case at 150 ppm slow. ``BLANK_THRESHOLD`` is written and
@@ -230,10 +235,13 @@ Runs
        again, so frames 1 and 2 arrive exactly.
      - configuration copy while ring writes and resets happen
    * - ``reset_min``
-     - Seven trials from traffic at random moments, each reset alone and all five together, plus one
-       random set, every reset at its minimum length (250, 400 and 400 ns). After each trial the
-       configuration reads back, the copy completes, a snapshot reads, and the next frame arrives
-       exactly. A ring reset alone loses nothing.
+     - Eight trials from traffic at random moments, each reset alone and all five together, one
+       random set, and the three lane resets together about 40 samples into data symbol 3 on the latest lane,
+       while every lane writes that symbol and no member waits in the pairing window. Every reset is
+       at its minimum length (250, 400 and 400 ns). After each trial the configuration reads back, the
+       copy completes, a snapshot reads, and the next frame arrives exactly. A ring reset alone loses
+       nothing, and a frame that loses a symbol on some lanes or on all three is abandoned, so no
+       wrong byte is sent as good.
      - lane resets and stray markers with 128-sample skew; configuration copy while ring writes and
        resets happen
    * - ``reset_sweep``
@@ -333,13 +341,15 @@ the ports:
    * - unit test
      - checks that the bench cannot make
    * - lanes (``tests/unit/lanes/run.py``)
-     - the front end's ``quiet`` before every word taken, and the deskew's ``stream_idle`` to the cycle
-       in five stream end cases
+     - the front end's ``quiet`` before every word taken, the deskew's ``stream_idle`` and
+       ``lost_event`` to the cycle in seven stream end cases, and the gap flag of a symbol lost on
+       every lane by lane clear or stray marker, also in the cycle in which a group forms
    * - equalizer (``tests/unit/equalizer/run.py``)
      - every soft value, and the pilot corrections bit by bit, at ``WIDTH`` 11, 12 and 14
    * - control (``tests/unit/control/run.sh``)
-     - the deinterleaver's idle flush by ``stream_idle`` and by the timer to the cycle, and stream gaps
-       at the release of the newest half and while it waits; saturation of all 13 status counters
+     - the deinterleaver's idle flush by ``stream_idle`` and by the timer to the cycle, the idle report
+       kept when ``stream_idle`` falls before the last token, and stream gaps at the release of the
+       newest half and while it waits; saturation of all 13 status counters
 
 What is not checked
 -------------------
@@ -358,9 +368,20 @@ What is not checked
   time). Every other counter counts at most one event per symbol, or 72 per symbol for
   ``BYTE_COUNT``, which needs 910 symbols. The core registers unit test saturates all 13 counters
   instead (see the unit document of the registers).
-- A stream that stops inside a symbol, whose frame the deinterleaver's idle timer ends, does not occur
-  in any run, because every pass ends on idle words that make the lanes quiet. The deinterleaver unit
-  test checks the timer to the cycle.
+- The deinterleaver's idle timer ends a frame only when a lane clock stops before its lane can report
+  the stop, that is fewer than three edges after the last sample. No sign-off run does this. Run
+  ``handoff`` with ``+stop_edges=2`` reaches the timer and fails the 2,500-cycle bound, as the
+  interface's rule expects. The deinterleaver unit test checks the timer to the cycle. The lane reset
+  that the interface allows in place of the three edges, asserted 1 us to 10 us after the last sample,
+  is not run at the end of a stream.
+- A remote that stops inside a symbol while its lane clocks run, without a lane reset, is outside the
+  specification's limits and is not run. The lane counts on with idle words, so the padded symbol
+  forms a group and its bytes are sent as good. The specification requires the clock recovery to
+  assert the lane reset on loss of lock, and the ``reset_min`` trial with all three lane resets covers
+  the reset that follows.
+- A marker missing on all three lanes at once is not run. The specification states that the frame is
+  then ended as a good frame behind the last whole symbol, and its last bytes, traced back from state
+  0, can differ from the payload.
 - The exact bytes of a frame with decoder errors are checked only in the ``slow`` run, and only at
   ``DSP_WIDTH`` = 12 and the reset values of ``TRACKING``, where the model chain is bit-accurate.
 - ``HANDOFF bit_errors`` is a figure for the hand-off report and decides nothing, since the byte
@@ -375,26 +396,63 @@ What is not checked
 Results
 -------
 
-The bench figures come from ``tests/bench/run.sh`` on commit 253dcda, which holds the RTL with the
-stream end (the lanes' ``quiet`` and the deskew's ``stream_idle``) and the bench with every remote
-clock offset taken against ``core_clk`` as run. All twelve runs pass, in 9.8 s of simulation. The
-workload run prints ``FIGURE symbol_cycles 1079.55`` at skews of 0, 0 and 128 samples, and run
-``handoff`` prints ``FIGURE last_byte_cycles 2339``, within the specification's bound of 2,500 cycles
-and above the plan's target of 2,160. Run ``handoff`` also prints ``HANDOFF remote_ppm 150.0`` and
-reports 2,880 bytes received with no bit error. The ``slow`` run receives all 2,160 bytes of the noisy
-case equal to the bit-accurate model's.
+The figures below come from commit 880aef3, which holds the RTL with the rules of Lost symbols (the
+deskew's kept stops, the gap flag of a freed half and ``lost_event``, and the deinterleaver's kept idle
+report) and the bench with the three stream end cases. ``tests/bench/run.sh`` passes all twelve runs in
+10.9 s of simulation. The workload run prints ``FIGURE symbol_cycles 1079.55`` at skews of 0, 0 and 128
+samples and gives the first stream's last byte 2,229 cycles after its last sample. Run ``handoff``, with
+its lane clocks stopped three edges after the last sample, prints ``FIGURE last_byte_cycles 2339``,
+within the specification's bound of 2,500 cycles and above the plan's target of 2,160, and reports
+2,880 bytes received with no bit error at ``HANDOFF remote_ppm 150.0``. The ``slow`` run receives all
+2,160 bytes of the noisy case equal to the bit-accurate model's. ``make unit-test`` and
+``make four-state`` pass on the same commit.
 
-The sign-off command's lock, design and bench checks (``signoff run signoff/lohja_demod.toml --only
-lock,design,bench``) pass on the same commit, with the same two figures and 11.1 s of simulation as
-it counts it. The verdict is ``SIGNOFF PARTIAL``, because that run leaves out every other check.
+Each new bench check was seen to fail on a bad input, the runs on the RTL of commit 2025b5f (before
+the rules of Lost symbols) and the lane clock stops by ``+stop_edges``:
 
-Before the offsets were taken against ``core_clk`` (commit 5b75a00), every remote clock ran 25 ppm
-slower against ``core_clk`` than its run states, so the fast runs were 125 ppm fast and the slow runs
-175 ppm slow. That bench gave ``symbol_cycles`` 1079.55 and ``last_byte_cycles`` 2338.
+.. list-table::
+   :header-rows: 1
 
-The coverage and mutant figures below come from the sign-off command's function checks, ``signoff run
-signoff/lohja_demod.toml --only lock,design,bench,coverage,mutants``, run on commit 5b75a00. They were
-not run again with the bench of commit 253dcda.
+   * - run and check
+     - commit 880aef3
+     - bad input
+   * - ``workload``, last byte of the first stream
+     - 2,229 cycles, pass
+     - RTL of commit 2025b5f: 3,502 cycles, fail
+   * - ``reset_min``, all three lane resets inside one data symbol
+     - frame abandoned, pass
+     - RTL of commit 2025b5f: 300 faults in the byte checker, fail
+   * - ``handoff``, lane clocks stopped after the last sample
+     - 3 edges: 2,339 cycles, pass
+     - 2 edges: 2,685 cycles, fail. 1 edge: 39 groups, 73 bytes missing, fail
+
+The new unit checks failed in the same way on scratch copies of the RTL, each with one rule taken out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule taken out
+     - unit cases that fail
+   * - ``lost_event`` never pulses
+     - stream end with a lost symbol, symbol lost on every lane with the stream idle
+   * - no gap from a half freed while it is written
+     - lane clear on every lane, stray marker on every lane, symbol lost on every lane with the stream
+       idle, stray marker as a group forms
+   * - no kept stop
+     - all seven stream end cases (``stream_idle`` falls at the first marker, and does not rise between
+       two streams)
+   * - gap flag cleared by every group that forms
+     - stray marker as a group forms
+   * - no gap for a group whose halves all follow a stop
+     - all 19 deskew cases, at the first group
+   * - no kept idle report in the deinterleaver
+     - ``tb_deinterleaver`` at every seed, a flush 206 cycles late in the case whose idle report falls
+       before the token
+
+The sign-off command's function checks (``signoff run signoff/lohja_demod.toml --only
+lock,design,bench,coverage,mutants``) pass on commit 880aef3, with the verdict ``SIGNOFF PARTIAL``
+because that run leaves out every other check. The command counts 17.4 s of simulation for the twelve
+runs, and gives the same two figures.
 
 .. list-table::
    :header-rows: 1
@@ -403,24 +461,23 @@ not run again with the bench of commit 253dcda.
      - result
      - bar
    * - line coverage
-     - 99.43% (1,390 of 1,398)
+     - 99.44% (1,409 of 1,417)
      - 90%
    * - branch coverage
-     - 99.40% (822 of 827)
+     - 99.40% (832 of 837)
      - 90%
    * - mutants, all modules
-     - 27 of 30
+     - 28 of 30 (one more proved equivalent)
      - 26 of 30
    * - mutants, control logic
      - 18 of 20
      - 14 of 20
 
-``make unit-test`` passes on commit 5b75a00.
-
 The mutation check draws its mutants from each expression's text. The packing of the equalizer's
 staging words at RTL freeze changed the text of ``rtl/equalizer_corrections.sv`` and so the draw
-there, and the stream end changed it in the deinterleaver. The RTL with the stream end gave the same
-figures with the bench before its last changes (sign-off run on commit c09cde5).
+there, the stream end changed it in the deinterleaver, and the rules of Lost symbols changed it in the
+deskew and the deinterleaver again. The RTL with the stream end gave the same figures with the bench
+before its last changes (sign-off run on commit c09cde5).
 
 .. list-table::
    :header-rows: 1
@@ -443,15 +500,18 @@ figures with the bench before its last changes (sign-off run on commit c09cde5).
    * - bench of commit c09cde5, RTL with the stream end
      - 27 of 30
      - 18 of 20
-   * - present bench, RTL with the stream end (commit 5b75a00)
+   * - bench and RTL with the stream end (commit 5b75a00)
      - 27 of 30
+     - 18 of 20
+   * - present bench, RTL with the rules of Lost symbols (commit 880aef3)
+     - 28 of 30
      - 18 of 20
 
 The noisy case catches six numeric mutants in the FFT and equalizer, a lane buffer that writes in every
 cycle without a request, the lost count of ``BLANK_COUNT2`` and a training flag of lane 2 that is
 taken after its group closed. The byte link timing monitor catches a byte output clocked on the falling
 edge, and the placement of the lane reset release catches a lane reset that skips its synchronizer.
-Three of the five survivors change no output under any input:
+On commit 880aef3 four mutants survive. Three of them change no output under any input:
 
 - ``output_delay`` of the traceback without a reset. Its three stages are only read together with
   ``valid_delay``, which is reset and has the same depth, so a stale bit never reaches a shift.
@@ -461,21 +521,21 @@ Three of the five survivors change no output under any input:
 - A half of the deskew that never returns from reading to free. Both states are eligible for admission
   and leave only by admission, so the lane behaves the same.
 
-The other two are misses of the bench. Each of them, in a copy of the RTL, still passes all twelve runs
-of the bench of commit 253dcda, and the deinterleaver unit test fails on both:
+The fourth is a miss of the bench. The idle timer of the deinterleaver is loaded with 9 instead of 1 at
+a group start, so a timer flush comes 8 cycles early. The timer ends a frame only when a lane clock
+stops before its lane can report the stop, which the interface's rule for the lane clocks excludes, so
+no sign-off run reaches it. The deinterleaver unit test checks the timer flush at 1,794 cycles after
+``group_start``, and fails on this mutant in a copy of the RTL at every seed (flush 8 cycles before the
+timeout).
 
-- ``gap_reserved`` of the deinterleaver with its release term stuck at 0, so a gap finds the newest
-  half reserved only while its group is in flight. A gap that comes while that half waits behind the
-  half being read is then due at once, and the waiting half's symbol is lost with the abort. The hold
-  of run ``backpressure`` does make this happen. With this mutant and the bench of commit 253dcda its
-  frame 0 gives 204 bytes instead of 276, and the run still passes, because the bench cannot tell from
-  the ports which symbol a hold loses, so it cannot tell 72 ``h`` - 12 bytes from 72 (``h`` - 1) - 12.
-  The unit test places the gap from the state of the read side, and fails on this mutant and on its
-  inverse.
-- The idle timer of the deinterleaver loaded with 9 instead of 1 at a group start, so a timer flush
-  comes 8 cycles early. Every pass of the bench ends on idle words, so the lanes become quiet and the
-  frame ends by ``stream_idle``, and no run reaches the timer. The unit test checks the timer flush at
-  1,794 cycles after ``group_start``.
+The earlier draw of commit 5b75a00 had one more miss, ``gap_reserved`` of the deinterleaver with its
+release term stuck at 0, so a gap finds the newest half reserved only while its group is in flight. A
+gap that comes while that half waits behind the half being read is then due at once, and the waiting
+half's symbol is lost with the abort. The hold of run ``backpressure`` does make this happen, but the
+bench cannot tell from the ports which symbol a hold loses, so it cannot tell 72 ``h`` - 12 bytes from
+72 (``h`` - 1) - 12 (frame 0 gave 204 bytes instead of 276 with the bench of commit 253dcda, and the
+run passed). The present draw does not hold this mutant. The deinterleaver unit test places the gap
+from the state of the read side, and fails on it and on its inverse.
 
 At ``DSP_WIDTH`` 11, before RTL freeze, another survivor was drawn: bit 48 of the pilot correction bank
 read (``rtl/equalizer_corrections.sv``), inverted. The noisy case caught it at width 12 and not at

@@ -152,6 +152,9 @@ seeds. You can name benches to run only those (``tests/unit/control/run.sh tb_de
        cycle per waiting step and 12 cycles more
    * - ``stream_idle`` rising after the last half has been read
      - ``frame_end`` two cycles later
+   * - ``stream_idle`` rising and falling again while the last data group is in flight, as when the
+       next stream starts soon
+     - the flush queued in the cycle after the group's token, as if ``stream_idle`` were still high
    * - ``stream_idle`` after a training half, rising twice in one gap, and after a timer flush
      - no further frame end
    * - ``stream_gap`` one cycle before ``stream_idle``

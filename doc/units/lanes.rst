@@ -433,34 +433,50 @@ build folder ``build/unit_lanes``. They compare ``lane_capture`` and ``lane_fron
 in ``model/frontend.py`` on random streams with stray, short, late and training markers at several
 thresholds and through a lane reset, and drive ``deskew`` with synthetic symbols of three lanes at
 skews of 0, 64 and 128 samples, with an aborted symbol, refused symbols, withheld credits, lane clears,
-a replaced member and a timeout in the cycle of a new group. You can give ``--rtl`` to test another
-copy of the RTL, and ``--only frontend`` or ``--only deskew`` to run one testbench.
+a replaced member, a timeout in the cycle of a new group, and symbols lost on every lane. You can give
+``--rtl`` to test another copy of the RTL, and ``--only frontend`` or ``--only deskew`` to run one
+testbench.
 
 The front end test logs ``quiet`` once before each word is taken from the buffer, together with that
 word, and compares it with the rule above applied to the words of the stream. The words taken must
 form a run of the stream, because the first words can be lost to the resets. ``quiet`` must also be
 high throughout ``lane_clear``.
 
-The deskew test drives ``lane_quiet`` from its vectors and logs every change of ``stream_idle``.
-In the cases above the flags stay low and ``stream_idle`` must never rise. In five more cases every
-lane is quiet until its first marker and, if it stops, from the word after its last symbol. The
-test expects ``stream_idle`` high from cycle 1 to the cycle after the first marker, and again from the
-cycle after the first cycle in which every condition of the rule holds. The cycles of the changes are
-compared exactly.
+The deskew test compares every group with its expected members, order, training vote, blanked flags
+and gap flag. The first group after reset follows a stop on every lane and so carries the gap flag in
+every case. The test drives ``lane_quiet`` from its vectors and logs every change of ``stream_idle``,
+every pulse of ``lost_event`` and every cycle in which a group forms. Where the flags stay low,
+``stream_idle`` and ``lost_event`` must never rise. In the stream end cases every lane is quiet until
+its first marker and, if it stops, from the word after its last symbol. The test then expects
+``stream_idle`` high from cycle 1 to two cycles after the first symbol completes, and again from the
+cycle after the first cycle in which every condition of the rule holds. The cycles of the changes and
+of ``lost_event`` are compared exactly.
 
 .. list-table::
    :header-rows: 1
 
    * - case
-     - condition met last
+     - condition met last, or what the case checks
    * - stream end after a group
      - no slot given, after the last group's third slot
    * - stream end with a late lane
      - the late lane's ``quiet``, 300 cycles after the last slot
    * - stream end with a lost symbol
      - the window closed, by the timeout of the last symbol that lane 2 never sends, one cycle after
-       the discards
+       the discards, with ``lost_event`` in the same cycle
    * - stream end with a group waiting
      - no group waiting, once withheld credits return long after every lane is quiet
    * - stream stops inside a symbol
      - none, because lane 2 is never quiet
+   * - lane clear on every lane, stray marker on every lane
+     - symbol 4 freed on every lane while it is written, with ``lane_quiet`` low, so the gap of group 5
+       comes from the freed halves alone and no discard is counted
+   * - symbol lost on every lane, stream idle
+     - every lane reset inside symbol 4 and quiet until symbol 5. The stream is idle once group 3 has
+       left its slots, ``lost_event`` pulses in that cycle, and group 5 carries the gap
+   * - stop kept while the earliest lane restarts
+     - every lane pauses for one symbol period, and lane 0 starts again before group 3 has left its
+       slots. ``stream_idle`` rises after the slots all the same, and group 5 carries the gap
+   * - stray marker as a group forms
+     - lanes 0 and 1 lose symbol 4 in the cycle in which group 3 forms, which the test confirms from
+       the log. Group 3 stays intact and group 5 carries the gap
