@@ -3,7 +3,9 @@ Lohja-DEMOD design review
 
 The plan was reviewed against the requirements before any design work, in passes that each worked
 concrete cases through the whole design for one kind of failure: ordinary operation, limits, errors and
-mode changes, and the budgets. A second pass read the plan again for hazards between units. Each row
+mode changes, and the budgets. A second pass read the plan again for hazards between units, and a
+third pass reviewed two later changes to the architecture: the stream end at its cause and the copies
+of every clock gate at each cluster of sinks. Each row
 gives the failing case, its severity, the fix that the specification now carries, and the test or run
 that covers it. The bench runs are described in the verification guide (Lohja-DEMOD verification).
 
@@ -172,3 +174,81 @@ Second pass
        groups are discarded until the first training group, and the soft values of an untrained lane
        are zero.
      - equalizer unit test (data before training, untrained lane) and bench run ``reset_core``
+
+Third pass
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 16
+     - Two passes of the 40-symbol case with a gap of 0 to 150 samples between them. The earliest lane
+       starts again before the last group's token, ``stream_idle`` falls, and the flush waits for the
+       timer or the next training group: the first frame's last byte leaves 2,685 or 3,612 cycles after
+       its last sample, against the bound of 2,500.
+     - medium
+     - The deskew keeps each lane's stop until the next group forms, and the deinterleaver keeps the
+       idle report until its flush is queued or a group starts. The bound holds for any silence between
+       streams longer than the lane skew, which the specification states.
+     - deskew unit test (stop kept while the earliest lane restarts), deinterleaver unit test (idle
+       report that falls before the last token) and bench run ``workload`` (a second stream right
+       after the first, whose last byte leaves within the bound)
+   * - 17
+     - All three lane resets inside one data symbol, or a stray or missing marker on all three lanes.
+       The writing halves are freed without a discard, no ``stream_gap`` is raised, and the frame is
+       spliced: about 2,100 of 2,808 bytes leave wrong as a good frame. The fault is older than the
+       stream-end change.
+     - high
+     - A lane reset or stray marker that frees a half being written sets the gap flag, a group whose
+       three halves were all admitted after their lanes stopped carries the gap, and the deskew reports
+       the loss when the stream goes idle with the gap flag set. A marker missing on all three lanes
+       looks like the end of a stream and stays a stated limit (specification, Lost symbols).
+     - deskew unit test (lane clear and stray marker on every lane, loss reported at the stream's
+       idle, stray marker in the cycle a group forms) and bench run ``reset_min`` (all three lane
+       resets inside one data symbol). The missing marker on all lanes is not run
+   * - 18
+     - The lane clocks stop one or two edges after the last sample. With one edge the last symbol never
+       reaches the deskew, and with two the lanes never report their stop, so the timer ends the frame
+       2,685 cycles after the last sample.
+     - medium
+     - The interface requires each ``rx_clkN`` to run three edges past the last sample with the marker
+       low, or ``rx_rst_nN`` to be asserted between 1 and 10 us after it.
+     - bench run ``handoff`` (each lane clock stops three edges after the last sample). The lane
+       reset after an early stop is not run
+   * - 19
+     - The remote stops inside a symbol while its clock runs. The lane pads the symbol with idle words,
+       and its 72 bytes leave wrong as a good frame. The specification had said that the timer ends
+       such a stream.
+     - medium
+     - No check in the block can tell a padded symbol from a whole one. The interface requires the clock
+       recovery to assert ``rx_rst_nN`` on loss of lock, which abandons the frame, and the sentence is
+       corrected.
+     - not run in the bench, since it is outside the interface's rules. A scratch probe of the
+       review showed the 72 wrong bytes without the lane reset
+   * - 20
+     - The latency bound of 2,500 cycles did not state its conditions (``byte_ready`` high, silence
+       between streams, lane clocks running).
+     - low
+     - The specification states them with the bound.
+     - rows 16 and 18
+   * - 21
+     - The per-segment budget of the gate-copy tree is 3.35 ns at ss, 3.52 ns with the 5% late derate,
+       over the limit of 3.5 ns before any balancing, and the global route's estimate reads 3.815 ns.
+     - high
+     - None in the structure yet: the routed figure decides, and a miss stays pending with the segment
+       that limits it.
+     - clock report on the routed layout (runs, record 30)
+   * - 22
+     - Launch and capture flops under gate copies in different quarters of the H-tree share only the
+       mux and trunk (1.2 of 3.7 ns). An equalizer path launched 0.33 ns after its capture had +0.18 ns
+       of setup on the global route, and would fail if the routed skew on the pair grew to 0.6 ns.
+     - medium
+     - None in the structure: the ECO rounds repair setup on the extracted wires.
+     - sign-off setup at ss on the routed layout (runs, record 30)
+
