@@ -165,7 +165,8 @@ run's unit signals.
      - 2,338
      - 2,477
 
-Only the slot wait varies. The three FFT slots and the traceback are the floor of about 2,220
+The table's run had the remote's offset set against a nominal 50 ns, and the bench now sets it against
+``core_clk`` as run, which gives 2,339 cycles. Only the slot wait varies. The three FFT slots and the traceback are the floor of about 2,220
 cycles, because the decoder can take the last symbol's steps only as fast as five traceback passes
 free the survivor stores. The plan's target of two symbol periods (2,160 cycles) is therefore out of
 reach of this architecture, and it stays open with this figure. The bound of 2,500 cycles leaves 23
