@@ -11,7 +11,11 @@ COLOURS = {
     "u_fft": 0x3CB44B, "u_equalizer": 0x42D4F4, "u_deinterleaver": 0x4363D8, "u_viterbi": 0x911EB4,
     "u_byte_output": 0xF032E6, "u_core_registers": 0xA9A9A9, "u_ring_node": 0x800000,
     "other": 0x808080, "macro": 0x000075, "fence": 0x000000, "keepout": 0xFF0000, "die": 0x202020,
+    "clock_leaf": 0x404040, "clock_trunk": 0xD00000,
 }
+
+# drawn width of the clock wires, in database units
+CLOCK_WIDTHS = {"clock_leaf": 1500, "clock_trunk": 7000}
 
 
 def main():
@@ -22,24 +26,29 @@ def main():
     layers = {}
     for line in open(boxes):
         kind, name, *corners = line.split()
-        group = kind if kind in ("macro", "fence", "keepout", "die") else name if name in COLOURS else "other"
+        group = kind if kind in ("macro", "fence", "keepout", "die", "clock_leaf", "clock_trunk") \
+            else name if name in COLOURS else "other"
         if group not in layers:
             layers[group] = layout.layer(len(layers) + 1, 0, group)
         x0, y0, x1, y1 = map(int, corners)
         shape = db.Box(x0, y0, x1, y1)
-        if group in ("fence", "die"):
+        if group in CLOCK_WIDTHS:
+            top.shapes(layers[group]).insert(db.Path([db.Point(x0, y0), db.Point(x1, y1)], CLOCK_WIDTHS[group]))
+        elif group in ("fence", "die"):
             top.shapes(layers[group]).insert(db.Path([db.Point(x0, y0), db.Point(x1, y0), db.Point(x1, y1),
                                                       db.Point(x0, y1), db.Point(x0, y0)], 3000))
         else:
             top.shapes(layers[group]).insert(shape)
 
-    # Draw the cells solid in their unit's colour, with the macros, fences and keep-out on top.
+    # Draw the cells solid in their unit's colour, with the macros, fences, keep-out and clock wires
+    # on top.
     view = lay.LayoutView()
     index = view.create_layout(True)
     view.cellview(index).layout().assign(layout)
     view.cellview(index).cell_name = "lohja_demod"
-    order = [g for g in COLOURS if g in layers and g not in ("macro", "fence", "keepout", "die")]
-    for group in order + ["macro", "keepout", "fence", "die"]:
+    tops = ["macro", "keepout", "fence", "die", "clock_leaf", "clock_trunk"]
+    order = [g for g in COLOURS if g in layers and g not in tops]
+    for group in order + tops:
         if group not in layers:
             continue
         node = lay.LayerPropertiesNode()

@@ -31,4 +31,26 @@ foreach inst [$block getInsts] {
     set unit [regsub {\\\[\d+\\\]} [lindex [split [$inst getName] /] 0] ""]
     puts $channel "$kind $unit [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
+# routed clock wires, the trunk and H-tree apart from the rest
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] ne "CLOCK" || $wire eq "NULL"} {
+        continue
+    }
+    set kind [expr {[$net getNonDefaultRule] eq "NULL" ? "clock_leaf" : "clock_trunk"}]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set last ""
+    while {[set opcode [$decoder next]] != 12} {
+        if {$opcode == 4 || $opcode == 5} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$last ne "" && $last ne $point} {
+                puts $channel "$kind [$net getName] [join $last] [join $point]"
+            }
+            set last $point
+        } elseif {$opcode <= 3} {
+            set last ""
+        }
+    }
+}
 close $channel
