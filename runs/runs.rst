@@ -227,3 +227,22 @@ measure are left empty.
      - 0 (global route after repair, 50 iterations)
      -
      -
+   * - 30, a clean build with the stream-end RTL, the routing stop and the gate-copy tree
+     - ``make signoff SIGNOFF_FLAGS=--record``: stopped in the first ECO round (GRT-0183), went on at
+       11ed849 from the fill: SIGNOFF OPEN, 27 passed, antenna and electrical open; ``core_clk``
+       3.518 / 0.525 ns at ss
+     - func +0.292 ns (ss); shift +20.386 ns (ss)
+     - func 0 ns; shift 0 ns
+     - func +0.283 / +0.051 ns, shift +0.215 / +0.004 ns (ss / ff); shift removal +0.242 / +0.221 ns
+     - 13 (first global route), 0 (after the repair)
+     - 0; 0 router violations
+     - 910,889 um2 cells, 49.98% of the core less the keep-out
+   * - 31, closing stage on run 30's ECO database
+     - closing stage, final, GDS and the sign-off checks it touches: 36 antenna nets to 0, 208 slew
+       pins at ss to 1
+     - func +0.286 ns (ss, stage's own timing); slack check 48 of 48
+     -
+     - func +0.282 / +0.050 ns (ss / ff, stage's own timing)
+     -
+     -
+     -

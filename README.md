@@ -8,57 +8,63 @@ soft bits across the lanes and decodes them with a 64-state Viterbi decoder. Byt
 valid/ready link at the 75 MHz core clock. The block is one flat level, `lohja_demod`, in sky130hd
 with ten SRAM macros.
 
-![Routed layout](runs/25_final.png)
+![Routed layout, with the clock trunk and H-tree in red](runs/30_final.png)
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen, and `make signoff` runs the flow from the RTL to
-GDS with its own scripts (synthesis, scan, floorplan, power grid, placement, clock tree, routing,
-fill, two ECO rounds, the closing stage and the GDS), then the whole sign-off run and the project's
-own checks. Setup, hold, recovery and removal are met in both modes at every corner, and DRC, LVS,
-routing, clock-pin slew, IR drop, scan shift and the Gray pointer report pass. Open are the
-insertion delay and skew of `core_clk` at ss and the latency of the last byte of a frame. Run 25
-also left 24 antenna nets, 95 slew pins and 1 capacitance pin, which the closing stage mended on
-run 25's database (record 28).
+The design is **not signed off**. `make signoff` runs the flow from the RTL to GDS with its own
+scripts (synthesis, scan, floorplan, power grid, placement, clock tree, routing, fill, two ECO
+rounds, the closing stage and the GDS), then the whole sign-off run and the project's own checks.
 
-The figures below come from run 25 (`runs/25_clean_signoff.rst`): one `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit 64f2c62, which also renewed
-`runs/signoff.csv`. Its whole sign-off run read
+The figures below come from run 30 (`runs/30_clean_signoff.rst`): `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 3dfc92d, which stopped in the first ECO round
+and went on at commit 11ed849 (a change to `flow/eco.tcl` alone) with the earlier stages kept by
+their stamps. It also renewed `runs/signoff.csv`. Its whole sign-off run read
 
-    SIGNOFF FAIL lohja_demod (not signed off): 26 passed; failed: slack; open: antenna, electrical
+    SIGNOFF OPEN lohja_demod (not signed off): 27 passed; open: antenna, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-because the pending row of run 21's setup miss no longer failed. `signoff/pending` here has that row
-removed and the other rows renewed from run 25. The scripts here carry two later changes that no run
-has taken to sign-off yet: scan stitching and the clock tree visit nets by name, so that two runs of
-either stage on one database write the same database (record 23), and the SRAMs' top edges lie on the global router's tile grid, which
-left the global route of a rebuild with no overflow, against 135 tiles in run 25 (record 26). The
-closing stage between the ECO rounds and the final database was tried on run 25's database only,
-and the pending rows for antennas, slew and capacitance are removed after that trial (record 28).
+Setup, hold, recovery and removal are met in both modes at every corner, and DRC, LVS, routing, IR
+drop, clock-pin slew, scan shift, the Gray pointer report, the floorplan check and the four-state
+simulation pass. `core_clk` skew is met. Open, each in `signoff/pending`:
+
+- antennas (36 nets) and slew (208 pins at ss) in run 30. The closing stage, which run 30 did not
+  include, took run 30's ECO database to no antenna and one slew pin, on the ring clock mux's input
+  (record 31);
+- `core_clk` insertion at ss, 3.518 ns against 3.5 ns;
+- the last byte of a frame, 2,339 cycles against the plan's two symbol periods (2,160), above the
+  architecture's floor of about 2,220 cycles.
+
+The main branch carries changes that no clean build has run yet: the closing stage in `make
+signoff` (records 28 and 31), and the RTL fixes of the design review's third pass (rows 16 to 20), by
+which the flush follows a stream's last group whatever comes next and a symbol lost on all three
+lanes abandons its frame. The bench, coverage and mutant figures of that RTL are in the verification
+guide.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, core cycles per decoded symbol, remote clock 150 ppm fast | at most 1,080 | 1,079.96 | sign-off `bench`, run `workload` (record 25) |
-| 40-symbol hand-off run, skews up to 128 samples, remote 150 ppm fast | no bit error | 2,880 of 2,880 bytes | sign-off `bench`, run `handoff` (record 25) |
-| last byte after the last sample of a frame | 2,160 cycles | 2,684 cycles, open | sign-off `bench`, run `handoff` (record 25) |
-| mutants caught, all modules / control | 85% / 70% | 90% / 95% | sign-off `mutants` (record 25) |
-| line and branch coverage | 90% | 99.28% / 99.27% | sign-off `coverage` (record 25) |
-| gate-level bench, equivalence, RTL comparison, LVS | pass | pass | sign-off `gatesim`, `equiv`, `rtl`, `lvs` (record 25) |
-| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.02% / 50.00% | `scripts/check_floorplan.py` (record 25) |
-| setup WNS / TNS, `func`, ss | 0 ns | +0.685 / 0 ns | sign-off `slack` (record 25) |
-| hold WNS, `func`, ss / ff | 0 ns | +0.180 / +0.048 ns | sign-off `slack` (record 25) |
-| setup WNS / TNS, `shift`, ss | 0 ns | +18.415 / 0 ns | sign-off `slack` (record 25) |
-| hold / removal WNS, `shift`, ss | 0 ns | +0.180 / +0.277 ns | sign-off `slack` (record 25) |
-| hold / removal WNS, `shift`, ff | 0 ns | +0.048 / +0.231 ns | sign-off `slack` (record 25) |
-| `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 4.053 / 0.694 ns, open | `scripts/clock_report.py` (record 25) |
-| each `rx_clkN` insertion / skew at ss, routed | 3.0 / 0.5 ns | 1.933 / 0.039 ns | `scripts/clock_report.py` (record 25) |
-| Gray pointer buses at ss and ff, source to first synchronizer / spread | 6.0 / 1.0 ns | 2.543 / 0.479 ns | `scripts/gray_report.py` (record 25) |
-| static IR drop per rail, fed at the met5 strap ends | 3% | 0.54% | sign-off `ir` (record 25) |
-| power on the workload, tt | | 196.6 mW | sign-off `power` (record 25) |
-| routing, DRC | clean | 0 router violations, 0 DRC markers | sign-off `routing`, `drc` (record 25) |
-| global route before the detailed route | no overflow | 135 tiles over capacity, open | routing stage (record 25) |
-| antennas | clean | 24 nets in run 25, none after the closing stage | sign-off `antenna` (records 25 and 28) |
-| slew and capacitance | clean | 95 slew pins at ss (worst 1.807 ns) and 1 capacitance pin in run 25, none after the closing stage | sign-off `electrical` (records 25 and 28) |
-| register clock-pin slew at tt | 150 ps | 129 ps | sign-off `clocks` (record 25) |
+| throughput, core cycles per decoded symbol, remote clock 150 ppm fast of `core_clk` | at most 1,080 | 1,079.55 | sign-off `bench`, run `workload` (record 30) |
+| 40-symbol hand-off run, skews up to 128 samples, remote 150 ppm fast | no bit error | 2,880 of 2,880 bytes, 0 bit errors | sign-off `bench`, run `handoff` (record 30) |
+| last byte after the last sample of a frame | 2,160 cycles | 2,339 cycles, open | sign-off `bench`, run `handoff` (record 30) |
+| mutants caught, all modules / control | 85% / 70% | 90% / 90% | sign-off `mutants` (record 30) |
+| line and branch coverage | 90% | 99.43% / 99.40% | sign-off `coverage` (record 30) |
+| gate-level bench, equivalence, RTL comparison, LVS | pass | pass | sign-off `gatesim`, `equiv`, `rtl`, `lvs` (record 30) |
+| die area, fixed at RTL freeze | 6,951,000 um2 | 6,950,893 um2 | sign-off `goals` (record 30) |
+| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.04% / 49.98% | `scripts/check_floorplan.py` (record 30) |
+| setup WNS / TNS, `func`, ss | 0 ns | +0.292 / 0 ns | sign-off `slack` (record 30) |
+| hold WNS, `func`, ss / ff | 0 ns | +0.283 / +0.051 ns | sign-off `slack` (record 30) |
+| setup WNS / TNS, `shift`, ss | 0 ns | +20.386 / 0 ns | sign-off `slack` (record 30) |
+| hold / removal WNS, `shift`, ss | 0 ns | +0.215 / +0.242 ns | sign-off `slack` (record 30) |
+| hold / removal WNS, `shift`, ff | 0 ns | +0.004 / +0.221 ns | sign-off `slack` (record 30) |
+| `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 3.518 ns, open / 0.525 ns | `scripts/clock_report.py` (record 30) |
+| each `rx_clkN` insertion / skew at ss, routed | 3.0 / 0.5 ns | 1.924 / 0.030 ns | `scripts/clock_report.py` (record 30) |
+| Gray pointer buses at ss and ff, source to first synchronizer / spread | 6.0 / 1.0 ns | 2.522 / 0.371 ns | `scripts/gray_report.py` (record 30) |
+| static IR drop per rail, fed at the met5 strap ends | 3% | 0.53% | sign-off `ir` (record 30) |
+| power on the workload, tt | | 189.5 mW | sign-off `power` (record 30) |
+| routing, DRC | clean | 0 router violations, 0 DRC markers | sign-off `routing`, `drc` (record 30) |
+| global route after the routing stage's repair | no overflow | 0 | routing stage (record 30) |
+| antennas | clean | 36 nets, open; none after the closing stage on the same database | sign-off `antenna` (records 30 and 31) |
+| slew and capacitance | clean | 208 slew pins at ss (worst 3.23 ns), 0 capacitance pins, open; 1 slew pin after the closing stage | sign-off `electrical` (records 30 and 31) |
+| register clock-pin slew at tt | 150 ps | 116 ps | sign-off `clocks` (record 30) |
 
 Flat timing across a hierarchy does not apply, because `lohja_demod` is one flat level without
 partitions.
