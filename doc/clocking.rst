@@ -360,9 +360,10 @@ exits with 1 where anything is over.
 Measured tree
 -------------
 
-The figures come from the routed layout of run 20 (``runs/20_unheld_repair.rst``), measured by
-``scripts/clock_report.py`` with the sign-off run's extracted parasitics. The SRAM delays rest on
-their typical view, so figures that include them are estimates.
+The figures come from the routed layout of run 30 (``runs/30_clean_signoff.rst``), the first with a
+gate copy at each cluster of sinks, measured by ``scripts/clock_report.py`` with the sign-off run's
+extracted parasitics. The SRAM delays rest on their typical view, so figures that include them are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -374,55 +375,46 @@ their typical view, so figures that include them are estimates.
      - limits
    * - ``core_clk``
      - ss
-     - 3.78 to 5.07 ns
-     - 0.89 ns
-     - 3.5 and 0.6 ns, both over
+     - 2.706 to 3.518 ns
+     - 0.525 ns
+     - 3.5 and 0.6 ns, insertion 18 ps over
    * - ``core_clk``
      - tt
-     - 2.10 to 2.80 ns
-     - 0.48 ns
+     - 1.550 to 2.042 ns
+     - 0.327 ns
      - met
    * - ``core_clk``
      - ff
-     - 1.39 to 1.85 ns
-     - 0.31 ns
+     - 1.059 to 1.398 ns
+     - 0.228 ns
      - met
    * - ``rx_clk0`` to ``rx_clk2``
      - ss
-     - 1.70 to 1.93 ns
-     - 0.033 ns
+     - 1.694 to 1.924 ns
+     - 0.030 ns
      - 3.0 and 0.5 ns, met
    * - ``rx_clk0`` to ``rx_clk2``
      - ff
-     - 0.60 to 0.68 ns
-     - 0.012 ns
+     - 0.595 to 0.676 ns
+     - 0.010 ns
      - met
    * - ``ring_clk``
      - ss
-     - 1.55 to 1.74 ns
-     - 0.023 ns
+     - 1.597 to 1.785 ns
+     - 0.018 ns
      - none
    * - ``test_clk``, core sinks
      - ss
-     - 5.51 to 6.98 ns
-     - 0.89 ns
-     - skew 0.6 ns, over
+     - 4.513 to 5.515 ns
+     - 0.525 ns
+     - skew 0.6 ns, met
 
-In run 18 the same tree had 1.29 ns of skew at ss and 0.71 ns at tt after routing, against 0.50 ns
-at ss on placement estimates. The balancing runs on those estimates, and the routed wires of the
-add-compare-select's leaves came out later than the rest. The repair on the global route and the
-ECO rounds (runs 19 and 20) took the skew at ss to 0.89 ns. The latest sink is now
-``u_viterbi/u_survivor_low/write_data_q[8]`` and the earliest
-``u_deinterleaver/u_memory/read_data[5]``.
+The routed insertion at ss came out 0.30 ns below the global route's estimate of 3.815 ns for the same
+structure (record 27), against 0.59 ns for the region tree of run 25, and the routed skew stayed near
+the estimate. The latest sink is ``u_deskew/g_lane[2].u_buffer/write_enable_q``, at the west end of
+the H-tree, and the earliest ``u_viterbi/u_acs/metric[85]``. Register clock-pin slew at tt is at
+most 116 ps (sign-off ``clocks``). One clock pin is over the design's 0.75 ns slew limit at ss and
+tt, ``u_ring_clock_mux/wire5451/A`` on the ring clock's test mux input (1.223 ns at ss).
 
-The leaf split of the clock tree stage brought the register clock pins over 0.15 ns at tt from 43 to
-18 on placement estimates, but after routing 47 were over, because the leaf nets beside the
-deinterleaver's and lane 2's SRAMs carry sinks on both sides of the macro and the routed wire goes
-round it. The ECO func round splits such leaves on the extracted wires (see the physical design
-guide), and one pin stays over (0.185 ns at ``u_deinterleaver/u_memory/read_data[3]``). At ss, 10 pins
-of the core tree are over the design's 0.75 ns slew limit (worst 0.78 ns at
-``clkbuf_leaf_29_fft_clk_nw/A``), and none is at tt or ff.
-
-Four items stay open: the core insertion at ss, the core skew at ss, the clock-pin slew at tt, and
-the slew of 10 core tree pins at ss.
+Two items stay open: the core insertion at ss and the ring clock mux input's slew.
 
