@@ -141,7 +141,9 @@ same thread counts, from this run's own input database, and the outputs were com
        that neither the dump nor the next stage reads; its cause was not found
    * - ``route_detail``
      - identical, byte for byte
-   * - ``fill``, ``eco_func``, ``eco_shift``, ``final``
+   * - ``fill``
+     - identical, byte for byte
+   * - ``eco_func``, ``eco_shift``, ``final``
      - not run a second time in this session
 
 Not checked
