@@ -143,7 +143,9 @@ same thread counts, from this run's own input database, and the outputs were com
      - identical, byte for byte
    * - ``fill``
      - identical, byte for byte
-   * - ``eco_func``, ``eco_shift``, ``final``
+   * - ``eco_func``
+     - identical, byte for byte
+   * - ``eco_shift``, ``final``
      - not run a second time in this session
 
 Not checked

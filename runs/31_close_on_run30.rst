@@ -50,14 +50,18 @@ along routed wires of up to 3,776 um to the farthest load.
      - 48 of 48
      - 48 of 48
 
-The sign-off run failed ``antenna`` only because nothing failed under its pending row ("remove the
-row"). The one slew pin left is ``u_ring_clock_mux/wire5451/A``, 1.223 ns at ss and 0.842 ns at tt, a
+The sign-off run read::
+
+    SIGNOFF FAIL lohja_demod (not signed off): 5 passed; failed: antenna; open: electrical; not run: ...
+
+with ``slack``, ``clocks``, ``routing``, ``lvs`` and ``drc`` passed. It failed ``antenna`` only because
+nothing failed under its pending row ("remove the row"). The one slew pin left is ``u_ring_clock_mux/wire5451/A``, 1.223 ns at ss and 0.842 ns at tt, a
 buffer on the ring clock's test mux input. It is a clock net, which the stage leaves alone, and it
 was over in run 30 as well (the clock report lists it in ``shift``).
 
 Not checked
 -----------
 
-The stage's result went through the checks named above only, not through a whole sign-off run, the
-gate-level bench, equivalence, IR drop or the project's own checks. It has not run inside a clean
+The stage's result went through the checks named above only, not through the gate-level bench,
+equivalence, IR drop, power or the project's own checks. It has not run inside a clean
 ``make signoff``. The ring clock mux's slew pin needs a fix in the clock tree stage.
