@@ -222,8 +222,9 @@ eco: eco_func
 # Closing of the antenna, slew and capacitance violations that the ECO rounds leave. Each round
 # extracts the routed wires in a session of its own and mends in the next, with only the changed
 # nets routed again. A round that finds nothing over a limit ends the stage, and the last round
-# only measures.
-CLOSE_ROUNDS := 3
+# only measures. Round 2 mends what round 1's new wires brought, and round 3 what is left of
+# that.
+CLOSE_ROUNDS := 4
 
 close: eco
 	@$(STAGE) close --output $(FLOW)/closed.odb \

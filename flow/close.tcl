@@ -301,6 +301,10 @@ proc diodes_needed {ratio} {
 # and the long wire then ends on the buffer's input, three to twelve times larger, with the old
 # diodes still beside it. A buf_8 carries 186 um of met3 or met4 alone and a buf_16 371 um,
 # against 40 um for an sdfxtp_1 D input and 15 um for an SRAM input.
+# A diode beside a gate that is still over the ratio hangs on another part of the wire than
+# the gate's own layer, since the checker then finds no diffusion on the gate's wire, so that
+# gate gets the buffer too. In trials two reset pins on met1 kept their ratio of 650 and 730
+# through a round of added diodes.
 set buffers_added 0
 proc mend_antennas {rows} {
     set block [ord::get_db_block]
@@ -312,7 +316,13 @@ proc mend_antennas {rows} {
             continue
         }
         dict set mended $pin 1
-        if {$required <= 400.0 && [diodes_needed $ratio] <= 2} {
+        set beside 0
+        foreach other [[$iterm getNet] getITerms] {
+            if {[is_diode $other] && [distance $other $iterm] < 10.0} {
+                incr beside
+            }
+        }
+        if {$required <= 400.0 && [diodes_needed $ratio] <= 2 && $beside == 0} {
             add_diodes $iterm [diodes_needed $ratio]
             figure "$pin: [diodes_needed $ratio] diodes for $ratio on $layer"
             continue
@@ -656,9 +666,17 @@ proc nearest_point {edges iterm} {
 # would have to be routed again. Elsewhere a buf_8 goes on the routed wire
 # halfway from the driver to the farthest load over the limit, so that each part carries about
 # a quarter of the wire's delay, and it drives the loads over the limit beyond it. Each diode
-# goes with its nearest load. Clock nets belong to the tree and are left alone.
+# goes with its nearest load. Functional clock nets belong to the tree and are left alone.
 # The repeater's input ends a wire of up to 1.5 mm, so it gets a diode, which lets a buf_8
 # carry 1,287 um of met3 or met4 where it carries 186 um alone.
+# The test clock's feeds to the small domains' muxes carry no clock in func, where the
+# earlier stages buffered them as data on placement estimates. The routed feed to the ring
+# mux detours round the macros (2,235 um for 830 um between its ends in record 31), so it
+# gets a buf_16 repeater like a data net, which shift then times as part of the ring tree.
+proc functional_clock {iterm} {
+    expr {[llength [get_property [sta_pin $iterm] clocks]] > 0}
+}
+
 remove_fillers
 global_route -start_incremental -allow_congestion
 note_layout
@@ -667,9 +685,13 @@ set upsized 0
 foreach name [dict keys $slow_nets] {
     set net [$block findNet $name]
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [$net getSigType] eq "CLOCK"} {
-        figure "$name: clock net or no driving cell, left alone"
+    if {$driver eq "NULL" || ([$net getSigType] eq "CLOCK" && [functional_clock $driver])} {
+        figure "$name: functional clock net or no driving cell, left alone"
         continue
+    }
+    set repeater_cell sky130_fd_sc_hd__buf_8
+    if {[$net getSigType] eq "CLOCK"} {
+        set repeater_cell sky130_fd_sc_hd__buf_16
     }
     set master [[[$driver getInst] getMaster] getName]
     set sinks {}
@@ -758,12 +780,16 @@ foreach name [dict keys $slow_nets] {
         }
     }
     insert_buffer -load_pins [lmap iterm [concat $moved $moved_diodes] {sta_pin $iterm}] \
-        -buffer_cell sky130_fd_sc_hd__buf_8 -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_cell $repeater_cell -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
         -buffer_name close_repeater_${round}_[incr repeaters]
     set repeater [[[lindex $moved 0] getNet] getFirstOutput]
+    if {[$net getSigType] eq "CLOCK"} {
+        [[[$repeater getInst] findITerm X] getNet] setSigType CLOCK
+    }
     add_diodes [[$repeater getInst] findITerm A] 1
-    figure [format "%s: buf_8 %.0f um along the wire of %.0f um to the farthest load, for %d loads and %d diodes" \
-        $name [expr {$half / $dbu}] [expr {$farthest / $dbu}] [llength $moved] [llength $moved_diodes]]
+    figure [format "%s: %s %.0f um along the wire of %.0f um to the farthest load, for %d loads and %d diodes" \
+        $name [string map {sky130_fd_sc_hd__ {}} $repeater_cell] [expr {$half / $dbu}] [expr {$farthest / $dbu}] \
+        [llength $moved] [llength $moved_diodes]]
 }
 
 # Mend the antenna gates of the nets that no repeater split.
