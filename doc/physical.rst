@@ -488,11 +488,21 @@ kit's table from 400 to 2,774:
 
 A gate with no diffusion on its wire gets the diodes that its ratio needs with 30% to spare, up to
 two. A gate whose wire carries diodes already, or that needs more, gets a ``buf_8`` beside it, so
-that the long wire ends on the buffer's larger gate with the old diodes beside it. A net over the
-slew or capacitance limit gets a ``buf_8`` halfway along its routed wire to the farthest load over
-the limit, and the repeater drives the loads beyond that point with their diodes. Its input gets a
-diode, because it ends a wire of up to 1.5 mm. A driver below its largest size on a net without
-diodes is upsized instead, unless it is a register.
+that the long wire ends on the buffer's larger gate with the old diodes beside it. So does a gate
+that is still over the ratio with a diode beside it, because that diode then joins the net on
+another layer than the gate's own wire. On run 30's database two reset pins kept ratios of 650 and
+730 on met1 through two rounds of added diodes. A net over the slew or capacitance limit gets a
+``buf_8`` halfway along its routed wire to the farthest load over the limit, and the repeater
+drives the loads beyond that point with their diodes. Its input gets a diode, because it ends a
+wire of up to 1.5 mm. A driver below its largest size on a net without diodes is upsized instead,
+unless it is a register.
+
+The functional clock nets are left alone. The test clock's feeds to the small domains' clock
+muxes carry no clock in ``func``, so the earlier stages buffered them as data on placement
+estimates. Routed round the macros, the feed to the ring clock mux grew to 2,230 um between two
+``buf_16`` (830 um apart) and reached 1.22 ns of slew at ss. Such a feed gets a ``buf_16`` repeater
+by the same rule as a data net, and in ``shift`` the repeater times as part of the ring clock's
+tree.
 
 The changed cells are legalized with every other cell locked. Only the changed nets and the nets
 whose li1 or met1 wires cross a changed cell are routed again, and the antennas are checked and
@@ -500,7 +510,7 @@ mended once more in the same session. Clock nets keep their wires: the global ro
 wires of every net that it routes again and the detailed router rips up any wire that is not fixed,
 so each clock wire is detached during the global route and replaced by a copy that opens with a
 FIXED path during the detailed route. A round that finds nothing over a limit ends the stage, and
-the third round only measures. On run 25's database the stage took 25 minutes and left no
+the fourth round only measures. On run 25's database the stage took 25 minutes and left no
 violation (runs, record 28).
 
 The resizer leaves alone every net that a mode holds constant by case analysis, and this left the

@@ -16,30 +16,6 @@ proc figure {text} {
     puts "eco: $text"
 }
 
-# Take the clock tree's non-default rule off its nets, or put it back. The global routes of a
-# round run without it: where the router dropped the rule from a congested H-tree net (GRT-0273)
-# during the antenna repair, it then stopped with a heap underflow (GRT-0183, runs, record 30).
-# Every detailed route runs with the rule, so the tree's wires keep their width and spacing.
-proc clock_rules {state} {
-    global rule_nets
-    if {$state eq "off"} {
-        set rule_nets {}
-        foreach net [[ord::get_db_block] getNets] {
-            set rule [$net getNonDefaultRule]
-            if {$rule ne "NULL"} {
-                lappend rule_nets $net $rule
-                $net setNonDefaultRule NULL
-            }
-        }
-        puts "eco: non-default rule off [expr {[llength $rule_nets] / 2}] clock nets"
-    } else {
-        foreach {net rule} $rule_nets {
-            $net setNonDefaultRule $rule
-        }
-        set rule_nets {}
-    }
-}
-
 # Route in detail. A cell that legalizing set beside an unchanged one can leave that one's pin
 # without an access point (DRT-1231), on a net that the round never touched. The wires of the
 # nets named are then removed and the route runs again, at most three times.

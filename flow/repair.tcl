@@ -114,3 +114,28 @@ proc prune_diodes {} {
     }
     puts "repair: $removed stacked diodes removed from $pruned_nets nets"
 }
+
+# Take the clock tree's non-default rule off its nets, or put it back. The antenna repair's
+# global routes run without it: where the router had dropped the rule from a congested H-tree
+# net (GRT-0273), rerouting that net after the diodes stopped it with a heap underflow
+# (GRT-0183, runs, records 30 and 32). Every detailed route runs with the rule, so the tree's
+# wires keep their width and spacing.
+proc clock_rules {state} {
+    global rule_nets
+    if {$state eq "off"} {
+        set rule_nets {}
+        foreach net [[ord::get_db_block] getNets] {
+            set rule [$net getNonDefaultRule]
+            if {$rule ne "NULL"} {
+                lappend rule_nets $net $rule
+                $net setNonDefaultRule NULL
+            }
+        }
+        puts "non-default rule off [expr {[llength $rule_nets] / 2}] clock nets"
+    } else {
+        foreach {net rule} $rule_nets {
+            $net setNonDefaultRule $rule
+        }
+        set rule_nets {}
+    }
+}

@@ -80,7 +80,9 @@ switch $::env(ROUTE_STEP) {
 
         # Protect the long nets with diodes while only guides exist, so that the detailed route
         # places them once. The margin covers the difference between guide and routed lengths.
+        clock_rules off
         repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+        clock_rules on
         prune_diodes
         check_placement
         report_design_area
