@@ -360,10 +360,9 @@ exits with 1 where anything is over.
 Measured tree
 -------------
 
-The figures come from the routed layout of run 30 (``runs/30_clean_signoff.rst``), the first with a
-gate copy at each cluster of sinks, measured by ``scripts/clock_report.py`` with the sign-off run's
-extracted parasitics. The SRAM delays rest on their typical view, so figures that include them are
-estimates.
+The figures come from the routed layout of run 33 (``runs/33_release_run.rst``), the release run,
+measured by ``scripts/clock_report.py`` on the hand-off's extracted parasitics. The SRAM delays rest
+on their typical view, so figures that include them are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -375,46 +374,45 @@ estimates.
      - limits
    * - ``core_clk``
      - ss
-     - 2.706 to 3.518 ns
-     - 0.525 ns
-     - 3.5 and 0.6 ns, insertion 18 ps over
+     - 2.613 to 3.438 ns
+     - 0.547 ns
+     - 3.5 and 0.6 ns, met
    * - ``core_clk``
      - tt
-     - 1.550 to 2.042 ns
-     - 0.327 ns
+     - 1.506 to 1.984 ns
+     - 0.319 ns
      - met
    * - ``core_clk``
      - ff
-     - 1.059 to 1.398 ns
-     - 0.228 ns
+     - 1.029 to 1.361 ns
+     - 0.223 ns
      - met
    * - ``rx_clk0`` to ``rx_clk2``
      - ss
-     - 1.694 to 1.924 ns
-     - 0.030 ns
+     - 1.697 to 1.937 ns
+     - 0.036 ns
      - 3.0 and 0.5 ns, met
    * - ``rx_clk0`` to ``rx_clk2``
      - ff
-     - 0.595 to 0.676 ns
-     - 0.010 ns
+     - 0.597 to 0.679 ns
+     - 0.013 ns
      - met
    * - ``ring_clk``
      - ss
-     - 1.597 to 1.785 ns
-     - 0.018 ns
+     - 1.575 to 1.755 ns
+     - 0.012 ns
      - none
    * - ``test_clk``, core sinks
      - ss
-     - 4.513 to 5.515 ns
-     - 0.525 ns
+     - 4.430 to 5.446 ns
+     - 0.547 ns
      - skew 0.6 ns, met
 
-The routed insertion at ss came out 0.30 ns below the global route's estimate of 3.815 ns for the same
-structure (record 27), against 0.59 ns for the region tree of run 25, and the routed skew stayed near
-the estimate. The latest sink is ``u_deskew/g_lane[2].u_buffer/write_enable_q``, at the west end of
-the H-tree, and the earliest ``u_viterbi/u_acs/metric[85]``. Register clock-pin slew at tt is at
-most 116 ps (sign-off ``clocks``). One clock pin is over the design's 0.75 ns slew limit at ss and
-tt, ``u_ring_clock_mux/wire5451/A`` on the ring clock's test mux input (1.223 ns at ss).
-
-Two items stay open: the core insertion at ss and the ring clock mux input's slew.
+The same structure read 3.518 ns of insertion in run 30 and 3.438 ns in run 33, whose placement
+differs with the RTL fixes of the third review. The margin is small. The latest sinks are the lane 2
+front end's flops at the west end of the H-tree. On that path at ss, with the late derate, the
+port, mux and trunk take 0.97 ns, the four H-tree levels 1.81 ns, and the gate copy with its leaf
+buffer 0.66 ns. The first two H-tree levels cost 0.49 and 0.58 ns with their wire, because each
+``clkinv_16`` there drives 0.35 to 0.38 pF and its output slew reaches 0.42 ns. A second driver at those two levels, or a fifth level
+that halves their load, is where the next margin lies.
 

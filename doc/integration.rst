@@ -8,8 +8,8 @@ power, clock, reset and constrain the block in the chip top. The function of the
 the interface document (Lohja-DEMOD interface, section Ports), and the block's limits in the
 specification (Lohja-DEMOD specification).
 
-Unless a figure names another run, it comes from run 25 of the run records, the last whole sign-off
-run (runs, record 25).
+Unless a figure names another run, it comes from run 33 of the run records, the release run of
+version 1.0 (runs, record 33), and from the hand-off files that ``make handoff`` wrote from it.
 
 Hand-off files
 --------------
@@ -167,9 +167,9 @@ its vertical straps, and met5 carries only its power straps.
 
 The specification holds the static drop from the met5 strap ends to any cell or SRAM pin to 3% of
 each rail (54 mV). That is the block's share of the chip's supply budget. The drop in the chip grid
-up to the strap ends comes on top of it and must be budgeted by the top. In run 25 the sign-off
-run's drop, fed at the strap ends with ideal supplies on the workload power of 196.6 mW at tt, was
-0.541% on ``VDD`` (9.75 mV) and 0.528% on ``VSS`` (9.51 mV).
+up to the strap ends comes on top of it and must be budgeted by the top. In run 33 the sign-off
+run's drop, fed at the strap ends with ideal supplies on the workload power of 191.8 mW at tt, was
+0.535% on ``VDD`` (9.64 mV) and 0.519% on ``VSS`` (9.34 mV).
 
 Clocks
 ------
@@ -203,7 +203,7 @@ other input is ``test_clk``. The functional clocks are asynchronous to each othe
 
 The port budgets count from the mean clock arrival at the block's registers. Balance the registers
 of the top that talk to the block against that arrival, so that the budgets below hold as given. The
-insertion delay from the port to the registers in run 25, on the sign-off run's parasitics:
+insertion delay from the port to the registers in run 33, on the hand-off's extracted parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -215,38 +215,38 @@ insertion delay from the port to the registers in run 25, on the sign-off run's 
      - skew
    * - ``core_clk``
      - ss
-     - 3.515 ns
-     - 3.036 to 4.053 ns
-     - 0.694 ns
+     - 3.215 ns
+     - 2.613 to 3.438 ns
+     - 0.547 ns
    * - ``core_clk``
      - tt
-     - 2.003 ns
-     - 1.733 to 2.328 ns
-     - 0.412 ns
+     - 1.852 ns
+     - 1.506 to 1.984 ns
+     - 0.319 ns
    * - ``core_clk``
      - ff
-     - 1.351 ns
-     - 1.175 to 1.555 ns
-     - 0.256 ns
+     - 1.271 ns
+     - 1.029 to 1.361 ns
+     - 0.223 ns
    * - ``rx_clkN``, latest lane
      - ss / tt / ff
-     - 1.825 / 0.968 / 0.639 ns
-     - up to 1.933 / 1.027 / 0.678 ns
-     - at most 0.039 ns
+     - 1.918 / 1.017 / 0.672 ns
+     - up to 1.937 / 1.028 / 0.679 ns
+     - at most 0.036 ns
    * - ``ring_clk``
      - ss / tt / ff
-     - 1.636 / 0.865 / 0.570 ns
-     - up to 1.733 / 0.919 / 0.606 ns
-     - at most 0.026 ns
+     - 1.750 / 0.928 / 0.611 ns
+     - up to 1.755 / 0.931 / 0.613 ns
+     - at most 0.012 ns
    * - ``test_clk``, ``shift``
      - ss / tt / ff
-     - 5.371 / 3.055 / 2.040 ns
-     - up to 6.542 / 3.598 / 2.341 ns
-     - 0.694 ns at ss, within the ``core_clk`` sinks
+     - 5.224 / 3.006 / 2.026 ns
+     - up to 5.446 / 3.138 / 2.115 ns
+     - 0.547 ns at ss, within the ``core_clk`` sinks
 
-The mean arrivals are the sign-off run's, and the sinks are those of ``clock_report.txt``. In
+The mean arrivals are taken over the sinks of ``clock_report.txt``, whose figures they come from. In
 ``shift`` the ring and lane domains are delayed on the test path to within 0.6 ns of the core's
-latest sink, so their sinks are the latest there. The Liberty models carry the insertion delay of
+latest sink. The Liberty models carry the insertion delay of
 each clock as its ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
 Test clock and test mode
@@ -379,10 +379,10 @@ edge.
 
    * - chains
      - domain
-     - flops per chain, run 25
+     - flops per chain, run 33
    * - 0 to 7
      - ``core_clk``
-     - 997 or 996
+     - 999 or 998
    * - 8, 9, 10
      - ``rx_clk0``, ``rx_clk1``, ``rx_clk2``
      - 204
@@ -405,40 +405,36 @@ therefore rest on it and are estimates:
 - every path to or from an SRAM, at ss and ff, and so the slack of the groups where such a path is
   the worst,
 - the clock insertion and skew of ``core_clk``, which include the SRAMs' clock pins,
-- the workload power and the drop, whose SRAM share (85.4 mW of the 196.6 mW of run 25) comes
+- the workload power and the drop, whose SRAM share (85.4 mW of the 191.8 mW of run 33) comes
   from the typical view,
 - the Liberty models, wherever an arc passes an SRAM.
 
 Sign-off status
 ---------------
 
-The block is **not signed off**. Run 25 met setup, hold, recovery and removal in both modes at every
-corner, and DRC, LVS, routing, clock-pin slew, IR drop, scan shift and the Gray pointer report passed.
-The project's pending list holds the items that remain open, each with the run that measured it.
+The block is **not signed off**. Run 33, the release run, met setup, hold, recovery and removal in
+both modes at every corner, and slew, capacitance, clock-pin slew, IR drop, LVS, routing, scan
+shift, the clock report and the Gray pointer report passed. The project's pending list holds the
+items that remain open.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure, run 25
+     - figure, run 33
      - limit
    * - antennas
-     - 24 nets over the ratio, the worst 1,269.59 against 400
+     - 1 net, the clock input of a clock gate copy, 618 against 400 on met3
      - 0 nets
-   * - slew and capacitance
-     - 95 pins over 0.75 ns at ss (worst 1.807 ns), 16 at tt, 1 at ff, and 1 capacitance pin
-     - 0 pins
-   * - ``core_clk`` insertion at ss
-     - 4.053 ns
-     - 3.5 ns
-   * - ``core_clk`` skew at ss
-     - 0.694 ns
-     - 0.6 ns
+   * - DRC
+     - 1 ``npc.2`` marker beside a tie cell
+     - 0 markers
+   * - registers whose next state differs from the RTL
+     - 4 in the equalizer, with equivalence and the gate-level bench passing
+     - 0
    * - last byte of a frame after its last sample
-     - 2,684 core cycles
+     - 2,339 core cycles
      - 2,160 cycles
 
-The global route of run 25 left 135 tiles over capacity before a clean detailed route. A rebuild with
-the SRAM tops on the router's tile grid left none (runs, record 26), and no sign-off run has been
-made of it yet. The release notes (Lohja-DEMOD release 1.0) give the verdict and the pending items of
+The release notes (Lohja-DEMOD release 1.0) give the verdict and the pending items of
 the release run.

@@ -491,7 +491,7 @@ two. A gate whose wire carries diodes already, or that needs more, gets a ``buf_
 that the long wire ends on the buffer's larger gate with the old diodes beside it. So does a gate
 that is still over the ratio with a diode beside it, because that diode then joins the net on
 another layer than the gate's own wire. On run 30's database two reset pins kept ratios of 650 and
-730 on met1 through two rounds of added diodes. A net over the slew or capacitance limit gets a
+730 on met1 through two rounds of added diodes (runs, record 32). A net over the slew or capacitance limit gets a
 ``buf_8`` halfway along its routed wire to the farthest load over the limit, and the repeater
 drives the loads beyond that point with their diodes. Its input gets a diode, because it ends a
 wire of up to 1.5 mm. A driver below its largest size on a net without diodes is upsized instead,
@@ -887,10 +887,10 @@ Release notes
 ``make signoff`` keeps the output of its whole run in ``build/signoff/signoff.log``, beside the
 sign-off command's own folder, which the command empties at every run. ``make release-notes`` runs
 ``scripts/release_notes.py`` after the release run's ``make signoff`` and ``make handoff``. It fills
-the fields of the template ``doc/release_notes.rst`` with the commit, the sign-off verdict and the
-own checks' last line quoted from that log, the pending list as committed, the outcome of every
+the fields of the template ``scripts/release_notes_template.rst`` with the commit, the sign-off
+verdict and the own checks' last line quoted from that log, the pending list, the outcome of every
 check from the sign-off report and the files of the hand-off manifest, and writes the notes to
-``build/handoff/release_notes.rst``. They replace the template in the release commit.
+``build/handoff/release_notes.rst``. They then replace ``doc/release_notes.rst``.
 
 The script writes nothing, and fails, where the checkout has changes, where the log holds no verdict,
 where the sign-off run read another version of a committed file, where the manifest reports a

@@ -641,5 +641,5 @@ clock tree and repair add about 300,000 um2 of cells, so the routed layout stand
      - 414.92 x 416.16 um
    * - utilization at the floorplan, cells, taps and macros over the core less the keep-out
      - 45.02%
-   * - utilization as routed (record 25)
-     - 50.00%
+   * - utilization as routed (record 33)
+     - 50.04%

@@ -23,8 +23,8 @@ non-default rule from three congested H-tree nets, and the antenna repair's rero
 with the rule read again from the database, removed more usage from the grid than the net held.
 Commit dac4ec0 takes the rule off the tree's nets for the antenna repair in the routing stage, as
 the ECO rounds have done since run 30, and puts it back before the database is written, so that the
-detailed route keeps the tree's width and spacing. The procedure now sits with the shared repair
-helpers.
+detailed route keeps the tree's width and spacing. The procedure now sits in ``flow/repair.tcl``
+with the other repair helpers.
 
 A second clean build, of commit b482e16 (the closing stage changes below), ran beside it up to the
 global route and was then stopped, since its routing stage was the same. Its stages up to the clock

@@ -246,3 +246,22 @@ measure are left empty.
      -
      -
      -
+   * - 32, clean build of the third review's RTL; two closing-stage trials on run 30's database
+     - global route: stopped in the antenna repair (GRT-0183); stages to the clock tree repeated
+       byte for byte by a second clean build; trials: 36 antenna nets and 207 slew pins to none
+     - func -0.756 ns (ss, after the routing stage's repair, global-route estimate); trials +0.289 ns
+       (ss, stage's own timing)
+     -
+     - func +0.230 / +0.032 ns (ss / ff, global-route estimate)
+     - 8 (first global route), 0 (after the repair)
+     -
+     -
+   * - 33, release run of version 1.0, commit dac4ec0
+     - sign-off: SIGNOFF FAIL, 26 passed, failed rtl (4 registers), antenna (1 clock net), drc (1
+       ``npc.2``); every own check passed; ``core_clk`` 3.438 / 0.547 ns at ss
+     - func +0.083 ns (ss); shift +20.258 ns (ss)
+     - func 0 ns; shift 0 ns
+     - func +0.172 / +0.021 ns, shift +0.060 / +0.021 ns (ss / ff); shift removal +0.634 / +0.227 ns
+     - 8 (first global route), 0 (after the repair)
+     - 1 (``npc.2``); 0 router violations
+     - 914,731 um2 cells, 50.04% of the core less the keep-out

@@ -24,7 +24,7 @@ def digest(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--template", type=pathlib.Path, default=pathlib.Path("doc/release_notes.rst"))
+    parser.add_argument("--template", type=pathlib.Path, default=pathlib.Path("scripts/release_notes_template.rst"))
     parser.add_argument("--signoff-log", type=pathlib.Path, default=pathlib.Path("build/signoff/signoff.log"))
     parser.add_argument("--report", type=pathlib.Path, default=pathlib.Path("build/signoff/lohja_demod/report.json"))
     parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
@@ -106,7 +106,7 @@ def main():
     # Fill the template and mark the result as written.
     body = template.split("\n\n", 1)[1] if template.startswith("..") else template
     notes = (f".. Written by scripts/release_notes.py from the release run of commit {head.stdout.strip()[:7]},\n"
-             f"   from the template in the commit before it.\n\n" + body.format(**fields))
+             f"   from {options.template}.\n\n" + body.format(**fields))
     options.out.parent.mkdir(parents=True, exist_ok=True)
     options.out.write_text(notes)
     print(f"release_notes: wrote {options.out}")

@@ -9,7 +9,7 @@ CASES = pathlib.Path("tests/cases/release_notes")
 WORK = pathlib.Path("build/flow/tests/release_notes")
 
 # Each case replaces one input of the clean case and names the failure it must give.
-CLEAN = {"--template": "doc/release_notes.rst", "--signoff-log": str(CASES / "signoff_log.txt"),
+CLEAN = {"--template": "scripts/release_notes_template.rst", "--signoff-log": str(CASES / "signoff_log.txt"),
          "--report": str(CASES / "report.json"), "--pending": str(CASES / "pending"),
          "--manifest": str(CASES / "manifest.txt")}
 EXPECTED = {

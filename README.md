@@ -8,63 +8,63 @@ soft bits across the lanes and decodes them with a 64-state Viterbi decoder. Byt
 valid/ready link at the 75 MHz core clock. The block is one flat level, `lohja_demod`, in sky130hd
 with ten SRAM macros.
 
-![Routed layout, with the clock trunk and H-tree in red](runs/30_final.png)
+![Routed layout, with the clock trunk and H-tree in red](runs/33_final.png)
 
 ## Status
 
-The design is **not signed off**. `make signoff` runs the flow from the RTL to GDS with its own
-scripts (synthesis, scan, floorplan, power grid, placement, clock tree, routing, fill, two ECO
-rounds, the closing stage and the GDS), then the whole sign-off run and the project's own checks.
+The design is **not signed off**. Release 1.0 is commit dac4ec0, built by run 33
+(`runs/33_release_run.rst`): `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of that commit,
+whose stages from synthesis to the clock tree were taken from run 32's clean build of commit 0a1cfc1
+because their inputs were the same (the stage stamps compare content, and a second clean build wrote
+those files byte for byte). `make handoff` ran on the same build. The release notes are in
+`doc/release_notes.rst`, and `runs/signoff.csv` holds the run's figures.
 
-The figures below come from run 30 (`runs/30_clean_signoff.rst`): `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit 3dfc92d, which stopped in the first ECO round
-and went on at commit 11ed849 (a change to `flow/eco.tcl` alone) with the earlier stages kept by
-their stamps. It also renewed `runs/signoff.csv`. Its whole sign-off run read
+`make signoff` runs the flow from the RTL to GDS with its own scripts (synthesis, scan, floorplan,
+power grid, placement, clock tree, routing, fill, two ECO rounds, the closing stage and the GDS), then
+the whole sign-off run and the project's own checks. In run 33 the sign-off command read
 
-    SIGNOFF OPEN lohja_demod (not signed off): 27 passed; open: antenna, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL lohja_demod (not signed off): 26 passed; failed: rtl, antenna, drc; not applicable: frozen, rebuilt, levels, faults, record
 
-Setup, hold, recovery and removal are met in both modes at every corner, and DRC, LVS, routing, IR
-drop, clock-pin slew, scan shift, the Gray pointer report, the floorplan check and the four-state
-simulation pass. `core_clk` skew is met. Open, each in `signoff/pending`:
+and the project's own checks `signoff: failed: sign-off`. The own checks all passed: scan shift on
+all twelve chains, the clock report, the Gray pointer report, the floorplan check and the four-state
+simulation. Setup, hold, recovery and removal are met in both modes at every corner, and slew,
+capacitance, IR drop, clocks, LVS, routing, the gate-level bench and equivalence pass. `core_clk`
+meets its insertion and skew limits. Open, each in `signoff/pending` with its cause:
 
-- antennas (36 nets) and slew (208 pins at ss) in run 30. The closing stage, which run 30 did not
-  include, took run 30's ECO database to no antenna and one slew pin, on the ring clock mux's input
-  (record 31);
-- `core_clk` insertion at ss, 3.518 ns against 3.5 ns;
+- one antenna net, on the clock input of a clock gate copy (618 against 400 on met3);
+- one DRC marker, `npc.2` beside a tie cell;
+- four equalizer registers whose next state the `rtl` check finds different from the RTL, while
+  equivalence and the gate-level bench pass;
 - the last byte of a frame, 2,339 cycles against the plan's two symbol periods (2,160), above the
   architecture's floor of about 2,220 cycles.
 
-The main branch carries changes that no clean build has run yet: the closing stage in `make
-signoff` (records 28 and 31), and the RTL fixes of the design review's third pass (rows 16 to 20), by
-which the flush follows a stream's last group whatever comes next and a symbol lost on all three
-lanes abandons its frame. The bench, coverage and mutant figures of that RTL are in the verification
-guide.
-
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, core cycles per decoded symbol, remote clock 150 ppm fast of `core_clk` | at most 1,080 | 1,079.55 | sign-off `bench`, run `workload` (record 30) |
-| 40-symbol hand-off run, skews up to 128 samples, remote 150 ppm fast | no bit error | 2,880 of 2,880 bytes, 0 bit errors | sign-off `bench`, run `handoff` (record 30) |
-| last byte after the last sample of a frame | 2,160 cycles | 2,339 cycles, open | sign-off `bench`, run `handoff` (record 30) |
-| mutants caught, all modules / control | 85% / 70% | 90% / 90% | sign-off `mutants` (record 30) |
-| line and branch coverage | 90% | 99.43% / 99.40% | sign-off `coverage` (record 30) |
-| gate-level bench, equivalence, RTL comparison, LVS | pass | pass | sign-off `gatesim`, `equiv`, `rtl`, `lvs` (record 30) |
-| die area, fixed at RTL freeze | 6,951,000 um2 | 6,950,893 um2 | sign-off `goals` (record 30) |
-| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.04% / 49.98% | `scripts/check_floorplan.py` (record 30) |
-| setup WNS / TNS, `func`, ss | 0 ns | +0.292 / 0 ns | sign-off `slack` (record 30) |
-| hold WNS, `func`, ss / ff | 0 ns | +0.283 / +0.051 ns | sign-off `slack` (record 30) |
-| setup WNS / TNS, `shift`, ss | 0 ns | +20.386 / 0 ns | sign-off `slack` (record 30) |
-| hold / removal WNS, `shift`, ss | 0 ns | +0.215 / +0.242 ns | sign-off `slack` (record 30) |
-| hold / removal WNS, `shift`, ff | 0 ns | +0.004 / +0.221 ns | sign-off `slack` (record 30) |
-| `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 3.518 ns, open / 0.525 ns | `scripts/clock_report.py` (record 30) |
-| each `rx_clkN` insertion / skew at ss, routed | 3.0 / 0.5 ns | 1.924 / 0.030 ns | `scripts/clock_report.py` (record 30) |
-| Gray pointer buses at ss and ff, source to first synchronizer / spread | 6.0 / 1.0 ns | 2.522 / 0.371 ns | `scripts/gray_report.py` (record 30) |
-| static IR drop per rail, fed at the met5 strap ends | 3% | 0.53% | sign-off `ir` (record 30) |
-| power on the workload, tt | | 189.5 mW | sign-off `power` (record 30) |
-| routing, DRC | clean | 0 router violations, 0 DRC markers | sign-off `routing`, `drc` (record 30) |
-| global route after the routing stage's repair | no overflow | 0 | routing stage (record 30) |
-| antennas | clean | 36 nets, open; none after the closing stage on the same database | sign-off `antenna` (records 30 and 31) |
-| slew and capacitance | clean | 208 slew pins at ss (worst 3.23 ns), 0 capacitance pins, open; 1 slew pin after the closing stage | sign-off `electrical` (records 30 and 31) |
-| register clock-pin slew at tt | 150 ps | 116 ps | sign-off `clocks` (record 30) |
+| throughput, core cycles per decoded symbol, remote clock 150 ppm fast of `core_clk` | at most 1,080 | 1,079.55 | sign-off `bench`, run `workload` (record 33) |
+| 40-symbol hand-off run, skews up to 128 samples, remote 150 ppm fast | no bit error | 2,880 of 2,880 bytes, 0 bit errors | `make handoff`, `runs/33_handoff_run.txt` |
+| last byte after the last sample of a frame | 2,160 cycles | 2,339 cycles, open | sign-off `bench`, run `handoff` (record 33) |
+| mutants caught, all modules / control | 85% / 70% | 93% / 90% | sign-off `mutants` (record 33) |
+| line and branch coverage | 90% | 99.44% / 99.40% | sign-off `coverage` (record 33) |
+| gate-level bench, equivalence, LVS | pass | pass | sign-off `gatesim`, `equiv`, `lvs` (record 33) |
+| RTL comparison of every register's next state | pass | 4 of 8,798 registers differ, open | sign-off `rtl` (record 33) |
+| die area, fixed at RTL freeze | 6,951,000 um2 | 6,950,893 um2 | sign-off `goals` (record 33) |
+| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.01% / 50.04% | `scripts/check_floorplan.py` (record 33) |
+| setup WNS / TNS, `func`, ss | 0 ns | +0.083 / 0 ns | sign-off `slack` (record 33) |
+| hold WNS, `func`, ss / ff | 0 ns | +0.172 / +0.021 ns | sign-off `slack` (record 33) |
+| setup WNS / TNS, `shift`, ss | 0 ns | +20.258 / 0 ns | sign-off `slack` (record 33) |
+| hold / removal WNS, `shift`, ss | 0 ns | +0.060 / +0.634 ns | sign-off `slack` (record 33) |
+| hold / removal WNS, `shift`, ff | 0 ns | +0.021 / +0.227 ns | sign-off `slack` (record 33) |
+| `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 3.438 / 0.547 ns | `scripts/clock_report.py` (record 33) |
+| each `rx_clkN` insertion / skew at ss, routed | 3.0 / 0.5 ns | 1.937 / 0.036 ns | `scripts/clock_report.py` (record 33) |
+| Gray pointer buses at ss and ff, source to first synchronizer / spread | 6.0 / 1.0 ns | 2.564 / 0.420 ns | `scripts/gray_report.py` (record 33) |
+| static IR drop per rail, fed at the met5 strap ends | 3% | 0.535% | sign-off `ir` (record 33) |
+| power on the workload, tt |  | 191.8 mW | sign-off `power` (record 33) |
+| routing | clean | 0 router violations | sign-off `routing` (record 33) |
+| DRC | clean | 1 marker (`npc.2`), open | sign-off `drc` (record 33) |
+| global route after the routing stage's repair | no overflow | 0 | routing stage (record 33) |
+| antennas | clean | 1 net, open | sign-off `antenna` (record 33) |
+| slew and capacitance | clean | 0 pins | sign-off `electrical` (record 33) |
+| register clock-pin slew at tt | 150 ps | 121 ps | sign-off `clocks` (record 33) |
 
 Flat timing across a hierarchy does not apply, because `lohja_demod` is one flat level without
 partitions.
@@ -110,5 +110,5 @@ Every result is rebuilt from the committed files into `build/`.
 - `doc/verification.rst`, `doc/model.rst`: the testbench and the reference model
 - `doc/physical.rst`, `doc/clocking.rst`: the flow, floorplan, grid, constraints, clock tree, scan and hand-off
 - `doc/integration.rst`: integration notes for the chip top
-- `doc/release_notes.rst`: the template of the release notes, which the release run fills
+- `doc/release_notes.rst`: the release notes of release 1.0, written from run 33 by `scripts/release_notes.py`
 - `runs/`: the runs table and the records of the runs that decided something
