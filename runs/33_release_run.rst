@@ -25,8 +25,11 @@ skew limits at every corner. Three checks failed on items that the pending list 
 - ``antenna``, one net: ``core_branch_4_0706`` on met3 at ``u_fft_gate/u_cell_c0706_1/CLK``, ratio
   618.35 against 400, a leaf net of the core clock's H-tree that the closing stage leaves alone.
 - ``drc``, one marker: ``npc.2`` (n-implant spacing, 0.27 um) at (940.57, 1306.44), the rule that
-  a ``conb_1`` tie cell breaks beside some cells. The ECO rounds and the closing stage legalize new
-  cells without the tie cell's padding, and which of them set the cell there was not traced.
+  a ``conb_1`` tie cell breaks beside some cells. There the ``o21ai_0``
+  ``u_fft/g_pair[0].g_memory.u_first/u_butterfly/_0578_`` abuts its tie cell ``_0578__119``. The
+  pair abuts already in ``placed.odb`` and at the same place in every later database. The
+  detailed placement places tie cells without padding, since the legalizer crashed in its padding
+  check on this netlist, and leaves the rule to the DRC check, which run 30 passed by chance.
 - ``rtl``, 4 of 8,798 registers whose next state differs from the RTL, all in the equalizer
   (``reliability_12[6]`` and ``reliability_difference_10[6]`` to ``[8]``), while ``equiv`` and the
   gate-level bench pass. Run 30 passed this check with the RTL before the third review's fixes,

@@ -32,7 +32,7 @@ capacitance, IR drop, clocks, LVS, routing, the gate-level bench and equivalence
 meets its insertion and skew limits. Open, each in `signoff/pending` with its cause:
 
 - one antenna net, on the clock input of a clock gate copy (618 against 400 on met3);
-- one DRC marker, `npc.2` beside a tie cell;
+- one DRC marker, `npc.2`, where a tie cell abuts an `o21ai_0` since the detailed placement;
 - four equalizer registers whose next state the `rtl` check finds different from the RTL, while
   equivalence and the gate-level bench pass;
 - the last byte of a frame, 2,339 cycles against the plan's two symbol periods (2,160), above the
