@@ -32,8 +32,11 @@ skew limits at every corner. Three checks failed on items that the pending list 
   check on this netlist, and leaves the rule to the DRC check, which run 30 passed by chance.
 - ``rtl``, 4 of 8,798 registers whose next state differs from the RTL, all in the equalizer
   (``reliability_12[6]`` and ``reliability_difference_10[6]`` to ``[8]``), while ``equiv`` and the
-  gate-level bench pass. Run 30 passed this check with the RTL before the third review's fixes,
-  which did not touch the equalizer. The cause was not found in the time of this run.
+  gate-level bench pass. The check's list of points names them as unmatched registers, beside 25
+  registers of the RTL without a partner and equalizer registers found only in the final netlist
+  (``target[1][6]``, ``[14]``, ``[22]`` and ``[30]``). That points to registers that synthesis
+  merged or renamed, which was not shown. Run 30 passed this check with the RTL before the third
+  review's fixes, which did not touch the equalizer.
 
 Each is now a row of the pending list with its figure. The release goes on from this database and
 says that it is not signed off.
