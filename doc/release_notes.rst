@@ -47,9 +47,9 @@ the figure of the run that set it and its cause.
    * - ``lohja_demod:antenna:nets``
      - 1 net over the antenna ratio in runs, record 33: the clock input of the gate copy u_fft_gate/u_cell_c0706_1 (sdlclkp_4), 618 against 400 on met3, on a 224 um leaf net of the core clock's H-tree without a diode; the closing stage leaves functional clock nets alone, so the diode must come with the tree or with a reroute of that net
    * - ``lohja_demod:drc:rule/npc.2``
-     - 1 npc.2 marker (n-implant spacing) at (940.57, 1306.44) in runs, record 33, where a cell stands beside a conb_1 tie cell; the ECO and closing stages legalize their new cells without the tie cell's padding, cause not yet traced to one stage
+     - 1 npc.2 marker (n-implant spacing) at (940.57, 1306.44) in runs, record 33, where the o21ai_0 u_fft/g_pair[0].g_memory.u_first/u_butterfly/_0578_ abuts its conb_1 tie cell _0578__119; the pair abuts from the detailed placement on, which places tie cells without padding because the legalizer crashed in its padding check on this netlist; a scripted move of each tie cell off such a neighbour after legalization is the fix still to write
    * - ``lohja_demod:rtl:registers``
-     - 4 of 8,798 registers' next states differ from the RTL in runs, record 33 (u_equalizer reliability_12[6] and reliability_difference_10[6] to [8]), while equivalence and the gate-level bench pass; run 30 passed this check, and the cause is not yet found
+     - 4 of 8,798 registers' next states differ from the RTL in runs, record 33 (u_equalizer reliability_12[6] and reliability_difference_10[6] to [8]), while equivalence and the gate-level bench pass; the check lists them as unmatched, beside 25 RTL registers without a partner and equalizer registers found only in the netlist (target[1][6], [14], [22], [30]), which points to registers that synthesis merged or renamed, not yet shown; run 30 passed this check
    * - ``last_byte_cycles``
      - 2,339 core cycles from the last sample of a frame to its last byte, against two symbol periods (2,160), in bench run handoff (runs, record 33); the three FFT slots and the traceback of the last symbol set a floor of about 2,220 cycles (specification, Latency of the last byte)
 
