@@ -199,19 +199,19 @@ top receives.
      - ``f095a678f26e5afdd113a18bb0b476e3f04e90d5f1b7daf85c9e3c416f74b57b``
    * - ``lohja_demod_ss_100C_1v60.spef``
      - 125,376,602
-     - ``72558107cfb480950aa990121b0309f9f399dcf951376aa244a98d9499aa5bf6``
+     - ``621f9166519acb58fbf0071322eef37c71b01a7b374b3177c7d7a48ea7a00e42``
    * - ``lohja_demod_ss_100C_1v60.lib``
      - 94,852
      - ``5f4997c1f1226bdf73742823ac2f6586d74dc5a0a4e740b14789a46996aac573``
    * - ``lohja_demod_tt_025C_1v80.spef``
      - 123,748,526
-     - ``967b492ac0d32a1916672a22280a08e135ff01b371ffafb4c684b7fcf5b9034e``
+     - ``1c5fd0b06fb36c0d263862649b3bde67b99fc9c6d8b2cd4438eafd4833751f81``
    * - ``lohja_demod_tt_025C_1v80.lib``
      - 94,851
      - ``f3ac6d55fc52b5424f4f570eaaeb2279585c8203d5814ef6cac9108eef92e403``
    * - ``lohja_demod_ff_n40C_1v95.spef``
      - 122,231,573
-     - ``a847e6f931d0707a901b0daef1c0b4888ec11f7593d6472cbd684d52456ce102``
+     - ``3b3f97a3e67d14b0d388741d151adf813b8c8fff91b158ebc0e1ff541ef894d8``
    * - ``lohja_demod_ff_n40C_1v95.lib``
      - 94,852
      - ``fe39f97392b7ceacd3d9923dd9d9c4e21a8cc5b299b525035e8bf5196fe5e095``

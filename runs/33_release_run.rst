@@ -161,14 +161,15 @@ so the margin of 62 ps is small and lies there (clock guide, Measured tree).
 Hand-off
 --------
 
-``make handoff`` ran on the same build while the sign-off command ran, and wrote every view and
-report. Its IR step failed, because the sign-off run's IR results did not exist yet, and was run
-again by hand with the Makefile's own command (``scripts/ir_report.py``, every rail within its
-limit), after which ``scripts/handoff_manifest.py`` wrote the manifest again. The release notes
-in ``doc/release_notes.rst`` were written by ``scripts/release_notes.py``, the command of ``make
-release-notes``, from the run, with ``--pending`` naming the pending list of the commit that follows
-it, which holds the three new rows. The Gray pointer report, the 40-symbol run and the clock report of the
-hand-off are kept as ``33_gray_report.txt``, ``33_handoff_run.txt`` and ``33_clock_report.txt``.
+``make handoff`` first ran on the same build while the sign-off command ran. Its IR step failed
+there, because the sign-off run's IR results did not exist yet. It then ran again after the sign-off
+run, on the same build, and wrote every view and report in 10 minutes. The files of the two passes
+are the same except the three SPEF files, whose header carries the time of writing. The release
+notes in ``doc/release_notes.rst`` were written by ``scripts/release_notes.py``, the command of
+``make release-notes``, from the run and the second hand-off, with ``--pending`` naming the pending
+list of the commits that follow the release, which holds the three new rows. The Gray pointer
+report, the 40-symbol run and the clock report of the hand-off are kept as ``33_gray_report.txt``,
+``33_handoff_run.txt`` and ``33_clock_report.txt``.
 
 Not checked
 -----------

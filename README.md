@@ -16,7 +16,8 @@ The design is **not signed off**. Release 1.0 is commit dac4ec0, built by run 33
 (`runs/33_release_run.rst`): `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of that commit,
 whose stages from synthesis to the clock tree were taken from run 32's clean build of commit 0a1cfc1
 because their inputs were the same (the stage stamps compare content, and a second clean build wrote
-those files byte for byte). `make handoff` ran on the same build. The release notes are in
+those files byte for byte). `make handoff` then ran on the same build and wrote every view and
+report. The release notes are in
 `doc/release_notes.rst`, and `runs/signoff.csv` holds the run's figures.
 
 `make signoff` runs the flow from the RTL to GDS with its own scripts (synthesis, scan, floorplan,
