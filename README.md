@@ -17,8 +17,9 @@ The design is **not signed off**. Release 1.0 is commit dac4ec0, built by run 33
 whose stages from synthesis to the clock tree were taken from run 32's clean build of commit 0a1cfc1
 because their inputs were the same (the stage stamps compare content, and a second clean build wrote
 those files byte for byte). `make handoff` then ran on the same build and wrote every view and
-report. The release notes are in
-`doc/release_notes.rst`, and `runs/signoff.csv` holds the run's figures.
+report. The release notes are in `doc/release_notes.rst`, and `runs/signoff.csv` holds the run's
+figures. The commits after dac4ec0 change documents, records, the pending list and the release-notes
+generator only.
 
 `make signoff` runs the flow from the RTL to GDS with its own scripts (synthesis, scan, floorplan,
 power grid, placement, clock tree, routing, fill, two ECO rounds, the closing stage and the GDS), then
