@@ -228,7 +228,7 @@ CLOSE_ROUNDS := 4
 
 close: eco
 	@$(STAGE) close --output $(FLOW)/closed.odb \
-	    --inputs $(FLOW)/eco.odb flow/close.tcl flow/eco.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
+	    --inputs $(FLOW)/eco.odb flow/close.tcl flow/eco.tcl flow/repair.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
 	    sh -c 'rm -rf $(FLOW)/close; input=$(FLOW)/eco.odb; \
 	        for round in $$(seq 1 $(CLOSE_ROUNDS)); do \
 	            work=$(FLOW)/close/round_$$round; mkdir -p $$work; \

@@ -1,6 +1,7 @@
 # Lohja-DEMOD closing of antennas, slew and capacitance
 
 source flow/load.tcl
+source flow/repair.tcl
 load_stage $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_mode func
@@ -165,6 +166,138 @@ proc largest_size {master} {
     return 1
 }
 
+# Tie cells that break npc.2 where a neighbour abuts them. The legalizer crashed when conb_1 was
+# padded, so the placement stages put ties without the one free site that keeps the n-implant
+# cuts apart. The table gives the edge of each neighbour's R0 outline that breaks the rule
+# beside a tie, and a mirrored neighbour turns the other edge to it.
+# Written by scripts/tie_neighbours.py: the edge of each cell's R0 outline that breaks
+# npc.2 (0.27 um) where it abuts sky130_fd_sc_hd__conb_1.
+set tie_edges {
+    sky130_fd_sc_hd__a2111oi_0 left
+    sky130_fd_sc_hd__a21boi_0 right
+    sky130_fd_sc_hd__a21boi_2 left
+    sky130_fd_sc_hd__and3_1 left
+    sky130_fd_sc_hd__o21ai_0 left
+}
+
+# Sort the cells of every row by x, keyed by the row's lower edge.
+proc row_cells {} {
+    set rows {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    dict map {y cells} $rows {lsort -integer -index 0 $cells}
+}
+
+proc tie_conflicts {} {
+    set conflicts {}
+    set rows [row_cells]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach entry [dict get $rows [$box yMin]] {
+            lassign $entry x1 x2 other
+            set master [[$other getMaster] getName]
+            if {![dict exists $::tie_edges $master]} {
+                continue
+            }
+            set mirrored [expr {[$other getOrient] in {MY R180}}]
+            if {$x1 == [$box xMax]} {
+                set edge [expr {$mirrored ? "right" : "left"}]
+            } elseif {$x2 == [$box xMin]} {
+                set edge [expr {$mirrored ? "left" : "right"}]
+            } else {
+                continue
+            }
+            if {$edge eq [dict get $::tie_edges $master]} {
+                lappend conflicts [list $inst $other]
+            }
+        }
+    }
+    return $conflicts
+}
+
+# Move each such tie to the nearest free place in its own row or the two rows on either side,
+# with a free site on both sides, so that no cell abuts it.
+proc separate_ties {} {
+    set block [ord::get_db_block]
+    set conflicts [tie_conflicts]
+    if {[llength $conflicts] == 0} {
+        return 0
+    }
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    set moved 0
+    foreach pair $conflicts {
+        lassign $pair tie other
+        set box [$tie getBBox]
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set origin_x [$box xMin]
+        set origin_y [$box yMin]
+        set best ""
+        set best_cost 1e18
+        set cells [row_cells]
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {abs([$row_box yMin] - $origin_y) > 2 * [$row_box dy] + 1} {
+                continue
+            }
+            set site [[$row getSite] getWidth]
+            lassign [$row getOrigin] row_x row_y
+            set taken {}
+            if {[dict exists $cells [$row_box yMin]]} {
+                set taken [dict get $cells [$row_box yMin]]
+            }
+            foreach inst $macros {
+                set inst_box [$inst getBBox]
+                if {[$inst_box yMin] < [$row_box yMax] && [$inst_box yMax] > [$row_box yMin]} {
+                    lappend taken [list [$inst_box xMin] [$inst_box xMax] $inst]
+                }
+            }
+            set taken [lsort -integer -index 0 $taken]
+            set start [$row_box xMin]
+            foreach entry [concat $taken [list [list [$row_box xMax] [$row_box xMax] {}]]] {
+                lassign $entry x1 x2 inst
+                if {$inst eq $tie} {
+                    continue
+                }
+                set first [expr {$start + $site}]
+                set last [expr {$x1 - $site - $width}]
+                if {$last >= $first} {
+                    set x [expr {max($first, min($last, $origin_x))}]
+                    set x [expr {$row_x + int(ceil(double($x - $row_x) / $site)) * $site}]
+                    if {$x <= $last} {
+                        set cost [expr {abs($x - $origin_x) + abs([$row_box yMin] - $origin_y)}]
+                        if {$cost < $best_cost} {
+                            set best_cost $cost
+                            set best [list $x $row_y [$row getOrient]]
+                        }
+                    }
+                }
+                set start [expr {max($start, $x2)}]
+            }
+        }
+        if {$best eq "" || $best_cost > 20.0 * $::dbu} {
+            figure "[$tie getName]: no free place within 20 um away from [$other getName]"
+            continue
+        }
+        lassign $best x y orient
+        $tie setOrient $orient
+        $tie setLocation $x $y
+        incr moved
+        figure [format "%s: moved %.2f um off %s (%s)" [$tie getName] [expr {$best_cost / $::dbu}] \
+            [$other getName] [string map {sky130_fd_sc_hd__ {}} [[$other getMaster] getName]]]
+    }
+    return $moved
+}
+
 # Time the routed wires as extracted in the session before.
 foreach corner {ss ff} {
     read_spef -corner $corner $work/$corner.spef
@@ -178,8 +311,10 @@ set antenna_nets {}
 foreach row $antennas {
     dict set antenna_nets [[[$block findITerm [lindex $row 0]] getNet] getName] 1
 }
+set tie_pairs [tie_conflicts]
 figure "round $round: [dict size $antenna_nets] antenna nets with [llength $antennas] gates over a ratio,\
-    [dict size $slews] slew pins, [dict size $capacitances] capacitance pins at ss"
+    [dict size $slews] slew pins, [dict size $capacitances] capacitance pins at ss,\
+    [llength $tie_pairs] tie cells abutting a cell that breaks npc.2"
 
 # Classify the antenna gates. The side area over the gate's ratio gives the length of wire on
 # the layer that the gate alone would carry, with both sides of the wire and the kit's
@@ -239,7 +374,7 @@ close $classes
 figure "classification written to $work/classes.rpt"
 
 # Stop where nothing is over a limit. The last round only measures what the one before left.
-if {[llength $antennas] == 0 && [dict size $slow_nets] == 0} {
+if {[llength $antennas] == 0 && [dict size $slow_nets] == 0 && [llength $tie_pairs] == 0} {
     figure "round $round: nothing over a limit"
     close [open $work/clean w]
     exit
@@ -305,6 +440,8 @@ proc diodes_needed {ratio} {
 # the gate's own layer, since the checker then finds no diffusion on the gate's wire, so that
 # gate gets the buffer too. In trials two reset pins on met1 kept their ratio of 650 and 730
 # through a round of added diodes.
+# A gate on a clock net gets the diodes only. A buffer there would add a level to one branch
+# of the tree, while a diode adds about 1 fF to a net that an inverter of size 16 drives.
 set buffers_added 0
 proc mend_antennas {rows} {
     set block [ord::get_db_block]
@@ -312,7 +449,7 @@ proc mend_antennas {rows} {
     foreach row $rows {
         lassign $row pin layer ratio required
         set iterm [$block findITerm $pin]
-        if {[dict exists $mended $pin] || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        if {[dict exists $mended $pin]} {
             continue
         }
         dict set mended $pin 1
@@ -325,6 +462,10 @@ proc mend_antennas {rows} {
         if {$required <= 400.0 && [diodes_needed $ratio] <= 2 && $beside == 0} {
             add_diodes $iterm [diodes_needed $ratio]
             figure "$pin: [diodes_needed $ratio] diodes for $ratio on $layer"
+            continue
+        }
+        if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+            figure "$pin: clock net left alone for $ratio on $layer"
             continue
         }
         set side [expr {$ratio * [gate_area $iterm]}]
@@ -427,7 +568,7 @@ proc release_clock_wires {held} {
 
 # Legalize the edits with the unchanged cells locked, route the changed nets globally, and route
 # in detail only those and the nets whose wires on li1 and met1 cross a new or moved cell, since
-# those wires would block its pins. Clock nets keep their wires.
+# those wires would block its pins. Clock nets keep their wires, but for one that got a diode.
 proc reroute_changed {work} {
     set block [ord::get_db_block]
     set locked {}
@@ -441,6 +582,7 @@ proc reroute_changed {work} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    separate_ties
 
     # Keep the clock nets' wires out of the routers' reach. The global router removes the wires
     # of every net that it routes again, and the detailed router rips up any wire that is not
@@ -453,8 +595,12 @@ proc reroute_changed {work} {
             lappend kept $net $wire
         }
     }
+    # Route a clock net that got a diode without its non-default rule, as the ECO rounds do. The
+    # incremental router can drop the rule of a tree net and then stop (GRT-0273, GRT-0183).
+    clock_rules off
     global_route -end_incremental -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
         -congestion_report_file $work/congestion.rpt
+    clock_rules on
     foreach {net wire} $kept {
         $wire attach $net
     }

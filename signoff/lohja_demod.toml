@@ -40,6 +40,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are replaced and stitched by the flow after synthesis"
 
+# Synthesis maps the reliability target's delay line (eight 8-bit entries) as a memory and
+# packs it into two 32-bit words, so its bits take the words' names in the netlist.
+[[retimed]]
+registers = ["u_equalizer.target"]
+reason = "synthesis recodes the eight-entry delay line of the reliability target as two packed words"
+
 # In shift every port is driven and strobed by the tester on test_clk. The specification gives no
 # budget there, so the tester's is used: a fifth of the 50 ns period each way.
 [[timing.port]]
