@@ -336,8 +336,8 @@ Placement runs in three steps, each from the database of the step before.
    buffer and ran for 16 to over 50 minutes, against one minute now.
 #. Detailed placement and mirroring. The legalizer crashes in its padding check on this netlist
    (signal 11 in ``checkPadding``), so ``conb_1`` is placed without the one site of padding that
-   keeps it from breaking npc.2 beside some cells. The DRC deck of the sign-off run is what
-   catches such a case.
+   keeps it from breaking npc.2 beside some cells. The closing stage moves each tie that such a
+   cell abuts (see below).
 
 The placer counts the keep-out's blockage against every fence region and then diverges (GPL-0302,
 GPL-0305). The global step therefore lifts the blockage while it places and puts it back unchanged.
@@ -497,7 +497,20 @@ drives the loads beyond that point with their diodes. Its input gets a diode, be
 wire of up to 1.5 mm. A driver below its largest size on a net without diodes is upsized instead,
 unless it is a register.
 
-The functional clock nets are left alone. The test clock's feeds to the small domains' clock
+A gate on a clock net gets diodes by the same rule, but never a buffer, which would add a level to
+one branch of the tree. One ``diode_2`` adds about 1 fF to a net that a ``clkinv_16`` drives. Such a
+net is routed again without its non-default rule in the global route, as in the ECO rounds,
+because the incremental router can drop a tree net's rule and then stop (GRT-0273, GRT-0183).
+
+A ``conb_1`` breaks npc.2 where one of five cells abuts it by one particular edge: the left edge of
+``o21ai_0``, ``and3_1``, ``a2111oi_0`` and ``a21boi_2`` in R0, and the right edge of ``a21boi_0``.
+``scripts/tie_neighbours.py`` finds them by a spacing check of the merged npc shapes of the tie
+beside every cell of the library, and writes the table in ``flow/close.tcl``. On run 33's final
+layout the table finds exactly one such pair, the one marker of that run's DRC. Each round counts
+these pairs, and after the edits are legalized every such tie moves to the nearest place in its own
+row or the two rows on either side with a free site on both sides.
+
+Other functional clock nets are left alone. The test clock's feeds to the small domains' clock
 muxes carry no clock in ``func``, so the earlier stages buffered them as data on placement
 estimates. Routed round the macros, the feed to the ring clock mux grew to 2,230 um between two
 ``buf_16`` (830 um apart) and reached 1.22 ns of slew at ss. Such a feed gets a ``buf_16`` repeater
@@ -506,7 +519,7 @@ tree.
 
 The changed cells are legalized with every other cell locked. Only the changed nets and the nets
 whose li1 or met1 wires cross a changed cell are routed again, and the antennas are checked and
-mended once more in the same session. Clock nets keep their wires: the global router removes the
+mended once more in the same session. Clock nets without a new diode keep their wires: the global router removes the
 wires of every net that it routes again and the detailed router rips up any wire that is not fixed,
 so each clock wire is detached during the global route and replaced by a copy that opens with a
 FIXED path during the detailed route. A round that finds nothing over a limit ends the stage, and

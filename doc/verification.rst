@@ -542,3 +542,18 @@ read (``rtl/equalizer_corrections.sv``), inverted. The noisy case caught it at w
 width 11, where the changed correction moves no soft value across a decoder decision. The equalizer
 unit test now compares the corrections bit by bit at ``WIDTH`` 11. An inverted read of bit 0 of pilot
 3 of lane 0 changes no soft value there, and fails 108 of its correction checks.
+
+Comparison of the netlist with the RTL
+--------------------------------------
+
+The sign-off command's ``rtl`` check proves every register's next state in the final netlist against
+the RTL. Synthesis maps the eight-entry delay line of the reliability target in the equalizer
+(``target``) as a memory and packs it into two 32-bit words, so its bits carry the words' names in the
+netlist. In run 33 the check paired most of them by itself, but not bit 6 of each entry, and it then
+found four registers fed by those bits (``reliability_12[6]`` and ``reliability_difference_10[6]`` to
+``[8]``) different from the RTL. ``signoff/lohja_demod.toml`` lists the delay line under
+``[[retimed]]``. On run 33's final netlist the check then proved 8,790 of the 8,798 registers, and the
+eight compare points fed by the delay line rest on 64 random runs of 20,000 cycles, with no difference.
+A packed array in the RTL, as used for the staging words and the FFT's flop delay lines, would keep the
+names. It was not made, because it changes the netlist after RTL freeze and every layout figure with
+it.
