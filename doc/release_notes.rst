@@ -1,10 +1,10 @@
-.. Written by scripts/release_notes.py from the release run of commit dac4ec0,
+.. Written by scripts/release_notes.py from the release run of commit bfe2083,
    from scripts/release_notes_template.rst.
 
-Lohja-DEMOD release 1.0
+Lohja-DEMOD release 1.1
 =======================
 
-Release 1.0 hands ``lohja_demod`` to chip integration: the routed block in sky130hd, its views for
+Release 1.1 hands ``lohja_demod`` to chip integration: the routed block in sky130hd, its views for
 the top and the reports that they were checked with. The integration notes (Lohja-DEMOD integration
 notes) tell you how to place, power, clock and constrain the block.
 
@@ -14,24 +14,24 @@ notes) tell you how to place, power, clock and constrain the block.
    * - item
      - value
    * - version
-     - 1.0
+     - 1.1
    * - commit
-     - ``dac4ec04f0beb0acf5e12907b892ae5a211404e4``
+     - ``bfe208318f4dd69fd48fb30c4ec20932a118936a``
    * - release run
      - ``make signoff`` and then ``make handoff`` in a clean checkout of that commit
    * - sign-off verdict
-     - FAIL
+     - PASS
 
 Verdict
 -------
 
 The whole sign-off run of the release ended with::
 
-    SIGNOFF FAIL lohja_demod (not signed off): 26 passed; failed: rtl, antenna, drc; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS lohja_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The project's own checks on the final layout ended with::
 
-    signoff: failed: sign-off
+    signoff: the command and every own check passed
 
 Pending items
 -------------
@@ -44,12 +44,6 @@ the figure of the run that set it and its cause.
 
    * - item
      - figure and cause
-   * - ``lohja_demod:antenna:nets``
-     - 1 net over the antenna ratio in runs, record 33: the clock input of the gate copy u_fft_gate/u_cell_c0706_1 (sdlclkp_4), 618 against 400 on met3, on a 224 um leaf net of the core clock's H-tree without a diode; the closing stage leaves functional clock nets alone, so the diode must come with the tree or with a reroute of that net
-   * - ``lohja_demod:drc:rule/npc.2``
-     - 1 npc.2 marker (n-implant spacing) at (940.57, 1306.44) in runs, record 33, where the o21ai_0 u_fft/g_pair[0].g_memory.u_first/u_butterfly/_0578_ abuts its conb_1 tie cell _0578__119; the pair abuts from the detailed placement on, which places tie cells without padding because the legalizer crashed in its padding check on this netlist; a scripted move of each tie cell off such a neighbour after legalization is the fix still to write
-   * - ``lohja_demod:rtl:registers``
-     - 4 of 8,798 registers' next states differ from the RTL in runs, record 33 (u_equalizer reliability_12[6] and reliability_difference_10[6] to [8]), while equivalence and the gate-level bench pass; the check lists them as unmatched, beside 25 RTL registers without a partner and equalizer registers found only in the netlist (target[1][6], [14], [22], [30]), which points to registers that synthesis merged or renamed, not yet shown; run 30 passed this check
    * - ``last_byte_cycles``
      - 2,339 core cycles from the last sample of a frame to its last byte, against two symbol periods (2,160), in bench run handoff (runs, record 33); the three FFT slots and the traceback of the last symbol set a floor of about 2,220 cycles (specification, Latency of the last byte)
 
@@ -89,8 +83,8 @@ Every check of the sign-off command ran. The table gives each check's outcome in
      - pass
      - 6 of 6
    * - ``rtl``
-     - fail
-     - 5 of 6
+     - pass
+     - 7 of 7
    * - ``structure``
      - pass
      - 6 of 6
@@ -113,8 +107,8 @@ Every check of the sign-off command ran. The table gives each check's outcome in
      - pass
      - 6 of 6
    * - ``antenna``
-     - fail
-     - 0 of 1
+     - pass
+     - 1 of 1
    * - ``power``
      - pass
      - 7 of 7
@@ -122,8 +116,8 @@ Every check of the sign-off command ran. The table gives each check's outcome in
      - pass
      - 2 of 2
    * - ``drc``
-     - fail
-     - 3 of 4
+     - pass
+     - 3 of 3
    * - ``lvs``
      - pass
      - 11 of 11
@@ -180,17 +174,17 @@ top receives.
      - bytes
      - SHA-256
    * - ``lohja_demod.gds``
-     - 185,142,744
-     - ``1d67cfceddce37afee3452b11dc6f6296b3b46dcdf49917a12e74b44d00fcccb``
+     - 185,138,398
+     - ``35fba6cc3a781b3778f76f6502da59195cf012d59c65ac917f68d129f970122c``
    * - ``lohja_demod.lef``
      - 59,223
      - ``bb8ca7288775d5495a3cc0e6cad44639b5df1902ffa391cff19524ba151bbd28``
    * - ``lohja_demod.v``
-     - 22,595,143
-     - ``d44f504f4427f6b43d761ff61ffafdbf94c35f3bd004c6b6010c473d7ba69142``
+     - 22,595,310
+     - ``289ed07830c3ec5148afc476423fdf777b43b332d153f6d8fbf5395c0716da37``
    * - ``lohja_demod.def``
-     - 167,890,241
-     - ``ce17ff1dc92e83360f856a362bae79b6958d89fe85a6dfdbbef419754f8dd61c``
+     - 167,886,970
+     - ``7cf310363052a88fa13b54748a395b4b60842fe7df7f196a58b9a104d8a6910e``
    * - ``lohja_demod_pins.txt``
      - 32,549
      - ``e9e2a544edab8f9aa6882d6f89bd256382909d8356ca0f29220845e0260b750c``
@@ -198,47 +192,47 @@ top receives.
      - 428,313
      - ``f095a678f26e5afdd113a18bb0b476e3f04e90d5f1b7daf85c9e3c416f74b57b``
    * - ``lohja_demod_ss_100C_1v60.spef``
-     - 125,376,602
-     - ``621f9166519acb58fbf0071322eef37c71b01a7b374b3177c7d7a48ea7a00e42``
+     - 125,368,327
+     - ``bd53ba1c76c83d27de6d19058f96eb1f592b281ee18466215320cd624e583458``
    * - ``lohja_demod_ss_100C_1v60.lib``
      - 94,852
-     - ``5f4997c1f1226bdf73742823ac2f6586d74dc5a0a4e740b14789a46996aac573``
+     - ``ff6437cab40c1ef7eec695193f1a24b6c7c2032caa9e54c54c773f907e9417ca``
    * - ``lohja_demod_tt_025C_1v80.spef``
-     - 123,748,526
-     - ``1c5fd0b06fb36c0d263862649b3bde67b99fc9c6d8b2cd4438eafd4833751f81``
+     - 123,740,143
+     - ``148e10d64173a7d0931a9efe081c67601c2508109e317a064f3f7c56b13ac4df``
    * - ``lohja_demod_tt_025C_1v80.lib``
      - 94,851
-     - ``f3ac6d55fc52b5424f4f570eaaeb2279585c8203d5814ef6cac9108eef92e403``
+     - ``5c5be2a6047cafeaf784a69438bd01d36494d4befe0978897f31c2a5ed621bca``
    * - ``lohja_demod_ff_n40C_1v95.spef``
-     - 122,231,573
-     - ``3b3f97a3e67d14b0d388741d151adf813b8c8fff91b158ebc0e1ff541ef894d8``
+     - 122,227,341
+     - ``e87c870cd6e118b2142f624b680d1214868836bb2b1281d694652f1076f817fe``
    * - ``lohja_demod_ff_n40C_1v95.lib``
      - 94,852
-     - ``fe39f97392b7ceacd3d9923dd9d9c4e21a8cc5b299b525035e8bf5196fe5e095``
+     - ``2ec1ac3f1dc6db1c5feeb9d9054f7deeae24a90abd7782b4e1321fe770e11641``
    * - ``lohja_demod_func.sdc``
      - 55,913
-     - ``286e269f784317d8a617ce1035a2050e73b1f7c2fbf1e34224f8ddc8403003ac``
+     - ``01f8b3b8a92dc681a06a4c12e39d2f053d9f9634bf9aad58b3f3acf9e7de39b2``
    * - ``lohja_demod_shift.sdc``
-     - 70,600
-     - ``d52f3bb1a5e61f2c2876e7881320116c8d87fee515fa29987df8dd43f844a69b``
+     - 70,872
+     - ``197437b330eed71ee439857d79165b6ffbf5b1ea9b299f2174c62adc0ff5f5b8``
    * - ``timing_func_ss_100C_1v60.rpt``
      - 89,735
-     - ``5b04eb23a20e566a392e5bd8bda56138df8fbc9b4dbde3239cad2b277be1a57d``
+     - ``197239743eac0816d1bc16e7305cbd6949d4a9e44434bfc697f9ff7715907d90``
    * - ``timing_func_ff_n40C_1v95.rpt``
      - 83,954
-     - ``054c2797153949dece5652d5a1c7966a603b208d705ff8cad19daa7197368e62``
+     - ``27ebacea6f1ce4f7756b9ce95a41ed8096cccb0b86f3a046b459961915d1e324``
    * - ``timing_shift_ss_100C_1v60.rpt``
      - 28,733
-     - ``95b43cb32bf5d78ff773c89281d6f70ae97c85ec79379498727677f844f844ac``
+     - ``1e04ea0735a925abb22349fb2544da5c61d3650f21a087f8ffbc4710fcfeb0de``
    * - ``timing_shift_ff_n40C_1v95.rpt``
      - 28,686
-     - ``f156dd4db17f4f3c0c16f27fe7a1a03bd4632844e5dfb00f111822d39b7d2115``
+     - ``6ce6cd4ba1620e8dbd979df896c2ec4ce580d968f2c8a11ba1c906b1220bd011``
    * - ``clock_report.txt``
      - 5,395
-     - ``43bc60414ca1b5818a0cda40986c38ea4b39ccc1c618e143af007b272a75356a``
+     - ``761b7687f6b67b382585c3e63a35b7ad70e70b9290b4a1825f68ca50d8cd89f7``
    * - ``gray_report.txt``
      - 9,127
-     - ``e04fb5942f5a223bf3a7dc8255d5b00f1b75419495dd61024986a8a0c02935b7``
+     - ``cf19e48df1f80546b2e8b14be99d947452c28d915d959ce891a0d6ccb9b4035d``
    * - ``ir_report.txt``
      - 3,138
      - ``f7f36d93dd9fd33165874fe1e790dacb475348c384deef147229a3e4bf5c912e``

@@ -265,3 +265,20 @@ measure are left empty.
      - 8 (first global route), 0 (after the repair)
      - 1 (``npc.2``); 0 router violations
      - 914,731 um2 cells, 50.04% of the core less the keep-out
+   * - 34, closing stage with the tie and clock-diode rules on run 33's ECO database, commit 97061e4
+     - sign-off: SIGNOFF FAIL, 26 passed; rtl, antenna and drc failed only on their stale pending
+       rows (no item under them); every own check passed
+     - func +0.083 ns (ss); shift +20.258 ns (ss)
+     - func 0 ns; shift 0 ns
+     - func +0.173 / +0.021 ns, shift +0.060 / +0.021 ns (ss / ff)
+     -
+     - 0; 0 router violations
+     - 914,761 um2 cells, 50.04% of the core less the keep-out
+   * - 35, release run of version 1.1, commit bfe2083
+     - sign-off: SIGNOFF PASS, 29 passed; every own check passed; ``core_clk`` 3.438 / 0.547 ns at ss
+     - func +0.083 ns (ss); shift +20.258 ns (ss)
+     - func 0 ns; shift 0 ns
+     - func +0.173 / +0.021 ns, shift +0.060 / +0.021 ns (ss / ff); shift removal +0.634 / +0.227 ns
+     - 8 (first global route, run 33), 0 (after the repair)
+     - 0; 0 router violations
+     - 914,761 um2 cells, 50.04% of the core less the keep-out

@@ -8,65 +8,62 @@ soft bits across the lanes and decodes them with a 64-state Viterbi decoder. Byt
 valid/ready link at the 75 MHz core clock. The block is one flat level, `lohja_demod`, in sky130hd
 with ten SRAM macros.
 
-![Routed layout, with the clock trunk and H-tree in red](runs/33_final.png)
+![Routed layout, with the clock trunk and H-tree in red](runs/35_final.png)
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is commit dac4ec0, built by run 33
-(`runs/33_release_run.rst`): `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of that commit,
-whose stages from synthesis to the clock tree were taken from run 32's clean build of commit 0a1cfc1
-because their inputs were the same (the stage stamps compare content, and a second clean build wrote
-those files byte for byte). `make handoff` then ran on the same build and wrote every view and
-report. The release notes are in `doc/release_notes.rst`, and `runs/signoff.csv` holds the run's
-figures. The commits after dac4ec0 change documents, records, the pending list and the release-notes
-generator only.
+The design is **signed off**. Release 1.1 is commit bfe2083, built by run 35
+(`runs/35_release_run.rst`), in which `make signoff SIGNOFF_FLAGS=--record` read
 
-`make signoff` runs the flow from the RTL to GDS with its own scripts (synthesis, scan, floorplan,
-power grid, placement, clock tree, routing, fill, two ECO rounds, the closing stage and the GDS), then
-the whole sign-off run and the project's own checks. In run 33 the sign-off command read
+    SIGNOFF PASS lohja_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-    SIGNOFF FAIL lohja_demod (not signed off): 26 passed; failed: rtl, antenna, drc; not applicable: frozen, rebuilt, levels, faults, record
+and the project's own checks `signoff: the command and every own check passed` (scan shift on all
+twelve chains, the clock report, the Gray pointer report, the floorplan check and the four-state
+simulation). `make handoff` then ran on the same build and wrote every view and report. The release
+notes are in `doc/release_notes.rst`, and `runs/signoff.csv` holds the run's figures. The commits
+after bfe2083 change documents, records and the run figures only.
 
-and the project's own checks `signoff: failed: sign-off`. The own checks all passed: scan shift on
-all twelve chains, the clock report, the Gray pointer report, the floorplan check and the four-state
-simulation. Setup, hold, recovery and removal are met in both modes at every corner, and slew,
-capacitance, IR drop, clocks, LVS, routing, the gate-level bench and equivalence pass. `core_clk`
-meets its insertion and skew limits. Open, each in `signoff/pending` with its cause:
+Run 35 was made in a clean checkout of bfe2083 whose build folder held the databases of the runs
+before it. Each stage compares the content of its inputs with its stamp and kept its database where
+they were unchanged: synthesis to the clock tree from run 32's clean build, the global route to the
+shift ECO round from run 33, and the closing stage to the GDS from run 34. Two clean builds wrote
+the stages up to the clock tree byte for byte (record 32), and second runs of the detailed route,
+fill, both ECO rounds and the closing stage from the same inputs wrote the same databases (records
+30 and 36). A second global route differs only in duplicate entries of five pin access lists, which
+the detailed route does not read (record 36). A whole build of bfe2083 from an empty build folder
+was not run.
 
-- one antenna net, on the clock input of a clock gate copy (618 against 400 on met3);
-- one DRC marker, `npc.2`, where a tie cell abuts an `o21ai_0` since the detailed placement;
-- four equalizer registers whose next state the `rtl` check finds different from the RTL, while
-  equivalence and the gate-level bench pass;
-- the last byte of a frame, 2,339 cycles against the plan's two symbol periods (2,160), above the
-  architecture's floor of about 2,220 cycles.
+One target of the plan, which the sign-off command does not judge, stays open in `signoff/pending`:
+the last byte of a frame leaves 2,339 cycles after the frame's last sample, against the plan's two
+symbol periods (2,160), above the architecture's floor of about 2,220 cycles.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, core cycles per decoded symbol, remote clock 150 ppm fast of `core_clk` | at most 1,080 | 1,079.55 | sign-off `bench`, run `workload` (record 33) |
-| 40-symbol hand-off run, skews up to 128 samples, remote 150 ppm fast | no bit error | 2,880 of 2,880 bytes, 0 bit errors | `make handoff`, `runs/33_handoff_run.txt` |
-| last byte after the last sample of a frame | 2,160 cycles | 2,339 cycles, open | sign-off `bench`, run `handoff` (record 33) |
-| mutants caught, all modules / control | 85% / 70% | 93% / 90% | sign-off `mutants` (record 33) |
-| line and branch coverage | 90% | 99.44% / 99.40% | sign-off `coverage` (record 33) |
-| gate-level bench, equivalence, LVS | pass | pass | sign-off `gatesim`, `equiv`, `lvs` (record 33) |
-| RTL comparison of every register's next state | pass | 4 of 8,798 registers differ, open | sign-off `rtl` (record 33) |
-| die area, fixed at RTL freeze | 6,951,000 um2 | 6,950,893 um2 | sign-off `goals` (record 33) |
-| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.01% / 50.04% | `scripts/check_floorplan.py` (record 33) |
-| setup WNS / TNS, `func`, ss | 0 ns | +0.083 / 0 ns | sign-off `slack` (record 33) |
-| hold WNS, `func`, ss / ff | 0 ns | +0.172 / +0.021 ns | sign-off `slack` (record 33) |
-| setup WNS / TNS, `shift`, ss | 0 ns | +20.258 / 0 ns | sign-off `slack` (record 33) |
-| hold / removal WNS, `shift`, ss | 0 ns | +0.060 / +0.634 ns | sign-off `slack` (record 33) |
-| hold / removal WNS, `shift`, ff | 0 ns | +0.021 / +0.227 ns | sign-off `slack` (record 33) |
-| `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 3.438 / 0.547 ns | `scripts/clock_report.py` (record 33) |
-| each `rx_clkN` insertion / skew at ss, routed | 3.0 / 0.5 ns | 1.937 / 0.036 ns | `scripts/clock_report.py` (record 33) |
-| Gray pointer buses at ss and ff, source to first synchronizer / spread | 6.0 / 1.0 ns | 2.564 / 0.420 ns | `scripts/gray_report.py` (record 33) |
-| static IR drop per rail, fed at the met5 strap ends | 3% | 0.535% | sign-off `ir` (record 33) |
-| power on the workload, tt |  | 191.8 mW | sign-off `power` (record 33) |
-| routing | clean | 0 router violations | sign-off `routing` (record 33) |
-| DRC | clean | 1 marker (`npc.2`), open | sign-off `drc` (record 33) |
-| global route after the routing stage's repair | no overflow | 0 | routing stage (record 33) |
-| antennas | clean | 1 net, open | sign-off `antenna` (record 33) |
-| slew and capacitance | clean | 0 pins | sign-off `electrical` (record 33) |
-| register clock-pin slew at tt | 150 ps | 121 ps | sign-off `clocks` (record 33) |
+| throughput, core cycles per decoded symbol, remote clock 150 ppm fast of `core_clk` | at most 1,080 | 1,079.55 | sign-off `bench`, run `workload` (record 35) |
+| 40-symbol hand-off run, skews up to 128 samples, remote 150 ppm fast | no bit error | 2,880 of 2,880 bytes, 0 bit errors | `make handoff`, `runs/35_handoff_run.txt` |
+| last byte after the last sample of a frame | 2,160 cycles | 2,339 cycles, open | sign-off `bench`, run `handoff` (record 35) |
+| mutants caught, all modules / control | 85% / 70% | 93% / 90% | sign-off `mutants` (record 35) |
+| line and branch coverage | 90% | 99.44% / 99.40% | sign-off `coverage` (record 35) |
+| gate-level bench, equivalence, LVS | pass | pass | sign-off `gatesim`, `equiv`, `lvs` (record 35) |
+| RTL comparison of every register's next state | pass | 8,790 of 8,798 proved; 8 fed by the retimed delay line equal in 64 random runs of 20,000 cycles | sign-off `rtl` (record 35) |
+| die area, fixed at RTL freeze | 6,951,000 um2 | 6,950,893 um2 | sign-off `goals` (record 35) |
+| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.01% / 50.04% | `scripts/check_floorplan.py` (record 35) |
+| setup WNS / TNS, `func`, ss | 0 ns | +0.083 / 0 ns | sign-off `slack` (record 35) |
+| hold WNS, `func`, ss / ff | 0 ns | +0.172 / +0.021 ns | sign-off `slack` (record 35) |
+| setup WNS / TNS, `shift`, ss | 0 ns | +20.258 / 0 ns | sign-off `slack` (record 35) |
+| hold / removal WNS, `shift`, ss | 0 ns | +0.060 / +0.634 ns | sign-off `slack` (record 35) |
+| hold / removal WNS, `shift`, ff | 0 ns | +0.021 / +0.227 ns | sign-off `slack` (record 35) |
+| `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 3.438 / 0.547 ns | `scripts/clock_report.py` (record 35) |
+| each `rx_clkN` insertion / skew at ss, routed | 3.0 / 0.5 ns | 1.937 / 0.036 ns | `scripts/clock_report.py` (record 35) |
+| Gray pointer buses at ss and ff, source to first synchronizer / spread | 6.0 / 1.0 ns | 2.564 / 0.420 ns | `scripts/gray_report.py` (record 35) |
+| static IR drop per rail, fed at the met5 strap ends | 3% | 0.535% | sign-off `ir` (record 35) |
+| power on the workload, tt |  | 191.8 mW | sign-off `power` (record 35) |
+| routing | clean | 0 router violations | sign-off `routing` (record 35) |
+| DRC | clean | 0 markers | sign-off `drc` (record 35) |
+| global route after the routing stage's repair | no overflow | 0 | routing stage (record 35) |
+| antennas | clean | 0 nets | sign-off `antenna` (record 35) |
+| slew and capacitance | clean | 0 pins | sign-off `electrical` (record 35) |
+| register clock-pin slew at tt | 150 ps | 121 ps | sign-off `clocks` (record 35) |
 
 Flat timing across a hierarchy does not apply, because `lohja_demod` is one flat level without
 partitions.
@@ -112,5 +109,5 @@ Every result is rebuilt from the committed files into `build/`.
 - `doc/verification.rst`, `doc/model.rst`: the testbench and the reference model
 - `doc/physical.rst`, `doc/clocking.rst`: the flow, floorplan, grid, constraints, clock tree, scan and hand-off
 - `doc/integration.rst`: integration notes for the chip top
-- `doc/release_notes.rst`: the release notes of release 1.0, written from run 33 by `scripts/release_notes.py`
+- `doc/release_notes.rst`: the release notes of release 1.1, written from run 35 by `scripts/release_notes.py`
 - `runs/`: the runs table and the records of the runs that decided something
