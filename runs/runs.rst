@@ -282,3 +282,13 @@ measure are left empty.
      - 8 (first global route, run 33), 0 (after the repair)
      - 0; 0 router violations
      - 914,761 um2 cells, 50.04% of the core less the keep-out
+   * - 36, second runs of the global route, detailed route, shift ECO round and closing stage
+     - each from the main run's input database: detailed route, shift ECO round and closing stage
+       identical byte for byte; the global route differs only in five pin access lists, which the
+       detailed route does not carry into its database
+     -
+     -
+     -
+     -
+     -
+     -
