@@ -25,9 +25,13 @@ their times are longer than a run alone.
    * - ``close``
      - run 33's ``eco.odb``, against run 34's ``closed.odb``, commit bfe2083
      - 30 minutes; identical, byte for byte
+   * - ``final``, ``gds``
+     - the second run's own ``closed.odb``, against run 35's files
+     - 4 minutes; ``final.odb``, ``final.def`` and ``final.v`` identical, and ``final.gds`` the same
+       but for the dates in its 501 library and structure headers
 
-Together with records 30 and 32 every stage from synthesis to the closing stage has now been run
-twice from the same inputs. Each wrote the same database but the global route.
+Together with records 30 and 32 every stage from synthesis to the GDS has now been run twice from
+the same inputs. Each wrote the same database but the global route.
 
 The global route's difference
 -----------------------------
@@ -50,4 +54,4 @@ difference does not reach any later stage. It was not traced into the router's c
 Not checked
 -----------
 
-The final database, GDS and hand-off stages were not repeated in this session.
+The hand-off was not repeated in this session.
