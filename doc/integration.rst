@@ -412,9 +412,11 @@ therefore rest on it and are estimates:
 Sign-off status
 ---------------
 
-The block is signed off. In run 35, the release run, the sign-off command read SIGNOFF PASS with
-29 checks passed, and the project's own checks passed: scan shift, the clock report, the Gray pointer
-report, the floorplan check and the four-state simulation. One target of the specification that
+In run 35, the release run, the sign-off command read SIGNOFF PASS with 29 checks passed, and the
+project's own checks passed: scan shift, the clock report, the Gray pointer report, the floorplan
+check and the four-state simulation. The run kept the databases of earlier runs where a stage's
+inputs were unchanged, and a ``make signoff`` from an empty build folder has not yet been run on
+the release commit (runs, records 36 and 37, show that such a build writes the same databases). One target of the specification that
 the command does not judge stays open on the project's pending list.
 
 .. list-table::

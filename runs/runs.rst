@@ -292,3 +292,12 @@ measure are left empty.
      -
      -
      -
+   * - 37, build of 19377a4 from an empty build folder up to the shift ECO round
+     - every database byte for byte equal to run 35's, but the global route (five duplicate pin
+       access entries, the same detailed route)
+     -
+     -
+     -
+     -
+     -
+     -

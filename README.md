@@ -12,7 +12,7 @@ with ten SRAM macros.
 
 ## Status
 
-The design is **signed off**. Release 1.1 is commit bfe2083, built by run 35
+The sign-off command reads **SIGNOFF PASS** on release 1.1, commit bfe2083, built by run 35
 (`runs/35_release_run.rst`), in which `make signoff SIGNOFF_FLAGS=--record` read
 
     SIGNOFF PASS lohja_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -24,14 +24,15 @@ notes are in `doc/release_notes.rst`, and `runs/signoff.csv` holds the run's fig
 after bfe2083 change documents, records and the run figures only.
 
 Run 35 was made in a clean checkout of bfe2083 whose build folder held the databases of the runs
-before it. Each stage compares the content of its inputs with its stamp and kept its database where
-they were unchanged: synthesis to the clock tree from run 32's clean build, the global route to the
-shift ECO round from run 33, and the closing stage to the GDS from run 34. Two clean builds wrote
-the stages up to the clock tree byte for byte (record 32), and second runs of the detailed route,
-fill, both ECO rounds and the closing stage from the same inputs wrote the same databases (records
-30 and 36). A second global route differs only in duplicate entries of five pin access lists, which
-the detailed route does not read (record 36). A whole build of bfe2083 from an empty build folder
-was not run.
+before it, not in an empty one. Each stage compares the content of its inputs with its stamp and
+kept its database where they were unchanged: synthesis to the clock tree from run 32's clean build,
+the global route to the shift ECO round from run 33, and the closing stage to the GDS from run 34.
+A `make signoff` from an empty build folder, which the sign-off of record needs, has not yet been
+run on this commit. What stands for it: a build from an empty folder at the same flow inputs wrote
+every database up to the shift ECO round byte for byte equal to run 35's, but the global route, whose
+database differs only in five duplicate pin access entries and leads to the same detailed route
+(record 37); and second runs of the closing stage, the final database and the GDS from run 35's
+inputs wrote the same files, the GDS but for its header dates (record 36).
 
 One target of the plan, which the sign-off command does not judge, stays open in `signoff/pending`:
 the last byte of a frame leaves 2,339 cycles after the frame's last sample, against the plan's two
