@@ -172,6 +172,15 @@ free the survivor stores. The plan's target of two symbol periods (2,160 cycles)
 reach of this architecture, and it stays open with this figure. The bound of 2,500 cycles leaves 23
 cycles for the remote's offset and for the elastic buffers' phase.
 
+The pace comes from the survivor stores, which hold 256 steps in the two 256x32 macros and are read
+once a cycle. Two changes were estimated from the table above and not built. Reading the stores on
+the write port as well, while the add-compare-select waits, would trace two blocks at once and give
+about 2,230 cycles. A traceback depth of 32 with blocks of 112 steps fills the same 256 steps and
+would give about 2,260 cycles, at a depth under the usual five constraint lengths. Both together
+would give about 2,190. Only stores that hold the last symbol's 576 steps beside the unreleased ones
+would let the decoder take one step a cycle to the end, for about 2,020 cycles, and the memory plan
+fixes their size.
+
 The frame ends at the cause. Every lane reports when it has passed the end of a symbol without the
 next marker, and the deskew reports the stream idle once all three have, the pairing window has
 closed and no group waits. The deskew keeps each lane's report until the next group forms, and the
