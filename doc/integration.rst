@@ -8,8 +8,10 @@ power, clock, reset and constrain the block in the chip top. The function of the
 the interface document (Lohja-DEMOD interface, section Ports), and the block's limits in the
 specification (Lohja-DEMOD specification).
 
-Unless a figure names another run, it comes from run 35 of the run records, the release run of
-version 1.1 (runs, record 35), and from the hand-off files that ``make handoff`` wrote from it.
+Unless a figure names another run, it comes from run 38 of the run records, the release run of
+version 1.1 from an empty build folder (runs, record 38), and from the hand-off files that ``make
+handoff`` wrote from it. Run 38 wrote every database of run 35, the first release run of 1.1, byte
+for byte, so figures that name run 35 hold for both.
 
 Hand-off files
 --------------
@@ -412,18 +414,17 @@ therefore rest on it and are estimates:
 Sign-off status
 ---------------
 
-In run 35, the release run, the sign-off command read SIGNOFF PASS with 29 checks passed, and the
-project's own checks passed: scan shift, the clock report, the Gray pointer report, the floorplan
-check and the four-state simulation. The run kept the databases of earlier runs where a stage's
-inputs were unchanged, and a ``make signoff`` from an empty build folder has not yet been run on
-the release commit (runs, records 36 and 37, show that such a build writes the same databases). One target of the specification that
-the command does not judge stays open on the project's pending list.
+In run 38, the release run, ``make signoff`` from an empty build folder rebuilt every stage, the
+sign-off command read SIGNOFF PASS with 29 checks passed, and the project's own checks passed: scan
+shift, the clock report, the Gray pointer report, the floorplan check and the four-state simulation.
+One target of the specification that the command does not judge stays open on the project's pending
+list.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure, run 35
+     - figure, run 38
      - limit
    * - last byte of a frame after its last sample
      - 2,339 core cycles

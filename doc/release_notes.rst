@@ -1,4 +1,4 @@
-.. Written by scripts/release_notes.py from the release run of commit bfe2083,
+.. Written by scripts/release_notes.py from the release run of commit 4622856,
    from scripts/release_notes_template.rst.
 
 Lohja-DEMOD release 1.1
@@ -16,7 +16,7 @@ notes) tell you how to place, power, clock and constrain the block.
    * - version
      - 1.1
    * - commit
-     - ``bfe208318f4dd69fd48fb30c4ec20932a118936a``
+     - ``4622856c9e880f7b9925b90ce3020aebbb160aa6``
    * - release run
      - ``make signoff`` and then ``make handoff`` in a clean checkout of that commit
    * - sign-off verdict
@@ -175,7 +175,7 @@ top receives.
      - SHA-256
    * - ``lohja_demod.gds``
      - 185,138,398
-     - ``35fba6cc3a781b3778f76f6502da59195cf012d59c65ac917f68d129f970122c``
+     - ``3f5911c1584af496962ea2aed6e6195ec014864aaeadd6bac5ca6f7fe8657501``
    * - ``lohja_demod.lef``
      - 59,223
      - ``bb8ca7288775d5495a3cc0e6cad44639b5df1902ffa391cff19524ba151bbd28``
@@ -192,20 +192,20 @@ top receives.
      - 428,313
      - ``f095a678f26e5afdd113a18bb0b476e3f04e90d5f1b7daf85c9e3c416f74b57b``
    * - ``lohja_demod_ss_100C_1v60.spef``
-     - 125,368,327
-     - ``bd53ba1c76c83d27de6d19058f96eb1f592b281ee18466215320cd624e583458``
+     - 125,368,325
+     - ``27b8fcf781d09bc5ea6b8d7956677185ba2485f88f95383fbab20dc4b2e284a3``
    * - ``lohja_demod_ss_100C_1v60.lib``
      - 94,852
      - ``ff6437cab40c1ef7eec695193f1a24b6c7c2032caa9e54c54c773f907e9417ca``
    * - ``lohja_demod_tt_025C_1v80.spef``
-     - 123,740,143
-     - ``148e10d64173a7d0931a9efe081c67601c2508109e317a064f3f7c56b13ac4df``
+     - 123,740,141
+     - ``4b494328cdde6388c94bb29ca5feb3a5afb00c7292910625a18bdd7b7ea08984``
    * - ``lohja_demod_tt_025C_1v80.lib``
      - 94,851
      - ``5c5be2a6047cafeaf784a69438bd01d36494d4befe0978897f31c2a5ed621bca``
    * - ``lohja_demod_ff_n40C_1v95.spef``
-     - 122,227,341
-     - ``e87c870cd6e118b2142f624b680d1214868836bb2b1281d694652f1076f817fe``
+     - 122,227,339
+     - ``1b572de312e8af5b22d43788704568141286ed1f3d8c6c99e943d2e3d8dd1e92``
    * - ``lohja_demod_ff_n40C_1v95.lib``
      - 94,852
      - ``2ec1ac3f1dc6db1c5feeb9d9054f7deeae24a90abd7782b4e1321fe770e11641``

@@ -301,3 +301,12 @@ measure are left empty.
      -
      -
      -
+   * - 38, ``make signoff`` of commit 4622856 (release 1.1) from an empty build folder
+     - sign-off: SIGNOFF PASS, 29 passed; every own check passed; every database equal to run 35's
+       but the global route (swapped indices, the same detailed route)
+     - func +0.083 ns (ss); shift +20.258 ns (ss)
+     - func 0 ns; shift 0 ns
+     - func +0.173 / +0.021 ns, shift +0.060 / +0.021 ns (ss / ff); shift removal +0.634 / +0.227 ns
+     - 8 (first global route), 0 (after the repair)
+     - 0; 0 router violations
+     - 914,761 um2 cells, 50.04% of the core less the keep-out

@@ -12,27 +12,21 @@ with ten SRAM macros.
 
 ## Status
 
-The sign-off command reads **SIGNOFF PASS** on release 1.1, commit bfe2083, built by run 35
-(`runs/35_release_run.rst`), in which `make signoff SIGNOFF_FLAGS=--record` read
+The sign-off command reads **SIGNOFF PASS** on a build from an empty folder. `make signoff
+SIGNOFF_FLAGS=--record`, in a clean checkout of commit 4622856 with an empty build folder, rebuilt
+every stage to GDS and read (run 38, `runs/38_release_from_empty.rst`)
 
     SIGNOFF PASS lohja_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 and the project's own checks `signoff: the command and every own check passed` (scan shift on all
 twelve chains, the clock report, the Gray pointer report, the floorplan check and the four-state
-simulation). `make handoff` then ran on the same build and wrote every view and report. The release
-notes are in `doc/release_notes.rst`, and `runs/signoff.csv` holds the run's figures. The commits
-after bfe2083 change documents, records and the run figures only.
+simulation). `make handoff` then ran on the same build and wrote every view and report. The commits
+after 4622856 change documents and records only.
 
-Run 35 was made in a clean checkout of bfe2083 whose build folder held the databases of the runs
-before it, not in an empty one. Each stage compares the content of its inputs with its stamp and
-kept its database where they were unchanged: synthesis to the clock tree from run 32's clean build,
-the global route to the shift ECO round from run 33, and the closing stage to the GDS from run 34.
-A `make signoff` from an empty build folder, which the sign-off of record needs, has not yet been
-run on this commit. What stands for it: a build from an empty folder at the same flow inputs wrote
-every database up to the shift ECO round byte for byte equal to run 35's, but the global route, whose
-database differs only in five duplicate pin access entries and leads to the same detailed route
-(record 37); and second runs of the closing stage, the final database and the GDS from run 35's
-inputs wrote the same files, the GDS but for its header dates (record 36).
+Commit 4622856 has the flow inputs of release 1.1 (commit bfe2083, run 35), and run 38 wrote every
+database that run 35 read byte for byte, the GDS but for its header dates, so the figures below are
+those of both runs. The release notes are in `doc/release_notes.rst`, and `runs/signoff.csv` holds
+the run's figures.
 
 One target of the plan, which the sign-off command does not judge, stays open in `signoff/pending`:
 the last byte of a frame leaves 2,339 cycles after the frame's last sample, against the plan's two
@@ -40,31 +34,31 @@ symbol periods (2,160), above the architecture's floor of about 2,220 cycles.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, core cycles per decoded symbol, remote clock 150 ppm fast of `core_clk` | at most 1,080 | 1,079.55 | sign-off `bench`, run `workload` (record 35) |
-| 40-symbol hand-off run, skews up to 128 samples, remote 150 ppm fast | no bit error | 2,880 of 2,880 bytes, 0 bit errors | `make handoff`, `runs/35_handoff_run.txt` |
-| last byte after the last sample of a frame | 2,160 cycles | 2,339 cycles, open | sign-off `bench`, run `handoff` (record 35) |
-| mutants caught, all modules / control | 85% / 70% | 93% / 90% | sign-off `mutants` (record 35) |
-| line and branch coverage | 90% | 99.44% / 99.40% | sign-off `coverage` (record 35) |
-| gate-level bench, equivalence, LVS | pass | pass | sign-off `gatesim`, `equiv`, `lvs` (record 35) |
-| RTL comparison of every register's next state | pass | 8,790 of 8,798 proved; 8 fed by the retimed delay line equal in 64 random runs of 20,000 cycles | sign-off `rtl` (record 35) |
-| die area, fixed at RTL freeze | 6,951,000 um2 | 6,950,893 um2 | sign-off `goals` (record 35) |
-| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.01% / 50.04% | `scripts/check_floorplan.py` (record 35) |
-| setup WNS / TNS, `func`, ss | 0 ns | +0.083 / 0 ns | sign-off `slack` (record 35) |
-| hold WNS, `func`, ss / ff | 0 ns | +0.172 / +0.021 ns | sign-off `slack` (record 35) |
-| setup WNS / TNS, `shift`, ss | 0 ns | +20.258 / 0 ns | sign-off `slack` (record 35) |
-| hold / removal WNS, `shift`, ss | 0 ns | +0.060 / +0.634 ns | sign-off `slack` (record 35) |
-| hold / removal WNS, `shift`, ff | 0 ns | +0.021 / +0.227 ns | sign-off `slack` (record 35) |
-| `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 3.438 / 0.547 ns | `scripts/clock_report.py` (record 35) |
-| each `rx_clkN` insertion / skew at ss, routed | 3.0 / 0.5 ns | 1.937 / 0.036 ns | `scripts/clock_report.py` (record 35) |
-| Gray pointer buses at ss and ff, source to first synchronizer / spread | 6.0 / 1.0 ns | 2.564 / 0.420 ns | `scripts/gray_report.py` (record 35) |
-| static IR drop per rail, fed at the met5 strap ends | 3% | 0.535% | sign-off `ir` (record 35) |
-| power on the workload, tt |  | 191.8 mW | sign-off `power` (record 35) |
-| routing | clean | 0 router violations | sign-off `routing` (record 35) |
-| DRC | clean | 0 markers | sign-off `drc` (record 35) |
-| global route after the routing stage's repair | no overflow | 0 | routing stage (record 35) |
-| antennas | clean | 0 nets | sign-off `antenna` (record 35) |
-| slew and capacitance | clean | 0 pins | sign-off `electrical` (record 35) |
-| register clock-pin slew at tt | 150 ps | 121 ps | sign-off `clocks` (record 35) |
+| throughput, core cycles per decoded symbol, remote clock 150 ppm fast of `core_clk` | at most 1,080 | 1,079.55 | sign-off `bench`, run `workload` (record 38) |
+| 40-symbol hand-off run, skews up to 128 samples, remote 150 ppm fast | no bit error | 2,880 of 2,880 bytes, 0 bit errors | `make handoff`, `runs/35_handoff_run.txt`, the same in run 38 |
+| last byte after the last sample of a frame | 2,160 cycles | 2,339 cycles, open | sign-off `bench`, run `handoff` (record 38) |
+| mutants caught, all modules / control | 85% / 70% | 93% / 90% | sign-off `mutants` (record 38) |
+| line and branch coverage | 90% | 99.44% / 99.40% | sign-off `coverage` (record 38) |
+| gate-level bench, equivalence, LVS | pass | pass | sign-off `gatesim`, `equiv`, `lvs` (record 38) |
+| RTL comparison of every register's next state | pass | 8,790 of 8,798 proved; 8 fed by the retimed delay line equal in 64 random runs of 20,000 cycles | sign-off `rtl` (record 38) |
+| die area, fixed at RTL freeze | 6,951,000 um2 | 6,950,893 um2 | sign-off `goals` (record 38) |
+| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.01% / 50.04% | `scripts/check_floorplan.py` (record 38) |
+| setup WNS / TNS, `func`, ss | 0 ns | +0.083 / 0 ns | sign-off `slack` (record 38) |
+| hold WNS, `func`, ss / ff | 0 ns | +0.172 / +0.021 ns | sign-off `slack` (record 38) |
+| setup WNS / TNS, `shift`, ss | 0 ns | +20.258 / 0 ns | sign-off `slack` (record 38) |
+| hold / removal WNS, `shift`, ss | 0 ns | +0.060 / +0.634 ns | sign-off `slack` (record 38) |
+| hold / removal WNS, `shift`, ff | 0 ns | +0.021 / +0.227 ns | sign-off `slack` (record 38) |
+| `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 3.438 / 0.547 ns | `scripts/clock_report.py` (record 38) |
+| each `rx_clkN` insertion / skew at ss, routed | 3.0 / 0.5 ns | 1.937 / 0.036 ns | `scripts/clock_report.py` (record 38) |
+| Gray pointer buses at ss and ff, source to first synchronizer / spread | 6.0 / 1.0 ns | 2.564 / 0.420 ns | `scripts/gray_report.py` (record 38) |
+| static IR drop per rail, fed at the met5 strap ends | 3% | 0.535% | sign-off `ir` (record 38) |
+| power on the workload, tt |  | 191.8 mW | sign-off `power` (record 38) |
+| routing | clean | 0 router violations | sign-off `routing` (record 38) |
+| DRC | clean | 0 markers | sign-off `drc` (record 38) |
+| global route after the routing stage's repair | no overflow | 0 | routing stage (record 38) |
+| antennas | clean | 0 nets | sign-off `antenna` (record 38) |
+| slew and capacitance | clean | 0 pins | sign-off `electrical` (record 38) |
+| register clock-pin slew at tt | 150 ps | 121 ps | sign-off `clocks` (record 38) |
 
 Flat timing across a hierarchy does not apply, because `lohja_demod` is one flat level without
 partitions.
@@ -110,5 +104,5 @@ Every result is rebuilt from the committed files into `build/`.
 - `doc/verification.rst`, `doc/model.rst`: the testbench and the reference model
 - `doc/physical.rst`, `doc/clocking.rst`: the flow, floorplan, grid, constraints, clock tree, scan and hand-off
 - `doc/integration.rst`: integration notes for the chip top
-- `doc/release_notes.rst`: the release notes of release 1.1, written from run 35 by `scripts/release_notes.py`
+- `doc/release_notes.rst`: the release notes of release 1.1, written from run 38 by `scripts/release_notes.py`
 - `runs/`: the runs table and the records of the runs that decided something
