@@ -93,7 +93,7 @@ First pass
        record 25. A copy of every gate at each cluster of sinks under a four-level inverter H-tree
        (record 27) reads 3.518 and 0.525 ns routed in record 30, and 3.438 and 0.547 ns in the
        release run of version 1.0 (record 33), where both limits are met with 62 ps of insertion to
-       spare, the same in the release run of version 1.1 (record 35)
+       spare, the same in the release runs of version 1.1 (records 35 and 38)
    * - 8
      - Port 1's address pins sit on the right side and partly on the bottom, and the 512x32's clock on
        the left. With R0 only, the upper macro of a stack faced its read data away from its logic. No
@@ -249,7 +249,7 @@ Third pass
      - None in the structure yet: the routed figure decides, and a miss stays pending with the segment
        that limits it.
      - clock report on the routed layout: 3.518 ns at ss in record 30, and 3.438 ns in the release runs
-       (runs, records 33 and 35), met with a margin of 62 ps that lies in the H-tree's first two levels
+       (runs, records 33, 35 and 38), met with a margin of 62 ps that lies in the H-tree's first two levels
    * - 22
      - Launch and capture flops under gate copies in different quarters of the H-tree share only the
        mux and trunk (1.2 of 3.7 ns). An equalizer path launched 0.33 ns after its capture had +0.18 ns

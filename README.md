@@ -21,11 +21,11 @@ every stage to GDS and read (run 38, `runs/38_release_from_empty.rst`)
 and the project's own checks `signoff: the command and every own check passed` (scan shift on all
 twelve chains, the clock report, the Gray pointer report, the floorplan check and the four-state
 simulation). `make handoff` then ran on the same build and wrote every view and report. The commits
-after 4622856 change documents and records only.
+after 4622856 change documents, records and the list of files that git ignores, which no stage reads.
 
 Commit 4622856 has the flow inputs of release 1.1 (commit bfe2083, run 35), and run 38 wrote every
-database that run 35 read byte for byte, the GDS but for its header dates, so the figures below are
-those of both runs. The release notes are in `doc/release_notes.rst`, and `runs/signoff.csv` holds
+database of run 35 byte for byte, but the global route's, whose swapped indices lead to the same
+detailed route, and the GDS's header dates. The figures below are therefore those of both runs. The release notes are in `doc/release_notes.rst`, and `runs/signoff.csv` holds
 the run's figures.
 
 One target of the plan, which the sign-off command does not judge, stays open in `signoff/pending`:
