@@ -362,3 +362,30 @@ scan-shift: cts
 
 clock-report: cts
 	python3 scripts/clock_report.py --db $(FLOW)/cts.odb --work $(FLOW)/reports/clock
+
+# Release 1.2: the clearing snapshot, a functional ECO on release 1.1's final database. rtl/, tb/
+# and the released stages stay as they are, and the patches in eco/ are applied to a copy.
+ECO1 := build/eco1
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_RTL = $(addprefix $(ECO1)/,$(RTL_FILES))
+ECO1_CONFIG := signoff/lohja_demod_eco1.toml
+ECO1_ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=$(THREADS) \
+    WORK_HOME=$(ECO1)/orfs RTL_FILES="$(ECO1_RTL)"
+
+.PHONY: eco1-copy eco1-synth eco1-bench eco1-early eco1 eco1-final eco1-gds eco1-signoff
+
+eco1-copy:
+	@rm -rf $(ECO1)/rtl $(ECO1)/tb; mkdir -p $(ECO1); cp -r rtl tb $(ECO1)/
+	@for patch in $(ECO1_PATCHES); do \
+	    echo "eco1: applying $$patch"; \
+	    patch -p1 --quiet --no-backup-if-mismatch -d $(ECO1) < $$patch || exit 1; \
+	done
+
+# the patched copy, synthesized with release 1.1's settings
+eco1-synth: eco1-copy synth
+	@$(STAGE) eco1_synth --output $(ECO1)/synth.v \
+	    --inputs $(ECO1_RTL) flow/synth_report.tcl $(VIEWS) \
+	    --settings $(SYNTH_SETTINGS) -- \
+	    sh -c '$(ECO1_ORFS) clean_synth synth && \
+	           cp $(ECO1)/orfs/results/sky130hd/lohja_demod/base/1_2_yosys.v $(ECO1)/synth.v && \
+	           env NETLIST=$(ECO1)/synth.v $(OPENROAD) flow/synth_report.tcl'

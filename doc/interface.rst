@@ -3,7 +3,9 @@ Lohja-DEMOD interface
 
 This document gives everything that can be seen at the ports of ``lohja_demod``: the pins, their timing,
 the byte link, the register ring and its registers, and the outcome wherever two requests can meet on
-one register or resource. The signal that the lanes carry is given in the specification (Lohja-DEMOD
+one register or resource. It covers release 1.1 and release 1.2. Release 1.2 adds the clearing snapshot
+(``SNAPSHOT_CLEAR``, see Clearing snapshot) and a new ``ID``, and is otherwise the same at every port
+and register. The signal that the lanes carry is given in the specification (Lohja-DEMOD
 specification, section Signal format).
 
 Ports
@@ -270,7 +272,14 @@ through a commit. Status registers are read from a snapshot bank that the core f
      - ``SNAPSHOT``
      - write, read
      - 0
-     - a write of any value requests a snapshot; read: bit 0 snapshot in progress
+     - a write of any value requests a snapshot; read: bit 0 snapshot in progress, and in release 1.2
+       bit 1 the clear flag of the snapshot in progress or of the last one
+   * - 0x0A
+     - ``SNAPSHOT_CLEAR``
+     - write, read
+     - 0
+     - release 1.2 only: a write of any value requests a clearing snapshot; read as ``SNAPSHOT``.
+       In release 1.1 this address reads 0 and ignores writes
    * - 0x10
      - ``STATUS``
      - read
@@ -314,11 +323,59 @@ through a commit. Status registers are read from a snapshot bank that the core f
    * - 0x1F
      - ``ID``
      - read
-     - 0x4C4A0001
+     - 0x4C4A0001 (release 1.1), 0x4C4A0002 (release 1.2)
      - block identifier
 
-Counters are 16 bits wide, saturate at 0xFFFF, and are cleared by ``core_rst_n`` only. A read of any
+Counters are 16 bits wide and saturate at 0xFFFF. In release 1.1 they are cleared by ``core_rst_n``
+only. In release 1.2 a clearing snapshot also restarts them, see Clearing snapshot. A read of any
 other address returns 0, and a write to it, or to a read-only register, is ignored.
+
+Clearing snapshot
+~~~~~~~~~~~~~~~~~
+
+In release 1.2 a write of any value to ``SNAPSHOT_CLEAR`` requests a snapshot that also restarts the
+thirteen counters, so that software can read the counts of one reporting interval without a reset. A
+write to ``SNAPSHOT`` is a plain snapshot, exactly as in release 1.1, and never clears a counter,
+whatever value is written.
+
+The node keeps a clear flag beside the snapshot request. A write to either address while no snapshot
+is in progress raises the request and sets the flag, to 1 for ``SNAPSHOT_CLEAR`` and to 0 for
+``SNAPSHOT``. The flag then holds until the next such write, and ``ring_rst_n`` clears it. Both
+addresses read bit 0 as the snapshot in progress and bit 1 as the flag, so a read after a completed
+clearing snapshot returns 0x00000002, and one after a plain snapshot returns 0.
+
+The core takes the bank in one ``core_clk`` cycle, as in release 1.1. On a clearing snapshot each
+counter restarts in that same cycle from that cycle's event: it holds 1 afterwards if its event counts
+in the take cycle, and 0 otherwise. An event of the take cycle is therefore counted once, in the next
+interval, and never lost. The counts that successive clearing snapshots return add up to the number of
+events since the first of them, as long as no counter reaches 0xFFFF within an interval. A counter at
+0xFFFF restarts like any other, and its bank value reads 0xFFFF. A plain snapshot after a clearing one
+takes the counts since the clearing snapshot and leaves them running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - a write to ``SNAPSHOT`` or ``SNAPSHOT_CLEAR`` while a snapshot is in progress
+     - ignored: neither the request nor its clear flag changes, and the snapshot in progress completes
+       as it was requested
+   * - an event in the take cycle of a clearing snapshot
+     - not in the bank; the counter holds 1 afterwards
+   * - ``ring_rst_n`` before a clearing snapshot's request reaches the core
+     - the request and the flag drop, nothing is taken and no counter is cleared
+   * - ``ring_rst_n`` while a clearing snapshot is in progress
+     - the core takes the bank and clears either on the flag as it stood when the synchronized request
+       rose, or not at all if the request dropped first; in either case every counter gets the same
+       decision, and the take is in one cycle. After the reset the flag reads 0
+   * - ``ring_rst_n`` in the first ``ring_clk`` cycle after a write to ``SNAPSHOT_CLEAR``
+     - as the row above; the node's registers are cleared, and a read after the reset returns 0 at both
+       addresses
+   * - ``core_rst_n`` before, during or just after a clearing snapshot
+     - the counters, the bank and the core's copy of the flag are cleared; if the node still holds the
+       request when core ready rises, the core completes it with the flag that the node holds, so the
+       counters restart once more from 0
+
 
 Status reads
 ~~~~~~~~~~~~

@@ -429,6 +429,9 @@ Clock-domain crossings
    * - snapshot bank, ``core_clk`` to ``ring_clk``
      - held data, read after the synchronized acknowledge
      - 13.333 ns
+   * - snapshot clear flag, ``ring_clk`` to ``core_clk`` (release 1.2)
+     - held data, loaded while the synchronized snapshot request is low
+     - 13.333 ns
 
 Resets
 ------

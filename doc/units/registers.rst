@@ -128,6 +128,53 @@ while a snapshot is in progress, and otherwise the bank, with ``STATUS`` bit 0 s
 synchronized core ready. The counters and the bank are cleared by ``core_rst_n``. A snapshot that a
 core reset interrupts is completed after the reset, with the cleared counters, so the bank holds zeros.
 
+Clearing snapshot
+^^^^^^^^^^^^^^^^^
+
+Release 1.2 adds the clearing snapshot of the interface document (Lohja-DEMOD interface, section
+Clearing snapshot). It was made as a functional ECO on release 1.1's layout, so it changes the two
+modules as little as it can, and the snapshot handshake and its timing are those of release 1.1.
+
+The node decodes ``SNAPSHOT_CLEAR`` (0x0A) beside ``SNAPSHOT`` (0x09). A write to either raises
+``snapshot_request`` as before, and a write while no snapshot is in progress also loads
+``snapshot_clear``, a ``ring_clk`` register that is 1 for 0x0A and 0 for 0x09. The flag is written at
+the same edge as the request and holds until the next request, so it is stable from before the
+synchronized request rises until after the synchronized acknowledge has fallen. Both addresses read
+``{30'd0, snapshot_clear, snapshot_busy}``, and ``ID`` reads 0x4C4A0002.
+
+In the core, ``clear_held`` follows ``snapshot_clear`` while the synchronized request is low and holds
+from the edge at which it rises. That edge is the last load. The bank is taken, and the counters
+cleared, at the next edge, in the cycle in which the synchronized request is high and the acknowledge
+still low, exactly where release 1.1 takes the bank. The flag thus reached the core at least one core
+period before the last load, under the crossings' 13.333 ns bound, and the register has a whole period
+to settle before the counters use it. A ring reset that drops the flag near that edge can leave
+``clear_held`` at either value, but it is one register, so every counter gets the same decision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - domain
+     - when
+   * - ``snapshot_request`` rises and ``snapshot_clear`` is loaded
+     - ring
+     - end of the write's data word 2, if no snapshot is in progress
+   * - the synchronized request rises, and ``clear_held`` loads for the last time
+     - core
+     - two or three core edges later
+   * - the bank is taken, every counter restarts if ``clear_held`` is 1, and ``snapshot_acknowledge``
+       rises
+     - core
+     - the next edge
+   * - the request and the acknowledge fall
+     - both
+     - as in release 1.1
+
+On a clearing take, counter i loads 1 if its event counts in that cycle (its strobe is high, and
+``run`` was high in the cycle before or i is the byte counter) and 0 otherwise. This takes priority
+over the increment and over saturation. A core reset clears ``clear_held`` with the counters, and a
+request that the node still holds after the reset is completed with the node's flag.
+
 Counters
 ^^^^^^^^
 
@@ -149,6 +196,10 @@ Crossings
    * - ``config_request``, ``snapshot_request``
      - ring to core
      - ``sync_2ff`` in ``core_registers``
+   * - ``snapshot_clear`` (release 1.2)
+     - ring to core
+     - held from the request until the synchronized acknowledge has fallen, and loaded into
+       ``clear_held`` only while the synchronized request is low
    * - ``staging_bank``
      - ring to core
      - held from the load until the synchronized acknowledge has fallen, and sampled only while the
