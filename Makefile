@@ -157,6 +157,7 @@ model-test:
 	python3 tests/model/test_signal_format.py
 	python3 tests/model/test_model.py
 	python3 tests/model/test_cases.py
+	python3 tests/model/test_status.py
 
 unit-test:
 	python3 tests/unit/lanes/run.py

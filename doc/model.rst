@@ -326,6 +326,17 @@ decode. Note that ``blanking`` also decodes without a bit error when no sample i
 0x7FF), so the case checks the blanking counts and the zeroing, and does not by itself show a gain
 from blanking.
 
+Status counters
+---------------
+
+``model/status.py`` models the thirteen status counters and the snapshot bank cycle by cycle, for
+release 1.1 and release 1.2 (Lohja-DEMOD interface, section Clearing snapshot). ``StatusCounters.step``
+takes one core cycle's strobes, the ``run`` level of the cycle before, and whether the bank is taken in
+that cycle, with or without a clear. The bank takes the counters as they stand before the cycle's
+events. A clearing take then restarts each counter from its own event of that cycle, and a plain take
+leaves them counting. ``interval_counts`` returns the banks of a series of clearing snapshots, whose
+sums with the counters left over equal the number of events. The release 1.1 model refuses a clear.
+
 Tests
 -----
 
@@ -337,6 +348,7 @@ such as ``13 passed, 0 failed``. They exit with 1 on any failure.
    python3 tests/model/test_signal_format.py
    python3 tests/model/test_model.py
    python3 tests/model/test_cases.py
+   python3 tests/model/test_status.py
 
 ``test_signal_format.py`` checks the tone counts, the pilot tones, the first training bits and the LFSR
 period, two encoder outputs worked by hand, the tail, and the interleaver. ``test_model.py`` checks the
@@ -344,5 +356,8 @@ sample scale, the markers, the word format, the channel range and drift, the noi
 the Viterbi decoder and the front end. ``test_cases.py`` checks that the committed cases equal a fresh
 generation, that their layout agrees with ``info.hex``, and that the reference receiver decodes every
 clean frame without a bit error, in floating point and through the bit-accurate chain, with the
-expected blank, alignment and discard counts. You can pass it another case folder as its argument. All
-three take about six seconds together.
+expected blank, alignment and discard counts. You can pass it another case folder as its argument.
+``test_status.py`` checks that the counts of successive clearing snapshots add up over 5,000 cycles of
+random strobes, an event in the take cycle, a saturated counter, a plain snapshot, the byte counter while
+the data path is stopped, and that the release 1.1 model refuses a clear. All four take about six seconds
+together.
