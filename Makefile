@@ -178,7 +178,7 @@ early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/stitched.odb --out build/signoff/early -j 4
 
 # the whole check of every landing
-ci: model-test unit-test four-state bench early test-flow
+ci: model-test unit-test four-state bench early eco1-bench eco1-early test-flow
 	@echo "ci: every check passed"
 
 # routing
@@ -263,18 +263,44 @@ gds: final
 	               -r $(FLOW_HOME)/util/def2stream.py'
 
 # Hand-off views and reports for the top, from the final layout and the whole sign-off run's
-# IR check. Every step runs, and the target fails where any of them failed.
+# IR check. Every step runs, and the target fails where any of them failed. RELEASE=1.2, the
+# default, hands off the ECO's layout, and RELEASE=1.1 the released one. flow/handoff.tcl reads
+# build/flow and constraints/ of the folder that it runs in, so release 1.2 runs it in a folder of
+# links to the ECO's layout and constraints.
+RELEASE := 1.2
 HANDOFF := build/handoff
+ifeq ($(RELEASE),1.1)
+HANDOFF_LAYOUT := $(FLOW)
 HANDOFF_WORK := $(FLOW)/handoff
+HANDOFF_ROOT := .
+HANDOFF_SIGNOFF = $(SIGNOFF_OUT)
+HANDOFF_BENCH :=
+else
+HANDOFF_LAYOUT := $(ECO1)
+HANDOFF_WORK := $(ECO1)/handoff
+HANDOFF_ROOT := $(ECO1)/root
+HANDOFF_SIGNOFF = $(SIGNOFF_ECO1_OUT)
+HANDOFF_BENCH := RTL=$(ECO1)/rtl TB=$(ECO1)/tb
+endif
 HANDOFF_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
-HANDOFF_RUN = env HANDOFF_STEP=$(1) $(2) $(OPENROAD) flow/handoff.tcl > $(HANDOFF_WORK)/$(3).log 2>&1
+HANDOFF_RUN = (cd $(HANDOFF_ROOT) && env HANDOFF_STEP=$(1) $(2) $(OPENROAD) $(CURDIR)/flow/handoff.tcl) \
+    > $(HANDOFF_WORK)/$(3).log 2>&1
 
-handoff: gds
+handoff: gds $(if $(filter 1.1,$(RELEASE)),,eco1-gds)
 	@rm -rf $(HANDOFF) $(HANDOFF_WORK); mkdir -p $(HANDOFF) $(HANDOFF_WORK)/parasitics; failed=""; \
+	if [ "$(RELEASE)" != 1.1 ]; then \
+	    rm -rf $(HANDOFF_ROOT); mkdir -p $(HANDOFF_ROOT)/build/flow $(HANDOFF_ROOT)/constraints; \
+	    ln -s $(CURDIR)/$(ECO1)/final.odb $(HANDOFF_ROOT)/build/flow/final.odb; \
+	    ln -s $(CURDIR)/$(FLOW)/views $(HANDOFF_ROOT)/build/flow/views; \
+	    ln -s $(CURDIR)/$(HANDOFF_WORK) $(HANDOFF_ROOT)/build/flow/handoff; \
+	    ln -s $(CURDIR)/$(HANDOFF) $(HANDOFF_ROOT)/build/handoff; \
+	    ln -s $(CURDIR)/constraints/common.sdc $(CURDIR)/constraints/shift.sdc $(HANDOFF_ROOT)/constraints/; \
+	    cat constraints/func.sdc eco/clearing_snapshot.sdc > $(HANDOFF_ROOT)/constraints/func.sdc; \
+	fi; \
 	for kind in gds v def; do \
-	    cp $(FLOW)/final.$$kind $(HANDOFF)/lohja_demod.$$kind || failed="$$failed $$kind"; \
+	    cp $(HANDOFF_LAYOUT)/final.$$kind $(HANDOFF)/lohja_demod.$$kind || failed="$$failed $$kind"; \
 	done; \
-	cp $(FLOW)/chains.txt $(HANDOFF)/lohja_demod_chains.txt || failed="$$failed chains"; \
+	cp $(HANDOFF_LAYOUT)/chains.txt $(HANDOFF)/lohja_demod_chains.txt || failed="$$failed chains"; \
 	for corner in $(HANDOFF_CORNERS); do \
 	    name=$${corner%%:*}; \
 	    $(call HANDOFF_RUN,extract,HANDOFF_CORNER=$$name HANDOFF_RC=$${corner##*:},extract_$$name) \
@@ -301,20 +327,20 @@ handoff: gds
 	        && echo "handoff: $$mode timed again from the hand-off files alone" || failed="$$failed alone-$$mode"; \
 	done; \
 	$(call HANDOFF_RUN,pins,,pins) && echo "handoff: pins listed" || failed="$$failed pins"; \
-	python3 scripts/handoff_lef.py --lef $(FLOW)/final.lef --keepout $(HANDOFF_WORK)/keepout.tsv \
+	python3 scripts/handoff_lef.py --lef $(HANDOFF_LAYOUT)/final.lef --keepout $(HANDOFF_WORK)/keepout.tsv \
 	    --out $(HANDOFF)/lohja_demod.lef || failed="$$failed lef"; \
-	python3 scripts/gray_report.py --db $(FLOW)/final.odb --spef-dir $(HANDOFF_WORK)/parasitics \
+	python3 scripts/gray_report.py --db $(HANDOFF_LAYOUT)/final.odb --spef-dir $(HANDOFF_WORK)/parasitics \
 	    --work $(HANDOFF_WORK)/gray > $(HANDOFF_WORK)/gray.log 2>&1 || failed="$$failed gray-report"; \
 	cp $(HANDOFF_WORK)/gray/gray_report.txt $(HANDOFF)/; \
 	echo "handoff: Gray pointer report: $$(tail -n 1 $(HANDOFF_WORK)/gray.log)"; \
-	python3 scripts/clock_report.py --db $(FLOW)/final.odb --spef-dir $(HANDOFF_WORK)/parasitics \
+	python3 scripts/clock_report.py --db $(HANDOFF_LAYOUT)/final.odb --spef-dir $(HANDOFF_WORK)/parasitics \
 	    --work $(HANDOFF_WORK)/clock --jobs 2 > $(HANDOFF_WORK)/clock.log 2>&1; \
 	cp $(HANDOFF_WORK)/clock/clock_report.txt $(HANDOFF)/ || failed="$$failed clock-report"; \
 	echo "handoff: clock report: $$(tail -n 1 $(HANDOFF_WORK)/clock.log)"; \
-	python3 scripts/ir_report.py --signoff $(SIGNOFF_OUT) --supply-pins $(HANDOFF_WORK)/supply_pins.tsv \
+	python3 scripts/ir_report.py --signoff $(HANDOFF_SIGNOFF) --supply-pins $(HANDOFF_WORK)/supply_pins.tsv \
 	    --out $(HANDOFF)/ir_report.txt > $(HANDOFF_WORK)/ir.log 2>&1 || failed="$$failed ir-report"; \
 	echo "handoff: IR report: $$(tail -n 1 $(HANDOFF_WORK)/ir.log)"; \
-	python3 scripts/handoff_run.py --out $(HANDOFF)/handoff_run.txt || failed="$$failed handoff-run"; \
+	env $(HANDOFF_BENCH) python3 scripts/handoff_run.py --out $(HANDOFF)/handoff_run.txt || failed="$$failed handoff-run"; \
 	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) || failed="$$failed manifest"; \
 	if [ -n "$$failed" ]; then echo "handoff: failed:$$failed, logs in $(HANDOFF_WORK)"; exit 1; fi; \
 	echo "handoff: every view and report written to $(HANDOFF)"
@@ -330,23 +356,38 @@ FINAL_REPORTS := $(FLOW)/reports/final
 # release notes can quote the verdict.
 SIGNOFF_LOG := build/signoff/signoff.log
 
-signoff: gds
-	@mkdir -p $(FINAL_REPORTS) $(dir $(SIGNOFF_LOG)); rm -f $(SIGNOFF_LOG).status; \
+# One level's sign-off: the command, then the project's own checks on its layout. Arguments:
+# configuration, output folder, layout folder, RTL folder, own reports folder, log.
+SIGNOFF_LEVEL = mkdir -p $(5) $(dir $(6)); rm -f $(6).status; \
 	{ failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
-	env SCAN_WORK=$(FINAL_REPORTS)/scan_shift bash tests/scan/run.sh $(FLOW)/final.odb $(FLOW)/chains.txt \
+	signoff run $(1) --out $(2) -j 8 $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	env SCAN_WORK=$(5)/scan_shift bash tests/scan/run.sh $(3)/final.odb $(3)/chains.txt \
 	    || failed="$$failed scan-shift"; \
-	python3 scripts/clock_report.py --db $(FLOW)/final.odb --spef-dir $(SIGNOFF_OUT)/parasitics \
-	    --work $(FINAL_REPORTS)/clock || failed="$$failed clock-report"; \
-	python3 scripts/gray_report.py --db $(FLOW)/final.odb --spef-dir $(SIGNOFF_OUT)/parasitics \
-	    --work $(FINAL_REPORTS)/gray || failed="$$failed gray-report"; \
+	python3 scripts/clock_report.py --db $(3)/final.odb --spef-dir $(2)/parasitics \
+	    --work $(5)/clock || failed="$$failed clock-report"; \
+	python3 scripts/gray_report.py --db $(3)/final.odb --spef-dir $(2)/parasitics \
+	    --work $(5)/gray || failed="$$failed gray-report"; \
 	python3 scripts/check_floorplan.py --settings flow/config.mk --floorplan $(FLOW)/floorplan.odb \
-	    --placed $(FLOW)/final.odb --require-scan || failed="$$failed floorplan"; \
-	bash tests/four_state/run.sh || failed="$$failed four-state"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; echo 1 > $(SIGNOFF_LOG).status; \
-	else echo "signoff: the command and every own check passed"; echo 0 > $(SIGNOFF_LOG).status; fi; \
-	} 2>&1 | tee $(SIGNOFF_LOG); \
-	[ "$$(cat $(SIGNOFF_LOG).status 2>/dev/null)" = 0 ]
+	    --placed $(3)/final.odb --require-scan || failed="$$failed floorplan"; \
+	bash tests/four_state/run.sh $(4) || failed="$$failed four-state"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; echo 1 > $(6).status; \
+	else echo "signoff: the command and every own check passed"; echo 0 > $(6).status; fi; \
+	} 2>&1 | tee $(6)
+
+# Release 1.1 and then release 1.2, the ECO on its database. Both levels run, and the target
+# fails where either failed.
+SIGNOFF_ECO1_OUT := build/signoff/lohja_demod_eco1
+SIGNOFF_ECO1_LOG := build/signoff/signoff_eco1.log
+
+signoff: gds eco1-gds
+	@$(call SIGNOFF_LEVEL,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(FLOW),rtl,$(FINAL_REPORTS),$(SIGNOFF_LOG))
+	@$(call SIGNOFF_LEVEL,$(ECO1_CONFIG),$(SIGNOFF_ECO1_OUT),$(ECO1),$(ECO1)/rtl,$(ECO1)/reports/final,$(SIGNOFF_ECO1_LOG))
+	@[ "$$(cat $(SIGNOFF_LOG).status 2>/dev/null)" = 0 ] && [ "$$(cat $(SIGNOFF_ECO1_LOG).status 2>/dev/null)" = 0 ]
+
+# release 1.2 alone, on release 1.1's build
+eco1-signoff: eco1-gds
+	@$(call SIGNOFF_LEVEL,$(ECO1_CONFIG),$(SIGNOFF_ECO1_OUT),$(ECO1),$(ECO1)/rtl,$(ECO1)/reports/final,$(SIGNOFF_ECO1_LOG))
+	@[ "$$(cat $(SIGNOFF_ECO1_LOG).status 2>/dev/null)" = 0 ]
 
 # release notes from the release run's sign-off and hand-off, into build/handoff
 .PHONY: release-notes
@@ -373,7 +414,8 @@ ECO1_CONFIG := signoff/lohja_demod_eco1.toml
 ECO1_ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=$(THREADS) \
     WORK_HOME=$(ECO1)/orfs RTL_FILES="$(ECO1_RTL)"
 
-.PHONY: eco1-copy eco1-synth eco1-bench eco1-early eco1 eco1-final eco1-gds eco1-signoff
+.PHONY: eco1-copy eco1-synth eco1-patch eco1-edit eco1-func eco1-shift eco1-final eco1-gds eco1 eco1-bench \
+        eco1-early eco1-signoff
 
 eco1-copy:
 	@rm -rf $(ECO1)/rtl $(ECO1)/tb; mkdir -p $(ECO1); cp -r rtl tb $(ECO1)/
@@ -385,8 +427,69 @@ eco1-copy:
 # the patched copy, synthesized with release 1.1's settings
 eco1-synth: eco1-copy synth
 	@$(STAGE) eco1_synth --output $(ECO1)/synth.v \
-	    --inputs $(ECO1_RTL) flow/synth_report.tcl $(VIEWS) \
+	    --inputs $(ECO1_RTL) $(VIEWS) \
 	    --settings $(SYNTH_SETTINGS) -- \
 	    sh -c '$(ECO1_ORFS) clean_synth synth && \
-	           cp $(ECO1)/orfs/results/sky130hd/lohja_demod/base/1_2_yosys.v $(ECO1)/synth.v && \
-	           env NETLIST=$(ECO1)/synth.v $(OPENROAD) flow/synth_report.tcl'
+	           cp $(ECO1)/orfs/results/sky130hd/lohja_demod/base/1_2_yosys.v $(ECO1)/synth.v'
+
+# The edit on release 1.1's final database, then a repair round in each mode on the extracted
+# wires, each with buffers on the patch nets only.
+ECO1_EXTRACT = env ECO_STEP=extract ECO_MODE=func ECO_SPEF_DIR=$(2) INPUT_DB=$(1) $(OPENROAD) flow/eco.tcl
+# The patch's route converged in four iterations of the detailed router in record 39. A route
+# that has not converged in sixteen stops the stage.
+ECO1_ROUTE_ITERATIONS := 16
+ECO1_RUN = env ECO1_STEP=$(1) ECO1_MODE=$(2) ECO1_DIR=$(ECO1)/$(3) ECO1_SPEF_DIR=$(ECO1)/$(3) \
+    ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) \
+    ECO1_PATCH=$(ECO1)/patch.tcl ECO1_PATCH_LIST=$(ECO1)/edit/patch.txt ECO1_CHAINS=$(FLOW)/chains.txt \
+    INPUT_DB=$(4) OUTPUT_DB=$(5)
+
+eco1-patch: eco1-synth
+	@$(STAGE) eco1_patch --output $(ECO1)/patch.tcl --inputs $(ECO1)/synth.v flow/eco1_patch.py -- \
+	    python3 flow/eco1_patch.py --netlist $(ECO1)/synth.v --out $(ECO1)/patch.tcl
+
+eco1-edit: eco1-patch gds
+	@$(STAGE) eco1_edit --output $(ECO1)/edit.odb \
+	    --inputs $(FLOW)/final.odb $(FLOW)/chains.txt $(ECO1)/patch.tcl flow/eco1.tcl flow/eco.tcl flow/repair.tcl \
+	        $(TIMED) --settings $(ROUTE_SETTINGS) -- \
+	    sh -c 'mkdir -p $(ECO1)/edit && $(call ECO1_EXTRACT,$(FLOW)/final.odb,$(ECO1)/edit) && \
+	           $(call ECO1_RUN,edit,func,edit,$(FLOW)/final.odb,$(ECO1)/edit.odb) $(ROUTER) flow/eco1.tcl'
+
+eco1-func: eco1-edit
+	@$(STAGE) eco1_func --output $(ECO1)/func.odb \
+	    --inputs $(ECO1)/edit.odb flow/eco1.tcl flow/eco.tcl flow/repair.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
+	    sh -c 'mkdir -p $(ECO1)/func && $(call ECO1_EXTRACT,$(ECO1)/edit.odb,$(ECO1)/func) && \
+	           $(call ECO1_RUN,repair,func,func,$(ECO1)/edit.odb,$(ECO1)/func.odb) $(ROUTER) flow/eco1.tcl'
+
+eco1-shift: eco1-func
+	@$(STAGE) eco1_shift --output $(ECO1)/shift.odb \
+	    --inputs $(ECO1)/func.odb flow/eco1.tcl flow/eco.tcl flow/repair.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
+	    sh -c 'mkdir -p $(ECO1)/shift && $(call ECO1_EXTRACT,$(ECO1)/func.odb,$(ECO1)/shift) && \
+	           $(call ECO1_RUN,repair,shift,shift,$(ECO1)/func.odb,$(ECO1)/shift.odb) $(ROUTER) flow/eco1.tcl'
+
+eco1-final: eco1-shift
+	@$(STAGE) eco1_final --output $(ECO1)/final.odb \
+	    --inputs $(ECO1)/shift.odb flow/eco1.tcl $(LOAD) -- \
+	    sh -c 'cp $(ECO1)/edit/chains.txt $(ECO1)/chains.txt && \
+	           env ECO1_STEP=final ECO1_MODE=func ECO1_DIR=$(ECO1)/final ECO1_FINAL=$(ECO1)/final \
+	           INPUT_DB=$(ECO1)/shift.odb $(OPENROAD) flow/eco1.tcl'
+
+eco1-gds: eco1-final
+	@$(STAGE) eco1_gds --output $(ECO1)/final.gds \
+	    --inputs $(ECO1)/final.def $(VIEWS) -- \
+	    sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt \
+	               --output $(ECO1)/klayout.lyt --reference-dir $(ECO1) \
+	               --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	                           $(filter %.lef,$(VIEWS)) && \
+	           klayout -zz -rd design_name=lohja_demod -rd in_def=$(ECO1)/final.def \
+	               -rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(MACRO_GDS)" -rd seal_file= \
+	               -rd out_file=$(ECO1)/final.gds -rd tech_file=$(ECO1)/klayout.lyt -rd layer_map= \
+	               -r $(FLOW_HOME)/util/def2stream.py'
+
+eco1: eco1-gds
+
+# the patched copy's bench, coverage and mutants, and its constraints on the synthesized netlist
+eco1-bench: eco1-copy
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco1_bench -j 8
+
+eco1-early: eco1-synth
+	signoff run $(ECO1_CONFIG) --early $(ECO1)/synth.v --out build/signoff/eco1_early -j 4

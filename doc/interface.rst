@@ -362,15 +362,12 @@ takes the counts since the clearing snapshot and leaves them running.
        as it was requested
    * - an event in the take cycle of a clearing snapshot
      - not in the bank; the counter holds 1 afterwards
-   * - ``ring_rst_n`` before a clearing snapshot's request reaches the core
-     - the request and the flag drop, nothing is taken and no counter is cleared
-   * - ``ring_rst_n`` while a clearing snapshot is in progress
-     - the core takes the bank and clears either on the flag as it stood when the synchronized request
-       rose, or not at all if the request dropped first; in either case every counter gets the same
-       decision, and the take is in one cycle. After the reset the flag reads 0
-   * - ``ring_rst_n`` in the first ``ring_clk`` cycle after a write to ``SNAPSHOT_CLEAR``
-     - as the row above; the node's registers are cleared, and a read after the reset returns 0 at both
-       addresses
+   * - ``ring_rst_n`` from a write to ``SNAPSHOT_CLEAR`` until the snapshot has completed
+     - one of three outcomes, depending on where the request stood in the core's synchronizer when it
+       dropped: nothing is taken, the bank is taken without a clear, or the bank is taken with a clear.
+       There is never more than one take, and every counter gets the same decision. Both addresses read
+       0 after the reset, so bit 1 no longer tells which outcome it was. Software that needs exact
+       interval counts must then request a clearing snapshot and discard its counts
    * - ``core_rst_n`` before, during or just after a clearing snapshot
      - the counters, the bank and the core's copy of the flag are cleared; if the node still holds the
        request when core ready rises, the core completes it with the flag that the node holds, so the

@@ -911,3 +911,77 @@ failure or where the template has no fields left. ``tests/flow/test_release_note
 of these but the first on the cases of ``tests/cases/release_notes``, and that the clean case fills
 every field.
 
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the clearing snapshot (Lohja-DEMOD interface, section Clearing snapshot) as a
+functional ECO on release 1.1's final database. ``rtl/``, ``tb/`` and the stages above stay as they
+are, so ``make gds`` still builds release 1.1, and the ECO's targets start from its ``final.odb``.
+``make eco1`` runs them in this order, each redone only when the content of its inputs changes:
+
+#. ``eco1-copy``: ``rtl/`` and ``tb/`` copied to ``build/eco1``, with every patch in ``eco/`` applied
+#. ``eco1-synth``: the patched copy synthesized with release 1.1's settings, ``build/eco1/synth.v``,
+   which is the netlist that the sign-off command's ``equiv`` compares the ECO with
+#. ``eco1-patch``: ``flow/eco1_patch.py`` reads that netlist and writes ``build/eco1/patch.tcl``, the
+   cones of the registers that the change touches outside the counters
+#. ``eco1-edit``: the edit, its placement, repair and route on release 1.1's ``final.odb``,
+   ``edit.odb`` (``flow/eco1.tcl``)
+#. ``eco1-func``, ``eco1-shift``: a repair round in each mode on the extracted wires of the patch,
+   ``func.odb`` and ``shift.odb``
+#. ``eco1-final``, ``eco1-gds``: ``final.odb``, ``.def``, ``.v``, ``.lef`` and ``final.gds`` in
+   ``build/eco1``, and the scan chains in ``build/eco1/chains.txt``
+
+The edit
+~~~~~~~~
+
+The edit is the smallest netlist change that makes release 1.1's netlist equal to the patched copy.
+
+- Each of the 208 counter bits gets a clear term in front of its flop's data pin: a ``nor2b_1`` that
+  forces 0 for bits 15 to 1, and a ``mux2_1`` that selects the counter's event for bit 0. The 12
+  counters of the data path take their event through an ``and2_1`` with ``run_previous``. One
+  ``and3b_1`` gives the clear strobe from the synchronized request, the acknowledge and
+  ``clear_held``. The counters' own logic, strobe nets and repeaters stay as they were.
+- The registers that the change touches outside the counters get their cones copied from the patched
+  netlist: ``data_hold[0]`` and ``data_hold[1]`` of the ring node (decode, read mux and ``ID``),
+  ``snapshot_request`` (decode of 0x0A) and the two new registers, ``u_ring_node/snapshot_clear`` and
+  ``u_core_registers/clear_held``. Register names match between the two netlists, gate names do not,
+  so a cone ends at register outputs, module inputs and the outputs of the synchronizers. The
+  released cells that fed only the replaced cones are swept.
+- Each input of a new cell goes on the net of its signal's repeater tree whose driver lies nearest to
+  the cell, so the released repeaters carry the long wires. Connected to the root nets instead, the
+  event strobes ran up to about 1.5 mm to the counters, and ten gates broke the side-area antenna rule
+  with ratios up to 8,100.
+- The new registers are scan flops (``sdfrtp_1``) beside a neighbour of their own domain, on that
+  neighbour's clock leaf, reset and scan enable. The ring node's and the core registers' leaves hang
+  below gates whose enable is tied high. ``snapshot_clear`` joins the ring chain after
+  ``snapshot_request``, and ``clear_held`` the nearest core chain after
+  ``snapshot_acknowledge``. ``build/eco1/chains.txt`` lists the chains with both.
+
+The edit step takes the fill out, but not the taps, places the new cells in free sites with every start
+cell locked, and repairs slew, capacitance and fanout and then setup and hold in ``func`` at ss and
+ff, with every start cell and every net outside the patch held (``setDoNotTouch``). The global route
+is incremental and stops the stage on any overflow. The detailed route takes the patch's nets and the
+nets whose li1 and met1 wires cross a new cell, clock leaves included, in their old guides. The other
+clock nets keep their wires. A route that has not converged after 16 iterations stops the stage. The
+antenna check then runs on the new wires, with diodes beside each gate over a ratio and a route of only
+the nets that got them, in at most two rounds, and the fill is placed again.
+
+The repair rounds extract the patch's layout at ss and ff, time it in one mode, and repair only what
+fails, with buffers on the patch's nets. A round that finds nothing to repair writes the database on
+unchanged. The clear flag's path has a bound of its own in ``func``, ``eco/clearing_snapshot.sdc``
+(Lohja-DEMOD specification, section Clock-domain crossings), which the sign-off configuration of
+release 1.2 reads after ``constraints/func.sdc``.
+
+Sign-off of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/lohja_demod_eco1.toml`` includes the same locked limits as release 1.1, names the patched
+copy's design and its synthesized netlist, and compares the ECO's layout with release 1.1's
+``final.odb`` in its ``[frozen]`` table: ports, pins, pin order and outline unchanged, no start cell
+moved, and the clock tree's cells, places and sinks unchanged, but for the fill, the two new
+registers and the swept cells. Its goals bound the cells added, removed and routed again (see
+`Goals of the edit`_). ``make signoff`` runs the command and the project's own checks on release 1.1
+and then on release 1.2, and fails where either failed. ``make eco1-signoff`` runs release 1.2 alone.
+``make handoff`` writes release 1.2's views from the ECO's layout, and ``make handoff RELEASE=1.1``
+release 1.1's.

@@ -431,7 +431,7 @@ Clock-domain crossings
      - 13.333 ns
    * - snapshot clear flag, ``ring_clk`` to ``core_clk`` (release 1.2)
      - held data, loaded while the synchronized snapshot request is low
-     - 13.333 ns
+     - 6.0 ns
 
 Resets
 ------

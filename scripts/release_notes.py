@@ -22,14 +22,54 @@ def digest(path):
     return hashlib.sha256(path.read_bytes()).hexdigest()
 
 
+def level_fields(prefix, log_path, report_path, fields, failures):
+    """Verdict, own checks, outcome of every check and what did not run, of one level's run."""
+    log = log_path.read_text().splitlines() if log_path.is_file() else []
+    if not log:
+        failures.append(f"{log_path} is missing or empty")
+    verdicts = [line for line in log if line.startswith("SIGNOFF ")]
+    own = [line for line in log if line.startswith("signoff: ")]
+    if not verdicts or not own:
+        failures.append(f"{log_path} holds no SIGNOFF verdict or no line of the own checks")
+    fields[prefix + "verdict_line"] = verdicts[-1] if verdicts else ""
+    fields[prefix + "own_checks_line"] = own[-1] if own else ""
+    fields[prefix + "verdict"] = (re.sub(r" lohja_demod.*$", "", fields[prefix + "verdict_line"]).removeprefix("SIGNOFF ")
+                                  or "none")
+
+    # Check that the sign-off run read this checkout's files, and list its checks.
+    report = json.loads(report_path.read_text()) if report_path.is_file() else {}
+    if not report:
+        failures.append(f"{report_path} is missing or empty")
+    for name, sha in report.get("inputs", {}).items():
+        path = pathlib.Path(name)
+        if not name.startswith("build/") and (not path.is_file() or digest(path) != sha):
+            failures.append(f"the sign-off run read another version of {name}")
+    rows = []
+    for name, check in report.get("checks", {}).items():
+        items = check.get("items", [])
+        passed = sum(1 for item in items if item.get("status") == "pass")
+        rows.append((f"``{name}``", check.get("status", "none"), f"{passed} of {len(items)}"))
+    fields[prefix + "checks_table"] = table(("check", "outcome", "items passed"), rows)
+    not_run = report.get("not_run", [])
+    fields[prefix + "run_text"] = ("Every check of the sign-off command ran." if not not_run else
+                                   f"{len(not_run)} checks of the sign-off command did not run: " +
+                                   ", ".join(f"``{name}``" for name in not_run) + ".")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--template", type=pathlib.Path, default=pathlib.Path("scripts/release_notes_template.rst"))
     parser.add_argument("--signoff-log", type=pathlib.Path, default=pathlib.Path("build/signoff/signoff.log"))
     parser.add_argument("--report", type=pathlib.Path, default=pathlib.Path("build/signoff/lohja_demod/report.json"))
+    parser.add_argument("--eco-signoff-log", type=pathlib.Path,
+                        default=pathlib.Path("build/signoff/signoff_eco1.log"))
+    parser.add_argument("--eco-report", type=pathlib.Path,
+                        default=pathlib.Path("build/signoff/lohja_demod_eco1/report.json"))
     parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
     parser.add_argument("--manifest", type=pathlib.Path, default=pathlib.Path("build/handoff/manifest.txt"))
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("build/handoff/release_notes.rst"))
+    parser.add_argument("--release-run", default="``make signoff`` and then ``make handoff`` in a clean checkout of that commit",
+                        help="how the release run was made, for the notes")
     parser.add_argument("--allow-changes", action="store_true",
                         help="accept a checkout with changes, for the script's own test only")
     options = parser.parse_args()
@@ -49,37 +89,15 @@ def main():
     elif changed.stdout.strip() and not options.allow_changes:
         failures.append("the checkout has changes: " + ", ".join(changed.stdout.split()[1::2][:5]))
     fields["commit"] = f"``{head.stdout.strip()}``"
+    fields["release_run"] = options.release_run
 
-    # Quote the sign-off command's verdict and the own checks' last line.
-    log = options.signoff_log.read_text().splitlines() if options.signoff_log.is_file() else []
-    if not log:
-        failures.append(f"{options.signoff_log} is missing or empty")
-    verdicts = [line for line in log if line.startswith("SIGNOFF ")]
-    own = [line for line in log if line.startswith("signoff: ")]
-    if not verdicts or not own:
-        failures.append(f"{options.signoff_log} holds no SIGNOFF verdict or no line of the own checks")
-    fields["verdict_line"] = verdicts[-1] if verdicts else ""
-    fields["own_checks_line"] = own[-1] if own else ""
-    fields["verdict"] = fields["verdict_line"].split(" lohja_demod")[0].removeprefix("SIGNOFF ") or "none"
-
-    # Check that the sign-off run read this checkout's files, and list its checks.
-    report = json.loads(options.report.read_text()) if options.report.is_file() else {}
-    if not report:
-        failures.append(f"{options.report} is missing or empty")
-    for name, sha in report.get("inputs", {}).items():
-        path = pathlib.Path(name)
-        if not name.startswith("build/") and (not path.is_file() or digest(path) != sha):
-            failures.append(f"the sign-off run read another version of {name}")
-    rows = []
-    for name, check in report.get("checks", {}).items():
-        items = check.get("items", [])
-        passed = sum(1 for item in items if item.get("status") == "pass")
-        rows.append((f"``{name}``", check.get("status", "none"), f"{passed} of {len(items)}"))
-    fields["checks_table"] = table(("check", "outcome", "items passed"), rows)
-    not_run = report.get("not_run", [])
-    fields["run_text"] = ("Every check of the sign-off command ran." if not not_run else
-                          f"{len(not_run)} checks of the sign-off command did not run: " +
-                          ", ".join(f"``{name}``" for name in not_run) + ".")
+    # Quote each level's verdict and own checks' last line, and list its checks. The ECO's fields
+    # are filled only where the template asks for them.
+    levels = [("", options.signoff_log, options.report)]
+    if "{eco_" in template:
+        levels.append(("eco_", options.eco_signoff_log, options.eco_report))
+    for prefix, log_path, report_path in levels:
+        level_fields(prefix, log_path, report_path, fields, failures)
 
     # Copy the pending rows as they stand.
     pending = []

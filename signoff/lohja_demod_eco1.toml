@@ -13,7 +13,7 @@ gds = "build/eco1/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "eco/clearing_snapshot.sdc"]
 
 [[mode]]
 name = "shift"
@@ -79,7 +79,7 @@ reason = "staging bank, frozen from the request until the acknowledge has droppe
 scheme = "qualified"
 from = ["u_ring_node.snapshot_clear"]
 to = ["u_core_registers.clear_held"]
-reason = "clear flag, written with the snapshot request and held until the acknowledge has dropped; the core loads it only while the synchronized request is low"
+reason = "clear flag, written with the snapshot request and held until the acknowledge has dropped; the core loads it only while the synchronized request is low, within 6.0 ns of its launch"
 
 [[crossing]]
 scheme = "qualified"
@@ -92,3 +92,12 @@ scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "ring_rst_n"]
 reason = "each reset is asserted asynchronously and released through its own synchronizer in every domain it clears"
+
+# The ECO against release 1.1's final layout. The fill is taken out to make room for the patch
+# and put back afterwards, the patch's two registers hang on existing leaves of the tree, and
+# the released cells that only fed the replaced cones are swept.
+[frozen]
+start = "build/flow/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER_*", "u_ring_node/snapshot_clear*", "u_core_registers/clear_held*"]
+reason = "fill is removed and placed again around the patch; the two new registers join existing clock leaves; swept cells fed only the replaced cones"

@@ -145,9 +145,13 @@ synchronized request rises until after the synchronized acknowledge has fallen. 
 In the core, ``clear_held`` follows ``snapshot_clear`` while the synchronized request is low and holds
 from the edge at which it rises. That edge is the last load. The bank is taken, and the counters
 cleared, at the next edge, in the cycle in which the synchronized request is high and the acknowledge
-still low, exactly where release 1.1 takes the bank. The flag thus reached the core at least one core
-period before the last load, under the crossings' 13.333 ns bound, and the register has a whole period
-to settle before the counters use it. A ring reset that drops the flag near that edge can leave
+still low, exactly where release 1.1 takes the bank. The request can be caught no earlier than it
+arrives, and the synchronized request rises one core period later, so the flag must arrive well inside
+that period. Its path from ``snapshot_clear`` to ``clear_held`` is therefore bounded to 6.0 ns, like the
+Gray pointers, which leaves it at least 13.333 - 6.0 ns, less the clock skew and setup, to settle before
+the last load. Under the crossings' general bound of 13.333 ns alone the flag could still be changing
+at that edge when the request path is much faster than the flag's. The register then has a whole period
+to settle before the counters use it. A ring reset that drops the flag near the last load can leave
 ``clear_held`` at either value, but it is one register, so every counter gets the same decision.
 
 .. list-table::
@@ -198,8 +202,8 @@ Crossings
      - ``sync_2ff`` in ``core_registers``
    * - ``snapshot_clear`` (release 1.2)
      - ring to core
-     - held from the request until the synchronized acknowledge has fallen, and loaded into
-       ``clear_held`` only while the synchronized request is low
+     - held from the request until the synchronized acknowledge has fallen, loaded into ``clear_held``
+       only while the synchronized request is low, and bounded to 6.0 ns
    * - ``staging_bank``
      - ring to core
      - held from the load until the synchronized acknowledge has fallen, and sampled only while the
@@ -219,6 +223,9 @@ bank.
 
 Unit test
 ^^^^^^^^^
+
+The unit test below runs release 1.1's modules. Release 1.2 is tested by the top-level testbench of
+the patched copy (Lohja-DEMOD verification).
 
 ``tb_registers`` in ``tests/unit/control/`` runs the two modules with their reset synchronizers on a
 100.01 ns ring clock and a 13.333 ns core clock of random phase, and with a model of the run-gated

@@ -2,7 +2,8 @@
 # Lohja-DEMOD top-level bench runs
 #
 # Usage: tests/bench/run.sh [plusargs entry ...]
-# With no arguments every run of the sign-off list is made. RTL=folder builds another copy of the RTL.
+# With no arguments every run of the sign-off list is made. RTL=folder and TB=folder build another
+# copy of the RTL and the bench.
 
 set -euo pipefail
 
@@ -55,12 +56,12 @@ endmodule
 CELLS
 
 # Build the bench
-echo "bench: building ${RTL:-rtl} with $(verilator --version)"
+echo "bench: building ${RTL:-rtl} and ${TB:-tb} with $(verilator --version)"
 rtl_files=$(ls "${RTL:-rtl}"/*.sv)
 start=$(date +%s.%N)
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module lohja_demod_tb --Mdir "$build/obj" -o lohja_demod_tb \
-  $rtl_files tb/lohja_demod_tb.sv \
+  $rtl_files "${TB:-tb}"/lohja_demod_tb.sv \
   "$build/models/sky130_sram_2kbyte_1rw1r_32x512_8.v" "$build/models/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
   "$build/models/kit_cells.v" > "$build/build.log" 2>&1 || {
   tail -n 40 "$build/build.log"

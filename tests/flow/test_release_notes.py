@@ -10,12 +10,16 @@ WORK = pathlib.Path("build/flow/tests/release_notes")
 
 # Each case replaces one input of the clean case and names the failure it must give.
 CLEAN = {"--template": "scripts/release_notes_template.rst", "--signoff-log": str(CASES / "signoff_log.txt"),
-         "--report": str(CASES / "report.json"), "--pending": str(CASES / "pending"),
+         "--report": str(CASES / "report.json"), "--eco-signoff-log": str(CASES / "signoff_log.txt"),
+         "--eco-report": str(CASES / "report.json"), "--pending": str(CASES / "pending"),
          "--manifest": str(CASES / "manifest.txt")}
 EXPECTED = {
     "clean": ({}, None),
     "no verdict": ({"--signoff-log": str(CASES / "signoff_no_verdict.txt")}, "holds no SIGNOFF verdict"),
     "no log": ({"--signoff-log": str(CASES / "no_such.txt")}, "no_such.txt is missing or empty"),
+    "no ECO log": ({"--eco-signoff-log": str(CASES / "no_such_eco.txt")}, "no_such_eco.txt is missing or empty"),
+    "ECO read other SDC": ({"--eco-report": str(CASES / "report_other_sdc.json")},
+                           "the sign-off run read another version of constraints/func.sdc"),
     "other SDC": ({"--report": str(CASES / "report_other_sdc.json")},
                   "the sign-off run read another version of constraints/func.sdc"),
     "failed hand-off": ({"--manifest": str(CASES / "manifest_failed.txt")}, "reports a failure"),
