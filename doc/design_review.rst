@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before any design work, in passes
 concrete cases through the whole design for one kind of failure: ordinary operation, limits, errors and
 mode changes, and the budgets. A second pass read the plan again for hazards between units, and a
 third pass reviewed two later changes to the architecture: the stream end at its cause and the copies
-of every clock gate at each cluster of sinks. Each row
+of every clock gate at each cluster of sinks. Release 1.2, the clearing snapshot, had two passes of its
+own: one on the plan of the ECO and one, by a reviewer new to the design, on the changed
+specification. Each row
 gives the failing case, its severity, the fix that the specification now carries, and the test or run
 that covers it. The bench runs are described in the verification guide (Lohja-DEMOD verification).
 
@@ -259,3 +261,113 @@ Third pass
      - sign-off setup at ss on the routed layout: +0.292 ns in record 30 and +0.083 ns in records 33
        and 35, each on an add-compare-select path
 
+
+Release 1.2, the plan of the ECO
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 23
+     - A patch that copied whole fan-in cones of the counter bits removed the released strobe
+       repeaters and left strobe nets up to 3 mm long unbuffered. Slew and antenna repair came after
+       the last route, so their cells were never routed.
+     - high
+     - The edit is the smallest one: clear terms in front of the counter flops, with the counter
+       logic and its repeaters kept, and each new input on the nearest net of its repeater tree.
+       Slew, capacitance and fanout repair run on the placed patch before the route, and the antenna
+       repair routes only its own nets again, before fill.
+     - the ECO stage's route and antenna results, and sign-off ``routing``, ``antenna``,
+       ``electrical`` and ``lvs`` of release 1.2 (runs, record 39)
+   * - 24
+     - In ``shift`` the new flag path and the new scan links are ``test_clk`` paths between leaves of
+       different trees, and the ECO had no hold or setup repair, nor room for its buffers in the
+       goal on added cells.
+     - medium
+     - Setup and hold repair in both modes at ss and ff, with buffers on the patch's nets only, and a
+       stated allowance for them in the goals.
+     - sign-off ``slack`` of ``func`` and ``shift`` at ss and ff, and the scan shift simulation
+       through every chain of the ECO's layout (record 39)
+   * - 25
+     - Release 1.1's final database is filled, so the new cells found no free site, and moving fill
+       broke the rule that no start cell moves.
+     - medium
+     - The ECO takes the fill out, but not the taps, before placement, excepts it in the ``[frozen]``
+       comparison with its reason, and fills again at the end.
+     - sign-off ``frozen`` with ``placement`` kept, and the floorplan check on the ECO's layout
+       (record 39)
+   * - 26
+     - The estimate of 250 to 400 cells counted only the net growth of a cone copy, which understated
+       the placement and routing work about threefold.
+     - low
+     - The estimate is restated for the smallest edit, and the goals are derived from the edit's
+       measured size.
+     - the ``[frozen]`` figures ``cells_added``, ``cells_removed`` and ``nets_rerouted`` against
+       the ECO's goals (record 39)
+   * - 27
+     - With the clear on bit 1 of ``SNAPSHOT``, software written for release 1.1 that writes any
+       nonzero value would clear the counters and lose an interval's counts.
+     - low
+     - The clearing snapshot has its own address, ``SNAPSHOT_CLEAR`` at 0x0A, and ``SNAPSHOT``
+       behaves as in release 1.1.
+     - bench of the patched copy, run ``ring``: plain snapshots written with 0, 1, 3 and
+       0xFFFFFFFF leave every counter running, and a write to 0x0A clears
+
+Release 1.2, the changed specification
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 28
+     - The flag and the request leave the ring node at one edge, but under the crossings' general
+       bound of 13.333 ns the flag's path may be slower than the request's by almost a period. With a
+       fast request and a flag that arrives 12.6 ns later, it is still changing at the core's last
+       load of ``clear_held``, so a plain snapshot can clear the counters, and a clearing one can
+       fail to. A simulation with such delays gave 2 wrong plain and 1 wrong clearing snapshot in 200
+       of each.
+     - medium
+     - The flag's path from ``snapshot_clear`` to ``clear_held`` is bounded to 6.0 ns, like the Gray
+       pointers, which leaves it 13.333 - 6.0 ns, less skew and setup, to settle before the load.
+       The specification states the bound and the margin.
+     - sign-off ``slack`` of ``func`` at ss and ff on release 1.2's layout, with
+       ``eco/clearing_snapshot.sdc`` (record 39)
+   * - 29
+     - The change had no test of its own: the released bench still expected ``ID`` 0x4C4A0001 and
+       failed four runs on the patched copy, and nothing checked the clearing snapshot or its
+       resets.
+     - high
+     - A bench patch in ``eco/`` for the patched copy, with the cases of the verification guide's
+       release 1.2 section.
+     - sign-off ``bench``, ``coverage`` and ``mutants`` of release 1.2 (record 39)
+   * - 30
+     - Make targets of the ECO were declared without recipes and passed while doing nothing, and the
+       sign-off configuration named a layout that no target wrote, without a ``[frozen]`` table or
+       goals. The chains that the new flops join were not stated.
+     - medium
+     - Every target has its recipe, ``make signoff`` builds and checks both levels, and the
+       configuration has its ``[frozen]`` table and goals. The physical design guide names the
+       chains.
+     - ``make signoff`` (record 39) and the scan shift simulation, with chains 3 and 11 one flop
+       longer
+   * - 31
+     - The interface gave a ring reset before the request reaches the core and one during the
+       snapshot as two rows with different outcomes, but which applies depends on the state of the
+       core's first synchronizer stage, which nothing outside can see.
+     - low
+     - One row gives the three possible outcomes of a ring reset from the write until the snapshot
+       has completed, and tells software to discard the next counts.
+     - bench of the patched copy, run ``reset_sweep``: the outcome is one of the three, and both
+       addresses read 0 after the reset

@@ -347,8 +347,9 @@ clearing snapshot returns 0x00000002, and one after a plain snapshot returns 0.
 The core takes the bank in one ``core_clk`` cycle, as in release 1.1. On a clearing snapshot each
 counter restarts in that same cycle from that cycle's event: it holds 1 afterwards if its event counts
 in the take cycle, and 0 otherwise. An event of the take cycle is therefore counted once, in the next
-interval, and never lost. The counts that successive clearing snapshots return add up to the number of
-events since the first of them, as long as no counter reaches 0xFFFF within an interval. A counter at
+interval, and never lost. The counts that a series of clearing snapshots returns, the first one's
+included, add up to the number of events since the core reset, as long as no counter reaches 0xFFFF
+within an interval. A counter at
 0xFFFF restarts like any other, and its bank value reads 0xFFFF. A plain snapshot after a clearing one
 takes the counts since the clearing snapshot and leaves them running.
 
@@ -420,8 +421,9 @@ both resets lead to a clean copy of the configuration registers as they are.
    * - a status read during ``core_rst_n``
      - returns 0x80000000
    * - ``core_rst_n`` during a snapshot
-     - the snapshot is abandoned, core ready falls, and status reads return 0x80000000 until it rises;
-       the bank then holds zeros until the next snapshot
+     - core ready falls, and status reads return 0x80000000 until it rises. The node still holds the
+       request, so the core completes the snapshot after the reset with the cleared counters, and a
+       status read returns 0x40000000 until it has completed. The bank then holds zeros
    * - a status read and a snapshot in one frame
      - cannot happen, since one frame holds one operation
    * - a lane buffer write and a read of one address

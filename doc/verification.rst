@@ -543,6 +543,64 @@ width 11, where the changed correction moves no soft value across a decoder deci
 unit test now compares the corrections bit by bit at ``WIDTH`` 11. An inverted read of bit 0 of pilot
 3 of lane 0 changes no soft value there, and fails 108 of its correction checks.
 
+Release 1.2 bench
+-----------------
+
+Release 1.2's bench is ``eco/clearing_snapshot_tb.patch``, which ``make eco1-copy`` applies to a copy
+of ``tb/`` in ``build/eco1/tb``. It was written from the interface document (sections Registers and
+Clearing snapshot) and the registers section of the specification, by someone other than the author
+of the RTL patch. Every check of release 1.1's bench still runs on the patched copy, with ``ID`` at
+0x4C4A0002, and the run list and its plusargs are those of release 1.1. A model of the 13 counters in
+the bench checks every snapshot's bank, plain or clearing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - run
+     - what release 1.2 adds
+   * - ``ring``
+     - Two passes after the core reset. Plain snapshots written with 0, 1, 3 and 0xFFFFFFFF keep every
+       counter running, a write to 0x0A clears, and four pairs of writes to either address while a
+       snapshot is in progress change neither the request nor the flag. Four successive clearing
+       intervals and a last quiet one: the sum of their ``BYTE_COUNT`` equals the bytes that the link
+       carried. With ``byte_ready`` held low, one byte is let through at each core edge from 1 before to
+       8 after the request's ring edge, and each is counted exactly once. From edge 2 it falls in the
+       next interval, and at edge 2 its event is in the take cycle, so the counter reads 1. Both
+       snapshot addresses read 0 idle, 0x1 or 0x3 in progress, 0 after a plain and 0x2 after a clearing
+       snapshot, and 0 after ``ring_rst_n``. 0x0B replaces 0x0A among the addresses that read 0.
+   * - ``blanking``
+     - Lane 1 sends 257 symbols at ``BLANK_THRESHOLD`` 0. ``BLANK_COUNT1`` reads 0xFFFF at a clearing
+       snapshot and exactly 768 after three more symbols. The same phase takes ``ALIGN_COUNT0`` to
+       ``2`` to 1,101 and ``BLANK_COUNT0`` and ``2`` to 1,210, and checks ``DISCARD_COUNTn`` exactly.
+   * - ``reset_sweep``
+     - 27 trials at the minimum reset lengths. In 18, ``ring_rst_n`` falls from 150 ns before to 600 ns
+       after a clearing request, in half-core-cycle steps over the first 40 ns, and a clearing write
+       arrives in the first cycle after a reset. In 9, ``core_rst_n`` falls from 250 ns before to 2 us
+       after one. Marker bursts give the ``ALIGN`` counters known values, so the bank shows what was
+       taken and a following clearing snapshot what was cleared. A ring reset that comes with no core
+       edge after the write takes and clears nothing, one after three or more edges takes and clears,
+       and one after one or two edges may give either single decision, shared by every counter. After
+       a core reset the bank and the counters are 0, the request completes and the flag reads 0x2.
+   * - ``reset_ring``, ``reset_min``
+     - ``ID`` only
+
+In sign-off's run of commit d4cae14 of the bench (all 20 runs passed, 27.5 s of simulation against
+20.7 s for release 1.1's bench on the same copy), line coverage was 99.44% (1,421 of 1,429), branch
+coverage 99.41% (839 of 844), and every new line and branch of the RTL patch was covered. Mutants
+were caught at 93.3% over all modules (28 of 30, one proved equal) and 90% in control logic (18 of
+20). The survivors of the default draw are release 1.1's four, none in the clearing logic.
+Informative draws with other seeds (``--seed 2`` and ``--seed 3``) led to the saturation phase of the
+``blanking`` run, which now catches a counter bit stuck at 0 and the blanking of lanes 0 and 2. They
+still leave ``GROUP_COUNT`` bit 9 (512 groups take about 7.4 ms) and the copy of
+``reliability_shift`` uncaught. An earlier version of the patch, run on release 1.1's RTL, failed all
+three changed runs (wrong ``ID``, 0x0A reading 0, no clear). The bench takes about 2 minutes 35 seconds
+to compile, against 1 minute 50 seconds for release 1.1's, because Verilator inlines every call of a
+task.
+
+The bench does not check the take cycle against the ports to the cycle. It takes it from the
+specification's "two or three core edges" and measured edge 2.
+
 Comparison of the netlist with the RTL
 --------------------------------------
 

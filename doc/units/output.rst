@@ -35,8 +35,9 @@ the port register and the skid flag.
 Bytes leave in the order in which the decoder delivered them. A byte taken from the decoder while the
 buffer is empty is offered at the port in the next cycle, whatever ``byte_ready`` does.
 
-Note that the unit is on the run-gated clock. While ``CONTROL.run`` is 0 the port register is frozen
-with ``byte_valid`` as it was, so you should stop the data path only while no byte is offered.
+The unit keeps its clock while ``CONTROL.run`` is 0, below a gate whose enable is tied high, so a byte
+that is offered when the data path stops is still taken once, and no further byte is offered until
+``run`` is 1 again (Lohja-DEMOD interface, section Core configuration).
 
 ``tb_byte_output`` in ``tests/unit/control/`` offers numbered bytes at rates from 30% to 100% against
 ``byte_ready`` at rates from 0% to 100%, with a reset in mid-traffic. It checks that no byte is lost,
