@@ -170,15 +170,21 @@ four-state:
 	bash tests/four_state/run.sh
 
 # the bench on the RTL, with coverage and mutants, by the sign-off command
+BENCH_JOBS := 8
+
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j 8
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(BENCH_JOBS)
 
 # constraints and taps of the globally placed design, by the sign-off command
 early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/stitched.odb --out build/signoff/early -j 4
 
-# the whole check of every landing
-ci: model-test unit-test four-state bench early eco1-bench eco1-early test-flow
+# The whole check of every landing. The benches of both releases run side by side on seven
+# jobs each, and so do the flow to global placement and the synthesis of the patched copy.
+ci: model-test unit-test four-state
+	@$(MAKE) --no-print-directory -j 2 bench eco1-bench BENCH_JOBS=7
+	@$(MAKE) --no-print-directory -j 2 early eco1-early
+	@$(MAKE) --no-print-directory test-flow
 	@echo "ci: every check passed"
 
 # routing
@@ -440,7 +446,7 @@ ECO1_EXTRACT = env ECO_STEP=extract ECO_MODE=func ECO_SPEF_DIR=$(2) INPUT_DB=$(1
 ECO1_ROUTE_ITERATIONS := 16
 ECO1_RUN = env ECO1_STEP=$(1) ECO1_MODE=$(2) ECO1_DIR=$(ECO1)/$(3) ECO1_SPEF_DIR=$(ECO1)/$(3) \
     ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) \
-    ECO1_PATCH=$(ECO1)/patch.tcl ECO1_PATCH_LIST=$(ECO1)/edit/patch.txt ECO1_CHAINS=$(FLOW)/chains.txt \
+    ECO1_PATCH=$(ECO1)/patch.tcl ECO1_PATCH_LIST=$(ECO1)/$(6)/patch.txt ECO1_CHAINS=$(FLOW)/chains.txt \
     INPUT_DB=$(4) OUTPUT_DB=$(5)
 
 eco1-patch: eco1-synth
@@ -452,26 +458,29 @@ eco1-edit: eco1-patch gds
 	    --inputs $(FLOW)/final.odb $(FLOW)/chains.txt $(ECO1)/patch.tcl flow/eco1.tcl flow/eco.tcl flow/repair.tcl \
 	        $(TIMED) --settings $(ROUTE_SETTINGS) -- \
 	    sh -c 'mkdir -p $(ECO1)/edit && $(call ECO1_EXTRACT,$(FLOW)/final.odb,$(ECO1)/edit) && \
-	           $(call ECO1_RUN,edit,func,edit,$(FLOW)/final.odb,$(ECO1)/edit.odb) $(ROUTER) flow/eco1.tcl'
+	           $(call ECO1_RUN,edit,func,edit,$(FLOW)/final.odb,$(ECO1)/edit.odb,edit) $(ROUTER) flow/eco1.tcl'
 
 eco1-func: eco1-edit
 	@$(STAGE) eco1_func --output $(ECO1)/func.odb \
-	    --inputs $(ECO1)/edit.odb flow/eco1.tcl flow/eco.tcl flow/repair.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
+	    --inputs $(ECO1)/edit.odb flow/eco1.tcl flow/eco1_repair.tcl flow/eco.tcl flow/repair.tcl $(TIMED) \
+	        --settings $(ROUTE_SETTINGS) -- \
 	    sh -c 'mkdir -p $(ECO1)/func && $(call ECO1_EXTRACT,$(ECO1)/edit.odb,$(ECO1)/func) && \
-	           $(call ECO1_RUN,repair,func,func,$(ECO1)/edit.odb,$(ECO1)/func.odb) $(ROUTER) flow/eco1.tcl'
+	           $(call ECO1_RUN,repair,func,func,$(ECO1)/edit.odb,$(ECO1)/func.odb,edit) $(ROUTER) flow/eco1_repair.tcl'
 
 eco1-shift: eco1-func
 	@$(STAGE) eco1_shift --output $(ECO1)/shift.odb \
-	    --inputs $(ECO1)/func.odb flow/eco1.tcl flow/eco.tcl flow/repair.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
+	    --inputs $(ECO1)/func.odb flow/eco1.tcl flow/eco1_repair.tcl flow/eco.tcl flow/repair.tcl $(TIMED) \
+	        --settings $(ROUTE_SETTINGS) -- \
 	    sh -c 'mkdir -p $(ECO1)/shift && $(call ECO1_EXTRACT,$(ECO1)/func.odb,$(ECO1)/shift) && \
-	           $(call ECO1_RUN,repair,shift,shift,$(ECO1)/func.odb,$(ECO1)/shift.odb) $(ROUTER) flow/eco1.tcl'
+	           $(call ECO1_RUN,repair,shift,shift,$(ECO1)/func.odb,$(ECO1)/shift.odb,func) $(ROUTER) flow/eco1_repair.tcl'
 
 eco1-final: eco1-shift
 	@$(STAGE) eco1_final --output $(ECO1)/final.odb \
-	    --inputs $(ECO1)/shift.odb flow/eco1.tcl $(LOAD) -- \
+	    --inputs $(ECO1)/shift.odb flow/eco1.tcl flow/eco1_repair.tcl flow/eco1_image.py $(LOAD) -- \
 	    sh -c 'cp $(ECO1)/edit/chains.txt $(ECO1)/chains.txt && \
 	           env ECO1_STEP=final ECO1_MODE=func ECO1_DIR=$(ECO1)/final ECO1_FINAL=$(ECO1)/final \
-	           INPUT_DB=$(ECO1)/shift.odb $(OPENROAD) flow/eco1.tcl'
+	           ECO1_PATCH_LIST=$(ECO1)/shift/patch.txt INPUT_DB=$(ECO1)/shift.odb $(OPENROAD) flow/eco1_repair.tcl && \
+	           $(PYTHON_EXE) flow/eco1_image.py $(ECO1)/final.boxes $(ECO1)/final.png'
 
 eco1-gds: eco1-final
 	@$(STAGE) eco1_gds --output $(ECO1)/final.gds \
@@ -489,7 +498,7 @@ eco1: eco1-gds
 
 # the patched copy's bench, coverage and mutants, and its constraints on the synthesized netlist
 eco1-bench: eco1-copy
-	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco1_bench -j 8
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco1_bench -j $(BENCH_JOBS)
 
 eco1-early: eco1-synth
 	signoff run $(ECO1_CONFIG) --early $(ECO1)/synth.v --out build/signoff/eco1_early -j 4

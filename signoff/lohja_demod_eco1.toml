@@ -101,3 +101,19 @@ start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["FILLER_*", "u_ring_node/snapshot_clear*", "u_core_registers/clear_held*"]
 reason = "fill is removed and placed again around the patch; the two new registers join existing clock leaves; swept cells fed only the replaced cones"
+
+# Goals of the edit. The edit step adds 390 logic cells, two of them registers, and sweeps 80
+# released ones (runs, record 39). The allowance covers the repair rounds' buffers and the
+# antenna diodes, a fifth of the edit, and the nets routed again are the edit's 1,025 with the
+# same share.
+[[goal]]
+figure = "cells_added"
+max = 480
+
+[[goal]]
+figure = "cells_removed"
+max = 100
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1250
