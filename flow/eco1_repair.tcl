@@ -21,6 +21,38 @@ proc limit_violations {kind} {
     return $found
 }
 
+# Find the net of a signal's repeater tree whose driver lies nearest to a point, through the
+# released buffers and delay cells only.
+proc nearest_released_net {net x y} {
+    set best $net
+    set best_distance 1e18
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set driver [$current getFirstOutput]
+        if {$driver ne "NULL"} {
+            lassign [[$driver getInst] getLocation] driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $current
+                set best_distance $distance
+            }
+        }
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [dict exists $::start_cells [$inst getName]] &&
+                [regexp {__(buf|clkbuf|dlygate|dlymetal)[a-z0-9]*_\d+$} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL" && $output ne $current} {
+                    lappend pending $output
+                }
+            }
+        }
+    }
+    return $best
+}
+
 # Legalize the cells that the repair added or resized, with every other cell locked.
 proc place_changed_cells {} {
     set locked {}
@@ -58,7 +90,34 @@ if {$step eq "repair"} {
     set slews [limit_violations max_slew]
     set capacitances [limit_violations max_capacitance]
     figure "$mode: [dict size $slews] slew and [dict size $capacitances] capacitance pins over their limits"
-    if {$setup >= 0.0 && $hold >= 0.0 && [dict size $slews] == 0 && [dict size $capacitances] == 0} {
+
+    # Find the inputs of copied cells that the edit tied to a net that a patch cell drives, where
+    # the patch names a released signal. The edit's search of the repeater trees also passed
+    # through the patch's own buffers, and tied two of them to their own outputs, loops that
+    # sign-off's constrained check found in record 39.
+    set ::flops [flop_index]
+    set eco_new_flops {}
+    set eco_flop_pins {}
+    set eco_cells {}
+    source $::env(ECO1_PATCH)
+    set mistied {}
+    foreach entry $eco_cells {
+        lassign $entry master name pins
+        set inst [$block findInst $name]
+        foreach {pin key} $pins {
+            set iterm [$inst findITerm $pin]
+            if {[lindex $key 0] ni {db q} || ![$iterm isInputSignal]} {
+                continue
+            }
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver ne "NULL" && [string match eco1_* [[$driver getInst] getName]]} {
+                lappend mistied $iterm $key
+            }
+        }
+    }
+    figure "$mode: [expr {[llength $mistied] / 2}] inputs of copied cells tied to a patch cell's output"
+    if {$setup >= 0.0 && $hold >= 0.0 && [dict size $slews] == 0 && [dict size $capacitances] == 0 &&
+        [llength $mistied] == 0} {
         figure "$mode: nothing to repair"
         file copy -force $::env(ECO1_PATCH_LIST) $work/patch.txt
         write_db $::env(OUTPUT_DB)
@@ -89,6 +148,16 @@ if {$step eq "repair"} {
     note_layout
     set session_cells $::cells_before
     set session_nets $::nets_before
+
+    # Tie each such input again to its signal's repeater tree, searched through released cells
+    # only.
+    foreach {iterm key} $mistied {
+        lassign [[$iterm getInst] getLocation] x y
+        set net [nearest_released_net [patch_net $key] $x $y]
+        $iterm disconnect
+        $iterm connect $net
+        figure "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] tied to [$net getName] again"
+    }
 
     # Repair slew, capacitance and fanout on the patch's nets, as the extracted wires give them.
     # Only the nets outside the patch are held here, so a released cell on a patch net can be sized
@@ -135,6 +204,21 @@ if {$step eq "repair"} {
 
 # Final database, DEF, netlists and abstract of the ECO.
 if {$step eq "final"} {
+    # Rename each net that shares its name with a cell, since Yosys can't read a netlist in which
+    # a wire and a cell have one name. The edit names the clear strobe and the event terms' nets
+    # after their cells.
+    set cell_names {}
+    foreach inst [$block getInsts] {
+        dict set cell_names [$inst getName] 1
+    }
+    set renamed 0
+    foreach net [$block getNets] {
+        if {[dict exists $cell_names [$net getName]]} {
+            $net rename [$net getName]_net
+            incr renamed
+        }
+    }
+    figure "$renamed nets renamed apart from their cells"
     global_connect
     check_power_grid -net VDD
     check_power_grid -net VSS
