@@ -8,10 +8,48 @@ power, clock, reset and constrain the block in the chip top. The function of the
 the interface document (Lohja-DEMOD interface, section Ports), and the block's limits in the
 specification (Lohja-DEMOD specification).
 
-Unless a figure names another run, it comes from run 38 of the run records, the release run of
-version 1.1 from an empty build folder (runs, record 38), and from the hand-off files that ``make
-handoff`` wrote from it. Run 38 wrote every database of run 35, the first release run of 1.1, byte
-for byte, so figures that name run 35 hold for both.
+These notes cover release 1.2, which adds the clearing snapshot to release 1.1 as a functional ECO
+on its routed layout (see `Release 1.2`_). The outline, pins, pin order, power grid, clock tree
+and port budgets are those of release 1.1. Unless a figure names another run, it comes from run 38
+of the run records, the release run of version 1.1 from an empty build folder (runs, record 38),
+and from the hand-off files that ``make handoff`` wrote from it. Run 38 wrote every database of run
+35, the first release run of 1.1, byte for byte, so figures that name run 35 hold for both. Figures
+of release 1.2 name run 39.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the register ring node and the core registers only. Software written for release
+1.1 runs unchanged on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - release 1.1
+     - release 1.2
+   * - ``SNAPSHOT_CLEAR`` at 0x0A
+     - reads 0, writes ignored
+     - a write requests a clearing snapshot (Lohja-DEMOD interface, section Clearing snapshot)
+   * - ``SNAPSHOT`` at 0x09, read
+     - bit 0 snapshot in progress
+     - bit 0 snapshot in progress, bit 1 clear flag; 0x0A reads the same
+   * - ``ID`` at 0x1F
+     - 0x4C4A0001
+     - 0x4C4A0002
+   * - scan chain 3 (``core_clk``)
+     - 999 flops
+     - 1,000 flops, with ``u_core_registers/clear_held`` after ``u_core_registers/snapshot_acknowledge``
+   * - scan chain 11 (``ring_clk``)
+     - 100 flops
+     - 101 flops, with ``u_ring_node/snapshot_clear`` after ``u_ring_node/snapshot_request``
+   * - ``lohja_demod_func.sdc``
+     - the crossings' bounds
+     - also the clear flag's path, ``ring_clk`` to ``core_clk``, bounded to 6.0 ns
+
+Read ``ID`` to tell the two releases apart. The ECO added 406 cells and six diodes and removed 80,
+all in the north middle of the block around the ring node and the core registers, and left every
+other cell in its place (runs, record 39).
 
 Hand-off files
 --------------
@@ -392,6 +430,7 @@ edge.
      - ``ring_clk``
      - 100
 
+In release 1.2 chain 3 holds 1,000 flops and chain 11 holds 101 (see `Release 1.2`_).
 ``lohja_demod_chains.txt`` lists each chain as a line ``chain INDEX DOMAIN LENGTH`` followed by
 its flops, one a line, from ``scan_in`` to ``scan_out``. The lengths follow the flow's stitching and
 must be taken from the file of the release.

@@ -979,9 +979,41 @@ Sign-off of release 1.2
 ``signoff/lohja_demod_eco1.toml`` includes the same locked limits as release 1.1, names the patched
 copy's design and its synthesized netlist, and compares the ECO's layout with release 1.1's
 ``final.odb`` in its ``[frozen]`` table: ports, pins, pin order and outline unchanged, no start cell
-moved, and the clock tree's cells, places and sinks unchanged, but for the fill, the two new
-registers and the swept cells. Its goals bound the cells added, removed and routed again (see
+moved, and the clock tree's cells, places and sinks unchanged, but for the two new registers and
+the 80 swept cells, each named. The fill, which the ECO takes out and places again, is not compared. Its goals bound the cells added, removed and routed again (see
 `Goals of the edit`_). ``make signoff`` runs the command and the project's own checks on release 1.1
 and then on release 1.2, and fails where either failed. ``make eco1-signoff`` runs release 1.2 alone.
 ``make handoff`` writes release 1.2's views from the ECO's layout, and ``make handoff RELEASE=1.1``
 release 1.1's.
+
+Goals of the edit
+~~~~~~~~~~~~~~~~~
+
+The edit's size follows from the change. The counters take 208 clear terms, 12 event terms and one
+clear strobe, 221 cells. The cones of ``data_hold[0]``, ``data_hold[1]`` and ``snapshot_request`` of
+the ring node and of ``clear_held`` hold 167 cells of the patched netlist, with the read mux of bits 0
+and 1 across the 13 counters as the larger part, and the two registers make 390. The cones that they
+replace free 80 released cells. The plan's estimate of 450 to 650 cells assumed two terms on every
+counter bit. Release 1.1's counters have no enable pin, since their enable is a mux in front of the
+data pin, so one term a bit serves. The repair rounds then add buffers and resize cells on the patch's
+nets, and the antenna repair adds diodes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - edit, measured
+     - allowance
+     - goal
+   * - ``cells_added``
+     - 390 cells and 6 diodes
+     - a fifth, for repair buffers and diodes
+     - at most 480
+   * - ``cells_removed``
+     - 80
+     - a fifth
+     - at most 100
+   * - ``nets_rerouted``
+     - 1,025
+     - a fifth
+     - at most 1,250

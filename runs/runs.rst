@@ -310,3 +310,13 @@ measure are left empty.
      - 8 (first global route), 0 (after the repair)
      - 0; 0 router violations
      - 914,761 um2 cells, 50.04% of the core less the keep-out
+   * - 39, release 1.2: the clearing snapshot as an ECO on run 38's final database
+     - sign-off of release 1.2: ``slack``, ``electrical``, ``clocks``, ``constrained``, ``routing``,
+       ``antenna``, ``frozen``, ``lvs`` and the bench pass; ``equiv`` and ``gatesim`` fail on
+       ``data_hold[0]`` and ``data_hold[1]`` of the ring node; not signed off
+     - func +0.083 ns (ss); shift +20.258 ns (ss)
+     - func 0 ns; shift 0 ns
+     - func +0.173 / +0.021 ns, shift +0.066 / +0.021 ns (ss / ff)
+     - 0 (incremental routes)
+     - 0 router violations; DRC not read
+     - 406 cells added, 80 removed, 1,240 nets routed again against release 1.1

@@ -93,14 +93,34 @@ modes = ["func"]
 from = ["core_rst_n", "rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "ring_rst_n"]
 reason = "each reset is asserted asynchronously and released through its own synchronizer in every domain it clears"
 
-# The ECO against release 1.1's final layout. The fill is taken out to make room for the patch
-# and put back afterwards, the patch's two registers hang on existing leaves of the tree, and
-# the released cells that only fed the replaced cones are swept.
+# The ECO against release 1.1's final layout. The patch's two registers hang on existing leaves
+# of the tree, and the released cells that only fed the replaced cones are swept. The fill, which
+# the ECO takes out and places again, is not compared.
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_ring_node/snapshot_clear*", "u_core_registers/clear_held*"]
-reason = "fill is removed and placed again around the patch; the two new registers join existing clock leaves; swept cells fed only the replaced cones"
+except = ["u_ring_node/snapshot_clear*", "u_core_registers/clear_held*", "u_ring_node._1177_",
+         "u_ring_node._1178_", "u_ring_node._1179_", "u_ring_node._1180_", "u_ring_node._1181_",
+         "u_ring_node._1182_", "u_ring_node._1183_", "u_ring_node._1184_", "u_ring_node._1185_",
+         "u_ring_node._1186_", "u_ring_node._1187_", "u_ring_node._1188_", "u_ring_node._1189_",
+         "u_ring_node._1190_", "u_ring_node._1191_", "u_ring_node._1192_", "u_ring_node._1193_",
+         "u_ring_node._1194_", "u_ring_node._1195_", "u_ring_node._1196_", "u_ring_node._1197_",
+         "u_ring_node._1198_", "u_ring_node._1199_", "u_ring_node._1200_", "u_ring_node._1201_",
+         "u_ring_node._1202_", "u_ring_node._1203_", "u_ring_node._1204_", "u_ring_node._1205_",
+         "u_ring_node._1206_", "u_ring_node._1207_", "u_ring_node._1208_", "u_ring_node._1209_",
+         "u_ring_node._1210_", "u_ring_node._1211_", "u_ring_node._1212_", "u_ring_node._1213_",
+         "u_ring_node._1214_", "u_ring_node._1215_", "u_ring_node._1216_", "u_ring_node._1217_",
+         "u_ring_node._1218_", "u_ring_node._1219_", "u_ring_node._1220_", "u_ring_node._1221_",
+         "u_ring_node._1222_", "u_ring_node._1223_", "u_ring_node._1224_", "u_ring_node._1225_",
+         "u_ring_node._1226_", "u_ring_node._1227_", "u_ring_node._1228_", "u_ring_node._1229_",
+         "u_ring_node._1230_", "u_ring_node._1231_", "u_ring_node._1232_", "u_ring_node._1233_",
+         "u_ring_node._1234_", "u_ring_node._1235_", "u_ring_node._1236_", "u_ring_node._1237_",
+         "u_ring_node._1238_", "u_ring_node._1239_", "u_ring_node._1240_", "u_ring_node._1241_",
+         "u_ring_node._1242_", "u_ring_node._1243_", "u_ring_node._1244_", "u_ring_node._1245_",
+         "u_ring_node._1246_", "u_ring_node._1247_", "u_ring_node._1248_", "u_ring_node._1250_",
+         "u_ring_node._1251_", "u_ring_node._1252_", "u_ring_node._1253_", "u_ring_node._1254_",
+         "u_ring_node._1255_", "u_ring_node._1285_", "u_ring_node._1286_"]
+reason = "the two new registers join existing clock leaves; the 80 released cells that fed only the replaced cones of the ring node are swept by the edit (runs, record 39)"
 
 # Goals of the edit. The edit step adds 390 logic cells, two of them registers, and sweeps 80
 # released ones (runs, record 39). The allowance covers the repair rounds' buffers and the

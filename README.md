@@ -12,53 +12,77 @@ with ten SRAM macros.
 
 ## Status
 
-The sign-off command reads **SIGNOFF PASS** on a build from an empty folder. `make signoff
-SIGNOFF_FLAGS=--record`, in a clean checkout of commit 4622856 with an empty build folder, rebuilt
-every stage to GDS and read (run 38, `runs/38_release_from_empty.rst`)
+Two releases stand in this repository. Release 1.1 is the signed-off design, and release 1.2 adds
+the clearing snapshot (`SNAPSHOT_CLEAR` at 0x0A, `ID` 0x4C4A0002) as a functional ECO on release
+1.1's routed layout, with `rtl/`, `tb/` and release 1.1's stages unchanged. `make gds` still builds
+release 1.1, `make eco1` builds release 1.2 from it, and `make signoff` signs off both.
+
+Release 1.1: the sign-off command reads **SIGNOFF PASS** on a build from an empty folder. `make
+signoff SIGNOFF_FLAGS=--record`, in a clean checkout of commit 4622856 with an empty build folder,
+rebuilt every stage to GDS and read (run 38, `runs/38_release_from_empty.rst`)
 
     SIGNOFF PASS lohja_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 and the project's own checks `signoff: the command and every own check passed` (scan shift on all
 twelve chains, the clock report, the Gray pointer report, the floorplan check and the four-state
-simulation). `make handoff` then ran on the same build and wrote every view and report. The commits
-after 4622856 change documents, records and the list of files that git ignores, which no stage reads.
+simulation). Commit 4622856 has the flow inputs of release 1.1 (commit bfe2083, run 35), and run 38
+wrote every database of run 35 byte for byte, but the global route's, whose swapped indices lead to
+the same detailed route, and the GDS's header dates.
 
-Commit 4622856 has the flow inputs of release 1.1 (commit bfe2083, run 35), and run 38 wrote every
-database of run 35 byte for byte, but the global route's, whose swapped indices lead to the same
-detailed route, and the GDS's header dates. The figures below are therefore those of both runs. The release notes are in `doc/release_notes.rst`, and `runs/signoff.csv` holds
-the run's figures.
+Release 1.2 is **not signed off**. `make eco1` built it from run 38's build (run 39,
+`runs/39_eco1_clearing_snapshot.rst`), and its sign-off run passed the layout, timing and bench
+checks: `slack` in both modes at every corner, `electrical`, `clocks`, `constrained`, `routing`,
+`antenna`, `frozen`, `placement`, `grid`, `crossings`, `structure`, `bench`, `coverage` and
+`mutants` (run 39). The gate-level bench fails on the ECO's final netlist, while it passes every run
+on the synthesized patched copy: in several runs a status counter reads one more than expected in
+its bit 0 (`BLANK_COUNT1` 1 for 0, `ALIGN_COUNT2` 3 for 2, `DROP_COUNT` 1 for 0). `power` and `ir`
+need the workload on that netlist and did not run. The cause is not found yet, and these items
+stand in `signoff/pending`. Its hand-off and release notes were therefore not written, and `make
+handoff RELEASE=1.1` gives release 1.1's.
 
-One target of the plan, which the sign-off command does not judge, stays open in `signoff/pending`:
-the last byte of a frame leaves 2,339 cycles after the frame's last sample, against the plan's two
-symbol periods (2,160), above the architecture's floor of about 2,220 cycles.
+One target of the plan, which the sign-off command does not judge, stays open in `signoff/pending`
+for both releases: the last byte of a frame leaves 2,339 cycles after the frame's last sample,
+against the plan's two symbol periods (2,160), above the architecture's floor of about 2,220 cycles.
+The pending list also holds a fault of the sign-off command's early run (see `signoff/pending`).
 
-| target | limit | measured | run |
-|---|---|---|---|
-| throughput, core cycles per decoded symbol, remote clock 150 ppm fast of `core_clk` | at most 1,080 | 1,079.55 | sign-off `bench`, run `workload` (record 38) |
-| 40-symbol hand-off run, skews up to 128 samples, remote 150 ppm fast | no bit error | 2,880 of 2,880 bytes, 0 bit errors | `make handoff`, `runs/35_handoff_run.txt`, the same in run 38 |
-| last byte after the last sample of a frame | 2,160 cycles | 2,339 cycles, open | sign-off `bench`, run `handoff` (record 38) |
-| mutants caught, all modules / control | 85% / 70% | 93% / 90% | sign-off `mutants` (record 38) |
-| line and branch coverage | 90% | 99.44% / 99.40% | sign-off `coverage` (record 38) |
-| gate-level bench, equivalence, LVS | pass | pass | sign-off `gatesim`, `equiv`, `lvs` (record 38) |
-| RTL comparison of every register's next state | pass | 8,790 of 8,798 proved; 8 fed by the retimed delay line equal in 64 random runs of 20,000 cycles | sign-off `rtl` (record 38) |
-| die area, fixed at RTL freeze | 6,951,000 um2 | 6,950,893 um2 | sign-off `goals` (record 38) |
-| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.01% / 50.04% | `scripts/check_floorplan.py` (record 38) |
-| setup WNS / TNS, `func`, ss | 0 ns | +0.083 / 0 ns | sign-off `slack` (record 38) |
-| hold WNS, `func`, ss / ff | 0 ns | +0.172 / +0.021 ns | sign-off `slack` (record 38) |
-| setup WNS / TNS, `shift`, ss | 0 ns | +20.258 / 0 ns | sign-off `slack` (record 38) |
-| hold / removal WNS, `shift`, ss | 0 ns | +0.060 / +0.634 ns | sign-off `slack` (record 38) |
-| hold / removal WNS, `shift`, ff | 0 ns | +0.021 / +0.227 ns | sign-off `slack` (record 38) |
-| `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 3.438 / 0.547 ns | `scripts/clock_report.py` (record 38) |
-| each `rx_clkN` insertion / skew at ss, routed | 3.0 / 0.5 ns | 1.937 / 0.036 ns | `scripts/clock_report.py` (record 38) |
-| Gray pointer buses at ss and ff, source to first synchronizer / spread | 6.0 / 1.0 ns | 2.564 / 0.420 ns | `scripts/gray_report.py` (record 38) |
-| static IR drop per rail, fed at the met5 strap ends | 3% | 0.535% | sign-off `ir` (record 38) |
-| power on the workload, tt |  | 191.8 mW | sign-off `power` (record 38) |
-| routing | clean | 0 router violations | sign-off `routing` (record 38) |
-| DRC | clean | 0 markers | sign-off `drc` (record 38) |
-| global route after the routing stage's repair | no overflow | 0 | routing stage (record 38) |
-| antennas | clean | 0 nets | sign-off `antenna` (record 38) |
-| slew and capacitance | clean | 0 pins | sign-off `electrical` (record 38) |
-| register clock-pin slew at tt | 150 ps | 121 ps | sign-off `clocks` (record 38) |
+| target | limit | release 1.1, run 38, commit 4622856 | release 1.2, run 39, layout of commit 3289339 | source |
+|---|---|---|---|---|
+| throughput, core cycles per decoded symbol, remote clock 150 ppm fast of `core_clk` | at most 1,080 | 1,079.55 | 1,079.5 | sign-off `bench`, run `workload` |
+| 40-symbol hand-off run, skews up to 128 samples, remote 150 ppm fast | no bit error | 2,880 of 2,880 bytes, 0 bit errors | not run | `make handoff`, `runs/35_handoff_run.txt`, the same in run 38 |
+| last byte after the last sample of a frame | 2,160 cycles | 2,339 cycles, open | 2,339 cycles, open | sign-off `bench`, run `handoff` |
+| mutants caught, all modules / control | 85% / 70% | 93% / 90% | 93% / 90% | sign-off `mutants` |
+| line and branch coverage | 90% | 99.44% / 99.40% | 99.44% / 99.41% | sign-off `coverage` |
+| gate-level bench, equivalence, LVS | pass | pass | `gatesim` and `equiv` fail (`data_hold[0]`, `data_hold[1]` of the ring node), LVS pass | sign-off `gatesim`, `equiv`, `lvs` |
+| RTL comparison of every register's next state | pass | 8,790 of 8,798 proved; 8 fed by the retimed delay line equal in 64 random runs of 20,000 cycles | see record 39 | sign-off `rtl` |
+| die area, fixed at RTL freeze | 6,951,000 um2 | 6,950,893 um2 | 6,950,893 um2, outline kept (`frozen`) | sign-off `goals` |
+| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.01% / 50.04% | not run | `scripts/check_floorplan.py` |
+| setup WNS / TNS, `func`, ss | 0 ns | +0.083 / 0 ns | +0.083 / 0 ns | sign-off `slack` |
+| hold WNS, `func`, ss / ff | 0 ns | +0.172 / +0.021 ns | +0.173 / +0.021 ns | sign-off `slack` |
+| setup WNS / TNS, `shift`, ss | 0 ns | +20.258 / 0 ns | +20.258 / 0 ns | sign-off `slack` |
+| hold / removal WNS, `shift`, ss | 0 ns | +0.060 / +0.634 ns | +0.066 ns / see record 39 | sign-off `slack` |
+| hold / removal WNS, `shift`, ff | 0 ns | +0.021 / +0.227 ns | +0.021 ns / see record 39 | sign-off `slack` |
+| `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 3.438 / 0.547 ns | not run | `scripts/clock_report.py` |
+| each `rx_clkN` insertion / skew at ss, routed | 3.0 / 0.5 ns | 1.937 / 0.036 ns | not run | `scripts/clock_report.py` |
+| Gray pointer buses at ss and ff, source to first synchronizer / spread | 6.0 / 1.0 ns | 2.564 / 0.420 ns | not run | `scripts/gray_report.py` |
+| static IR drop per rail, fed at the met5 strap ends | 3% | 0.535% | not run, the workload fails on the netlist | sign-off `ir` |
+| power on the workload, tt |  | 191.8 mW | not run, as IR | sign-off `power` |
+| routing | clean | 0 router violations | 0 router violations | sign-off `routing` |
+| DRC | clean | 0 markers | see record 39 | sign-off `drc` |
+| global route after the routing stage's repair | no overflow | 0 | 0 | routing stage; for release 1.2 the incremental routes of `make eco1`, which stop on any overflow |
+| antennas | clean | 0 nets | 0 nets | sign-off `antenna` |
+| slew and capacitance | clean | 0 pins | 0 pins | sign-off `electrical` |
+| register clock-pin slew at tt | 150 ps | 121 ps | pass, sign-off `clocks` | sign-off `clocks` |
+
+The ECO's `[frozen]` figures against release 1.1's final layout, from sign-off `frozen` of run 39,
+against the goals that `signoff/lohja_demod_eco1.toml` derives from the edit's measured size:
+
+| figure | goal | release 1.2, run 39 |
+|---|---|---|
+| cells added | at most 480 | 406 |
+| cells removed | at most 100 | 80 |
+| cells resized, cells moved | | 0, 0 |
+| nets routed again | at most 1,250 | 1,240 |
+| ports, pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | pass, 7 of 7 items |
 
 Flat timing across a hierarchy does not apply, because `lohja_demod` is one flat level without
 partitions.
@@ -88,8 +112,11 @@ tests of the floorplan check and of the Gray pointer report (`make test-flow`). 
 | `make cts` | the clock tree, with timing repair in both modes |
 | `make gds` | routing, fill, the ECO rounds, the final database, DEF, netlist and GDS |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run and the project's own checks on the final layout; fails where any of them fails |
-| `make handoff` | after `make signoff`, the views and reports for the top in `build/handoff`: GDS, LEF, netlist, DEF, SPEF and Liberty at ss, tt and ff, stand-alone SDC of both modes, pin order, scan chains, timing, clock, Gray pointer, IR and 40-symbol run reports, and a manifest |
+| `make handoff` | after `make signoff`, the views and reports of release 1.2 (`RELEASE=1.1` for release 1.1's) for the top in `build/handoff`: GDS, LEF, netlist, DEF, SPEF and Liberty at ss, tt and ff, stand-alone SDC of both modes, pin order, scan chains, timing, clock, Gray pointer, IR and 40-symbol run reports, and a manifest |
 | `make release-notes` | the release notes from the release run's sign-off and hand-off, in `build/handoff` |
+| `make eco1` | release 1.2: the patched copy, its synthesis, and the ECO stages on release 1.1's final database, into `build/eco1` |
+| `make eco1-signoff` | release 1.2's sign-off run and the project's own checks on its layout |
+| `make eco1-bench`, `make eco1-early` | release 1.2's bench, coverage and mutants, and the early run on its synthesized netlist, both in `make ci` |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `python3 -m model.make_cases` | regenerates the test cases in `tests/cases` |
 
@@ -104,5 +131,6 @@ Every result is rebuilt from the committed files into `build/`.
 - `doc/verification.rst`, `doc/model.rst`: the testbench and the reference model
 - `doc/physical.rst`, `doc/clocking.rst`: the flow, floorplan, grid, constraints, clock tree, scan and hand-off
 - `doc/integration.rst`: integration notes for the chip top
-- `doc/release_notes.rst`: the release notes of release 1.1, written from run 38 by `scripts/release_notes.py`
+- `doc/release_notes.rst`: the release notes of release 1.1, written from run 38 by `scripts/release_notes.py`; release 1.2 has none yet
+- `eco/`: the RTL and bench patches of release 1.2, and the clear flag's constraint
 - `runs/`: the runs table and the records of the runs that decided something
