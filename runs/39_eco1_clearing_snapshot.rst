@@ -106,7 +106,7 @@ Sign-off run of record
 ----------------------
 
 The third run, ``make eco1-signoff SIGNOFF_FLAGS=--record`` on the layout that the stages of commit
-3289339 wrote, had not ended when this record was written. These are its lines so far::
+1b33ba9 wrote (the edit from its ``flow/eco1.tcl``, as the stamp note above says), had not ended when this record was written. These are its lines so far::
 
     PASS  structure    6 of 6 items passed
     PASS  bench        20 of 20 items passed

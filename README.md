@@ -45,7 +45,7 @@ for both releases: the last byte of a frame leaves 2,339 cycles after the frame'
 against the plan's two symbol periods (2,160), above the architecture's floor of about 2,220 cycles.
 The pending list also holds a fault of the sign-off command's early run (see `signoff/pending`).
 
-| target | limit | release 1.1, run 38, commit 4622856 | release 1.2, run 39, layout of commit 3289339 | source |
+| target | limit | release 1.1, run 38, commit 4622856 | release 1.2, run 39, layout of commit 1b33ba9 | source |
 |---|---|---|---|---|
 | throughput, core cycles per decoded symbol, remote clock 150 ppm fast of `core_clk` | at most 1,080 | 1,079.55 | 1,079.5 | sign-off `bench`, run `workload` |
 | 40-symbol hand-off run, skews up to 128 samples, remote 150 ppm fast | no bit error | 2,880 of 2,880 bytes, 0 bit errors | not run | `make handoff`, `runs/35_handoff_run.txt`, the same in run 38 |
