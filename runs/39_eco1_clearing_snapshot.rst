@@ -132,6 +132,8 @@ The third run, ``make eco1-signoff SIGNOFF_FLAGS=--record`` on the layout that t
                        netlist: u_ring_node.data_hold[0], u_ring_node.data_hold[1]
     PASS  routing      6 of 6 items passed
     PASS  macros       11 of 11 items passed
+    FAIL  rtl          fail registers: 2 of 8808 registers' next states differ from the RTL:
+                       u_ring_node.data_hold[0], u_ring_node.data_hold[1]
 
 The ``[frozen]`` figures against release 1.1, from the run of ``frozen`` and ``goals`` alone
 (``--out build/signoff/eco1_frozen``) on the same layout, are cells_added 406, cells_removed 80,
@@ -183,9 +185,12 @@ runs (``BLANK_COUNT1`` 1 for 0, ``ALIGN_COUNT2`` 3 for 2, ``DROP_COUNT`` 1 for 0
 pass on the synthesized patched copy and ``bench`` passes on the RTL. The counters themselves prove
 equal. A probe of the final database found every input of a copied cell on the repeater tree of the
 signal that the patch names for it, and the synchronizer nets that the cones read driven by their
-flops, so the fault lies inside the copied cones or in how their boundary signals are named in the
+flops. The two cones hold 208 cells in the final database and read the live ring input, the
+registered address and frame flags, the configuration registers' bits 0 and 1, bits 0 and 1 of each
+counter in the bank and the handshake levels, so the fault lies inside the copied cones or in how their boundary signals are named in the
 two netlists. It was not found before this record. ``power`` and ``ir`` did not run, since they need
-the workload on that netlist. ``drc``, ``gatesim``, ``rtl``, ``goals`` and ``record`` had not reported
+the workload on that netlist. ``rtl`` fails on the same two registers against the patched RTL. ``drc``, ``gatesim``, ``goals``
+and ``record`` had not reported
 when the record was written, nor the project's own checks on the layout (scan shift, clock report,
 Gray pointer report, floorplan check, four-state simulation). ``make handoff`` was not run for release
 1.2, and the release notes of 1.2 were not written. The repair rounds' own count of slew pins (four
