@@ -188,7 +188,15 @@ signal that the patch names for it, and the synchronizer nets that the cones rea
 flops. The two cones hold 208 cells in the final database and read the live ring input, the
 registered address and frame flags, the configuration registers' bits 0 and 1, bits 0 and 1 of each
 counter in the bank and the handshake levels, so the fault lies inside the copied cones or in how their boundary signals are named in the
-two netlists. It was not found before this record. ``power`` and ``ir`` did not run, since they need
+two netlists. The cause was found after the run, by a miter of the two cones in Yosys and a pin-by-pin
+comparison of the final database with the patch. The ``func`` round's mend (see First sign-off run)
+found four inputs on a patch cell's output: the two self-loops, and pin B of
+``eco1_u_ring_node__0793_`` and ``__0817_``. The resizer's pin swaps (``SwapPinsMove``) in the edit
+step had exchanged the commutative inputs of those two cells, so pin B carried the buffered
+``ring_in_data[0]`` by right, and retying it to ``ring_in_data[1]``, the signal that the patch names
+for pin B, left both inputs of the ``nand2`` on ``ring_in_data[1]``. The counterexample reads address
+0x1D (``BYTE_COUNT``) as ``COMMIT``. The fix, not built yet, is to retie only an input that sits on its
+own cell's output, and to compare connections by signal rather than by pin name. ``power`` and ``ir`` did not run, since they need
 the workload on that netlist. ``rtl`` fails on the same two registers against the patched RTL. ``drc``, ``gatesim``, ``goals``
 and ``record`` had not reported
 when the record was written, nor the project's own checks on the layout (scan shift, clock report,

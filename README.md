@@ -36,8 +36,10 @@ checks: `slack` in both modes at every corner, `electrical`, `clocks`, `constrai
 `mutants` (run 39). The gate-level bench fails on the ECO's final netlist, while it passes every run
 on the synthesized patched copy: in several runs a status counter reads one more than expected in
 its bit 0 (`BLANK_COUNT1` 1 for 0, `ALIGN_COUNT2` 3 for 2, `DROP_COUNT` 1 for 0). `power` and `ir`
-need the workload on that netlist and did not run. The cause is not found yet, and these items
-stand in `signoff/pending`. Its hand-off and release notes were therefore not written, and `make
+need the workload on that netlist and did not run. The cause, found after the run, lies in the
+ECO's repair round: it retied two inputs of the ring node's read mux by the patch's pin names after
+the resizer had swapped those pins, so one gate reads `ring_in_data[1]` on both inputs (record 39).
+The fix is known and not built yet, and these items stand in `signoff/pending`. Its hand-off and release notes were therefore not written, and `make
 handoff RELEASE=1.1` gives release 1.1's.
 
 One target of the plan, which the sign-off command does not judge, stays open in `signoff/pending`
