@@ -91,10 +91,11 @@ if {$step eq "repair"} {
     set capacitances [limit_violations max_capacitance]
     figure "$mode: [dict size $slews] slew and [dict size $capacitances] capacitance pins over their limits"
 
-    # Find the inputs of copied cells that the edit tied to a net that a patch cell drives, where
-    # the patch names a released signal. The edit's search of the repeater trees also passed
-    # through the patch's own buffers, and tied two of them to their own outputs, loops that
-    # sign-off's constrained check found in record 39.
+    # Find the inputs of copied cells that the edit tied to their own cell's output. The edit's
+    # search of the repeater trees also passed through the patch's own buffers, and tied two of
+    # them to their own outputs, loops that sign-off's constrained check found in record 39. Only
+    # such loops are mended: the resizer swaps commutative pins, so a pin's name need not match
+    # the patch's any more, and an input merely on a patch buffer's output carries its signal.
     set ::flops [flop_index]
     set eco_new_flops {}
     set eco_flop_pins {}
@@ -110,12 +111,12 @@ if {$step eq "repair"} {
                 continue
             }
             set driver [[$iterm getNet] getFirstOutput]
-            if {$driver ne "NULL" && [string match eco1_* [[$driver getInst] getName]]} {
+            if {$driver ne "NULL" && [$driver getInst] eq $inst} {
                 lappend mistied $iterm $key
             }
         }
     }
-    figure "$mode: [expr {[llength $mistied] / 2}] inputs of copied cells tied to a patch cell's output"
+    figure "$mode: [expr {[llength $mistied] / 2}] inputs of copied cells tied to their own output"
     if {$setup >= 0.0 && $hold >= 0.0 && [dict size $slews] == 0 && [dict size $capacitances] == 0 &&
         [llength $mistied] == 0} {
         figure "$mode: nothing to repair"

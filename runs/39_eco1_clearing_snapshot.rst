@@ -195,8 +195,8 @@ found four inputs on a patch cell's output: the two self-loops, and pin B of
 step had exchanged the commutative inputs of those two cells, so pin B carried the buffered
 ``ring_in_data[0]`` by right, and retying it to ``ring_in_data[1]``, the signal that the patch names
 for pin B, left both inputs of the ``nand2`` on ``ring_in_data[1]``. The counterexample reads address
-0x1D (``BYTE_COUNT``) as ``COMMIT``. The fix, not built yet, is to retie only an input that sits on its
-own cell's output, and to compare connections by signal rather than by pin name. ``power`` and ``ir`` did not run, since they need
+0x1D (``BYTE_COUNT``) as ``COMMIT``. The fix, to retie only an input that sits on its own cell's output, is
+committed in ``flow/eco1_repair.tcl`` after this run and has not been built or signed off. ``power`` and ``ir`` did not run, since they need
 the workload on that netlist. ``rtl`` fails on the same two registers against the patched RTL. ``drc``, ``gatesim``, ``goals``
 and ``record`` had not reported
 when the record was written, nor the project's own checks on the layout (scan shift, clock report,

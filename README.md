@@ -39,7 +39,7 @@ its bit 0 (`BLANK_COUNT1` 1 for 0, `ALIGN_COUNT2` 3 for 2, `DROP_COUNT` 1 for 0)
 need the workload on that netlist and did not run. The cause, found after the run, lies in the
 ECO's repair round: it retied two inputs of the ring node's read mux by the patch's pin names after
 the resizer had swapped those pins, so one gate reads `ring_in_data[1]` on both inputs (record 39).
-The fix is known and not built yet, and these items stand in `signoff/pending`. Its hand-off and release notes were therefore not written, and `make
+The fix, a mend of self-loops alone, is committed in `flow/eco1_repair.tcl` after the layout of record 39 and not built yet, and these items stand in `signoff/pending`. Its hand-off and release notes were therefore not written, and `make
 handoff RELEASE=1.1` gives release 1.1's.
 
 One target of the plan, which the sign-off command does not judge, stays open in `signoff/pending`
