@@ -47,9 +47,12 @@ Release 1.2 changes the register ring node and the core registers only. Software
      - the crossings' bounds
      - also the clear flag's path, ``ring_clk`` to ``core_clk``, bounded to 6.0 ns
 
-Read ``ID`` to tell the two releases apart. The ECO added 406 cells and six diodes and removed 80,
-all in the north middle of the block around the ring node and the core registers, and left every
-other cell in its place (runs, record 39).
+Read ``ID`` to tell the two releases apart. The ECO added 406 cells and a few antenna diodes and
+removed 80, all in the north middle of the block around the ring node and the core registers, and
+left every other cell in its place (runs, record 39). Release 1.2 is not signed off yet: its layout
+of record 39 reads the wrong status value for some addresses, a fault of the ECO's repair round, and
+no hand-off files of it have been written. Use release 1.1's hand-off files until a signed-off
+release 1.2 replaces them.
 
 Hand-off files
 --------------
