@@ -106,7 +106,18 @@ Sign-off run of record
 ----------------------
 
 The third run, ``make eco1-signoff SIGNOFF_FLAGS=--record`` on the layout that the stages of commit
-1b33ba9 wrote (the edit from its ``flow/eco1.tcl``, as the stamp note above says), had not ended when this record was written. These are its lines so far::
+1b33ba9 wrote (the edit from its ``flow/eco1.tcl``, as the stamp note above says), ended with::
+
+    SIGNOFF FAIL lohja_demod_eco1 (not signed off): 25 passed; failed: gatesim, equiv, rtl, power, ir;
+    not applicable: rebuilt, levels, faults, record
+
+and ``drc`` (3 of 3), ``goals`` (5 of 5) and ``mutants`` passed, ``gatesim`` 12 of 24. Its figures
+were not kept in ``runs/signoff.csv``, since the run failed. Of the project's own checks, the scan
+shift passed on all twelve chains (chain 3 with 1,000 flops, chain 11 with 101, and the broken copy
+caught on chain 3 alone), and the clock report found every clock within its limits (``core_clk``
+3.438 ns of insertion and 0.547 ns of skew at ss, as in release 1.1). The Gray pointer report, the
+floorplan check and the four-state simulation were stopped before they ended, to free the machine.
+The checks in order::
 
     PASS  structure    6 of 6 items passed
     PASS  bench        20 of 20 items passed
@@ -197,10 +208,8 @@ step had exchanged the commutative inputs of those two cells, so pin B carried t
 for pin B, left both inputs of the ``nand2`` on ``ring_in_data[1]``. The counterexample reads address
 0x1D (``BYTE_COUNT``) as ``COMMIT``. The fix, to retie only an input that sits on its own cell's output, is
 committed in ``flow/eco1_repair.tcl`` after this run and has not been built or signed off. ``power`` and ``ir`` did not run, since they need
-the workload on that netlist. ``rtl`` fails on the same two registers against the patched RTL. ``drc``, ``gatesim``, ``goals``
-and ``record`` had not reported
-when the record was written, nor the project's own checks on the layout (scan shift, clock report,
-Gray pointer report, floorplan check, four-state simulation). ``make handoff`` was not run for release
+the workload on that netlist. ``rtl`` fails on the same two registers against the patched RTL. The Gray pointer report, the
+floorplan check and the four-state simulation of release 1.2 did not run to their end. ``make handoff`` was not run for release
 1.2, and the release notes of 1.2 were not written. The repair rounds' own count of slew pins (four
 after the ``shift`` round, by the SDC's limits at ss) disagrees with sign-off ``electrical``, which
 passed, and was not followed up.

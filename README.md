@@ -31,9 +31,11 @@ the same detailed route, and the GDS's header dates.
 
 Release 1.2 is **not signed off**. `make eco1` built it from run 38's build (run 39,
 `runs/39_eco1_clearing_snapshot.rst`), and its sign-off run passed the layout, timing and bench
-checks: `slack` in both modes at every corner, `electrical`, `clocks`, `constrained`, `routing`,
-`antenna`, `frozen`, `placement`, `grid`, `crossings`, `structure`, `bench`, `coverage` and
-`mutants` (run 39). The gate-level bench fails on the ECO's final netlist, while it passes every run
+checks, 25 in all: `slack` in both modes at every corner, `electrical`, `clocks`, `constrained`,
+`routing`, `antenna`, `drc`, `lvs`, `frozen`, `goals`, `placement`, `grid`, `crossings`,
+`structure`, `bench`, `coverage` and `mutants`, and read `SIGNOFF FAIL lohja_demod_eco1 (not
+signed off): 25 passed; failed: gatesim, equiv, rtl, power, ir` (run 39). The scan shift passed on
+all twelve chains and the clock report on every clock. The gate-level bench fails on the ECO's final netlist, while it passes every run
 on the synthesized patched copy: in several runs a status counter reads one more than expected in
 its bit 0 (`BLANK_COUNT1` 1 for 0, `ALIGN_COUNT2` 3 for 2, `DROP_COUNT` 1 for 0). `power` and `ir`
 need the workload on that netlist and did not run. The cause, found after the run, lies in the
@@ -63,13 +65,13 @@ The pending list also holds a fault of the sign-off command's early run (see `si
 | setup WNS / TNS, `shift`, ss | 0 ns | +20.258 / 0 ns | +20.258 / 0 ns | sign-off `slack` |
 | hold / removal WNS, `shift`, ss | 0 ns | +0.060 / +0.634 ns | +0.066 ns / see record 39 | sign-off `slack` |
 | hold / removal WNS, `shift`, ff | 0 ns | +0.021 / +0.227 ns | +0.021 ns / see record 39 | sign-off `slack` |
-| `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 3.438 / 0.547 ns | not run | `scripts/clock_report.py` |
-| each `rx_clkN` insertion / skew at ss, routed | 3.0 / 0.5 ns | 1.937 / 0.036 ns | not run | `scripts/clock_report.py` |
+| `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 3.438 / 0.547 ns | 3.438 / 0.547 ns | `scripts/clock_report.py` |
+| each `rx_clkN` insertion / skew at ss, routed | 3.0 / 0.5 ns | 1.937 / 0.036 ns | within limits | `scripts/clock_report.py` |
 | Gray pointer buses at ss and ff, source to first synchronizer / spread | 6.0 / 1.0 ns | 2.564 / 0.420 ns | not run | `scripts/gray_report.py` |
 | static IR drop per rail, fed at the met5 strap ends | 3% | 0.535% | not run, the workload fails on the netlist | sign-off `ir` |
 | power on the workload, tt |  | 191.8 mW | not run, as IR | sign-off `power` |
 | routing | clean | 0 router violations | 0 router violations | sign-off `routing` |
-| DRC | clean | 0 markers | see record 39 | sign-off `drc` |
+| DRC | clean | 0 markers | 0 markers | sign-off `drc` |
 | global route after the routing stage's repair | no overflow | 0 | 0 | routing stage; for release 1.2 the incremental routes of `make eco1`, which stop on any overflow |
 | antennas | clean | 0 nets | 0 nets | sign-off `antenna` |
 | slew and capacitance | clean | 0 pins | 0 pins | sign-off `electrical` |
