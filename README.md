@@ -57,7 +57,7 @@ The pending list also holds a fault of the sign-off command's early run (see `si
 | mutants caught, all modules / control | 85% / 70% | 93% / 90% | 93% / 90% | sign-off `mutants` |
 | line and branch coverage | 90% | 99.44% / 99.40% | 99.44% / 99.41% | sign-off `coverage` |
 | gate-level bench, equivalence, LVS | pass | pass | `gatesim` and `equiv` fail (`data_hold[0]`, `data_hold[1]` of the ring node), LVS pass | sign-off `gatesim`, `equiv`, `lvs` |
-| RTL comparison of every register's next state | pass | 8,790 of 8,798 proved; 8 fed by the retimed delay line equal in 64 random runs of 20,000 cycles | see record 39 | sign-off `rtl` |
+| RTL comparison of every register's next state | pass | 8,790 of 8,798 proved; 8 fed by the retimed delay line equal in 64 random runs of 20,000 cycles | fails on `data_hold[0]`, `data_hold[1]` | sign-off `rtl` |
 | die area, fixed at RTL freeze | 6,951,000 um2 | 6,950,893 um2 | 6,950,893 um2, outline kept (`frozen`) | sign-off `goals` |
 | utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.01% / 50.04% | not run | `scripts/check_floorplan.py` |
 | setup WNS / TNS, `func`, ss | 0 ns | +0.083 / 0 ns | +0.083 / 0 ns | sign-off `slack` |
