@@ -32,14 +32,16 @@ REPORT_SETTINGS := $(PLACE_SETTINGS) GRT_ADJUSTMENTS
         place_reports power cts ci-flow check-floorplan test-flow bench signoff clean-flow model-test unit-test \
         four-state early ci
 
-# synthesis
+# synthesis. The flow's clean_synth and synth run as two calls, since under a parent's -j its
+# make would run them side by side and the clean could delete the clock period file that the
+# synthesis reads.
 synth:
 	@mkdir -p $(FLOW)/reports
 	python3 flow/macro_views.py $(PDK_ROOT) $(FLOW)/views
 	@$(STAGE) synth --output $(FLOW)/synth.v \
 	    --inputs $(RTL_FILES) flow/macro_views.py flow/synth_report.tcl $(VIEWS) \
 	    --settings $(SYNTH_SETTINGS) -- \
-	    sh -c '$(ORFS) clean_synth synth && cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW)/synth.v && \
+	    sh -c '$(ORFS) clean_synth && $(ORFS) synth && cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW)/synth.v && \
 	           env NETLIST=$(FLOW)/synth.v $(OPENROAD) flow/synth_report.tcl'
 
 # floorplan and power grid
@@ -435,7 +437,7 @@ eco1-synth: eco1-copy synth
 	@$(STAGE) eco1_synth --output $(ECO1)/synth.v \
 	    --inputs $(ECO1_RTL) $(VIEWS) \
 	    --settings $(SYNTH_SETTINGS) -- \
-	    sh -c '$(ECO1_ORFS) clean_synth synth && \
+	    sh -c '$(ECO1_ORFS) clean_synth && $(ECO1_ORFS) synth && \
 	           cp $(ECO1)/orfs/results/sky130hd/lohja_demod/base/1_2_yosys.v $(ECO1)/synth.v'
 
 # The edit on release 1.1's final database, then a repair round in each mode on the extracted
