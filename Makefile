@@ -3,6 +3,8 @@
 include flow/config.mk
 
 FLOW := build/flow
+# release 1.2's build folder, named here since the hand-off's settings read it
+ECO1 := build/eco1
 THREADS := 4
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 # Detailed routing runs on more threads. Both counts are fixed, since a run repeats exactly
@@ -415,7 +417,6 @@ clock-report: cts
 
 # Release 1.2: the clearing snapshot, a functional ECO on release 1.1's final database. rtl/, tb/
 # and the released stages stay as they are, and the patches in eco/ are applied to a copy.
-ECO1 := build/eco1
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO1_RTL = $(addprefix $(ECO1)/,$(RTL_FILES))
 ECO1_CONFIG := signoff/lohja_demod_eco1.toml
