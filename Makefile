@@ -297,8 +297,11 @@ HANDOFF_RUN = (cd $(HANDOFF_ROOT) && env HANDOFF_STEP=$(1) $(2) $(OPENROAD) $(CU
     > $(HANDOFF_WORK)/$(3).log 2>&1
 
 handoff: gds $(if $(filter 1.1,$(RELEASE)),,eco1-gds)
+	@case "$(HANDOFF_WORK) $(HANDOFF_LAYOUT)" in build/?*\ build/?*) ;; \
+	    *) echo "handoff: work folder '$(HANDOFF_WORK)' or layout '$(HANDOFF_LAYOUT)' is not inside build/"; exit 1;; esac
 	@rm -rf $(HANDOFF) $(HANDOFF_WORK); mkdir -p $(HANDOFF) $(HANDOFF_WORK)/parasitics; failed=""; \
 	if [ "$(RELEASE)" != 1.1 ]; then \
+	    case "$(HANDOFF_ROOT)" in build/?*) ;; *) echo "handoff: root '$(HANDOFF_ROOT)' is not inside build/"; exit 1;; esac; \
 	    rm -rf $(HANDOFF_ROOT); mkdir -p $(HANDOFF_ROOT)/build/flow $(HANDOFF_ROOT)/constraints; \
 	    ln -s $(CURDIR)/$(ECO1)/final.odb $(HANDOFF_ROOT)/build/flow/final.odb; \
 	    ln -s $(CURDIR)/$(FLOW)/views $(HANDOFF_ROOT)/build/flow/views; \
@@ -427,6 +430,7 @@ ECO1_ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_C
         eco1-early eco1-signoff
 
 eco1-copy:
+	@case "$(ECO1)" in build/?*) ;; *) echo "eco1: build folder '$(ECO1)' is not inside build/"; exit 1;; esac
 	@rm -rf $(ECO1)/rtl $(ECO1)/tb; mkdir -p $(ECO1); cp -r rtl tb $(ECO1)/
 	@for patch in $(ECO1_PATCHES); do \
 	    echo "eco1: applying $$patch"; \
