@@ -2,6 +2,7 @@
 # Lohja-DEMOD 40-symbol hand-off run report
 
 import argparse
+import os
 import pathlib
 import re
 import subprocess
@@ -136,7 +137,8 @@ def main():
     row("bench verdict", "verdict", bench_verdict, "BENCH PASS", bench_verdict == "BENCH PASS" and "FAILED" not in text)
 
     # report
-    out = [f"Lohja-DEMOD 40-symbol hand-off run (+test=handoff), from {log}", "",
+    source = "" if options.log else f", RTL {os.environ.get('RTL', 'rtl')} and bench {os.environ.get('TB', 'tb')}"
+    out = [f"Lohja-DEMOD 40-symbol hand-off run (+test=handoff), from {log}{source}", "",
            f"{'item':54} {'figure':20} {'limit':28} verdict"]
     out += [f"{item:54} {figure:20} {limit:28} {verdict}" for item, figure, limit, verdict in rows]
     out.append("")
