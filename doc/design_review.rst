@@ -284,7 +284,7 @@ Release 1.2, the plan of the ECO
        Slew, capacitance and fanout repair run on the placed patch before the route, and the antenna
        repair routes only its own nets again, before fill.
      - the ECO stage's route and antenna results, and sign-off ``routing``, ``antenna``,
-       ``electrical`` and ``lvs`` of release 1.2 (runs, record 39)
+       ``electrical`` and ``lvs`` of release 1.2 (runs, record 40)
    * - 24
      - In ``shift`` the new flag path and the new scan links are ``test_clk`` paths between leaves of
        different trees, and the ECO had no hold or setup repair, nor room for its buffers in the
@@ -293,7 +293,7 @@ Release 1.2, the plan of the ECO
      - Setup and hold repair in both modes at ss and ff, with buffers on the patch's nets only, and a
        stated allowance for them in the goals.
      - sign-off ``slack`` of ``func`` and ``shift`` at ss and ff, and the scan shift simulation
-       through every chain of the ECO's layout (record 39)
+       through every chain of the ECO's layout (record 40)
    * - 25
      - Release 1.1's final database is filled, so the new cells found no free site, and moving fill
        broke the rule that no start cell moves.
@@ -301,7 +301,7 @@ Release 1.2, the plan of the ECO
      - The ECO takes the fill out, but not the taps, before placement, excepts it in the ``[frozen]``
        comparison with its reason, and fills again at the end.
      - sign-off ``frozen`` with ``placement`` kept, and the floorplan check on the ECO's layout
-       (record 39)
+       (record 40)
    * - 26
      - The estimate of 250 to 400 cells counted only the net growth of a cone copy, which understated
        the placement and routing work about threefold.
@@ -309,7 +309,7 @@ Release 1.2, the plan of the ECO
      - The estimate is restated for the smallest edit, and the goals are derived from the edit's
        measured size.
      - the ``[frozen]`` figures ``cells_added``, ``cells_removed`` and ``nets_rerouted`` against
-       the ECO's goals (record 39)
+       the ECO's goals (record 40)
    * - 27
      - With the clear on bit 1 of ``SNAPSHOT``, software written for release 1.1 that writes any
        nonzero value would clear the counters and lose an interval's counts.
@@ -343,7 +343,7 @@ Release 1.2, the changed specification
        pointers, which leaves it 13.333 - 6.0 ns, less skew and setup, to settle before the load.
        The specification states the bound and the margin.
      - sign-off ``slack`` of ``func`` at ss and ff on release 1.2's layout, with
-       ``eco/clearing_snapshot.sdc`` (record 39)
+       ``eco/clearing_snapshot.sdc`` (record 40)
    * - 29
      - The change had no test of its own: the released bench still expected ``ID`` 0x4C4A0001 and
        failed four runs on the patched copy, and nothing checked the clearing snapshot or its
@@ -351,7 +351,7 @@ Release 1.2, the changed specification
      - high
      - A bench patch in ``eco/`` for the patched copy, with the cases of the verification guide's
        release 1.2 section.
-     - sign-off ``bench``, ``coverage`` and ``mutants`` of release 1.2 (record 39)
+     - sign-off ``bench``, ``coverage`` and ``mutants`` of release 1.2 (record 40)
    * - 30
      - Make targets of the ECO were declared without recipes and passed while doing nothing, and the
        sign-off configuration named a layout that no target wrote, without a ``[frozen]`` table or
@@ -360,7 +360,7 @@ Release 1.2, the changed specification
      - Every target has its recipe, ``make signoff`` builds and checks both levels, and the
        configuration has its ``[frozen]`` table and goals. The physical design guide names the
        chains.
-     - ``make signoff`` (record 39) and the scan shift simulation, with chains 3 and 11 one flop
+     - ``make signoff`` (record 40) and the scan shift simulation, with chains 3 and 11 one flop
        longer
    * - 31
      - The interface gave a ring reset before the request reaches the core and one during the

@@ -10,11 +10,13 @@ specification (Lohja-DEMOD specification).
 
 These notes cover release 1.2, which adds the clearing snapshot to release 1.1 as a functional ECO
 on its routed layout (see `Release 1.2`_). The outline, pins, pin order, power grid, clock tree
-and port budgets are those of release 1.1. Unless a figure names another run, it comes from run 38
+and port budgets are those of release 1.1 (two budgets name other reference registers, see the table
+below). Unless a figure names another run, it comes from run 38
 of the run records, the release run of version 1.1 from an empty build folder (runs, record 38),
 and from the hand-off files that ``make handoff`` wrote from it. Run 38 wrote every database of run
 35, the first release run of 1.1, byte for byte, so figures that name run 35 hold for both. Figures
-of release 1.2 name run 39.
+of release 1.2 name run 40, its release run, and the hand-off files that ``make handoff`` wrote from
+its ECO database.
 
 Release 1.2
 -----------
@@ -46,13 +48,20 @@ Release 1.2 changes the register ring node and the core registers only. Software
    * - ``lohja_demod_func.sdc``
      - the crossings' bounds
      - also the clear flag's path, ``ring_clk`` to ``core_clk``, bounded to 6.0 ns
+   * - reference pins of the port budgets in ``lohja_demod_func.sdc`` (``lohja_demod_shift.sdc`` is
+       unchanged)
+     - ``core_clk``: ``u_equalizer/product_ii_13[11]``; ``ring_clk``:
+       ``u_ring_node/blank_threshold[4]``
+     - ``core_clk``: ``u_equalizer/equalized_q_15[3]``; ``ring_clk``:
+       ``u_ring_node/weight_shift[0]``, the registers nearest each clock's mean arrival once the new
+       flops count; every budget's value is unchanged
 
 Read ``ID`` to tell the two releases apart. The ECO added 406 cells and a few antenna diodes and
 removed 80, all in the north middle of the block around the ring node and the core registers, and
-left every other cell in its place (runs, record 39). Release 1.2 is not signed off yet: its layout
-of record 39 reads the wrong status value for some addresses, a fault of the ECO's repair round, and
-no hand-off files of it have been written. Use release 1.1's hand-off files until a signed-off
-release 1.2 replaces them.
+left every other cell in its place (runs, records 39 and 40). Release 1.2 is signed off (see
+`Sign-off status`_), and its hand-off files replace release 1.1's. The outline, pins, pin order,
+supply pins and LEF abstract are unchanged, so a top floorplanned with release 1.1 takes release 1.2
+in place; its netlist, SPEF, Liberty models, DEF and GDS must be taken together.
 
 Hand-off files
 --------------
@@ -109,9 +118,10 @@ with the Liberty model. The SRAM derates name the SRAM libraries by the names in
 views (for example ``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib``), so you must load those
 views. The flow times the block with copies of the kit's views that differ only in their LEF antenna
 gate areas and in the transition limit of ``addr0``, ``addr1`` and ``wmask0``, which the SDC replaces
-by 0.75 ns (Lohja-DEMOD physical design, section Running the flow). Read from the hand-off's netlist, SPEF and SDC with the kit's own views and no database, run
-25's layout gives the sign-off run's worst setup and hold slack in both modes at ss (+0.685 and
-+0.180 ns in ``func``).
+by 0.75 ns (Lohja-DEMOD physical design, section Running the flow). Read from the hand-off's netlist, SPEF and SDC with the kit's own views and no database, release
+1.2's layout (run 40) gives the hand-off's own timing report's worst setup and hold slack in both
+modes at ss: +0.083 and +0.173 ns in ``func``, +20.258 and +0.062 ns in ``shift``. Sign-off's own
+extraction reads +0.065 ns for that ``shift`` hold.
 
 Outline and keep-out
 --------------------
@@ -456,21 +466,23 @@ therefore rest on it and are estimates:
 Sign-off status
 ---------------
 
-In run 38, the release run, ``make signoff`` from an empty build folder rebuilt every stage, the
-sign-off command read SIGNOFF PASS with 29 checks passed, and the project's own checks passed: scan
+In run 40, the release run of version 1.2, one ``make signoff`` in a clean checkout read SIGNOFF
+PASS on both releases, 29 checks passed on release 1.1 and 30 on release 1.2 (its ``frozen``
+comparison with release 1.1 included), and the project's own checks passed on both layouts: scan
 shift, the clock report, the Gray pointer report, the floorplan check and the four-state simulation.
-One target of the specification that the command does not judge stays open on the project's pending
-list.
+Release 1.1's stages were those of run 38, the release run of version 1.1 from an empty build
+folder. One target of the specification that the command does not judge stays open on the
+project's pending list for both releases.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure, run 38
+     - figure, runs 38 and 40
      - limit
    * - last byte of a frame after its last sample
      - 2,339 core cycles
      - 2,160 cycles
 
-The release notes (Lohja-DEMOD release 1.1) give the verdict and the pending items of
-the release run.
+The release notes (Lohja-DEMOD release 1.2) give both verdicts and the pending items of the release
+run.

@@ -969,7 +969,9 @@ the nets that got them, in at most two rounds, and the fill is placed again.
 
 The repair rounds extract the patch's layout at ss and ff, time it in one mode, and repair only what
 fails, with buffers on the patch's nets. The ``func`` round also ties again each input of a copied
-cell that the edit left on its own cell's output (runs, record 39). A round that finds nothing to repair writes the database on
+cell that the edit left on its own cell's output (runs, record 39). Those loops make the edit step's
+own setup figures meaningless, and its setup repair acts on the endpoints behind them, so only the
+repair rounds and sign-off judge the patch's timing (runs, record 40). A round that finds nothing to repair writes the database on
 unchanged. The clear flag's path has a bound of its own in ``func``, ``eco/clearing_snapshot.sdc``
 (Lohja-DEMOD specification, section Clock-domain crossings), which the sign-off configuration of
 release 1.2 reads after ``constraints/func.sdc``.

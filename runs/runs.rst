@@ -320,3 +320,12 @@ measure are left empty.
      - 0 (incremental routes)
      - 0 router violations; DRC not read
      - 406 cells added, 80 removed, 1,240 nets routed again against release 1.1
+   * - 40, release 1.2 built again with the self-loop mend, and the release run of both releases
+     - SIGNOFF PASS on release 1.1 (29 checks) and release 1.2 (30 checks) in one ``make signoff``,
+       every own check passing on both; hand-off of release 1.2 written
+     - func +0.083 ns (ss); shift +20.258 ns (ss)
+     - func 0 ns; shift 0 ns
+     - func +0.173 / +0.021 ns, shift +0.065 / +0.021 ns (ss / ff)
+     - 0 (incremental routes)
+     - 0 router violations, 0 DRC markers
+     - 406 cells added, 80 removed, 1,240 nets routed again against release 1.1; 916,866 um2 cells

@@ -29,58 +29,66 @@ simulation). Commit 4622856 has the flow inputs of release 1.1 (commit bfe2083, 
 wrote every database of run 35 byte for byte, but the global route's, whose swapped indices lead to
 the same detailed route, and the GDS's header dates.
 
-Release 1.2 is **not signed off**. `make eco1` built it from run 38's build (run 39,
-`runs/39_eco1_clearing_snapshot.rst`), and its sign-off run passed the layout, timing and bench
-checks, 25 in all: `slack` in both modes at every corner, `electrical`, `clocks`, `constrained`,
-`routing`, `antenna`, `drc`, `lvs`, `frozen`, `goals`, `placement`, `grid`, `crossings`,
-`structure`, `bench`, `coverage` and `mutants`, and read `SIGNOFF FAIL lohja_demod_eco1 (not
-signed off): 25 passed; failed: gatesim, equiv, rtl, power, ir` (run 39). The scan shift passed on
-all twelve chains and the clock report on every clock. The gate-level bench fails on the ECO's final netlist, while it passes every run
-on the synthesized patched copy: in several runs a status counter reads one more than expected in
-its bit 0 (`BLANK_COUNT1` 1 for 0, `ALIGN_COUNT2` 3 for 2, `DROP_COUNT` 1 for 0). `power` and `ir`
-need the workload on that netlist and did not run. The cause, found after the run, lies in the
-ECO's repair round: it retied two inputs of the ring node's read mux by the patch's pin names after
-the resizer had swapped those pins, so one gate reads `ring_in_data[1]` on both inputs (record 39).
-The fix, a mend of self-loops alone, is committed in `flow/eco1_repair.tcl` after the layout of record 39 and not built yet, and these items stand in `signoff/pending`. Its hand-off and release notes were therefore not written, and `make
-handoff RELEASE=1.1` gives release 1.1's.
+Release 1.2: the sign-off command reads **SIGNOFF PASS** on both levels in one `make signoff`. In a
+clean checkout whose build folder held run 38's release 1.1 stages and no release 1.2 stage, `make
+eco1` at commit 43c7e62 built every release 1.2 stage from the patched copy to GDS (and ran release
+1.1's synthesis again, for its new call of the flow, to the same netlist byte for byte). `make
+signoff SIGNOFF_FLAGS=--record` at commit cc0452a, whose flow inputs are the same, found every stage
+current and read (run 40, `runs/40_eco1_release.rst`)
+
+    SIGNOFF PASS lohja_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS lohja_demod_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+and `signoff: the command and every own check passed` after each, the project's own checks on both
+layouts. Release 1.2's databases equal byte for byte those of the first build of run 40 in another
+build folder, but the GDS's header dates. `make handoff` then wrote release 1.2's views from the ECO
+database in the same checkout, updated to commit 5c384e8, which changes the hand-off run's report
+header and the sign-off record only. Run 39, the first build of release 1.2, failed `equiv`, `rtl`
+and `gatesim`, from a mend in its repair round that retied two read-mux inputs by pin name after the
+resizer had swapped them (record 39); the mend now reties only self-loops.
 
 One target of the plan, which the sign-off command does not judge, stays open in `signoff/pending`
 for both releases: the last byte of a frame leaves 2,339 cycles after the frame's last sample,
 against the plan's two symbol periods (2,160), above the architecture's floor of about 2,220 cycles.
-The pending list also holds a fault of the sign-off command's early run (see `signoff/pending`).
+The pending list also holds a fault of the sign-off command's early run on release 1.2's synthesized
+netlist, a row whose reason starts with 'tool:': it judges the two exceptions on the scan outputs,
+which are tied low until the flow stitches the chains, although its help leaves exceptions unjudged
+on unstitched chains. It was tried again in CI's run of commit 4e9dccf and still fails there; the
+whole run judges both exceptions on the stitched layout, where they pass. The layout picture of
+release 1.2, with the 406 cells of the patch in red, is `runs/40_eco1_final.png`.
 
-| target | limit | release 1.1, run 38, commit 4622856 | release 1.2, run 39, layout of commit 1b33ba9 | source |
+| target | limit | release 1.1, run 38, commit 4622856 | release 1.2, run 40, commit cc0452a | source |
 |---|---|---|---|---|
-| throughput, core cycles per decoded symbol, remote clock 150 ppm fast of `core_clk` | at most 1,080 | 1,079.55 | 1,079.5 | sign-off `bench`, run `workload` |
-| 40-symbol hand-off run, skews up to 128 samples, remote 150 ppm fast | no bit error | 2,880 of 2,880 bytes, 0 bit errors | not run | `make handoff`, `runs/35_handoff_run.txt`, the same in run 38 |
+| throughput, core cycles per decoded symbol, remote clock 150 ppm fast of `core_clk` | at most 1,080 | 1,079.55 | 1,079.55 | sign-off `bench`, run `workload` |
+| 40-symbol hand-off run, skews up to 128 samples, remote 150 ppm fast | no bit error | 2,880 of 2,880 bytes, 0 bit errors | 2,880 of 2,880 bytes, 0 bit errors, on the patched copy | `make handoff`, `runs/35_handoff_run.txt`, the same in run 38; `runs/40_handoff_run.txt` |
 | last byte after the last sample of a frame | 2,160 cycles | 2,339 cycles, open | 2,339 cycles, open | sign-off `bench`, run `handoff` |
 | mutants caught, all modules / control | 85% / 70% | 93% / 90% | 93% / 90% | sign-off `mutants` |
 | line and branch coverage | 90% | 99.44% / 99.40% | 99.44% / 99.41% | sign-off `coverage` |
-| gate-level bench, equivalence, LVS | pass | pass | `gatesim` and `equiv` fail (`data_hold[0]`, `data_hold[1]` of the ring node), LVS pass | sign-off `gatesim`, `equiv`, `lvs` |
-| RTL comparison of every register's next state | pass | 8,790 of 8,798 proved; 8 fed by the retimed delay line equal in 64 random runs of 20,000 cycles | fails on `data_hold[0]`, `data_hold[1]` | sign-off `rtl` |
+| gate-level bench, equivalence, LVS | pass | pass | pass (24 of 24 gate-level items; 8,838 of 8,838 registers equal to the resynthesized netlist) | sign-off `gatesim`, `equiv`, `lvs` |
+| RTL comparison of every register's next state | pass | 8,790 of 8,798 proved; 8 fed by the retimed delay line equal in 64 random runs of 20,000 cycles | 8,808 of 8,808 proved equal to the patched RTL | sign-off `rtl` |
 | die area, fixed at RTL freeze | 6,951,000 um2 | 6,950,893 um2 | 6,950,893 um2, outline kept (`frozen`) | sign-off `goals` |
-| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.01% / 50.04% | not run | `scripts/check_floorplan.py` |
+| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.01% / 50.04% | 45.01% / 50.07% | `scripts/check_floorplan.py` |
 | setup WNS / TNS, `func`, ss | 0 ns | +0.083 / 0 ns | +0.083 / 0 ns | sign-off `slack` |
-| hold WNS, `func`, ss / ff | 0 ns | +0.172 / +0.021 ns | +0.173 / +0.021 ns | sign-off `slack` |
+| hold WNS, `func`, ss / ff | 0 ns | +0.173 / +0.021 ns | +0.173 / +0.021 ns | sign-off `slack` |
 | setup WNS / TNS, `shift`, ss | 0 ns | +20.258 / 0 ns | +20.258 / 0 ns | sign-off `slack` |
-| hold / removal WNS, `shift`, ss | 0 ns | +0.060 / +0.634 ns | +0.066 ns / see record 39 | sign-off `slack` |
-| hold / removal WNS, `shift`, ff | 0 ns | +0.021 / +0.227 ns | +0.021 ns / see record 39 | sign-off `slack` |
+| hold / removal WNS, `shift`, ss | 0 ns | +0.060 / +0.634 ns | +0.065 / +0.636 ns | sign-off `slack` |
+| hold / removal WNS, `shift`, ff | 0 ns | +0.021 / +0.227 ns | +0.021 / +0.228 ns | sign-off `slack` |
 | `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 3.438 / 0.547 ns | 3.438 / 0.547 ns | `scripts/clock_report.py` |
-| each `rx_clkN` insertion / skew at ss, routed | 3.0 / 0.5 ns | 1.937 / 0.036 ns | within limits | `scripts/clock_report.py` |
-| Gray pointer buses at ss and ff, source to first synchronizer / spread | 6.0 / 1.0 ns | 2.564 / 0.420 ns | not run | `scripts/gray_report.py` |
-| static IR drop per rail, fed at the met5 strap ends | 3% | 0.535% | not run, the workload fails on the netlist | sign-off `ir` |
-| power on the workload, tt |  | 191.8 mW | not run, as IR | sign-off `power` |
+| each `rx_clkN` insertion / skew at ss, routed | 3.0 / 0.5 ns | 1.937 / 0.036 ns | 1.937 / 0.036 ns | `scripts/clock_report.py` |
+| Gray pointer buses at ss and ff, source to first synchronizer / spread | 6.0 / 1.0 ns | 2.564 / 0.420 ns | 2.564 / 0.420 ns | `scripts/gray_report.py` |
+| static IR drop per rail, fed at the met5 strap ends | 3% | 0.535% | 0.535% | sign-off `ir` |
+| power on the workload, tt |  | 191.8 mW | 191.8 mW | sign-off `power` |
 | routing | clean | 0 router violations | 0 router violations | sign-off `routing` |
 | DRC | clean | 0 markers | 0 markers | sign-off `drc` |
 | global route after the routing stage's repair | no overflow | 0 | 0 | routing stage; for release 1.2 the incremental routes of `make eco1`, which stop on any overflow |
 | antennas | clean | 0 nets | 0 nets | sign-off `antenna` |
 | slew and capacitance | clean | 0 pins | 0 pins | sign-off `electrical` |
-| register clock-pin slew at tt | 150 ps | 121 ps | pass, sign-off `clocks` | sign-off `clocks` |
+| register clock-pin slew at tt | 150 ps | 121 ps | 121 ps | sign-off `clocks` |
 
-The ECO's `[frozen]` figures against release 1.1's final layout, from sign-off `frozen` of run 39,
+The ECO's `[frozen]` figures against release 1.1's final layout, from sign-off `frozen` of run 40,
 against the goals that `signoff/lohja_demod_eco1.toml` derives from the edit's measured size:
 
-| figure | goal | release 1.2, run 39 |
+| figure | goal | release 1.2, run 40 |
 |---|---|---|
 | cells added | at most 480 | 406 |
 | cells removed | at most 100 | 80 |
@@ -135,6 +143,7 @@ Every result is rebuilt from the committed files into `build/`.
 - `doc/verification.rst`, `doc/model.rst`: the testbench and the reference model
 - `doc/physical.rst`, `doc/clocking.rst`: the flow, floorplan, grid, constraints, clock tree, scan and hand-off
 - `doc/integration.rst`: integration notes for the chip top
-- `doc/release_notes.rst`: the release notes of release 1.1, written from run 38 by `scripts/release_notes.py`; release 1.2 has none yet
+- `doc/release_notes.rst`: the release notes of release 1.2, written from run 40 by `scripts/release_notes.py`
+  (release 1.1's, from run 38, are in the history of that file)
 - `eco/`: the RTL and bench patches of release 1.2, and the clear flag's constraint
 - `runs/`: the runs table and the records of the runs that decided something
