@@ -3,8 +3,6 @@
 include flow/config.mk
 
 FLOW := build/flow
-# release 1.2's build folder, named here since the hand-off's settings read it
-ECO1 := build/eco1
 THREADS := 4
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 # Detailed routing runs on more threads. Both counts are fixed, since a run repeats exactly
@@ -14,6 +12,11 @@ ROUTER := openroad -no_init -exit -threads $(ROUTE_THREADS)
 STAGE := python3 flow/stage.py
 ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=$(THREADS)
 ORFS_RESULTS := $(WORK_HOME)/results/sky130hd/lohja_demod/base
+
+# Remove a folder only when its path is set, holds no '..' and lies under build/, since an empty
+# variable would otherwise remove a folder of the system.
+REMOVE_DIR = case "$(1)" in *..*) echo "remove: '$(1)' holds '..'"; exit 1;; build/?*) rm -rf "$(1)";; \
+    *) echo "remove: '$(1)' is not inside build/"; exit 1;; esac
 
 SDC := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 VIEWS := $(foreach master,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8, \
@@ -183,11 +186,10 @@ bench:
 early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/stitched.odb --out build/signoff/early -j 4
 
-# The whole check of every landing. The benches of both releases run side by side on seven
-# jobs each, and so do the flow to global placement and the synthesis of the patched copy.
+# the whole check of every landing
 ci: model-test unit-test four-state
-	@$(MAKE) --no-print-directory -j 2 bench eco1-bench BENCH_JOBS=7
-	@$(MAKE) --no-print-directory -j 2 early eco1-early
+	@$(MAKE) --no-print-directory bench
+	@$(MAKE) --no-print-directory early
 	@$(MAKE) --no-print-directory test-flow
 	@echo "ci: every check passed"
 
@@ -240,7 +242,7 @@ CLOSE_ROUNDS := 4
 close: eco
 	@$(STAGE) close --output $(FLOW)/closed.odb \
 	    --inputs $(FLOW)/eco.odb flow/close.tcl flow/eco.tcl flow/repair.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
-	    sh -c 'rm -rf $(FLOW)/close; input=$(FLOW)/eco.odb; \
+	    sh -c '$(call REMOVE_DIR,$(FLOW)/close); input=$(FLOW)/eco.odb; \
 	        for round in $$(seq 1 $(CLOSE_ROUNDS)); do \
 	            work=$(FLOW)/close/round_$$round; mkdir -p $$work; \
 	            env ECO_STEP=extract ECO_MODE=func ECO_SPEF_DIR=$$work INPUT_DB=$$input $(OPENROAD) flow/eco.tcl || exit 1; \
@@ -273,43 +275,17 @@ gds: final
 	               -r $(FLOW_HOME)/util/def2stream.py'
 
 # Hand-off views and reports for the top, from the final layout and the whole sign-off run's
-# IR check. Every step runs, and the target fails where any of them failed. RELEASE=1.2, the
-# default, hands off the ECO's layout, and RELEASE=1.1 the released one. flow/handoff.tcl reads
-# build/flow and constraints/ of the folder that it runs in, so release 1.2 runs it in a folder of
-# links to the ECO's layout and constraints.
-RELEASE := 1.2
+# IR check. Every step runs, and the target fails where any of them failed.
 HANDOFF := build/handoff
-ifeq ($(RELEASE),1.1)
 HANDOFF_LAYOUT := $(FLOW)
 HANDOFF_WORK := $(FLOW)/handoff
-HANDOFF_ROOT := .
 HANDOFF_SIGNOFF = $(SIGNOFF_OUT)
-HANDOFF_BENCH :=
-else
-HANDOFF_LAYOUT := $(ECO1)
-HANDOFF_WORK := $(ECO1)/handoff
-HANDOFF_ROOT := $(ECO1)/root
-HANDOFF_SIGNOFF = $(SIGNOFF_ECO1_OUT)
-HANDOFF_BENCH := RTL=$(ECO1)/rtl TB=$(ECO1)/tb
-endif
 HANDOFF_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
-HANDOFF_RUN = (cd $(HANDOFF_ROOT) && env HANDOFF_STEP=$(1) $(2) $(OPENROAD) $(CURDIR)/flow/handoff.tcl) \
-    > $(HANDOFF_WORK)/$(3).log 2>&1
+HANDOFF_RUN = env HANDOFF_STEP=$(1) $(2) $(OPENROAD) flow/handoff.tcl > $(HANDOFF_WORK)/$(3).log 2>&1
 
-handoff: gds $(if $(filter 1.1,$(RELEASE)),,eco1-gds)
-	@case "$(HANDOFF_WORK) $(HANDOFF_LAYOUT)" in build/?*\ build/?*) ;; \
-	    *) echo "handoff: work folder '$(HANDOFF_WORK)' or layout '$(HANDOFF_LAYOUT)' is not inside build/"; exit 1;; esac
-	@rm -rf $(HANDOFF) $(HANDOFF_WORK); mkdir -p $(HANDOFF) $(HANDOFF_WORK)/parasitics; failed=""; \
-	if [ "$(RELEASE)" != 1.1 ]; then \
-	    case "$(HANDOFF_ROOT)" in build/?*) ;; *) echo "handoff: root '$(HANDOFF_ROOT)' is not inside build/"; exit 1;; esac; \
-	    rm -rf $(HANDOFF_ROOT); mkdir -p $(HANDOFF_ROOT)/build/flow $(HANDOFF_ROOT)/constraints; \
-	    ln -s $(CURDIR)/$(ECO1)/final.odb $(HANDOFF_ROOT)/build/flow/final.odb; \
-	    ln -s $(CURDIR)/$(FLOW)/views $(HANDOFF_ROOT)/build/flow/views; \
-	    ln -s $(CURDIR)/$(HANDOFF_WORK) $(HANDOFF_ROOT)/build/flow/handoff; \
-	    ln -s $(CURDIR)/$(HANDOFF) $(HANDOFF_ROOT)/build/handoff; \
-	    ln -s $(CURDIR)/constraints/common.sdc $(CURDIR)/constraints/shift.sdc $(HANDOFF_ROOT)/constraints/; \
-	    cat constraints/func.sdc eco/clearing_snapshot.sdc > $(HANDOFF_ROOT)/constraints/func.sdc; \
-	fi; \
+handoff: gds
+	@$(call REMOVE_DIR,$(HANDOFF)); $(call REMOVE_DIR,$(HANDOFF_WORK))
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)/parasitics; failed=""; \
 	for kind in gds v def; do \
 	    cp $(HANDOFF_LAYOUT)/final.$$kind $(HANDOFF)/lohja_demod.$$kind || failed="$$failed $$kind"; \
 	done; \
@@ -353,7 +329,7 @@ handoff: gds $(if $(filter 1.1,$(RELEASE)),,eco1-gds)
 	python3 scripts/ir_report.py --signoff $(HANDOFF_SIGNOFF) --supply-pins $(HANDOFF_WORK)/supply_pins.tsv \
 	    --out $(HANDOFF)/ir_report.txt > $(HANDOFF_WORK)/ir.log 2>&1 || failed="$$failed ir-report"; \
 	echo "handoff: IR report: $$(tail -n 1 $(HANDOFF_WORK)/ir.log)"; \
-	env $(HANDOFF_BENCH) python3 scripts/handoff_run.py --out $(HANDOFF)/handoff_run.txt || failed="$$failed handoff-run"; \
+	python3 scripts/handoff_run.py --out $(HANDOFF)/handoff_run.txt || failed="$$failed handoff-run"; \
 	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) || failed="$$failed manifest"; \
 	if [ -n "$$failed" ]; then echo "handoff: failed:$$failed, logs in $(HANDOFF_WORK)"; exit 1; fi; \
 	echo "handoff: every view and report written to $(HANDOFF)"
@@ -387,20 +363,9 @@ SIGNOFF_LEVEL = mkdir -p $(5) $(dir $(6)); rm -f $(6).status; \
 	else echo "signoff: the command and every own check passed"; echo 0 > $(6).status; fi; \
 	} 2>&1 | tee $(6)
 
-# Release 1.1 and then release 1.2, the ECO on its database. Both levels run, and the target
-# fails where either failed.
-SIGNOFF_ECO1_OUT := build/signoff/lohja_demod_eco1
-SIGNOFF_ECO1_LOG := build/signoff/signoff_eco1.log
-
-signoff: gds eco1-gds
+signoff: gds
 	@$(call SIGNOFF_LEVEL,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(FLOW),rtl,$(FINAL_REPORTS),$(SIGNOFF_LOG))
-	@$(call SIGNOFF_LEVEL,$(ECO1_CONFIG),$(SIGNOFF_ECO1_OUT),$(ECO1),$(ECO1)/rtl,$(ECO1)/reports/final,$(SIGNOFF_ECO1_LOG))
-	@[ "$$(cat $(SIGNOFF_LOG).status 2>/dev/null)" = 0 ] && [ "$$(cat $(SIGNOFF_ECO1_LOG).status 2>/dev/null)" = 0 ]
-
-# release 1.2 alone, on release 1.1's build
-eco1-signoff: eco1-gds
-	@$(call SIGNOFF_LEVEL,$(ECO1_CONFIG),$(SIGNOFF_ECO1_OUT),$(ECO1),$(ECO1)/rtl,$(ECO1)/reports/final,$(SIGNOFF_ECO1_LOG))
-	@[ "$$(cat $(SIGNOFF_ECO1_LOG).status 2>/dev/null)" = 0 ]
+	@[ "$$(cat $(SIGNOFF_LOG).status 2>/dev/null)" = 0 ]
 
 # release notes from the release run's sign-off and hand-off, into build/handoff
 .PHONY: release-notes
@@ -408,7 +373,7 @@ release-notes:
 	python3 scripts/release_notes.py --out $(HANDOFF)/release_notes.rst
 
 clean-flow:
-	rm -rf $(FLOW)
+	@$(call REMOVE_DIR,$(FLOW))
 
 # scan shift simulation through every chain of the trial tree, and the tree's clock report
 .PHONY: scan-shift clock-report
@@ -417,95 +382,3 @@ scan-shift: cts
 
 clock-report: cts
 	python3 scripts/clock_report.py --db $(FLOW)/cts.odb --work $(FLOW)/reports/clock
-
-# Release 1.2: the clearing snapshot, a functional ECO on release 1.1's final database. rtl/, tb/
-# and the released stages stay as they are, and the patches in eco/ are applied to a copy.
-ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO1_RTL = $(addprefix $(ECO1)/,$(RTL_FILES))
-ECO1_CONFIG := signoff/lohja_demod_eco1.toml
-ECO1_ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=$(THREADS) \
-    WORK_HOME=$(ECO1)/orfs RTL_FILES="$(ECO1_RTL)"
-
-.PHONY: eco1-copy eco1-synth eco1-patch eco1-edit eco1-func eco1-shift eco1-final eco1-gds eco1 eco1-bench \
-        eco1-early eco1-signoff
-
-eco1-copy:
-	@case "$(ECO1)" in build/?*) ;; *) echo "eco1: build folder '$(ECO1)' is not inside build/"; exit 1;; esac
-	@rm -rf $(ECO1)/rtl $(ECO1)/tb; mkdir -p $(ECO1); cp -r rtl tb $(ECO1)/
-	@for patch in $(ECO1_PATCHES); do \
-	    echo "eco1: applying $$patch"; \
-	    patch -p1 --quiet --no-backup-if-mismatch -d $(ECO1) < $$patch || exit 1; \
-	done
-
-# the patched copy, synthesized with release 1.1's settings
-eco1-synth: eco1-copy synth
-	@$(STAGE) eco1_synth --output $(ECO1)/synth.v \
-	    --inputs $(ECO1_RTL) $(VIEWS) \
-	    --settings $(SYNTH_SETTINGS) -- \
-	    sh -c '$(ECO1_ORFS) clean_synth && $(ECO1_ORFS) synth && \
-	           cp $(ECO1)/orfs/results/sky130hd/lohja_demod/base/1_2_yosys.v $(ECO1)/synth.v'
-
-# The edit on release 1.1's final database, then a repair round in each mode on the extracted
-# wires, each with buffers on the patch nets only.
-ECO1_EXTRACT = env ECO_STEP=extract ECO_MODE=func ECO_SPEF_DIR=$(2) INPUT_DB=$(1) $(OPENROAD) flow/eco.tcl
-# The patch's route converged in four iterations of the detailed router in record 39. A route
-# that has not converged in sixteen stops the stage.
-ECO1_ROUTE_ITERATIONS := 16
-ECO1_RUN = env ECO1_STEP=$(1) ECO1_MODE=$(2) ECO1_DIR=$(ECO1)/$(3) ECO1_SPEF_DIR=$(ECO1)/$(3) \
-    ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) \
-    ECO1_PATCH=$(ECO1)/patch.tcl ECO1_PATCH_LIST=$(ECO1)/$(6)/patch.txt ECO1_CHAINS=$(FLOW)/chains.txt \
-    INPUT_DB=$(4) OUTPUT_DB=$(5)
-
-eco1-patch: eco1-synth
-	@$(STAGE) eco1_patch --output $(ECO1)/patch.tcl --inputs $(ECO1)/synth.v flow/eco1_patch.py -- \
-	    python3 flow/eco1_patch.py --netlist $(ECO1)/synth.v --out $(ECO1)/patch.tcl
-
-eco1-edit: eco1-patch gds
-	@$(STAGE) eco1_edit --output $(ECO1)/edit.odb \
-	    --inputs $(FLOW)/final.odb $(FLOW)/chains.txt $(ECO1)/patch.tcl flow/eco1.tcl flow/eco.tcl flow/repair.tcl \
-	        $(TIMED) --settings $(ROUTE_SETTINGS) -- \
-	    sh -c 'mkdir -p $(ECO1)/edit && $(call ECO1_EXTRACT,$(FLOW)/final.odb,$(ECO1)/edit) && \
-	           $(call ECO1_RUN,edit,func,edit,$(FLOW)/final.odb,$(ECO1)/edit.odb,edit) $(ROUTER) flow/eco1.tcl'
-
-eco1-func: eco1-edit
-	@$(STAGE) eco1_func --output $(ECO1)/func.odb \
-	    --inputs $(ECO1)/edit.odb flow/eco1.tcl flow/eco1_repair.tcl flow/eco.tcl flow/repair.tcl $(TIMED) \
-	        --settings $(ROUTE_SETTINGS) -- \
-	    sh -c 'mkdir -p $(ECO1)/func && $(call ECO1_EXTRACT,$(ECO1)/edit.odb,$(ECO1)/func) && \
-	           $(call ECO1_RUN,repair,func,func,$(ECO1)/edit.odb,$(ECO1)/func.odb,edit) $(ROUTER) flow/eco1_repair.tcl'
-
-eco1-shift: eco1-func
-	@$(STAGE) eco1_shift --output $(ECO1)/shift.odb \
-	    --inputs $(ECO1)/func.odb flow/eco1.tcl flow/eco1_repair.tcl flow/eco.tcl flow/repair.tcl $(TIMED) \
-	        --settings $(ROUTE_SETTINGS) -- \
-	    sh -c 'mkdir -p $(ECO1)/shift && $(call ECO1_EXTRACT,$(ECO1)/func.odb,$(ECO1)/shift) && \
-	           $(call ECO1_RUN,repair,shift,shift,$(ECO1)/func.odb,$(ECO1)/shift.odb,func) $(ROUTER) flow/eco1_repair.tcl'
-
-eco1-final: eco1-shift
-	@$(STAGE) eco1_final --output $(ECO1)/final.odb \
-	    --inputs $(ECO1)/shift.odb flow/eco1.tcl flow/eco1_repair.tcl flow/eco1_image.py $(LOAD) -- \
-	    sh -c 'cp $(ECO1)/edit/chains.txt $(ECO1)/chains.txt && \
-	           env ECO1_STEP=final ECO1_MODE=func ECO1_DIR=$(ECO1)/final ECO1_FINAL=$(ECO1)/final \
-	           ECO1_PATCH_LIST=$(ECO1)/shift/patch.txt INPUT_DB=$(ECO1)/shift.odb $(OPENROAD) flow/eco1_repair.tcl && \
-	           $(PYTHON_EXE) flow/eco1_image.py $(ECO1)/final.boxes $(ECO1)/final.png'
-
-eco1-gds: eco1-final
-	@$(STAGE) eco1_gds --output $(ECO1)/final.gds \
-	    --inputs $(ECO1)/final.def $(VIEWS) -- \
-	    sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt \
-	               --output $(ECO1)/klayout.lyt --reference-dir $(ECO1) \
-	               --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
-	                           $(filter %.lef,$(VIEWS)) && \
-	           klayout -zz -rd design_name=lohja_demod -rd in_def=$(ECO1)/final.def \
-	               -rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(MACRO_GDS)" -rd seal_file= \
-	               -rd out_file=$(ECO1)/final.gds -rd tech_file=$(ECO1)/klayout.lyt -rd layer_map= \
-	               -r $(FLOW_HOME)/util/def2stream.py'
-
-eco1: eco1-gds
-
-# the patched copy's bench, coverage and mutants, and its constraints on the synthesized netlist
-eco1-bench: eco1-copy
-	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco1_bench -j $(BENCH_JOBS)
-
-eco1-early: eco1-synth
-	signoff run $(ECO1_CONFIG) --early $(ECO1)/synth.v --out build/signoff/eco1_early -j 4

@@ -13,6 +13,7 @@ module core_registers (
   output logic [3:0]   weight_shift,
   output logic [3:0]   reliability_shift,
   input  logic         snapshot_request,
+  input  logic         snapshot_clear,
   output logic         snapshot_acknowledge,
   output logic [211:0] snapshot_bank,
   output logic         core_ready,
@@ -31,6 +32,9 @@ module core_registers (
 
   logic                      config_request_sync;
   logic                      snapshot_request_sync;
+  logic                      snapshot_take;
+  logic                      clear_held;
+  logic                      clear_now;
   logic                      copy_now;
   logic                      run_previous;
   logic [COUNTERS-1:0]       events;
@@ -111,11 +115,27 @@ module core_registers (
   assign events = {byte_event, frame_event, group_event, drop_event, discard_event, align_error_event,
                    blank_event};
 
-  // saturating status counters
+  // Follow the ring's clear flag until the synchronized request rises, and hold it from then on.
+  // The flag was written with the request, so it has settled by the last load, and the take one
+  // cycle later gives every counter the same decision even if a ring reset changes the flag.
+  assign snapshot_take = snapshot_request_sync && !snapshot_acknowledge;
+  assign clear_now     = snapshot_take && clear_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_held <= 1'b0;
+    end else if (!snapshot_request_sync) begin
+      clear_held <= snapshot_clear;
+    end
+  end
+
+  // saturating status counters, restarted from the event of the take cycle on a clearing snapshot
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         counters[i] <= '0;
+      end else if (clear_now) begin
+        counters[i] <= {15'd0, events[i] && (run_previous || i == COUNTERS - 1)};
       end else if (events[i] && (run_previous || i == COUNTERS - 1) && counters[i] != 16'hFFFF) begin
         counters[i] <= counters[i] + 16'd1;
       end
@@ -126,7 +146,7 @@ module core_registers (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_bank <= '0;
-    end else if (snapshot_request_sync && !snapshot_acknowledge) begin
+    end else if (snapshot_take) begin
       snapshot_bank <= {frame_open, trained, counters};
     end
   end

@@ -438,6 +438,7 @@ module lohja_demod #(
   logic         config_acknowledge;
   logic         snapshot_request;
   logic         snapshot_acknowledge;
+  logic         snapshot_clear;
   logic [211:0] snapshot_bank;
   logic         core_ready;
 
@@ -454,6 +455,7 @@ module lohja_demod #(
     .weight_shift        (weight_shift),
     .reliability_shift   (reliability_shift),
     .snapshot_request    (snapshot_request),
+    .snapshot_clear      (snapshot_clear),
     .snapshot_acknowledge(snapshot_acknowledge),
     .snapshot_bank       (snapshot_bank),
     .core_ready          (core_ready),
@@ -497,6 +499,7 @@ module lohja_demod #(
     .staging_bank        (staging_bank),
     .config_acknowledge  (config_acknowledge),
     .snapshot_request    (snapshot_request),
+    .snapshot_clear      (snapshot_clear),
     .snapshot_acknowledge(snapshot_acknowledge),
     .snapshot_bank       (snapshot_bank),
     .core_ready          (core_ready)

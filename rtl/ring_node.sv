@@ -11,6 +11,7 @@ module ring_node (
   output logic [19:0]  staging_bank,
   input  logic         config_acknowledge,
   output logic         snapshot_request,
+  output logic         snapshot_clear,
   input  logic         snapshot_acknowledge,
   input  logic [211:0] snapshot_bank,
   input  logic         core_ready
@@ -19,7 +20,7 @@ module ring_node (
   localparam logic [5:0]  NODE         = 6'd5;
   localparam logic [1:0]  OP_READ      = 2'd1;
   localparam logic [1:0]  OP_WRITE     = 2'd2;
-  localparam logic [31:0] IDENTIFIER   = 32'h4C4A0001;
+  localparam logic [31:0] IDENTIFIER   = 32'h4C4A0002;
   localparam logic [31:0] NOT_READY    = 32'h80000000;
   localparam logic [31:0] SNAPSHOTTING = 32'h40000000;
 
@@ -29,6 +30,7 @@ module ring_node (
   localparam logic [7:0]  TRACKING        = 8'h02;
   localparam logic [7:0]  COMMIT          = 8'h08;
   localparam logic [7:0]  SNAPSHOT        = 8'h09;
+  localparam logic [7:0]  SNAPSHOT_CLEAR  = 8'h0A;
   localparam logic [7:0]  ID              = 8'h1F;
 
   typedef enum logic [1:0] {
@@ -64,6 +66,7 @@ module ring_node (
   logic        core_ready_sync;
   logic        core_ready_previous;
   logic        snapshot_busy;
+  logic        snapshot_write;
 
   logic [7:0]        read_address;
   logic [12:0][15:0] bank_counters;
@@ -206,15 +209,26 @@ module ring_node (
   end
 
   // snapshot request
-  assign snapshot_busy = snapshot_request || snapshot_acknowledge_sync;
+  assign snapshot_busy  = snapshot_request || snapshot_acknowledge_sync;
+  assign snapshot_write = write_strobe && (address == SNAPSHOT || address == SNAPSHOT_CLEAR);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_request <= 1'b0;
     end else if (snapshot_acknowledge_sync) begin
       snapshot_request <= 1'b0;
-    end else if (write_strobe && address == SNAPSHOT) begin
+    end else if (snapshot_write) begin
       snapshot_request <= 1'b1;
+    end
+  end
+
+  // The clear flag goes with the request and is held until the next one, so that the core can
+  // read it at any time while the request is up.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot_clear <= 1'b0;
+    end else if (snapshot_write && !snapshot_busy) begin
+      snapshot_clear <= address == SNAPSHOT_CLEAR;
     end
   end
 
@@ -243,7 +257,7 @@ module ring_node (
       BLANK_THRESHOLD: read_value = {21'd0, blank_threshold};
       TRACKING: read_value = {24'd0, reliability_shift, weight_shift};
       COMMIT: read_value = {30'd0, commit_pending, !bank_free};
-      SNAPSHOT: read_value = {31'd0, snapshot_busy};
+      SNAPSHOT, SNAPSHOT_CLEAR: read_value = {30'd0, snapshot_clear, snapshot_busy};
       8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17, 8'h18, 8'h19, 8'h1A, 8'h1B, 8'h1C,
       8'h1D: read_value = status_value;
       ID: read_value = IDENTIFIER;

@@ -75,6 +75,12 @@ reason = "staging bank, frozen from the request until the acknowledge has droppe
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_ring_node.snapshot_clear"]
+to = ["u_core_registers.clear_held"]
+reason = "clear flag, written with the snapshot request and held until the acknowledge has dropped; the core loads it only while the synchronized request is low, within 6.0 ns of its launch"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_core_registers.snapshot_bank"]
 to = ["u_ring_node.data_hold"]
 reason = "status snapshot, frozen from the request until the acknowledge has dropped"

@@ -5,6 +5,8 @@ import shutil
 import subprocess
 import sys
 
+import build_folder
+
 CASES = pathlib.Path("tests/cases/gray")
 WORK = pathlib.Path("build/flow/tests/gray")
 
@@ -24,7 +26,7 @@ def main():
     failures = 0
     for case, expected in EXPECTED.items():
         work = WORK / case.removesuffix(".tsv")
-        shutil.rmtree(work, ignore_errors=True)
+        build_folder.remove(work)
         work.mkdir(parents=True)
         shutil.copy(CASES / case, work / "ss.tsv")
         shutil.copy(CASES / "ff.tsv", work / "ff.tsv")
@@ -41,7 +43,7 @@ def main():
             failures += 1
     # a corner that was never measured
     work = WORK / "no_fast"
-    shutil.rmtree(work, ignore_errors=True)
+    build_folder.remove(work)
     work.mkdir(parents=True)
     shutil.copy(CASES / "ss.tsv", work / "ss.tsv")
     run = subprocess.run([sys.executable, "scripts/gray_report.py", "--spef-dir", str(work), "--work", str(work),

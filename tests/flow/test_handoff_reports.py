@@ -5,6 +5,8 @@ import shutil
 import subprocess
 import sys
 
+import build_folder
+
 CASES = pathlib.Path("tests/cases/handoff_reports")
 WORK = pathlib.Path("build/flow/tests/handoff_reports")
 
@@ -117,7 +119,7 @@ def stand_in(folder, drop=None, change=None):
 
 def main():
     failures = 0
-    shutil.rmtree(WORK, ignore_errors=True)
+    build_folder.remove(WORK)
     WORK.mkdir(parents=True)
     for number, (case, (command, expected)) in enumerate(EXPECTED.items()):
         # Give every case its own output, and the manifest its own folder of stand-ins.

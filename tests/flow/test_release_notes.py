@@ -5,6 +5,8 @@ import shutil
 import subprocess
 import sys
 
+import build_folder
+
 CASES = pathlib.Path("tests/cases/release_notes")
 WORK = pathlib.Path("build/flow/tests/release_notes")
 
@@ -29,7 +31,7 @@ EXPECTED = {
 
 def main():
     failures = 0
-    shutil.rmtree(WORK, ignore_errors=True)
+    build_folder.remove(WORK)
     WORK.mkdir(parents=True)
     for case, (change, expected) in EXPECTED.items():
         out = WORK / f"{case.replace(' ', '_')}.rst"

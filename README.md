@@ -12,50 +12,31 @@ with ten SRAM macros.
 
 ## Status
 
-Two releases stand in this repository. Release 1.1 is the signed-off design, and release 1.2 adds
-the clearing snapshot (`SNAPSHOT_CLEAR` at 0x0A, `ID` 0x4C4A0002) as a functional ECO on release
-1.1's routed layout, with `rtl/`, `tb/` and release 1.1's stages unchanged. `make gds` still builds
-release 1.1, `make eco1` builds release 1.2 from it, and `make signoff` signs off both.
+The main line holds release 1.2's function, with the clearing snapshot (`SNAPSHOT_CLEAR` at 0x0A,
+`ID` 0x4C4A0002) in `rtl/` and its bench in `tb/`, and is the start of release 1.3, which is to
+lower the power on the workload to at most 170 mW with the function, pins and outline of release
+1.2. The main line's layout is not yet built to GDS or signed off, so the figures below are those
+of the two releases.
 
-Release 1.1: the sign-off command reads **SIGNOFF PASS** on a build from an empty folder. `make
-signoff SIGNOFF_FLAGS=--record`, in a clean checkout of commit 4622856 with an empty build folder,
-rebuilt every stage to GDS and read (run 38, `runs/38_release_from_empty.rst`)
+| release | commit | what it is | verdict |
+|---|---|---|---|
+| 1.1 | 4622856 (flow inputs), 03f693e (documents) | the signed-off design | SIGNOFF PASS, run 38 |
+| 1.2 | cc0452a (flow inputs), 03f693e (documents) | the clearing snapshot as a functional ECO on release 1.1's routed layout | SIGNOFF PASS, run 40 |
 
-    SIGNOFF PASS lohja_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-
-and the project's own checks `signoff: the command and every own check passed` (scan shift on all
-twelve chains, the clock report, the Gray pointer report, the floorplan check and the four-state
-simulation). Commit 4622856 has the flow inputs of release 1.1 (commit bfe2083, run 35), and run 38
-wrote every database of run 35 byte for byte, but the global route's, whose swapped indices lead to
-the same detailed route, and the GDS's header dates.
-
-Release 1.2: the sign-off command reads **SIGNOFF PASS** on both levels in one `make signoff`. In a
-clean checkout whose build folder held run 38's release 1.1 stages and no release 1.2 stage, `make
-eco1` at commit 43c7e62 built every release 1.2 stage from the patched copy to GDS (and ran release
-1.1's synthesis again, for its new call of the flow, to the same netlist byte for byte). `make
-signoff SIGNOFF_FLAGS=--record` at commit cc0452a, whose flow inputs are the same, found every stage
-current and read (run 40, `runs/40_eco1_release.rst`)
+Both releases are rebuilt by `make signoff` in a checkout of commit 03f693e, which builds release
+1.1 to GDS, release 1.2 as its ECO, and runs the sign-off command and the project's own checks on
+both layouts (`runs/38_release_from_empty.rst`, `runs/40_eco1_release.rst`). Release 1.1 read
 
     SIGNOFF PASS lohja_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and release 1.2
+
     SIGNOFF PASS lohja_demod_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 
-and `signoff: the command and every own check passed` after each, the project's own checks on both
-layouts. Release 1.2's databases equal byte for byte those of the first build of run 40 in another
-build folder, but the GDS's header dates. `make handoff` then wrote release 1.2's views from the ECO
-database in the same checkout, updated to commit 5c384e8, which changes the hand-off run's report
-header and the sign-off record only. Run 39, the first build of release 1.2, failed `equiv`, `rtl`
-and `gatesim`, from a mend in its repair round that retied two read-mux inputs by pin name after the
-resizer had swapped them (record 39); the mend now reties only self-loops.
-
-One target of the plan, which the sign-off command does not judge, stays open in `signoff/pending`
-for both releases: the last byte of a frame leaves 2,339 cycles after the frame's last sample,
-against the plan's two symbol periods (2,160), above the architecture's floor of about 2,220 cycles.
-The pending list also holds a fault of the sign-off command's early run on release 1.2's synthesized
-netlist, a row whose reason starts with 'tool:': it judges the two exceptions on the scan outputs,
-which are tied low until the flow stitches the chains, although its help leaves exceptions unjudged
-on unstitched chains. It was tried again in CI's run of commit 4e9dccf and still fails there; the
-whole run judges both exceptions on the stitched layout, where they pass. The layout picture of
-release 1.2, with the 406 cells of the patch in red, is `runs/40_eco1_final.png`.
+with `signoff: the command and every own check passed` after each. One target of the plan, which
+the sign-off command does not judge, stays open in `signoff/pending`: the last byte of a frame
+leaves 2,339 cycles after the frame's last sample, against the plan's two symbol periods (2,160),
+above the architecture's floor of about 2,220 cycles.
 
 | target | limit | release 1.1, run 38, commit 4622856 | release 1.2, run 40, commit cc0452a | source |
 |---|---|---|---|---|
@@ -86,7 +67,7 @@ release 1.2, with the 406 cells of the patch in red, is `runs/40_eco1_final.png`
 | register clock-pin slew at tt | 150 ps | 121 ps | 121 ps | sign-off `clocks` |
 
 The ECO's `[frozen]` figures against release 1.1's final layout, from sign-off `frozen` of run 40,
-against the goals that `signoff/lohja_demod_eco1.toml` derives from the edit's measured size:
+against the goals that its sign-off configuration at commit 03f693e derives from the edit's measured size:
 
 | figure | goal | release 1.2, run 40 |
 |---|---|---|
@@ -115,24 +96,24 @@ The test command, which CI runs on every landing through `.ci/run`:
 
 It runs the model tests, the unit tests, the four-state reset simulation, the bench on the RTL with
 coverage and mutants (`make bench`), the flow through global placement and scan stitching with its
-checks (`make ci-flow`), the early sign-off run on that database (`make early`) and the
-tests of the floorplan check and of the Gray pointer report (`make test-flow`). Other targets:
+checks (`make ci-flow`), the early sign-off run on that database (`make early`) and the tests of
+the floorplan check, the Gray pointer report, the hand-off reports and the release notes
+(`make test-flow`). Other targets:
 
 | target | does |
 |---|---|
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages, each redone only when the content of its inputs changes |
+| `make power` | power on the workload's activity at tt, from the placed database |
 | `make cts` | the clock tree, with timing repair in both modes |
 | `make gds` | routing, fill, the ECO rounds, the final database, DEF, netlist and GDS |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run and the project's own checks on the final layout; fails where any of them fails |
-| `make handoff` | after `make signoff`, the views and reports of release 1.2 (`RELEASE=1.1` for release 1.1's) for the top in `build/handoff`: GDS, LEF, netlist, DEF, SPEF and Liberty at ss, tt and ff, stand-alone SDC of both modes, pin order, scan chains, timing, clock, Gray pointer, IR and 40-symbol run reports, and a manifest |
+| `make handoff` | after `make signoff`, the views and reports for the top in `build/handoff`: GDS, LEF, netlist, DEF, SPEF and Liberty at ss, tt and ff, stand-alone SDC of both modes, pin order, scan chains, timing, clock, Gray pointer, IR and 40-symbol run reports, and a manifest |
 | `make release-notes` | the release notes from the release run's sign-off and hand-off, in `build/handoff` |
-| `make eco1` | release 1.2: the patched copy, its synthesis, and the ECO stages on release 1.1's final database, into `build/eco1` |
-| `make eco1-signoff` | release 1.2's sign-off run and the project's own checks on its layout |
-| `make eco1-bench`, `make eco1-early` | release 1.2's bench, coverage and mutants, and the early run on its synthesized netlist, both in `make ci` |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `python3 -m model.make_cases` | regenerates the test cases in `tests/cases` |
 
-Every result is rebuilt from the committed files into `build/`.
+Every result is rebuilt from the committed files into `build/`. A recipe that removes a folder
+refuses any path that is empty or outside `build/`.
 
 ## Documents
 
@@ -144,6 +125,5 @@ Every result is rebuilt from the committed files into `build/`.
 - `doc/physical.rst`, `doc/clocking.rst`: the flow, floorplan, grid, constraints, clock tree, scan and hand-off
 - `doc/integration.rst`: integration notes for the chip top
 - `doc/release_notes.rst`: the release notes of release 1.2, written from run 40 by `scripts/release_notes.py`
-  (release 1.1's, from run 38, are in the history of that file)
-- `eco/`: the RTL and bench patches of release 1.2, and the clear flag's constraint
+  at commit 03f693e (release 1.1's, from run 38, are in the history of that file)
 - `runs/`: the runs table and the records of the runs that decided something
