@@ -34,6 +34,7 @@ module tb_registers;
   logic         config_acknowledge;
   logic         snapshot_request;
   logic         snapshot_acknowledge;
+  logic         snapshot_clear;
   logic [211:0] snapshot_bank;
   logic         core_ready;
 
@@ -73,6 +74,7 @@ module tb_registers;
     .staging_bank        (staging_bank),
     .config_acknowledge  (config_acknowledge),
     .snapshot_request    (snapshot_request),
+    .snapshot_clear      (snapshot_clear),
     .snapshot_acknowledge(snapshot_acknowledge),
     .snapshot_bank       (snapshot_bank),
     .core_ready          (core_ready)
@@ -90,6 +92,7 @@ module tb_registers;
     .weight_shift        (weight_shift),
     .reliability_shift   (reliability_shift),
     .snapshot_request    (snapshot_request),
+    .snapshot_clear      (snapshot_clear),
     .snapshot_acknowledge(snapshot_acknowledge),
     .snapshot_bank       (snapshot_bank),
     .core_ready          (core_ready),
@@ -484,7 +487,7 @@ module tb_registers;
     for (int address = 8'h11; address <= 8'h1D; address++) begin
       expect_read(8'(address), 32'h00000000);
     end
-    expect_read(8'h1F, 32'h4C4A0001);
+    expect_read(8'h1F, 32'h4C4A0002);
     for (int address = 0; address < 256; address++) begin
       if (!(address inside {[8'h00:8'h02], 8'h08, 8'h09, [8'h10:8'h1D], 8'h1F})) begin
         expect_read(8'(address), 32'h00000000);
@@ -504,7 +507,7 @@ module tb_registers;
       for (int address = 0; address < 3; address++) begin
         expect_read(8'(address), register_value(first_set, 8'(address)));
       end
-      expect_read(8'h1F, 32'h4C4A0001);
+      expect_read(8'h1F, 32'h4C4A0002);
       expect_read(8'h1E, 32'h0);
       expect_core(second_set, "writes without a commit");
       ring_write(8'h08, 32'h0);
@@ -650,7 +653,7 @@ module tb_registers;
           expect_read(8'(address), 32'h80000000);
         end
       end
-      expect_read(8'h1F, 32'h4C4A0001);
+      expect_read(8'h1F, 32'h4C4A0002);
       expect_read(8'h01, register_value(first_set, 8'h01));
       wait_quiet();
       expect_core(first_set, $sformatf("core reset %0d cycles after a request", delay));
@@ -684,7 +687,7 @@ module tb_registers;
       idle_words(4);
       check(read_words.size() == 2 && {read_words[0], read_words[1]} == 32'h00000002,
             "first read after a ring reset not acted on, or no commit waiting");
-      expect_read(8'h1F, 32'h4C4A0001);
+      expect_read(8'h1F, 32'h4C4A0002);
       wait_quiet();
       expect_core(DEFAULTS, $sformatf("ring reset %0d cycles after a commit", delay));
       expect_read(8'h01, 32'h000007FF);
