@@ -90,3 +90,8 @@ scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "ring_rst_n"]
 reason = "each reset is asserted asynchronously and released through its own synchronizer in every domain it clears"
+
+# Release 1.3 draws at most 170 mW on the workload at tt, against release 1.2's 191.8 mW.
+[[goal]]
+figure = "power_mw"
+max = 170.0
