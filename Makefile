@@ -145,7 +145,7 @@ ci-flow: scan_stitch
 	    fi; \
 	done
 	python3 scripts/check_floorplan.py --settings flow/config.mk \
-	    --floorplan $(FLOW)/floorplan.odb --placed $(FLOW)/stitched.odb
+	    --floorplan $(FLOW)/floorplan.odb --placed $(FLOW)/stitched.odb --global-placement
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --settings flow/config.mk \

@@ -9,6 +9,7 @@ import sys
 
 LAYERS = ["met1", "met2", "met3", "met4", "met5"]
 RAIL_CLEARANCE = 0.48 + 0.005
+ROW_HEIGHT = 2.72
 SIGNAL_PIN_LAYERS = {"met2", "met3"}
 LANE_PORTS = ("rx_clk", "rx_rst_n", "rx_data")
 SOUTH_PORTS = ("core_clk", "core_rst_n", "test_clk", "test_mode", "scan_en", "scan_in", "scan_out")
@@ -119,7 +120,7 @@ def check_floorplan(report, block, settings):
                  f"{utilization:.2f}% of the core less the keep-out, 45 +- 1 wanted")
 
 
-def check_placed(report, block, settings):
+def check_placed(report, block, settings, global_placement=False):
     core = box_um(block, block.getCoreArea())
     die = box_um(block, block.getDieArea())
     keepout = find_keepout(block)
@@ -156,10 +157,19 @@ def check_placed(report, block, settings):
     missing = [layer for layer in LAYERS[:4] if layer not in covered]
     report.check("keepout_routing", not missing,
                  "routing blockages on met1 to met4" if not missing else f"no routing blockage on {', '.join(missing)}")
+    # Global placement is not yet on rows, and a cell beside the keep-out can reach up to a row
+    # over its edge until the legalizer moves it out. There a cell counts as inside only past
+    # that depth, and a legal placement is held to the edge itself.
+    depth = ROW_HEIGHT if global_placement else 0.0
+    shrunk = (keepout[0], keepout[1], keepout[2] - depth, keepout[3] - depth)
     inside = [clean(inst.getName()) for inst in block.getInsts()
-              if inst.isPlaced() and overlaps(box_um(block, inst.getBBox()), keepout)]
+              if inst.isPlaced() and overlaps(box_um(block, inst.getBBox()), shrunk)]
+    edge = [clean(inst.getName()) for inst in block.getInsts()
+            if inst.isPlaced() and overlaps(box_um(block, inst.getBBox()), keepout)] if global_placement else []
     report.check("keepout_empty", not inside,
                  "no cell or macro inside" if not inside else f"{len(inside)} inside, such as {inside[0]}")
+    if edge and not inside:
+        report.note("keepout_edge", f"{len(edge)} unlegalized cells within a row of the edge, such as {edge[0]}")
 
     # macros
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
@@ -329,6 +339,8 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--require-scan", action="store_true")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the placed database is not legalized yet")
     args = parser.parse_args()
 
     # The odb module exists only inside openroad, so the script runs itself there.
@@ -348,7 +360,7 @@ def main():
     check_settings(report, settings)
     check_floorplan(report, load(args.floorplan), settings)
     placed = load(args.placed)
-    check_placed(report, placed, settings)
+    check_placed(report, placed, settings, args.global_placement)
     check_scan(report, placed, args.require_scan)
     print(f"{report.passed} passed, {report.failed} failed")
     sys.exit(1 if report.failed else 0)

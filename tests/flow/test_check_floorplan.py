@@ -42,6 +42,11 @@ core = block.getCoreArea()
 cell = [i for i in block.getInsts() if not i.getMaster().isBlock()][0]
 cell.setLocation(core.xMin() + 20000, core.yMin() + 20000)
 """,
+    "cell_on_keepout_edge": """
+core = block.getCoreArea()
+cell = [i for i in block.getInsts() if not i.getMaster().isBlock()][0]
+cell.setLocation(core.xMin() + 20000, core.yMin() + 416160 - 1000)
+""",
 }
 
 WRITER = """
@@ -54,9 +59,11 @@ odb.write_db(database, sys.argv[2])
 """
 
 
-def run_check(settings, placed):
+def run_check(settings, placed, legal):
     command = [sys.executable, "scripts/check_floorplan.py", "--settings", str(settings),
                "--floorplan", str(FLOORPLAN), "--placed", str(placed)]
+    if not legal:
+        command.append("--global-placement")
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     return result.returncode, result.stdout
 
@@ -81,21 +88,23 @@ def main():
     wrong_layer.write_text(pathlib.Path("flow/config.mk").read_text().replace(
         "MAX_ROUTING_LAYER = met4", "MAX_ROUTING_LAYER = met5"))
 
-    # name, settings, placed database (or the spoiler that makes it), failures that must show
+    # name, settings, placed database (or the spoiler that makes it), whether it is held as a
+    # legal placement, failures that must show
     cases = [
-        ("clean", "flow/config.mk", PLACED, []),
-        ("met5_signals", wrong_layer, PLACED, ["FAIL routing_layers"]),
-        ("moved_macro", "flow/config.mk", "moved_macro", ["FAIL macro_orientation", "FAIL macro_spacing"]),
-        ("pin_moved", "flow/config.mk", "pin_moved", ["FAIL pins_byte_link"]),
-        ("cell_in_keepout", "flow/config.mk", "cell_in_keepout", ["FAIL keepout_empty"]),
-        ("broken_chain", "flow/config.mk", "broken_chain", ["FAIL scan_chains"]),
+        ("clean", "flow/config.mk", PLACED, False, []),
+        ("met5_signals", wrong_layer, PLACED, False, ["FAIL routing_layers"]),
+        ("moved_macro", "flow/config.mk", "moved_macro", False, ["FAIL macro_orientation", "FAIL macro_spacing"]),
+        ("pin_moved", "flow/config.mk", "pin_moved", False, ["FAIL pins_byte_link"]),
+        ("cell_in_keepout", "flow/config.mk", "cell_in_keepout", False, ["FAIL keepout_empty"]),
+        ("cell_on_keepout_edge_legal", "flow/config.mk", "cell_on_keepout_edge", True, ["FAIL keepout_empty"]),
+        ("broken_chain", "flow/config.mk", "broken_chain", False, ["FAIL scan_chains"]),
     ]
     passed = failed = 0
-    for name, settings, placed, expected in cases:
+    for name, settings, placed, legal, expected in cases:
         print(f"test {name}: running", flush=True)
         if isinstance(placed, str):
             placed = spoil(placed)
-        status, output = run_check(settings, placed)
+        status, output = run_check(settings, placed, legal)
         missing = [line for line in expected if line not in output]
         good = (status == 0) if not expected else (status != 0 and not missing)
         if good:
