@@ -301,6 +301,13 @@ requested in cycle ``c + 1`` or later. A read and a write of one address request
 return undefined data, and no unit makes such a pair. While ``scan_en`` is high both chip selects are
 held inactive.
 
+Each port of the macro has its own clock gate on the domain root, enabled by the run enable and the
+port's registered chip select. The macro therefore sees a clock edge only at the start of a cycle in
+which it takes a request (cycle ``c + 2`` above). The select register and the wrapper's other registers
+stay on the unit's clock, so the select returns to inactive after the last request. The FFT's delay
+lines select both ports in every cycle, so their ports are clocked whenever the FFT runs. In ``shift``
+the gates' test enable keeps both ports clocked.
+
 Unit interfaces
 ---------------
 
@@ -394,10 +401,11 @@ The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift`` (``tes
 every domain runs on the test clock. The functional clocks are mutually asynchronous.
 
 Each domain root feeds clock gates only. In ``core_clk`` every unit of the data path has a gate driven by
-the run enable (``CONTROL.run``). The core reset synchronizers, the crossing synchronizers, the core
-registers and the run-enable register itself sit below gates of the same depth whose enable is tied
-high, so that a stopped data path can always be started again. Each ``rx_clkN`` and ``ring_clk`` has one
-gate with its enable tied high. Every gate's test enable is ``scan_en``.
+the run enable (``CONTROL.run``), and each SRAM port has a gate of its own (see `SRAM wrappers`_). The
+core reset synchronizers, the crossing synchronizers, the core registers and the run-enable register
+itself sit below gates of the same depth whose enable is tied high, so that a stopped data path can
+always be started again. Each ``rx_clkN`` and ``ring_clk`` has one gate with its enable tied high.
+Every gate's test enable is ``scan_en``.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -541,9 +549,9 @@ with insertion delay at most 3.5 ns and skew at most 0.6 ns at every corner. The
 
 The trunk and H-tree are placed by script, and the tree builder makes only the leaf trees below the
 gates. Each clock gate is copied into every region that holds its sinks and sits at that region's
-centre, so every sink lies below exactly one clock gate at equal depth. The macros' clock pins hang on the leaf
-trees of the flops around them. Each ``rx_clkN`` tree stays inside its fence, for insertion at most
-3.0 ns and skew at most 0.5 ns.
+centre, so every sink lies below exactly one clock gate at equal depth. Each macro clock pin hangs on the
+leaf tree of its own port gate, which is placed beside the macro. Each ``rx_clkN`` tree stays inside its
+fence, for insertion at most 3.0 ns and skew at most 0.5 ns.
 
 Power
 -----

@@ -2,6 +2,8 @@
 
 module deinterleaver (
   input  logic       clk,
+  input  logic       root_clk,
+  input  logic       run,
   input  logic       rst_n,
   input  logic       scan_en,
   input  logic       soft_valid,
@@ -135,6 +137,8 @@ module deinterleaver (
 
   sram_512x32 u_memory (
     .clk          (clk),
+    .root_clk     (root_clk),
+    .run          (run),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .write_enable (soft_valid),

@@ -2,6 +2,8 @@
 
 module deskew (
   input  logic            clk,
+  input  logic            root_clk,
+  input  logic            run,
   input  logic            rst_n,
   input  logic            scan_en,
   input  logic [2:0]      lane_clear,
@@ -150,6 +152,8 @@ module deskew (
 
     sram_512x32 u_buffer (
       .clk          (clk),
+      .root_clk     (root_clk),
+      .run          (run),
       .rst_n        (rst_n),
       .scan_en      (scan_en),
       .write_enable (write_enable[lane]),

@@ -4,6 +4,8 @@ module equalizer #(
   parameter int WIDTH = 12
 ) (
   input  logic             clk,
+  input  logic             root_clk,
+  input  logic             run,
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic [3:0]       weight_shift,
@@ -256,6 +258,8 @@ module equalizer #(
 
   sram_512x32 u_store_low (
     .clk          (clk),
+    .root_clk     (root_clk),
+    .run          (run),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .write_enable (write_low),
@@ -269,6 +273,8 @@ module equalizer #(
 
   sram_256x32 u_store_high (
     .clk          (clk),
+    .root_clk     (root_clk),
+    .run          (run),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .write_enable (write_high),

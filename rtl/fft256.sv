@@ -4,6 +4,8 @@ module fft256 #(
   parameter int WIDTH = 12
 ) (
   input  logic             clk,
+  input  logic             root_clk,
+  input  logic             run,
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             in_first,
@@ -87,6 +89,8 @@ module fft256 #(
         .HALVE(1'b1)
       ) u_first (
         .clk          (clk),
+        .root_clk     (root_clk),
+        .run          (run),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
         .control      (first_control),
@@ -104,6 +108,8 @@ module fft256 #(
         .HALVE(1'b0)
       ) u_second (
         .clk          (clk),
+        .root_clk     (root_clk),
+        .run          (run),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
         .control      (second_phase[0]),

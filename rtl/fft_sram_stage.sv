@@ -6,6 +6,8 @@ module fft_sram_stage #(
   parameter bit HALVE = 1'b0
 ) (
   input  logic                    clk,
+  input  logic                    root_clk,
+  input  logic                    run,
   input  logic                    rst_n,
   input  logic                    scan_en,
   input  logic                    control,
@@ -43,6 +45,8 @@ module fft_sram_stage #(
 
   sram_256x32 u_delay_line (
     .clk          (clk),
+    .root_clk     (root_clk),
+    .run          (run),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .write_enable (1'b1),

@@ -219,6 +219,8 @@ module lohja_demod #(
 
   deskew u_deskew (
     .clk            (deskew_clk),
+    .root_clk       (core_root_clk),
+    .run            (run),
     .rst_n          (core_rst_sync_n),
     .scan_en        (scan_en),
     .lane_clear     (lane_clear),
@@ -271,6 +273,8 @@ module lohja_demod #(
     .WIDTH(W)
   ) u_fft (
     .clk      (fft_clk),
+    .root_clk (core_root_clk),
+    .run      (run),
     .rst_n    (core_rst_sync_n),
     .scan_en  (scan_en),
     .in_first (fft_in_first),
@@ -311,6 +315,8 @@ module lohja_demod #(
     .WIDTH(W)
   ) u_equalizer (
     .clk              (equalizer_clk),
+    .root_clk         (core_root_clk),
+    .run              (run),
     .rst_n            (core_rst_sync_n),
     .scan_en          (scan_en),
     .weight_shift     (weight_shift),
@@ -352,6 +358,8 @@ module lohja_demod #(
 
   deinterleaver u_deinterleaver (
     .clk            (deinterleaver_clk),
+    .root_clk       (core_root_clk),
+    .run            (run),
     .rst_n          (core_rst_sync_n),
     .scan_en        (scan_en),
     .soft_valid     (soft_valid),
@@ -391,6 +399,8 @@ module lohja_demod #(
 
   viterbi u_viterbi (
     .clk            (viterbi_clk),
+    .root_clk       (core_root_clk),
+    .run            (run),
     .rst_n          (core_rst_sync_n),
     .scan_en        (scan_en),
     .step_valid     (step_valid),

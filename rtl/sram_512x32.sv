@@ -2,6 +2,8 @@
 
 module sram_512x32 (
   input  logic        clk,
+  input  logic        root_clk,
+  input  logic        run,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        write_enable,
@@ -22,6 +24,8 @@ module sram_512x32 (
   logic        read_valid_q;
   logic [31:0] macro_read_data;
   logic [31:0] macro_write_data_unused;
+  logic        write_clk;
+  logic        read_clk;
 
   // register every macro input beside its pin
   always_ff @(posedge clk or negedge rst_n) begin
@@ -41,16 +45,34 @@ module sram_512x32 (
     read_address_q  <= read_address;
   end
 
+  // Gate each port with its registered select, which is the value on its chip select pin. The gate
+  // passes the edge that ends its enable's cycle, the edge at which the macro samples the pin, so the
+  // unregistered enable would open it a cycle early and lose every isolated access. The select stays
+  // on the wrapper's clock, so that it returns to idle after the last access.
+  clock_gate u_write_gate (
+    .clk        (root_clk),
+    .enable     (run & write_enable_q),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk        (root_clk),
+    .enable     (run & read_enable_q),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
   // Scan shift would write and read at random, so scan_en holds both chip selects inactive.
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0  (clk),
+    .clk0  (write_clk),
     .csb0  (~write_enable_q | scan_en),
     .web0  (1'b0),
     .wmask0(write_mask_q),
     .addr0 (write_address_q),
     .din0  (write_data_q),
     .dout0 (macro_write_data_unused),
-    .clk1  (clk),
+    .clk1  (read_clk),
     .csb1  (~read_enable_q | scan_en),
     .addr1 (read_address_q),
     .dout1 (macro_read_data)

@@ -2,6 +2,8 @@
 
 module viterbi (
   input  logic       clk,
+  input  logic       root_clk,
+  input  logic       run,
   input  logic       rst_n,
   input  logic       scan_en,
   input  logic       step_valid,
@@ -66,6 +68,8 @@ module viterbi (
   // survivor stores, states 0 to 31 and 32 to 63
   sram_256x32 u_survivor_low (
     .clk          (clk),
+    .root_clk     (root_clk),
+    .run          (run),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .write_enable (decision_valid),
@@ -79,6 +83,8 @@ module viterbi (
 
   sram_256x32 u_survivor_high (
     .clk          (clk),
+    .root_clk     (root_clk),
+    .run          (run),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .write_enable (decision_valid),

@@ -32,17 +32,20 @@ record $? "macro model copy" "$BUILD/sram_512x32_model.v"
 
 # lint, with the macro model kept out of the warnings
 printf '`verilator_config\nlint_off -file "*/sram_512x32_model.v"\n' > "$BUILD/lint.vlt"
+GATE_MODEL=tests/scan/sky130_fd_sc_hd__sdlclkp_4.v
+GATE_STUB=tests/unit/kit_cell_stubs.sv
 for module in deinterleaver byte_output core_registers ring_node; do
   echo "lint $module"
   verilator --lint-only -Wall "$BUILD/lint.vlt" --top-module "$module" \
-    $RTL/$module.sv $RTL/sync_2ff.sv $RTL/sram_512x32.sv "$BUILD/sram_512x32_model.v" \
+    $RTL/$module.sv $RTL/sync_2ff.sv $RTL/sram_512x32.sv $RTL/clock_gate.sv "$BUILD/sram_512x32_model.v" $GATE_STUB \
     > "$BUILD/lint_$module.log" 2>&1
   record $? "lint $module" "$BUILD/lint_$module.log"
 done
 
 echo "parse with yosys read_slang"
-yosys -q -l "$BUILD/parse.log" -p "read_verilog -lib $MACRO; read_slang $RTL/deinterleaver.sv \
-  $RTL/byte_output.sv $RTL/core_registers.sv $RTL/ring_node.sv $RTL/sync_2ff.sv $RTL/sram_512x32.sv; \
+yosys -q -l "$BUILD/parse.log" -p "read_verilog -lib $MACRO $GATE_MODEL; read_slang $RTL/deinterleaver.sv \
+  $RTL/byte_output.sv $RTL/core_registers.sv $RTL/ring_node.sv $RTL/sync_2ff.sv $RTL/sram_512x32.sv \
+  $RTL/clock_gate.sv; \
   hierarchy -check" > /dev/null 2>&1
 record $? "yosys parse" "$BUILD/parse.log"
 
@@ -82,7 +85,8 @@ run_bench() {
 }
 
 if wanted tb_deinterleaver; then
-  build_bench tb_deinterleaver $RTL/deinterleaver.sv $RTL/sram_512x32.sv "$BUILD/sram_512x32_model.v"
+  build_bench tb_deinterleaver $RTL/deinterleaver.sv $RTL/sram_512x32.sv $RTL/clock_gate.sv \
+    "$BUILD/sram_512x32_model.v" $GATE_MODEL
   record $? "build tb_deinterleaver" "$BUILD/tb_deinterleaver.build.log"
   run_bench tb_deinterleaver
 fi

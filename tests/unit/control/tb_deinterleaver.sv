@@ -54,6 +54,8 @@ module tb_deinterleaver;
 
   deinterleaver dut (
     .clk            (clk),
+    .root_clk       (clk),
+    .run            (1'b1),
     .rst_n          (rst_n),
     .scan_en        (1'b0),
     .soft_valid     (soft_valid),

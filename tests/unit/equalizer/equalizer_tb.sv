@@ -53,6 +53,8 @@ module equalizer_tb;
     .WIDTH(WIDTH)
   ) dut (
     .clk              (clk),
+    .root_clk         (clk),
+    .run              (1'b1),
     .rst_n            (rst_n),
     .scan_en          (1'b0),
     .weight_shift     (weight_shift),

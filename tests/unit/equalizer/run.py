@@ -25,7 +25,9 @@ CORRECTION_STAGE = 9
 BANK_CHECK_CYCLE = 300
 MACROS = Path("/opt/pdk/sky130A/libs.ref/sky130_sram_macros/verilog")
 RTL = ["equalizer.sv", "equalizer_corrections.sv", "equalizer_reciprocal.sv", "equalizer_tone_table.sv",
-       "equalizer_reciprocal_table.sv", "sram_512x32.sv", "sram_256x32.sv"]
+       "equalizer_reciprocal_table.sv", "sram_512x32.sv", "sram_256x32.sv", "clock_gate.sv"]
+GATE_MODEL = ROOT / "tests/scan/sky130_fd_sc_hd__sdlclkp_4.v"
+GATE_STUB = ROOT / "tests/unit/kit_cell_stubs.sv"
 MACRO_MODELS = ["sky130_sram_2kbyte_1rw1r_32x512_8.v", "sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 
@@ -121,7 +123,7 @@ def quiet_macros(folder):
 
 def build_bench(width):
     folder = BUILD / f"obj_width{width}"
-    sources = [str(rtl_folder / name) for name in RTL] + quiet_macros(BUILD / "macros")
+    sources = [str(rtl_folder / name) for name in RTL] + quiet_macros(BUILD / "macros") + [str(GATE_MODEL)]
     command = ["verilator", "--binary", "--timing", "-j", "4", "--timescale", "1ns/1ps", "-Wno-fatal",
                "-Wno-lint", "-Wno-style", f"-GWIDTH={width}", "--top-module", "equalizer_tb",
                "--Mdir", str(folder), "-o", "equalizer_tb", str(HERE / "equalizer_tb.sv")] + sources
@@ -131,7 +133,7 @@ def build_bench(width):
 
 def build_icarus(width):
     folder = BUILD / f"icarus_width{width}"
-    sources = [str(rtl_folder / name) for name in RTL] + quiet_macros(BUILD / "macros")
+    sources = [str(rtl_folder / name) for name in RTL] + quiet_macros(BUILD / "macros") + [str(GATE_MODEL)]
     binary = folder / "equalizer_tb.vvp"
     folder.mkdir(parents=True, exist_ok=True)
     command = ["iverilog", "-g2012", "-o", str(binary), f"-Pequalizer_tb.WIDTH={width}",
@@ -161,7 +163,7 @@ def check_tables():
 
 
 def check_lint(width):
-    sources = [str(rtl_folder / name) for name in RTL] + [str(HERE / "sram_macro_stubs.sv")]
+    sources = [str(rtl_folder / name) for name in RTL] + [str(HERE / "sram_macro_stubs.sv"), str(GATE_STUB)]
     command = ["verilator", "--lint-only", "-Wall", f"-GWIDTH={width}", "--top-module", "equalizer"] + sources
     result = subprocess.run(command, capture_output=True, text=True)
     warnings = [line for line in result.stderr.splitlines() if line.startswith("%")]

@@ -42,6 +42,8 @@ module fft_tb;
     .WIDTH(WIDTH)
   ) dut (
     .clk      (clk),
+    .root_clk (clk),
+    .run      (1'b1),
     .rst_n    (rst_n),
     .scan_en  (1'b0),
     .in_first (in_first),

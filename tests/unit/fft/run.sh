@@ -8,7 +8,9 @@ set -u
 cd "$(dirname "$0")/../../.."
 BUILD=build/unit_fft
 MACRO=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
-RTL="rtl/fft256.sv rtl/fft_sram_stage.sv rtl/fft_flop_stage.sv rtl/fft_butterfly.sv rtl/fft_twiddle.sv rtl/fft_twiddle_rom.sv rtl/sram_256x32.sv"
+RTL="rtl/fft256.sv rtl/fft_sram_stage.sv rtl/fft_flop_stage.sv rtl/fft_butterfly.sv rtl/fft_twiddle.sv rtl/fft_twiddle_rom.sv rtl/sram_256x32.sv rtl/clock_gate.sv"
+GATE_MODEL=tests/scan/sky130_fd_sc_hd__sdlclkp_4.v
+GATE_STUB=tests/unit/kit_cell_stubs.sv
 WIDTHS=${*:-11 12 13 14}
 passed=0
 failed=0
@@ -56,12 +58,13 @@ sed 's/^\(\s*parameter VERBOSE = \)1 ;/\10 ;/' "$MACRO" > $BUILD/sram_macro_quie
 if ! grep -q '^\s*parameter VERBOSE = 0 ;' $BUILD/sram_macro_quiet.v; then
   record fail "cannot set VERBOSE = 0 in a copy of $MACRO"
 fi
-printf '`verilator_config\nlint_off -file "*/sram_macro_quiet.v"\n' > $BUILD/macro.vlt
+printf '`verilator_config\nlint_off -file "*/sram_macro_quiet.v"\nlint_off -file "*/sky130_fd_sc_hd__sdlclkp_4.v"\n' \
+  > $BUILD/macro.vlt
 
 for width in $WIDTHS; do
   echo "== width $width: lint"
   if verilator --lint-only -Wall -GWIDTH=$width --top-module fft256 $BUILD/macro.vlt $RTL \
-       $BUILD/sram_macro_quiet.v > $BUILD/lint_$width.log 2>&1; then
+       $BUILD/sram_macro_quiet.v $GATE_STUB > $BUILD/lint_$width.log 2>&1; then
     record pass "width $width lint"
   else
     cat $BUILD/lint_$width.log
@@ -75,7 +78,7 @@ for width in $WIDTHS; do
   if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -GWIDTH=$width --top-module fft_tb \
          --x-assign unique --x-initial unique \
          -Mdir $BUILD/obj_$width -o fft_tb $BUILD/macro.vlt tests/unit/fft/fft_tb.sv $RTL \
-         $BUILD/sram_macro_quiet.v > $BUILD/build_$width.log 2>&1; then
+         $BUILD/sram_macro_quiet.v $GATE_MODEL > $BUILD/build_$width.log 2>&1; then
     tail -20 $BUILD/build_$width.log
     record fail "width $width build"
     continue

@@ -54,6 +54,8 @@ module deskew_tb;
 
   deskew dut (
     .clk            (clk),
+    .root_clk       (clk),
+    .run            (1'b1),
     .rst_n          (rst_n),
     .scan_en        (1'b0),
     .lane_clear     (lane_clear),

@@ -18,6 +18,7 @@ HERE = Path(__file__).resolve().parent
 BUILD = ROOT / "build" / "unit_lanes"
 PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 SRAM_MODEL = PDK_ROOT / "sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+GATE_MODEL = ROOT / "tests/scan/sky130_fd_sc_hd__sdlclkp_4.v"
 
 SAMPLE_CYCLES = 3.75
 LEAD_SAMPLES = 40
@@ -791,7 +792,8 @@ def main():
                  lost_at_idle_case(), restart_case(), form_abort_case()]
         try:
             deskew_binary = build("deskew", "deskew_tb",
-                                  [quiet_sram_model(), rtl / "sram_512x32.sv", rtl / "deskew.sv", HERE / "deskew_tb.sv"])
+                                  [quiet_sram_model(), GATE_MODEL, rtl / "clock_gate.sv", rtl / "sram_512x32.sv",
+                                   rtl / "deskew.sv", HERE / "deskew_tb.sv"])
         except RuntimeError as error:
             deskew_binary = error
         for number, case in enumerate(cases):

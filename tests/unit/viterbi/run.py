@@ -25,6 +25,8 @@ SOURCES = [
     REPOSITORY / "rtl/viterbi_control.sv",
     REPOSITORY / "rtl/viterbi_traceback.sv",
     REPOSITORY / "rtl/sram_256x32.sv",
+    REPOSITORY / "rtl/clock_gate.sv",
+    REPOSITORY / "tests/scan/sky130_fd_sc_hd__sdlclkp_4.v",
     MACRO_MODEL,
 ]
 SYMBOL_CYCLES = 1079

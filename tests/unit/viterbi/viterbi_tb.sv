@@ -27,6 +27,8 @@ module viterbi_tb;
 
   viterbi dut (
     .clk            (clk),
+    .root_clk       (clk),
+    .run            (1'b1),
     .rst_n          (rst_n),
     .scan_en        (1'b0),
     .step_valid     (step_valid),
