@@ -407,6 +407,51 @@ itself sit below gates of the same depth whose enable is tied high, so that a st
 always be started again. Each ``rx_clkN`` and ``ring_clk`` has one gate with its enable tied high.
 Every gate's test enable is ``scan_en``.
 
+Wide register banks that load only now and then have a gate of their own on the root as well. Its
+enable is the unit's run enable and the bank's load enable, and the bank keeps the load enable in its
+own logic, so the gate changes no value. The FFT has none, because its registers load in every cycle
+and the zeros of its idle slots push the last lane's results out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - unit
+     - loads on
+     - registers
+   * - path metrics (``metric``)
+     - Viterbi decoder
+     - ``restart`` or ``branch_valid``
+     - 576
+   * - decisions
+     - Viterbi decoder
+     - ``branch_valid``
+     - 64
+   * - reversal buffer
+     - Viterbi decoder
+     - ``shift``
+     - 96
+   * - output bytes (``held``)
+     - Viterbi decoder
+     - ``copy``
+     - 96
+   * - pilot corrections (``staging``)
+     - equalizer
+     - ``pilot_write``
+     - 240
+   * - pilot banks (``bank``)
+     - equalizer
+     - ``commit``, or a write of pilot 0
+     - 768
+   * - word buffer (``entry``)
+     - deinterleaver
+     - ``read_pipe[2]``
+     - 48
+   * - snapshot bank
+     - core registers
+     - ``snapshot_take`` (no run enable, since the core registers always run)
+     - 212
+
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -2,7 +2,9 @@
 
 module core_registers (
   input  logic         clk,
+  input  logic         root_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         config_request,
   input  logic [19:0]  staging_bank,
   output logic         config_acknowledge,
@@ -39,6 +41,7 @@ module core_registers (
   logic                      run_previous;
   logic [COUNTERS-1:0]       events;
   logic [COUNTERS-1:0][15:0] counters;
+  logic                      snapshot_clk;
 
   // request synchronizers
   sync_2ff u_config_request_sync (
@@ -143,7 +146,14 @@ module core_registers (
   end
 
   // snapshot
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_snapshot_gate (
+    .clk        (root_clk),
+    .enable     (snapshot_take),
+    .test_enable(scan_en),
+    .gated_clk  (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_bank <= '0;
     end else if (snapshot_take) begin

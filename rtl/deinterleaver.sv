@@ -69,6 +69,7 @@ module deinterleaver (
   logic             pop;
   logic             drained;
   logic             frame_has_steps;
+  logic             entry_clk;
 
   logic             release_half;
   logic             start_read;
@@ -200,7 +201,14 @@ module deinterleaver (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_entry_gate (
+    .clk        (root_clk),
+    .enable     (run & read_pipe[2]),
+    .test_enable(scan_en),
+    .gated_clk  (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (read_pipe[2]) begin
       entry[push_pointer] <= read_data[23:0];
     end

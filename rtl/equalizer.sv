@@ -297,7 +297,10 @@ module equalizer #(
 
   equalizer_corrections u_corrections (
     .clk         (clk),
+    .root_clk    (root_clk),
+    .run         (run),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .read_lane   (control[7].lane),
     .read_pilot  (pilot[7]),
     .read_weight (interpolation_weight[7]),

@@ -2,7 +2,10 @@
 
 module equalizer_corrections (
   input  logic              clk,
+  input  logic              root_clk,
+  input  logic              run,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // interpolation, read in the first cycle, result two cycles later
   input  logic [1:0]        read_lane,
@@ -29,6 +32,9 @@ module equalizer_corrections (
   // 64-bit rows, whose flop names (staging[1][0] for word 5) collide with the RTL's own words.
   logic [15:1][15:0] staging;
   logic [2:0]  bank_valid;
+  logic        staging_clk;
+  logic        bank_clk;
+  logic        bank_load;
 
   // read both neighbours of the tone
   logic [3:0]        right_pilot;
@@ -59,7 +65,14 @@ module equalizer_corrections (
   end
 
   // hold new corrections until the slot has read its last old one
-  always_ff @(posedge clk) begin
+  clock_gate u_staging_gate (
+    .clk        (root_clk),
+    .enable     (run & pilot_write),
+    .test_enable(scan_en),
+    .gated_clk  (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
     for (int pilot = 1; pilot < 16; pilot++) begin
       if (pilot_write && pilot_number == 4'(pilot)) begin
         staging[pilot] <= {pilot_q, pilot_i};
@@ -70,7 +83,16 @@ module equalizer_corrections (
   // Pilot 0 (tone -97) leaves the FFT last, at cycle 249, after every other use of its old value, and the
   // next slot first reads it at cycle 5. It is written straight to the bank, since a commit at the slot
   // end would come too late for that read.
-  always_ff @(posedge clk) begin
+  assign bank_load = commit | (pilot_write & (pilot_number == 4'd0));
+
+  clock_gate u_bank_gate (
+    .clk        (root_clk),
+    .enable     (run & bank_load),
+    .test_enable(scan_en),
+    .gated_clk  (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk) begin
     for (int lane = 0; lane < 3; lane++) begin
       if (commit && commit_lane == 2'(lane)) begin
         for (int pilot = 1; pilot < 16; pilot++) begin

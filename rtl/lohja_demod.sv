@@ -454,7 +454,9 @@ module lohja_demod #(
 
   core_registers u_core_registers (
     .clk                 (core_registers_clk),
+    .root_clk            (core_root_clk),
     .rst_n               (core_rst_sync_n),
+    .scan_en             (scan_en),
     .config_request      (config_request),
     .staging_bank        (staging_bank),
     .config_acknowledge  (config_acknowledge),

@@ -34,7 +34,10 @@ module viterbi (
 
   viterbi_acs u_acs (
     .clk           (clk),
+    .root_clk      (root_clk),
+    .run           (run),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .step_take     (step_take),
     .step_soft0    (step_soft0),
     .step_soft1    (step_soft1),
@@ -98,7 +101,10 @@ module viterbi (
 
   viterbi_traceback u_traceback (
     .clk            (clk),
+    .root_clk       (root_clk),
+    .run            (run),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .read_enable    (read_enable),
     .read_output    (read_output),
     .read_last      (read_last),

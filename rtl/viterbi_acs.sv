@@ -2,7 +2,10 @@
 
 module viterbi_acs (
   input  logic        clk,
+  input  logic        root_clk,
+  input  logic        run,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        step_take,
   input  logic [3:0]  step_soft0,
   input  logic [3:0]  step_soft1,
@@ -23,6 +26,9 @@ module viterbi_acs (
   logic [63:0][8:0] metric;
   logic [63:0][8:0] next_metric;
   logic [63:0]      select;
+  logic             metric_clk;
+  logic             metric_load;
+  logic             decision_clk;
 
   // soft value costs
   assign cost0_zero = 4'd7 - step_soft0;
@@ -58,7 +64,16 @@ module viterbi_acs (
   end
 
   // path metrics
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign metric_load = restart | branch_valid;
+
+  clock_gate u_metric_gate (
+    .clk        (root_clk),
+    .enable     (run & metric_load),
+    .test_enable(scan_en),
+    .gated_clk  (metric_clk)
+  );
+
+  always_ff @(posedge metric_clk or negedge rst_n) begin
     if (!rst_n) begin
       metric <= INITIAL_METRICS;
     end else if (restart) begin
@@ -69,8 +84,17 @@ module viterbi_acs (
   end
 
   // decisions, registered ahead of the survivor write
-  always_ff @(posedge clk) begin
-    decisions <= select;
+  clock_gate u_decision_gate (
+    .clk        (root_clk),
+    .enable     (run & branch_valid),
+    .test_enable(scan_en),
+    .gated_clk  (decision_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
+    if (branch_valid) begin
+      decisions <= select;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -2,7 +2,10 @@
 
 module viterbi_traceback (
   input  logic        clk,
+  input  logic        root_clk,
+  input  logic        run,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        read_enable,
   input  logic        read_output,
   input  logic        read_last,
@@ -34,6 +37,8 @@ module viterbi_traceback (
   logic             held_frame_last;
   logic             byte_take;
   logic             final_byte;
+  logic             reversal_clk;
+  logic             held_clk;
 
   // Delay the read tags by the three cycles of the survivor read.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -67,7 +72,14 @@ module viterbi_traceback (
   end
 
   // reversal buffer, oldest step ending in bit 95
-  always_ff @(posedge clk) begin
+  clock_gate u_reversal_gate (
+    .clk        (root_clk),
+    .enable     (run & shift),
+    .test_enable(scan_en),
+    .gated_clk  (reversal_clk)
+  );
+
+  always_ff @(posedge reversal_clk) begin
     if (shift) begin
       reversal <= {state[5], reversal[95:1]};
     end
@@ -92,7 +104,14 @@ module viterbi_traceback (
   end
 
   // output bytes, first byte in held[0]
-  always_ff @(posedge clk) begin
+  clock_gate u_held_gate (
+    .clk        (root_clk),
+    .enable     (run & copy),
+    .test_enable(scan_en),
+    .gated_clk  (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (copy) begin
       for (int k = 0; k < 12; k++) begin
         held[k] <= reversal[95 - 8 * k -: 8];

@@ -98,7 +98,8 @@ if wanted tb_byte_output; then
 fi
 
 if wanted tb_registers; then
-  build_bench tb_registers $RTL/ring_node.sv $RTL/core_registers.sv $RTL/sync_2ff.sv $RTL/reset_sync.sv
+  build_bench tb_registers $RTL/ring_node.sv $RTL/core_registers.sv $RTL/sync_2ff.sv $RTL/reset_sync.sv \
+    $RTL/clock_gate.sv $GATE_MODEL
   record $? "build tb_registers" "$BUILD/tb_registers.build.log"
   run_bench tb_registers
 fi

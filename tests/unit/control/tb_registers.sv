@@ -80,7 +80,9 @@ module tb_registers;
 
   core_registers u_core_registers (
     .clk                 (core_clk),
+    .root_clk            (core_clk),
     .rst_n               (core_rst_sync_n),
+    .scan_en             (1'b0),
     .config_request      (config_request),
     .staging_bank        (staging_bank),
     .config_acknowledge  (config_acknowledge),
@@ -484,7 +486,7 @@ module tb_registers;
     for (int address = 8'h11; address <= 8'h1D; address++) begin
       expect_read(8'(address), 32'h00000000);
     end
-    expect_read(8'h1F, 32'h4C4A0001);
+    expect_read(8'h1F, 32'h4C4A0002);
     for (int address = 0; address < 256; address++) begin
       if (!(address inside {[8'h00:8'h02], 8'h08, 8'h09, [8'h10:8'h1D], 8'h1F})) begin
         expect_read(8'(address), 32'h00000000);
@@ -504,7 +506,7 @@ module tb_registers;
       for (int address = 0; address < 3; address++) begin
         expect_read(8'(address), register_value(first_set, 8'(address)));
       end
-      expect_read(8'h1F, 32'h4C4A0001);
+      expect_read(8'h1F, 32'h4C4A0002);
       expect_read(8'h1E, 32'h0);
       expect_core(second_set, "writes without a commit");
       ring_write(8'h08, 32'h0);
@@ -650,7 +652,7 @@ module tb_registers;
           expect_read(8'(address), 32'h80000000);
         end
       end
-      expect_read(8'h1F, 32'h4C4A0001);
+      expect_read(8'h1F, 32'h4C4A0002);
       expect_read(8'h01, register_value(first_set, 8'h01));
       wait_quiet();
       expect_core(first_set, $sformatf("core reset %0d cycles after a request", delay));
@@ -684,7 +686,7 @@ module tb_registers;
       idle_words(4);
       check(read_words.size() == 2 && {read_words[0], read_words[1]} == 32'h00000002,
             "first read after a ring reset not acted on, or no commit waiting");
-      expect_read(8'h1F, 32'h4C4A0001);
+      expect_read(8'h1F, 32'h4C4A0002);
       wait_quiet();
       expect_core(DEFAULTS, $sformatf("ring reset %0d cycles after a commit", delay));
       expect_read(8'h01, 32'h000007FF);
