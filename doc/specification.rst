@@ -303,10 +303,12 @@ held inactive.
 
 Each port of the macro has its own clock gate on the domain root, enabled by the run enable and the
 port's registered chip select. The macro therefore sees a clock edge only at the start of a cycle in
-which it takes a request (cycle ``c + 2`` above). The select register and the wrapper's other registers
-stay on the unit's clock, so the select returns to inactive after the last request. The FFT's delay
-lines select both ports in every cycle, so their ports are clocked whenever the FFT runs. In ``shift``
-the gates' test enable keeps both ports clocked.
+which it takes a request (cycle ``c + 2`` above). The select register stays on the unit's clock, so the
+select returns to inactive after the last request. The port's address, mask and data registers load
+only in the cycle of a request, on a second gate that the unregistered select enables. The FFT's delay
+lines select both ports in every cycle, so their ports are clocked whenever the FFT runs, and their
+input registers stay on the FFT's clock. In ``shift`` the gates' test enable keeps every port and
+register clocked.
 
 Unit interfaces
 ---------------

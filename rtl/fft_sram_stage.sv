@@ -43,7 +43,10 @@ module fft_sram_stage #(
   assign feed_q     = control ? difference_q : in_q;
   assign write_data = {(32-2*WIDTH)'(0), feed_q, feed_i};
 
-  sram_256x32 u_delay_line (
+  // The line writes and reads in every cycle, so its macro inputs stay on the unit clock.
+  sram_256x32 #(
+    .HOLD_IDLE_INPUTS(1'b0)
+  ) u_delay_line (
     .clk          (clk),
     .root_clk     (root_clk),
     .run          (run),

@@ -26,6 +26,8 @@ module sram_512x32 (
   logic [31:0] macro_write_data_unused;
   logic        write_clk;
   logic        read_clk;
+  logic        write_input_clk;
+  logic        read_input_clk;
 
   // register every macro input beside its pin
   always_ff @(posedge clk or negedge rst_n) begin
@@ -38,11 +40,30 @@ module sram_512x32 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The macro ignores a port's other inputs while its select is inactive, so they load only with
+  // the unregistered select, one edge ahead of the port's own gate.
+  clock_gate u_write_input_gate (
+    .clk        (root_clk),
+    .enable     (run & write_enable),
+    .test_enable(scan_en),
+    .gated_clk  (write_input_clk)
+  );
+
+  clock_gate u_read_input_gate (
+    .clk        (root_clk),
+    .enable     (run & read_enable),
+    .test_enable(scan_en),
+    .gated_clk  (read_input_clk)
+  );
+
+  always_ff @(posedge write_input_clk) begin
     write_mask_q    <= write_mask;
     write_address_q <= write_address;
     write_data_q    <= write_data;
-    read_address_q  <= read_address;
+  end
+
+  always_ff @(posedge read_input_clk) begin
+    read_address_q <= read_address;
   end
 
   // Gate each port with its registered select, which is the value on its chip select pin. The gate
