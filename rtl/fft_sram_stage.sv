@@ -6,6 +6,8 @@ module fft_sram_stage #(
   parameter bit HALVE = 1'b0
 ) (
   input  logic                    clk,
+  input  logic                    root_clk,
+  input  logic                    run,
   input  logic                    rst_n,
   input  logic                    scan_en,
   input  logic                    control,
@@ -41,8 +43,13 @@ module fft_sram_stage #(
   assign feed_q     = control ? difference_q : in_q;
   assign write_data = {(32-2*WIDTH)'(0), feed_q, feed_i};
 
-  sram_256x32 u_delay_line (
+  // The line writes and reads in every cycle, so its macro inputs stay on the unit clock.
+  sram_256x32 #(
+    .HOLD_IDLE_INPUTS(1'b0)
+  ) u_delay_line (
     .clk          (clk),
+    .root_clk     (root_clk),
+    .run          (run),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .write_enable (1'b1),

@@ -2,6 +2,8 @@
 
 module viterbi (
   input  logic       clk,
+  input  logic       root_clk,
+  input  logic       run,
   input  logic       rst_n,
   input  logic       scan_en,
   input  logic       step_valid,
@@ -32,7 +34,10 @@ module viterbi (
 
   viterbi_acs u_acs (
     .clk           (clk),
+    .root_clk      (root_clk),
+    .run           (run),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .step_take     (step_take),
     .step_soft0    (step_soft0),
     .step_soft1    (step_soft1),
@@ -66,6 +71,8 @@ module viterbi (
   // survivor stores, states 0 to 31 and 32 to 63
   sram_256x32 u_survivor_low (
     .clk          (clk),
+    .root_clk     (root_clk),
+    .run          (run),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .write_enable (decision_valid),
@@ -79,6 +86,8 @@ module viterbi (
 
   sram_256x32 u_survivor_high (
     .clk          (clk),
+    .root_clk     (root_clk),
+    .run          (run),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .write_enable (decision_valid),
@@ -92,7 +101,10 @@ module viterbi (
 
   viterbi_traceback u_traceback (
     .clk            (clk),
+    .root_clk       (root_clk),
+    .run            (run),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .read_enable    (read_enable),
     .read_output    (read_output),
     .read_last      (read_last),

@@ -82,7 +82,9 @@ module tb_registers;
 
   core_registers u_core_registers (
     .clk                 (core_clk),
+    .root_clk            (core_clk),
     .rst_n               (core_rst_sync_n),
+    .scan_en             (1'b0),
     .config_request      (config_request),
     .staging_bank        (staging_bank),
     .config_acknowledge  (config_acknowledge),
