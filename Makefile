@@ -35,7 +35,7 @@ REPORT_SETTINGS := $(PLACE_SETTINGS) GRT_ADJUSTMENTS
 .PHONY: synth floorplan pdn scan_replace place_global scan_stitch place_repair place_detail place \
         route_global route_detail fill eco_func eco close final gds handoff \
         place_reports power cts ci-flow check-floorplan test-flow bench signoff clean-flow model-test unit-test \
-        four-state early ci
+        four-state gating-check early ci
 
 # synthesis. The flow's clean_synth and synth run as two calls, since under a parent's -j its
 # make would run them side by side and the clean could delete the clock period file that the
@@ -175,6 +175,19 @@ unit-test:
 
 four-state:
 	bash tests/four_state/run.sh
+
+# Clock gating edge check on the bench, then its self-test with one port gate and one bank gate
+# held open. GATING_RTL=folder checks another copy of the RTL.
+GATING_RTL := rtl
+GATING_TABLE := tests/gating/banks.txt
+GATING_JOBS := 2
+
+gating-check:
+	@status=0; \
+	python3 tests/gating/run.py --rtl $(GATING_RTL) --table $(GATING_TABLE) --jobs $(GATING_JOBS) || status=1; \
+	python3 tests/gating/self_test.py --rtl $(GATING_RTL) --table $(GATING_TABLE) --jobs $(GATING_JOBS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "gating-check: failed"; else echo "gating-check: the check and its self-test passed"; fi; \
+	exit $$status
 
 # the bench on the RTL, with coverage and mutants, by the sign-off command
 BENCH_JOBS := 8
