@@ -82,6 +82,7 @@ def module_text(rtl_files, module):
 
 
 def check_table(entries, rtl_files):
+    matched = []
     problems = []
     for entry in entries:
         text = module_text(rtl_files, entry["module"])
@@ -89,10 +90,12 @@ def check_table(entries, rtl_files):
             problems.append(f"bank {entry['name']}: no module {entry['module']} in the RTL")
             continue
         words = set(WORD.findall(text))
-        for name in [entry["clock"]] + WORD.findall(entry["enable"]):
-            if name not in words:
-                problems.append(f"bank {entry['name']}: {name} does not occur in module {entry['module']}")
-    return problems
+        missing = [name for name in [entry["clock"]] + WORD.findall(entry["enable"]) if name not in words]
+        for name in missing:
+            problems.append(f"bank {entry['name']}: {name} does not occur in module {entry['module']}")
+        if not missing:
+            matched.append(entry)
+    return matched, problems
 
 
 def write_binds(entries, path):
@@ -195,14 +198,12 @@ def main():
     if not rtl_files:
         stop(f"no RTL in {args.rtl}")
 
-    # read the bank table
-    entries, problems = read_table(args.table)
-    problems += check_table(entries, rtl_files)
-    if problems:
-        for problem in problems:
-            say(problem)
-        stop(f"{args.table.name} does not match the RTL in {args.rtl}")
-    say(f"{len(entries)} register banks in {args.table.name}")
+    # Read the bank table. An entry that matches nothing in the RTL fails the check, and the
+    # ports and the other banks are still counted.
+    listed, problems = read_table(args.table)
+    entries, mismatches = check_table(listed, rtl_files)
+    problems += mismatches
+    say(f"{len(entries)} of {len(listed)} register banks in {args.table.name} found in {args.rtl}")
 
     # prepare the work folder
     remove_folder(work)
@@ -324,6 +325,8 @@ def main():
         for item in sorted(banks.values(), key=lambda item: (item["bank"], item["path"])):
             name = f"{item['path']} {item['bank']}"
             print(f"  {name:<{width}} {item['active']:9d} {item['idle']:9d}  {duty(item['active'], cycles)}")
+    elif listed:
+        print("  none counted")
     else:
         print(f"  none listed in {args.table.name}")
 
