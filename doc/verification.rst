@@ -328,6 +328,111 @@ RTL, the script says so and simulates instead the RTL as Yosys reads it (``read_
 X where the RTL's ``if`` takes one branch, so the check is then somewhat stricter than on the RTL
 itself. When the RTL does not elaborate at all, the script fails.
 
+Clock gating check
+------------------
+
+Release 1.3 clocks each SRAM port only at the edges where its macro is selected, and each gated
+register bank only at the edges where the bank loads. A gate that is held open, or opened by a wider
+enable, changes no output of the block, so the bench cannot see it. The clock gating check counts
+those edges instead. You run it with::
+
+    make gating-check
+
+The target builds the locked bench with the RTL and ``tests/gating/edge_monitors.sv``, makes four
+bench runs, and then runs the self-test described below. ``GATING_RTL=folder`` checks another copy of
+the RTL and ``GATING_TABLE=file`` reads another bank table. Both parts together take about two
+minutes on the two cores that ``GATING_JOBS`` allows.
+
+How edges are counted
+~~~~~~~~~~~~~~~~~~~~~
+
+A monitor is bound to ``clk0`` and ``clk1`` of ``u_macro`` in every instance of ``sram_512x32`` and
+``sram_256x32``. At each rising edge of the macro's clock pin it reads the chip select pin (``csb0``
+or ``csb1``) through ``$sampled``, which gives the value at the start of the time step, before the
+select register's update at the same edge. The edge is active when that value is low and idle when
+it is high. At the falling edge the monitor compares the value with the select that the macro model
+latched (``csb0_reg``), so that a race between the gated clock and the select register would fail the
+check instead of giving a wrong count. A marker bound to every macro model makes sure that no macro
+lies outside the two wrappers. Each duty is the share of the ``core_clk`` cycles of all four runs.
+
+Each bank in ``tests/gating/banks.txt`` gets a monitor of its own, which counts the rising edges of
+the bank's gated clock at which the load enable, sampled in the same way, is low. Each line of the
+table names one bank:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - column
+     - holds
+   * - bank
+     - the name printed in the results
+   * - module
+     - the module that holds the bank's clock gate. Every instance of it is checked.
+   * - gated clock
+     - the gate's output in that module (``metric_clk``)
+   * - load enable
+     - the rest of the line, an expression in that module that is high when the bank loads
+       (``read_pipe[2]``)
+
+The load enable is the bank's own, without the run enable, because a stopped unit takes no edge.
+
+Runs and verdict
+~~~~~~~~~~~~~~~~
+
+The bench is built with Verilator and the sign-off command's flags, with the kit's functional models
+of the cells (``sky130_fd_sc_hd.v`` with ``FUNCTIONAL``) and of the two macros, read from
+``$PDK_ROOT`` at run time. The macros' access messages are turned off in copies under
+``build/gating``. The runs are ``workload``, ``ring`` with seed 1, ``reset_core`` with seed 2 and
+``backpressure`` with seed 1, each with ``+period_ns=13.333`` last. The check prints the active and
+idle edges and the duty of every port and bank, and it fails when:
+
+- a port or bank takes an idle edge, or no active edge
+- the macro latched another select than the pin held before the edge
+- a run does not end with ``BENCH PASS``
+- a table entry names a module, clock or signal that the RTL does not have, or a module with no
+  instance
+- a macro lies outside the two wrappers, or no edge is counted at all
+
+The last line reads ``N passed, N failed`` over the runs, ports and banks, and the results are also
+written to ``build/gating/check/result.json``.
+
+Self-test
+~~~~~~~~~
+
+``tests/gating/self_test.py`` copies the RTL to ``build/gating/self_test/rtl`` and ties to 1 the
+enable of two gates there: the first gate in ``sram_512x32`` that drives a clock pin of ``u_macro``,
+and the gate that drives the clock of the table's first bank. It then runs the check on the copy. The
+self-test passes only when the check fails on exactly that pin of every ``sram_512x32`` instance and
+on every instance of that bank, with every run passing. When the RTL has no such gate, the self-test
+fails.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - RTL
+     - check
+     - self-test
+   * - main line, release 1.2
+     - fails on all 20 ports, with 146,154 to 296,170 idle edges each (992 on each port of the FFT
+       delay lines, during resets), and on all eight table entries, whose clocks do not exist
+     - fails, with no gate to hold open
+   * - commit 2a214ff, with port and bank gates
+     - passes, with no idle edge on 20 ports and 8 banks
+     - passes, with the five ``clk0`` ports of ``sram_512x32`` and the path metrics failing
+
+With the write gate of ``sram_512x32`` enabled by the unregistered ``write_enable`` instead of the
+registered select, every run fails and the check counts idle edges on all five ``clk0`` ports.
+
+The check does not cover scan shift, where ``scan_en`` opens every gate while the selects are held
+inactive, nor the eight bench runs outside its four. The load enable in the table is written by hand
+and is usually the gate's own enable. The check therefore finds a gate held open or opened by a wider
+enable, but not a bank whose gate and table entry share the same wrong enable.
+
 Unit tests
 ----------
 

@@ -343,7 +343,7 @@ def main():
             say(f"FAIL: port {name}: the macro latched a select other than the pin's value before "
                 f"the edge at {item['mismatched']} edges")
         if not item["active"]:
-            say(f"FAIL: port {name} took no edge with csb low, so the runs do not exercise it")
+            say(f"FAIL: port {name} took no edge with csb low, so no access reached its macro")
     for item in sorted(banks.values(), key=lambda item: (item["bank"], item["path"])):
         name = f"{item['path']} {item['bank']}"
         if item["idle"] or not item["active"]:

@@ -110,6 +110,7 @@ the floorplan check, the Gray pointer report, the hand-off reports and the relea
 | `make handoff` | after `make signoff`, the views and reports for the top in `build/handoff`: GDS, LEF, netlist, DEF, SPEF and Liberty at ss, tt and ff, stand-alone SDC of both modes, pin order, scan chains, timing, clock, Gray pointer, IR and 40-symbol run reports, and a manifest |
 | `make release-notes` | the release notes from the release run's sign-off and hand-off, in `build/handoff` |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
+| `make gating-check` | the clock gating check on four bench runs and its self-test, as Lohja-DEMOD verification describes under Clock gating check. `GATING_RTL=folder` checks another copy of the RTL |
 | `python3 -m model.make_cases` | regenerates the test cases in `tests/cases` |
 
 Every result is rebuilt from the committed files into `build/`. A recipe that removes a folder
