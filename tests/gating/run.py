@@ -301,7 +301,7 @@ def main():
             problems.append(f"bank {entry['name']}: no instance of {entry['module']} in runs "
                             f"{', '.join(missing[entry['name']])}")
 
-    # every macro must sit inside a monitored wrapper
+    # require every macro to sit inside a monitored wrapper
     wrappers = {path for path, _ in ports}
     for macro in sorted(macros):
         wrapper = macro.rsplit(".", 1)[0]

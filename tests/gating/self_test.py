@@ -167,7 +167,7 @@ def main():
         stop([f"the check wrote no result (exit code {check.returncode})"])
     result = json.loads(result_path.read_text())
 
-    # the check must fail on exactly the ports and banks behind the two gates
+    # require failures on exactly the ports and banks behind the two gates
     expected_ports = {(item["path"], item["port"]) for item in result["ports"]
                       if item["wrapper"] == WRAPPER and item["port"] == port["pin"]}
     failed_ports = {(item["path"], item["port"]) for item in result["failed_ports"]}
