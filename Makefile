@@ -156,6 +156,7 @@ test-flow:
 	python3 tests/flow/test_gray_report.py
 	python3 tests/flow/test_handoff_reports.py
 	python3 tests/flow/test_release_notes.py
+	python3 tests/flow/test_power_breakdown.py
 
 # model, unit and four-state tests
 SIGNOFF_CONFIG := signoff/lohja_demod.toml
