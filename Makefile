@@ -118,11 +118,15 @@ place_reports: place_detail
 	    sh -c 'env INPUT_DB=$(FLOW)/placed.odb BOXES=$(FLOW)/placed.boxes $(OPENROAD) flow/write_boxes.tcl && \
 	           $(PYTHON_EXE) flow/layout_image.py $(FLOW)/placed.boxes $(FLOW)/reports/placed.png'
 
-# power and static drop at the typical corner, from the placed database
+# Power at tt on the workload's activity, from the placed database. The gate-level bench is
+# rebuilt only when the netlist or the bench changes, in $(FLOW)/power/simulation.
+POWER_INPUTS := flow/power_netlist.tcl flow/power_report.tcl scripts/power_workload.py scripts/power_breakdown.py \
+    tb/lohja_demod_tb.sv $(sort $(wildcard tests/cases/workload/*)) signoff/lohja_demod.limits.toml $(SDC) $(VIEWS)
+
 power: place_detail
-	@$(STAGE) power --output $(FLOW)/reports/power.rpt \
-	    --inputs $(FLOW)/placed.odb flow/power_report.tcl $(TIMED) -- \
-	    env INPUT_DB=$(FLOW)/placed.odb $(OPENROAD) flow/power_report.tcl
+	@$(STAGE) power --output $(FLOW)/reports/power/breakdown.txt \
+	    --inputs $(FLOW)/placed.odb $(POWER_INPUTS) --settings $(PLACE_SETTINGS) -- \
+	    python3 scripts/power_workload.py --db $(FLOW)/placed.odb --work $(FLOW)/power --out $(FLOW)/reports/power
 
 # The trial clock tree comes here, after detailed placement.
 cts: place_detail
