@@ -32,8 +32,9 @@ with four threads, the detailed router with eight.
      - scan replacement, global placement, scan stitching, repair, detailed placement and the reports
      - ``placed.odb``, ``reports/placed_func.rpt``, ``reports/placed_shift.rpt``, ``reports/placed.png``
    * - ``make power``
-     - power and static drop at tt on the placed database
-     - ``reports/power.rpt``, ``reports/ir_VDD.csv``
+     - power at tt on the workload's activity and its breakdown, on the placed database (see
+       `Workload power`_)
+     - ``reports/power/breakdown.txt``, ``reports/power/power.rpt``
    * - ``make cts``
      - the clock tree, with timing repair in both modes
      - ``cts.odb``
@@ -309,9 +310,8 @@ grid therefore keeps a margin of about four times the limit, and the straps are 
 platform's width and pitch rather than narrowed, because met5 carries nothing else and met4 is 85%
 free after placement.
 
-``make power`` runs ``flow/power_report.tcl`` on the placed database: ``report_power`` at tt with
-each SRAM set to 5 mW, then ``analyze_power_grid`` on both nets. Its figures are written to
-``reports/power.rpt`` and ``reports/ir_VDD.csv`` and ``reports/ir_VSS.csv``.
+The sign-off command's ``ir`` check measures the drop of the final layout at the workload's power,
+fed at the same strap ends.
 
 Placement
 ---------
@@ -342,6 +342,124 @@ Placement runs in three steps, each from the database of the step before.
 The placer counts the keep-out's blockage against every fence region and then diverges (GPL-0302,
 GPL-0305). The global step therefore lifts the blockage while it places and puts it back unchanged.
 The keep-out has no rows, so the placer's own filler holds it free.
+
+Workload power
+--------------
+
+``make power`` measures the power of the placed database at tt on the testbench's workload run, and
+breaks it down, so that you can judge a design change at placement. It runs
+``scripts/power_workload.py``, which takes these steps:
+
+#. ``flow/power_netlist.tcl`` writes the database's netlist without taps, fill and decap cells.
+#. The testbench runs ``+test=workload`` on that netlist in Verilator, as the sign-off command's
+   gate-level bench does: ``--binary --timing``, ``-DFUNCTIONAL -DUNIT_DELAY=``, the kit's cell
+   models and primitives, and the kit's SRAM models with their access messages turned off. The scan
+   inputs stay at the testbench's 0. The run must end with ``BENCH PASS``.
+#. From the first byte that leaves the block to the end of the run, Verilator writes a SAIF file of
+   the top's nets (``--trace-saif --trace-underscore``, with the testbench and the models untraced).
+   A monitor in the same run counts, for each register bank and each SRAM port, the falling edges
+   of its clock, the edges at which the bank's value has changed, the bits that toggled and the edges
+   with the port's chip select low.
+#. Each pin of each cell gets the activity of its net, and ``flow/power_report.tcl`` reads the file
+   with ``read_saif -scope lohja_demod_tb/dut`` at tt, with ``constraints/func.sdc``, the macros' TT
+   views and placement parasitics, and writes each instance's power.
+#. ``scripts/power_breakdown.py`` prints the tables below and checks that they add up.
+
+The target runs again only when the content of its inputs changes, and the bench is built again
+only when the netlist, the models or the testbench change. On the main line's placed database the
+build takes about 7 minutes, the workload 9 to 12 and the power session 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - rows
+     - columns
+   * - by group
+     - SRAM macros from their views, their fixed figure, clock network, registers, combinational
+     - internal, switching, leakage, total, share
+   * - by unit
+     - each top-level unit, with each lane apart, the clock tree and other cells
+     - internal, switching, leakage, fixed figure, total, share
+   * - SRAM ports
+     - each macro's write port (``clk0``) and read port (``clk1``)
+     - clock rate, energy per edge, power, chip select duty in time and in edges, power at that
+       duty, saving
+   * - SRAM reconciliation
+     - each macro
+     - the views' figure split into clock edges, leakage, output switching and rest, fixed figure
+   * - register banks
+     - the 30 banks of 16 bits or more that draw the most, a bank being the registers of one name
+       without their indices
+     - bits, power, clock edges per core cycle, toggles per bit and edge, edges with a change
+
+The clock network is every cell with an output that carries a clock in ``func``: gates, muxes,
+buffers and inverters, with the switching of the nets that they drive. A clock gate counts there and not
+under its unit. The fixed figure is ``[power] macro_mw`` of the sign-off limits for each macro,
+which the sign-off command adds to every instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - holds
+   * - ``reports/power/breakdown.txt``
+     - the tables
+   * - ``reports/power/power.rpt``
+     - ``report_power`` of the session
+   * - ``power/instances.tsv``
+     - each instance's master, group and internal, switching and leakage power in W
+   * - ``power/workload.saif``, ``power/coverage.tsv``
+     - the activity that was read, and how many pins took their power from it
+   * - ``power/simulation/run.log``
+     - the testbench's log, with the window and the monitor's counts
+
+The run fails when the workload fails on the netlist or its activity can't be read, when fewer than
+95% of the connected cell pins take their power from the workload's activity, when the instances do
+not add up to the session's total within 1%, or when an instance draws 0.1 W or more.
+``tests/flow/test_power_breakdown.py`` checks that the breakdown fails on each of those inputs.
+
+To measure another stage, run the script on its database. Give ``--clock-tree`` for a database
+whose clock tree is built, so that its clock pins keep their own slews. With ``--spef-dir`` the
+session reads ``tt_025C_1v80.spef`` from that folder in place of the placement estimates, and the
+tree is taken as built. With ``--netlist`` it simulates the stage's own netlist instead of one
+written from the database. For release 1.2's final layout:
+
+.. code-block:: sh
+
+   python3 scripts/power_workload.py --db build/eco1/final.odb --netlist build/eco1/final.v \
+       --spef-dir build/signoff/lohja_demod_eco1/parasitics \
+       --work build/eco1/power --out build/eco1/reports/power
+
+Some parts of the session differ from what you would expect:
+
+* The instances are renamed with ``.`` in place of ``/`` in the netlist that is simulated and in the
+  power session, because ``read_saif`` can't read a name that holds ``/``. The tables use the
+  database's names.
+* The clocks are deleted after the groups are found. With a clock defined, the timer gives every
+  pin of its network that its activity search does not reach the clock's full rate, so a gated or
+  stopped clock would count as running.
+* The macro views' clock-to-output arcs are made combinational in a copy for the session, because
+  the activity search does not pass them and would leave the read data and all that it feeds
+  without activity.
+* Before the clock tree each gate drives all of its sinks over one net, with a slew of many
+  nanoseconds. That slew would cap the activity of the net's pins below the clock rate and swell
+  the registers' internal power. Every pin of the clock network therefore gets a slew of 0.121 ns
+  (``--clock-slew``), the worst register clock pin of release 1.2 at tt.
+* The session runs on one thread. On two, ``report_power`` gave some registers an internal power of
+  20 kW to 1e34 W in four runs of seven on the same inputs.
+
+The figure is an estimate for comparing changes, and it differs from the sign-off ``power`` check
+in these ways:
+
+* The simulation has no cell delays, so glitch power is left out, as in the sign-off check.
+* The window starts at the first byte out, about 78 us into the run, and leaves out the reset,
+  the configuration and the filling of the pipeline, which the sign-off check counts.
+* At placement the clock network holds only the gates and muxes, and draws about 4 mW against the
+  29.8 mW of release 1.2's routed tree at sign-off. The tree's buffers and wires are missing, and
+  every other wire is the placement estimate.
+* The sign-off check simulates the final netlist with models made from Liberty, and this run the
+  kit's Verilog models. Both are zero-delay.
 
 Routing
 -------

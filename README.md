@@ -97,13 +97,13 @@ The test command, which CI runs on every landing through `.ci/run`:
 It runs the model tests, the unit tests, the four-state reset simulation, the bench on the RTL with
 coverage and mutants (`make bench`), the flow through global placement and scan stitching with its
 checks (`make ci-flow`), the early sign-off run on that database (`make early`) and the tests of
-the floorplan check, the Gray pointer report, the hand-off reports and the release notes
-(`make test-flow`). Other targets:
+the floorplan check, the Gray pointer report, the hand-off reports, the release notes and
+the power breakdown (`make test-flow`). Other targets:
 
 | target | does |
 |---|---|
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages, each redone only when the content of its inputs changes |
-| `make power` | power on the workload's activity at tt, from the placed database |
+| `make power` | power on the workload's activity at tt, from the placed database, broken down by group, unit, SRAM port and register bank in `build/flow/reports/power` |
 | `make cts` | the clock tree, with timing repair in both modes |
 | `make gds` | routing, fill, the ECO rounds, the final database, DEF, netlist and GDS |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run and the project's own checks on the final layout; fails where any of them fails |
