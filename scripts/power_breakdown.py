@@ -151,18 +151,18 @@ def breakdown(options):
     for row in instances:
         for part in PARTS:
             sums[row["group"]][part] += row[part]
-    sums["fixed"]["internal"] = fixed
     body = []
     for group, label in GROUPS:
-        subtotal = sum(sums[group].values())
-        body.append([label, *(milliwatts(sums[group][part]) for part in PARTS), milliwatts(subtotal),
-                     f"{100 * subtotal / total:.1f}"])
+        subtotal = fixed if group == "fixed" else sum(sums[group].values())
+        parts = ["", "", ""] if group == "fixed" else [milliwatts(sums[group][part]) for part in PARTS]
+        body.append([label, *parts, milliwatts(subtotal), f"{100 * subtotal / total:.1f}"])
     body.append(["total", *(milliwatts(sum(sums[group][part] for group, _ in GROUPS)) for part in PARTS),
                  milliwatts(total), "100.0"])
     port_nets = rows(work / "port_nets.tsv")
     outside = sorted(((float(row["switching_w"]), row["port"]) for row in port_nets), reverse=True)
     output.append(table("Power by group, mW", ["group", *PARTS, "total", "%"], body,
-                        f"The fixed figure is {len(macros)} macros at the limits' [power] macro_mw. Nets driven "
+                        f"The fixed figure is {len(macros)} macros at the limits' [power] macro_mw, which is in the total "
+                        "alone, as in the sign-off check's figures. Nets driven "
                         f"straight from input ports switch {sum(watts for watts, _ in outside) * 1e3:.3f} mW more, "
                         "which no instance and so no total carries (most: "
                         + ", ".join(f"{port} {watts * 1e3:.3f}" for watts, port in outside[:3]) + ")."))
