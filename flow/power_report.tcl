@@ -10,26 +10,16 @@ foreach master {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x25
 }
 read_db $::env(INPUT_DB)
 
-# Give every instance the name that it has in the activity file, where '/' can't stand in a
-# name, and keep the database's name for the tables.
-set original [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[string first / $name] >= 0} {
-        set renamed [string map {/ .} $name]
-        if {![$inst rename $renamed]} {
-            error "power_report: $name can't be renamed $renamed"
-        }
-        dict set original [string map {\\ {}} $renamed] [string map {\\ {}} $name]
-    }
-}
-
 # functional constraints
 set ::clock_tree_built $::env(CLOCK_TREE)
 read_sdc constraints/func.sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 if {$::env(SPEF) ne ""} {
+    # Read the names of a flat layout's parasitics with the file's own divider, since the
+    # sign-off command writes them with '|' where a name holds '/'.
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(SPEF)] 1]
     read_spef $::env(SPEF)
+    sta::set_path_divider /
 } else {
     set signal_layers [expr {[info exists ::env(MIN_ROUTING_LAYER)] ? "$::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)" : "met1-met4"}]
     set clock_layers [expr {[info exists ::env(MIN_CLK_ROUTING_LAYER)] ? "$::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)" : "met3-met4"}]
@@ -68,6 +58,20 @@ if {!$::env(CLOCK_TREE)} {
 # clock would count as running.
 delete_clock [all_clocks]
 
+# Give every instance the name that it has in the activity file, where '/' can't stand in a
+# name, and keep the database's name for the tables.
+set original [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string first / $name] >= 0} {
+        set renamed [string map {/ .} $name]
+        if {![$inst rename $renamed]} {
+            error "power_report: $name can't be renamed $renamed"
+        }
+        dict set original [string map {\\ {}} $renamed] [string map {\\ {}} $name]
+    }
+}
+
 # activity of the workload
 read_saif -scope lohja_demod_tb/dut $::env(SAIF)
 report_activity_annotation -report_unannotated > $work/unannotated.txt
@@ -91,12 +95,12 @@ set in_file 0
 set origins [dict create]
 foreach inst [sta::network_leaf_instances] {
     set name [get_full_name $inst]
+    set plain [expr {[dict exists $original $name] ? [dict get $original $name] : $name}]
     set cell [get_property $inst ref_name]
-    set kind [expr {[dict exists $group $name] ? [dict get $group $name] : "combinational"}]
+    set kind [expr {[dict exists $group $plain] ? [dict get $group $plain] : "combinational"}]
     if {[string match sky130_sram_* $cell]} {
         set kind macro
     }
-    set plain [expr {[dict exists $original $name] ? [dict get $original $name] : $name}]
     set power [lrange [sta::instance_power $inst [sta::cmd_scene]] 0 3]
     puts $table [join [list $plain $cell $kind {*}$power] \t]
     if {[$inst liberty_cell] eq "NULL"} {
