@@ -80,3 +80,14 @@ export GRT_REPAIR_ITERATIONS = 50
 # to 0.32 ns in record 18.
 export ROUTE_SETUP_MARGIN = 0.3
 export ROUTE_HOLD_MARGIN = 0.05
+
+# downsizing
+# Slack floors for the downsized sizes on the ECO round's extracted wires. The resized cells'
+# nets are routed again afterwards, and an ECO round's slack came within 50 ps of sign-off's, so
+# setup keeps 50 ps. Hold keeps the 20 ps that the ECO rounds repair to, since the new wires
+# change hold far less than setup.
+export DOWNSIZE_SETUP_MARGIN = 0.05
+export DOWNSIZE_HOLD_MARGIN = 0.02
+# A cell is tried one size down only where its worst path has this much slack over the setup
+# floor, so that few of the steps taken together in a pass need undoing.
+export DOWNSIZE_HEADROOM = 0.3

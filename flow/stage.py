@@ -54,7 +54,7 @@ def main():
         for line in process.stdout:
             stream.write(line)
             stream.flush()
-            if line.startswith(("stage", "floorplan:", "pdn:", "place:", "check:", "report:", "close:", "power_report:", "[ERROR", "Error")):
+            if line.startswith(("stage", "floorplan:", "pdn:", "place:", "check:", "report:", "close:", "downsize:", "power_report:", "[ERROR", "Error")):
                 print(line, end="", flush=True)
         process.wait()
     if process.returncode != 0:
