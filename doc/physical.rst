@@ -38,8 +38,8 @@ with four threads, the detailed router with eight.
      - the clock tree, with timing repair in both modes
      - ``cts.odb``
    * - ``make gds``
-     - routing, fill, the ECO rounds, the closing stage, the final database and the GDS (see
-       `Routing`_)
+     - routing, fill, the ECO rounds, downsizing, the closing stage, the final database and the
+       GDS (see `Routing`_)
      - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``
    * - ``make signoff``
      - the whole sign-off run and the project's own checks on the final layout
@@ -74,6 +74,7 @@ The stages run in this order, each reading the database of the one before:
 #. ``route_global``, ``route_detail``, ``fill``: ``route_global.odb``, ``routed.odb``, ``filled.odb``
    (``flow/route.tcl``)
 #. ``eco_func``, ``eco_shift``: ``eco_func.odb``, ``eco.odb`` (``flow/eco.tcl``)
+#. ``downsize``: ``downsized.odb`` (``flow/downsize.tcl``)
 #. ``close``: ``closed.odb`` (``flow/close.tcl``)
 #. ``final``, ``gds``: ``final.odb`` and the hand-off files, ``final.gds`` (``flow/final.tcl``)
 
@@ -368,6 +369,10 @@ Routing starts from the clock tree's database (see the clock tree guide) and run
    * - ``eco_func``, ``eco_shift``
      - the ECO rounds on the routed database, one for each mode
      - ``eco_func.odb``, ``eco.odb``, ``eco_func/``, ``eco_shift/``
+   * - ``downsize``
+     - cells on paths with slack stepped down to smaller sizes, checked in both modes, with only
+       the resized cells' nets routed again
+     - ``downsized.odb``, ``downsize/resized.tsv``, ``downsize/figures.tsv``
    * - ``close``
      - antenna, slew and capacitance violations mended at their cause, with only the changed nets
        routed again, in up to three rounds
@@ -451,7 +456,79 @@ estimate crosses the macro and the routed wire goes round it. In the shift round
 after hold repair, since ``repair_timing`` mends no removal check. In run 20 the hold repair alone met
 them, and no delay cell went in.
 
-The closing stage (``make close``) takes what the ECO rounds leave. Each round extracts the routed
+The downsizing stage (``make downsize``) follows the shift round and lowers power. Synthesis maps
+for delay and the repairs upsize, so once every path meets its constraints many cells are larger than
+their paths need. The stage steps those cells down to smaller sizes of their own family, which have
+the same pins, and it adds or removes no cell. It extracts the routed wires in a session of its own,
+as an ECO round does, and then runs three sessions on ``eco.odb`` that pass the list of resized
+cells on in ``downsize/resized.tsv``, with each cell's master before and after:
+
+#. In ``func`` the sizes are chosen.
+#. In ``shift`` they are checked against that mode's floors and clock network.
+#. In ``func`` they are checked once more, because the shift check undid some, and the resized
+   cells are legalized and routed.
+
+The clock network and the six Gray pointer buses are held out and set dont_touch, because the clock
+report and the Gray pointer report measure their skew and spread, and the resizer does not. The
+clock network is found from each clock's source port as the clock report walks it: through
+buffers, inverters, muxes and the clock pins of the clock gates. Every net on the way and every cell
+that drives one is held. A Gray pointer bus is every net from a pointer register
+(``g_lane?N?.u_capture/write_pointer*``, ``g_lane?N?.u_frontend/read_pointer*``) to its first
+synchronizer stage (``*stage1*``), and every cell with a pin on such a net is held. A register
+below the tree can still be resized, but only to a size whose clock pin has the same shape and a
+capacitance within 2%, so that the clock net keeps its wire and its load. Most flop families in the
+kit differ by under 1% there, and ``sdfstp_4`` by 2.4% from its smaller sizes, which it therefore
+keeps.
+
+Each pass steps every free cell one size down where its worst path has at least
+``DOWNSIZE_HEADROOM`` (0.3 ns) over the setup floor at ss, where the smaller size fits the same
+footprint, and where the output slew, scaled by the ratio of the drive strengths, stays within 80%
+of the SDC's 0.75 ns. The slacks are read before any change, because every read after a change
+times the design again. The pass then times the design and undoes, round by round, every step that
+leaves a path below its floor or a pin over a slew, capacitance or fanout limit that was within it
+before (or 1% worse than before, for a pin over its limit already). A setup path names the
+downsized cells on it, and a hold path the downsized loads beside it, whose smaller pins unload the
+path's drivers. Where neither applies, the cells of the endpoint's fan-in cone and their loads are
+named. An undone cell is never tried again. The passes end when no cell qualifies, after at most
+seven, because the longest ladder of sizes in the kit (16, 12, 8, 6, 4, 2, 1) has six steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - floor, at ss and ff in both modes
+     - value
+     - reason
+   * - setup (``DOWNSIZE_SETUP_MARGIN``)
+     - 0.05 ns, or the ECO round's worst slack where that is lower
+     - the resized cells' nets are routed again after the choice, and an ECO round's slack on its
+       extraction came within 50 ps of sign-off's
+   * - hold (``DOWNSIZE_HOLD_MARGIN``)
+     - 0.02 ns, or the ECO round's worst slack where that is lower
+     - the margin that the ECO rounds repair hold to, since new wires move hold far less than
+       setup
+
+OpenROAD's ``repair_timing -recover_power`` was tried first, on the clock tree database with
+placement estimates. It downsizes one driver on each endpoint's worst path and keeps any move that
+leaves the worst setup slack above half its starting value, so the worst slack at ss fell from
+1.41 to 0.71 ns whatever margin was given, and it checks neither hold nor slew nor capacitance. It
+resized 5,616 cells and lowered the power at flat activity from 111 to 108 mW, while the stage's
+own passes resized 32,221 cells of the same database and lowered it to 94 mW.
+
+The third session legalizes the resized cells with every other cell locked, which moves none of
+them, since each smaller size fits its footprint. The resized cells' nets and the nets whose li1 or
+met1 wires cross a resized cell are routed again, globally and then in detail, with the clock wires
+held as in the closing stage (see below). A resized register's clock net keeps its wire, since the
+clock pin kept its shape. Any overflow in the incremental global route (GRT-0115), any violation
+that the detailed route leaves and any unrouted net stop the stage. The antenna violations are
+counted and left to the closing stage. The downsized layout is then extracted again and timed in
+both modes, and a slack below 0 at either corner stops the stage. The log
+(``logs/downsize.log``) ends with the count of resized cells for each change of master, the cell
+area before and after, and the worst slacks of both modes at both corners as routed, as sized and
+as downsized. ``make downsize-power`` gives the power at tt of ``eco.odb`` and ``downsized.odb``,
+extracted at nominal RC, with every input toggling once in ten cycles. It is a rough guide only,
+because sign-off reads the activity of the workload.
+
+The closing stage (``make close``) takes what the ECO rounds and the downsizing stage leave. Each round extracts the routed
 wires in a session of its own, as an ECO round does, and the next session writes
 ``close/round_N/classes.rpt``. It lists every gate over an antenna ratio with its layer, gate area,
 diodes and the wire that its side area stands for, and every net with a pin over the slew or

@@ -180,8 +180,8 @@ proc next_smaller {master} {
 }
 
 # A register is downsized only where its clock pin keeps its shape and its capacitance, so that
-# the clock net keeps its wire and its load. The sizes of each flop family in the kit differ by
-# under 1% there.
+# the clock net keeps its wire and its load. Most flop families in the kit differ by under 1%
+# there, and sdfstp_4 by 2.4% from the smaller sizes.
 proc clock_pins_kept {inst target} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -284,7 +284,9 @@ proc path_culprits {end check changes} {
 
 # Undo the changes that leave a path below its floor or a pin over a limit that was within it,
 # until none does. Each change maps a cell to the master that it had before, and the changes kept
-# are returned. An undone cell is never tried again.
+# are returned. An undone cell is never tried again. A pin over a limit names the resized cells on
+# its net and the drivers of its driver, or else those within eight levels before it, since a
+# slower input slew carries through buffers.
 proc settle {changes label} {
     global floors electrical_before frozen
     set block [ord::get_db_block]
@@ -311,22 +313,22 @@ proc settle {changes label} {
             incr pins
             set iterm [sta::sta_to_db_pin [get_pins [string range $key [string first : $key]+1 end]]]
             set net [$iterm getNet]
-            set drivers {}
+            set suspects {}
             if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
                 set driver [[$net getFirstOutput] getInst]
                 foreach load [$net getITerms] {
-                    lappend drivers [$load getInst]
+                    lappend suspects [$load getInst]
                 }
                 foreach input [$driver getITerms] {
                     if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getFirstOutput] ne "NULL"} {
-                        lappend drivers [[[$input getNet] getFirstOutput] getInst]
+                        lappend suspects [[[$input getNet] getFirstOutput] getInst]
                     }
                 }
             }
             set blamed 0
-            foreach driver $drivers {
-                if {[dict exists $changes [$driver getName]]} {
-                    dict set culprits [$driver getName] 1
+            foreach suspect $suspects {
+                if {[dict exists $changes [$suspect getName]]} {
+                    dict set culprits [$suspect getName] 1
                     set blamed 1
                 }
             }
@@ -340,7 +342,7 @@ proc settle {changes label} {
                 }
             }
             if {!$blamed} {
-                puts "unblamed $key $value"
+                figure "$key at $value: no resized cell within eight levels"
             }
         }
         if {$ends == 0 && $pins == 0} {
