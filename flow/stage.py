@@ -54,7 +54,8 @@ def main():
         for line in process.stdout:
             stream.write(line)
             stream.flush()
-            if line.startswith(("stage", "floorplan:", "pdn:", "place:", "check:", "report:", "close:", "power:", "power_report:", "power_breakdown:", "[ERROR", "Error")):
+            if line.startswith(("stage", "floorplan:", "pdn:", "place:", "check:", "report:", "close:", "downsize:",
+                                "power:", "power_report:", "power_breakdown:", "[ERROR", "Error")):
                 print(line, end="", flush=True)
         process.wait()
     if process.returncode != 0:
