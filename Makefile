@@ -207,7 +207,7 @@ early: ci-flow
 # the whole check of every landing
 ci: model-test unit-test four-state
 	@$(MAKE) --no-print-directory bench
-	@$(MAKE) --no-print-directory early
+	@$(MAKE) --no-print-directory -j 2 early gating-check
 	@$(MAKE) --no-print-directory test-flow
 	@echo "ci: every check passed"
 
