@@ -177,6 +177,7 @@ unit-test:
 	python3 tests/unit/equalizer/run.py
 	python3 tests/unit/viterbi/run.py
 	bash tests/unit/control/run.sh
+	bash tests/unit/sram/run.sh
 
 four-state:
 	bash tests/four_state/run.sh
