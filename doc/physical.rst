@@ -365,8 +365,9 @@ breaks it down, so that you can judge a design change at placement. It runs
    views and placement parasitics, and writes each instance's power.
 #. ``scripts/power_breakdown.py`` prints the tables below and checks that they add up.
 
-The target runs again only when the content of its inputs changes, and the bench is built again
-only when the netlist, the models or the testbench change. On the main line's placed database the
+The target runs again only when the content of its inputs changes. Within it the bench is built
+again only when the netlist, the models or the testbench change, and the workload runs again only on
+another bench or window. On the main line's placed database the
 build takes about 7 minutes, the workload 9 to 12 and the power session 1.
 
 .. list-table::

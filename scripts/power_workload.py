@@ -293,14 +293,23 @@ def build(work, sources, jobs):
 
 def simulate(bench, work, from_ns):
     saif = work / "raw.saif"
-    saif.unlink(missing_ok=True)
     arguments = [str(bench), "+verilator+seed+1", "+verilator+rand+reset+2", "+test=workload", f"+power_saif={saif}"]
     if from_ns is not None:
         arguments.append(f"+power_from_ns={from_ns}")
     arguments.append("+period_ns=13.333")
-    say("running the workload on the netlist")
+
+    # Run the workload again only for another bench or window.
+    inputs = (bench.parent / "inputs.sha256").read_text() + " ".join(arguments)
+    stamp = work / "run.sha256"
     started = time.time()
-    run(arguments, work / "run.log")
+    if stamp.is_file() and stamp.read_text() == inputs and saif.is_file() and (work / "run.log").is_file():
+        say("bench and window unchanged, workload run reused")
+    else:
+        say("running the workload on the netlist")
+        stamp.unlink(missing_ok=True)
+        saif.unlink(missing_ok=True)
+        run(arguments, work / "run.log")
+        stamp.write_text(inputs)
     log = (work / "run.log").read_text()
     if "BENCH PASS" not in log or "BENCH FAIL" in log:
         fail(f"the workload did not pass on the netlist, see {work / 'run.log'}")
