@@ -437,9 +437,11 @@ Some parts of the session differ from what you would expect:
 * The instances are renamed with ``.`` in place of ``/`` in the netlist that is simulated and in the
   power session, because ``read_saif`` can't read a name that holds ``/``. The tables use the
   database's names.
-* The clocks are deleted after the groups are found. With a clock defined, the timer gives every
-  pin of its network that its activity search does not reach the clock's full rate, so a gated or
-  stopped clock would count as running.
+* ``constraints/func.sdc`` is read with ideal clocks at every stage, and the clocks are deleted
+  once they have marked the clock network. With a clock defined, the timer gives every pin of its
+  network that its activity search does not reach the clock's full rate, so a gated or stopped
+  clock would count as running. On a built tree the SDC times the byte and ring ports against a
+  register's clock pin, and ``report_power`` stopped with ORD-2018 once that clock was deleted.
 * The macro views' clock-to-output arcs are made combinational in a copy for the session, because
   the activity search does not pass them and would leave the read data and all that it feeds
   without activity.

@@ -10,8 +10,10 @@ foreach master {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x25
 }
 read_db $::env(INPUT_DB)
 
-# functional constraints
-set ::clock_tree_built $::env(CLOCK_TREE)
+# Read the functional constraints as before the tree, with ideal clocks. On a built tree the SDC
+# times the byte and ring ports against a register's clock pin, and report_power stopped with
+# ORD-2018 once that clock was deleted. Here the clocks only find the clock network.
+set ::clock_tree_built 0
 read_sdc constraints/func.sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 if {$::env(SPEF) ne ""} {
