@@ -458,9 +458,9 @@ in these ways:
 * The simulation has no cell delays, so glitch power is left out, as in the sign-off check.
 * The window starts at the first byte out, about 78 us into the run, and leaves out the reset,
   the configuration and the filling of the pipeline, which the sign-off check counts.
-* At placement the clock network holds only the gates and muxes, and draws about 4 mW against the
-  29.8 mW of release 1.2's routed tree at sign-off. The tree's buffers and wires are missing, and
-  every other wire is the placement estimate.
+* At placement the clock network holds only the gates and muxes and draws about 4 mW, where release
+  1.1's clock tree database draws 22.4 mW on placement estimates and release 1.2's routed tree
+  29.8 mW at sign-off. Every other wire is the placement estimate too.
 * The sign-off check simulates the final netlist with models made from Liberty, and this run the
   kit's Verilog models. Both are zero-delay.
 
