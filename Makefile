@@ -118,8 +118,9 @@ place_reports: place_detail
 	    sh -c 'env INPUT_DB=$(FLOW)/placed.odb BOXES=$(FLOW)/placed.boxes $(OPENROAD) flow/write_boxes.tcl && \
 	           $(PYTHON_EXE) flow/layout_image.py $(FLOW)/placed.boxes $(FLOW)/reports/placed.png'
 
-# Power at tt on the workload's activity, from the placed database. The gate-level bench is
-# rebuilt only when the netlist or the bench changes, in $(FLOW)/power/simulation.
+# Power at tt on the workload's activity, from the placed database. In $(FLOW)/power/simulation
+# the gate-level bench is built again only when the netlist or the bench changes, and the
+# workload runs again only on another bench.
 POWER_INPUTS := flow/power_netlist.tcl flow/power_report.tcl scripts/power_workload.py scripts/power_breakdown.py \
     tb/lohja_demod_tb.sv $(sort $(wildcard tests/cases/workload/*)) signoff/lohja_demod.limits.toml $(SDC) $(VIEWS)
 
