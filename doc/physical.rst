@@ -366,8 +366,9 @@ breaks it down, so that you can judge a design change at placement. It runs
    views and placement parasitics, and writes each instance's power.
 #. ``scripts/power_breakdown.py`` prints the tables below and checks that they add up.
 
-The target runs again only when the content of its inputs changes, and the bench is built again
-only when the netlist, the models or the testbench change. On the main line's placed database the
+The target runs again only when the content of its inputs changes. Within it the bench is built
+again only when the netlist, the models or the testbench change, and the workload runs again only on
+another bench or window. On the main line's placed database the
 build takes about 7 minutes, the workload 9 to 12 and the power session 1.
 
 .. list-table::
@@ -437,9 +438,11 @@ Some parts of the session differ from what you would expect:
 * The instances are renamed with ``.`` in place of ``/`` in the netlist that is simulated and in the
   power session, because ``read_saif`` can't read a name that holds ``/``. The tables use the
   database's names.
-* The clocks are deleted after the groups are found. With a clock defined, the timer gives every
-  pin of its network that its activity search does not reach the clock's full rate, so a gated or
-  stopped clock would count as running.
+* ``constraints/func.sdc`` is read with ideal clocks at every stage, and the clocks are deleted
+  once they have marked the clock network. With a clock defined, the timer gives every pin of its
+  network that its activity search does not reach the clock's full rate, so a gated or stopped
+  clock would count as running. On a built tree the SDC times the byte and ring ports against a
+  register's clock pin, and ``report_power`` stopped with ORD-2018 once that clock was deleted.
 * The macro views' clock-to-output arcs are made combinational in a copy for the session, because
   the activity search does not pass them and would leave the read data and all that it feeds
   without activity.
@@ -456,9 +459,9 @@ in these ways:
 * The simulation has no cell delays, so glitch power is left out, as in the sign-off check.
 * The window starts at the first byte out, about 78 us into the run, and leaves out the reset,
   the configuration and the filling of the pipeline, which the sign-off check counts.
-* At placement the clock network holds only the gates and muxes, and draws about 4 mW against the
-  29.8 mW of release 1.2's routed tree at sign-off. The tree's buffers and wires are missing, and
-  every other wire is the placement estimate.
+* At placement the clock network holds only the gates and muxes and draws about 4 mW, where release
+  1.1's clock tree database draws 22.4 mW on placement estimates and release 1.2's routed tree
+  29.8 mW at sign-off. Every other wire is the placement estimate too.
 * The sign-off check simulates the final netlist with models made from Liberty, and this run the
   kit's Verilog models. Both are zero-delay.
 
