@@ -34,7 +34,7 @@ REPORT_SETTINGS := $(PLACE_SETTINGS) GRT_ADJUSTMENTS
 
 .PHONY: synth floorplan pdn scan_replace place_global scan_stitch place_repair place_detail place \
         route_global route_detail fill eco_func eco downsize close final gds handoff \
-        place_reports power cts ci-flow check-floorplan test-flow bench signoff clean-flow model-test unit-test \
+        place_reports power power_cts cts ci-flow check-floorplan test-flow bench signoff clean-flow model-test unit-test \
         four-state gating-check early ci
 
 # synthesis. The flow's clean_synth and synth run as two calls, since under a parent's -j its
@@ -128,6 +128,13 @@ power: place_detail
 	@$(STAGE) power --output $(FLOW)/reports/power/breakdown.txt \
 	    --inputs $(FLOW)/placed.odb $(POWER_INPUTS) --settings $(PLACE_SETTINGS) -- \
 	    python3 scripts/power_workload.py --db $(FLOW)/placed.odb --work $(FLOW)/power --out $(FLOW)/reports/power
+
+# the same on the clock tree's database, with the tree's own slews
+power_cts: cts
+	@$(STAGE) power_cts --output $(FLOW)/reports/power_cts/breakdown.txt \
+	    --inputs $(FLOW)/cts.odb $(POWER_INPUTS) -- \
+	    python3 scripts/power_workload.py --db $(FLOW)/cts.odb --clock-tree --work $(FLOW)/power_cts \
+	        --out $(FLOW)/reports/power_cts
 
 # The trial clock tree comes here, after detailed placement.
 cts: place_detail
