@@ -169,49 +169,30 @@ module equalizer #(
     end
   end
 
-  // Load each stage's tone fields only from a valid bin. The bin number counts through idle slots
-  // too, and holding its fields there keeps the pilot interpolation and the weight change still.
   always_ff @(posedge clk) begin
-    if (control_in.valid) begin
-      bin[1]                  <= fft_out_bin;
-      data_index[1]           <= tone_data_index;
-      pilot[1]                <= tone_pilot;
-      interpolation_weight[1] <= tone_weight;
-      training_point[1]       <= tone_training_point;
-    end
+    bin[1]                  <= fft_out_bin;
+    data_index[1]           <= tone_data_index;
+    pilot[1]                <= tone_pilot;
+    interpolation_weight[1] <= tone_weight;
+    training_point[1]       <= tone_training_point;
+    sample_i[1]             <= $signed(fft_out_i);
+    sample_q[1]             <= $signed(fft_out_q);
     for (int k = 2; k <= 12; k++) begin
-      if (control[k-1].valid) begin
-        bin[k] <= bin[k-1];
-      end
-    end
-    for (int k = 2; k <= 18; k++) begin
-      if (control[k-1].valid) begin
-        data_index[k] <= data_index[k-1];
-      end
-    end
-    for (int k = 2; k <= 17; k++) begin
-      if (control[k-1].valid) begin
-        pilot[k] <= pilot[k-1];
-      end
-    end
-    for (int k = 2; k <= 7; k++) begin
-      if (control[k-1].valid) begin
-        interpolation_weight[k] <= interpolation_weight[k-1];
-      end
-    end
-    for (int k = 2; k <= 8; k++) begin
-      if (control[k-1].valid) begin
-        training_point[k] <= training_point[k-1];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    sample_i[1] <= $signed(fft_out_i);
-    sample_q[1] <= $signed(fft_out_q);
-    for (int k = 2; k <= 12; k++) begin
+      bin[k]      <= bin[k-1];
       sample_i[k] <= sample_i[k-1];
       sample_q[k] <= sample_q[k-1];
+    end
+    for (int k = 2; k <= 18; k++) begin
+      data_index[k] <= data_index[k-1];
+    end
+    for (int k = 2; k <= 17; k++) begin
+      pilot[k] <= pilot[k-1];
+    end
+    for (int k = 2; k <= 7; k++) begin
+      interpolation_weight[k] <= interpolation_weight[k-1];
+    end
+    for (int k = 2; k <= 8; k++) begin
+      training_point[k] <= training_point[k-1];
     end
   end
 
