@@ -3,9 +3,11 @@ Lohja-DEMOD interface
 
 This document gives everything that can be seen at the ports of ``lohja_demod``: the pins, their timing,
 the byte link, the register ring and its registers, and the outcome wherever two requests can meet on
-one register or resource. It covers release 1.1 and release 1.2. Release 1.2 adds the clearing snapshot
-(``SNAPSHOT_CLEAR``, see Clearing snapshot) and a new ``ID``, and is otherwise the same at every port
-and register. The signal that the lanes carry is given in the specification (Lohja-DEMOD
+one register or resource. It covers releases 1.1, 1.2 and 1.3. Release 1.2 adds the clearing
+snapshot (``SNAPSHOT_CLEAR``, see Clearing snapshot) and a new ``ID``, and is otherwise the same at
+every port and register. Release 1.3 has release 1.2's function at lower power and changes nothing
+that this document describes: its ports, timing, registers and ``ID`` (0x4C4A0002) are those of
+release 1.2. The signal that the lanes carry is given in the specification (Lohja-DEMOD
 specification, section Signal format).
 
 Ports
@@ -272,13 +274,13 @@ through a commit. Status registers are read from a snapshot bank that the core f
      - ``SNAPSHOT``
      - write, read
      - 0
-     - a write of any value requests a snapshot; read: bit 0 snapshot in progress, and in release 1.2
-       bit 1 the clear flag of the snapshot in progress or of the last one
+     - a write of any value requests a snapshot; read: bit 0 snapshot in progress, and from release
+       1.2 bit 1 the clear flag of the snapshot in progress or of the last one
    * - 0x0A
      - ``SNAPSHOT_CLEAR``
      - write, read
      - 0
-     - release 1.2 only: a write of any value requests a clearing snapshot; read as ``SNAPSHOT``.
+     - from release 1.2: a write of any value requests a clearing snapshot; read as ``SNAPSHOT``.
        In release 1.1 this address reads 0 and ignores writes
    * - 0x10
      - ``STATUS``
@@ -323,17 +325,17 @@ through a commit. Status registers are read from a snapshot bank that the core f
    * - 0x1F
      - ``ID``
      - read
-     - 0x4C4A0001 (release 1.1), 0x4C4A0002 (release 1.2)
+     - 0x4C4A0001 (release 1.1), 0x4C4A0002 (releases 1.2 and 1.3)
      - block identifier
 
 Counters are 16 bits wide and saturate at 0xFFFF. In release 1.1 they are cleared by ``core_rst_n``
-only. In release 1.2 a clearing snapshot also restarts them, see Clearing snapshot. A read of any
+only. From release 1.2 a clearing snapshot also restarts them, see Clearing snapshot. A read of any
 other address returns 0, and a write to it, or to a read-only register, is ignored.
 
 Clearing snapshot
 ~~~~~~~~~~~~~~~~~
 
-In release 1.2 a write of any value to ``SNAPSHOT_CLEAR`` requests a snapshot that also restarts the
+From release 1.2 a write of any value to ``SNAPSHOT_CLEAR`` requests a snapshot that also restarts the
 thirteen counters, so that software can read the counts of one reporting interval without a reset. A
 write to ``SNAPSHOT`` is a plain snapshot, exactly as in release 1.1, and never clears a counter,
 whatever value is written.
