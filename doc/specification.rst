@@ -7,9 +7,11 @@ at 20 MS/s on its own recovered clock. The block aligns the lanes, transforms an
 deinterleaves the soft bits across the lanes, decodes them with a 64-state Viterbi decoder and hands
 bytes to the link MAC on a valid/ready link. The core runs at 75 MHz (13.333 ns).
 
-The block is one flat level, ``lohja_demod``, in sky130hd with ten SRAM macros. The ports and registers
-are specified in the interface document (Lohja-DEMOD interface). This document gives the signal format
-that the block receives, the function of each unit, the clocks, resets and modes, and the derivation of
+The block is one flat level, ``lohja_demod``, in sky130hd with ten SRAM macros. This document describes
+release 1.3, which has the function, ports and registers of release 1.2 and clocks its memories and
+wide registers only when they are used (see Power). The ports and registers are specified in the
+interface document (Lohja-DEMOD interface). This document gives the signal format that the block
+receives, the function of each unit, the clocks, resets and modes, and the derivation of
 the main sizes and margins.
 
 .. contents::
@@ -301,14 +303,20 @@ requested in cycle ``c + 1`` or later. A read and a write of one address request
 return undefined data, and no unit makes such a pair. While ``scan_en`` is high both chip selects are
 held inactive.
 
-Each port of the macro has its own clock gate on the domain root, enabled by the run enable and the
-port's registered chip select. The macro therefore sees a clock edge only at the start of a cycle in
-which it takes a request (cycle ``c + 2`` above). The select register stays on the unit's clock, so the
-select returns to inactive after the last request. The port's address, mask and data registers load
-only in the cycle of a request, on a second gate that the unregistered select enables. The FFT's delay
-lines select both ports in every cycle, so their ports are clocked whenever the FFT runs, and their
-input registers stay on the FFT's clock. In ``shift`` the gates' test enable keeps every port and
-register clocked.
+Each port has its own clock gate on the core root, enabled by the run enable and the port's
+registered select, the register that drives the macro's chip select pin. The gate latches its enable
+while the clock is low and passes the rising edge that ends the enable's cycle, which is the edge at
+which the macro samples the pin. The macro is therefore clocked only at the start of a cycle in which
+it takes a request (cycle ``c + 2`` above). The gate must not be enabled by the unregistered request,
+which would open it one cycle early, at an edge where the pin is still inactive, and keep it shut at
+the edge that takes the request. The select register stays on the unit's clock, so that it returns to
+inactive in the cycle after the last request.
+
+The address, mask and data registers of a port load only at the end of a cycle with a request (cycle
+``c``), on a second gate that the unregistered request opens. The FFT's delay lines request both ports
+in every cycle, so their ports are clocked whenever the FFT runs, and their input registers stay on the
+FFT's clock (``sram_256x32`` with ``HOLD_IDLE_INPUTS`` = 0). In ``shift`` every gate passes the test
+clock.
 
 Unit interfaces
 ---------------
@@ -402,17 +410,41 @@ The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift`` (``tes
 ``scan_en`` = 1). In ``shift`` the ``clock_mux`` at the root of each domain selects ``test_clk``, so
 every domain runs on the test clock. The functional clocks are mutually asynchronous.
 
-Each domain root feeds clock gates only. In ``core_clk`` every unit of the data path has a gate driven by
-the run enable (``CONTROL.run``), and each SRAM port has a gate of its own (see `SRAM wrappers`_). The
-core reset synchronizers, the crossing synchronizers, the core registers and the run-enable register
-itself sit below gates of the same depth whose enable is tied high, so that a stopped data path can
-always be started again. Each ``rx_clkN`` and ``ring_clk`` has one gate with its enable tied high.
+Each domain root feeds clock gates only, and every sink lies below exactly one gate, at the same depth
+as every other sink of its domain. Each ``rx_clkN`` and ``ring_clk`` has one gate with its enable tied
+high. The core root feeds 55 gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - count
+     - enable
+   * - unit, data path
+     - 8
+     - ``CONTROL.run`` (the three lane front ends, the deskew, the FFT, the equalizer, the
+       deinterleaver and the decoder)
+   * - unit, always running
+     - 3
+     - tied high (the core reset synchronizers, the core registers and the byte output)
+   * - SRAM port
+     - 20
+     - the run enable and the port's registered select (see `SRAM wrappers`_)
+   * - SRAM inputs
+     - 16
+     - the run enable and the port's request, in every wrapper but the FFT's delay lines
+   * - register bank
+     - 8
+     - the run enable and the bank's load enable, as listed below
+
+The gates whose enable is tied high clock the core reset synchronizers, the crossing synchronizers, the
+core registers and the run-enable register itself, so that a stopped data path can always be started
+again, and the byte output, so that a byte offered when the data path stops is still taken once.
 Every gate's test enable is ``scan_en``.
 
-Wide register banks that load only now and then have a gate of their own on the root as well. Its
-enable is the unit's run enable and the bank's load enable, and the bank keeps the load enable in its
-own logic, so the gate changes no value. The FFT has none, because its registers load in every cycle
-and the zeros of its idle slots push the last lane's results out.
+The eight register banks below are wide and load only now and then, and each has a gate of its own.
+A bank keeps its load enable in its own logic, so its gate changes no value, and a gate that is held
+open costs power but changes no output. The FFT has no bank gate (see Power).
 
 .. list-table::
    :header-rows: 1
@@ -597,8 +629,9 @@ with insertion delay at most 3.5 ns and skew at most 0.6 ns at every corner. The
 The trunk and H-tree are placed by script, and the tree builder makes only the leaf trees below the
 gates. Each clock gate is copied into every region that holds its sinks and sits at that region's
 centre, so every sink lies below exactly one clock gate at equal depth. Each macro clock pin hangs on the
-leaf tree of its own port gate, which is placed beside the macro. Each ``rx_clkN`` tree stays inside its
-fence, for insertion at most 3.0 ns and skew at most 0.5 ns.
+leaf tree of its own port gate, which is placed beside the macro, so the macro's clock arrives as it
+would on its unit's leaf tree and the half-cycle read paths keep their budget. Each ``rx_clkN`` tree
+stays inside its fence, for insertion at most 3.0 ns and skew at most 0.5 ns.
 
 Power
 -----
@@ -607,7 +640,172 @@ Cell rails on met1 join met4 straps, which join met5 straps. The met5 straps cro
 keep-out included, while met4 straps and met1 rails stop at the keep-out. Each macro's met4 ring joins
 the met5 straps that cross it. The supply enters at the ends of the met5 straps on the east and west
 edges, where the chip grid joins, and the static drop from there to any cell or macro pin must be at
-most 3% of each rail. Each macro draws 5 mW.
+most 3% of each rail. The drop analysis takes 5 mW for each macro, the figure of the sign-off limits.
+
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The block must draw at most 170 mW at tt on the bench's ``workload`` run, the goal of the sign-off
+configuration, which the sign-off power check measures on the final layout. That check adds the
+limits' 5 mW to every macro, 50 mW in all, which no design change moves. Release 1.2 drew 191.8 mW in
+its sign-off run (run 40), so release 1.3 must draw 21.8 mW less, about 15% of the 141.8 mW that the
+design can change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.2, run 40
+   * - SRAM macros, with the fixed 50 mW
+     - 85.4 mW
+   * - clock network
+     - 29.8 mW
+   * - registers and logic
+     - 76.6 mW
+   * - total
+     - 191.8 mW
+
+The SRAM views charge a fixed energy at every rise and every fall of a port's clock pin, whether the
+port is selected or not, 13.81 pJ on a 512-word port and 9.59 pJ on a 256-word port. They put no
+energy on the other inputs. A port clocked in every cycle therefore draws 2 x 13.81 pJ x 75 MHz =
+2.07 mW, or 2 x 9.59 pJ x 75 MHz = 1.44 mW on a 256-word port. The ten 512-word and ten 256-word
+ports draw 35.1 mW together, and 35.2 mW with the macros' leakage, which is the whole of the macro
+figure that the design can change. An idle port costs as much as a busy one, and only a stopped
+clock saves its power.
+
+The duties below are the shares of time with each port's chip select active in the workload power
+run (``make power``) of release 1.2's RTL, and the last column is the measured power of release
+1.3's gated ports (see `Measured at placement`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - words
+     - select duty, write / read
+     - ports clocked in every cycle
+     - ports clocked at that duty
+     - release 1.3, measured
+   * - lane buffers, x3
+     - 512
+     - 22.3% / 22.3%
+     - 12.43 mW
+     - 2.77 mW
+     - 2.80 mW
+   * - equalizer, lanes 0 and 1
+     - 512
+     - 36.2% / 32.9%
+     - 4.14 mW
+     - 1.43 mW
+     - 1.48 mW
+   * - equalizer, lane 2
+     - 256
+     - 18.1% / 16.5%
+     - 2.88 mW
+     - 0.50 mW
+     - 0.52 mW
+   * - deinterleaver
+     - 512
+     - 45.6% / 15.2%
+     - 4.14 mW
+     - 1.26 mW
+     - 1.32 mW
+   * - survivor stores, x2
+     - 256
+     - 45.6% / 75.7%
+     - 5.75 mW
+     - 3.49 mW
+     - 3.69 mW
+   * - FFT delay lines, x2
+     - 256
+     - 99.9% / 99.9%
+     - 5.75 mW
+     - 5.75 mW
+     - 5.75 mW
+   * - total
+     -
+     -
+     - 35.09 mW
+     - 15.20 mW
+     - 15.56 mW
+
+In release 1.2 every register took every edge of its unit's clock, and a register with a load enable
+loaded through a feedback mux, so it drew its clock power in every cycle. Release 1.3 makes these
+changes, each where it saves power without moving a cycle:
+
+- Each SRAM port is clocked only at the edges at which its macro is selected (see `SRAM wrappers`_).
+  Its gate is enabled by the registered select, because the gate passes the edge that ends its
+  enable's cycle, and only the register that drives the chip select pin is valid at that edge.
+- Each of the eight wide register banks with a load enable of its own has a gate of its own (see
+  `Clocks and modes`_).
+- The equalizer's tone fields (bin number, data index, pilot number, interpolation weight and
+  training point) load at each stage only from a valid bin. The bin number counts through idle slots
+  too, and fields held there keep the pilot interpolation and the weight logic that they feed still.
+  The samples load in every cycle, as before.
+- The address, mask and data registers of each SRAM port load only with a request. The views put no
+  energy on the macro inputs, so this saves only those registers' clock and the switching of their
+  wires, and it is done only where it costs nothing: the gate opens from the unregistered request, one
+  edge ahead of the port gate, and the FFT's delay lines keep their input registers on the FFT's
+  clock.
+- After timing closure a downsizing stage sizes cells with slack down. The clock network and the six
+  Gray pointer buses are held out, because the clock report and the Gray pointer report measure their
+  skew and spread and the resizer does not, and both reports run on the final layout after it
+  (Lohja-DEMOD physical design, section Routing).
+
+The FFT keeps every register loading in every cycle and has neither bank gates nor valid-only loads.
+Its idle slots carry zeros that push the last lane's results out, and its flop delay lines must keep
+step with its two SRAM delay lines, whose ports run whenever the FFT runs. A register held during an
+idle slot would keep the last lane of a group inside the FFT until the next group.
+
+Every sink stays below exactly one gate at equal depth, so the clock tree's structure and budget
+(section Clock tree) are those of release 1.2. The gates' enables are ordinary data paths that end at
+each gate's setup and hold checks, and they are timed in both modes.
+
+Measured at placement
+~~~~~~~~~~~~~~~~~~~~~
+
+``make power`` measured the main line's placed database at tt on the workload's activity, once with
+release 1.2's RTL and once with release 1.3's (commit c3c3d9c). The rows of the gated registers add
+each register's power and the switching of its output net, from the instance files of the two runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.2's RTL
+     - release 1.3's RTL
+   * - SRAM macros, views
+     - 35.27 mW
+     - 15.74 mW
+   * - SRAM macros, fixed figure
+     - 50.00 mW
+     - 50.00 mW
+   * - the eight gated banks, 2,100 registers
+     - 8.35 mW
+     - 2.09 mW
+   * - SRAM address, mask and data registers outside the FFT, 426 registers
+     - 1.74 mW
+     - 0.71 mW
+   * - equalizer tone fields, 358 registers
+     - 1.66 mW
+     - 1.88 mW
+   * - clock network, gates and muxes only
+     - 4.22 mW
+     - 3.47 mW
+   * - other registers and logic
+     - 60.72 mW
+     - 61.39 mW
+   * - total
+     - 161.96 mW
+     - 135.28 mW
+
+The two runs are not exactly comparable. The first counts from 0 us over 101,070 core cycles, with
+the reset, the configuration and the filling of the pipeline, and the second from the first byte out
+(77.7 us) over 95,240 cycles, where every port is busier. Neither has a clock tree, whereas run 40's
+routed tree drew 29.8 mW. The tone fields show no saving at placement: their registers now load
+through an enable and draw 0.22 mW more, and the equalizer's logic outside the pilot corrections
+draws 11.76 mW against 11.80 mW. Whether release 1.3 meets its goal is decided by the sign-off power
+check of the release run still to come.
 
 Test
 ----
@@ -689,6 +887,10 @@ run again from synthesis.
 Two further changes complete the stream end. The flush follows the last group even when the next
 stream starts soon, and a symbol lost on all three lanes at once abandons the frame (see Latency of the
 last byte and Lost symbols). Together they add 14 flops to the deskew and the deinterleaver.
+
+Release 1.2 changes the ring node and the core registers for the clearing snapshot (Lohja-DEMOD
+interface, section Clearing snapshot). Release 1.3 adds the clock gates and the valid-only loads of
+section Power, and moves no cycle at any port.
 
 The outline is fixed at the one that the frozen netlist gave at the starting utilization of 45%. The
 floorplan stage builds it from the numbers of sites and rows in the flow settings, whatever the area of

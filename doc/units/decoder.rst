@@ -19,6 +19,11 @@ reversal buffer and bytes) and two ``sram_256x32`` survivor stores.
      - in
      - 1
      - gated ``core_clk``, core reset, scan shift enable (holds the survivor chip selects inactive)
+   * - ``root_clk``, ``run``
+     - in
+     - 1
+     - ``core_clk`` at the root and ``CONTROL.run``, for the gates of the survivor ports and of the four
+       gated banks
    * - ``step_valid``, ``step_ready``
      - in, out
      - 1

@@ -19,6 +19,10 @@ longest delay lines are ``sram_256x32`` wrappers.
      - in
      - 1
      - gated ``core_clk``, core reset, scan shift enable (holds the delay-line chip selects inactive)
+   * - ``root_clk``, ``run``
+     - in
+     - 1
+     - ``core_clk`` at the root and ``CONTROL.run``, for the gates of the delay-line ports
    * - ``in_first``
      - in
      - 1
@@ -120,6 +124,12 @@ through the macro is exactly ``D`` cycles long. The read and write addresses of 
 in stage 1 and 61 apart in stage 2, so they never meet. Both ports are enabled in every cycle, the write
 mask is all ones, and a word holds I in bits ``WIDTH - 1`` to 0 and Q in the next ``WIDTH`` bits, with
 the upper bits zero.
+
+Every register of the unit loads in every cycle, and the unit has no bank gate. The zeros of its idle
+slots push the last lane's results out, and its flop delay lines keep step with the two SRAM delay
+lines only while every stage moves on in every cycle. The delay lines'
+wrappers keep their address and data registers on the unit's clock (``HOLD_IDLE_INPUTS`` = 0), and
+their ports are clocked whenever the unit runs.
 
 Arithmetic
 ^^^^^^^^^^

@@ -192,6 +192,10 @@ completion time, and feeds every matched group to the FFT in three consecutive s
      - in
      - 1
      - gated ``core_clk``, core reset, and the scan enable for the lane buffer wrappers
+   * - ``root_clk``, ``run``
+     - in
+     - 1
+     - ``core_clk`` at the root and ``CONTROL.run``, for the gates of the lane buffer ports
    * - ``lane_clear``, ``symbol_abort``, ``sample_valid``, ``sample_blanked``, ``symbol_training``
      - in
      - 3

@@ -123,6 +123,10 @@ fall as in the configuration copy.
    * - 211
      - ``frame_open`` (``STATUS`` bit 4)
 
+The snapshot bank has a clock gate of its own on the core root, enabled by the take (the synchronized
+request high and the acknowledge low), so it is clocked only at the take's edge. The bank keeps the
+take as its load enable.
+
 A status read (0x10 to 0x1D) returns 0x80000000 while the synchronized core ready is low, 0x40000000
 while a snapshot is in progress, and otherwise the bank, with ``STATUS`` bit 0 set from the live
 synchronized core ready. The counters and the bank are cleared by ``core_rst_n``. A snapshot that a
@@ -131,9 +135,8 @@ core reset interrupts is completed after the reset, with the cleared counters, s
 Clearing snapshot
 ^^^^^^^^^^^^^^^^^
 
-Release 1.2 adds the clearing snapshot of the interface document (Lohja-DEMOD interface, section
-Clearing snapshot). It was made as a functional ECO on release 1.1's layout, so it changes the two
-modules as little as it can, and the snapshot handshake and its timing are those of release 1.1.
+The clearing snapshot of the interface document (Lohja-DEMOD interface, section Clearing snapshot)
+keeps the snapshot handshake and its timing as they are for a plain snapshot.
 
 The node decodes ``SNAPSHOT_CLEAR`` (0x0A) beside ``SNAPSHOT`` (0x09). A write to either raises
 ``snapshot_request`` as before, and a write while no snapshot is in progress also loads
@@ -145,7 +148,7 @@ synchronized request rises until after the synchronized acknowledge has fallen. 
 In the core, ``clear_held`` follows ``snapshot_clear`` while the synchronized request is low and holds
 from the edge at which it rises. That edge is the last load. The bank is taken, and the counters
 cleared, at the next edge, in the cycle in which the synchronized request is high and the acknowledge
-still low, exactly where release 1.1 takes the bank. The request can be caught no earlier than it
+still low, where a plain snapshot takes the bank. The request can be caught no earlier than it
 arrives, and the synchronized request rises one core period later, so the flag must arrive well inside
 that period. Its path from ``snapshot_clear`` to ``clear_held`` is therefore bounded to 6.0 ns, like the
 Gray pointers, which leaves it at least 13.333 - 6.0 ns, less the clock skew and setup, to settle before
@@ -172,7 +175,7 @@ to settle before the counters use it. A ring reset that drops the flag near the 
      - the next edge
    * - the request and the acknowledge fall
      - both
-     - as in release 1.1
+     - as for a plain snapshot
 
 On a clearing take, counter i loads 1 if its event counts in that cycle (its strobe is high, and
 ``run`` was high in the cycle before or i is the byte counter) and 0 otherwise. This takes priority
@@ -224,13 +227,12 @@ bank.
 Unit test
 ^^^^^^^^^
 
-The unit test below runs release 1.1's modules. Release 1.2 is tested by the top-level testbench of
-the patched copy (Lohja-DEMOD verification).
-
 ``tb_registers`` in ``tests/unit/control/`` runs the two modules with their reset synchronizers on a
 100.01 ns ring clock and a 13.333 ns core clock of random phase, and with a model of the run-gated
-strobes, whose flops hold while the data path is stopped. It passed for the three seeds of
-``tests/unit/control/run.sh``.
+strobes, whose flops hold while the data path is stopped. The core registers' root clock is the same
+core clock, and ``scan_en`` is held low. The test expects ``ID`` 0x4C4A0002 and writes only
+``SNAPSHOT``, so the clearing snapshot is tested by the top-level testbench (Lohja-DEMOD verification,
+section Clearing snapshot checks). It passed for the three seeds of ``tests/unit/control/run.sh``.
 
 .. list-table::
    :header-rows: 1
