@@ -2,9 +2,9 @@ Lohja-DEMOD clock tree and scan
 ===============================
 
 ``lohja_demod`` has five clock domains, each entering through a test clock mux and reaching its
-flops through clock gates: ``core_clk`` with eleven gates and about 8,200 flops and ten SRAMs spread
-over the whole core, the three ``rx_clkN`` lanes with one gate and 204 flops each inside their
-fences on the west edge, and ``ring_clk`` with one gate and 100 flops. In shift every mux selects
+flops through clock gates. ``core_clk`` has 55 gates, about 8,000 flops and ten SRAMs spread over the
+whole core, the three ``rx_clkN`` lanes have one gate and 204 flops each inside their fences on the
+west edge, and ``ring_clk`` has one gate and 101 flops. In shift every mux selects
 ``test_clk``. Every flop is a scan flop, and the flops form twelve chains stitched by placement.
 
 Running the stages
@@ -103,13 +103,13 @@ that drive nothing afterwards are removed.
      - flops per chain
    * - 0 to 7
      - ``core_clk``
-     - 1,024 or 1,023
+     - 998 or 999
    * - 8, 9, 10
      - ``rx_clk0``, ``rx_clk1``, ``rx_clk2``
      - 204
    * - 11
      - ``ring_clk``
-     - 100
+     - 101
 
 Chains stay inside one domain, so no lockup latch is needed. ``chains.txt`` lists the chains in the
 form that the shift simulation reads: a line ``chain INDEX DOMAIN LENGTH``, then one instance name a
@@ -133,6 +133,43 @@ input included. A run takes under three minutes, most of it in the two Verilator
 
 Clock tree
 ----------
+
+Clock gates
+~~~~~~~~~~~
+
+Every sink lies below exactly one clock gate, and every gate of a domain sits at the same depth below
+its root, so the kinds of gate differ only in their enables and their sinks. The enables are given in
+the specification (Lohja-DEMOD specification, section Clocks and modes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates on the core root
+     - sinks
+     - copies
+   * - unit, 8 on ``CONTROL.run`` and 3 tied high
+     - the unit's registers, the SRAM wrappers' select and read data registers among them
+     - one in every cluster of the unit's sinks
+   * - SRAM port, 20
+     - the clock pin of one macro port
+     - none, the gate and its leaf buffer sit at the nearest free place to the pin
+   * - SRAM inputs, 16
+     - the address, mask and data registers of one port, placed beside the macro's pins
+     - one in every cluster, beside the macro
+   * - register bank, 8
+     - one bank of the specification's table
+     - one in every cluster of the bank
+
+A gate latches its enable while its clock is low and passes the next rising edge only if the latched
+enable is high. The enable
+(``GATE``) and the test enable (``SCE``) have setup and hold checks against the gate's clock pin in
+the cell's Liberty, and the sign-off slack check times them in both modes at ss and ff, as it times
+every register input. A port gate's enable comes from its wrapper's select register, and an input or
+bank gate's from its unit's logic, so each is a full-cycle path on the unit's clock.
+
+In ``shift``, ``scan_en`` drives every gate's test enable, so every gate passes ``test_clk`` whatever
+its enable, and it holds the chip selects of every macro inactive, so the shift writes and reads no
+memory.
 
 Core clock
 ~~~~~~~~~~
@@ -199,7 +236,34 @@ The script then balances the tree at ss. A copy whose latest sink is more than 0
 the core's latest sink gets a ``clkbuf_8`` on its clock pin, for up to four rounds. The buffer sits
 above the gate, so the sinks keep one gate and one leaf buffer below them.
 
-Run 27 made 626 gate copies with 33 tie cells, 235 H-tree inverters and 20 balancing buffers.
+Run 27 made 626 gate copies with 33 tie cells, 235 H-tree inverters and 20 balancing buffers. The
+gates of release 1.3 leave the tree's structure as it was. From the tree step's report
+(``cts.rpt``) of release 1.1's netlist, rebuilt from commit 03f693e, and of the main line's netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree step
+     - release 1.1
+     - main line, release 1.3's RTL
+   * - clock gates on the core root
+     - 11
+     - 55
+   * - gate copies, each with a leaf buffer
+     - 623
+     - 721
+   * - enable ties
+     - 32
+     - 15
+   * - H-tree drivers on 4 levels
+     - 234
+     - 238
+   * - balancing buffers
+     - 7
+     - 7
+   * - latest sink after balancing, ss, placement estimate
+     - 3.676 ns
+     - 3.653 ns
 
 Lane, ring and test clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -415,4 +479,7 @@ port, mux and trunk take 0.97 ns, the four H-tree levels 1.81 ns, and the gate c
 buffer 0.66 ns. The first two H-tree levels cost 0.49 and 0.58 ns with their wire, because each
 ``clkinv_16`` there drives 0.35 to 0.38 pF and its output slew reaches 0.42 ns. A second driver at those two levels, or a fifth level
 that halves their load, is where the next margin lies.
+
+These figures are release 1.1's. The tree of release 1.3 is measured by the same report on the final
+layout of the release run still to come.
 
