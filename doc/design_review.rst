@@ -7,7 +7,9 @@ mode changes, and the budgets. A second pass read the plan again for hazards bet
 third pass reviewed two later changes to the architecture: the stream end at its cause and the copies
 of every clock gate at each cluster of sinks. Release 1.2, the clearing snapshot, had two passes of its
 own: one on the plan of the ECO and one, by a reviewer new to the design, on the changed
-specification. Each row
+specification. Release 1.3, the power recovery, had one pass on its plan, with the SRAM and clock gate
+views read for their figures and cases worked through the gated SRAM ports, the FFT's slots, the
+decoder's frame end and the power budget. Each row
 gives the failing case, its severity, the fix that the specification now carries, and the test or run
 that covers it. The bench runs are described in the verification guide (Lohja-DEMOD verification).
 
@@ -371,3 +373,82 @@ Release 1.2, the changed specification
        has completed, and tells software to discard the next counts.
      - bench of the patched copy, run ``reset_sweep``: the outcome is one of the three, and both
        addresses read 0 after the reset
+
+Release 1.3, the power recovery
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 32
+     - A lane buffer write comes every third or fourth cycle, so each one is isolated. With the port's
+       gate enabled by the unregistered request, the gate passes the edge that ends the request's own
+       cycle, at which the macro still sees its chip select inactive, and blocks the next edge, at
+       which the registered select is active. Every isolated access is lost, and so is the last
+       access of every burst (sample 255 of each lane read, the last traceback read).
+     - high
+     - The port's gate is enabled by the wrapper's registered select, the register that drives the
+       chip select pin, and that register stays on the unit's clock, which runs in the cycle after the
+       last access (specification, section SRAM wrappers).
+     - the twelve bench runs on release 1.3's RTL (sign-off ``bench`` in CI on commit f05636d); the
+       gating check, with no edge at an inactive chip select pin on 20 of 20 ports; case (b) of the
+       wrapper unit bench's self-test, a gate on the unregistered request, which the bench fails. The
+       gate-level bench is part of the release run still to come
+   * - 33
+     - The plan's decoder ends a frame when no group has started for 1,080 cycles. Groups start on
+       256-cycle slot boundaries, so starts can lie 1,280 cycles apart, and the timer would end a
+       frame in its middle. A remote 150 ppm slow or a slot lost to back-pressure does the same.
+     - high, against the plan's text
+     - None in the design. The specification ends a stream at its cause (every lane quiet, the pairing
+       window closed, no group waiting), and its fallback idle timer of 1,792 cycles lies above the
+       1,280-cycle gap and stops while the decoder holds off a step (specification, section Idle
+       flush). The plan's sentence was out of date.
+     - bench runs ``slow`` (remote 150 ppm slow, every byte equal to the bit-accurate model's) and
+       ``backpressure`` (``byte_ready`` held low, every byte from an intact symbol) on release 1.3's
+       RTL
+   * - 34
+     - The views' clock-edge energy gives 35.2 mW for all twenty ports clocked in every cycle, not the
+       85.4 mW of run 40, and gating at the plan's duties saves about 18 mW, short of the 25 to 40 mW
+       first estimated and of the 26.8 mW that a goal of 165 mW would need.
+     - high
+     - The goal is 170 mW. The other 50 mW of the macro figure is the limits' fixed 5 mW per macro,
+       which the sign-off power check adds and no design change moves (specification, section Power
+       on the workload).
+     - ``make power`` with release 1.2's RTL, whose SRAM reconciliation splits the views' 35.27 mW,
+       macro by macro, into clock edges, leakage and output switching with nothing left over, beside
+       the fixed 50 mW. Sign-off ``power`` with the goal on ``power_mw`` is part of the release run
+       still to come
+   * - 35
+     - The FFT's registers load in every cycle, and its idle slots carry zeros that push the last
+       lane's results out. Bank gates or valid-only loads there would hold the last lane inside the
+       FFT until the next group and put the flop delay lines out of step with the SRAM delay lines.
+     - high
+     - The whole FFT is exempt from bank gates and valid-only loads, and its delay lines' ports and
+       input registers are clocked whenever it runs (specification, section Power on the workload).
+     - bench runs ``workload``, ``handoff`` and ``markers`` on release 1.3's RTL, which check every
+       byte of every frame's last symbol
+   * - 36
+     - The views put no energy on the macro inputs, so holding the wrappers' address, mask and data
+       registers saves only their own clock and the switching of their wires to the macro, and no macro
+       power.
+     - low
+     - Kept only where it costs nothing: a gate per port that the unregistered request opens, and none
+       in the FFT's delay lines.
+     - ``make power`` with release 1.2's and release 1.3's RTL: the 426 such registers outside the
+       FFT draw 1.74 and 0.71 mW with their nets' switching, over windows that differ (specification, section Measured
+       at placement)
+   * - 37
+     - Downsizing after timing closure cannot see the Gray pointer spread or the clock skew, which the
+       project's own reports measure.
+     - low
+     - The clock network and the six Gray pointer buses are held out of the downsizing, and the clock
+       report and the Gray pointer report run after it, on the final layout (Lohja-DEMOD physical
+       design, section Routing).
+     - the Gray pointer and clock reports on the release 1.3 layout, in the release run still to
+       come
