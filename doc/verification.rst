@@ -25,10 +25,10 @@ those runs, and ``RTL=folder`` builds another copy of the RTL::
     tests/bench/run.sh "+test=ring +seed=1"
     RTL=build/tb/my_rtl tests/bench/run.sh "+test=markers"
 
-The build takes about two minutes, and all twelve runs together take about 11 s of simulation. Each run
-prints its steps as it goes and ends with a line such as ``96 passed, 0 failed``, followed by
-``BENCH PASS`` or ``BENCH FAIL``. A run fails on any failed check, on a fault seen by a monitor, or on
-its watchdog. Its log is ``build/tb/run_NAME.log``.
+The build takes two to four minutes, depending on the machine's load, and on the main line's RTL the
+twelve runs together took 24.4 s of simulation. Each run prints its steps as it goes and ends with a
+line such as ``96 passed, 0 failed``, followed by ``BENCH PASS`` or ``BENCH FAIL``. A run fails on any
+failed check, on a fault seen by a monitor, or on its watchdog. Its log is ``build/tb/run_NAME.log``.
 
 .. list-table::
    :header-rows: 1
@@ -304,6 +304,62 @@ Run ``handoff`` also prints these lines for the hand-off report, in this order:
        up to eight received bytes as extra, and takes the first skip after which the next four
        received bytes agree with the payload. Lost and extra bytes add no bit error.
 
+Clearing snapshot checks
+------------------------
+
+The runs below check the clearing snapshot and ``ID`` 0x4C4A0002, from the interface document
+(sections Registers and Clearing snapshot) and the registers section of the specification. A model of
+the 13 counters in the bench checks every snapshot's bank, plain or clearing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - run
+     - what the clearing snapshot adds
+   * - ``ring``
+     - Two passes after the core reset. Plain snapshots written with 0, 1, 3 and 0xFFFFFFFF keep every
+       counter running, a write to 0x0A clears, and four pairs of writes to either address while a
+       snapshot is in progress change neither the request nor the flag. Four successive clearing
+       intervals and a last quiet one: the sum of their ``BYTE_COUNT`` equals the bytes that the link
+       carried. With ``byte_ready`` held low, one byte is let through at each core edge from 1 before to
+       8 after the request's ring edge, and each is counted exactly once. From edge 2 it falls in the
+       next interval, and at edge 2 its event is in the take cycle, so the counter reads 1. Both
+       snapshot addresses read 0 idle, 0x1 or 0x3 in progress, 0 after a plain and 0x2 after a clearing
+       snapshot, and 0 after ``ring_rst_n``. 0x0B replaces 0x0A among the addresses that read 0.
+   * - ``blanking``
+     - Lane 1 sends 257 symbols at ``BLANK_THRESHOLD`` 0. ``BLANK_COUNT1`` reads 0xFFFF at a clearing
+       snapshot and exactly 768 after three more symbols. The same phase takes ``ALIGN_COUNT0`` to
+       ``2`` to 1,101 and ``BLANK_COUNT0`` and ``2`` to 1,210, and checks ``DISCARD_COUNTn`` exactly.
+   * - ``reset_sweep``
+     - 27 trials at the minimum reset lengths. In 18, ``ring_rst_n`` falls from 150 ns before to 600 ns
+       after a clearing request, in half-core-cycle steps over the first 40 ns, and a clearing write
+       arrives in the first cycle after a reset. In 9, ``core_rst_n`` falls from 250 ns before to 2 us
+       after one. Marker bursts give the ``ALIGN`` counters known values, so the bank shows what was
+       taken and a following clearing snapshot what was cleared. A ring reset that comes with no core
+       edge after the write takes and clears nothing, one after three or more edges takes and clears,
+       and one after one or two edges may give either single decision, shared by every counter. After
+       a core reset the bank and the counters are 0, the request completes and the flag reads 0x2.
+   * - ``reset_ring``, ``reset_min``
+     - ``ID`` only
+
+Release 1.2 was signed off with these checks as a patch on a copy of the bench, which the main line's
+``tb/`` now holds. In sign-off's run of commit d4cae14 of the patch (every item of the bench check
+passed, with 27.5 s of simulation against 20.7 s for release 1.1's bench on the same copy), line
+coverage was 99.44% (1,421 of 1,429), branch coverage 99.41% (839 of 844), and every new line and
+branch of the RTL change was covered. Mutants were caught at 93.3% over all modules (28 of 30, one
+proved equal) and 90% in control logic (18 of 20). The survivors of the default draw were release 1.1's
+four, none in the clearing logic. Informative draws with other seeds (``--seed 2`` and ``--seed 3``)
+led to the saturation phase of the ``blanking`` run, which now catches a counter bit stuck at 0 and the
+blanking of lanes 0 and 2. They still leave ``GROUP_COUNT`` bit 9 (512 groups take about 7.4 ms) and
+the copy of ``reliability_shift`` uncaught. An earlier version of the patch, run on release 1.1's RTL,
+failed all three changed runs (wrong ``ID``, 0x0A reading 0, no clear). The bench takes about 2 minutes
+35 seconds to compile, against 1 minute 50 seconds without these checks, because Verilator inlines
+every call of a task.
+
+The bench does not check the take cycle against the ports to the cycle. It takes it from the
+specification's "two or three core edges" and measured edge 2.
+
 Four-state simulation
 ---------------------
 
@@ -331,10 +387,10 @@ itself. When the RTL does not elaborate at all, the script fails.
 Clock gating check
 ------------------
 
-Release 1.3 clocks each SRAM port only at the edges where its macro is selected, and each gated
-register bank only at the edges where the bank loads. A gate that is held open, or opened by a wider
-enable, changes no output of the block, so the bench cannot see it. The clock gating check counts
-those edges instead. You run it with::
+Release 1.3 clocks each SRAM port only at the edges where its macro is selected, each port's address,
+mask and data registers only with a request, and each gated register bank only at the edges where the
+bank loads. A gate that is held open, or opened by a wider enable, changes no output of the block, so
+the bench cannot see it. The clock gating check counts those edges instead. You run it with::
 
     make gating-check
 
@@ -375,7 +431,11 @@ table names one bank:
      - the rest of the line, an expression in that module that is high when the bank loads
        (``read_pipe[2]``)
 
-The load enable is the bank's own, without the run enable, because a stopped unit takes no edge.
+The load enable is the bank's own, without the run enable, because a stopped unit takes no edge. The
+table lists the eight gated banks of the specification and the wrappers' input registers, one entry
+for each port and size (``write_inputs_512`` and so on), 28 instances in all. The FFT's delay lines
+keep their input registers on the FFT's clock, so the entries of ``sram_256x32`` take
+``!HOLD_IDLE_INPUTS`` into their load enable.
 
 Runs and verdict
 ~~~~~~~~~~~~~~~~
@@ -417,21 +477,20 @@ Results
    * - RTL
      - check
      - self-test
-   * - main line, release 1.2
+   * - release 1.2's RTL
      - fails on all 20 ports, with 146,154 to 296,170 idle edges each (992 on each port of the FFT
-       delay lines, during resets), and on all eight table entries, whose clocks do not exist
+       delay lines, during resets), and on all eight bank entries, whose clocks do not exist
      - fails, with no gate to hold open
-   * - commit 2a214ff, with port and bank gates
-     - passes, with no idle edge on 20 ports and 8 banks
-     - passes, with the five ``clk0`` ports of ``sram_512x32`` and the path metrics failing
+   * - release 1.3's RTL, CI on commit f05636d
+     - passes, with no idle edge on 20 ports and 28 bank instances in 336,316 core cycles (65 s)
+     - passes, with exactly the five ``clk0`` ports of ``sram_512x32`` and the path metrics failing
 
 With the write gate of ``sram_512x32`` enabled by the unregistered ``write_enable`` instead of the
-registered select, every run fails and the check counts idle edges on all five ``clk0`` ports.
-
-The check does not cover scan shift, where ``scan_en`` opens every gate while the selects are held
-inactive, nor the eight bench runs outside its four. The load enable in the table is written by hand
-and is usually the gate's own enable. The check therefore finds a gate held open or opened by a wider
-enable, but not a bank whose gate and table entry share the same wrong enable.
+registered select, every run fails and the check counts idle edges on all five ``clk0`` ports. A copy
+of the RTL with the test enable of ``u_write_input_gate`` tied to 1 in ``sram_256x32``, as mutant 21
+does to one instance (see Release 1.3 results), fails on exactly the write inputs of the three
+held-input 256-word wrappers (``u_equalizer.u_store_high``, ``u_viterbi.u_survivor_high`` and
+``u_survivor_low``), with all four runs passing (``tests/gating/run.py --rtl`` on the copy).
 
 Unit tests
 ----------
@@ -455,6 +514,58 @@ the ports:
      - the deinterleaver's idle flush by ``stream_idle`` and by the timer to the cycle, the idle report
        kept when ``stream_idle`` falls before the last token, and stream gaps at the release of the
        newest half and while it waits; saturation of all 13 status counters
+   * - SRAM wrappers (``tests/unit/sram/run.sh``)
+     - every edge at each macro clock pin and input register clock against a cycle model, and the
+       read data through run stops and ``scan_en``, for both wrappers and without held inputs
+
+SRAM wrapper unit bench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/unit/sram/sram_tb.sv`` runs one wrapper against a cycle model of the specification's wrapper
+timing (Lohja-DEMOD specification, section SRAM wrappers), with the kit's functional cell models and
+the macro models in Icarus. It drives the wrapper as a unit would, from a unit clock on a gate of its
+own, with a plan of 4,075 cycles for ``sram_512x32`` and 3,819 for ``sram_256x32``. The plan fills
+every word, then makes isolated writes and reads with a run stop in their cycle or one of the
+three after, back-to-back writes and reads, reads one and two cycles after a write of their address,
+bursts stopped in the middle, both ports in every cycle as in the FFT's 128-word delay line, two
+windows of ``scan_en``, and random traffic with random stops. An idle port gets random address, mask
+and data, which the wrapper must never use.
+
+At each falling root edge the bench checks the edges of the past root cycle. A macro clock pin must
+rise at most once, never with its chip select inactive outside ``scan_en``, and with it active
+exactly when the model takes a request. An input register clock must rise exactly in the cycles
+with a request of its port, or in every cycle without held inputs. The chip selects must be inactive
+while ``scan_en`` is high, and the read data must equal the model's whenever the model knows it.
+
+``tests/unit/sram/run.sh`` runs ``sram_512x32``, ``sram_256x32`` and ``sram_256x32`` with
+``HOLD_IDLE_INPUTS`` = 0, each with seeds 1 and 2. Its self-test then builds copies of the wrappers
+with one fault each and requires the bench to fail on every build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - fault
+     - builds
+   * - (a)
+     - write select inverted at the macro, at the chip select pin and the port gate together
+     - 3
+   * - (b)
+     - write port gate enabled by the unregistered ``write_enable``
+     - 3
+   * - (c)
+     - write port gate enable held at 1
+     - 3
+   * - (d)
+     - test enable of the write input gate held at 1
+     - 2, since without held inputs the gate does not exist
+   * - (e)
+     - read data register loading in every cycle
+     - 3
+
+The script prints each run and each case as it goes and ends with ``N passed, M failed``. On the main
+line it ends with ``36 passed, 0 failed``: the 6 runs pass and the bench fails on all 14 faulty
+builds. The whole script takes about 13 s.
 
 What is not checked
 -------------------
@@ -497,9 +608,86 @@ What is not checked
   bytes sent. In a copy of the bench that lost four received bytes, repeated one and inverted one bit
   of another, run ``handoff`` printed ``HANDOFF bit_errors 1`` and failed.
 - Scan (``test_mode``, ``scan_en``) is not exercised by this bench.
+- The gating check runs four of the twelve bench runs (``workload``, ``ring``, ``reset_core`` and
+  ``backpressure``), and not scan shift, where ``scan_en`` opens every gate while the chip selects are
+  held inactive.
+- The load enables in the gating check's bank table are written by hand, and most are the gate's own
+  enable. The check finds a gate held open or opened by a wider enable, but not a bank whose gate and
+  table entry share the same wrong enable.
+- The wrapper unit bench, the gating check and the bench are zero-delay simulations, so the gates'
+  setup and hold are left to the sign-off timing check.
 
-Results
--------
+Release 1.3 results
+-------------------
+
+CI's ``make ci`` on commit f05636d, which holds release 1.3's RTL and the bench in ``tb/``, passes the
+model tests, the unit tests, the four-state simulation, the gating check with its self-test and the
+sign-off command's function checks (``make bench``). The SRAM wrapper unit bench came after that
+commit and passes on the main line as given under SRAM wrapper unit bench. The function checks give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - bar
+   * - bench runs
+     - 12 of 12, ``symbol_cycles`` 1,079.55, ``last_byte_cycles`` 2,339
+     - every run passes
+   * - line coverage
+     - 99.44% (1,432 of 1,440)
+     - 90%
+   * - branch coverage
+     - 98.72% (847 of 858)
+     - 90%
+   * - mutants, all modules
+     - 26 of 30 (one more proved equivalent)
+     - 26 of 30
+   * - mutants, control logic
+     - 18 of 20
+     - 14 of 20
+
+Six of the eleven branches that no run takes are the fall-through of a gated bank's load enable
+(``rtl/core_registers.sv:159``, ``rtl/deinterleaver.sv:212``, ``rtl/viterbi_acs.sv:81`` and ``95``,
+``rtl/viterbi_traceback.sv:83`` and ``115``). The bank's gate opens only while its load enable is
+high, so the bank never sees it low, which is why branch coverage fell from release 1.2's 99.41%.
+
+With one job the twelve runs take 39.4 s of simulation, against 35.2 s with release 1.2's RTL. That
+is close to the 40 s above which the sign-off command notes that the gate-level bench and the mutants
+get slow. Under CI's load the runs took 56 s, and the bench check passed with that note.
+
+Six mutants survive. Two are in the logic that release 1.3 added, and each fails another test:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 30 30
+
+   * - mutant
+     - change
+     - why the bench passes
+     - test that fails on it
+   * - 4
+     - ``write_enable_q`` of lane 1's buffer inverted (``rtl/sram_512x32.sv:33``)
+     - The port's gate and chip select still agree, and each write lands one cycle late from the held
+       input registers. No lane buffer word is read that soon, and the gating check sees no idle edge.
+     - case (a) of the SRAM wrapper unit bench's self-test, the same inversion, in both wrappers
+   * - 21
+     - a test enable held at 1 (``rtl/clock_gate.sv:10``). Its label names the read gate of the
+       FFT's first delay line, but the pin that it changes is ``SCE`` of the write input gate of
+       ``u_viterbi.u_survivor_high``
+     - That store's write address, mask and data registers load in every cycle, which changes no
+       output.
+     - the gating check, on a copy of the RTL with that test enable tied to 1 (see Clock gating
+       check), and case (d) of the SRAM wrapper unit bench's self-test
+   * - 8, 12, 105, 107
+     - the traceback's ``output_delay`` without a reset, the front end's ``word`` load condition held
+       true, a deskew half that never returns from reading to free, the deinterleaver's timer
+       loaded with 9
+     - in logic that release 1.3 did not change, as described under Earlier results
+     - the deinterleaver unit test for mutant 107, none for the three that change no output
+
+Earlier results
+---------------
 
 The figures below come from commit 880aef3, which holds the RTL with the rules of Lost symbols (the
 deskew's kept stops, the gap flag of a freed half and ``lost_event``, and the deinterleaver's kept idle
@@ -647,64 +835,6 @@ read (``rtl/equalizer_corrections.sv``), inverted. The noisy case caught it at w
 width 11, where the changed correction moves no soft value across a decoder decision. The equalizer
 unit test now compares the corrections bit by bit at ``WIDTH`` 11. An inverted read of bit 0 of pilot
 3 of lane 0 changes no soft value there, and fails 108 of its correction checks.
-
-Release 1.2 bench
------------------
-
-Release 1.2's bench is ``eco/clearing_snapshot_tb.patch``, which ``make eco1-copy`` applies to a copy
-of ``tb/`` in ``build/eco1/tb``. It was written from the interface document (sections Registers and
-Clearing snapshot) and the registers section of the specification, by someone other than the author
-of the RTL patch. Every check of release 1.1's bench still runs on the patched copy, with ``ID`` at
-0x4C4A0002, and the run list and its plusargs are those of release 1.1. A model of the 13 counters in
-the bench checks every snapshot's bank, plain or clearing.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 86
-
-   * - run
-     - what release 1.2 adds
-   * - ``ring``
-     - Two passes after the core reset. Plain snapshots written with 0, 1, 3 and 0xFFFFFFFF keep every
-       counter running, a write to 0x0A clears, and four pairs of writes to either address while a
-       snapshot is in progress change neither the request nor the flag. Four successive clearing
-       intervals and a last quiet one: the sum of their ``BYTE_COUNT`` equals the bytes that the link
-       carried. With ``byte_ready`` held low, one byte is let through at each core edge from 1 before to
-       8 after the request's ring edge, and each is counted exactly once. From edge 2 it falls in the
-       next interval, and at edge 2 its event is in the take cycle, so the counter reads 1. Both
-       snapshot addresses read 0 idle, 0x1 or 0x3 in progress, 0 after a plain and 0x2 after a clearing
-       snapshot, and 0 after ``ring_rst_n``. 0x0B replaces 0x0A among the addresses that read 0.
-   * - ``blanking``
-     - Lane 1 sends 257 symbols at ``BLANK_THRESHOLD`` 0. ``BLANK_COUNT1`` reads 0xFFFF at a clearing
-       snapshot and exactly 768 after three more symbols. The same phase takes ``ALIGN_COUNT0`` to
-       ``2`` to 1,101 and ``BLANK_COUNT0`` and ``2`` to 1,210, and checks ``DISCARD_COUNTn`` exactly.
-   * - ``reset_sweep``
-     - 27 trials at the minimum reset lengths. In 18, ``ring_rst_n`` falls from 150 ns before to 600 ns
-       after a clearing request, in half-core-cycle steps over the first 40 ns, and a clearing write
-       arrives in the first cycle after a reset. In 9, ``core_rst_n`` falls from 250 ns before to 2 us
-       after one. Marker bursts give the ``ALIGN`` counters known values, so the bank shows what was
-       taken and a following clearing snapshot what was cleared. A ring reset that comes with no core
-       edge after the write takes and clears nothing, one after three or more edges takes and clears,
-       and one after one or two edges may give either single decision, shared by every counter. After
-       a core reset the bank and the counters are 0, the request completes and the flag reads 0x2.
-   * - ``reset_ring``, ``reset_min``
-     - ``ID`` only
-
-In sign-off's run of commit d4cae14 of the bench (all 20 runs passed, 27.5 s of simulation against
-20.7 s for release 1.1's bench on the same copy), line coverage was 99.44% (1,421 of 1,429), branch
-coverage 99.41% (839 of 844), and every new line and branch of the RTL patch was covered. Mutants
-were caught at 93.3% over all modules (28 of 30, one proved equal) and 90% in control logic (18 of
-20). The survivors of the default draw are release 1.1's four, none in the clearing logic.
-Informative draws with other seeds (``--seed 2`` and ``--seed 3``) led to the saturation phase of the
-``blanking`` run, which now catches a counter bit stuck at 0 and the blanking of lanes 0 and 2. They
-still leave ``GROUP_COUNT`` bit 9 (512 groups take about 7.4 ms) and the copy of
-``reliability_shift`` uncaught. An earlier version of the patch, run on release 1.1's RTL, failed all
-three changed runs (wrong ``ID``, 0x0A reading 0, no clear). The bench takes about 2 minutes 35 seconds
-to compile, against 1 minute 50 seconds for release 1.1's, because Verilator inlines every call of a
-task.
-
-The bench does not check the take cycle against the ports to the cycle. It takes it from the
-specification's "two or three core edges" and measured edge 2.
 
 Comparison of the netlist with the RTL
 --------------------------------------
