@@ -388,7 +388,7 @@ Release 1.3, the power recovery
      - covered by
    * - 32
      - A lane buffer write comes every third or fourth cycle, so each one is isolated. With the port's
-       gate enabled by the unregistered request, the gate passes the edge that ends the request's own
+       gate enabled by the unregistered request, the gate passes the edge that ends the request's
        cycle, at which the macro still sees its chip select inactive, and blocks the next edge, at
        which the registered select is active. Every isolated access is lost, and so is the last
        access of every burst (sample 255 of each lane read, the last traceback read).
@@ -435,7 +435,7 @@ Release 1.3, the power recovery
        byte of every frame's last symbol
    * - 36
      - The views put no energy on the macro inputs, so holding the wrappers' address, mask and data
-       registers saves only their own clock and the switching of their wires to the macro, and no macro
+       registers saves only their clock and the switching of their wires to the macro, and no macro
        power.
      - low
      - Kept only where it costs nothing: a gate per port that the unregistered request opens, and none

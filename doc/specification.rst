@@ -442,8 +442,8 @@ core registers and the run-enable register itself, so that a stopped data path c
 again, and the byte output, so that a byte offered when the data path stops is still taken once.
 Every gate's test enable is ``scan_en``.
 
-The eight register banks below are wide and load only now and then, and each has a gate of its own.
-A bank keeps its load enable in its own logic, so its gate changes no value, and a gate that is held
+The eight register banks below are wide and load only now and then, and each has a separate gate. A
+bank keeps its load enable in its logic, so its gate changes no value, and a gate that is held
 open costs power but changes no output. The FFT has no bank gate (see Power).
 
 .. list-table::
@@ -669,8 +669,8 @@ The SRAM views charge a fixed energy at every rise and every fall of a port's cl
 port is selected or not, 13.81 pJ on a 512-word port and 9.59 pJ on a 256-word port. They put no
 energy on the other inputs. A port clocked in every cycle therefore draws 2 x 13.81 pJ x 75 MHz =
 2.07 mW, or 2 x 9.59 pJ x 75 MHz = 1.44 mW on a 256-word port. The ten 512-word and ten 256-word
-ports draw 35.1 mW together, and 35.2 mW with the macros' leakage, which is the whole of the macro
-figure that the design can change. An idle port costs as much as a busy one, and only a stopped
+ports draw 35.1 mW together, and 35.2 mW with the macros' leakage, against the 35.4 mW that run 40's
+macro figure holds besides the fixed 50 mW. An idle port costs as much as a busy one, and only a stopped
 clock saves its power.
 
 The duties below are the shares of time with each port's chip select active in the workload power
@@ -736,7 +736,7 @@ changes, each where it saves power without moving a cycle:
 - Each SRAM port is clocked only at the edges at which its macro is selected (see `SRAM wrappers`_).
   Its gate is enabled by the registered select, because the gate passes the edge that ends its
   enable's cycle, and only the register that drives the chip select pin is valid at that edge.
-- Each of the eight wide register banks with a load enable of its own has a gate of its own (see
+- Each of the eight wide register banks that load only now and then has a separate gate (see
   `Clocks and modes`_).
 - The equalizer's tone fields (bin number, data index, pilot number, interpolation weight and
   training point) load at each stage only from a valid bin. The bin number counts through idle slots

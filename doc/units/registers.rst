@@ -123,7 +123,7 @@ fall as in the configuration copy.
    * - 211
      - ``frame_open`` (``STATUS`` bit 4)
 
-The snapshot bank has a clock gate of its own on the core root, enabled by the take (the synchronized
+The snapshot bank has a separate clock gate on the core root, enabled by the take (the synchronized
 request high and the acknowledge low), so it is clocked only at the take's edge. The bank keeps the
 take as its load enable.
 
