@@ -343,7 +343,8 @@ Release 1.2, the changed specification
      - medium
      - The flag's path from ``snapshot_clear`` to ``clear_held`` is bounded to 6.0 ns, like the Gray
        pointers, which leaves it 13.333 - 6.0 ns, less skew and setup, to settle before the load.
-       The specification states the bound and the margin.
+       The specification states the bound and the margin, and the main line keeps the bound in the
+       functional constraints.
      - sign-off ``slack`` of ``func`` at ss and ff on release 1.2's layout, with
        ``eco/clearing_snapshot.sdc`` (record 40)
    * - 29
@@ -352,7 +353,7 @@ Release 1.2, the changed specification
        resets.
      - high
      - A bench patch in ``eco/`` for the patched copy, with the cases of the verification guide's
-       release 1.2 section.
+       section Clearing snapshot checks. The main line's ``tb/`` holds the patch.
      - sign-off ``bench``, ``coverage`` and ``mutants`` of release 1.2 (record 40)
    * - 30
      - Make targets of the ECO were declared without recipes and passed while doing nothing, and the
