@@ -397,10 +397,10 @@ Release 1.3, the power recovery
      - The port's gate is enabled by the wrapper's registered select, the register that drives the
        chip select pin, and that register stays on the unit's clock, which runs in the cycle after the
        last access (specification, section SRAM wrappers).
-     - the twelve bench runs on release 1.3's RTL (sign-off ``bench`` in CI on commit f05636d); the
-       gating check, with no edge at an inactive chip select pin on 20 of 20 ports; case (b) of the
-       wrapper unit bench's self-test, a gate on the unregistered request, which the bench fails. The
-       gate-level bench is part of the release run still to come
+     - the twelve bench runs on release 1.3's RTL (sign-off ``bench`` in CI on commit f05636d), and
+       the gating check, with no edge at an inactive chip select pin on 20 of 20 ports. The wrapper
+       unit bench fails case (b) of its self-test, a gate on the unregistered request. The gate-level
+       bench is part of the release run still to come
    * - 33
      - The plan's decoder ends a frame when no group has started for 1,080 cycles. Groups start on
        256-cycle slot boundaries, so starts can lie 1,280 cycles apart, and the timer would end a
