@@ -738,10 +738,6 @@ changes, each where it saves power without moving a cycle:
   enable's cycle, and only the register that drives the chip select pin is valid at that edge.
 - Each of the eight wide register banks that load only now and then has a separate gate (see
   `Clocks and modes`_).
-- The equalizer's tone fields (bin number, data index, pilot number, interpolation weight and
-  training point) load at each stage only from a valid bin. The bin number counts through idle slots
-  too, and fields held there keep the pilot interpolation and the weight logic that they feed still.
-  The samples load in every cycle, as before.
 - The address, mask and data registers of each SRAM port load only with a request. The views put no
   energy on the macro inputs, so this saves only those registers' clock and the switching of their
   wires, and it is done only where it costs nothing: the gate opens from the unregistered request, one
@@ -802,9 +798,11 @@ each register's power and the switching of its output net, from the instance fil
 The two runs are not exactly comparable. The first counts from 0 us over 101,070 core cycles, with
 the reset, the configuration and the filling of the pipeline, and the second from the first byte out
 (77.7 us) over 95,240 cycles, where every port is busier. Neither has a clock tree, whereas run 40's
-routed tree drew 29.8 mW. The tone fields show no saving at placement: their registers now load
-through an enable and draw 0.22 mW more, and the equalizer's logic outside the pilot corrections
-draws 11.76 mW against 11.80 mW. Whether release 1.3 meets its goal is decided by the sign-off power
+routed tree drew 29.8 mW. The second run also had the equalizer's tone fields (bin number, data
+index, pilot number, interpolation weight and training point) loading only from a valid bin. They
+showed no saving: their registers, loading through an enable, drew 0.22 mW more, and the equalizer's
+logic outside the pilot corrections drew 11.76 mW against 11.80 mW. That change was therefore taken
+out again, and the tone fields load in every cycle, as in release 1.2. Whether release 1.3 meets its goal is decided by the sign-off power
 check of the release run still to come.
 
 Test
@@ -889,8 +887,8 @@ stream starts soon, and a symbol lost on all three lanes at once abandons the fr
 last byte and Lost symbols). Together they add 14 flops to the deskew and the deinterleaver.
 
 Release 1.2 changes the ring node and the core registers for the clearing snapshot (Lohja-DEMOD
-interface, section Clearing snapshot). Release 1.3 adds the clock gates and the valid-only loads of
-section Power, and moves no cycle at any port.
+interface, section Clearing snapshot). Release 1.3 adds the clock gates of section Power, and moves no cycle
+at any port.
 
 The outline is fixed at the one that the frozen netlist gave at the starting utilization of 45%. The
 floorplan stage builds it from the numbers of sites and rows in the flow settings, whatever the area of
