@@ -4,14 +4,19 @@ Lohja-DEMOD physical design
 ``lohja_demod`` is placed and routed as one flat block in sky130hd, with ten SRAM macros, a keep-out
 for the PLL at the south-west corner and a power grid on met1, met4 and met5. Synthesis runs in
 OpenROAD-flow-scripts, and every later stage is a Tcl script of this project under ``flow/``, run by
-the ``Makefile``. This guide tells you how to run the flow, how the floorplan, the grid and the
-constraints were derived, and how the placed result is checked.
+the ``Makefile``.
 
 Running the flow
 ----------------
 
-Every target runs from the root of the checkout and writes only under ``build/``. Each tool runs
-with four threads, the detailed router with eight.
+Every target runs from the root of the checkout and writes only under ``build/``, the flow's files
+under ``build/flow``. Each tool runs on four threads and the detailed router on eight
+(``THREADS``, ``ROUTE_THREADS``). Both counts are fixed, because a run repeats exactly only at the
+same count.
+
+The stages below run in this order, each from the database of the one before, and each target runs
+every stage ahead of it. ``make power`` and ``make power_cts`` measure a database and feed no later
+stage.
 
 .. list-table::
    :header-rows: 1
@@ -26,66 +31,90 @@ with four threads, the detailed router with eight.
      - outline, keep-out, macros, pins, fences and taps
      - ``floorplan.odb``, ``reports/floorplan.rpt``
    * - ``make pdn``
-     - power grid and the supply pins
+     - power grid and supply pins
      - ``pdn.odb``, ``reports/power_pins.rpt``
+   * - ``make scan_replace``
+     - scan flops in place of the registers (``flow/scan_replace.tcl``)
+     - ``scan_replaced.odb``
+   * - ``make place_global``
+     - global placement
+     - ``global_place.odb``
+   * - ``make scan_stitch``
+     - the twelve scan chains (``flow/scan_stitch.tcl``)
+     - ``stitched.odb``, ``chains.txt``
+   * - ``make place_repair``
+     - port buffers and design repair
+     - ``repair.odb``
+   * - ``make place_detail``
+     - detailed placement
+     - ``placed.odb``
    * - ``make place``
-     - scan replacement, global placement, scan stitching, repair, detailed placement and the reports
-     - ``placed.odb``, ``reports/placed_func.rpt``, ``reports/placed_shift.rpt``, ``reports/placed.png``
+     - detailed placement and the placement reports of both modes
+     - ``reports/placed_func.rpt``, ``reports/placed_shift.rpt``, ``reports/placed.png``
    * - ``make power``
-     - power at tt on the workload's activity and its breakdown, on the placed database (see
-       `Workload power`_)
-     - ``reports/power/breakdown.txt``, ``reports/power/power.rpt``
+     - workload power at tt on the placed database (see `Workload power`_)
+     - ``reports/power/breakdown.txt``
    * - ``make cts``
-     - the clock tree, with timing repair in both modes
+     - clock tree, with timing repair in both modes (``flow/cts.tcl``)
      - ``cts.odb``
-   * - ``make gds``
-     - routing, fill, the ECO rounds, downsizing, the closing stage, the final database and the
-       GDS (see `Routing`_)
-     - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``
+   * - ``make power_cts``
+     - workload power on the clock tree's database
+     - ``reports/power_cts/breakdown.txt``
+   * - ``make route_global``, ``make route_detail``, ``make fill``
+     - global and detailed routing, then fill (see `Routing`_)
+     - ``route_global.odb``, ``routed.odb``, ``filled.odb``
+   * - ``make eco_func``, ``make eco``
+     - ECO round in ``func``, then in ``shift``
+     - ``eco_func.odb``, ``eco.odb``
+   * - ``make downsize``
+     - cells on paths with slack stepped down in size
+     - ``downsized.odb``
+   * - ``make close``
+     - the antenna, slew and capacitance violations that are left
+     - ``closed.odb``
+   * - ``make final``, ``make gds``
+     - final database, DEF, netlists and abstract, then the GDS
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.lef``, ``final.gds``
    * - ``make signoff``
-     - the whole sign-off run and the project's own checks on the final layout
+     - one level of sign-off on the final layout, with the project's own checks
      - ``build/signoff/lohja_demod``, ``build/signoff/signoff.log``, ``reports/final``
    * - ``make handoff``
-     - the views and reports for the top, after ``make signoff`` (see `Hand-off`_)
+     - views and reports for the top, after ``make signoff`` (see `Hand-off`_)
      - ``build/handoff``
    * - ``make release-notes``
-     - the release notes from the release run's sign-off and hand-off
+     - release notes from the release run's sign-off and hand-off
      - ``build/handoff/release_notes.rst``
+
+A few targets stand beside the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - does
    * - ``make ci-flow``
-     - the flow through global placement and its checks
-     - ``logs/check_flow_func.log``, ``logs/check_flow_shift.log``
+     - the flow through scan stitching and its checks (see `Checks`_)
    * - ``make check-floorplan``
-     - ``scripts/check_floorplan.py`` on the placed database
-     -
+     - the floorplan check on ``placed.odb``
    * - ``make test-flow``
-     - the test of that check, which must see it fail on spoiled inputs
-     -
+     - the tests of the floorplan check, the Gray pointer report, the hand-off reports, the release
+       notes and the power breakdown
+   * - ``make downsize-power``
+     - power at flat activity before and after downsizing
+   * - ``make scan-shift``, ``make clock-report``
+     - scan shift and the clock report on the tree of ``make cts`` (Lohja-DEMOD clock tree and scan)
+   * - ``make clean-flow``
+     - removes ``build/flow``
 
-The stages run in this order, each reading the database of the one before:
-
-#. ``synth``: ``synth.v``
-#. ``floorplan``: ``floorplan.odb``
-#. ``pdn``: ``pdn.odb``
-#. ``scan_replace``: ``scan_replaced.odb`` (``flow/scan_replace.tcl``)
-#. ``place_global``: ``global_place.odb``
-#. ``scan_stitch``: ``stitched.odb`` (``flow/scan_stitch.tcl``)
-#. ``place_repair``: ``repair.odb``
-#. ``place_detail``: ``placed.odb``
-#. ``cts``: ``cts.odb`` (``flow/cts.tcl``)
-#. ``route_global``, ``route_detail``, ``fill``: ``route_global.odb``, ``routed.odb``, ``filled.odb``
-   (``flow/route.tcl``)
-#. ``eco_func``, ``eco_shift``: ``eco_func.odb``, ``eco.odb`` (``flow/eco.tcl``)
-#. ``downsize``: ``downsized.odb`` (``flow/downsize.tcl``)
-#. ``close``: ``closed.odb`` (``flow/close.tcl``)
-#. ``final``, ``gds``: ``final.odb`` and the hand-off files, ``final.gds`` (``flow/final.tcl``)
-
-When the script of a scan stage is missing, its stage copies the database on unchanged, so the flow
-runs before scan exists. A stage passes its databases in ``INPUT_DB`` and ``OUTPUT_DB``.
+``make ci`` and the test targets that it runs are described in the verification guide
+(Lohja-DEMOD verification).
 
 A stage runs again only when the content of one of its inputs has changed: its scripts, the SDC, the
 SRAM views, the database of the stage before, and the settings of ``flow/config.mk`` that it reads.
 ``flow/stage.py`` keeps a SHA-256 of them in ``build/flow/stamps``. Dates are never compared, so
-touching a file does not start a run. Logs go to ``build/flow/logs``.
+touching a file does not start a run. Logs go to ``build/flow/logs``. A stage passes its databases in
+``INPUT_DB`` and ``OUTPUT_DB``. When the script of a scan stage is missing, its stage copies the
+database on unchanged, so the flow runs before scan exists.
 
 The SRAM views that the flow reads are run-time copies in ``build/flow/views``, made by
 ``flow/macro_views.py`` from the PDK at every ``make synth``. Each LEF copy gives every input pin an
@@ -93,6 +122,20 @@ antenna gate area of 0.06 um2, which the kit's LEF lacks, so that the antenna re
 nets into the macros. Each Liberty copy drops the 0.04 ns transition limit of ``addr0``, ``addr1``
 and ``wmask0``, which no cell meets at the slow corner and which stops ``repair_design``. The SDC sets
 the limit that those pins are held to instead (see `Constraints`_).
+
+``make signoff`` builds the GDS and runs one level of sign-off. The sign-off command checks the final
+layout against ``signoff/lohja_demod.toml``, whose goals include a workload power of at most 170 mW
+at tt (Lohja-DEMOD specification, section Power). The project's own checks then run on the final
+layout at the command's extracted parasitics: the scan shift simulation, the clock report, the Gray
+pointer report, the floorplan check and the four-state reset simulation. Every check runs, and the
+target fails where any of them failed. ``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv`` from
+the run's figures.
+
+Release 1.2 was built as a functional ECO on release 1.1's routed database. Both releases are
+rebuilt by ``make signoff`` at commit 03f693e, whose physical design guide describes the ECO (runs,
+records 39 and 40), and ``make handoff`` at that commit writes release 1.2's hand-off, the last one
+made. The main line builds release 1.3 through the stages above, and its layout is not yet signed
+off.
 
 Synthesis
 ---------
@@ -347,29 +390,28 @@ The keep-out has no rows, so the placer's own filler holds it free.
 Workload power
 --------------
 
-``make power`` measures the power of the placed database at tt on the testbench's workload run, and
-breaks it down, so that you can judge a design change at placement. It runs
-``scripts/power_workload.py``, which takes these steps:
+``make power`` measures the placed database at tt on the testbench's workload and breaks the figure
+down, so that you can judge a design change at placement. ``make power_cts`` does the same on the
+clock tree's database, with the tree's own slews. Both run ``scripts/power_workload.py`` in these
+steps:
 
 #. ``flow/power_netlist.tcl`` writes the database's netlist without taps, fill and decap cells.
-#. The testbench runs ``+test=workload`` on that netlist in Verilator, as the sign-off command's
-   gate-level bench does: ``--binary --timing``, ``-DFUNCTIONAL -DUNIT_DELAY=``, the kit's cell
-   models and primitives, and the kit's SRAM models with their access messages turned off. The scan
-   inputs stay at the testbench's 0. The run must end with ``BENCH PASS``.
-#. From the first byte that leaves the block to the end of the run, Verilator writes a SAIF file of
-   the top's nets (``--trace-saif --trace-underscore``, with the testbench and the models untraced).
-   A monitor in the same run counts, for each register bank and each SRAM port, the falling edges
-   of its clock, the edges at which the bank's value has changed, the bits that toggled and the edges
-   with the port's chip select low.
-#. Each pin of each cell gets the activity of its net, and ``flow/power_report.tcl`` reads the file
-   with ``read_saif -scope lohja_demod_tb/dut`` at tt, with ``constraints/func.sdc``, the macros' TT
-   views and placement parasitics, and writes each instance's power.
+#. The testbench runs ``+test=workload`` on that netlist in Verilator, built as the sign-off
+   command's gate-level bench is built (``--binary --timing``, ``-DFUNCTIONAL -DUNIT_DELAY=``) with
+   the kit's cell, primitive and SRAM models. The scan inputs stay at 0, and the run must end with
+   ``BENCH PASS``.
+#. From the first byte out to the end of the run, Verilator writes a SAIF file of the top's nets
+   (``--trace-saif --trace-underscore``). A monitor in the same run counts the clock edges, the
+   edges with a change and the toggled bits of each register bank, and the edges with the chip
+   select inactive of each SRAM port.
+#. ``flow/power_report.tcl`` reads the file with ``read_saif -scope lohja_demod_tb/dut`` at tt, with
+   ``constraints/func.sdc``, the macros' TT views and placement parasitics, and writes each
+   instance's power.
 #. ``scripts/power_breakdown.py`` prints the tables below and checks that they add up.
 
-The target runs again only when the content of its inputs changes. Within it the bench is built
-again only when the netlist, the models or the testbench change, and the workload runs again only on
-another bench or window. On the main line's placed database the
-build takes about 7 minutes, the workload 9 to 12 and the power session 1.
+The bench is built again only when the netlist, the models or the testbench change, and the workload
+runs again only on another bench or window. A change to the power session or the breakdown alone
+therefore does not repeat the simulation.
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +423,7 @@ build takes about 7 minutes, the workload 9 to 12 and the power session 1.
      - SRAM macros from their views, their fixed figure, clock network, registers, combinational
      - internal, switching, leakage, total, share
    * - by unit
-     - each top-level unit, with each lane apart, the clock tree and other cells
+     - each top-level unit, each lane apart, the clock tree and other cells
      - internal, switching, leakage, fixed figure, total, share
    * - SRAM ports
      - each macro's write port (``clk0``) and read port (``clk1``)
@@ -391,14 +433,13 @@ build takes about 7 minutes, the workload 9 to 12 and the power session 1.
      - each macro
      - the views' figure split into clock edges, leakage, output switching and rest, fixed figure
    * - register banks
-     - the 30 banks of 16 bits or more that draw the most, a bank being the registers of one name
-       without their indices
+     - the 30 banks of 16 bits or more that draw the most (a bank is the registers of one name)
      - bits, power, clock edges per core cycle, toggles per bit and edge, edges with a change
 
-The clock network is every cell with an output that carries a clock in ``func``: gates, muxes,
-buffers and inverters, with the switching of the nets that they drive. A clock gate counts there and not
-under its unit. The fixed figure is ``[power] macro_mw`` of the sign-off limits for each macro,
-which the sign-off command adds to every instance.
+The clock network is every cell whose output carries a clock in ``func`` (gates, muxes, buffers and
+inverters), with the switching of the nets that they drive. A clock gate counts there and not under
+its unit. The fixed figure is the sign-off limits' ``[power] macro_mw`` for each macro, which the
+sign-off command adds to every macro instance.
 
 .. list-table::
    :header-rows: 1
@@ -416,54 +457,53 @@ which the sign-off command adds to every instance.
    * - ``power/simulation/run.log``
      - the testbench's log, with the window and the monitor's counts
 
-The run fails when the workload fails on the netlist or its activity can't be read, when fewer than
-95% of the connected cell pins take their power from the workload's activity, when the instances do
-not add up to the session's total within 1%, or when an instance draws 0.1 W or more.
+The run fails when the workload fails or its activity can't be read, when fewer than 95% of the
+connected cell pins take their power from the workload, when the instances differ from the
+session's total by more than 1%, or when one instance draws 0.1 W or more.
 ``tests/flow/test_power_breakdown.py`` checks that the breakdown fails on each of those inputs.
 
-To measure another stage, run the script on its database. Give ``--clock-tree`` for a database
-whose clock tree is built, so that its clock pins keep their own slews. With ``--spef-dir`` the
-session reads ``tt_025C_1v80.spef`` from that folder in place of the placement estimates, and the
-tree is taken as built. With ``--netlist`` it simulates the stage's own netlist instead of one
-written from the database. For release 1.2's final layout:
+To measure another stage, run the script on its database. Give ``--clock-tree`` where the clock tree
+is built, ``--spef-dir`` to read ``tt_025C_1v80.spef`` from a folder in place of the placement
+estimates, and ``--netlist`` to simulate the stage's own netlist. For the final layout after
+``make signoff``:
 
 .. code-block:: sh
 
-   python3 scripts/power_workload.py --db build/eco1/final.odb --netlist build/eco1/final.v \
-       --spef-dir build/signoff/lohja_demod_eco1/parasitics \
-       --work build/eco1/power --out build/eco1/reports/power
+   python3 scripts/power_workload.py --db build/flow/final.odb --netlist build/flow/final.v \
+       --spef-dir build/signoff/lohja_demod/parasitics \
+       --work build/flow/power_final --out build/flow/reports/power_final
 
-Some parts of the session differ from what you would expect:
+Note these points of the power session:
 
-* The instances are renamed with ``.`` in place of ``/`` in the netlist that is simulated and in the
-  power session, because ``read_saif`` can't read a name that holds ``/``. The tables use the
-  database's names.
-* ``constraints/func.sdc`` is read with ideal clocks at every stage, and the clocks are deleted
-  once they have marked the clock network. With a clock defined, the timer gives every pin of its
-  network that its activity search does not reach the clock's full rate, so a gated or stopped
-  clock would count as running. On a built tree the SDC times the byte and ring ports against a
-  register's clock pin, and ``report_power`` stopped with ORD-2018 once that clock was deleted.
-* The macro views' clock-to-output arcs are made combinational in a copy for the session, because
-  the activity search does not pass them and would leave the read data and all that it feeds
-  without activity.
+* Instance names hold ``.`` in place of ``/`` in the simulated netlist and in the session, because
+  ``read_saif`` can't read a name that holds ``/``. The tables use the database's names.
+* ``constraints/func.sdc`` is read with ideal clocks at every stage, and the clocks are deleted once
+  they have marked the clock network. With a clock defined, the timer gives the clock's full rate to
+  every pin of its network that the activity search does not reach, so a gated or stopped clock
+  would count as running. The clocks stay ideal on a built tree too, because there the SDC times
+  the byte and ring ports against a register's clock pin, and ``report_power`` stopped with
+  ORD-2018 once that clock was deleted.
+* The macro views' clock-to-output arcs are made combinational in a copy for the session. The
+  activity search does not pass them and would leave the read data and all that it feeds without
+  activity.
 * Before the clock tree each gate drives all of its sinks over one net, with a slew of many
-  nanoseconds. That slew would cap the activity of the net's pins below the clock rate and swell
-  the registers' internal power. Every pin of the clock network therefore gets a slew of 0.121 ns
-  (``--clock-slew``), the worst register clock pin of release 1.2 at tt.
-* The session runs on one thread. On two, ``report_power`` gave some registers an internal power of
-  20 kW to 1e34 W in four runs of seven on the same inputs.
+  nanoseconds, which would cap the activity of its pins and swell the registers' internal power.
+  Every pin of the clock network therefore gets a slew of 0.121 ns (``--clock-slew``), the worst register clock pin
+  at tt of the tree that record 27 of the runs built.
+* The session runs on one thread. On two, ``report_power`` gave some registers between 20 kW and
+  1e34 W in four runs of seven on the same inputs.
 
-The figure is an estimate for comparing changes, and it differs from the sign-off ``power`` check
-in these ways:
+The figure is an estimate for comparing changes. It differs from the sign-off ``power`` check in
+these ways:
 
-* The simulation has no cell delays, so glitch power is left out, as in the sign-off check.
-* The window starts at the first byte out, about 78 us into the run, and leaves out the reset,
-  the configuration and the filling of the pipeline, which the sign-off check counts.
-* At placement the clock network holds only the gates and muxes and draws about 4 mW, where release
-  1.1's clock tree database draws 22.4 mW on placement estimates and release 1.2's routed tree
-  29.8 mW at sign-off. Every other wire is the placement estimate too.
-* The sign-off check simulates the final netlist with models made from Liberty, and this run the
-  kit's Verilog models. Both are zero-delay.
+* The window starts at the first byte out, about 78 us into the run, and leaves out the reset, the
+  configuration and the filling of the pipeline, which the sign-off check counts.
+* At placement the clock network holds only the gates and muxes, and every wire is a placement
+  estimate. The tree adds most of the clock network's power. On release 1.1's clock tree database
+  (built at commit 03f693e) the run with ``--clock-tree`` gives 22.4 mW in the clock network, and
+  run 40's routed tree drew 29.8 mW at sign-off.
+* The sign-off check simulates the final netlist with models made from Liberty, and this run uses the
+  kit's Verilog models. Both are zero-delay, so neither counts glitch power.
 
 Routing
 -------
@@ -577,41 +617,40 @@ estimate crosses the macro and the routed wire goes round it. In the shift round
 after hold repair, since ``repair_timing`` mends no removal check. In run 20 the hold repair alone met
 them, and no delay cell went in.
 
-The downsizing stage (``make downsize``) follows the shift round and lowers power. Synthesis maps
-for delay and the repairs upsize, so once every path meets its constraints many cells are larger than
-their paths need. The stage steps those cells down to smaller sizes of their own family, which have
-the same pins, and it adds or removes no cell. It extracts the routed wires in a session of its own,
-as an ECO round does, and then runs three sessions on ``eco.odb`` that pass the list of resized
-cells on in ``downsize/resized.tsv``, with each cell's master before and after:
+The downsizing stage (``make downsize``) follows the shift round and lowers power. Synthesis maps for
+delay and the repairs upsize, so once every path meets its constraints many cells are larger than
+their paths need. The stage steps such cells down to a smaller size of their own family, with the
+same pins, and adds or removes no cell. It extracts the routed wires in a session of its own, as an
+ECO round does, and then runs three sessions on ``eco.odb``, which pass the resized cells on in
+``downsize/resized.tsv`` with each cell's master before and after:
 
-#. In ``func`` the sizes are chosen.
-#. In ``shift`` they are checked against that mode's floors and clock network.
-#. In ``func`` they are checked once more, because the shift check undid some, and the resized
-   cells are legalized and routed.
+#. The sizes are chosen in ``func``.
+#. They are checked in ``shift`` against that mode's floors and clock network.
+#. They are checked once more in ``func``, because the shift check undid some, and the resized cells
+   are legalized and routed.
 
-The clock network and the six Gray pointer buses are held out and set dont_touch, because the clock
-report and the Gray pointer report measure their skew and spread, and the resizer does not. The
-clock network is found from each clock's source port as the clock report walks it: through
-buffers, inverters, muxes and the clock pins of the clock gates. Every net on the way and every cell
-that drives one is held. A Gray pointer bus is every net from a pointer register
+The clock network and the six Gray pointer buses are set dont_touch, because the clock report and
+the Gray pointer report measure their skew and spread and the resizer does not. The clock network is
+walked from each clock's source port as the clock report walks it, through buffers, inverters, muxes
+and the clock pins of the clock gates, and every net on the way and every cell that drives one is
+held. A Gray pointer bus is every net from a pointer register
 (``g_lane?N?.u_capture/write_pointer*``, ``g_lane?N?.u_frontend/read_pointer*``) to its first
-synchronizer stage (``*stage1*``), and every cell with a pin on such a net is held. A register
-below the tree can still be resized, but only to a size whose clock pin has the same shape and a
-capacitance within 2%, so that the clock net keeps its wire and its load. Most flop families in the
-kit differ by under 1% there, and ``sdfstp_4`` by 2.4% from its smaller sizes, which it therefore
-keeps.
+synchronizer stage (``*stage1*``), and every cell with a pin on such a net is held. A register below
+the tree can be resized only to a size whose clock pin has the same shape and a capacitance within
+2%, so that the clock net keeps its wire and its load. Most flop families of the kit differ by under
+1% there, but ``sdfstp_4`` differs by 2.4% from its smaller sizes and keeps its size.
 
-Each pass steps every free cell one size down where its worst path has at least
-``DOWNSIZE_HEADROOM`` (0.3 ns) over the setup floor at ss, where the smaller size fits the same
-footprint, and where the output slew, scaled by the ratio of the drive strengths, stays within 80%
-of the SDC's 0.75 ns. The slacks are read before any change, because every read after a change
-times the design again. The pass then times the design and undoes, round by round, every step that
-leaves a path below its floor or a pin over a slew, capacitance or fanout limit that was within it
-before (or 1% worse than before, for a pin over its limit already). A setup path names the
-downsized cells on it, and a hold path the downsized loads beside it, whose smaller pins unload the
-path's drivers. Where neither applies, the cells of the endpoint's fan-in cone and their loads are
-named. An undone cell is never tried again. The passes end when no cell qualifies, after at most
-seven, because the longest ladder of sizes in the kit (16, 12, 8, 6, 4, 2, 1) has six steps.
+Each pass steps a free cell one size down where its worst path has at least ``DOWNSIZE_HEADROOM``
+(0.3 ns) over the setup floor at ss, where the smaller size fits the same footprint, and where the
+output slew, scaled by the ratio of the drive strengths, stays within 80% of the SDC's 0.75 ns. The
+slacks are read before any change, because every read after a change times the design again. The
+pass then times the design and undoes, round by round, every step that leaves a path below its
+floor or a pin over a slew, capacitance or fanout limit that it met before (or more than 1% worse,
+for a pin already over). A setup path names the downsized cells on it, and a hold path the
+downsized loads beside it, whose smaller pins unload the path's drivers. Where neither applies, the
+cells of the endpoint's fan-in cone and their loads are named. An undone cell is never tried again.
+The passes end when no cell qualifies, after at most seven, because the longest ladder of sizes in
+the kit (16, 12, 8, 6, 4, 2, 1) has six steps.
 
 .. list-table::
    :header-rows: 1
@@ -625,34 +664,31 @@ seven, because the longest ladder of sizes in the kit (16, 12, 8, 6, 4, 2, 1) ha
        extraction came within 50 ps of sign-off's
    * - hold (``DOWNSIZE_HOLD_MARGIN``)
      - 0.02 ns, or the ECO round's worst slack where that is lower
-     - the margin that the ECO rounds repair hold to, since new wires move hold far less than
-       setup
+     - the ECO rounds repair hold to this margin, and new wires move hold far less than setup
 
-OpenROAD's ``repair_timing -recover_power`` was tried first, on the clock tree database with
-placement estimates. It downsizes one driver on each endpoint's worst path and keeps any move that
-leaves the worst setup slack above half its starting value, so the worst slack at ss fell from
-1.41 to 0.71 ns whatever margin was given, and it checks neither hold nor slew nor capacitance. It
-resized 5,616 cells and lowered the power at flat activity from 111 to 108 mW, while the stage's
-own passes resized 32,221 cells of the same database and lowered it to 94 mW.
+OpenROAD's ``repair_timing -recover_power`` is not used. It downsizes one driver on each endpoint's
+worst path and keeps any move that leaves the worst setup slack above half its starting value, and
+it checks neither hold nor slew nor capacitance. On the clock tree database with placement
+estimates it took the worst slack at ss from 1.41 to 0.71 ns whatever margin was given, and
+resized 5,616 cells for a fall from 111 to 108 mW at flat activity. The stage's own passes resized
+32,221 cells of the same database and brought it to 94 mW.
 
 The third session legalizes the resized cells with every other cell locked, which moves none of
-them, since each smaller size fits its footprint. The resized cells' nets and the nets whose li1 or
-met1 wires cross a resized cell are routed again, globally and then in detail, with the clock wires
-held as in the closing stage (see below). A resized register's clock net keeps its wire, since the
-clock pin kept its shape. Any overflow in the incremental global route (GRT-0115), any violation
-that the detailed route leaves and any unrouted net stop the stage. The antenna violations are
-counted and left to the closing stage. The downsized layout is then extracted again and timed in
-both modes, and a slack below 0 at either corner stops the stage. The log
-(``logs/downsize.log``) ends with the count of resized cells for each change of master, the cell
-area before and after, and the worst slacks of both modes at both corners as routed, as sized and
-as downsized. ``make downsize-power`` gives the power at tt of ``eco.odb`` and ``downsized.odb``,
-extracted at nominal RC, with every input toggling once in ten cycles. It is a rough guide only,
-because sign-off reads the activity of the workload.
+them. The resized cells' nets and the nets whose li1 or met1 wires cross a resized cell are routed
+again, globally and then in detail, with the clock wires held as in the closing stage (see below).
+Any overflow in the incremental global route (GRT-0115), any violation that the detailed route
+leaves and any unrouted net stop the stage. Antenna violations are counted and left to the closing
+stage. The downsized layout is then extracted again and timed in both modes, and a slack below 0 at
+either corner stops the stage. ``logs/downsize.log`` ends with the resized cells for each change of
+master, the cell area before and after, and the worst slacks of both modes at both corners as
+routed, as sized and as downsized. ``make downsize-power`` gives the power at tt of ``eco.odb`` and
+``downsized.odb`` at nominal RC with every input toggling once in ten cycles. It is a rough guide
+only, because sign-off reads the workload's activity.
 
-The closing stage (``make close``) takes what the ECO rounds and the downsizing stage leave. Each round extracts the routed
-wires in a session of its own, as an ECO round does, and the next session writes
-``close/round_N/classes.rpt``. It lists every gate over an antenna ratio with its layer, gate area,
-diodes and the wire that its side area stands for, and every net with a pin over the slew or
+The closing stage (``make close``) takes what the ECO rounds and the downsizing stage leave. Each
+round extracts the routed wires in a session of its own, as an ECO round does, and the next session
+writes ``close/round_N/classes.rpt``. It lists every gate over an antenna ratio with its layer, gate
+area, diodes and the wire that its side area stands for, and every net with a pin over the slew or
 capacitance limit at ss with its driver, routed length, loads and diodes. SRAM address and mask
 pins are counted against the SDC's 0.75 ns, as sign-off counts them.
 
@@ -733,11 +769,6 @@ still count against the slew limit. The drivers of the nets that stay over the l
 the strongest size of their own cell, in up to three rounds. On the global-route database of
 record 19, with placement estimates, the two steps took the slew misses from 362 pins to 203 and
 then to 0.
-
-``make signoff`` builds the GDS and then runs the sign-off command on the whole design, followed by
-the project's own checks on the final layout at the command's extracted parasitics: the scan shift
-simulation, the clock report, the Gray pointer report, the floorplan check and the four-state reset
-simulation. It runs every check and fails when any of them failed.
 
 Constraints
 -----------
@@ -876,8 +907,9 @@ global placement, against 27,572 at 0.75 ns (run 05 of the run records).
 Checks
 ------
 
-``make ci-flow`` runs the flow through global placement and then ``flow/check_flow.tcl`` in each
-mode and ``scripts/check_floorplan.py``. It fails when any of these fails.
+``make ci-flow`` runs the flow through global placement and scan stitching, and then
+``flow/check_flow.tcl`` in each mode and ``scripts/check_floorplan.py``. It fails when any of these
+fails.
 
 .. list-table::
    :header-rows: 1
@@ -927,6 +959,14 @@ targets.
    * - scan chains
      - once scan flops exist, twelve chains from ``scan_in`` to ``scan_out``: eight in
        ``core_clk``, one in each ``rx_clkN`` and one in ``ring_clk``
+
+The keep-out rule depends on the database. CI judges the unlegalized placement (``stitched.odb``,
+given with ``--global-placement``), where a cell beside the keep-out can reach up to a row (2.72 um)
+over its north or east edge until the legalizer moves it out. There a cell fails only inside the
+keep-out less one row, and the cells within that row are noted. The legal placement
+(``make check-floorplan`` on ``placed.odb``) and the final layout (``make signoff``) are held to the
+keep-out's edge itself. ``make signoff`` also gives ``--require-scan``, so that a layout without its
+twelve chains fails.
 
 Gray pointer report
 ~~~~~~~~~~~~~~~~~~~
@@ -1108,113 +1148,3 @@ where the sign-off run read another version of a committed file, where the manif
 failure or where the template has no fields left. ``tests/flow/test_release_notes.py`` checks each
 of these but the first on the cases of ``tests/cases/release_notes``, and that the clean case fills
 every field.
-
-
-Release 1.2 ECO
----------------
-
-Release 1.2 adds the clearing snapshot (Lohja-DEMOD interface, section Clearing snapshot) as a
-functional ECO on release 1.1's final database. ``rtl/``, ``tb/`` and the stages above stay as they
-are, so ``make gds`` still builds release 1.1, and the ECO's targets start from its ``final.odb``.
-``make eco1`` runs them in this order, each redone only when the content of its inputs changes:
-
-#. ``eco1-copy``: ``rtl/`` and ``tb/`` copied to ``build/eco1``, with every patch in ``eco/`` applied
-#. ``eco1-synth``: the patched copy synthesized with release 1.1's settings, ``build/eco1/synth.v``,
-   which is the netlist that the sign-off command's ``equiv`` compares the ECO with
-#. ``eco1-patch``: ``flow/eco1_patch.py`` reads that netlist and writes ``build/eco1/patch.tcl``, the
-   cones of the registers that the change touches outside the counters
-#. ``eco1-edit``: the edit, its placement, repair and route on release 1.1's ``final.odb``,
-   ``edit.odb`` (``flow/eco1.tcl``)
-#. ``eco1-func``, ``eco1-shift``: a repair round in each mode on the extracted wires of the patch,
-   ``func.odb`` and ``shift.odb``
-#. ``eco1-final``, ``eco1-gds``: ``final.odb``, ``.def``, ``.v``, ``.lef`` and ``final.gds`` in
-   ``build/eco1``, and the scan chains in ``build/eco1/chains.txt``
-
-The edit
-~~~~~~~~
-
-The edit is the smallest netlist change that makes release 1.1's netlist equal to the patched copy.
-
-- Each of the 208 counter bits gets a clear term in front of its flop's data pin: a ``nor2b_1`` that
-  forces 0 for bits 15 to 1, and a ``mux2_1`` that selects the counter's event for bit 0. The 12
-  counters of the data path take their event through an ``and2_1`` with ``run_previous``. One
-  ``and3b_1`` gives the clear strobe from the synchronized request, the acknowledge and
-  ``clear_held``. The counters' own logic, strobe nets and repeaters stay as they were.
-- The registers that the change touches outside the counters get their cones copied from the patched
-  netlist: ``data_hold[0]`` and ``data_hold[1]`` of the ring node (decode, read mux and ``ID``),
-  ``snapshot_request`` (decode of 0x0A) and the two new registers, ``u_ring_node/snapshot_clear`` and
-  ``u_core_registers/clear_held``. Register names match between the two netlists, gate names do not,
-  so a cone ends at register outputs, module inputs and the outputs of the synchronizers. The
-  released cells that fed only the replaced cones are swept.
-- Each input of a new cell goes on the net of its signal's repeater tree whose driver lies nearest to
-  the cell, so the released repeaters carry the long wires. Connected to the root nets instead, the
-  event strobes ran up to about 1.5 mm to the counters, and ten gates broke the side-area antenna rule
-  with ratios up to 8,100.
-- The new registers are scan flops (``sdfrtp_1``) beside a neighbour of their own domain, on that
-  neighbour's clock leaf, reset and scan enable. The ring node's and the core registers' leaves hang
-  below gates whose enable is tied high. ``snapshot_clear`` joins the ring chain after
-  ``snapshot_request``, and ``clear_held`` the nearest core chain after
-  ``snapshot_acknowledge``. ``build/eco1/chains.txt`` lists the chains with both.
-
-The edit step takes the fill out, but not the taps, places the new cells in free sites with every start
-cell locked, and repairs slew, capacitance and fanout and then setup and hold in ``func`` at ss and
-ff, with every start cell and every net outside the patch held (``setDoNotTouch``). The global route
-is incremental and stops the stage on any overflow. The detailed route takes the patch's nets and the
-nets whose li1 and met1 wires cross a new cell, clock leaves included, in their old guides. The other
-clock nets keep their wires. A route that has not converged after 16 iterations stops the stage. The
-antenna check then runs on the new wires, with diodes beside each gate over a ratio and a route of only
-the nets that got them, in at most two rounds, and the fill is placed again.
-
-The repair rounds extract the patch's layout at ss and ff, time it in one mode, and repair only what
-fails, with buffers on the patch's nets. The ``func`` round also ties again each input of a copied
-cell that the edit left on its own cell's output (runs, record 39). Those loops make the edit step's
-own setup figures meaningless, and its setup repair acts on the endpoints behind them, so only the
-repair rounds and sign-off judge the patch's timing (runs, record 40). A round that finds nothing to repair writes the database on
-unchanged. The clear flag's path has a bound of its own in ``func``, ``eco/clearing_snapshot.sdc``
-(Lohja-DEMOD specification, section Clock-domain crossings), which the sign-off configuration of
-release 1.2 reads after ``constraints/func.sdc``.
-
-Sign-off of release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~
-
-``signoff/lohja_demod_eco1.toml`` includes the same locked limits as release 1.1, names the patched
-copy's design and its synthesized netlist, and compares the ECO's layout with release 1.1's
-``final.odb`` in its ``[frozen]`` table: ports, pins, pin order and outline unchanged, no start cell
-moved, and the clock tree's cells, places and sinks unchanged, but for the two new registers and
-the 80 swept cells, each named. The fill, which the ECO takes out and places again, is not compared. Its goals bound the cells added, removed and routed again (see
-`Goals of the edit`_). ``make signoff`` runs the command and the project's own checks on release 1.1
-and then on release 1.2, and fails where either failed. ``make eco1-signoff`` runs release 1.2 alone.
-``make handoff`` writes release 1.2's views from the ECO's layout, and ``make handoff RELEASE=1.1``
-release 1.1's.
-
-Goals of the edit
-~~~~~~~~~~~~~~~~~
-
-The edit's size follows from the change. The counters take 208 clear terms, 12 event terms and one
-clear strobe, 221 cells. The cones of ``data_hold[0]``, ``data_hold[1]`` and ``snapshot_request`` of
-the ring node and of ``clear_held`` hold 167 cells of the patched netlist, with the read mux of bits 0
-and 1 across the 13 counters as the larger part, and the two registers make 390. The cones that they
-replace free 80 released cells. The plan's estimate of 450 to 650 cells assumed two terms on every
-counter bit. Release 1.1's counters have no enable pin, since their enable is a mux in front of the
-data pin, so one term a bit serves. The repair rounds then add buffers and resize cells on the patch's
-nets, and the antenna repair adds diodes.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - edit, measured
-     - allowance
-     - goal
-   * - ``cells_added``
-     - 390 cells and 6 diodes
-     - a fifth, for repair buffers and diodes
-     - at most 480
-   * - ``cells_removed``
-     - 80
-     - a fifth
-     - at most 100
-   * - ``nets_rerouted``
-     - 1,025
-     - a fifth
-     - at most 1,250
