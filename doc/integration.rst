@@ -8,15 +8,19 @@ power, clock, reset and constrain the block in the chip top. The function of the
 the interface document (Lohja-DEMOD interface, section Ports), and the block's limits in the
 specification (Lohja-DEMOD specification).
 
-These notes cover release 1.2, which adds the clearing snapshot to release 1.1 as a functional ECO
-on its routed layout (see `Release 1.2`_). The outline, pins, pin order, power grid, clock tree
-and port budgets are those of release 1.1 (two budgets name other reference registers, see the table
-below). Unless a figure names another run, it comes from run 38
-of the run records, the release run of version 1.1 from an empty build folder (runs, record 38),
-and from the hand-off files that ``make handoff`` wrote from it. Run 38 wrote every database of run
-35, the first release run of 1.1, byte for byte, so figures that name run 35 hold for both. Figures
-of release 1.2 name run 40, its release run, and the hand-off files that ``make handoff`` wrote from
-its ECO database.
+These notes describe release 1.2, the last release handed off (run 40, commit 03f693e), whose files
+``make handoff`` writes at that commit. Release 1.2 adds the clearing snapshot to release 1.1 as a
+functional ECO on its routed layout (see `Release 1.2`_). The outline, pins, pin order, power grid,
+clock tree and port budgets are therefore those of release 1.1, and two budgets name other reference
+registers (see the table below). Unless a figure names another run, it comes from run 38 of the run
+records, the release run of version 1.1 from an empty build folder (runs, record 38), and from the
+hand-off files written from it. Run 38 wrote every database of run 35, the first release run of
+1.1, byte for byte, so figures that name run 35 hold for both. Figures of release 1.2 name run 40,
+its release run, and the hand-off files written from its ECO database.
+
+Release 1.3, in progress on the main line, keeps the ports, pins, pin order, outline and LEF
+abstract of release 1.2. It is not yet signed off, and it will be described here with its own
+hand-off. No figure in these notes is release 1.3's.
 
 Release 1.2
 -----------
@@ -61,13 +65,13 @@ removed 80, all in the north middle of the block around the ring node and the co
 left every other cell in its place (runs, records 39 and 40). Release 1.2 is signed off (see
 `Sign-off status`_), and its hand-off files replace release 1.1's. The outline, pins, pin order,
 supply pins and LEF abstract are unchanged, so a top floorplanned with release 1.1 takes release 1.2
-in place; its netlist, SPEF, Liberty models, DEF and GDS must be taken together.
+in place. Take its netlist, SPEF, Liberty models, DEF and GDS together.
 
 Hand-off files
 --------------
 
-``make handoff`` writes every view from the final routed database to ``build/handoff``, and
-``manifest.txt`` lists each file with its size and SHA-256.
+``make handoff`` at commit 03f693e writes every view of release 1.2 from its final routed database
+to ``build/handoff``, and ``manifest.txt`` lists each file with its size and SHA-256.
 
 .. list-table::
    :header-rows: 1
@@ -466,8 +470,8 @@ therefore rest on it and are estimates:
 Sign-off status
 ---------------
 
-In run 40, the release run of version 1.2, one ``make signoff`` in a clean checkout read SIGNOFF
-PASS on both releases, 29 checks passed on release 1.1 and 30 on release 1.2 (its ``frozen``
+In run 40, the release run of version 1.2, one ``make signoff`` in a clean checkout of commit
+03f693e read SIGNOFF PASS on both releases, 29 checks passed on release 1.1 and 30 on release 1.2 (its ``frozen``
 comparison with release 1.1 included), and the project's own checks passed on both layouts: scan
 shift, the clock report, the Gray pointer report, the floorplan check and the four-state simulation.
 Release 1.1's stages were those of run 38, the release run of version 1.1 from an empty build
