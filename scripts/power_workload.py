@@ -223,9 +223,11 @@ def monitor_source(banks, ports):
                   f"    bank_flips_{index} += $countones(bank_value_{index} ^ bank_last_{index});",
                   f"    bank_last_{index} = bank_value_{index};", "  end"]
     for index in range(len(ports)):
+        # Read the select as the macro samples it at the rising edge, before that edge's updates.
+        # At the falling edge the select register of a gated port has already moved on.
         lines += [f"  longint port_edges_{index} = 0, port_selected_{index} = 0;",
-                  f"  always @(negedge port_clock_{index}) if (opened) begin",
-                  f"    port_edges_{index}++;", f"    if (!port_select_{index}) port_selected_{index}++;", "  end"]
+                  f"  always @(posedge port_clock_{index}) if (opened) begin",
+                  f"    port_edges_{index}++;", f"    if (!$sampled(port_select_{index})) port_selected_{index}++;", "  end"]
     lines += ["", "  task automatic open_window();", "    opened = 1'b1;",
               '    $display("power window: opened at %0.3f ns", $realtime);']
     lines += [f"    bank_last_{index} = bank_value_{index};" for index in range(len(banks))]
