@@ -329,3 +329,21 @@ measure are left empty.
      - 0 (incremental routes)
      - 0 router violations, 0 DRC markers
      - 406 cells added, 80 removed, 1,240 nets routed again against release 1.1; 916,866 um2 cells
+   * - 41, ``make signoff`` of commit 03f693e (releases 1.1 and 1.2) on a new machine, from an empty
+       build folder
+     - in progress: release 1.1's shift ECO round
+     - func -0.547 ns (ss) after the func ECO's edit
+     -
+     - shift -1.113 ns (ss) before the shift ECO's repair
+     - 0 after the routing stage's repair
+     -
+     -
+   * - 42, release 1.3's RTL on the main line's layout, judged by ``make power``
+     - clock tree; the first global route stopped
+     - func +1.031 ns (ss, placed)
+     - 0 ns
+     - func +0.480 ns (ss, placed)
+     -
+     -
+     - 3,291,869 um2 placed with macros (release 1.1: 3,282,861 um2); 152.26 mW on the workload on the
+       clock tree database, against 182.14 mW for release 1.1's

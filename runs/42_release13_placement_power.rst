@@ -1,0 +1,110 @@
+Run 42: release 1.3's clock gating judged at placement and on the clock tree
+============================================================================
+
+Release 1.3 is to draw at most 170 mW on the workload at tt, against release 1.2's 191.8 mW (run
+40). Each change was judged on the main line's own layout with ``make power``, which runs the
+locked bench's workload on the database's netlist in Verilator, reads the activity of every pin
+from a SAIF from the first byte out to the end (95,240 core cycles), and reports power at tt with
+placement parasitics. The sign-off figure adds the specification's fixed 5 mW for each of the ten
+macros, so the tables carry it too. The threads were pinned at 4.
+
+Placement
+---------
+
+The main line's netlist was placed twice with the same floorplan and settings: once with release
+1.2's RTL (commit 1a2481b) and once with the first version of release 1.3's RTL, which had the port,
+bank and input gates and valid-only loads of the equalizer's tone fields (commit c3c3d9c). Neither
+database has a clock tree, so the clock network row holds only gates and muxes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, mW
+     - release 1.2's RTL
+     - release 1.3's first RTL
+   * - SRAM macros, views
+     - 35.27
+     - 15.74
+   * - SRAM macros, fixed figure
+     - 50.00
+     - 50.00
+   * - clock network, no tree
+     - 4.22
+     - 3.47
+   * - registers
+     - 33.49
+     - 26.40
+   * - combinational
+     - 40.14
+     - 39.67
+   * - total
+     - 163.12
+     - 135.28
+
+The SRAM ports' share fell by 19.5 mW, close to the 19.9 mW that the views' edge energy gives at the
+measured port duties, and the gated banks' registers by 7.1 mW. The tone fields saved nothing:
+their 358 registers drew 1.88 mW with valid-only loads against 1.66 mW without, and the equalizer's
+other logic 11.76 against 11.80 mW. The deinterleaver holds the decoder's soft values between steps,
+so the add-compare-select's branch registers were left loading in every cycle, since only 3,332 of
+their 382,042 toggles fall on idle cycles. The tone fields were taken out again (commit 605b6c0),
+and the tables below that name the reverted RTL come from the build that followed.
+
+Placed timing of release 1.3's first RTL at ss was +1.031 ns of setup (release 1.2's RTL: +1.823 ns)
+and +0.480 ns of hold, both on placement parasitics before the tree.
+
+Clock tree
+----------
+
+The tree step found 55 clock gates on the ``core_clk`` root (release 1.1: 11) and copied them into
+721 gate copies with a leaf buffer each (623), with a latest arrival of 3.653 ns at its balancing
+(3.676 ns). ``make power_cts`` on the clock tree's database, with the tree's own slews:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, mW
+     - release 1.1, its clock tree database from commit 03f693e
+     - release 1.3's first RTL
+   * - SRAM macros, views
+     - 35.27
+     - 15.74
+   * - SRAM macros, fixed figure
+     - 50.00
+     - 50.00
+   * - clock network
+     - 22.43
+     - 20.11
+   * - registers
+     - 33.63
+     - 26.48
+   * - combinational
+     - 40.80
+     - 39.94
+   * - total
+     - 182.14
+     - 152.26
+
+The gates and leaf buffers that release 1.3 adds cost less than the leaf nets that they stop, so the
+clock network fell by 2.3 mW. Release 1.2's sign-off power was 9.7 mW above release 1.1's clock
+tree figure, from the routed wires and the ECO, so release 1.3 can be expected near 162 mW before
+the downsizing stage. That is an estimate. Only the sign-off run of the release 1.3 layout decides
+the goal.
+
+Routing trial
+-------------
+
+The first global route of release 1.3's first RTL was stopped after 34 minutes, in the router's
+extra iterations to remove overflow, when the tone fields were taken out, so that the layout of the
+reverted RTL could be built in its place. Release 1.1's first global route had ended in 10 minutes
+with an overflow of 8 on this machine (run 41), with fewer jobs beside it. Whether the port gates
+beside the macros crowd the channels is to be read from the reverted build's congestion report.
+
+Not checked
+-----------
+
+No layout of release 1.3 is routed yet, and no sign-off check has run on one. The placement and
+clock tree figures use placement parasitics and ideal or estimated clock slews, and count no
+glitches. The SRAM ports' select duties in the two runs' port tables were read at the falling edge
+of the port clock, where a gated port's select has already moved on, so those columns are wrong for
+gated ports. The power run now reads the select at the rising edge (commit aa7333c), which has not
+been run yet.
