@@ -12,20 +12,32 @@ with ten SRAM macros.
 
 ## Status
 
-The main line holds release 1.2's function, with the clearing snapshot (`SNAPSHOT_CLEAR` at 0x0A,
-`ID` 0x4C4A0002) in `rtl/` and its bench in `tb/`, and is the start of release 1.3, which is to
-lower the power on the workload to at most 170 mW with the function, pins and outline of release
-1.2. The main line's layout is not yet built to GDS or signed off, so the figures below are those
-of the two releases.
+The main line is release 1.3 in progress: release 1.2's function, with the clearing snapshot
+(`SNAPSHOT_CLEAR` at 0x0A, `ID` 0x4C4A0002) in `rtl/` and its bench in `tb/`, implemented anew to
+draw at most 170 mW on the workload at tt, against release 1.2's 191.8 mW, with the same ports,
+pins, pin order, outline and LEF. Each SRAM port's clock is gated by its registered chip select,
+eight wide register banks and the SRAM input registers have gates of their own, and a downsizing
+stage runs after timing closure (Lohja-DEMOD specification, section Power). Release 1.3 is not
+signed off: its layout is being built, and no sign-off run has judged it.
+
+What is closed on the main line, at commit 605b6c0 and later, from CI's runs on this machine: the
+locked bench's 12 runs (1,079.5 core cycles a symbol), line and branch coverage of 99.44% and
+98.72%, mutants 26 of 30 and 18 of 20, the gating check (no clock edge on 20 SRAM ports and 28
+gated banks while their select or load enable is off), the SRAM wrapper unit bench, the flow to
+global placement with its checks and the early sign-off run. What is open: the release 1.3 layout,
+its sign-off run and its power goal, the hand-off of release 1.3, and the record of the releases'
+rebuild on this machine (run 41, in progress).
 
 | release | commit | what it is | verdict |
 |---|---|---|---|
 | 1.1 | 4622856 (flow inputs), 03f693e (documents) | the signed-off design | SIGNOFF PASS, run 38 |
 | 1.2 | cc0452a (flow inputs), 03f693e (documents) | the clearing snapshot as a functional ECO on release 1.1's routed layout | SIGNOFF PASS, run 40 |
+| 1.3 | main line | release 1.2's function at lower power | not built, not signed off |
 
-Both releases are rebuilt by `make signoff` in a checkout of commit 03f693e, which builds release
-1.1 to GDS, release 1.2 as its ECO, and runs the sign-off command and the project's own checks on
-both layouts (`runs/38_release_from_empty.rst`, `runs/40_eco1_release.rst`). Release 1.1 read
+Releases 1.1 and 1.2 are rebuilt by `make signoff` in a checkout of commit 03f693e, which builds
+release 1.1 to GDS, release 1.2 as its ECO, and runs the sign-off command and the project's own
+checks on both layouts (`runs/38_release_from_empty.rst`, `runs/40_eco1_release.rst`), and
+`make handoff` there writes release 1.2's hand-off. Release 1.1 read
 
     SIGNOFF PASS lohja_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
@@ -33,10 +45,33 @@ and release 1.2
 
     SIGNOFF PASS lohja_demod_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 
-with `signoff: the command and every own check passed` after each. One target of the plan, which
-the sign-off command does not judge, stays open in `signoff/pending`: the last byte of a frame
-leaves 2,339 cycles after the frame's last sample, against the plan's two symbol periods (2,160),
-above the architecture's floor of about 2,220 cycles.
+with `signoff: the command and every own check passed` after each. The same `make signoff` of
+03f693e is running again on this machine, which is new (run 41), and the table below will gain its
+column when it ends. One target of the plan, which the sign-off command does not judge, stays open
+in `signoff/pending`: the last byte of a frame leaves 2,339 cycles after the frame's last sample,
+against the plan's two symbol periods (2,160), above the architecture's floor of about 2,220
+cycles.
+
+### Power of release 1.3 so far
+
+These are estimates from `make power` and `make power_cts` on the main line's own databases, with
+placement parasitics and no routing (`runs/42_release13_placement_power.rst`). The first release
+1.3 column had valid-only loads of the equalizer's tone fields, which saved nothing and were taken
+out. Only the sign-off run of the release 1.3 layout decides the goal.
+
+| group, mW | release 1.2's RTL, placed | release 1.3's first RTL, placed | release 1.1, clock tree | release 1.3's first RTL, clock tree |
+|---|---|---|---|---|
+| SRAM macros, views | 35.27 | 15.74 | 35.27 | 15.74 |
+| SRAM macros, the specification's fixed 5 mW each | 50.00 | 50.00 | 50.00 | 50.00 |
+| clock network | 4.22 (no tree) | 3.47 (no tree) | 22.43 | 20.11 |
+| registers | 33.49 | 26.40 | 33.63 | 26.48 |
+| combinational | 40.14 | 39.67 | 40.80 | 39.94 |
+| total | 163.12 | 135.28 | 182.14 | 152.26 |
+
+Release 1.2's sign-off figure, 191.8 mW, lies 9.7 mW above release 1.1's clock tree figure, from the
+routed wires and the ECO.
+
+### Releases 1.1 and 1.2
 
 | target | limit | release 1.1, run 38, commit 4622856 | release 1.2, run 40, commit cc0452a | source |
 |---|---|---|---|---|
@@ -61,7 +96,7 @@ above the architecture's floor of about 2,220 cycles.
 | power on the workload, tt |  | 191.8 mW | 191.8 mW | sign-off `power` |
 | routing | clean | 0 router violations | 0 router violations | sign-off `routing` |
 | DRC | clean | 0 markers | 0 markers | sign-off `drc` |
-| global route after the routing stage's repair | no overflow | 0 | 0 | routing stage; for release 1.2 the incremental routes of `make eco1`, which stop on any overflow |
+| global route after the routing stage's repair | no overflow | 0 | 0 | routing stage; for release 1.2 the incremental routes of its ECO stages, which stop on any overflow |
 | antennas | clean | 0 nets | 0 nets | sign-off `antenna` |
 | slew and capacitance | clean | 0 pins | 0 pins | sign-off `electrical` |
 | register clock-pin slew at tt | 150 ps | 121 ps | 121 ps | sign-off `clocks` |
@@ -96,7 +131,8 @@ The test command, which CI runs on every landing through `.ci/run`:
 
 It runs the model tests, the unit tests, the four-state reset simulation, the bench on the RTL with
 coverage and mutants (`make bench`), the flow through global placement and scan stitching with its
-checks (`make ci-flow`), the early sign-off run on that database (`make early`) and the tests of
+checks (`make ci-flow`), the early sign-off run on that database (`make early`), the clock gating
+check (`make gating-check`) and the tests of
 the floorplan check, the Gray pointer report, the hand-off reports, the release notes and
 the power breakdown (`make test-flow`). Other targets:
 
@@ -104,11 +140,11 @@ the power breakdown (`make test-flow`). Other targets:
 |---|---|
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages, each redone only when the content of its inputs changes |
 | `make power` | power on the workload's activity at tt, from the placed database, broken down by group, unit, SRAM port and register bank in `build/flow/reports/power` |
-| `make cts` | the clock tree, with timing repair in both modes |
-| `make gds` | routing, fill, the ECO rounds, the final database, DEF, netlist and GDS |
-| `make signoff` | everything above from a clean checkout, the whole sign-off run and the project's own checks on the final layout; fails where any of them fails |
+| `make cts`, `make power_cts` | the clock tree, with timing repair in both modes, and the same power run on its database |
+| `make gds` | routing, fill, the ECO rounds, the downsizing stage, the closing rounds, the final database, DEF, netlist and GDS |
+| `make signoff` | everything above from a clean checkout, the whole sign-off run (with the goal of at most 170 mW on `power_mw`) and the project's own checks on the final layout; fails where any of them fails |
 | `make handoff` | after `make signoff`, the views and reports for the top in `build/handoff`: GDS, LEF, netlist, DEF, SPEF and Liberty at ss, tt and ff, stand-alone SDC of both modes, pin order, scan chains, timing, clock, Gray pointer, IR and 40-symbol run reports, and a manifest |
-| `make release-notes` | the release notes from the release run's sign-off and hand-off, in `build/handoff` |
+| `make release-notes` | the release notes from the release run's sign-off and hand-off, in `build/handoff`; its template still names release 1.2's two levels |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make gating-check` | the clock gating check on four bench runs and its self-test, as Lohja-DEMOD verification describes under Clock gating check. `GATING_RTL=folder` checks another copy of the RTL |
 | `python3 -m model.make_cases` | regenerates the test cases in `tests/cases` |
