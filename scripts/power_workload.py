@@ -317,8 +317,8 @@ def simulate(bench, work, from_ns):
     closed = re.search(r"power window: closed at ([\d.]+) ns, (\d+) core cycles, (\d+) bytes", log)
     if not opened or not closed or not saif.is_file():
         fail(f"the workload's activity was not recorded, see {work / 'run.log'}")
-    say(f"workload passed in {time.time() - started:.0f} s, window {float(opened[1]):.0f} to "
-        f"{float(closed[1]):.0f} ns, {closed[2]} core cycles, {closed[3]} bytes")
+    say(f"workload passed, window {float(opened[1]):.0f} to {float(closed[1]):.0f} ns, {closed[2]} core cycles, "
+        f"{closed[3]} bytes" + (f", run in {time.time() - started:.0f} s" if time.time() - started > 1 else ""))
     banks = {int(index): tuple(map(int, counts)) for index, *counts in
              re.findall(r"^power bank (\d+) (\d+) (\d+) (\d+)$", log, re.M)}
     ports = {int(index): tuple(map(int, counts)) for index, *counts in
