@@ -799,10 +799,11 @@ The two runs are not exactly comparable. The first counts from 0 us over 101,070
 the reset, the configuration and the filling of the pipeline, and the second from the first byte out
 (77.7 us) over 95,240 cycles, where every port is busier. Neither has a clock tree, whereas run 40's
 routed tree drew 29.8 mW. The second run also had the equalizer's tone fields (bin number, data
-index, pilot number, interpolation weight and training point) loading only from a valid bin. They
-showed no saving: their registers, loading through an enable, drew 0.22 mW more, and the equalizer's
-logic outside the pilot corrections drew 11.76 mW against 11.80 mW. That change was therefore taken
-out again, and the tone fields load in every cycle, as in release 1.2. Whether release 1.3 meets its goal is decided by the sign-off power
+index, pilot number, interpolation weight and training point) loading only from a valid bin. On the
+clock tree databases, with the same window, the equalizer drew 34.06 mW with those loads and 34.56 mW
+without, about 0.5 mW less, while the unchanged Viterbi decoder differed by 0.4 mW between the two
+layouts. The change saves about as much as placement moves the figures, so it was taken out, and the
+tone fields load in every cycle, as in release 1.2. Whether release 1.3 meets its goal is decided by the sign-off power
 check of the release run still to come.
 
 Test

@@ -42,12 +42,18 @@ database has a clock tree, so the clock network row holds only gates and muxes.
      - 135.28
 
 The SRAM ports' share fell by 19.5 mW, close to the 19.9 mW that the views' edge energy gives at the
-measured port duties, and the gated banks' registers by 7.1 mW. The tone fields saved nothing:
-their 358 registers drew 1.88 mW with valid-only loads against 1.66 mW without, and the equalizer's
-other logic 11.76 against 11.80 mW. The deinterleaver holds the decoder's soft values between steps,
+measured port duties, and the gated banks' registers by 7.1 mW. The deinterleaver holds the decoder's soft values between steps,
 so the add-compare-select's branch registers were left loading in every cycle, since only 3,332 of
-their 382,042 toggles fall on idle cycles. The tone fields were taken out again (commit 605b6c0),
-and the tables below that name the reverted RTL come from the build that followed.
+their 382,042 toggles fall on idle cycles.
+
+The tone fields' valid-only loads were first judged from an earlier placement run of release 1.2's
+RTL, whose window started at 0 us: there their 358 registers drew 1.66 mW, against 1.88 mW with the
+loads, and the equalizer's other logic 11.80 against 11.76 mW, which read as no saving, and the
+change was taken out (commit 605b6c0). That comparison mixed two windows. The clock tree databases
+below, with one window, give the equalizer 34.06 mW with the loads and 34.56 mW without, about
+0.5 mW in their favour, while the Viterbi decoder, whose RTL is the same in both, differs by 0.4 mW
+between the two layouts. The saving is about the size of the placement's own scatter, so the change
+stays out; it may come back if the routed layout's margin to the goal is thin.
 
 Placed timing of release 1.3's first RTL at ss was +1.031 ns of setup (release 1.2's RTL: +1.823 ns)
 and +0.480 ns of hold, both on placement parasitics before the tree.
@@ -65,28 +71,37 @@ The tree step found 55 clock gates on the ``core_clk`` root (release 1.1: 11) an
    * - group, mW
      - release 1.1, its clock tree database from commit 03f693e
      - release 1.3's first RTL
+     - release 1.3's RTL, tone fields reverted
    * - SRAM macros, views
      - 35.27
      - 15.74
+     - 15.74
    * - SRAM macros, fixed figure
+     - 50.00
      - 50.00
      - 50.00
    * - clock network
      - 22.43
      - 20.11
+     - 19.81
    * - registers
      - 33.63
      - 26.48
+     - 26.29
    * - combinational
      - 40.80
      - 39.94
+     - 41.07
    * - total
      - 182.14
      - 152.26
+     - 152.91
 
-The gates and leaf buffers that release 1.3 adds cost less than the leaf nets that they stop, so the
-clock network fell by 2.3 mW. Release 1.2's sign-off power was 9.7 mW above release 1.1's clock
-tree figure, from the routed wires and the ECO, so release 1.3 can be expected near 162 mW before
+The reverted RTL's tree has 695 gate copies. The gates and leaf buffers that release 1.3 adds cost
+less than the leaf nets that they stop, so the clock network fell by 2.3 to 2.6 mW. On the reverted
+RTL's clock tree database every port gate lies within 28 um of its macro's clock pin (median 24 um),
+at the leaf gate level. Release 1.2's sign-off power was 9.7 mW above release 1.1's clock
+tree figure, from the routed wires and the ECO, so release 1.3 can be expected near 163 mW before
 the downsizing stage. That is an estimate. Only the sign-off run of the release 1.3 layout decides
 the goal.
 

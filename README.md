@@ -57,16 +57,17 @@ cycles.
 These are estimates from `make power` and `make power_cts` on the main line's own databases, with
 placement parasitics and no routing (`runs/42_release13_placement_power.rst`). The first release
 1.3 column had valid-only loads of the equalizer's tone fields, which saved nothing and were taken
-out. Only the sign-off run of the release 1.3 layout decides the goal.
+out, since on the clock tree they saved about 0.5 mW, the size of the placement's own scatter. Only
+the sign-off run of the release 1.3 layout decides the goal.
 
-| group, mW | release 1.2's RTL, placed | release 1.3's first RTL, placed | release 1.1, clock tree | release 1.3's first RTL, clock tree |
-|---|---|---|---|---|
-| SRAM macros, views | 35.27 | 15.74 | 35.27 | 15.74 |
-| SRAM macros, the specification's fixed 5 mW each | 50.00 | 50.00 | 50.00 | 50.00 |
-| clock network | 4.22 (no tree) | 3.47 (no tree) | 22.43 | 20.11 |
-| registers | 33.49 | 26.40 | 33.63 | 26.48 |
-| combinational | 40.14 | 39.67 | 40.80 | 39.94 |
-| total | 163.12 | 135.28 | 182.14 | 152.26 |
+| group, mW | release 1.2's RTL, placed | release 1.3's first RTL, placed | release 1.1, clock tree | release 1.3's first RTL, clock tree | release 1.3's RTL, clock tree |
+|---|---|---|---|---|---|
+| SRAM macros, views | 35.27 | 15.74 | 35.27 | 15.74 | 15.74 |
+| SRAM macros, the specification's fixed 5 mW each | 50.00 | 50.00 | 50.00 | 50.00 | 50.00 |
+| clock network | 4.22 (no tree) | 3.47 (no tree) | 22.43 | 20.11 | 19.81 |
+| registers | 33.49 | 26.40 | 33.63 | 26.48 | 26.29 |
+| combinational | 40.14 | 39.67 | 40.80 | 39.94 | 41.07 |
+| total | 163.12 | 135.28 | 182.14 | 152.26 | 152.91 |
 
 Release 1.2's sign-off figure, 191.8 mW, lies 9.7 mW above release 1.1's clock tree figure, from the
 routed wires and the ECO.
