@@ -471,14 +471,14 @@ cells on in ``downsize/resized.tsv``, with each cell's master before and after:
 The clock network and the six Gray pointer buses are held out and set dont_touch, because the clock
 report and the Gray pointer report measure their skew and spread, and the resizer does not. The
 clock network is found from each clock's source port as the clock report walks it: through
-buffers, inverters, muxes and the clock pins of the clock gates. Every net on the way and every cell
-that drives one is held. A Gray pointer bus is every net from a pointer register
-(``g_lane?N?.u_capture/write_pointer*``, ``g_lane?N?.u_frontend/read_pointer*``) to its first
-synchronizer stage (``*stage1*``), and every cell with a pin on such a net is held. A register
-below the tree can still be resized, but only to a size whose clock pin has the same shape and a
-capacitance within 2%, so that the clock net keeps its wire and its load. Most flop families in the
-kit differ by under 1% there, and ``sdfstp_4`` by 2.4% from its smaller sizes, which it therefore
-keeps.
+buffers, inverters, muxes and the clock pins of the clock gates. Every net on the way is held, and so
+is every cell with a pin on one, the registers included, so that no clock net sees a new load or
+needs a new wire. A register's own power barely depends on its size: in a trial on the clock tree
+database that stepped the registers down too, their own power fell by 0.2 mW of 111 mW at flat
+activity. A Gray
+pointer bus is every net from a pointer register (``g_lane?N?.u_capture/write_pointer*``,
+``g_lane?N?.u_frontend/read_pointer*``) to its first synchronizer stage (``*stage1*``), and every
+cell with a pin on such a net is held.
 
 Each pass steps every free cell one size down where its worst path has at least
 ``DOWNSIZE_HEADROOM`` (0.3 ns) over the setup floor at ss, where the smaller size fits the same
@@ -511,17 +511,21 @@ OpenROAD's ``repair_timing -recover_power`` was tried first, on the clock tree d
 placement estimates. It downsizes one driver on each endpoint's worst path and keeps any move that
 leaves the worst setup slack above half its starting value, so the worst slack at ss fell from
 1.41 to 0.71 ns whatever margin was given, and it checks neither hold nor slew nor capacitance. It
-resized 5,616 cells and lowered the power at flat activity from 111 to 108 mW, while the stage's
-own passes resized 32,221 cells of the same database and lowered it to 94 mW.
+resized 5,616 cells and lowered the power at flat activity from 111 to 108 mW. The passes above,
+with the registers still free in that trial, resized 32,221 cells of the same database and lowered
+it to 94 mW.
 
 The third session legalizes the resized cells with every other cell locked, which moves none of
-them, since each smaller size fits its footprint. The resized cells' nets and the nets whose li1 or
-met1 wires cross a resized cell are routed again, globally and then in detail, with the clock wires
-held as in the closing stage (see below). A resized register's clock net keeps its wire, since the
-clock pin kept its shape. Any overflow in the incremental global route (GRT-0115), any violation
-that the detailed route leaves and any unrouted net stop the stage. The antenna violations are
-counted and left to the closing stage. The downsized layout is then extracted again and timed in
-both modes, and a slack below 0 at either corner stops the stage. The log
+them, since each smaller size fits its footprint. The resized cells' nets are routed again
+globally, and any overflow in that incremental route (GRT-0115) stops the stage. Every signal net
+is then routed again in detail from its guide, as in the ECO rounds, and any violation that the
+router leaves or any unrouted net stops the stage. Routed in detail around the kept wires instead,
+the resized cells' nets and the nets whose li1 or met1 wires crossed a resized cell (62,129 nets
+in a trial on the func round's database) still had 27 shorts and spacing violations on met1 after
+21 iterations. The antenna violations are counted and left to the closing stage.
+
+The downsized layout is then extracted again and timed in both modes, and a slack below 0 at
+either corner stops the stage. The log
 (``logs/downsize.log``) ends with the count of resized cells for each change of master, the cell
 area before and after, and the worst slacks of both modes at both corners as routed, as sized and
 as downsized. ``make downsize-power`` gives the power at tt of ``eco.odb`` and ``downsized.odb``,

@@ -73,7 +73,8 @@ proc net_cells {net} {
 
 # Find the clock network of the mode from each clock's source port, as the clock report walks it:
 # through buffers, inverters, muxes and the clock pins of the gates. Every net on the way is
-# returned with the cells that drive it.
+# returned with every cell that has a pin on it, the registers included, so that no clock net
+# sees a change.
 proc clock_network {} {
     set block [ord::get_db_block]
     set todo {}
@@ -100,8 +101,8 @@ proc clock_network {} {
         dict set nets [$net getName] $net
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
+            dict set cells [$inst getName] $inst
             if {[$iterm isOutputSignal]} {
-                dict set cells [$inst getName] $inst
                 continue
             }
             set master [[$inst getMaster] getName]
@@ -109,7 +110,6 @@ proc clock_network {} {
                   || ([string match *dlclkp* $master] && [[$iterm getMTerm] getName] eq "CLK"))} {
                 continue
             }
-            dict set cells [$inst getName] $inst
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend todo [$output getNet]
@@ -177,32 +177,6 @@ proc next_smaller {master} {
         }
     }
     return $best
-}
-
-# A register is downsized only where its clock pin keeps its shape and its capacitance, so that
-# the clock net keeps its wire and its load. Most flop families in the kit differ by under 1%
-# there, and sdfstp_4 by 2.4% from the smaller sizes.
-proc clock_pins_kept {inst target} {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![dict exists $::clock_nets [$net getName]]} {
-            continue
-        }
-        set pin [[$iterm getMTerm] getName]
-        set old [get_property [lindex [get_lib_pins */[[$inst getMaster] getName]/$pin] 0] capacitance]
-        set new [get_property [lindex [get_lib_pins */[$target getName]/$pin] 0] capacitance]
-        if {abs($new - $old) > 0.02 * $old} {
-            return 0
-        }
-        set old_box [[$iterm getMTerm] getBBox]
-        set new_box [[$target findMTerm $pin] getBBox]
-        foreach side {xMin yMin xMax yMax} {
-            if {[$old_box $side] != [$new_box $side]} {
-                return 0
-            }
-        }
-    }
-    return 1
 }
 
 # Estimate the output slew of the smaller size from the drive ratio, which scales the load's part
@@ -448,7 +422,7 @@ switch $step {
             foreach inst $candidates {
                 if {![dict exists $frozen [$inst getName]] && [through_slack $inst] >= $threshold} {
                     set target [next_smaller [$inst getMaster]]
-                    if {$target ne "" && [slew_allows $inst $target] && [clock_pins_kept $inst $target]} {
+                    if {$target ne "" && [slew_allows $inst $target]} {
                         lappend chosen $inst $target
                     }
                 }
@@ -555,14 +529,15 @@ switch $step {
         }
         figure "$moved resized cells moved by legalizing"
 
-        # Keep the clock nets' wires out of the global router's reach, which removes the wires
-        # of every net that it routes again. The router only warns of overflow on an incremental
-        # route (GRT-0115), so its message stops the stage.
-        set kept {}
-        foreach net [$block getNets] {
-            if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [set wire [$net getWire]] ne "NULL"} {
-                $wire detach
-                lappend kept $net $wire
+        # Route the resized cells' nets again globally, with the clock nets' rule off as in the ECO
+        # rounds. The router only warns of overflow on an incremental route (GRT-0115), so its
+        # message stops the stage.
+        set changed {}
+        dict for {name masters} $resized {
+            foreach iterm [[$block findInst $name] getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                    dict set changed [[$iterm getNet] getName] 1
+                }
             }
         }
         clock_rules off
@@ -570,126 +545,25 @@ switch $step {
         global_route -end_incremental -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
             -congestion_report_file $work/congestion.rpt
         set text [utl::teeStringEnd]
-        clock_rules on
-        foreach {net wire} $kept {
-            $wire attach $net
-        }
         if {[string match *GRT-0115* $text] || [file exists $work/congestion.rpt]} {
             error "downsize: the incremental global route left overflow, see $work/congestion.rpt"
         }
-        figure "incremental global route: no overflow"
+        figure "[dict size $changed] nets of resized cells routed again globally, with no overflow"
 
-        # Route again the nets of the resized cells, and the nets whose wires on li1 and met1
-        # cross one, since the new master's pins and blockages lie elsewhere. A resized register's
-        # clock net keeps its wire, since the clock pin kept its shape.
-        set changed {}
-        set grid [expr {round(10 * $dbu)}]
-        set boxes {}
-        dict for {name masters} $resized {
-            set inst [$block findInst $name]
-            set box [$inst getBBox]
-            for {set x [expr {[$box xMin] / $grid}]} {$x <= [$box xMax] / $grid} {incr x} {
-                for {set y [expr {[$box yMin] / $grid}]} {$y <= [$box yMax] / $grid} {incr y} {
-                    dict lappend boxes $x,$y [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                }
-            }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"
-                    && ![dict exists $clock_nets [$net getName]]} {
-                    dict set changed $net 1
-                }
-            }
-        }
-        set own [dict size $changed]
-        set iterator [odb::dbWirePathItr]
-        set path [odb::dbWirePath]
-        set shape [odb::dbWirePathShape]
+        # Route every signal net again in detail from its guide, as the ECO rounds do. Routed in
+        # detail around the kept wires instead, the 62,129 nets of the resized cells and of the
+        # wires over them still had 27 shorts and spacing violations on met1 after 21 iterations
+        # in a trial on the func round's database.
         foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [dict exists $changed $net] ||
-                [set wire [$net getWire]] eq "NULL"} {
-                continue
-            }
-            $iterator begin $wire
-            set blocking 0
-            while {!$blocking && [$iterator getNextPath $path]} {
-                while {!$blocking && [$iterator getNextShape $shape]} {
-                    if {[[$shape cget -layer] getName] ni {li1 mcon met1}} {
-                        continue
-                    }
-                    set box [$shape cget -shape]
-                    for {set x [expr {[$box xMin] / $grid}]} {!$blocking && $x <= [$box xMax] / $grid} {incr x} {
-                        for {set y [expr {[$box yMin] / $grid}]} {!$blocking && $y <= [$box yMax] / $grid} {incr y} {
-                            if {![dict exists $boxes $x,$y]} {
-                                continue
-                            }
-                            foreach cell [dict get $boxes $x,$y] {
-                                lassign $cell x1 y1 x2 y2
-                                if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
-                                    set blocking 1
-                                    break
-                                }
-                            }
-                        }
-                    }
-                }
-            }
-            if {$blocking} {
-                dict set changed $net 1
-            }
-        }
-        figure "$own nets of resized cells and [expr {[dict size $changed] - $own}] nets over them routed again"
-        foreach net [dict keys $changed] {
-            if {[$net getWire] ne "NULL"} {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
+        clock_rules on
 
-        # Give each clock net a copy of its wire whose first path is FIXED, which the detailed
-        # router leaves alone, as the closing stage does. The decoder's opcodes are 0 for a path,
-        # 4 for a point, 11 for a rule and 12 for the end.
-        set held {}
-        set decoder [odb::dbWireDecoder]
-        set encoder [odb::dbWireEncoder]
-        foreach net [$block getNets] {
-            if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [set wire [$net getWire]] eq "NULL"} {
-                continue
-            }
-            $decoder begin $wire
-            set layer ""
-            set points {}
-            while {[llength $points] < 2} {
-                set opcode [$decoder next]
-                if {$opcode == 12} {
-                    break
-                } elseif {$opcode == 0} {
-                    set layer [$decoder getLayer]
-                    set points {}
-                } elseif {$opcode == 4 && $layer ne ""} {
-                    lappend points [$decoder getPoint]
-                } elseif {$opcode == 11} {
-                    continue
-                } else {
-                    set layer ""
-                    set points {}
-                }
-            }
-            if {[llength $points] < 2} {
-                continue
-            }
-            $wire detach
-            set copy [odb::dbWire_create $net]
-            $encoder begin $copy
-            $encoder newPath $layer FIXED
-            $encoder addPoint {*}[lindex $points 0]
-            $encoder addPoint {*}[lindex $points 1]
-            $encoder end
-            $copy append $wire
-            lappend held $net $wire
-        }
-
-        # Route in detail. Where legalizing left a pin without an access point (DRT-1231), the
-        # wires of its net are removed and the route runs again, at most three times.
+        # Route in detail. Where a resized cell left a neighbour's pin without an access point
+        # (DRT-1231), the wires of its net are removed and the route runs again, at most three
+        # times.
         for {set attempt 1} {$attempt <= 3} {incr attempt} {
             utl::teeStringBegin
             set failed [catch {detailed_route -output_drc $work/route_drc.rpt -verbose 1} message]
@@ -708,12 +582,6 @@ switch $step {
                     odb::dbWire_destroy [$net getWire]
                 }
             }
-        }
-        foreach {net wire} $held {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            $wire attach $net
         }
         set counts [regexp -all -inline {Number of violations = (\d+)} $text]
         if {[llength $counts] == 0} {
