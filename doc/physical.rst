@@ -629,16 +629,17 @@ ECO round does, and then runs three sessions on ``eco.odb``, which pass the resi
 #. They are checked once more in ``func``, because the shift check undid some, and the resized cells
    are legalized and routed.
 
-The clock network and the six Gray pointer buses are set dont_touch, because the clock report and
-the Gray pointer report measure their skew and spread and the resizer does not. The clock network is
-walked from each clock's source port as the clock report walks it, through buffers, inverters, muxes
-and the clock pins of the clock gates, and every net on the way and every cell that drives one is
-held. A Gray pointer bus is every net from a pointer register
-(``g_lane?N?.u_capture/write_pointer*``, ``g_lane?N?.u_frontend/read_pointer*``) to its first
-synchronizer stage (``*stage1*``), and every cell with a pin on such a net is held. A register below
-the tree can be resized only to a size whose clock pin has the same shape and a capacitance within
-2%, so that the clock net keeps its wire and its load. Most flop families of the kit differ by under
-1% there, but ``sdfstp_4`` differs by 2.4% from its smaller sizes and keeps its size.
+The clock network and the six Gray pointer buses are held out and set dont_touch, because the clock
+report and the Gray pointer report measure their skew and spread, and the resizer does not. The
+clock network is found from each clock's source port as the clock report walks it: through
+buffers, inverters, muxes and the clock pins of the clock gates. Every net on the way is held, and so
+is every cell with a pin on one, the registers included, so that no clock net sees a new load or
+needs a new wire. A register's own power barely depends on its size: in a trial on the clock tree
+database that stepped the registers down too, their own power fell by 0.2 mW of 111 mW at flat
+activity. A Gray
+pointer bus is every net from a pointer register (``g_lane?N?.u_capture/write_pointer*``,
+``g_lane?N?.u_frontend/read_pointer*``) to its first synchronizer stage (``*stage1*``), and every
+cell with a pin on such a net is held.
 
 Each pass steps a free cell one size down where its worst path has at least ``DOWNSIZE_HEADROOM``
 (0.3 ns) over the setup floor at ss, where the smaller size fits the same footprint, and where the
@@ -666,24 +667,30 @@ the kit (16, 12, 8, 6, 4, 2, 1) has six steps.
      - 0.02 ns, or the ECO round's worst slack where that is lower
      - the ECO rounds repair hold to this margin, and new wires move hold far less than setup
 
-OpenROAD's ``repair_timing -recover_power`` is not used. It downsizes one driver on each endpoint's
-worst path and keeps any move that leaves the worst setup slack above half its starting value, and
-it checks neither hold nor slew nor capacitance. On the clock tree database with placement
-estimates it took the worst slack at ss from 1.41 to 0.71 ns whatever margin was given, and
-resized 5,616 cells for a fall from 111 to 108 mW at flat activity. The stage's own passes resized
-32,221 cells of the same database and brought it to 94 mW.
+OpenROAD's ``repair_timing -recover_power`` was tried first, on the clock tree database with
+placement estimates. It downsizes one driver on each endpoint's worst path and keeps any move that
+leaves the worst setup slack above half its starting value, so the worst slack at ss fell from
+1.41 to 0.71 ns whatever margin was given, and it checks neither hold nor slew nor capacitance. It
+resized 5,616 cells and lowered the power at flat activity from 111 to 108 mW. The passes above,
+with the registers still free in that trial, resized 32,221 cells of the same database and lowered
+it to 94 mW.
 
 The third session legalizes the resized cells with every other cell locked, which moves none of
-them. The resized cells' nets and the nets whose li1 or met1 wires cross a resized cell are routed
-again, globally and then in detail, with the clock wires held as in the closing stage (see below).
-Any overflow in the incremental global route (GRT-0115), any violation that the detailed route
-leaves and any unrouted net stop the stage. Antenna violations are counted and left to the closing
-stage. The downsized layout is then extracted again and timed in both modes, and a slack below 0 at
-either corner stops the stage. ``logs/downsize.log`` ends with the resized cells for each change of
-master, the cell area before and after, and the worst slacks of both modes at both corners as
-routed, as sized and as downsized. ``make downsize-power`` gives the power at tt of ``eco.odb`` and
-``downsized.odb`` at nominal RC with every input toggling once in ten cycles. It is a rough guide
-only, because sign-off reads the workload's activity.
+them, since each smaller size fits its footprint. The resized cells' nets are routed again
+globally, and any overflow in that incremental route (GRT-0115) stops the stage. Every signal net
+is then routed again in detail from its guide, as in the ECO rounds, and any violation that the
+router leaves or any unrouted net stops the stage. Routed in detail around the kept wires instead,
+the resized cells' nets and the nets whose li1 or met1 wires crossed a resized cell (62,129 nets
+in a trial on the func round's database) still had 27 shorts and spacing violations on met1 after
+21 iterations. The antenna violations are counted and left to the closing stage.
+
+The downsized layout is then extracted again and timed in both modes, and a slack below 0 at
+either corner stops the stage. The log
+(``logs/downsize.log``) ends with the count of resized cells for each change of master, the cell
+area before and after, and the worst slacks of both modes at both corners as routed, as sized and
+as downsized. ``make downsize-power`` gives the power at tt of ``eco.odb`` and ``downsized.odb``,
+extracted at nominal RC, with every input toggling once in ten cycles. It is a rough guide only,
+because sign-off reads the activity of the workload.
 
 The closing stage (``make close``) takes what the ECO rounds and the downsizing stage leave. Each
 round extracts the routed wires in a session of its own, as an ECO round does, and the next session
