@@ -35,7 +35,7 @@ Stages so far
      - 22:34
      - routed ss setup WNS -1.554 ns, -0.547 ns after the edit; ff hold +0.022 ns
    * - ``eco_shift``
-     - running at 23:50
+     - still running at 01:00, in its detailed route
      - routed ss hold WNS -1.113 ns and ff -0.251 ns before its repair
 
 The global route took 56 minutes and the ECO rounds about 50 minutes each, with the main line's own

@@ -111,8 +111,21 @@ Routing trial
 The first global route of release 1.3's first RTL was stopped after 34 minutes, in the router's
 extra iterations to remove overflow, when the tone fields were taken out, so that the layout of the
 reverted RTL could be built in its place. Release 1.1's first global route had ended in 10 minutes
-with an overflow of 8 on this machine (run 41), with fewer jobs beside it. Whether the port gates
-beside the macros crowd the channels is to be read from the reverted build's congestion report.
+with an overflow of 8 on this machine (run 41), with fewer jobs beside it.
+
+The reverted RTL's build went on to the global route, whose first route took 17 minutes and ended
+with these lines, against release 1.1's in run 41::
+
+    route: global route: total overflow 15
+    route: global route ss: setup WNS -0.177 ns, hold WNS 0.277 ns
+    route: global route ff: setup WNS 4.732 ns, hold WNS -0.012 ns
+
+    route: global route: total overflow 8
+    route: global route ss: setup WNS -0.021 ns, hold WNS 0.242 ns
+    route: global route ff: setup WNS 4.711 ns, hold WNS -0.019 ns
+
+Its repair and the route after it were still running when this record was written, and the stages
+after it are kept in the build folder for the next session.
 
 Not checked
 -----------
