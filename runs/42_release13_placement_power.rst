@@ -124,7 +124,16 @@ with these lines, against release 1.1's in run 41::
     route: global route ss: setup WNS -0.021 ns, hold WNS 0.242 ns
     route: global route ff: setup WNS 4.711 ns, hold WNS -0.019 ns
 
-Its repair and the route after it were still running when this record was written, and the stages
+Its repair and the route after it ended with::
+
+    route: repaired ss: setup WNS 0.567 ns, hold WNS -0.113 ns
+    route: repaired ff: setup WNS 4.955 ns, hold WNS -0.310 ns
+    route: repaired global route: total overflow 0
+    route: 369 slew and 2 capacitance violations
+
+against release 1.1's -0.756 ns of setup and +0.230 / +0.032 ns of hold at ss / ff, with 215 slew and
+4 capacitance pins. Setup is better, and hold at both corners is short where release 1.1's was
+met, which the ECO rounds must mend. Its paths were not read yet. The antenna repair and the stages
 after it are kept in the build folder for the next session.
 
 Not checked
