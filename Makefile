@@ -33,7 +33,7 @@ PLACE_SETTINGS := PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUT
 REPORT_SETTINGS := $(PLACE_SETTINGS) GRT_ADJUSTMENTS
 
 .PHONY: synth floorplan pdn scan_replace place_global scan_stitch place_repair place_detail place \
-        route_global route_detail fill eco_func eco downsize close final gds handoff \
+        route_global downsize route_detail fill eco_func eco close final gds handoff \
         place_reports power power_cts cts ci-flow check-floorplan test-flow bench signoff clean-flow model-test unit-test \
         four-state gating-check early ci
 
@@ -231,10 +231,10 @@ route_global: cts
 	    env ROUTE_STEP=global INPUT_DB=$(FLOW)/cts.odb OUTPUT_DB=$(FLOW)/route_global.odb \
 	    $(OPENROAD) flow/route.tcl
 
-route_detail: route_global
+route_detail: downsize
 	@$(STAGE) route_detail --output $(FLOW)/routed.odb \
-	    --inputs $(FLOW)/route_global.odb flow/route.tcl flow/repair.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
-	    env ROUTE_STEP=detail INPUT_DB=$(FLOW)/route_global.odb OUTPUT_DB=$(FLOW)/routed.odb \
+	    --inputs $(FLOW)/downsized.odb flow/route.tcl flow/repair.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
+	    env ROUTE_STEP=detail INPUT_DB=$(FLOW)/downsized.odb OUTPUT_DB=$(FLOW)/routed.odb \
 	    $(ROUTER) flow/route.tcl
 
 fill: route_detail
@@ -259,52 +259,50 @@ eco: eco_func
 	    --inputs $(FLOW)/eco_func.odb flow/eco.tcl flow/repair.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
 	    sh -c '$(call ECO_RUN,shift,$(FLOW)/eco_func.odb,$(FLOW)/eco.odb)'
 
-# Downsizing of the cells on paths with slack, after the ECO rounds. The routed wires are
-# extracted in a session of their own, the sizes are chosen in func, checked in shift and
-# checked once more in func, where the resized cells' nets are routed again. The downsized
-# layout is extracted again and timed in both modes.
+# Downsizing of the cells on paths with slack, after the repair at global route and before the
+# detailed route, so that the ECO rounds mend what the routed wires show. The sizes are chosen in
+# func, checked in shift and checked once more in func, where the resized cells' nets are routed
+# again globally. The downsized database is timed in both modes.
 DOWNSIZE := $(FLOW)/downsize
 DOWNSIZE_SETTINGS := $(ROUTE_SETTINGS) DOWNSIZE_SETUP_MARGIN DOWNSIZE_HOLD_MARGIN DOWNSIZE_HEADROOM
-DOWNSIZE_RUN = env DOWNSIZE_STEP=$(1) DOWNSIZE_MODE=$(2) DOWNSIZE_DIR=$(DOWNSIZE) DOWNSIZE_SPEF_DIR=$(DOWNSIZE)/$(3)
-DOWNSIZE_EXTRACT = env ECO_STEP=extract ECO_MODE=func ECO_SPEF_DIR=$(DOWNSIZE)/$(1) INPUT_DB=$(2) $(OPENROAD) flow/eco.tcl
+DOWNSIZE_RUN = env DOWNSIZE_STEP=$(1) DOWNSIZE_MODE=$(2) DOWNSIZE_DIR=$(DOWNSIZE)
 
-downsize: eco
+downsize: route_global
 	@$(STAGE) downsize --output $(FLOW)/downsized.odb \
-	    --inputs $(FLOW)/eco.odb flow/downsize.tcl flow/eco.tcl flow/repair.tcl $(TIMED) --settings $(DOWNSIZE_SETTINGS) -- \
-	    sh -c '$(call REMOVE_DIR,$(DOWNSIZE)); mkdir -p $(DOWNSIZE)/routed $(DOWNSIZE)/downsized && \
-	        $(call DOWNSIZE_EXTRACT,routed,$(FLOW)/eco.odb) && \
-	        $(call DOWNSIZE_RUN,size,func,routed) INPUT_DB=$(FLOW)/eco.odb $(OPENROAD) flow/downsize.tcl && \
-	        $(call DOWNSIZE_RUN,check,shift,routed) INPUT_DB=$(FLOW)/eco.odb $(OPENROAD) flow/downsize.tcl && \
-	        $(call DOWNSIZE_RUN,route,func,routed) INPUT_DB=$(FLOW)/eco.odb OUTPUT_DB=$(DOWNSIZE)/downsized.odb \
-	            $(ROUTER) flow/downsize.tcl && \
-	        $(call DOWNSIZE_EXTRACT,downsized,$(DOWNSIZE)/downsized.odb) && \
-	        $(call DOWNSIZE_RUN,verify,func,downsized) INPUT_DB=$(DOWNSIZE)/downsized.odb $(OPENROAD) flow/downsize.tcl && \
-	        $(call DOWNSIZE_RUN,verify,shift,downsized) INPUT_DB=$(DOWNSIZE)/downsized.odb $(OPENROAD) flow/downsize.tcl && \
+	    --inputs $(FLOW)/route_global.odb flow/downsize.tcl flow/repair.tcl $(TIMED) --settings $(DOWNSIZE_SETTINGS) -- \
+	    sh -c '$(call REMOVE_DIR,$(DOWNSIZE)); mkdir -p $(DOWNSIZE) && \
+	        $(call DOWNSIZE_RUN,size,func) INPUT_DB=$(FLOW)/route_global.odb $(OPENROAD) flow/downsize.tcl && \
+	        $(call DOWNSIZE_RUN,check,shift) INPUT_DB=$(FLOW)/route_global.odb $(OPENROAD) flow/downsize.tcl && \
+	        $(call DOWNSIZE_RUN,route,func) INPUT_DB=$(FLOW)/route_global.odb OUTPUT_DB=$(DOWNSIZE)/downsized.odb \
+	            $(OPENROAD) flow/downsize.tcl && \
+	        $(call DOWNSIZE_RUN,verify,func) INPUT_DB=$(DOWNSIZE)/downsized.odb $(OPENROAD) flow/downsize.tcl && \
+	        $(call DOWNSIZE_RUN,verify,shift) INPUT_DB=$(DOWNSIZE)/downsized.odb $(OPENROAD) flow/downsize.tcl && \
 	        cp $(DOWNSIZE)/downsized.odb $(FLOW)/downsized.odb'
 
 # Power at tt before and after downsizing, with every input toggling in one cycle of ten. It is a
 # rough guide only, since sign-off reads the activity of the workload.
 .PHONY: downsize-power
 downsize-power:
-	@mkdir -p $(FLOW)/reports $(DOWNSIZE)
-	@for name in eco downsized; do \
-	    env POWER_DB=$(FLOW)/$$name.odb POWER_SPEF=$(DOWNSIZE)/power_$$name.spef \
-	        POWER_REPORT=$(FLOW)/reports/power_flat_$$name.rpt $(OPENROAD) scripts/power_flat.tcl \
+	@mkdir -p $(FLOW)/reports
+	@for name in route_global downsized; do \
+	    env POWER_DB=$(FLOW)/$$name.odb POWER_REPORT=$(FLOW)/reports/power_flat_$$name.rpt \
+	        MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	        $(OPENROAD) scripts/power_flat.tcl \
 	        > $(FLOW)/logs/power_flat_$$name.log 2>&1 || { echo "downsize-power: $$name failed"; exit 1; }; \
 	    grep "^power:" $(FLOW)/logs/power_flat_$$name.log; \
 	done
 
-# Closing of the antenna, slew and capacitance violations that the ECO and downsizing rounds leave. Each round
+# Closing of the antenna, slew and capacitance violations that the ECO rounds leave. Each round
 # extracts the routed wires in a session of its own and mends in the next, with only the changed
 # nets routed again. A round that finds nothing over a limit ends the stage, and the last round
 # only measures. Round 2 mends what round 1's new wires brought, and round 3 what is left of
 # that.
 CLOSE_ROUNDS := 4
 
-close: downsize
+close: eco
 	@$(STAGE) close --output $(FLOW)/closed.odb \
-	    --inputs $(FLOW)/downsized.odb flow/close.tcl flow/eco.tcl flow/repair.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
-	    sh -c '$(call REMOVE_DIR,$(FLOW)/close); input=$(FLOW)/downsized.odb; \
+	    --inputs $(FLOW)/eco.odb flow/close.tcl flow/eco.tcl flow/repair.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
+	    sh -c '$(call REMOVE_DIR,$(FLOW)/close); input=$(FLOW)/eco.odb; \
 	        for round in $$(seq 1 $(CLOSE_ROUNDS)); do \
 	            work=$(FLOW)/close/round_$$round; mkdir -p $$work; \
 	            env ECO_STEP=extract ECO_MODE=func ECO_SPEF_DIR=$$work INPUT_DB=$$input $(OPENROAD) flow/eco.tcl || exit 1; \

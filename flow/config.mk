@@ -82,12 +82,13 @@ export ROUTE_SETUP_MARGIN = 0.3
 export ROUTE_HOLD_MARGIN = 0.05
 
 # downsizing
-# Slack floors for the downsized sizes on the ECO round's extracted wires. The resized cells'
-# nets are routed again afterwards, and an ECO round's slack came within 50 ps of sign-off's, so
-# setup keeps 50 ps. Hold keeps the 20 ps that the ECO rounds repair to, since the new wires
-# change hold far less than setup.
-export DOWNSIZE_SETUP_MARGIN = 0.05
-export DOWNSIZE_HOLD_MARGIN = 0.02
+# Slack floors for the downsized sizes on the global route's guides, equal to the repair margins
+# of the global route stage, which cover the difference to the routed wires. On release 1.1's
+# layout, sizes chosen to 50 ps on the extracted wires lost 154 ps when every net was routed
+# again (record 43), so the sizes are now chosen ahead of the detailed route and the ECO rounds
+# mend what the routed wires show.
+export DOWNSIZE_SETUP_MARGIN = 0.3
+export DOWNSIZE_HOLD_MARGIN = 0.05
 # A cell is tried one size down only where its worst path has this much slack over the setup
 # floor, so that few of the steps taken together in a pass need undoing.
 export DOWNSIZE_HEADROOM = 0.3

@@ -1,4 +1,4 @@
-# Lohja-DEMOD downsizing after closure
+# Lohja-DEMOD downsizing after closure at global route
 
 source flow/load.tcl
 source flow/repair.tcl
@@ -8,6 +8,9 @@ set mode $::env(DOWNSIZE_MODE)
 read_mode $mode
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set work $::env(DOWNSIZE_DIR)
@@ -17,9 +20,8 @@ proc figure {text} {
     puts "downsize: $text"
 }
 
-foreach corner {ss ff} {
-    read_spef -corner $corner $::env(DOWNSIZE_SPEF_DIR)/$corner.spef
-}
+# Time the database on the guides that the global route stage saved in it.
+estimate_parasitics -global_routing
 
 # Print and keep the worst slacks, and append them to the stage's table.
 proc slack_figures {label} {
@@ -262,17 +264,28 @@ proc path_culprits {end check changes} {
 # its net and the drivers of its driver, or else those within eight levels before it, since a
 # slower input slew carries through buffers.
 proc settle {changes label} {
-    global floors electrical_before frozen
+    global floors under electrical_before frozen
     set block [ord::get_db_block]
     for {set round 1} {$round <= 40} {incr round} {
+        # Time every net on its guide again, since a net whose pins changed master is otherwise
+        # timed on a placement estimate, which left three scan hold endpoints below their floors
+        # with every change undone.
+        estimate_parasitics -global_routing
         set culprits {}
         set ends 0
+        set below {}
         foreach corner {ss ff} {
             foreach check {max min} {
-                set floor [dict get $floors $corner $check]
-                foreach end [find_timing_paths -path_delay $check -corner $corner -slack_max [expr {$floor - 1e-4}] \
+                set margin [dict get $floors $corner $check]
+                foreach end [find_timing_paths -path_delay $check -corner $corner -slack_max [expr {$margin - 1e-4}] \
                                  -group_path_count 100000 -endpoint_path_count 1] {
+                    set key $corner/$check/[get_full_name [get_property $end endpoint]]
+                    set floor [expr {[dict exists $under $key] ? min($margin, [dict get $under $key]) : $margin}]
+                    if {[get_property $end slack] >= $floor - 1e-4} {
+                        continue
+                    }
                     incr ends
+                    lappend below "$corner $check [get_full_name [get_property $end endpoint]] [get_property $end slack] against $floor"
                     foreach name [path_culprits $end $check $changes] {
                         dict set culprits $name 1
                     }
@@ -325,6 +338,9 @@ proc settle {changes label} {
         }
 
         # Undo the whole set where no change can be named, which restores the state before it.
+        if {[dict size $culprits] == 0 && [dict size $changes] == 0} {
+            error "downsize: $label has nothing left to undo, with [join $below {, }] and $pins pins over a limit"
+        }
         if {[dict size $culprits] == 0} {
             figure "$label, round $round: $ends endpoints below a floor and $pins pins over a limit with no change\
                 to blame, so all [dict size $changes] changes are undone"
@@ -376,16 +392,29 @@ proc cell_area {} {
     expr {$area / ($::dbu * $::dbu)}
 }
 
-# Measure the layout as it came, with the floors that the changes must keep. A floor is the
-# margin, or the worst slack of the ECO round where that is lower already.
+# Measure the layout as it came. Every endpoint must keep its margin, or the slack that it had
+# where that is lower already, since the global route's hold misses are left to the ECO rounds
+# on the extracted wires.
 if {$step ne "verify"} {
     slack_figures "routed"
     set floors {}
+    set under {}
     foreach corner {ss ff} {
-        lassign [dict get $worst $corner] setup hold
-        dict set floors $corner max [expr {min($::env(DOWNSIZE_SETUP_MARGIN), $setup)}]
-        dict set floors $corner min [expr {min($::env(DOWNSIZE_HOLD_MARGIN), $hold)}]
+        dict set floors $corner max $::env(DOWNSIZE_SETUP_MARGIN)
+        dict set floors $corner min $::env(DOWNSIZE_HOLD_MARGIN)
+        foreach check {max min} {
+            set margin [dict get $floors $corner $check]
+            foreach end [find_timing_paths -path_delay $check -corner $corner -slack_max [expr {$margin - 1e-4}] \
+                             -group_path_count 100000 -endpoint_path_count 1] {
+                set key $corner/$check/[get_full_name [get_property $end endpoint]]
+                set slack [get_property $end slack]
+                if {![dict exists $under $key] || $slack < [dict get $under $key]} {
+                    dict set under $key $slack
+                }
+            }
+        }
     }
+    figure "[dict size $under] endpoints under a margin as routed"
     set electrical_before [electrical_violations]
     figure "[dict size $electrical_before] pins over a slew, capacitance or fanout limit as routed"
     set frozen {}
@@ -498,11 +527,8 @@ switch $step {
         }
         set places {}
         foreach inst [$block getInsts] {
-            if {![[$inst getMaster] isFiller]} {
-                dict set places [$inst getName] [$inst getLocation]
-            }
+            dict set places [$inst getName] [$inst getLocation]
         }
-        remove_fillers
         global_route -start_incremental -allow_congestion
         dict for {name masters} $resized {
             [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $masters 1]]
@@ -529,110 +555,53 @@ switch $step {
         }
         figure "$moved resized cells moved by legalizing"
 
-        # Route the resized cells' nets again globally, with the clock nets' rule off as in the ECO
-        # rounds. The router only warns of overflow on an incremental route (GRT-0115), so its
-        # message stops the stage.
-        set changed {}
-        dict for {name masters} $resized {
-            foreach iterm [[$block findInst $name] getITerms] {
-                if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-                    dict set changed [[$iterm getNet] getName] 1
-                }
-            }
-        }
+        # Route the resized cells' nets again globally, with the clock nets' rule off as in the
+        # antenna repair. The router only warns of overflow on an incremental route (GRT-0115),
+        # so its message stops the stage. The detailed route stage then routes from these guides.
         clock_rules off
         utl::teeStringBegin
         global_route -end_incremental -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
             -congestion_report_file $work/congestion.rpt
         set text [utl::teeStringEnd]
+        clock_rules on
         if {[string match *GRT-0115* $text] || [file exists $work/congestion.rpt]} {
             error "downsize: the incremental global route left overflow, see $work/congestion.rpt"
         }
-        figure "[dict size $changed] nets of resized cells routed again globally, with no overflow"
-
-        # Route every signal net again in detail from its guide, as the ECO rounds do. Routed in
-        # detail around the kept wires instead, the 62,129 nets of the resized cells and of the
-        # wires over them still had 27 shorts and spacing violations on met1 after 21 iterations
-        # in a trial on the func round's database.
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        clock_rules on
-
-        # Route in detail. Where a resized cell left a neighbour's pin without an access point
-        # (DRT-1231), the wires of its net are removed and the route runs again, at most three
-        # times.
-        for {set attempt 1} {$attempt <= 3} {incr attempt} {
-            utl::teeStringBegin
-            set failed [catch {detailed_route -output_drc $work/route_drc.rpt -verbose 1} message]
-            set text [utl::teeStringEnd]
-            if {!$failed} {
-                break
-            }
-            set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-            if {[llength $pins] == 0 || $attempt == 3} {
-                error $message
-            }
-            foreach {line pin} $pins {
-                set net [[$block findITerm $pin] getNet]
-                figure "route attempt $attempt: $pin has no access point, wires of [$net getName] removed"
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-            }
-        }
-        set counts [regexp -all -inline {Number of violations = (\d+)} $text]
-        if {[llength $counts] == 0} {
-            error "downsize: the detailed router printed no violation count"
-        }
-        if {[lindex $counts end] > 0} {
-            error "downsize: [lindex $counts end] routing violations stay, see $work/route_drc.rpt"
-        }
-        if {![design_is_routed]} {
-            error "downsize: the design has unrouted nets"
-        }
-        figure "detailed route: no violation"
-
-        utl::teeStringBegin
-        check_antennas -report_file $work/antennas.rpt
-        set text [utl::teeStringEnd]
-        if {[regexp {Found (\d+) net violations} $text -> count]} {
-            figure "$count nets over an antenna ratio, for the closing stage to mend"
-        }
-        filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-        global_connect
+        figure "nets of [dict size $resized] resized cells routed again globally, with no overflow"
         check_placement -verbose
 
         # Check that no cell was added or removed.
-        set count 0
-        foreach inst [$block getInsts] {
-            if {![[$inst getMaster] isFiller]} {
-                incr count
-                if {![dict exists $places [$inst getName]]} {
-                    error "downsize: [$inst getName] was added"
-                }
-            }
-        }
-        if {$count != [dict size $places]} {
-            error "downsize: [expr {[dict size $places] - $count}] cells were removed"
+        if {[llength [$block getInsts]] != [dict size $places]} {
+            error "downsize: the cell count changed from [dict size $places] to [llength [$block getInsts]]"
         }
         write_db $::env(OUTPUT_DB)
     }
     verify {
-        # Time the downsized layout on its own extracted wires. Sign-off needs no slack below 0,
-        # and a slack under the margin is reported.
+        # Time the downsized layout on its new guides. No worst slack may fall below its margin,
+        # or below the slack as routed where that was lower already.
+        set routed {}
+        set channel [open $work/figures.tsv]
+        foreach line [split [read $channel] "\n"] {
+            lassign [split $line "\t"] label line_mode corner setup hold
+            if {$label eq "routed" && $line_mode eq $mode} {
+                dict set routed $corner [list $setup $hold]
+            }
+        }
+        close $channel
         slack_figures "downsized"
         set electrical [electrical_violations]
         figure "[dict size $electrical] pins over a slew, capacitance or fanout limit as downsized"
         dict for {corner slacks} $worst {
-            lassign $slacks setup hold
-            if {$setup < 0.0 || $hold < 0.0} {
-                error "downsize: $mode at $corner has setup WNS $setup ns and hold WNS $hold ns"
+            if {![dict exists $routed $corner]} {
+                error "downsize: no slack as routed for $mode at $corner in $work/figures.tsv"
             }
-            if {$setup < $::env(DOWNSIZE_SETUP_MARGIN) || $hold < $::env(DOWNSIZE_HOLD_MARGIN)} {
-                figure "$mode at $corner: a slack is under its margin"
+            lassign $slacks setup hold
+            lassign [dict get $routed $corner] routed_setup routed_hold
+            set setup_floor [expr {min($::env(DOWNSIZE_SETUP_MARGIN), $routed_setup) - 0.001}]
+            set hold_floor [expr {min($::env(DOWNSIZE_HOLD_MARGIN), $routed_hold) - 0.001}]
+            if {$setup < $setup_floor || $hold < $hold_floor} {
+                error "downsize: $mode at $corner has setup WNS $setup ns and hold WNS $hold ns, against\
+                    floors of $setup_floor and $hold_floor ns"
             }
         }
 

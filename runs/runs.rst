@@ -347,3 +347,13 @@ measure are left empty.
      -
      - 3,291,869 um2 placed with macros (release 1.1: 3,282,861 um2); 152.26 mW on the workload on the
        clock tree database, against 182.14 mW for release 1.1's
+   * - 43, downsizing on a routed database of commit 03f693e (``make -o eco downsize``, the stage as
+       it stood after the shift ECO round)
+     - the stage routed clean and stopped at its own check: func setup at ss below 0 on the new
+       extraction
+     - func -0.098 ns (ss, downsized); +0.056 ns (ss, sized on the old wires)
+     -
+     - func +0.175 / +0.022 ns (ss / ff, downsized); shift not timed
+     - 0 (incremental global route)
+     - 0 router violations; 276 antenna nets left for the closing stage
+     - 30,946 cells resized, 154,750 um2 less cell area, no cell added or removed

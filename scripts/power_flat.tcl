@@ -9,16 +9,11 @@ foreach master {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x25
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
-# Extract the routed wires at nominal RC, with the via resistances of the ECO rounds' extraction.
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules.nom.calibre
-write_spef $::env(POWER_SPEF)
-read_spef $::env(POWER_SPEF)
-puts "power: $::env(POWER_DB) extracted at nominal RC"
+# Time the wires on the guides of the global route.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+estimate_parasitics -global_routing
+puts "power: $::env(POWER_DB) timed on its global route"
 
 # Toggle every input in one cycle of ten.
 set_power_activity -input -activity 0.1
