@@ -4,10 +4,16 @@
 import argparse
 import hashlib
 import json
+import math
 import pathlib
 import re
+import string
 import subprocess
 import sys
+import tomllib
+
+FIELDS = {"commit", "release_run", "verdict", "verdict_line", "own_checks_line", "checks_table", "run_text",
+          "power_mw", "power_goal_mw", "power_goal_item", "pending_table", "files_table"}
 
 
 def table(header, rows, indent="   "):
@@ -22,38 +28,20 @@ def digest(path):
     return hashlib.sha256(path.read_bytes()).hexdigest()
 
 
-def level_fields(prefix, log_path, report_path, fields, failures):
-    """Verdict, own checks, outcome of every check and what did not run, of one level's run."""
-    log = log_path.read_text().splitlines() if log_path.is_file() else []
-    if not log:
-        failures.append(f"{log_path} is missing or empty")
-    verdicts = [line for line in log if line.startswith("SIGNOFF ")]
-    own = [line for line in log if line.startswith("signoff: ")]
-    if not verdicts or not own:
-        failures.append(f"{log_path} holds no SIGNOFF verdict or no line of the own checks")
-    fields[prefix + "verdict_line"] = verdicts[-1] if verdicts else ""
-    fields[prefix + "own_checks_line"] = own[-1] if own else ""
-    fields[prefix + "verdict"] = (re.sub(r" lohja_demod.*$", "", fields[prefix + "verdict_line"]).removeprefix("SIGNOFF ")
-                                  or "none")
+def is_number(value):
+    return isinstance(value, (int, float)) and not isinstance(value, bool) and math.isfinite(value)
 
-    # Check that the sign-off run read this checkout's files, and list its checks.
-    report = json.loads(report_path.read_text()) if report_path.is_file() else {}
-    if not report:
-        failures.append(f"{report_path} is missing or empty")
-    for name, sha in report.get("inputs", {}).items():
-        path = pathlib.Path(name)
-        if not name.startswith("build/") and (not path.is_file() or digest(path) != sha):
-            failures.append(f"the sign-off run read another version of {name}")
-    rows = []
-    for name, check in report.get("checks", {}).items():
-        items = check.get("items", [])
-        passed = sum(1 for item in items if item.get("status") == "pass")
-        rows.append((f"``{name}``", check.get("status", "none"), f"{passed} of {len(items)}"))
-    fields[prefix + "checks_table"] = table(("check", "outcome", "items passed"), rows)
-    not_run = report.get("not_run", [])
-    fields[prefix + "run_text"] = ("Every check of the sign-off command ran." if not not_run else
-                                   f"{len(not_run)} checks of the sign-off command did not run: " +
-                                   ", ".join(f"``{name}``" for name in not_run) + ".")
+
+def read_json(path, failures):
+    try:
+        data = json.loads(path.read_text()) if path.is_file() else {}
+    except json.JSONDecodeError as error:
+        failures.append(f"{path} is not JSON: {error}")
+        return {}
+    if not isinstance(data, dict):
+        failures.append(f"{path} holds no JSON object")
+        return {}
+    return data
 
 
 def main():
@@ -61,10 +49,8 @@ def main():
     parser.add_argument("--template", type=pathlib.Path, default=pathlib.Path("scripts/release_notes_template.rst"))
     parser.add_argument("--signoff-log", type=pathlib.Path, default=pathlib.Path("build/signoff/signoff.log"))
     parser.add_argument("--report", type=pathlib.Path, default=pathlib.Path("build/signoff/lohja_demod/report.json"))
-    parser.add_argument("--eco-signoff-log", type=pathlib.Path,
-                        default=pathlib.Path("build/signoff/signoff_eco1.log"))
-    parser.add_argument("--eco-report", type=pathlib.Path,
-                        default=pathlib.Path("build/signoff/lohja_demod_eco1/report.json"))
+    parser.add_argument("--config", type=pathlib.Path, default=pathlib.Path("signoff/lohja_demod.toml"),
+                        help="sign-off configuration that sets the power goal")
     parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
     parser.add_argument("--manifest", type=pathlib.Path, default=pathlib.Path("build/handoff/manifest.txt"))
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("build/handoff/release_notes.rst"))
@@ -76,12 +62,8 @@ def main():
     failures = []
     fields = {}
 
-    # The template still holds its fields.
-    template = options.template.read_text() if options.template.is_file() else ""
-    if "{commit}" not in template:
-        failures.append(f"{options.template} holds no template fields")
-
     # Take the commit of a clean checkout.
+    print("release_notes: reading the checkout")
     head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True)
     changed = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True)
     if head.returncode != 0:
@@ -91,15 +73,96 @@ def main():
     fields["commit"] = f"``{head.stdout.strip()}``"
     fields["release_run"] = options.release_run
 
-    # Quote each level's verdict and own checks' last line, and list its checks. The ECO's fields
-    # are filled only where the template asks for them.
-    levels = [("", options.signoff_log, options.report)]
-    if "{eco_" in template:
-        levels.append(("eco_", options.eco_signoff_log, options.eco_report))
-    for prefix, log_path, report_path in levels:
-        level_fields(prefix, log_path, report_path, fields, failures)
+    # Quote the verdict and the own checks' last line.
+    print(f"release_notes: reading {options.signoff_log}")
+    log = options.signoff_log.read_text().splitlines() if options.signoff_log.is_file() else []
+    if not log:
+        failures.append(f"{options.signoff_log} is missing or empty")
+    verdicts = [line for line in log if re.match(r"SIGNOFF [A-Z]+ ", line)]
+    own = [line for line in log if line.startswith("signoff: ")]
+    if log and (not verdicts or not own):
+        failures.append(f"{options.signoff_log} holds no SIGNOFF verdict or no line of the own checks")
+    if verdicts:
+        fields["verdict_line"] = verdicts[-1]
+        fields["verdict"] = verdicts[-1].split()[1]
+    if own:
+        fields["own_checks_line"] = own[-1]
+
+    # Read the report, which must hold every part that the notes quote.
+    print(f"release_notes: reading {options.report}")
+    report = read_json(options.report, failures)
+    if not report:
+        failures.append(f"{options.report} is missing or empty")
+    elif missing := [key for key in ("verdict", "not_run", "checks", "inputs") if key not in report]:
+        failures.append(f"{options.report} holds no {', '.join(missing)}")
+    checks = report.get("checks", {})
+
+    # Check that the report belongs to the quoted log. A log and a report of two runs would otherwise
+    # give notes that contradict themselves.
+    if "verdict" in fields and "verdict" in report and report["verdict"] != fields["verdict"]:
+        failures.append(f"{options.signoff_log} says SIGNOFF {fields['verdict']}, but {options.report} says "
+                        f"{report['verdict']}")
+
+    # Check that the sign-off run read this checkout's files.
+    for name, sha in report.get("inputs", {}).items():
+        path = pathlib.Path(name)
+        if not name.startswith("build/") and (not path.is_file() or digest(path) != sha):
+            failures.append(f"the sign-off run read another version of {name}")
+
+    # List every check with its outcome, and what did not run.
+    rows = []
+    for name, check in checks.items():
+        items = check.get("items", [])
+        passed = sum(1 for item in items if item.get("status") == "pass")
+        rows.append((f"``{name}``", check.get("status", "none"), f"{passed} of {len(items)}"))
+    if checks:
+        fields["checks_table"] = table(("check", "outcome", "items passed"), rows)
+    elif "checks" in report:
+        failures.append(f"{options.report} lists no check")
+    if "not_run" in report:
+        not_run = report["not_run"]
+        fields["run_text"] = ("Every check of the sign-off command ran." if not not_run else
+                              f"{len(not_run)} checks of the sign-off command did not run: " +
+                              ", ".join(f"``{name}``" for name in not_run) + ".")
+
+    # Take the power figure from the power check, where the command measures it.
+    if report:
+        figure = checks.get("power", {}).get("figures", {}).get("power_mw", {})
+        value = figure.get("value") if isinstance(figure, dict) else None
+        if is_number(value) and value > 0:
+            fields["power_mw"] = f"{value:.2f}"
+        else:
+            failures.append(f"{options.report} gives no power_mw figure of the power check "
+                            f"(power check {checks.get('power', {}).get('status', 'absent')})")
+
+    # Quote the goals check's item on the power figure.
+    if report:
+        items = [item for item in checks.get("goals", {}).get("items", [])
+                 if item.get("name") in ("power_mw", "power_mw/max")]
+        if len(items) == 1 and items[0].get("status") and items[0].get("text"):
+            item = items[0]
+            opened = f" [open: {item['pending']}]" if "pending" in item else ""
+            fields["power_goal_item"] = f"{item['status']} {item['name']}: {item['text']}{opened}"
+        else:
+            failures.append(f"{options.report} holds no item power_mw of the goals check")
+
+    # Read the power goal from the configuration.
+    print(f"release_notes: reading {options.config}")
+    try:
+        config = tomllib.loads(options.config.read_text()) if options.config.is_file() else {}
+    except tomllib.TOMLDecodeError as error:
+        failures.append(f"{options.config} is not TOML: {error}")
+        config = {}
+    bounds = [goal.get("max") for goal in config.get("goal", []) if goal.get("figure") == "power_mw"]
+    if len(bounds) == 1 and is_number(bounds[0]):
+        fields["power_goal_mw"] = f"{bounds[0]:g}"
+    else:
+        failures.append(f"{options.config} sets no single [[goal]] with figure power_mw and a max")
 
     # Copy the pending rows as they stand.
+    print(f"release_notes: reading {options.pending}")
+    if not options.pending.is_file():
+        failures.append(f"{options.pending} is missing")
     pending = []
     for line in options.pending.read_text().splitlines() if options.pending.is_file() else []:
         if line.strip() and not line.startswith("#"):
@@ -108,12 +171,28 @@ def main():
     fields["pending_table"] = table(("item", "figure and cause"), pending) if pending else "No item was pending."
 
     # List the hand-off files from the manifest, which must be complete.
+    print(f"release_notes: reading {options.manifest}")
     manifest = options.manifest.read_text().splitlines() if options.manifest.is_file() else []
     if not manifest or manifest[-1] != "every view and report is present":
         failures.append(f"{options.manifest} is missing or reports a failure")
     files = [line.split() for line in manifest if re.match(r"^\S+\s+\d+\s+[0-9a-f]{64}$", line)]
     fields["files_table"] = table(("file", "bytes", "SHA-256"), [(f"``{name}``", f"{int(size):,}", f"``{sha}``")
                                                                  for name, size, sha in files])
+
+    # Match the template's fields with the ones filled above, both ways.
+    template = options.template.read_text() if options.template.is_file() else ""
+    try:
+        names = {name for _, name, _, _ in string.Formatter().parse(template) if name}
+    except ValueError as error:
+        failures.append(f"{options.template} has a stray brace: {error}")
+        names = set()
+    if "commit" not in names:
+        failures.append(f"{options.template} holds no template fields")
+    else:
+        if unknown := sorted(names - FIELDS):
+            failures.append(f"{options.template} names fields that the script does not fill: {', '.join(unknown)}")
+        if unused := sorted(FIELDS - names):
+            failures.append(f"{options.template} leaves out the fields {', '.join(unused)}")
 
     if failures:
         for failure in failures:
@@ -127,7 +206,8 @@ def main():
              f"   from {options.template}.\n\n" + body.format(**fields))
     options.out.parent.mkdir(parents=True, exist_ok=True)
     options.out.write_text(notes)
-    print(f"release_notes: wrote {options.out}")
+    print(f"release_notes: wrote {options.out}, SIGNOFF {fields['verdict']}, {fields['power_mw']} mW "
+          f"against at most {fields['power_goal_mw']} mW")
     return 0
 
 
