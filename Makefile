@@ -107,16 +107,19 @@ place_detail: place_repair
 
 place: place_detail place_reports
 
+# layout picture of a stage's database, with the clock gates marked
+LAYOUT_IMAGE = $(STAGE) $(1) --output $(FLOW)/reports/$(2).png \
+    --inputs $(FLOW)/$(2).odb flow/write_boxes.tcl flow/layout_image.py -- \
+    sh -c 'env INPUT_DB=$(FLOW)/$(2).odb BOXES=$(FLOW)/$(2).boxes $(OPENROAD) flow/write_boxes.tcl && \
+           $(PYTHON_EXE) flow/layout_image.py $(FLOW)/$(2).boxes $(FLOW)/reports/$(2).png'
+
 place_reports: place_detail
 	@for mode in func shift; do \
 	    $(STAGE) report_$$mode --output $(FLOW)/reports/placed_$$mode.rpt \
 	        --inputs $(FLOW)/placed.odb flow/report.tcl $(TIMED) --settings $(REPORT_SETTINGS) -- \
 	        env MODE=$$mode INPUT_DB=$(FLOW)/placed.odb $(OPENROAD) flow/report.tcl || exit 1; \
 	done
-	@$(STAGE) layout_image --output $(FLOW)/reports/placed.png \
-	    --inputs $(FLOW)/placed.odb flow/write_boxes.tcl flow/layout_image.py -- \
-	    sh -c 'env INPUT_DB=$(FLOW)/placed.odb BOXES=$(FLOW)/placed.boxes $(OPENROAD) flow/write_boxes.tcl && \
-	           $(PYTHON_EXE) flow/layout_image.py $(FLOW)/placed.boxes $(FLOW)/reports/placed.png'
+	@$(call LAYOUT_IMAGE,layout_image,placed)
 
 # Power at tt on the workload's activity, from the placed database. In $(FLOW)/power/simulation
 # the gate-level bench is built again only when the netlist or the bench changes, and the
@@ -323,6 +326,11 @@ final: close
 	@$(STAGE) final --output $(FLOW)/final.odb \
 	    --inputs $(FLOW)/closed.odb flow/final.tcl $(LOAD) -- \
 	    env INPUT_DB=$(FLOW)/closed.odb $(OPENROAD) flow/final.tcl
+
+.PHONY: layout-image-final
+layout-image-final: final
+	@mkdir -p $(FLOW)/reports
+	@$(call LAYOUT_IMAGE,layout_image_final,final)
 
 gds: final
 	@$(STAGE) gds --output $(FLOW)/final.gds \

@@ -101,6 +101,8 @@ A few targets stand beside the flow.
        notes and the power breakdown
    * - ``make downsize-power``
      - power at flat activity before and after downsizing
+   * - ``make layout-image-final``
+     - the layout picture of ``final.odb``, in ``reports/final.png``
    * - ``make scan-shift``, ``make clock-report``
      - scan shift and the clock report on the tree of ``make cts`` (Lohja-DEMOD clock tree and scan)
    * - ``make clean-flow``
@@ -115,6 +117,12 @@ SRAM views, the database of the stage before, and the settings of ``flow/config.
 touching a file does not start a run. Logs go to ``build/flow/logs``. A stage passes its databases in
 ``INPUT_DB`` and ``OUTPUT_DB``. When the script of a scan stage is missing, its stage copies the
 database on unchanged, so the flow runs before scan exists.
+
+The layout pictures (``reports/placed.png`` and ``reports/final.png``) mark the clock gates of
+release 1.3 with squares 30 um wide, green for the SRAM port gates and yellow for the register bank
+gates. The clock tree copies a gate under the gate's own name with a cluster suffix
+(``u_cell_c0012_1``), and ``flow/write_boxes.tcl`` finds the copies by that name. It prints the count
+of each kind and fails when no port gate matches, because the gates' names have then changed.
 
 The SRAM views that the flow reads are run-time copies in ``build/flow/views``, made by
 ``flow/macro_views.py`` from the PDK at every ``make synth``. Each LEF copy gives every input pin an

@@ -12,10 +12,15 @@ COLOURS = {
     "u_byte_output": 0xF032E6, "u_core_registers": 0xA9A9A9, "u_ring_node": 0x800000,
     "other": 0x808080, "macro": 0x000075, "fence": 0x000000, "keepout": 0xFF0000, "die": 0x202020,
     "clock_leaf": 0x404040, "clock_trunk": 0xD00000,
+    "port_gate": 0x00FF00, "bank_gate": 0xFFFF00, "legend": 0x000000,
 }
 
 # drawn width of the clock wires, in database units
 CLOCK_WIDTHS = {"clock_leaf": 1500, "clock_trunk": 7000}
+
+# clock gate markers, a square of this side centred on each gate, with their legend texts
+MARKER_SIDE = 30000
+MARKERS = {"port_gate": "SRAM port gate", "bank_gate": "register bank gate"}
 
 
 def main():
@@ -26,13 +31,17 @@ def main():
     layers = {}
     for line in open(boxes):
         kind, name, *corners = line.split()
-        group = kind if kind in ("macro", "fence", "keepout", "die", "clock_leaf", "clock_trunk") \
+        group = kind if kind in ("macro", "fence", "keepout", "die", "clock_leaf", "clock_trunk", *MARKERS) \
             else name if name in COLOURS else "other"
         if group not in layers:
             layers[group] = layout.layer(len(layers) + 1, 0, group)
         x0, y0, x1, y1 = map(int, corners)
         shape = db.Box(x0, y0, x1, y1)
-        if group in CLOCK_WIDTHS:
+        if kind == "die":
+            die = shape
+        if group in MARKERS:
+            top.shapes(layers[group]).insert(db.Box(MARKER_SIDE, MARKER_SIDE).moved(db.Vector(shape.center())))
+        elif group in CLOCK_WIDTHS:
             top.shapes(layers[group]).insert(db.Path([db.Point(x0, y0), db.Point(x1, y1)], CLOCK_WIDTHS[group]))
         elif group in ("fence", "die"):
             top.shapes(layers[group]).insert(db.Path([db.Point(x0, y0), db.Point(x1, y0), db.Point(x1, y1),
@@ -40,13 +49,25 @@ def main():
         else:
             top.shapes(layers[group]).insert(shape)
 
-    # Draw the cells solid in their unit's colour, with the macros, fences, keep-out and clock wires
-    # on top.
+    # add a legend below the die for the markers drawn
+    drawn = [kind for kind in MARKERS if kind in layers]
+    if drawn:
+        layers["legend"] = layout.layer(len(layers) + 1, 0, "legend")
+        text = db.TextGenerator.default_generator()
+        x, y = die.left, die.bottom - 3 * MARKER_SIDE
+        for kind in drawn:
+            top.shapes(layers[kind]).insert(db.Box(x, y, x + MARKER_SIDE, y + MARKER_SIDE))
+            label = text.text(MARKERS[kind], layout.dbu, 50).moved(x + 2 * MARKER_SIDE, y)
+            top.shapes(layers["legend"]).insert(label)
+            x = label.bbox().right + 4 * MARKER_SIDE
+
+    # Draw the cells solid in their unit's colour, with the macros, fences, keep-out, clock wires and
+    # gate markers on top.
     view = lay.LayoutView()
     index = view.create_layout(True)
     view.cellview(index).layout().assign(layout)
     view.cellview(index).cell_name = "lohja_demod"
-    tops = ["macro", "keepout", "fence", "die", "clock_leaf", "clock_trunk"]
+    tops = ["macro", "keepout", "fence", "die", "clock_leaf", "clock_trunk", *MARKERS, "legend"]
     order = [g for g in COLOURS if g in layers and g not in tops]
     for group in order + tops:
         if group not in layers:
@@ -58,6 +79,9 @@ def main():
         node.fill_color = COLOURS[group]
         node.frame_color = COLOURS[group]
         node.dither_pattern = 0 if group not in ("keepout",) else 5
+        if group in MARKERS:
+            node.frame_color = 0x000000
+            node.width = 2
         node.name = group
         view.insert_layer(view.end_layers(), node)
     view.set_config("background-color", "#ffffff")

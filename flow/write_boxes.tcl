@@ -53,4 +53,37 @@ foreach net [$block getNets] {
         }
     }
 }
+
+# clock gates of release 1.3, the tree's copies with them
+# Match a copy by its name, which the tree makes from its gate's name and a cluster suffix
+# (u_cell_c0012_1). The enable net is no guide, since repair buffers it and a constant enable gets
+# a tie per copy.
+set patterns [dict create \
+    port_gate {[/.]u_(?:write|read)(?:_input)?_gate/u_cell(_c\d+_\d+)?$} \
+    bank_gate {[/.]u_(?:entry|reversal|held|snapshot|staging|bank|metric|decision)_gate/u_cell(_c\d+_\d+)?$}]
+set counts [dict create port_gate 0 bank_gate 0]
+set copies [dict create port_gate 0 bank_gate 0]
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    dict for {kind pattern} $patterns {
+        if {[regexp $pattern [$inst getName] -> suffix]} {
+            dict incr counts $kind
+            if {$suffix ne ""} {
+                dict incr copies $kind
+            }
+            set box [$inst getBBox]
+            puts $channel "$kind [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+            break
+        }
+    }
+}
 close $channel
+
+# report the gates found
+puts "write_boxes: [dict get $counts port_gate] SRAM port gates, [dict get $copies port_gate] of them tree copies"
+puts "write_boxes: [dict get $counts bank_gate] register bank gates, [dict get $copies bank_gate] of them tree copies"
+if {[dict get $counts port_gate] == 0} {
+    error "write_boxes: no SRAM port gate matches, so the gate names have changed"
+}
