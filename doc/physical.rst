@@ -60,15 +60,18 @@ stage.
    * - ``make power_cts``
      - workload power on the clock tree's database
      - ``reports/power_cts/breakdown.txt``
-   * - ``make route_global``, ``make route_detail``, ``make fill``
-     - global and detailed routing, then fill (see `Routing`_)
-     - ``route_global.odb``, ``routed.odb``, ``filled.odb``
+   * - ``make route_global``
+     - global routing and its repair (see `Routing`_)
+     - ``route_global.odb``
+   * - ``make downsize``
+     - cells on paths with slack stepped down in size, on the global route
+     - ``downsized.odb``
+   * - ``make route_detail``, ``make fill``
+     - detailed routing, then fill
+     - ``routed.odb``, ``filled.odb``
    * - ``make eco_func``, ``make eco``
      - ECO round in ``func``, then in ``shift``
      - ``eco_func.odb``, ``eco.odb``
-   * - ``make downsize``
-     - cells on paths with slack stepped down in size
-     - ``downsized.odb``
    * - ``make close``
      - the antenna, slew and capacitance violations that are left
      - ``closed.odb``
@@ -529,6 +532,10 @@ Routing starts from the clock tree's database (see the clock tree guide) and run
        ``GRT_CONGESTION_ITERATIONS``, then slew, capacitance, setup and hold repair on its
        parasitics, a new route that must end with no overflow, and diodes on the long nets
      - ``route_global.odb``, ``reports/congestion_route.rpt``, ``reports/congestion_repair.rpt``
+   * - ``downsize``
+     - cells on paths with slack stepped down to smaller sizes on the global route's parasitics,
+       checked in both modes, with the resized cells' nets routed again globally
+     - ``downsized.odb``, ``downsize/resized.tsv``, ``downsize/figures.tsv``
    * - ``route_detail``
      - detailed route on met1 to met4, and the count of antenna violations
      - ``routed.odb``, ``reports/route_drc.rpt``, ``reports/antennas_detail.rpt``
@@ -538,10 +545,6 @@ Routing starts from the clock tree's database (see the clock tree guide) and run
    * - ``eco_func``, ``eco_shift``
      - the ECO rounds on the routed database, one for each mode
      - ``eco_func.odb``, ``eco.odb``, ``eco_func/``, ``eco_shift/``
-   * - ``downsize``
-     - cells on paths with slack stepped down to smaller sizes, checked in both modes, with only
-       the resized cells' nets routed again
-     - ``downsized.odb``, ``downsize/resized.tsv``, ``downsize/figures.tsv``
    * - ``close``
      - antenna, slew and capacitance violations mended at their cause, with only the changed nets
        routed again, in up to three rounds
@@ -625,17 +628,24 @@ estimate crosses the macro and the routed wire goes round it. In the shift round
 after hold repair, since ``repair_timing`` mends no removal check. In run 20 the hold repair alone met
 them, and no delay cell went in.
 
-The downsizing stage (``make downsize``) follows the shift round and lowers power. Synthesis maps for
-delay and the repairs upsize, so once every path meets its constraints many cells are larger than
-their paths need. The stage steps such cells down to a smaller size of their own family, with the
-same pins, and adds or removes no cell. It extracts the routed wires in a session of its own, as an
-ECO round does, and then runs three sessions on ``eco.odb``, which pass the resized cells on in
+The downsizing stage (``make downsize``) follows the repair at global route and lowers power.
+Synthesis maps for delay and the repairs upsize, so once every path meets its constraints many cells
+are larger than their paths need. The stage steps such cells down to a smaller size of their own
+family, with the same pins, and adds or removes no cell. It times ``route_global.odb`` on the
+parasitics of the guides saved in it, which gave the same slacks as the global route stage's own
+session (+0.561 against +0.567 ns at ss). Three sessions pass the resized cells on in
 ``downsize/resized.tsv`` with each cell's master before and after:
 
 #. The sizes are chosen in ``func``.
 #. They are checked in ``shift`` against that mode's floors and clock network.
 #. They are checked once more in ``func``, because the shift check undid some, and the resized cells
-   are legalized and routed.
+   are legalized and their nets routed again globally.
+
+The stage runs ahead of the detailed route, so that the ECO rounds time the downsized cells on their
+own routed wires and mend what those show. Run after the shift ECO round instead, on the extracted
+wires with a setup floor of 50 ps, it had to route every signal net again in detail, which took
+110 minutes, and the new wires left the worst setup path at ss 0.154 ns slower, at -0.098 ns
+(runs, record 43).
 
 The clock network and the six Gray pointer buses are held out and set dont_touch, because the clock
 report and the Gray pointer report measure their skew and spread, and the resizer does not. The
@@ -653,7 +663,8 @@ Each pass steps a free cell one size down where its worst path has at least ``DO
 (0.3 ns) over the setup floor at ss, where the smaller size fits the same footprint, and where the
 output slew, scaled by the ratio of the drive strengths, stays within 80% of the SDC's 0.75 ns. The
 slacks are read before any change, because every read after a change times the design again. The
-pass then times the design and undoes, round by round, every step that leaves a path below its
+pass then times the design on the guides again, since a net whose pins changed master is otherwise
+timed on a placement estimate, and undoes, round by round, every step that leaves a path below its
 floor or a pin over a slew, capacitance or fanout limit that it met before (or more than 1% worse,
 for a pin already over). A setup path names the downsized cells on it, and a hold path the
 downsized loads beside it, whose smaller pins unload the path's drivers. Where neither applies, the
@@ -668,12 +679,14 @@ the kit (16, 12, 8, 6, 4, 2, 1) has six steps.
      - value
      - reason
    * - setup (``DOWNSIZE_SETUP_MARGIN``)
-     - 0.05 ns, or the ECO round's worst slack where that is lower
-     - the resized cells' nets are routed again after the choice, and an ECO round's slack on its
-       extraction came within 50 ps of sign-off's
+     - 0.3 ns, or the endpoint's own slack where that is lower
+     - the setup margin of the repair at global route, which covers the difference to the routed
+       wires
    * - hold (``DOWNSIZE_HOLD_MARGIN``)
-     - 0.02 ns, or the ECO round's worst slack where that is lower
-     - the ECO rounds repair hold to this margin, and new wires move hold far less than setup
+     - 0.05 ns, or the endpoint's own slack where that is lower
+     - the hold margin of the repair at global route. An endpoint below it already (seven on
+       release 1.3's global route, the worst a scan data pin at -0.108 ns) keeps its own slack, for
+       the ECO rounds to mend on the extracted wires
 
 OpenROAD's ``repair_timing -recover_power`` was tried first, on the clock tree database with
 placement estimates. It downsizes one driver on each endpoint's worst path and keeps any move that
@@ -685,22 +698,19 @@ it to 94 mW.
 
 The third session legalizes the resized cells with every other cell locked, which moves none of
 them, since each smaller size fits its footprint. The resized cells' nets are routed again
-globally, and any overflow in that incremental route (GRT-0115) stops the stage. Every signal net
-is then routed again in detail from its guide, as in the ECO rounds, and any violation that the
-router leaves or any unrouted net stops the stage. Routed in detail around the kept wires instead,
-the resized cells' nets and the nets whose li1 or met1 wires crossed a resized cell (62,129 nets
-in a trial on the func round's database) still had 27 shorts and spacing violations on met1 after
-21 iterations. The antenna violations are counted and left to the closing stage.
+globally, with the clock nets' rule off as in the antenna repair, and any overflow in that
+incremental route (GRT-0115) stops the stage. The database is written with the new guides, from
+which the detailed route starts.
 
-The downsized layout is then extracted again and timed in both modes, and a slack below 0 at
-either corner stops the stage. The log
+The downsized database is then timed in both modes on its new guides, and a worst slack below its
+floor (the margin, or the worst slack as routed where that is lower) stops the stage. The log
 (``logs/downsize.log``) ends with the count of resized cells for each change of master, the cell
 area before and after, and the worst slacks of both modes at both corners as routed, as sized and
-as downsized. ``make downsize-power`` gives the power at tt of ``eco.odb`` and ``downsized.odb``,
-extracted at nominal RC, with every input toggling once in ten cycles. It is a rough guide only,
-because sign-off reads the activity of the workload.
+as downsized. ``make downsize-power`` gives the power at tt of ``route_global.odb`` and
+``downsized.odb`` on their guides, with every input toggling once in ten cycles. It is a rough guide
+only, because sign-off reads the activity of the workload.
 
-The closing stage (``make close``) takes what the ECO rounds and the downsizing stage leave. Each
+The closing stage (``make close``) takes what the ECO rounds leave. Each
 round extracts the routed wires in a session of its own, as an ECO round does, and the next session
 writes ``close/round_N/classes.rpt``. It lists every gate over an antenna ratio with its layer, gate
 area, diodes and the wire that its side area stands for, and every net with a pin over the slew or

@@ -743,7 +743,8 @@ changes, each where it saves power without moving a cycle:
   wires, and it is done only where it costs nothing: the gate opens from the unregistered request, one
   edge ahead of the port gate, and the FFT's delay lines keep their input registers on the FFT's
   clock.
-- After timing closure a downsizing stage sizes cells with slack down. The clock network and the six
+- After timing closure at global route, and before the detailed route, a downsizing stage sizes
+  cells with slack down, and the ECO rounds then mend what the routed wires show. The clock network and the six
   Gray pointer buses are held out, because the clock report and the Gray pointer report measure their
   skew and spread and the resizer does not, and both reports run on the final layout after it
   (Lohja-DEMOD physical design, section Routing).

@@ -17,7 +17,7 @@ The main line is release 1.3 in progress: release 1.2's function, with the clear
 draw at most 170 mW on the workload at tt, against release 1.2's 191.8 mW, with the same ports,
 pins, pin order, outline and LEF. Each SRAM port's clock is gated by its registered chip select,
 eight wide register banks and the SRAM input registers have gates of their own, and a downsizing
-stage runs after timing closure (Lohja-DEMOD specification, section Power). Release 1.3 is not
+stage runs after timing closure at global route (Lohja-DEMOD specification, section Power). Release 1.3 is not
 signed off: its layout is being built, and no sign-off run has judged it.
 
 What is closed on the main line, at commit 605b6c0 and later, from CI's runs on this machine: the
@@ -142,10 +142,10 @@ the power breakdown (`make test-flow`). Other targets:
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages, each redone only when the content of its inputs changes |
 | `make power` | power on the workload's activity at tt, from the placed database, broken down by group, unit, SRAM port and register bank in `build/flow/reports/power` |
 | `make cts`, `make power_cts` | the clock tree, with timing repair in both modes, and the same power run on its database |
-| `make gds` | routing, fill, the ECO rounds, the downsizing stage, the closing rounds, the final database, DEF, netlist and GDS |
+| `make gds` | global routing, the downsizing stage, detailed routing, fill, the ECO rounds, the closing rounds, the final database, DEF, netlist and GDS |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run (with the goal of at most 170 mW on `power_mw`) and the project's own checks on the final layout; fails where any of them fails |
 | `make handoff` | after `make signoff`, the views and reports for the top in `build/handoff`: GDS, LEF, netlist, DEF, SPEF and Liberty at ss, tt and ff, stand-alone SDC of both modes, pin order, scan chains, timing, clock, Gray pointer, IR and 40-symbol run reports, and a manifest |
-| `make release-notes` | the release notes from the release run's sign-off and hand-off, in `build/handoff`; its template still names release 1.2's two levels |
+| `make release-notes` | the release notes from the release run's sign-off and hand-off, in `build/handoff` |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make gating-check` | the clock gating check on four bench runs and its self-test, as Lohja-DEMOD verification describes under Clock gating check. `GATING_RTL=folder` checks another copy of the RTL |
 | `python3 -m model.make_cases` | regenerates the test cases in `tests/cases` |
