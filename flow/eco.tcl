@@ -283,6 +283,70 @@ if {$mode eq "func"} {
     }
 }
 
+# Split the leaf clock nets of core_clk whose register clock pins arrive after 3.45 ns at ss,
+# 50 ps inside the 3.5 ns insertion limit. The half of the sinks on the far side of the leaf
+# buffer moves to a clkbuf_16 of its own at its centre, fed by the leaf buffer's input net, so
+# that both buffers drive half the load at the tree's depth. Release 1.3's first routed tree
+# had its latest sinks at 3.515 ns, on leaves of up to 18 registers in the decoder.
+if {$mode eq "func"} {
+    set late_leaves {}
+    foreach pin [all_registers -clock_pins] {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {[dict exists $slow_leaves $net] || ![string is double -strict [get_property $pin arrival_max_rise]]} {
+            continue
+        }
+        if {[get_property $pin arrival_max_rise] > 3.45
+            && [lsearch -exact [lmap clock [get_property $pin clocks] {get_full_name $clock}] core_clk] >= 0} {
+            dict set late_leaves $net 1
+        }
+    }
+    set late 0
+    foreach leaf [dict keys $late_leaves] {
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+            continue
+        }
+        set sinks [lmap iterm [$leaf getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+        if {[llength $sinks] < 4} {
+            continue
+        }
+        set points [lmap iterm $sinks {concat [[$iterm getInst] getLocation] [list $iterm]}]
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -integer -index $axis $points]
+        set half [expr {[llength $sorted] / 2}]
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set driver_place [expr {$axis == 0 ? $driver_x : $driver_y}]
+        set low [lrange $sorted 0 $half-1]
+        set high [lrange $sorted $half end]
+        set low_far [expr {abs([lindex $low 0 $axis] - $driver_place)}]
+        set high_far [expr {abs([lindex $high end $axis] - $driver_place)}]
+        set members [expr {$low_far > $high_far ? $low : $high}]
+        set x 0.0
+        set y 0.0
+        foreach member $members {
+            set x [expr {$x + [lindex $member 0] / double([llength $members])}]
+            set y [expr {$y + [lindex $member 1] / double([llength $members])}]
+        }
+        incr late
+        set output [odb::dbNet_create $block eco_clock_late_${late}]
+        $output setSigType CLOCK
+        set buffer [odb::dbInst_create $block $buffer_master eco_clock_late_${late}_buffer]
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+        [$buffer findITerm X] connect $output
+        foreach member $members {
+            set iterm [lindex $member 2]
+            $iterm disconnect
+            $iterm connect $output
+        }
+    }
+    figure "$late late leaf clock nets split in two"
+}
+
 # Give every tie input a tie cell of its own. The tree step copies a clock gate into each
 # quadrant, and the copies kept the first gate's tie cell up to a millimetre away. The first input
 # keeps the old cell, which moves beside it, and each diode goes with the nearest input.
