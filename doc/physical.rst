@@ -615,7 +615,7 @@ legalized, and the whole design is routed again from its guides. This runs in up
 Routed incrementally around the kept wires instead, the diodes' nets shorted with their neighbours
 and 215 violations stayed. Fill goes back in last.
 
-Each round also mends four things that the resizer leaves. Every tie input gets a ``conb_1`` of
+Each round also mends what the resizer leaves. Every tie input gets a ``conb_1`` of
 its own beside it, because the clock tree step copies a clock gate into each region and the
 copies kept the first gate's tie cell up to a millimetre away. The first input keeps the old cell,
 which moves beside it. An SRAM output over its view's 27.56 fF
@@ -623,7 +623,14 @@ gets a ``buf_4`` beside the pin. In the func round, a leaf clock net with a regi
 0.22 ns at ss (about the sign-off limit of 150 ps at tt) gives its sinks over 150 um from the leaf
 buffer a ``clkbuf_16`` of their own, one for each group of such sinks within 100 um, at the
 group's centre and fed from the leaf buffer's input net, so that they keep the tree's depth. Such leaves carry sinks on both sides of an SRAM, where the placement
-estimate crosses the macro and the routed wire goes round it. In the shift round, delay cells
+estimate crosses the macro and the routed wire goes round it. Also in the func round, a
+``core_clk`` leaf with a register clock pin that arrives after 3.45 ns at ss, 50 ps inside the
+insertion limit, is split in two across its longer side, and the half on the far side of the leaf
+buffer gets a ``clkbuf_16`` of its own at its centre, fed in the same way. Release 1.3's first
+routed tree had its latest sinks at 3.515 ns on the decoder's leaves, where the path metric and
+decision gates put seven gate copies on one driver of the H-tree's last level and up to 18
+registers on one leaf. On release 1.1's tree the same measure on the filled database read
+3.437 ns, against 3.438 ns at sign-off. In the shift round, delay cells
 (``dlygate4sd3_1``) go in after each tester input whose removal or hold slack stays under 0.02 ns
 after hold repair, since ``repair_timing`` mends no removal check. In run 20 the hold repair alone met
 them, and no delay cell went in.
