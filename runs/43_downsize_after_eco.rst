@@ -190,3 +190,10 @@ Not done
 The worst path on the new wires was not read, and the stage was not run again with a larger setup
 margin. The ``shift`` mode, the closing stage, the clock report and the Gray pointer report were not
 run on the downsized layout.
+
+What followed
+-------------
+
+The downsizing stage moved ahead of the detailed route, onto the global route's guides, with the
+route repair's margins as its floors, so that the ECO rounds time and mend the downsized cells on
+their own routed wires (record 44).
