@@ -130,3 +130,16 @@ arrive after 3.45 ns at ss, moving the far half of its sinks to a clkbuf_16 of i
 gate, which adds 7.5 fF to the gate's output rather than 38 fF to the H-tree. On the filled
 database it splits 12 leaves, all in the decoder. This layout's func round ran before that change,
 so its clock report shows the tree without it.
+
+A script edited under a running stage
+-------------------------------------
+
+The late-leaf split was committed while this layout's func round was in its detailed route, with
+the round's script, ``flow/eco.tcl``, open in OpenROAD. When the route ended the round stopped::
+
+    [INFO DPL-0001] Placed 483256 filler instances.
+    Error: eco.tcl, 530 invalid command name "_d87e55dfae550000_p_odb__dbMaster {3069120 429760}}"
+
+Line 530 exists only in the new script, and the words are those of the round's table of cells
+before the repair, so OpenROAD read on in the changed file. The round was run again with the new
+script. A flow script is not edited while a stage that reads it runs.
