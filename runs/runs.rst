@@ -330,14 +330,16 @@ measure are left empty.
      - 0 router violations, 0 DRC markers
      - 406 cells added, 80 removed, 1,240 nets routed again against release 1.1; 916,866 um2 cells
    * - 41, ``make signoff`` of commit 03f693e (releases 1.1 and 1.2) on a new machine, from an empty
-       build folder
-     - in progress: release 1.1's shift ECO round
-     - func -0.547 ns (ss) after the func ECO's edit
-     -
-     - shift -1.113 ns (ss) before the shift ECO's repair
-     - 0 after the routing stage's repair
-     -
-     -
+       build folder, resumed once
+     - SIGNOFF PASS on release 1.1 (28 checks) and release 1.2 (29 checks), ``lock`` not
+       applicable, every own check passing on both; every target figure equal to runs 38 and 40
+     - func +0.083 ns (ss); shift +20.258 ns (ss)
+     - func 0 ns; shift 0 ns
+     - func +0.173 / +0.021 ns, shift +0.065 / +0.021 ns (ss / ff), release 1.2
+     - 0 (incremental routes)
+     - 0 router violations, 0 DRC markers
+     - 406 cells added, 80 removed, 1,240 nets routed again against release 1.1; 916,866 um2 cells;
+       191.79 mW
    * - 42, release 1.3's RTL on the main line's layout, judged by ``make power``
      - clock tree; the first global route stopped
      - func +1.031 ns (ss, placed)
@@ -357,3 +359,21 @@ measure are left empty.
      - 0 (incremental global route)
      - 0 router violations; 276 antenna nets left for the closing stage
      - 30,946 cells resized, 154,750 um2 less cell area, no cell added or removed
+   * - 44, release 1.3's layout on the main line's build, downsizing ahead of the detailed route
+     - the func ECO round, run again with the late-leaf split after a script edit stopped it
+     - func -0.222 ns (ss, routed), +0.024 ns after the first func round's repair
+     -
+     - func -0.482 / -0.224 ns (ss / ff, routed, before repair)
+     - 0 (global route and the downsizing's incremental route)
+     - 0 router violations after the detailed route; 3,773 slew pins routed, before repair
+     - 30,317 cells downsized, cell area 994,379 to 839,177 um2; ``core_clk`` insertion 3.515 ns
+       at ss on the filled database
+   * - 45, ``make signoff SIGNOFF_FLAGS=--record`` of release 1.3 from an empty build folder
+     - in progress at the stop: detailed route; every database up to ``downsized.odb`` equal byte
+       for byte to run 44's
+     -
+     -
+     -
+     - 0
+     -
+     -

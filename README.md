@@ -17,90 +17,102 @@ The main line is release 1.3 in progress: release 1.2's function, with the clear
 draw at most 170 mW on the workload at tt, against release 1.2's 191.8 mW, with the same ports,
 pins, pin order, outline and LEF. Each SRAM port's clock is gated by its registered chip select,
 eight wide register banks and the SRAM input registers have gates of their own, and a downsizing
-stage runs after timing closure at global route (Lohja-DEMOD specification, section Power). Release 1.3 is not
-signed off: its layout is being built, and no sign-off run has judged it.
+stage runs after timing closure at global route (Lohja-DEMOD specification, section Power).
 
-What is closed on the main line, at commit 605b6c0 and later, from CI's runs on this machine: the
+Release 1.3 is not signed off. Its layout has been built on the main line's own build folder
+through the func ECO round (`runs/44_release13_layout.rst`), and its release run, `make signoff
+SIGNOFF_FLAGS=--record` in a clean checkout with an empty build folder (run 45), has reached global
+routing. Its stages up to the clock tree are byte for byte those of run 44. The `core_clk`
+insertion delay is at risk: on run 44's filled database, timed on the func round's extraction, the
+latest sinks arrived at 3.515 ns at ss against the 3.5 ns limit (release 1.1's tree read 3.437 ns
+there and 3.438 ns at sign-off). The func ECO round now splits the leaves that arrive after
+3.45 ns, and no run has yet measured the tree after that split.
+
+What is closed on the main line, at commit 0dde879, from CI's run on this machine: the
 locked bench's 12 runs (1,079.5 core cycles a symbol), line and branch coverage of 99.44% and
 98.72%, mutants 26 of 30 and 18 of 20, the gating check (no clock edge on 20 SRAM ports and 28
 gated banks while their select or load enable is off), the SRAM wrapper unit bench, the flow to
 global placement with its checks and the early sign-off run. What is open: the release 1.3 layout,
-its sign-off run and its power goal, the hand-off of release 1.3, and the record of the releases'
-rebuild on this machine (run 41, in progress).
+its sign-off run and its power goal, the `core_clk` insertion delay above, and the hand-off of
+release 1.3.
 
 | release | commit | what it is | verdict |
 |---|---|---|---|
-| 1.1 | 4622856 (flow inputs), 03f693e (documents) | the signed-off design | SIGNOFF PASS, run 38 |
-| 1.2 | cc0452a (flow inputs), 03f693e (documents) | the clearing snapshot as a functional ECO on release 1.1's routed layout | SIGNOFF PASS, run 40 |
-| 1.3 | main line | release 1.2's function at lower power | not built, not signed off |
+| 1.1 | 4622856 (flow inputs), 03f693e (documents) | the signed-off design | SIGNOFF PASS, run 38; again in run 41 on this machine |
+| 1.2 | cc0452a (flow inputs), 03f693e (documents) | the clearing snapshot as a functional ECO on release 1.1's routed layout | SIGNOFF PASS, run 40; again in run 41 on this machine |
+| 1.3 | main line | release 1.2's function at lower power | not signed off; layout through the ECO rounds in run 44, release run 45 in progress |
 
 Releases 1.1 and 1.2 are rebuilt by `make signoff` in a checkout of commit 03f693e, which builds
 release 1.1 to GDS, release 1.2 as its ECO, and runs the sign-off command and the project's own
 checks on both layouts (`runs/38_release_from_empty.rst`, `runs/40_eco1_release.rst`), and
-`make handoff` there writes release 1.2's hand-off. Release 1.1 read
+`make handoff` there writes release 1.2's hand-off. On this machine, which is new, the same
+`make signoff` of 03f693e from an empty build folder (run 41, `runs/41_release12_rebuild.rst`)
+read for release 1.1
 
-    SIGNOFF PASS lohja_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS lohja_demod: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-and release 1.2
+and for release 1.2
 
-    SIGNOFF PASS lohja_demod_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS lohja_demod_eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
-with `signoff: the command and every own check passed` after each. The same `make signoff` of
-03f693e is running again on this machine, which is new (run 41), and the table below will gain its
-column when it ends. One target of the plan, which the sign-off command does not judge, stays open
-in `signoff/pending`: the last byte of a frame leaves 2,339 cycles after the frame's last sample,
-against the plan's two symbol periods (2,160), above the architecture's floor of about 2,220
-cycles.
+with `signoff: the command and every own check passed` after each, and every figure of the table
+below equal to run 38's and run 40's. The `lock` check reads not applicable there, because that
+clone has no locked copy beside it. One target of the plan, which the sign-off command does not
+judge, stays open in `signoff/pending`: the last byte of a frame leaves 2,339 cycles after the
+frame's last sample, against the plan's two symbol periods (2,160), above the architecture's floor
+of about 2,220 cycles.
 
-### Power of release 1.3 so far
+### Power
 
-These are estimates from `make power` and `make power_cts` on the main line's own databases, with
-placement parasitics and no routing (`runs/42_release13_placement_power.rst`). The first release
-1.3 column had valid-only loads of the equalizer's tone fields, which saved nothing and were taken
-out, since on the clock tree they saved about 0.5 mW, the size of the placement's own scatter. Only
-the sign-off run of the release 1.3 layout decides the goal.
+The table gives the power on the workload at tt by group, from `scripts/power_workload.py`, with the
+activity of the locked bench's workload from the first byte out (95,240 core cycles). Release 1.2 is
+measured on its final layout with the sign-off run's parasitics (run 41,
+`runs/41_release12_rebuild.rst`, where its macro figure is reconciled instance by instance).
+Release 1.3 has no final layout yet, so its column is the estimate of `make power_cts` on its clock
+tree database, with placement parasitics, before the downsizing (record 42, run again with the
+ports' selects read at the rising edge, with the same total). Only the sign-off run of the release 1.3 layout decides the goal.
 
-| group, mW | release 1.2's RTL, placed | release 1.3's first RTL, placed | release 1.1, clock tree | release 1.3's first RTL, clock tree | release 1.3's RTL, clock tree |
-|---|---|---|---|---|---|
-| SRAM macros, views | 35.27 | 15.74 | 35.27 | 15.74 | 15.74 |
-| SRAM macros, the specification's fixed 5 mW each | 50.00 | 50.00 | 50.00 | 50.00 | 50.00 |
-| clock network | 4.22 (no tree) | 3.47 (no tree) | 22.43 | 20.11 | 19.81 |
-| registers | 33.49 | 26.40 | 33.63 | 26.48 | 26.29 |
-| combinational | 40.14 | 39.67 | 40.80 | 39.94 | 41.07 |
-| total | 163.12 | 135.28 | 182.14 | 152.26 | 152.91 |
+| group, mW | release 1.2, final layout (run 41) | release 1.3, clock tree database, estimate |
+|---|---|---|
+| SRAM macros, views | 35.38 | 15.74 |
+| SRAM macros, the limits' fixed 5 mW each | 50.00 | 50.00 |
+| clock network | 31.18 | 19.81 |
+| registers | 33.50 | 26.29 |
+| combinational | 44.21 | 41.07 |
+| total | 194.27 (sign-off's whole run: 191.79) | 152.91 |
 
-Release 1.2's sign-off figure, 191.8 mW, lies 9.7 mW above release 1.1's clock tree figure, from the
-routed wires and the ECO.
+On release 1.1's clock tree database the same estimate reads 182.14 mW, and its sign-off figure
+191.8 mW lies 9.7 mW above that, from the routed wires.
 
-### Releases 1.1 and 1.2
+### Targets
 
-| target | limit | release 1.1, run 38, commit 4622856 | release 1.2, run 40, commit cc0452a | source |
-|---|---|---|---|---|
-| throughput, core cycles per decoded symbol, remote clock 150 ppm fast of `core_clk` | at most 1,080 | 1,079.55 | 1,079.55 | sign-off `bench`, run `workload` |
-| 40-symbol hand-off run, skews up to 128 samples, remote 150 ppm fast | no bit error | 2,880 of 2,880 bytes, 0 bit errors | 2,880 of 2,880 bytes, 0 bit errors, on the patched copy | `make handoff`, `runs/35_handoff_run.txt`, the same in run 38; `runs/40_handoff_run.txt` |
-| last byte after the last sample of a frame | 2,160 cycles | 2,339 cycles, open | 2,339 cycles, open | sign-off `bench`, run `handoff` |
-| mutants caught, all modules / control | 85% / 70% | 93% / 90% | 93% / 90% | sign-off `mutants` |
-| line and branch coverage | 90% | 99.44% / 99.40% | 99.44% / 99.41% | sign-off `coverage` |
-| gate-level bench, equivalence, LVS | pass | pass | pass (24 of 24 gate-level items; 8,838 of 8,838 registers equal to the resynthesized netlist) | sign-off `gatesim`, `equiv`, `lvs` |
-| RTL comparison of every register's next state | pass | 8,790 of 8,798 proved; 8 fed by the retimed delay line equal in 64 random runs of 20,000 cycles | 8,808 of 8,808 proved equal to the patched RTL | sign-off `rtl` |
-| die area, fixed at RTL freeze | 6,951,000 um2 | 6,950,893 um2 | 6,950,893 um2, outline kept (`frozen`) | sign-off `goals` |
-| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.01% / 50.04% | 45.01% / 50.07% | `scripts/check_floorplan.py` |
-| setup WNS / TNS, `func`, ss | 0 ns | +0.083 / 0 ns | +0.083 / 0 ns | sign-off `slack` |
-| hold WNS, `func`, ss / ff | 0 ns | +0.173 / +0.021 ns | +0.173 / +0.021 ns | sign-off `slack` |
-| setup WNS / TNS, `shift`, ss | 0 ns | +20.258 / 0 ns | +20.258 / 0 ns | sign-off `slack` |
-| hold / removal WNS, `shift`, ss | 0 ns | +0.060 / +0.634 ns | +0.065 / +0.636 ns | sign-off `slack` |
-| hold / removal WNS, `shift`, ff | 0 ns | +0.021 / +0.227 ns | +0.021 / +0.228 ns | sign-off `slack` |
-| `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 3.438 / 0.547 ns | 3.438 / 0.547 ns | `scripts/clock_report.py` |
-| each `rx_clkN` insertion / skew at ss, routed | 3.0 / 0.5 ns | 1.937 / 0.036 ns | 1.937 / 0.036 ns | `scripts/clock_report.py` |
-| Gray pointer buses at ss and ff, source to first synchronizer / spread | 6.0 / 1.0 ns | 2.564 / 0.420 ns | 2.564 / 0.420 ns | `scripts/gray_report.py` |
-| static IR drop per rail, fed at the met5 strap ends | 3% | 0.535% | 0.535% | sign-off `ir` |
-| power on the workload, tt |  | 191.8 mW | 191.8 mW | sign-off `power` |
-| routing | clean | 0 router violations | 0 router violations | sign-off `routing` |
-| DRC | clean | 0 markers | 0 markers | sign-off `drc` |
-| global route after the routing stage's repair | no overflow | 0 | 0 | routing stage; for release 1.2 the incremental routes of its ECO stages, which stop on any overflow |
-| antennas | clean | 0 nets | 0 nets | sign-off `antenna` |
-| slew and capacitance | clean | 0 pins | 0 pins | sign-off `electrical` |
-| register clock-pin slew at tt | 150 ps | 121 ps | 121 ps | sign-off `clocks` |
+| target | limit | release 1.1, run 38, commit 4622856 | release 1.2, run 40, commit cc0452a | release 1.2, run 41, commit 03f693e, this machine | release 1.3, run 44, main line | source |
+|---|---|---|---|---|---|---|
+| throughput, core cycles per decoded symbol, remote clock 150 ppm fast of `core_clk` | at most 1,080 | 1,079.55 | 1,079.55 | 1,079.55 | 1,079.5 (RTL, CI) | sign-off `bench`, run `workload` |
+| 40-symbol hand-off run, skews up to 128 samples, remote 150 ppm fast | no bit error | 2,880 of 2,880 bytes, 0 bit errors | 2,880 of 2,880 bytes, 0 bit errors, on the patched copy | not run (no hand-off in run 41) | not run | `make handoff`, `runs/35_handoff_run.txt`, the same in run 38; `runs/40_handoff_run.txt` |
+| last byte after the last sample of a frame | 2,160 cycles | 2,339 cycles, open | 2,339 cycles, open | 2,339 cycles, open | 2,339 cycles (RTL, CI), open | sign-off `bench`, run `handoff` |
+| mutants caught, all modules / control | 85% / 70% | 93% / 90% | 93% / 90% | 93% / 90% | 87% / 90% (CI) | sign-off `mutants` |
+| line and branch coverage | 90% | 99.44% / 99.40% | 99.44% / 99.41% | 99.44% / 99.41% | 99.44% / 98.72% (CI) | sign-off `coverage` |
+| gate-level bench, equivalence, LVS | pass | pass | pass (24 of 24 gate-level items; 8,838 of 8,838 registers equal to the resynthesized netlist) | pass | not run | sign-off `gatesim`, `equiv`, `lvs` |
+| RTL comparison of every register's next state | pass | 8,790 of 8,798 proved; 8 fed by the retimed delay line equal in 64 random runs of 20,000 cycles | 8,808 of 8,808 proved equal to the patched RTL | pass | not run | sign-off `rtl` |
+| die area, fixed at RTL freeze | 6,951,000 um2 | 6,950,893 um2 | 6,950,893 um2, outline kept (`frozen`) | 6,950,893 um2 | 6,950,893 um2, same floorplan | sign-off `goals` |
+| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.01% / 50.04% | 45.01% / 50.07% | 45.01% / 50.07% | 45.01% / not measured | `scripts/check_floorplan.py` |
+| setup WNS / TNS, `func`, ss | 0 ns | +0.083 / 0 ns | +0.083 / 0 ns | +0.083 / 0 ns | not signed off; +0.024 ns after the func ECO round on its own extraction | sign-off `slack` |
+| hold WNS, `func`, ss / ff | 0 ns | +0.173 / +0.021 ns | +0.173 / +0.021 ns | +0.173 / +0.021 ns | not signed off | sign-off `slack` |
+| setup WNS / TNS, `shift`, ss | 0 ns | +20.258 / 0 ns | +20.258 / 0 ns | +20.258 / 0 ns | not signed off | sign-off `slack` |
+| hold / removal WNS, `shift`, ss | 0 ns | +0.060 / +0.634 ns | +0.065 / +0.636 ns | +0.065 / +0.636 ns | not signed off | sign-off `slack` |
+| hold / removal WNS, `shift`, ff | 0 ns | +0.021 / +0.227 ns | +0.021 / +0.228 ns | +0.021 / +0.228 ns | not signed off | sign-off `slack` |
+| `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 3.438 / 0.547 ns | 3.438 / 0.547 ns | 3.438 / 0.547 ns | 3.515 ns on the filled database before the ECO rounds, over the limit; not signed off | `scripts/clock_report.py` |
+| each `rx_clkN` insertion / skew at ss, routed | 3.0 / 0.5 ns | 1.937 / 0.036 ns | 1.937 / 0.036 ns | 1.937 / 0.036 ns | not measured routed | `scripts/clock_report.py` |
+| Gray pointer buses at ss and ff, source to first synchronizer / spread | 6.0 / 1.0 ns | 2.564 / 0.420 ns | 2.564 / 0.420 ns | 2.564 / 0.420 ns | not measured routed | `scripts/gray_report.py` |
+| static IR drop per rail, fed at the met5 strap ends | 3% | 0.535% | 0.535% | 0.535% | not run | sign-off `ir` |
+| power on the workload, tt |  | 191.8 mW | 191.8 mW | 191.79 mW | 152.91 mW estimate on the clock tree database; not signed off | sign-off `power` |
+| routing | clean | 0 router violations | 0 router violations | 0 router violations | 0 router violations after the detailed route | sign-off `routing` |
+| DRC | clean | 0 markers | 0 markers | 0 markers | not run | sign-off `drc` |
+| global route after the routing stage's repair | no overflow | 0 | 0 | 0 | 0 | routing stage; for release 1.2 the incremental routes of its ECO stages, which stop on any overflow |
+| antennas | clean | 0 nets | 0 nets | 0 nets | not run | sign-off `antenna` |
+| slew and capacitance | clean | 0 pins | 0 pins | 0 pins | not signed off | sign-off `electrical` |
+| register clock-pin slew at tt | 150 ps | 121 ps | 121 ps | 121 ps | not run | sign-off `clocks` |
 
 The ECO's `[frozen]` figures against release 1.1's final layout, from sign-off `frozen` of run 40,
 against the goals that its sign-off configuration at commit 03f693e derives from the edit's measured size:
