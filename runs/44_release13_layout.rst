@@ -143,3 +143,7 @@ the round's script, ``flow/eco.tcl``, open in OpenROAD. When the route ended the
 Line 530 exists only in the new script, and the words are those of the round's table of cells
 before the repair, so OpenROAD read on in the changed file. The round was run again with the new
 script. A flow script is not edited while a stage that reads it runs.
+
+The release run (record 45) wrote ``route_global.odb`` and ``downsized.odb`` equal byte for byte to
+this run's, so the downsizing stage that was stamped by hand here gives what a full run of the stage
+gives.

@@ -21,8 +21,9 @@ stage runs after timing closure at global route (Lohja-DEMOD specification, sect
 
 Release 1.3 is not signed off. Its layout has been built on the main line's own build folder
 through the func ECO round (`runs/44_release13_layout.rst`), and its release run, `make signoff
-SIGNOFF_FLAGS=--record` in a clean checkout with an empty build folder (run 45), has reached global
-routing. Its stages up to the clock tree are byte for byte those of run 44. The `core_clk`
+SIGNOFF_FLAGS=--record` in a clean checkout with an empty build folder (run 45), has reached detailed
+routing (`runs/45_release13_release_run.rst`). Its databases up to the downsized global route are
+byte for byte those of run 44. The `core_clk`
 insertion delay is at risk: on run 44's filled database, timed on the func round's extraction, the
 latest sinks arrived at 3.515 ns at ss against the 3.5 ns limit (release 1.1's tree read 3.437 ns
 there and 3.438 ns at sign-off). The func ECO round now splits the leaves that arrive after
