@@ -480,6 +480,13 @@ buffer 0.66 ns. The first two H-tree levels cost 0.49 and 0.58 ns with their wir
 ``clkinv_16`` there drives 0.35 to 0.38 pF and its output slew reaches 0.42 ns. A second driver at those two levels, or a fifth level
 that halves their load, is where the next margin lies.
 
-These figures are release 1.1's. The tree of release 1.3 is measured by the same report on the final
-layout of the release run still to come.
+These figures are release 1.1's. Release 1.3's gates put more gate copies into the decoder's cells
+of the H-tree: one last-level driver there feeds seven copies (0.150 pF as routed), and its leaves
+carry up to 18 registers. On release 1.3's filled database, timed on the func ECO round's
+extraction, the latest sinks arrived at 3.515 ns at ss, over the limit (runs, record 44). More
+``clkinv_16`` drivers at the last level made it worse on a trial tree, because their inputs load the
+level above. The func ECO round therefore splits each ``core_clk`` leaf whose register clock pins
+arrive after 3.45 ns, which adds only a ``clkbuf_16`` input to the gate copy's output (Lohja-DEMOD
+physical design, section Routing). The tree of release 1.3 after that split is measured by the same
+report on the final layout of the release run still to come.
 

@@ -20,7 +20,7 @@ eight wide register banks and the SRAM input registers have gates of their own, 
 stage runs after timing closure at global route (Lohja-DEMOD specification, section Power).
 
 Release 1.3 is not signed off. Its layout has been built on the main line's own build folder
-through the func ECO round (`runs/44_release13_layout.rst`), and its release run, `make signoff
+into its func ECO round (`runs/44_release13_layout.rst`), and its release run, `make signoff
 SIGNOFF_FLAGS=--record` in a clean checkout with an empty build folder (run 45), has reached detailed
 routing (`runs/45_release13_release_run.rst`). Its databases up to the downsized global route are
 byte for byte those of run 44. The `core_clk`
@@ -98,7 +98,7 @@ On release 1.1's clock tree database the same estimate reads 182.14 mW, and its 
 | RTL comparison of every register's next state | pass | 8,790 of 8,798 proved; 8 fed by the retimed delay line equal in 64 random runs of 20,000 cycles | 8,808 of 8,808 proved equal to the patched RTL | pass | not run | sign-off `rtl` |
 | die area, fixed at RTL freeze | 6,951,000 um2 | 6,950,893 um2 | 6,950,893 um2, outline kept (`frozen`) | 6,950,893 um2 | 6,950,893 um2, same floorplan | sign-off `goals` |
 | utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.01% / 50.04% | 45.01% / 50.07% | 45.01% / 50.07% | 45.01% / not measured | `scripts/check_floorplan.py` |
-| setup WNS / TNS, `func`, ss | 0 ns | +0.083 / 0 ns | +0.083 / 0 ns | +0.083 / 0 ns | not signed off; +0.024 ns after the func ECO round on its own extraction | sign-off `slack` |
+| setup WNS / TNS, `func`, ss | 0 ns | +0.083 / 0 ns | +0.083 / 0 ns | +0.083 / 0 ns | not signed off; +0.024 ns after the first func ECO round's repair, on its own extraction | sign-off `slack` |
 | hold WNS, `func`, ss / ff | 0 ns | +0.173 / +0.021 ns | +0.173 / +0.021 ns | +0.173 / +0.021 ns | not signed off | sign-off `slack` |
 | setup WNS / TNS, `shift`, ss | 0 ns | +20.258 / 0 ns | +20.258 / 0 ns | +20.258 / 0 ns | not signed off | sign-off `slack` |
 | hold / removal WNS, `shift`, ss | 0 ns | +0.060 / +0.634 ns | +0.065 / +0.636 ns | +0.065 / +0.636 ns | not signed off | sign-off `slack` |
