@@ -2589,8 +2589,7 @@ module lohja_demod_tb;
     return 1;
   endfunction
 
-  // A lane reset discards the lane's member of a window that is still open. The window of data symbol
-  // h - 1 closes when its latest lane completes it.
+  // The window of data symbol h closes when its latest lane completes it.
   function automatic int window_close(input int pass, input int frame, input int data_symbol);
     int latest;
     latest = 0;
@@ -2600,10 +2599,6 @@ module lohja_demod_tb;
       end
     end
     return latest;
-  endfunction
-
-  function automatic bit waiting_member(input int pass, input int frame, input int data_symbol, input int sample);
-    return data_symbol >= 1 && sample < window_close(pass, frame, data_symbol - 1);
   endfunction
 
   function automatic bit near_window_close(input int pass, input int frame, input int sample);
@@ -2871,9 +2866,6 @@ module lohja_demod_tb;
       for (int lane = 0; lane < 3; lane++) begin
         if (set & (1 << lane)) begin
           lost = hit[lane] < lost ? hit[lane] : lost;
-          if (waiting_member(pass, frame, hit[lane], start_sample)) begin
-            lost = hit[lane] - 1 < lost ? hit[lane] - 1 : lost;
-          end
         end
       end
       note($sformatf("trial %0d in pass %0d frame %0d:%s", t, pass, frame, reset_names(set)));
