@@ -7,6 +7,8 @@ module deskew (
   input  logic            rst_n,
   input  logic            scan_en,
   input  logic [2:0]      lane_clear,
+  input  logic            restart,
+  input  logic [2:0]      symbol_open,
   input  logic [2:0]      sample_valid,
   input  logic [2:0][7:0] sample_index,
   input  logic [2:0][9:0] sample_i,
@@ -41,6 +43,7 @@ module deskew (
 
   typedef struct packed {
     logic            gap;
+    logic            loss;
     logic            training;
     logic [2:0]      half;
     logic [2:0][1:0] rank;
@@ -56,6 +59,8 @@ module deskew (
   logic [2:0]      refused;
 
   // lane decode
+  logic [2:0]      flush;
+  logic [2:0]      lane_loss;
   logic [2:0]      accept;
   logic [2:0]      first_sample;
   logic [2:0]      last_sample;
@@ -97,7 +102,13 @@ module deskew (
   logic            group_drop;
   logic [2:0]      discard;
   logic            gap_flag;
-  logic            write_lost;
+  logic            loss_pending;
+  logic [2:0]      loss_behind;
+  logic            loss_ahead;
+  logic            refused_lost;
+  logic            unannounced;
+  logic            loss_report;
+  logic            gap_start;
   logic [2:0]      stopped;
   logic            stream_ended;
   logic [2:0]      ahead;
@@ -130,8 +141,11 @@ module deskew (
 
   for (genvar lane = 0; lane < 3; lane++) begin : g_lane
 
+    // A restart clears every lane as a lane reset does, because the words around the stop are lost.
+    assign flush[lane]            = lane_clear[lane] | restart;
+
     // decode the lane's input
-    assign accept[lane]           = sample_valid[lane] & ~lane_clear[lane];
+    assign accept[lane]           = sample_valid[lane] & ~flush[lane];
     assign first_sample[lane]     = accept[lane] & (sample_index[lane] == 8'd0);
     assign last_sample[lane]      = accept[lane] & (sample_index[lane] == 8'd255);
     assign admit[lane]            = first_sample[lane] & (|half_eligible[lane]);
@@ -144,6 +158,11 @@ module deskew (
     assign complete_real[lane]    = last_sample[lane] & writing[lane];
     assign complete_refused[lane] = last_sample[lane] & refused[lane];
     assign complete[lane]         = complete_real[lane] | complete_refused[lane];
+
+    // A clear loses the symbol that the lane has begun, from its marker on, and an abort the one
+    // that it writes or refuses.
+    assign lane_loss[lane] = (flush[lane] & (symbol_open[lane] | writing[lane] | refused[lane]))
+                           | (symbol_abort[lane] & (writing[lane] | refused[lane]));
 
     // write the lane buffer
     assign write_enable[lane]  = admit[lane] | (accept[lane] & writing[lane]);
@@ -187,7 +206,7 @@ module deskew (
         end else if (admit[lane] && admit_half[lane] == half[0]) begin
           state <= HALF_WRITING;
         end else if (state == HALF_WRITING) begin
-          if (lane_clear[lane] || symbol_abort[lane]) begin
+          if (flush[lane] || symbol_abort[lane]) begin
             state <= HALF_FREE;
           end else if (complete_real[lane] && group_form) begin
             state <= HALF_GROUPED;
@@ -251,7 +270,7 @@ module deskew (
     if (!rst_n) begin
       refused <= 3'd0;
     end else begin
-      refused <= refuse | (refused & ~lane_clear & ~symbol_abort & ~last_sample);
+      refused <= refuse | (refused & ~flush & ~symbol_abort & ~last_sample);
     end
   end
 
@@ -261,7 +280,7 @@ module deskew (
   assign member         = waiting | member_refused;
   assign replacing      = complete & member & {3{window_live}};
   assign joining        = complete & ~replacing;
-  assign kept           = member & {3{window_live}} & ~lane_clear & ~complete;
+  assign kept           = member & {3{window_live}} & ~complete;
   assign staying        = kept | replacing;
   assign member_next    = complete | kept;
   assign refused_next   = (complete & complete_refused) | (kept & member_refused);
@@ -269,7 +288,9 @@ module deskew (
   assign group_form     = all_members & ~|refused_next;
   assign group_drop     = all_members & |refused_next;
   assign discard        = waiting & ~kept;
-  assign write_lost     = |(writing & (lane_clear | symbol_abort));
+
+  // A window that closes without a group forgets its refused members, so their group is dropped.
+  assign refused_lost   = ~all_members & |(member_refused & ~kept);
 
   // A lane that joins goes behind every member that stays, and ahead of every lane that is not
   // yet a member. Lanes that join in one cycle are ordered by lane number.
@@ -281,7 +302,8 @@ module deskew (
   assign formed_rank[1]   = {1'b0, ahead_next[0]} + {1'b0, ~ahead_next[2]};
   assign formed_rank[2]   = {1'b0, ahead_next[1]} + {1'b0, ahead_next[2]};
   assign formed_training  = (member_training[0] & member_training[1]) | (member_training[0] & member_training[2]) | (member_training[1] & member_training[2]);
-  assign formed_record    = {gap_flag | (|discard) | (&member_after_stop), formed_training, formed_half, formed_rank};
+  assign formed_record    = {gap_flag | (|discard) | (&member_after_stop), loss_pending, formed_training, formed_half,
+                             formed_rank};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -307,14 +329,32 @@ module deskew (
       member_refused <= refused_next & {3{~all_members}};
       ahead          <= ahead_next;
       discard_event  <= discard;
-      drop_event     <= group_drop;
+      drop_event     <= group_drop | refused_lost;
+    end
+  end
 
-      // A half freed while a group forms holds a later symbol than the group's, so its loss goes to
-      // the next group.
+  // Order every loss behind the groups formed before it. A lane that loses a symbol while its
+  // member waits in the window has lost a later symbol than the member's, so the loss waits for the
+  // window's group. Any other loss follows the last group formed. The next group carries the gap
+  // flag even when the loss has been reported, so that the equalizer closes the frame.
+  assign loss_ahead = (|(lane_loss & ~kept)) | (|(loss_behind & ~kept)) | restart | (|discard) | group_drop
+                    | refused_lost;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loss_behind  <= 3'd0;
+      gap_flag     <= 1'b0;
+      loss_pending <= 1'b0;
+    end else begin
+      loss_behind <= all_members ? 3'd0 : (kept & (loss_behind | lane_loss));
       if (group_form) begin
-        gap_flag <= write_lost;
-      end else if (|discard || group_drop || write_lost) begin
-        gap_flag <= 1'b1;
+        gap_flag     <= |(kept & (loss_behind | lane_loss));
+        loss_pending <= |(kept & (loss_behind | lane_loss));
+      end else if (loss_ahead) begin
+        gap_flag     <= 1'b1;
+        loss_pending <= 1'b1;
+      end else if (loss_report) begin
+        loss_pending <= 1'b0;
       end
     end
   end
@@ -404,18 +444,29 @@ module deskew (
   // restarts soon can send again before the last group has left its slots.
   assign stream_ended = (&(stopped | lane_quiet)) & ~window_open & ~(|queue_valid) & (issue_select == 3'd0);
 
-  // A symbol freed on every lane while it was written leaves no member to discard, so report the
-  // loss once the stream has ended. Reporting it at the clear would abandon the frame ahead of an
-  // intact group that still waits for its slot.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stopped     <= 3'd0;
       stream_idle <= 1'b0;
-      lost_event  <= 1'b0;
     end else begin
       stopped     <= group_form ? 3'd0 : (stopped | lane_quiet);
       stream_idle <= stream_ended;
-      lost_event  <= stream_ended & ~stream_idle & gap_flag;
+    end
+  end
+
+  // Report a loss to the decoder as soon as every group formed before it has started, so that the
+  // idle flush can't end the frame first. A group popped at the last boundary starts at count 2,
+  // in the cycle that the report of this count reaches the deinterleaver. A loss that a queued
+  // group already carries is reported one cycle ahead of that group's start.
+  assign unannounced = (issue_select != 3'd0) & (issue_position == 2'd0) & (slot_count < 8'd2);
+  assign loss_report = loss_pending & ~(|queue_valid) & ~unannounced & ~group_form;
+  assign gap_start   = (slot_count == 8'd1) & (issue_select != 3'd0) & (issue_position == 2'd0) & active_record.loss;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_event <= 1'b0;
+    end else begin
+      lost_event <= loss_report | gap_start;
     end
   end
 

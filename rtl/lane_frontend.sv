@@ -4,6 +4,7 @@ module lane_frontend (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         lane_clear,
+  input  logic         restart,
   input  logic [3:0]   write_pointer,
   input  logic [167:0] buffer_data,
   output logic [3:0]   read_pointer,
@@ -17,7 +18,8 @@ module lane_frontend (
   output logic         symbol_abort,
   output logic         blank_event,
   output logic         align_error_event,
-  output logic         quiet
+  output logic         quiet,
+  output logic         symbol_open
 );
 
   logic [3:0]       write_pointer_sync;
@@ -28,6 +30,8 @@ module lane_frontend (
 
   logic             word_valid;
   logic [20:0]      word;
+  logic [3:0]       settle;
+  logic             word_taken;
   logic             marker;
   logic             marker_previous;
   logic             marker_rise;
@@ -85,6 +89,23 @@ module lane_frontend (
     end
   end
 
+  // The elastic buffer still holds the eight words that it took after the data path stopped, and
+  // the words after them were dropped while it was full. Skip them after a restart, so that no
+  // symbol is aligned across the gap.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 4'd0;
+    end else if (lane_clear) begin
+      settle <= 4'd0;
+    end else if (restart) begin
+      settle <= 4'd8;
+    end else if (word_valid && settle != 4'd0) begin
+      settle <= settle - 4'd1;
+    end
+  end
+
+  assign word_taken = word_valid & (settle == 4'd0);
+
   // marker alignment
   assign marker        = word[20];
   assign marker_rise   = marker & ~marker_previous;
@@ -100,7 +121,7 @@ module lane_frontend (
       payload_valid     <= 1'b0;
       payload_abort     <= 1'b0;
       align_error_event <= 1'b0;
-    end else if (lane_clear) begin
+    end else if (lane_clear || restart) begin
       marker_previous   <= 1'b1;
       locked            <= 1'b0;
       count             <= 9'd0;
@@ -109,10 +130,10 @@ module lane_frontend (
       payload_abort     <= 1'b0;
       align_error_event <= 1'b0;
     end else begin
-      payload_valid     <= word_valid & locked & ~marker_rise & count_payload;
-      payload_abort     <= word_valid & locked & marker_rise & count_partial;
-      align_error_event <= word_valid & locked & marker_rise & (count != 9'd288);
-      if (word_valid) begin
+      payload_valid     <= word_taken & locked & ~marker_rise & count_payload;
+      payload_abort     <= word_taken & locked & marker_rise & count_partial;
+      align_error_event <= word_taken & locked & marker_rise & (count != 9'd288);
+      if (word_taken) begin
         marker_previous <= marker;
         if (marker_rise) begin
           locked <= 1'b1;
@@ -129,7 +150,8 @@ module lane_frontend (
 
   // A lane in a running stream raises the marker of its next symbol on the sample after its 288th,
   // so a count past 288 means that the remote has stopped sending symbols on it.
-  assign quiet = ~locked | (count > 9'd288);
+  assign quiet       = ~locked | (count > 9'd288);
+  assign symbol_open = locked & (count < 9'd288);
 
   // The sum is |I| + |Q| less the sign of Q: the sign of I goes in as the carry, and the sign of
   // Q is added back in the threshold compare below, so one adder serves both magnitudes.
@@ -150,7 +172,7 @@ module lane_frontend (
       sample_valid   <= 1'b0;
       sample_blanked <= 1'b0;
       symbol_abort   <= 1'b0;
-    end else if (lane_clear) begin
+    end else if (lane_clear || restart) begin
       sample_valid   <= 1'b0;
       sample_blanked <= 1'b0;
       symbol_abort   <= 1'b0;

@@ -118,6 +118,8 @@ module lohja_demod #(
   logic [2:0]        blank_event;
   logic [2:0]        align_error_event;
   logic [2:0]        lane_quiet;
+  logic [2:0]        symbol_open;
+  logic              restart;
 
   for (genvar lane = 0; lane < 3; lane++) begin : g_lane
     logic rx_async_rst_n;
@@ -167,9 +169,11 @@ module lohja_demod #(
       .buffer_data  (buffer_data[lane])
     );
 
+    // A lane reset while the data path stands must still clear the read side, because the capture
+    // side restarts its pointer at once.
     clock_gate u_frontend_gate (
       .clk        (core_root_clk),
-      .enable     (run),
+      .enable     (run | lane_clear[lane]),
       .test_enable(scan_en),
       .gated_clk  (frontend_clk[lane])
     );
@@ -178,6 +182,7 @@ module lohja_demod #(
       .clk              (frontend_clk[lane]),
       .rst_n            (core_rst_sync_n),
       .lane_clear       (lane_clear[lane]),
+      .restart          (restart),
       .write_pointer    (write_pointer[lane]),
       .buffer_data      (buffer_data[lane]),
       .read_pointer     (read_pointer[lane]),
@@ -191,7 +196,8 @@ module lohja_demod #(
       .symbol_abort     (symbol_abort[lane]),
       .blank_event      (blank_event[lane]),
       .align_error_event(align_error_event[lane]),
-      .quiet            (lane_quiet[lane])
+      .quiet            (lane_quiet[lane]),
+      .symbol_open      (symbol_open[lane])
     );
   end
 
@@ -224,6 +230,8 @@ module lohja_demod #(
     .rst_n          (core_rst_sync_n),
     .scan_en        (scan_en),
     .lane_clear     (lane_clear),
+    .restart        (restart),
+    .symbol_open    (symbol_open),
     .sample_valid   (sample_valid),
     .sample_index   (sample_index),
     .sample_i       (sample_i),
@@ -249,7 +257,6 @@ module lohja_demod #(
   // A lost symbol breaks the code's trellis, so the decoder abandons the frame behind the groups
   // already started.
   logic stream_gap;
-  logic restart;
 
   assign stream_gap = drop_event | (|discard_event) | restart | lost_event;
 
@@ -500,9 +507,24 @@ module lohja_demod #(
     .rst_n      (ring_rst_sync_n)
   );
 
+  // Core ready falls in the ring domain as soon as core_rst_n is asserted, so that no status read
+  // takes the snapshot bank while the core reset clears it.
+  logic ring_core_rst_n;
+  logic core_ready_rst_n;
+
+  assign ring_core_rst_n = ring_rst_n & core_rst_n;
+
+  reset_sync u_core_ready_reset_sync (
+    .clk        (ring_gated_clk),
+    .async_rst_n(ring_core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (core_ready_rst_n)
+  );
+
   ring_node u_ring_node (
     .clk                 (ring_gated_clk),
     .rst_n               (ring_rst_sync_n),
+    .core_ready_rst_n    (core_ready_rst_n),
     .ring_in_data        (ring_in_data),
     .ring_in_frame       (ring_in_frame),
     .ring_out_data       (ring_out_data),

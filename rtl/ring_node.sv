@@ -3,6 +3,7 @@
 module ring_node (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         core_ready_rst_n,
   input  logic [15:0]  ring_in_data,
   input  logic         ring_in_frame,
   output logic [15:0]  ring_out_data,
@@ -60,6 +61,8 @@ module ring_node (
   logic        commit_pending;
   logic        commit_wanted;
   logic        bank_free;
+  logic        active;
+  logic        bank_load;
 
   logic        config_acknowledge_sync;
   logic        snapshot_acknowledge_sync;
@@ -91,7 +94,7 @@ module ring_node (
 
   sync_2ff u_core_ready_sync (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (core_ready_rst_n),
     .async_in(core_ready),
     .sync_out(core_ready_sync)
   );
@@ -181,19 +184,30 @@ module ring_node (
                        | (write_strobe && address == COMMIT)
                        | (core_ready_sync && !core_ready_previous);
   assign bank_free     = !config_request && !config_acknowledge_sync;
+  assign bank_load     = commit_wanted && bank_free && active;
+
+  // Load nothing while the node is in reset. The core can still be copying the bank for a few of its
+  // cycles after the request drops with the reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+    end else begin
+      active <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_pending <= 1'b1;
     end else begin
-      commit_pending <= commit_wanted && !bank_free;
+      commit_pending <= commit_wanted && !bank_load;
     end
   end
 
   // The bank has no reset, because a reset must never change it under a copy in the core. The
   // copy that follows the reset loads the defaults instead.
   always_ff @(posedge clk) begin
-    if (commit_wanted && bank_free) begin
+    if (bank_load) begin
       staging_bank <= configuration;
     end
   end
@@ -203,7 +217,7 @@ module ring_node (
       config_request <= 1'b0;
     end else if (config_acknowledge_sync) begin
       config_request <= 1'b0;
-    end else if (commit_wanted && bank_free) begin
+    end else if (bank_load) begin
       config_request <= 1'b1;
     end
   end

@@ -63,9 +63,19 @@ module tb_registers;
     .rst_n      (core_rst_sync_n)
   );
 
+  logic core_ready_rst_n;
+
+  reset_sync u_core_ready_reset_sync (
+    .clk        (ring_clk),
+    .async_rst_n(ring_rst_n & core_rst_n),
+    .test_mode  (1'b0),
+    .rst_n      (core_ready_rst_n)
+  );
+
   ring_node u_ring_node (
     .clk                 (ring_clk),
     .rst_n               (ring_rst_sync_n),
+    .core_ready_rst_n    (core_ready_rst_n),
     .ring_in_data        (ring_in_data),
     .ring_in_frame       (ring_in_frame),
     .ring_out_data       (ring_out_data),
@@ -174,8 +184,7 @@ module tb_registers;
       core_ready_seen = u_ring_node.core_ready_sync;
     end
 
-    if (ring_started && ring_rst_sync_n && !config_request && u_ring_node.commit_wanted &&
-        u_ring_node.bank_free) begin
+    if (ring_started && ring_rst_sync_n && !config_request && u_ring_node.bank_load) begin
       checks++;
       if (!commit_expected) begin
         fail("staging bank loaded without a commit");

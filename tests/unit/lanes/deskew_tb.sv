@@ -59,6 +59,8 @@ module deskew_tb;
     .rst_n          (rst_n),
     .scan_en        (1'b0),
     .lane_clear     (lane_clear),
+    .restart        (1'b0),
+    .symbol_open    (3'b000),
     .sample_valid   (sample_valid),
     .sample_index   (sample_index),
     .sample_i       (sample_i),

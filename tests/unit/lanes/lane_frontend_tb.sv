@@ -85,6 +85,7 @@ module lane_frontend_tb;
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
     .lane_clear       (lane_clear),
+    .restart          (1'b0),
     .write_pointer    (write_pointer),
     .buffer_data      (buffer_data),
     .read_pointer     (read_pointer),
@@ -98,7 +99,8 @@ module lane_frontend_tb;
     .symbol_abort     (symbol_abort),
     .blank_event      (blank_event),
     .align_error_event(align_error_event),
-    .quiet            (quiet)
+    .quiet            (quiet),
+    .symbol_open      ()
   );
 
   // log every delivered sample and event
