@@ -174,7 +174,7 @@ takes the last sample into its buffer at the second edge and sees at the third t
 If the clock stops after one edge, the last sample never reaches the buffer and the last symbol is lost.
 If it stops after two, the lane never reports the stop, and the frame ends on the decoder's idle timer,
 later than the specification's bound. A clock recovery that stops ``rx_clkN`` sooner than three edges
-must assert ``rx_rst_nN`` between 1 us and 10 us after the last sample. After two edges the core has
+must assert ``rx_rst_nN`` between 1 us and 10 us after the lane's own last sample. After two edges the core has
 then taken the last sample, and the reset reports the stop before the last group reaches the decoder.
 After one edge the reset frees the unfinished symbol, and the frame is abandoned.
 
@@ -441,4 +441,5 @@ deinterleaver and decoder) at the copy. The byte output keeps its clock, so a by
 when the data path stops is still transferred once, and no further byte is offered until ``run`` is 1
 again. The frame in progress when the data path stops is abandoned when it starts again. The core registers and the synchronizers keep
 running, so a later copy with ``run`` = 1 starts the data path again where it stopped. The lanes realign
-at the next frame marker, and symbols that the elastic buffers could not hold while stopped are lost.
+at the next frame marker after the restart. Every symbol that a lane had begun when the data path
+stopped is lost, with the symbols that the elastic buffers could not hold while stopped.

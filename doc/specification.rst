@@ -206,9 +206,10 @@ A symbol lost on one or two lanes leaves its partners waiting in the deskew's pa
 window's timeout discards them and abandons the frame. A symbol lost on all three lanes at once leaves
 nothing in the window, and is found in one of two ways:
 
-- A lane reset or a stray marker frees the symbol on every lane while it is written. The deskew sets
-  its gap flag, and every lane stops. Once the groups formed before the loss have started, the stream
-  is seen idle, and the frame is abandoned behind them.
+- A lane reset that comes after the symbol's marker, or a stray marker, loses the symbol on every
+  lane. The deskew orders the loss behind the groups formed before it, and reports it to the decoder as
+  soon as they have all started, so the frame is abandoned behind them before the idle timer can end
+  it. The next group carries the gap flag as well.
 - A missing marker stops every lane. The next group's three symbols all follow a stop, and a data
   group of that kind carries the gap flag and abandons the frame.
 
@@ -328,8 +329,10 @@ Lane front end to deskew (one set per lane)
   ``sample_valid``, ``sample_index[7:0]`` (0 to 255, after prefix removal), ``sample_i[9:0]``,
   ``sample_q[9:0]`` (zero where blanked), ``sample_blanked`` (this sample was zeroed),
   ``symbol_training`` (valid with every sample), ``symbol_abort`` (the symbol being delivered was
-  abandoned before index 255), ``lane_clear`` (the lane's receive side is in reset; its held symbols
-  must be discarded).
+  abandoned before index 255), ``symbol_open`` (the lane has taken a symbol's marker and not yet its
+  last sample), ``lane_clear`` (the lane's receive side is in reset, and the symbol that it has begun is
+  lost). ``restart`` from the core registers clears every lane in the same way when the data path
+  starts again after ``CONTROL.run`` = 0.
 
 Deskew to FFT
   ``fft_in_first`` (high on the first cycle of every 256-cycle slot, whether or not the slot is used),
@@ -343,8 +346,8 @@ Deskew to FFT
 Deskew to deinterleaver
   ``group_start`` (a group has entered the FFT; it holds one deinterleaver half from here on) and the
   return ``half_free`` (the deinterleaver has released a half). The deskew starts a group only while it
-  holds a free half. ``stream_gap`` pulses when a symbol of the stream is lost (a drop, a discard, or a
-  symbol lost on every lane, reported when the stream ends):
+  holds a free half. ``stream_gap`` pulses when a symbol of the stream is lost (a drop, a discard, a
+  restart, or any other loss, reported once the groups formed before it have started):
   the deinterleaver then abandons the frame behind the halves that are already reserved, so the decoder
   neither waits for the lost symbol nor flushes the frame from a wrong state. ``stream_idle`` is high
   while the stream has ended (every lane stopped, the pairing window closed, no group waiting), and the
@@ -537,8 +540,9 @@ other domain at an arbitrary time. ``test_mode`` bypasses every reset synchroniz
      - minimum length
    * - ``rx_rst_nN``
      - lane N's capture logic and its elastic buffer
-     - the core side of lane N is cleared synchronously, the deskew discards lane N's held symbols, the
-       other lanes' symbols that lose their partner are discarded when their windows close
+     - the core side of lane N is cleared synchronously, also while ``CONTROL.run`` is 0. The symbol that
+       lane N has begun is lost, and a symbol that it has completed stays in the deskew. The other lanes'
+       symbols that lose their partner are discarded when their windows close
      - 250 ns
    * - ``core_rst_n``
      - the whole core pipeline, the status counters and the core's copy of the configuration

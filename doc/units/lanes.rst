@@ -69,6 +69,10 @@ removes the cyclic prefix and blanks impulses.
      - in
      - 1
      - the lane's receive side is in reset, synchronized into ``core_clk``
+   * - ``restart``
+     - in
+     - 1
+     - the data path starts again after ``CONTROL.run`` = 0, one cycle
    * - ``write_pointer``
      - in
      - 4
@@ -98,6 +102,10 @@ removes the cyclic prefix and blanks impulses.
      - out
      - 1
      - the lane has stopped (see Stream end under Deskew)
+   * - ``symbol_open``
+     - out
+     - 1
+     - the lane has taken a symbol's rising edge and not yet its count 287
 
 .. rubric:: Reading the buffer
 
@@ -114,7 +122,13 @@ values in each cycle, exactly as after ``rst_n``, and no sample or event leaves 
 pointer synchronizer has only ``rst_n``, and it follows the lane's write pointer to 0 within two cycles.
 A lane reset resets the write pointer at once and reaches ``lane_clear`` through a synchronizer of the
 same depth, so the core sees both within one cycle of each other. A word read in that cycle is cleared
-before it leaves the unit.
+before it leaves the unit. The unit's clock gate is enabled by ``CONTROL.run`` or ``lane_clear``, so a
+lane reset while the data path stands clears the read side as well, and both pointers start again at 0.
+
+``restart`` clears the alignment and the sample outputs as ``lane_clear`` does, but leaves the read
+pointer running. The buffer then still holds the eight words that it took after the data path stopped,
+and the words after them were lost while it was full. The unit skips the next eight words that it
+takes, so no symbol is aligned across that gap, and waits for a rising edge after them.
 
 .. rubric:: Marker alignment
 
@@ -158,7 +172,8 @@ A symbol whose marker is high at count 31 is a training symbol, and ``symbol_tra
 every delivered sample of it. Because every rising edge restarts the count, a marker that is high at
 count 31 has been high since count 0.
 
-``quiet`` is high while the lock flag is clear, or once a word with count 288 has arrived without a
+``symbol_open`` is high while the lock flag is set and the count is below 288, that is from a
+symbol's rising edge until its count 287 has been taken. ``quiet`` is high while the lock flag is clear, or once a word with count 288 has arrived without a
 rising edge. In a running stream the marker of the next symbol rises on the word after count 287, so
 a lane whose count passes 287 has stopped sending symbols. ``quiet`` falls with the next rising edge.
 
@@ -196,10 +211,15 @@ completion time, and feeds every matched group to the FFT in three consecutive s
      - in
      - 1
      - ``core_clk`` at the root and ``CONTROL.run``, for the gates of the lane buffer ports
-   * - ``lane_clear``, ``symbol_abort``, ``sample_valid``, ``sample_blanked``, ``symbol_training``
+   * - ``lane_clear``, ``symbol_open``, ``symbol_abort``, ``sample_valid``, ``sample_blanked``,
+       ``symbol_training``
      - in
      - 3
      - one bit per lane
+   * - ``restart``
+     - in
+     - 1
+     - the data path starts again after ``CONTROL.run`` = 0
    * - ``sample_index``, ``sample_i``, ``sample_q``
      - in
      - 3 x 8, 3 x 10, 3 x 10
@@ -227,7 +247,7 @@ completion time, and feeds every matched group to the FFT in three consecutive s
    * - ``lost_event``
      - out
      - 1
-     - a symbol lost on every lane, reported when the stream ends
+     - a lost symbol, reported once the groups formed before it have started
 
 .. rubric:: Lane buffers
 
@@ -264,11 +284,11 @@ the symbol's index 0 sample. The blanked flag is the OR of ``sample_blanked`` ov
      - a symbol is admitted into it
    * - writing
      - the lane is writing a symbol into it
-     - index 255 is written (to waiting, grouped or free), or ``symbol_abort`` or ``lane_clear``
-       arrives (to free)
+     - index 255 is written (to waiting, grouped or free), or ``symbol_abort``, ``lane_clear`` or
+       ``restart`` arrives (to free)
    * - waiting
      - its symbol is a member of the open window
-     - the window forms a group (to grouped), drops it, discards it, or the lane clears (to free)
+     - the window forms a group (to grouped), or drops or discards it (to free)
    * - grouped
      - its symbol belongs to a formed group
      - its first read is issued (to reading)
@@ -276,15 +296,16 @@ the symbol's index 0 sample. The blanked flag is the OR of ``sample_blanked`` ov
      - the FFT reads it
      - its last read is issued (to free), or a symbol is admitted into it (to writing)
 
-Samples of a lane are ignored while its ``lane_clear`` is high. ``symbol_abort`` frees the half being
-written, and its symbol does not complete.
+Samples of a lane are ignored while its ``lane_clear`` is high and in the cycle of ``restart``.
+``symbol_abort`` frees the half being written, and its symbol does not complete.
 
 .. rubric:: Admission
 
 A lane admits a symbol only when its index 0 sample arrives, and only into a half that is free or
 reading. It takes half 0 if that half can be used, otherwise half 1. When neither half can be used,
 the symbol is refused. The lane then writes none of its samples, and the deskew only remembers that a
-refused symbol is under way until its index 255 arrives or ``symbol_abort`` or ``lane_clear`` ends it.
+refused symbol is under way until its index 255 arrives or ``symbol_abort``, ``lane_clear`` or
+``restart`` ends it.
 
 A half becomes reading at the end of the cycle in which its first read is issued, so a symbol is
 admitted into it one cycle after that read at the earliest. The reads take one word per cycle in
@@ -313,12 +334,14 @@ In cycle ``t + 540`` the window times out, and a completion in that cycle opens 
   form a group. If any member is refused, the group is dropped: the real members' halves are freed and
   ``drop_event`` pulses once.
 - When the window times out with fewer than three members, each real member is discarded on its own
-  lane. Its half is freed and ``discard_event`` pulses for that lane. Refused members are forgotten
-  without an event.
+  lane. Its half is freed and ``discard_event`` pulses for that lane. If any member was refused, the
+  group is dropped as well, and ``drop_event`` pulses once.
 - When a lane completes again while it has a member in the live window, its older member is discarded
-  (with ``discard_event`` if it was real) and the new symbol takes its place.
-- ``lane_clear`` frees the lane's writing half and its waiting member, with a ``discard_event`` for
-  the member. It never frees a half that belongs to a formed group.
+  (with ``discard_event`` if it was real, or ``drop_event`` if it was refused) and the new symbol takes
+  its place.
+- ``lane_clear`` and ``restart`` free the lane's writing half and end a refused symbol. A member that
+  the lane completed before stays in the window, and a half that belongs to a formed group is never
+  freed.
 
 ``discard_event`` and ``drop_event`` are registered, so they pulse in the cycle after the decision.
 
@@ -337,19 +360,22 @@ gap flag. The order follows the cycles in which the members joined, lanes that j
 going in ascending lane order, and a member that replaced an older one keeps the older one's place.
 A group is a training group when at least two of its three symbols are training symbols.
 
-The deskew sets a gap flag on every ``drop_event`` and ``discard_event``, those from ``lane_clear``
-included, and in every cycle in which ``lane_clear`` or ``symbol_abort`` frees a half that is still
-being written. The next group to be formed takes the flag into its record and clears it, and carries it
-in all three of its slots. A loss decided in the cycle in which a group forms is of an older symbol, so
-that group carries it too, except a half freed while it is written, which holds a later symbol than the
-group's and sets the flag for the next group. The decoder abandons the frame on a gap, because a missing
-symbol breaks the code's trellis.
+A lane loses a symbol when ``lane_clear`` or ``restart`` comes while ``symbol_open`` is high or while
+the lane writes or refuses a symbol, and when ``symbol_abort`` ends a symbol that it writes or refuses.
+A clear therefore loses the symbol from its rising edge on, before its index 0 as well. Every loss is
+ordered behind the groups formed before it. A lane that loses a symbol while its member waits in the
+live window has lost a later symbol than the member's, so that loss waits until the window closes.
+Every other loss, and every ``discard_event``, ``drop_event`` and ``restart``, follows the last group
+formed, and sets the gap flag.
 
-A freed half that was being written has no member in the window, so a symbol lost on every lane at once
-(a lane reset on all three lanes, or a stray marker on all three) gives no discard. Every lane stops as
-well, so the stream is seen idle once the groups formed before the loss have started, and the loss
-reaches the decoder through ``lost_event`` (see Stream end). The next group carries the flag too. A
-missing marker on all three lanes frees nothing, because the lanes only stop. Each half therefore
+The next group to be formed takes the gap flag into its record and clears it, and carries it in all
+three of its slots. A loss decided in the cycle in which a group forms is of an older symbol, so that
+group carries it too, except a loss that waited for that group, which sets the flag for the next group.
+The decoder abandons the frame on a gap, because a missing symbol breaks the code's trellis.
+
+The loss also reaches the decoder through ``lost_event`` as soon as every group formed before it has
+started (see Stream end), so that the frame is abandoned even when the next group comes later than
+the decoder's idle timer. A missing marker on all three lanes frees nothing, because the lanes only stop. Each half therefore
 records whether its lane had stopped since the lane's previous admission, or since a reset, and a group
 whose three halves all did carries the gap flag as well. Such a group either opens a new stream, where
 it is a training group and the flag has no effect, or follows a symbol lost on every lane. A group with
@@ -421,14 +447,16 @@ when every lane stays silent between two streams for longer than the skew betwee
 After a reset every lane is stopped, and ``stream_idle`` stays high until the first symbol completes and
 opens the pairing window.
 
-``lost_event`` is registered and pulses in the cycle in which ``stream_idle`` rises while the gap flag
-is set. It reaches the deinterleaver as ``stream_gap``, and the frame is abandoned behind the last group
-that has started. The loss is reported at the stream's end and not at the clear, because a group that
-formed before the loss can still wait for its slot, and an abort queued at the clear would go ahead of
-it and cut that intact symbol. The gap flag stays set until the next group forms, and if the stream goes
-on, that group carries it as above. A stream that goes idle again without a group, for example after a
-window timeout, can pulse ``lost_event`` a second time, and the deinterleaver gives no second frame end
-because no step has been delivered since the first.
+``lost_event`` is registered. It reaches the deinterleaver as ``stream_gap``, and the frame is
+abandoned behind the last group that has started, so the report must wait for the groups that formed
+before the loss. A loss is reported in the first cycle in which no group waits and no group has been
+given a slot without its ``group_start``. A group given a slot at the boundary pulses ``group_start``
+in the cycle in which the report of counter value 2 arrives, and the deinterleaver counts that start
+before the abort. A loss that a waiting group has already taken into its record is reported instead
+when the counter is 1 in that group's first slot, one cycle ahead of its ``group_start``. The gap flag
+stays set until the next group forms, so that group still carries it and the equalizer closes the frame.
+A second report without a step in between gives no second frame end, because no step has been delivered
+since the first.
 
 .. rubric:: Unit tests
 

@@ -86,19 +86,21 @@ cycle in which it is free. The node never raises a request while the synchronize
      - two or three ring edges later
 
 The staging bank is 20 bits wide: bit 0 ``run``, bits 11:1 ``blank_threshold``, bits 15:12
-``weight_shift`` and bits 19:16 ``reliability_shift``. It has no reset, because a ring reset that
-changed it asynchronously could tear a copy that the core is making at that moment. The request that
-follows the reset loads the defaults instead.
+``weight_shift`` and bits 19:16 ``reliability_shift``. It has no reset, and it loads nothing while
+the node is in reset, because the core's synchronized request stays high for two or three core edges
+after a ring reset drops ``config_request``, and the core can copy the bank in those edges. The request
+that follows the reset loads the defaults instead.
 
 The node leaves reset with a commit waiting, so it loads the defaults and raises a request at the
-first edge after its reset ends, once the synchronized acknowledge is low. It also treats every rise
+second edge after its reset ends, once the synchronized acknowledge is low. It also treats every rise
 of the synchronized core ready as a commit. After ``core_rst_n`` the core runs with its reset values,
 core ready rises, and the node copies the configuration registers as they are. The core ready
 synchronizer also rises just after the node's own reset, so a ring reset is followed by a second copy,
 of the registers as they are when the first copy has completed.
 
-A ring reset drops ``config_request`` at once. If the core has not copied yet it abandons the copy,
-and otherwise it drops its acknowledge. A core reset returns the core's configuration to its reset
+A ring reset drops ``config_request`` at once. The core can still copy the bank, which holds, in the
+two or three edges before its synchronized request falls. If it has not copied by then it abandons the
+copy, and otherwise it drops its acknowledge. A core reset returns the core's configuration to its reset
 values and drops ``config_acknowledge``. A request that is still high is then taken again once the core
 has left reset, so the handshake always completes.
 
@@ -219,10 +221,10 @@ Crossings
      - held between snapshots, and selected only while the synchronized core ready is high and no
        snapshot is in progress
 
-The bounds are those of the specification (section Clock-domain crossings). Note that the bank is
-cleared asynchronously by ``core_rst_n``, while the ring node sees core ready fall two or three cycles
-later. A status read whose value is taken in that window can return a mix of the old and the cleared
-bank.
+The bounds are those of the specification (section Clock-domain crossings). The snapshot bank is
+cleared asynchronously by ``core_rst_n``. The core ready synchronizer in the ring node is reset by
+``core_rst_n`` as well, through a ``reset_sync`` of its own on the ring clock, so core ready falls in the
+ring domain when the bank clears, and a status read during ``core_rst_n`` returns 0x80000000.
 
 Unit test
 ^^^^^^^^^
