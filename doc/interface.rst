@@ -190,9 +190,10 @@ Byte link
 A byte is transferred on a rising edge of ``core_clk`` at which ``byte_valid`` and ``byte_ready`` are
 both high. Once ``byte_valid`` is high it stays high, and ``byte_data`` stays unchanged, until the byte
 is transferred. ``byte_ready`` may change at any edge and may be high while ``byte_valid`` is low.
-``byte_valid`` is low during ``core_rst_n`` and in the first cycle after it ends. A byte offered when
-``core_rst_n`` asserts is lost. Bytes leave in the order in which they were sent, 72 per data symbol,
-and every byte of a frame leaves once the frame has ended (see the specification, section Viterbi decoder).
+``byte_valid`` is low during ``core_rst_n`` and at the first two rising edges of ``core_clk`` after
+``core_rst_n`` rises. A byte offered when ``core_rst_n`` asserts is lost. Bytes leave in the order in
+which they were sent, 72 per data symbol, and every byte of a frame leaves once the frame has ended
+(see the specification, section Viterbi decoder).
 
 When ``byte_ready`` is held low the decoder stops and the pipeline backs up to the lane buffers, which
 then drop whole symbols. Each dropped group is counted once in ``DROP_COUNT``. No byte of a dropped or
@@ -238,8 +239,9 @@ on.
 Registers
 ---------
 
-Configuration registers are held in the ring domain and read back as written. They reach the core only
-through a commit. Status registers are read from a snapshot bank that the core fills on request.
+Configuration registers are held in the ring domain and read back as written. Bits outside their
+fields are ignored on write and read 0. They reach the core only through a commit. Status registers
+are read from a snapshot bank that the core fills on request.
 
 .. list-table::
    :header-rows: 1
@@ -392,8 +394,10 @@ A write to ``COMMIT`` loads the configuration registers into a staging bank and 
 towards the core. The staging bank then stays frozen until the core has acknowledged the request and
 the acknowledge has dropped again. The core copies the staging bank into its own configuration at the
 next slot boundary at which the deskew starts no slot of a group. While the deskew is idle this is
-within 256 core cycles, and under traffic within one symbol period. A change takes effect for the
-samples and bins processed after the copy.
+within 256 core cycles, and under steady traffic within one symbol period. While groups that backed
+up behind a low ``byte_ready`` drain, they take the FFT's slots back to back, and the copy can wait up
+to 3,328 core cycles (13 slots), because no more than four groups can follow one another without an
+unused slot. A change takes effect for the samples and bins processed after the copy.
 
 The node also raises a request by itself when ``ring_rst_n`` ends and when core ready rises, so that
 both resets lead to a clean copy of the configuration registers as they are.
@@ -437,8 +441,9 @@ Core configuration
 
 After ``core_rst_n`` the core runs with the reset values of the configuration registers until the first
 copy. ``CONTROL.run`` = 0 stops the clocks of the data path (lane front ends, deskew, FFT, equalizer,
-deinterleaver and decoder) at the copy. The byte output keeps its clock, so a byte that is offered
-when the data path stops is still transferred once, and no further byte is offered until ``run`` is 1
-again. The frame in progress when the data path stops is abandoned when it starts again. The core registers and the synchronizers keep
-running, so a later copy with ``run`` = 1 starts the data path again where it stopped. The lanes realign
-at the next frame marker, and symbols that the elastic buffers could not hold while stopped are lost.
+deinterleaver and decoder) at the copy. The byte output keeps its clock, so the bytes that it holds
+when the data path stops, the offered byte and at most one behind it, are still transferred once each,
+and no further byte is offered until ``run`` is 1 again. The frame in progress when the data path
+stops is abandoned when it starts again. The core registers and the synchronizers keep running, so a
+later copy with ``run`` = 1 starts the data path again where it stopped. The lanes realign at the next
+frame marker, and symbols that the elastic buffers could not hold while stopped are lost.

@@ -90,9 +90,10 @@ Samples and markers
 ~~~~~~~~~~~~~~~~~~~
 
 A symbol is the 256-point inverse transform of its tones, preceded by a copy of its last 32 samples (the
-cyclic prefix). Each sample is sent as 10-bit two's complement I and Q. The frame marker is high on the
-first sample of every symbol. On the two training symbols of a frame it stays high for the whole cyclic
-prefix (32 samples). It is low on every other sample.
+cyclic prefix). Each sample is sent as 10-bit two's complement I and Q. The block decodes samples
+with an rms level of 40 to 50 in each component (I and Q) at the pin. The frame marker is high on the
+first sample of every symbol. On the two training symbols of a frame it stays high for the whole
+cyclic prefix (32 samples). It is low on every other sample.
 
 A sample is launched on the rising edge of its lane's ``rx_clkN``, one sample per cycle.
 
@@ -131,8 +132,8 @@ Every unit is sized so that its busy time per symbol fits in 1,079 cycles.
 Latency of the last byte
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-When the stream stops after a frame, its last byte leaves at most 2,500 core cycles after the last
-sample of the frame on the latest lane, provided that:
+When the stream stops after a frame, its last byte leaves at most 2,500 core cycles after the rising
+edge of ``rx_clkN`` that launches the last sample of the frame on the latest lane, provided that:
 
 - ``byte_ready`` is high from the last sample on,
 - every lane ends the stream as the interface requires (section Lanes), with ``rx_clkN`` running for
@@ -273,7 +274,7 @@ Units
 Wrappers hold every SRAM (``sram_512x32``, ``sram_256x32``), clock gate (``clock_gate``, on
 ``sky130_fd_sc_hd__sdlclkp_4``), test clock mux (``clock_mux``), synchronizer (``sync_2ff``) and reset
 synchronizer (``reset_sync``). The top parameter ``DSP_WIDTH`` sets the FFT and equalizer data width,
-12 by default and 11 to 14 allowed. It changes the cell count and no cycle count.
+11 by default and 11 to 14 allowed. It changes the cell count and no cycle count.
 
 Every unit is pipelined for one 13.333 ns cycle at the slow corner. Each unit is described in its own
 section below, and the signals between the units are listed in `Unit interfaces`_.
@@ -439,8 +440,8 @@ high. The core root feeds 55 gates:
 
 The gates whose enable is tied high clock the core reset synchronizers, the crossing synchronizers, the
 core registers and the run-enable register itself, so that a stopped data path can always be started
-again, and the byte output, so that a byte offered when the data path stops is still taken once.
-Every gate's test enable is ``scan_en``.
+again, and the byte output, so that the bytes that it holds when the data path stops are still taken
+once each. Every gate's test enable is ``scan_en``.
 
 The eight register banks below are wide and load only now and then, and each has a separate gate. A
 bank keeps its load enable in its logic, so its gate changes no value, and a gate that is held

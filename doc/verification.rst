@@ -137,11 +137,11 @@ What every run checks
 
 The monitors run for the whole of every run.
 
-- **Byte link.** ``byte_valid`` is low during ``core_rst_n`` and in the first cycle after it. Once
-  ``byte_valid`` is high it stays high, with ``byte_data`` unchanged, until the byte is taken. A byte is
-  taken at every rising edge with ``byte_valid`` and ``byte_ready`` high, and a byte offered when
-  ``core_rst_n`` asserts is lost. ``byte_valid``, ``byte_data`` while valid and ``scan_out`` are never
-  unknown.
+- **Byte link.** ``byte_valid`` is low during ``core_rst_n`` and at the first two rising edges of
+  ``core_clk`` after it rises. Once ``byte_valid`` is high it stays high, with ``byte_data`` unchanged,
+  until the byte is taken. A byte is taken at every rising edge with ``byte_valid`` and ``byte_ready``
+  high, and a byte offered when ``core_rst_n`` asserts is lost. ``byte_valid``, ``byte_data`` while
+  valid and ``scan_out`` are never unknown.
 - **Byte link timing.** ``byte_valid``, and ``byte_data`` while valid, are sampled 6.0 ns after each
   rising edge of ``core_clk`` (the output delay) and again 0.5 ns before the next rising edge, and must
   not change in between. A cycle in which ``core_rst_n`` asserts is not checked.
@@ -174,15 +174,16 @@ Runs
        discard or drop), and the throughput figure. The case is played twice, the second pass directly
        after the first one's trailing idle words, so the lanes pause only for the case's idle words
        and the earliest lane starts again before the first stream has been flushed. The last byte of the first stream must come at most 2,500 core cycles after
-       its last sample, and each lane counts one alignment error at the second stream's first marker.
+       the edge that launches its last sample, and each lane counts one alignment error at the second
+       stream's first marker.
      - equalizer weight width, at the width of the top level; a lane read second while its next symbol
        but one arrives
    * - ``handoff``
      - One frame of 2 + 40 symbols with skews of 0, 128 and 61 samples at 150 ppm fast: all 2,880 bytes
-       without an error, no alignment error, and the last byte at most 2,500 core cycles after the last
-       sample of the frame on the latest lane. Each lane clock stops three edges after the lane's last
-       sample, the fewest that the interface allows (``+stop_edges=N`` gives another count). The run
-       prints the figure and the hand-off lines.
+       without an error, no alignment error, and the last byte at most 2,500 core cycles after the edge
+       that launches the last sample of the frame on the latest lane. Each lane clock stops three edges
+       after the lane's last sample, the fewest that the interface allows (``+stop_edges=N`` gives another
+       count). The run prints the figure and the hand-off lines.
      - training marker held for the prefix; end of frame and release of the last bytes
    * - ``slow``
      - One frame of 2 + 30 symbols of the noisy case at 150 ppm slow. ``BLANK_THRESHOLD`` is written and

@@ -23,7 +23,7 @@ the port register and the skid flag.
      - value
    * - throughput while ``byte_ready`` is high
      - one byte per cycle
-   * - ``byte_valid`` during reset and in the first cycle after it
+   * - ``byte_valid`` during reset and at the first two rising edges of ``core_clk`` after its release
      - low
    * - offered byte
      - ``byte_valid`` stays high and ``byte_data`` unchanged until the byte is taken
@@ -35,9 +35,10 @@ the port register and the skid flag.
 Bytes leave in the order in which the decoder delivered them. A byte taken from the decoder while the
 buffer is empty is offered at the port in the next cycle, whatever ``byte_ready`` does.
 
-The unit keeps its clock while ``CONTROL.run`` is 0, below a gate whose enable is tied high, so a byte
-that is offered when the data path stops is still taken once, and no further byte is offered until
-``run`` is 1 again (Lohja-DEMOD interface, section Core configuration).
+The unit keeps its clock while ``CONTROL.run`` is 0, below a gate whose enable is tied high, so the
+bytes that it holds when the data path stops, the offered byte and at most one in the skid register,
+are still taken once each and in order. No further byte is offered until ``run`` is 1 again
+(Lohja-DEMOD interface, section Core configuration).
 
 ``tb_byte_output`` in ``tests/unit/control/`` offers numbered bytes at rates from 30% to 100% against
 ``byte_ready`` at rates from 0% to 100%, with a reset in mid-traffic. It checks that no byte is lost,
