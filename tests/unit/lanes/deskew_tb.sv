@@ -10,6 +10,8 @@ module deskew_tb;
   logic            clk = 1'b0;
   logic            rst_n = 1'b0;
   logic [2:0]      lane_clear = '0;
+  logic            restart = 1'b0;
+  logic [2:0]      symbol_open = '0;
   logic [2:0]      sample_valid = '0;
   logic [2:0][7:0] sample_index = '0;
   logic [2:0][9:0] sample_i = '0;
@@ -59,8 +61,8 @@ module deskew_tb;
     .rst_n          (rst_n),
     .scan_en        (1'b0),
     .lane_clear     (lane_clear),
-    .restart        (1'b0),
-    .symbol_open    (3'b000),
+    .restart        (restart),
+    .symbol_open    (symbol_open),
     .sample_valid   (sample_valid),
     .sample_index   (sample_index),
     .sample_i       (sample_i),
@@ -97,8 +99,10 @@ module deskew_tb;
       symbol_abort[lane]    = vector[40 * lane + 31];
       lane_clear[lane]      = vector[40 * lane + 32];
       lane_quiet[lane]      = vector[40 * lane + 33];
+      symbol_open[lane]     = vector[40 * lane + 34];
     end
     withhold = vector[120];
+    restart  = vector[121];
   endtask
 
   // close the slot that ends in this cycle
