@@ -24,6 +24,8 @@ SAMPLE_CYCLES = 3.75
 LEAD_SAMPLES = 40
 SYMBOL_SAMPLES = 288
 PREFIX = 32
+WINDOW_CYCLES = 540
+RELEASE_DELAY = 500
 
 
 def build(name, top, sources):
@@ -283,8 +285,10 @@ class DeskewCase:
         self.last_cycle = 0
         self.quiet_spans = []
         self.idle = []
-        self.lost = []
+        self.lost = None
         self.forming = []
+        self.open_spans = []
+        self.cuts = []
 
     def sample_cycle(self, lane, position):
         return self.offset + math.floor((LEAD_SAMPLES + self.skews[lane] + position) * SAMPLE_CYCLES)
@@ -308,6 +312,10 @@ class DeskewCase:
         """Deliver one symbol, at one sample per cycle from start if given, and cut off at until."""
         symbol_id = symbol + 1 if symbol_id is None else symbol_id
         last = 256 if abort_at is None else abort_at
+        if start is None:
+            self.open(lane, self.sample_cycle(lane, symbol * SYMBOL_SAMPLES), self.index_cycle(lane, symbol, 255))
+        else:
+            self.open(lane, start - PREFIX, start + 255)
         cycle = None
         for index in range(last):
             cycle = start + index if start is not None else self.index_cycle(lane, symbol, index)
@@ -315,12 +323,27 @@ class DeskewCase:
                 break
             self.sample(lane, cycle, index, symbol_id, training, index in blanked)
         if abort_at is not None:
-            self.set_bits(self.index_cycle(lane, symbol, abort_at), 1 << (40 * lane + 31))
+            self.stray(lane, self.index_cycle(lane, symbol, abort_at))
         return cycle
 
+    def open(self, lane, marker, last):
+        # The front end raises symbol_open one cycle ahead of the marker's sample time and drops it
+        # once count 287 is taken, one cycle ahead of index 255.
+        self.open_spans.append((lane, marker - 1, last - 1))
+
+    def stray(self, lane, cycle):
+        """Abort the lane's symbol with a stray marker, which opens a symbol of its own."""
+        self.set_bits(cycle, 1 << (40 * lane + 31))
+        self.open(lane, cycle, cycle + math.floor(SYMBOL_SAMPLES * SAMPLE_CYCLES))
+
     def clear(self, lane, start, length):
+        self.cuts.append((lane, start))
         for cycle in range(start, start + length):
             self.set_bits(cycle, 1 << (40 * lane + 32))
+
+    def restart(self, cycle):
+        self.cuts += [(lane, cycle) for lane in range(3)]
+        self.set_bits(cycle, 1 << 121)
 
     def withhold(self, start, end):
         for cycle in range(start, end):
@@ -341,6 +364,12 @@ class DeskewCase:
         for lane, start, end in self.quiet_spans:
             for cycle in range(start, cycles if end is None else end):
                 self.vectors[cycle] = self.vectors.get(cycle, 0) | (1 << (40 * lane + 33))
+
+        # A clear or a restart unlocks the front end, so symbol_open falls after its first cycle.
+        for lane, start, end in self.open_spans:
+            end = min([end] + [cut + 1 for cut_lane, cut in self.cuts if cut_lane == lane and start <= cut < end])
+            for cycle in range(max(start, 0), end):
+                self.vectors[cycle] = self.vectors.get(cycle, 0) | (1 << (40 * lane + 34))
         lines = [f"{self.vectors.get(cycle, 0):032x}\n" for cycle in range(cycles)]
         (directory / "vectors.hex").write_text("".join(lines))
         return cycles
@@ -360,6 +389,8 @@ def skew_case(name, skews, order, symbols=8):
 
 
 def abort_case():
+    # Lane 1 loses symbol 2 after group 1 has started, so the loss is reported at once. The window
+    # of the other lanes' symbol 2 times out and its discards are reported as well.
     case = DeskewCase("stray abort", (0, 64, 128))
     for symbol in range(6):
         for lane in range(3):
@@ -367,6 +398,7 @@ def abort_case():
         if symbol != 2:
             case.expect_group((0, 1, 2), [symbol + 1] * 3, False, gap=symbol == 3)
     case.discards = [1, 0, 1]
+    case.lost = [case.index_cycle(1, 2, 100) + 2, case.index_cycle(0, 2, 255) + WINDOW_CYCLES + 2]
     return case
 
 
@@ -375,7 +407,7 @@ def refused_case():
     # lane. Symbol 6 is admitted on lane 0 alone: its first sample comes 10 cycles after the
     # boundary at which group 2 starts, while lanes 1 and 2 still wait for their slots. Lane 2 is
     # cleared in symbol 5, which must leave its two grouped halves alone, and its refused symbol 5
-    # never completes, so the refused members of symbol 5 time out without an event.
+    # never completes, so the refused members of symbol 5 time out with a drop of their own.
     probe = DeskewCase("probe", (0, 64, 128))
     first = probe.index_cycle(0, 6, 0)
     case = DeskewCase("refused symbol, credits withheld", (0, 64, 128), offset=(265 - first) % 256)
@@ -390,7 +422,7 @@ def refused_case():
         case.expect_group((0, 1, 2), [symbol + 1] * 3, False)
     for symbol in (7, 8):
         case.expect_group((0, 1, 2), [symbol + 1] * 3, False, gap=symbol == 7)
-    case.drops = 2
+    case.drops = 3
     return case
 
 
@@ -415,7 +447,8 @@ def clear_case():
     case = DeskewCase("lane clear", (0, 64, 128))
 
     # Clear lane 2 while its symbol 1 is grouped and its symbol 2 is being written, and lane 0
-    # while its symbol 5 waits in the window and its symbol 6 is being written.
+    # while its symbol 5 waits in the window and its symbol 6 is being written. Lane 0 keeps its
+    # member, so group 5 forms whole, and the loss of symbol 6 waits for it.
     clear_lane2 = case.index_cycle(2, 1, 255) + 130
     clear_lane0 = case.index_cycle(0, 5, 255) + 300
     case.clear(2, clear_lane2, 30)
@@ -424,9 +457,11 @@ def clear_case():
         for lane in range(3):
             until = {(2, 2): clear_lane2, (0, 6): clear_lane0}.get((lane, symbol))
             case.symbol(lane, symbol, until=until)
-    for symbol in (0, 1, 3, 4, 7, 8):
+    for symbol in (0, 1, 3, 4, 5, 7, 8):
         case.expect_group((0, 1, 2), [symbol + 1] * 3, False, gap=symbol in (3, 7))
-    case.discards = [2, 3, 2]
+    case.discards = [1, 2, 1]
+    case.lost = [clear_lane2 + 2, case.index_cycle(0, 2, 255) + WINDOW_CYCLES + 2, group_start(case, 5),
+                 case.index_cycle(1, 6, 255) + WINDOW_CYCLES + 2]
     return case
 
 
@@ -451,7 +486,8 @@ def replace_case():
 def timeout_case():
     # Lane 0 delivers two fast symbols in place of its symbol 1. The first opens a window that
     # times out in exactly the cycle in which the second and the other lanes' symbol 1 complete,
-    # so the discard and the new group fall in one cycle, and the group must carry the gap.
+    # so the discard and the new group fall in one cycle, and the group must carry the gap. The
+    # group takes the discard into its record, so lost_event comes at count 1 of its first slot.
     case = DeskewCase("timeout and group in one cycle", (0, 0, 0))
     completion = case.index_cycle(1, 1, 255)
     for symbol in range(4):
@@ -464,6 +500,7 @@ def timeout_case():
     for symbol in range(4):
         case.expect_group((0, 1, 2), [symbol + 1] * 3, False, gap=symbol == 1)
     case.discards = [1, 0, 0]
+    case.lost = [group_start(case, 1) - 1]
     return case
 
 
@@ -485,6 +522,12 @@ def stream_end(case, symbols, stopped=(0, 1, 2)):
     if len(stopped) < 3:
         return None
     return max(case.sample_cycle(lane, symbols[lane] * SYMBOL_SAMPLES) for lane in range(3))
+
+
+def group_start(case, symbol):
+    """the cycle of group_start for the group of the given symbol, when it starts at the first
+    boundary after its last completion"""
+    return boundary_after(max(case.index_cycle(lane, symbol, 255) for lane in range(3))) + 4
 
 
 def first_completion(case, symbol):
@@ -573,7 +616,8 @@ def cut_symbol_case():
 
 def every_lane_case(name, loss):
     # Symbol 4 is lost on every lane while it is written and no lane reports quiet, so only the
-    # freed halves can mark group 5.
+    # losses can mark group 5. Group 3 has started before the first loss, so each loss is reported
+    # in the cycle after it.
     case = DeskewCase(name, (0, 64, 128))
     cut = case.index_cycle(2, 4, 50)
     for symbol in range(8):
@@ -587,12 +631,17 @@ def every_lane_case(name, loss):
                 case.symbol(lane, symbol, abort_at=100)
         if symbol != 4:
             case.expect_group((0, 1, 2), [symbol + 1] * 3, False, gap=symbol == 5)
+    if loss == "clear":
+        case.lost = [cut + 2]
+    else:
+        case.lost = [max(case.index_cycle(lane, 4, 100), group_start(case, 3) - 2) + 2 for lane in range(3)]
     return case
 
 
 def lost_at_idle_case():
     # Every lane is reset inside symbol 4 and is quiet from the reset to the marker of symbol 5. The
-    # stream is idle once group 3 has left its slots, and lost_event reports the loss there.
+    # loss is reported at once, because group 3 has started, and the stream is idle once group 3
+    # has left its slots.
     case = DeskewCase("symbol lost on every lane, stream idle", (0, 64, 128))
     cut = case.index_cycle(2, 4, 50)
     for symbol in range(8):
@@ -604,9 +653,9 @@ def lost_at_idle_case():
         if symbol != 4:
             case.expect_group((0, 1, 2), [symbol + 1] * 3, False, gap=symbol == 5)
     quiet = stream_end(case, (8, 8, 8))
-    lost = max(cut, slots_free(case, 3)) + 1
-    case.idle += [(lost, 1), (first_completion(case, 5) + 2, 0), (max(quiet, slots_free(case, 7)) + 1, 1)]
-    case.lost = [lost]
+    idle = max(cut, slots_free(case, 3)) + 1
+    case.idle += [(idle, 1), (first_completion(case, 5) + 2, 0), (max(quiet, slots_free(case, 7)) + 1, 1)]
+    case.lost = [cut + 2]
     return case
 
 
@@ -630,8 +679,8 @@ def restart_case():
 
 def form_abort_case():
     # Lanes 0 and 1 see a stray marker while they write symbol 4, in the cycle in which lane 2
-    # completes symbol 3 and group 3 forms, and lane 2 never sends symbol 4. Group 3 stays whole and
-    # group 5 carries the loss. A lane clear would discard the lane's member and no group would form.
+    # completes symbol 3 and group 3 forms, and lane 2 never sends symbol 4. Group 3 stays whole,
+    # the losses wait for it and are reported with its start, and group 5 carries them.
     case = DeskewCase("stray marker as a group forms", (0, 64, 128))
     form = case.index_cycle(2, 3, 255)
     for symbol in range(7):
@@ -639,12 +688,228 @@ def form_abort_case():
             if symbol != 4:
                 case.symbol(lane, symbol)
             elif lane != 2:
-                case.set_bits(form, 1 << (40 * lane + 31))
+                case.stray(lane, form)
                 case.symbol(lane, symbol, until=form)
         if symbol != 4:
             case.expect_group((0, 1, 2), [symbol + 1] * 3, False, gap=symbol == 5)
     case.forming = [form]
+    case.lost = [group_start(case, 3)]
     return case
+
+
+class DeskewModel:
+    """Cycle model of the deskew, written from its rules in the lanes unit document and fed with the
+    testbench's vectors and credit returns."""
+
+    def __init__(self, vectors, cycles):
+        self.vectors = vectors
+        self.cycles = cycles
+        self.halves = [[{"state": "free"} for _ in range(2)] for _ in range(3)]
+        self.refused = [False] * 3
+        self.stopped_since = [True] * 3
+        self.window_start = None
+        self.members = {}
+        self.deferred = [False] * 3
+        self.gap = False
+        self.pending = False
+        self.queue = []
+        self.active = None
+        self.credit = 2
+        self.releases = []
+        self.kept_stop = [False] * 3
+        self.idle = False
+        self.groups = []
+        self.forms = []
+        self.discards = [0, 0, 0]
+        self.drops = 0
+        self.idle_changes = []
+        self.lost = []
+
+    def lane_inputs(self, value, lane):
+        field = value >> (40 * lane)
+        return {"i": field & 0x3FF, "index": (field >> 20) & 0xFF, "blanked": bool((field >> 28) & 1),
+                "training": bool((field >> 29) & 1), "valid": bool((field >> 30) & 1),
+                "abort": bool((field >> 31) & 1), "clear": bool((field >> 32) & 1),
+                "quiet": bool((field >> 33) & 1), "open": bool((field >> 34) & 1)}
+
+    def run(self):
+        for cycle in range(self.cycles):
+            self.step(cycle)
+        return self
+
+    def step(self, cycle):
+        value = self.vectors.get(cycle, 0)
+        lanes = [self.lane_inputs(value, lane) for lane in range(3)]
+        restart = bool((value >> 121) & 1)
+        withhold = bool((value >> 120) & 1)
+        counter = cycle % 256
+
+        # credit return as the testbench gives it
+        half_free = False
+        if cycle > 0 and not withhold and self.releases and self.releases[0] <= cycle:
+            self.releases.pop(0)
+            half_free = True
+
+        # decode each lane
+        loss = [False] * 3
+        complete = {}
+        admit = {}
+        refuse = [False] * 3
+        writing = [None] * 3
+        for lane, inputs in enumerate(lanes):
+            flush = inputs["clear"] or restart
+            accept = inputs["valid"] and not flush
+            states = [half["state"] for half in self.halves[lane]]
+            writing[lane] = states.index("writing") if "writing" in states else None
+            under_way = writing[lane] is not None or self.refused[lane]
+            loss[lane] = (flush and (inputs["open"] or under_way)) or (inputs["abort"] and under_way)
+            if accept and inputs["index"] == 255:
+                if writing[lane] is not None:
+                    complete[lane] = writing[lane]
+                elif self.refused[lane]:
+                    complete[lane] = None
+            if accept and inputs["index"] == 0:
+                usable = [half for half in (0, 1) if states[half] in ("free", "reading")]
+                if usable:
+                    admit[lane] = usable[0]
+                else:
+                    refuse[lane] = True
+            if writing[lane] is not None and accept:
+                self.halves[lane][writing[lane]]["blanked"] |= inputs["blanked"]
+
+        # pairing window
+        start = self.window_start
+        old = self.members
+        window_open = start is not None
+        live = window_open and cycle - start < WINDOW_CYCLES
+        kept = {lane for lane in old if live and lane not in complete}
+        leaving = [lane for lane in old if lane not in kept]
+        members = {lane: old[lane] for lane in kept}
+        for lane, half in complete.items():
+            place = old[lane]["place"] if live and lane in old else (cycle, lane)
+            members[lane] = {"half": half, "place": place}
+        complete_all = len(members) == 3
+        any_refused = any(member["half"] is None for member in members.values())
+        form = complete_all and not any_refused
+        drop_group = complete_all and any_refused
+        discarded = [lane for lane in leaving if old[lane]["half"] is not None]
+        drop = drop_group or any(old[lane]["half"] is None for lane in leaving)
+        if complete_all:
+            self.window_start = None
+            self.members = {}
+        elif complete and not live:
+            self.window_start = cycle
+            self.members = members
+        elif window_open and not live:
+            self.window_start = None
+            self.members = {}
+        else:
+            self.members = members
+
+        # free, wait and group the halves
+        for lane in discarded:
+            self.halves[lane][old[lane]["half"]]["state"] = "free"
+        for lane in range(3):
+            if writing[lane] is not None and (lanes[lane]["clear"] or restart or lanes[lane]["abort"]):
+                self.halves[lane][writing[lane]]["state"] = "free"
+        for lane, half in complete.items():
+            if half is not None:
+                self.halves[lane][half]["state"] = "waiting"
+        record = None
+        if complete_all:
+            for lane, member in members.items():
+                if member["half"] is not None:
+                    self.halves[lane][member["half"]]["state"] = "grouped" if form else "free"
+        if form:
+            order = sorted(members, key=lambda lane: members[lane]["place"])
+            chosen = [self.halves[lane][members[lane]["half"]] for lane in range(3)]
+            record = {"order": order, "halves": [members[lane]["half"] for lane in range(3)],
+                      "ids": [half["id"] for half in chosen],
+                      "training": sum(half["training"] for half in chosen) >= 2,
+                      "blanked": tuple(half["blanked"] for half in chosen),
+                      "after_stop": all(half["after_stop"] for half in chosen)}
+            self.forms.append(cycle)
+
+        # order the losses behind the groups
+        immediate = bool(discarded) or drop or restart
+        waited = False
+        for lane in range(3):
+            if self.deferred[lane] and lane not in kept:
+                self.deferred[lane] = False
+                immediate = True
+            if loss[lane] and lane not in kept:
+                immediate = True
+            elif loss[lane]:
+                self.deferred[lane] = True
+            if complete_all and self.deferred[lane]:
+                self.deferred[lane] = False
+                waited = True
+        if drop_group:
+            immediate |= waited
+            waited = False
+
+        # report a loss once no group waits and no group lacks its start
+        waiting_group = bool(self.queue) or form
+        unannounced = self.active is not None and self.active["position"] == 0 and counter < 2
+        if self.pending and not waiting_group and not unannounced:
+            self.pending = False
+            self.lost.append(cycle + 1)
+        if self.active is not None and self.active["position"] == 0 and counter == 1 and self.active["record"]["loss"]:
+            self.lost.append(cycle + 1)
+        if record is not None:
+            record["gap"] = self.gap or immediate or record["after_stop"]
+            record["loss"] = self.pending or immediate
+            self.gap = waited
+            self.pending = waited
+        elif immediate:
+            self.gap = True
+            self.pending = True
+
+        # read the slot's half, and decide the next slot at the boundary
+        if self.active is not None:
+            lane = self.active["record"]["order"][self.active["position"]]
+            half = self.halves[lane][self.active["record"]["halves"][lane]]
+            if counter == 0 and half["state"] == "grouped":
+                half["state"] = "reading"
+            elif counter == 255 and half["state"] == "reading":
+                half["state"] = "free"
+        stream_ended = (all(self.kept_stop[lane] or lanes[lane]["quiet"] for lane in range(3))
+                        and not window_open and not self.queue and self.active is None)
+        if counter == 255:
+            if self.active is not None and self.active["position"] < 2:
+                self.active["position"] += 1
+            elif self.queue and self.credit > 0:
+                self.active = {"record": self.queue.pop(0), "position": 0}
+                self.credit -= 1
+                self.groups.append(self.active["record"])
+                self.releases.append(cycle + 4 + RELEASE_DELAY)
+            else:
+                self.active = None
+        self.credit += int(half_free)
+        if record is not None:
+            self.queue.append(record)
+
+        # admit or refuse symbols, and note stops
+        for lane, inputs in enumerate(lanes):
+            if lane in admit:
+                half = self.halves[lane][admit[lane]]
+                half.update(state="writing", id=inputs["i"], training=inputs["training"],
+                            blanked=inputs["blanked"], after_stop=self.stopped_since[lane])
+                self.stopped_since[lane] = False
+            elif inputs["quiet"]:
+                self.stopped_since[lane] = True
+            flush = inputs["clear"] or restart
+            self.refused[lane] = refuse[lane] or (self.refused[lane] and not flush and not inputs["abort"]
+                                                  and not (lane in complete))
+        for lane in discarded:
+            self.discards[lane] += 1
+        self.drops += int(drop)
+
+        # stream end, registered
+        self.kept_stop = [False] * 3 if form else [self.kept_stop[lane] or lanes[lane]["quiet"] for lane in range(3)]
+        if stream_ended != self.idle:
+            self.idle_changes.append((cycle + 1, int(stream_ended)))
+        self.idle = stream_ended
 
 
 def read_deskew_log(path):
@@ -708,10 +973,38 @@ def observed_groups(slots):
     return groups, problems
 
 
+def first_difference(seen, wanted, label):
+    for number, (one, other) in enumerate(zip(seen, wanted)):
+        if one != other:
+            return f"{label} {number}: got {one}, expected {other}"
+    return f"{len(seen)} {label}s, expected {len(wanted)}"
+
+
+def expected_results(case, cycles):
+    """Run the model on the case's vectors and hold it to the expectations written in the case."""
+    model = DeskewModel(case.vectors, cycles).run()
+    expected = {"groups": [{"slots": [(lane, group["ids"][lane]) for lane in group["order"]],
+                            "training": group["training"], "blanked": group["blanked"], "gap": group["gap"]}
+                           for group in model.groups],
+                "discards": model.discards, "drops": model.drops, "idle": model.idle_changes,
+                "lost": model.lost, "forms": model.forms}
+    disagreements = []
+    if expected["groups"] != case.groups:
+        disagreements.append(first_difference(expected["groups"], case.groups, "group"))
+    for key, wanted in (("discards", case.discards), ("drops", case.drops), ("idle", case.idle),
+                        ("lost", case.lost)):
+        if wanted is not None and expected[key] != wanted:
+            disagreements.append(f"{key} {expected[key]}, case expects {wanted}")
+    if disagreements:
+        raise ValueError(f"{case.name}: model and case disagree: " + "; ".join(disagreements))
+    return expected
+
+
 def deskew_case(binary, case, seed):
     case_directory = BUILD / "cases" / case.name.replace(" ", "_").replace(",", "")
     case_directory.mkdir(parents=True, exist_ok=True)
     cycles = case.write(case_directory)
+    expected = expected_results(case, cycles)
     simulate(binary, case_directory, [f"+cycles={cycles}"], seed)
     result = read_deskew_log(case_directory / "deskew.log")
     groups, problems = observed_groups(result["slots"])
@@ -721,34 +1014,31 @@ def deskew_case(binary, case, seed):
     for line in (case_directory / "simulation.log").read_text().split("\n"):
         if "WARNING" in line:
             problems.append(f"SRAM model: {line.strip()}")
-    if groups != case.groups:
-        for number, (seen, wanted) in enumerate(zip(groups, case.groups)):
-            if seen != wanted:
-                problems.append(f"group {number}: got {seen}, expected {wanted}")
-                break
-        else:
-            problems.append(f"{len(groups)} groups, expected {len(case.groups)}")
-    if result["discards"] != case.discards:
-        problems.append(f"discards {result['discards']}, expected {case.discards}")
-    if result["drops"] != case.drops:
-        problems.append(f"{result['drops']} drops, expected {case.drops}")
+    if groups != expected["groups"]:
+        problems.append(first_difference(groups, expected["groups"], "group"))
+    if result["discards"] != expected["discards"]:
+        problems.append(f"discards {result['discards']}, expected {expected['discards']}")
+    if result["drops"] != expected["drops"]:
+        problems.append(f"{result['drops']} drops, expected {expected['drops']}")
     if result["starts"] != len(groups):
         problems.append(f"{result['starts']} group starts for {len(groups)} groups")
     unused = sum(1 for slot in result["slots"] if not slot["valid"])
     if result["copies"] != unused:
         problems.append(f"{result['copies']} copy points for {unused} unused slots")
-    if result["idle"] != case.idle:
-        problems.append(f"stream_idle changes at (cycle, value) {result['idle']}, expected {case.idle}")
-    if result["lost"] != case.lost:
-        problems.append(f"lost_event in cycles {result['lost']}, expected {case.lost}")
+    if result["forms"] != expected["forms"]:
+        problems.append(f"groups form in cycles {result['forms']}, expected {expected['forms']}")
+    if result["idle"] != expected["idle"]:
+        problems.append(f"stream_idle changes at (cycle, value) {result['idle']}, expected {expected['idle']}")
+    if result["lost"] != expected["lost"]:
+        problems.append(f"lost_event in cycles {result['lost']}, expected {expected['lost']}")
     for cycle in case.forming:
-        if cycle not in result["forms"]:
+        if cycle not in expected["forms"]:
             problems.append(f"no group forms in cycle {cycle}, so the case misses its aim")
     summary = f"{len(groups)} groups, discards {result['discards']}, {result['drops']} drops"
-    if case.idle:
-        summary += f", stream_idle {case.idle}"
-    if case.lost:
-        summary += f", lost_event {case.lost}"
+    if expected["idle"]:
+        summary += f", stream_idle {expected['idle']}"
+    if expected["lost"]:
+        summary += f", lost_event {expected['lost']}"
     return problems, summary
 
 
