@@ -697,6 +697,94 @@ def form_abort_case():
     return case
 
 
+def early_clear_case():
+    # Every lane is cleared at count 8 of symbol 4, after its marker and before index 0. Lanes 0
+    # and 1 still have their members of symbol 3 in the window, so their losses wait for group 3,
+    # and lane 2's clear follows that group. One report comes with the start of group 3.
+    case = DeskewCase("lane clear before index 0 on every lane", (0, 64, 128))
+    for lane in range(3):
+        cut = case.sample_cycle(lane, 4 * SYMBOL_SAMPLES + 8)
+        case.clear(lane, cut, 30)
+        case.symbol(lane, 4, until=cut)
+    for symbol in (0, 1, 2, 3, 5, 6, 7):
+        for lane in range(3):
+            case.symbol(lane, symbol)
+        case.expect_group((0, 1, 2), [symbol + 1] * 3, False, gap=symbol == 5)
+    if not case.sample_cycle(1, 4 * SYMBOL_SAMPLES + 8) < case.index_cycle(2, 3, 255) < case.sample_cycle(2, 4 * SYMBOL_SAMPLES + 8):
+        raise ValueError(f"{case.name}: group 3 does not form between the clears of lanes 1 and 2")
+    case.lost = [group_start(case, 3)]
+    return case
+
+
+def kept_member_case():
+    # Lane 0 ends its stream first and is reset 200 cycles after its last symbol completes, while
+    # lanes 1 and 2 still write theirs. The reset finds no open symbol, so lane 0's member stays and
+    # the last group forms whole, without a gap or a report.
+    case = DeskewCase("lane clear after the member completes", (0, 64, 128))
+    for symbol in range(4):
+        for lane in range(3):
+            case.symbol(lane, symbol)
+        case.expect_group((0, 1, 2), [symbol + 1] * 3, False)
+    case.clear(0, case.index_cycle(0, 3, 255) + 200, 30)
+    quiet = stream_end(case, (4, 4, 4))
+    case.idle.append((max(quiet, slots_free(case, 3)) + 1, 1))
+    case.lost = []
+    return case
+
+
+def refused_timeout_case():
+    # Credits are withheld until after symbol 4 has been refused, so groups 2 and 3 wait, and lane 2
+    # misses symbol 4. The refused members of lanes 0 and 1 time out with one drop, which is
+    # reported only once group 3 has started. Every lane admits symbol 5 into the half that group 2
+    # reads in its slot.
+    case = DeskewCase("window timeout with refused members", (0, 64, 128))
+    release = case.index_cycle(0, 4, 255) - 146
+    case.withhold(0, release)
+    for symbol in range(8):
+        for lane in range(3):
+            if (lane, symbol) != (2, 4):
+                case.symbol(lane, symbol)
+        if symbol != 4:
+            case.expect_group((0, 1, 2), [symbol + 1] * 3, False, gap=symbol == 5)
+    case.drops = 1
+    case.lost = [boundary_after(release) + 3 * 256 + 4]
+    return case
+
+
+def restart_write_case():
+    # A restart comes while every lane writes symbol 4, after group 3 has started. The halves are
+    # freed, the loss is reported in the cycle after, and group 5 carries the gap.
+    case = DeskewCase("restart while the lanes write", (0, 64, 128))
+    cut = case.index_cycle(2, 4, 50)
+    case.restart(cut)
+    for symbol in range(8):
+        for lane in range(3):
+            case.symbol(lane, symbol, until=cut if symbol == 4 else None)
+        if symbol != 4:
+            case.expect_group((0, 1, 2), [symbol + 1] * 3, False, gap=symbol == 5)
+    case.lost = [cut + 2]
+    return case
+
+
+def early_loss_case():
+    # Lane 0 is reset in symbol 4 while lane 2 still writes symbol 3. Lane 0's member of symbol 3
+    # stays, group 3 forms whole, and the loss is reported with its start. The other lanes'
+    # symbol 4 is discarded when its window times out, and group 5 carries the gap.
+    case = DeskewCase("loss on the early lane before the group forms", (0, 64, 128))
+    cut = case.index_cycle(0, 4, 20)
+    case.clear(0, cut, 30)
+    for symbol in range(7):
+        for lane in range(3):
+            case.symbol(lane, symbol, until=cut if (lane, symbol) == (0, 4) else None)
+        if symbol != 4:
+            case.expect_group((0, 1, 2), [symbol + 1] * 3, False, gap=symbol == 5)
+    if cut >= case.index_cycle(2, 3, 255):
+        raise ValueError(f"{case.name}: lane 2 has completed symbol 3 before the reset")
+    case.discards = [0, 1, 1]
+    case.lost = [group_start(case, 3), case.index_cycle(1, 4, 255) + WINDOW_CYCLES + 2]
+    return case
+
+
 class DeskewModel:
     """Cycle model of the deskew, written from its rules in the lanes unit document and fed with the
     testbench's vectors and credit returns."""
@@ -1079,7 +1167,8 @@ def main():
                  stream_end_case(), late_quiet_case(), lost_symbol_case(), waiting_group_case(), cut_symbol_case(),
                  every_lane_case("lane clear on every lane", "clear"),
                  every_lane_case("stray marker on every lane", "abort"),
-                 lost_at_idle_case(), restart_case(), form_abort_case()]
+                 lost_at_idle_case(), restart_case(), form_abort_case(), early_clear_case(),
+                 kept_member_case(), refused_timeout_case(), restart_write_case(), early_loss_case()]
         try:
             deskew_binary = build("deskew", "deskew_tb",
                                   [quiet_sram_model(), GATE_MODEL, rtl / "clock_gate.sv", rtl / "sram_512x32.sv",
