@@ -505,9 +505,9 @@ the ports:
    * - unit test
      - checks that the bench cannot make
    * - lanes (``tests/unit/lanes/run.py``)
-     - the front end's ``quiet`` before every word taken, the deskew's ``stream_idle`` and
-       ``lost_event`` to the cycle in seven stream end cases, and the gap flag of a symbol lost on
-       every lane by lane clear or stray marker, also in the cycle in which a group forms
+     - the front end's ``quiet`` before every word taken, and the deskew's groups, gap flags,
+       ``stream_idle`` and ``lost_event`` to the cycle against a model of its rules, for symbols lost
+       by lane clear, restart, stray marker or refusal, before or after index 0
    * - equalizer (``tests/unit/equalizer/run.py``)
      - every soft value, and the pilot corrections bit by bit, at ``WIDTH`` 11, 12 and 14
    * - control (``tests/unit/control/run.sh``)

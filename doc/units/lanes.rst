@@ -463,32 +463,72 @@ since the first.
 The lane unit tests run from the repository root with ``python3 tests/unit/lanes/run.py``, in the
 build folder ``build/unit_lanes``. They compare ``lane_capture`` and ``lane_frontend`` with the model
 in ``model/frontend.py`` on random streams with stray, short, late and training markers at several
-thresholds and through a lane reset, and drive ``deskew`` with synthetic symbols of three lanes at
-skews of 0, 64 and 128 samples, with an aborted symbol, refused symbols, withheld credits, lane clears,
-a replaced member, a timeout in the cycle of a new group, and symbols lost on every lane. You can give
-``--rtl`` to test another copy of the RTL, and ``--only frontend`` or ``--only deskew`` to run one
-testbench.
+thresholds and through a lane reset. They drive ``deskew`` with synthetic symbols of three lanes at
+skews of 0, 64 and 128 samples, with aborted and refused symbols, withheld credits, lane clears before
+and after index 0 and after a completed member, a restart, a replaced member, window timeouts, and
+symbols lost on every lane. You can give ``--rtl`` to test another copy of the RTL, and
+``--only frontend`` or ``--only deskew`` to run one testbench.
 
 The front end test logs ``quiet`` once before each word is taken from the buffer, together with that
 word, and compares it with the rule above applied to the words of the stream. The words taken must
 form a run of the stream, because the first words can be lost to the resets. ``quiet`` must also be
 high throughout ``lane_clear``.
 
-The deskew test compares every group with its expected members, order, training vote, blanked flags
-and gap flag. The first group after reset follows a stop on every lane and so carries the gap flag in
-every case. The test drives ``lane_quiet`` from its vectors and logs every change of ``stream_idle``,
-every pulse of ``lost_event`` and every cycle in which a group forms. Where the flags stay low,
-``stream_idle`` and ``lost_event`` must never rise. In the stream end cases every lane is quiet until
-its first marker and, if it stops, from the word after its last symbol. The test then expects
-``stream_idle`` high from cycle 1 to two cycles after the first symbol completes, and again from the
-cycle after the first cycle in which every condition of the rule holds. The cycles of the changes and
-of ``lost_event`` are compared exactly.
+The deskew testbench plays one vector per cycle. Besides the samples, ``symbol_abort``,
+``lane_clear`` and ``lane_quiet`` of each lane, a vector holds ``symbol_open``, ``restart`` and a
+flag that withholds the credits. ``symbol_open`` follows the front end. It rises one cycle ahead of
+the time of the symbol's marker sample and falls one cycle ahead of index 255, because the front end
+registers its count one cycle ahead of the sample outputs. A stray marker opens a symbol of its own, and a
+clear or a restart closes the open symbol. The testbench returns a credit 500 cycles after each
+``group_start``, or as soon as the credits are no longer withheld.
+
+The test runs the vectors of each case through a cycle model of the rules in this section, written in
+``run.py``. The model gives every group with its members, order, training vote, blanked flags and gap
+flag, the cycles in which groups form, the discard and drop counts, every change of ``stream_idle``
+and every pulse of ``lost_event``. Each case also states the groups and counts that it expects, and
+most cases the cycles of ``lost_event``, worked out by hand from the rules. If the model disagrees
+with a case, the test reports the case as failed before it runs the RTL. The RTL must then match the
+model in every item, to the cycle.
+
+Note these points of timing, which the cases rely on. A loss, discard or drop decided in cycle ``c``
+is pending from cycle ``c + 1``, so with no group waiting and no group short of its ``group_start``
+``lost_event`` is high in cycle ``c + 2``. A loss reported behind a group that was given a slot at
+the boundary shows on ``lost_event`` in the cycle of that group's ``group_start``, and a loss that a
+group carries in its record shows one cycle before it. The first group after reset follows a stop
+on every lane and so carries the gap flag in every case. Where the ``lane_quiet`` flags stay low,
+``stream_idle`` never rises.
+
+In the stream end cases every lane is quiet until its first marker and, if it stops, from the word
+after its last symbol. The test then expects ``stream_idle`` high from cycle 1 to two cycles after
+the first symbol completes, and again from the cycle after the first cycle in which every condition of
+the rule holds.
 
 .. list-table::
    :header-rows: 1
 
    * - case
-     - condition met last, or what the case checks
+     - what the case checks
+   * - skews 0 64 128, skews 128 0 64, skews 64 64 0
+     - the completion order, the training vote and the blanked flags, without a loss
+   * - stray abort
+     - lane 1 loses symbol 2 after group 1 has started, and ``lost_event`` follows two cycles after
+       the abort. The discards of lanes 0 and 2 at the window timeout are reported as well, and group
+       3 carries the gap
+   * - refused symbol, credits withheld
+     - symbol 4 is refused on every lane, lane 2 is cleared in its refused symbol 5 without touching
+       its grouped halves, and symbol 6 is admitted on lane 0 alone. Three drops, one of them from the
+       refused members of symbol 5 at the timeout
+   * - admission while reading
+     - every lane admits symbol 6 into the half that group 2 reads in that lane's slot, with two drops
+   * - lane clear
+     - lane 2 is cleared while it writes symbol 2, and the loss is reported at once. Lane 0 is
+       cleared while its member of symbol 5 waits. The member stays and group 5 forms whole, and the
+       loss of symbol 6 is reported with the start of group 5
+   * - replaced member
+     - lane 0 completes symbol 3 inside the window of its symbol 2, so its symbol 2 is discarded
+   * - timeout and group in one cycle
+     - the window times out in the cycle in which a new group forms. The group carries the discard as
+       its gap, and ``lost_event`` comes one cycle before its ``group_start``
    * - stream end after a group
      - no slot given, after the last group's third slot
    * - stream end with a late lane
@@ -499,16 +539,38 @@ of ``lost_event`` are compared exactly.
    * - stream end with a group waiting
      - no group waiting, once withheld credits return long after every lane is quiet
    * - stream stops inside a symbol
-     - none, because lane 2 is never quiet
+     - lane 2 is never quiet, so the stream never goes idle, and the discards of lanes 0 and 1 are
+       reported all the same
    * - lane clear on every lane, stray marker on every lane
-     - symbol 4 freed on every lane while it is written, with ``lane_quiet`` low, so the gap of group 5
-       comes from the freed halves alone and no discard is counted
+     - symbol 4 is lost on every lane while it is written, with ``lane_quiet`` low, so the gap of
+       group 5 comes from the losses alone and no discard is counted. The clear is reported once.
+       The stray marker of lane 0 comes before group 3 starts and is reported with that start, and
+       those of lanes 1 and 2 are reported two cycles after each
    * - symbol lost on every lane, stream idle
-     - every lane reset inside symbol 4 and quiet until symbol 5. The stream is idle once group 3 has
-       left its slots, ``lost_event`` pulses in that cycle, and group 5 carries the gap
+     - every lane is reset inside symbol 4 and is quiet until symbol 5. The loss is reported two cycles
+       after the reset, ahead of the stream end once group 3 has left its slots, and group 5 carries
+       the gap
    * - stop kept while the earliest lane restarts
      - every lane pauses for one symbol period, and lane 0 starts again before group 3 has left its
        slots. ``stream_idle`` rises after the slots all the same, and group 5 carries the gap
    * - stray marker as a group forms
      - lanes 0 and 1 lose symbol 4 in the cycle in which group 3 forms, which the test confirms from
-       the log. Group 3 stays intact and group 5 carries the gap
+       the model. Their members stay, group 3 forms whole, the losses are reported with its start,
+       and group 5 carries the gap
+   * - lane clear before index 0 on every lane
+     - every lane is cleared at count 8 of symbol 4, when only ``symbol_open`` shows the symbol. The
+       losses of lanes 0 and 1 wait for group 3, one report comes with its start, and group 5 carries
+       the gap
+   * - lane clear after the member completes
+     - lane 0 ends its stream first and is reset 200 cycles after its last symbol completes. Its
+       member stays, the last group forms without a gap, and no loss is reported
+   * - window timeout with refused members
+     - credits are withheld until symbol 4 is refused, and lane 2 misses symbol 4. The refused
+       members of lanes 0 and 1 time out with one drop, which is reported with the start of group 3,
+       the last group waiting
+   * - restart while the lanes write
+     - a restart frees the halves that every lane writes for symbol 4, the loss is reported two
+       cycles after it, and group 5 carries the gap
+   * - loss on the early lane before the group forms
+     - lane 0 is reset in symbol 4 while lane 2 still writes symbol 3. Group 3 forms whole, the loss
+       is reported with its start, and the discards of symbol 4 at the timeout follow
