@@ -302,8 +302,8 @@ module deskew (
   assign formed_rank[1]   = {1'b0, ahead_next[0]} + {1'b0, ~ahead_next[2]};
   assign formed_rank[2]   = {1'b0, ahead_next[1]} + {1'b0, ahead_next[2]};
   assign formed_training  = (member_training[0] & member_training[1]) | (member_training[0] & member_training[2]) | (member_training[1] & member_training[2]);
-  assign formed_record    = {gap_flag | (|discard) | (&member_after_stop), loss_pending, formed_training, formed_half,
-                             formed_rank};
+  assign formed_record    = {gap_flag | (|discard) | (&member_after_stop), loss_pending | (|discard), formed_training,
+                             formed_half, formed_rank};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

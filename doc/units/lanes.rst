@@ -376,7 +376,7 @@ The decoder abandons the frame on a gap, because a missing symbol breaks the cod
 The loss also reaches the decoder through ``lost_event`` as soon as every group formed before it has
 started (see Stream end), so that the frame is abandoned even when the next group comes later than
 the decoder's idle timer. A missing marker on all three lanes frees nothing, because the lanes only stop. Each half therefore
-records whether its lane had stopped since the lane's previous admission, or since a reset, and a group
+records whether its lane had stopped since the lane's previous index 0 sample, admitted or refused, or since a reset, and a group
 whose three halves all did carries the gap flag as well. Such a group either opens a new stream, where
 it is a training group and the flag has no effect, or follows a symbol lost on every lane. A group with
 one or two such halves is not marked, because a late marker on one lane leaves its symbol whole, and a
