@@ -54,6 +54,24 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# Lost symbols at the ports: stray markers and resets on every lane, a symbol lost on one lane while
+# the lanes refuse symbols, a restart after CONTROL.run = 0, lane clocks that stop before a late lane
+# reset, and status reads in the first ring cycles of core_rst_n.
+[[extra_bench]]
+top = "lohja_demod_loss_tb"
+files = ["tb/lohja_demod_loss_tb.sv"]
+plusargs = ["+test=stray_marker +seed=1",
+            "+test=stray_marker +seed=4",
+            "+test=lane_resets +seed=1",
+            "+test=lane_resets +seed=5",
+            "+test=refused_loss +seed=2",
+            "+test=refused_loss +seed=9",
+            "+test=restart +seed=10",
+            "+test=restart +seed=7",
+            "+test=lane_stop +seed=1",
+            "+test=lane_stop +seed=3",
+            "+test=status_reset +seed=1"]
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"

@@ -3,12 +3,17 @@
 #
 # Usage: tests/bench/run.sh [plusargs entry ...]
 # With no arguments every run of the sign-off list is made. RTL=folder and TB=folder build another
-# copy of the RTL and the bench.
+# copy of the RTL and the bench, and TOP=lohja_demod_loss_tb builds the lost symbol testbench with
+# its own runs.
 
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+top=${TOP:-lohja_demod_tb}
 build=$root/build/tb
+if [ "$top" != lohja_demod_tb ]; then
+  build=$root/build/$top
+fi
 pdk=${PDK_ROOT:-/opt/pdk}
 macros=$pdk/sky130A/libs.ref/sky130_sram_macros/verilog
 period_ns=13.333
@@ -27,6 +32,21 @@ runs=(
   "+test=reset_min +seed=4"
   "+test=reset_sweep +seed=5"
 )
+if [ "$top" = lohja_demod_loss_tb ]; then
+  runs=(
+    "+test=stray_marker +seed=1"
+    "+test=stray_marker +seed=4"
+    "+test=lane_resets +seed=1"
+    "+test=lane_resets +seed=5"
+    "+test=refused_loss +seed=2"
+    "+test=refused_loss +seed=9"
+    "+test=restart +seed=10"
+    "+test=restart +seed=7"
+    "+test=lane_stop +seed=1"
+    "+test=lane_stop +seed=3"
+    "+test=status_reset +seed=1"
+  )
+fi
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
@@ -60,8 +80,8 @@ echo "bench: building ${RTL:-rtl} and ${TB:-tb} with $(verilator --version)"
 rtl_files=$(ls "${RTL:-rtl}"/*.sv)
 start=$(date +%s.%N)
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --top-module lohja_demod_tb --Mdir "$build/obj" -o lohja_demod_tb \
-  $rtl_files "${TB:-tb}"/lohja_demod_tb.sv \
+  --top-module "$top" --Mdir "$build/obj" -o "$top" \
+  $rtl_files "${TB:-tb}/$top.sv" \
   "$build/models/sky130_sram_2kbyte_1rw1r_32x512_8.v" "$build/models/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
   "$build/models/kit_cells.v" > "$build/build.log" 2>&1 || {
   tail -n 40 "$build/build.log"
@@ -79,7 +99,7 @@ for entry in "${runs[@]}"; do
   log=$build/run_${name//[=,]/_}.log
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/obj/lohja_demod_tb" $entry +period_ns=$period_ns > "$log" 2>&1 || true
+  "$build/obj/$top" $entry +period_ns=$period_ns > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total_seconds=$(echo "$total_seconds + $seconds" | bc)
   last=$(grep -v '^- ' "$log" | tail -n 1)
