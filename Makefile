@@ -189,6 +189,7 @@ unit-test:
 	python3 tests/unit/viterbi/run.py
 	bash tests/unit/control/run.sh
 	bash tests/unit/sram/run.sh
+	bash tests/unit/crossings/run.sh
 
 four-state:
 	bash tests/four_state/run.sh
