@@ -492,6 +492,56 @@ does to one instance (see Release 1.3 results), fails on exactly the write input
 held-input 256-word wrappers (``u_equalizer.u_store_high``, ``u_viterbi.u_survivor_high`` and
 ``u_survivor_low``), with all four runs passing (``tests/gating/run.py --rtl`` on the copy).
 
+Lost symbol testbench
+---------------------
+
+The second top-level testbench (``lohja_demod_loss_tb`` in ``tb/lohja_demod_loss_tb.sv``) plays short
+frames with symbols lost in ways that the main bench does not reach, and checks at the ports that no
+byte of a lost or damaged symbol leaves and that ``FRAME_COUNT`` counts only whole frames. The sign-off
+configuration lists it as an extra bench. You run its eleven runs with::
+
+    tests/bench/run_loss.sh
+
+The script is ``tests/bench/run.sh`` with ``TOP=lohja_demod_loss_tb``, and builds in
+``build/lohja_demod_loss_tb/``. The runs take about 2.2 s of simulation together.
+
+The frames come from the ``loss`` case, eight frames of one to five data symbols, each on its own
+channel at 30 dB, written by ``python3 tests/cases/loss/make_case.py``. The generator checks that
+every frame decodes to its payload on the bit-accurate chain. A run builds one stream of two or three
+of these frames and applies its own lane skews. Its checker matches the received bytes to the stream's
+frames in order. A whole frame must arrive complete, and a frame that loses data symbol m may give at
+most its first 72 (m - 1) - 12 bytes. Any other byte is a wrong byte and fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what the run does
+     - what must hold
+   * - ``+test=stray_marker``, seeds 1 and 4
+     - one stray marker sample on every lane inside a data symbol, at lane skews of 88 to 115 samples
+     - the frame is abandoned, the next one is whole
+   * - ``+test=lane_resets``, seeds 1 and 5
+     - every lane reset for 600 ns to 1 us from count 12 to 32 of one data symbol, skews up to 8
+       samples
+     - the frame is abandoned, the next one is whole
+   * - ``+test=refused_loss``, seeds 2 and 9
+     - ``byte_ready`` low for 2,000 to 7,000 cycles, then one data symbol lost on one lane by a reset
+       or a missing marker while the lanes still refuse symbols
+     - the frame is abandoned, and the loss is counted in ``DROP_COUNT`` or ``DISCARD_COUNTn``
+   * - ``+test=restart``, seeds 10 and 7
+     - ``CONTROL.run`` = 0 copied around the first training symbol of a frame, and 1 after a data
+       symbol of the next one
+     - no byte of the stopped frames, the third frame whole
+   * - ``+test=lane_stop``, seeds 1 and 3
+     - each lane clock stops two edges after its last sample, and each lane reset follows 1 to 10 us
+       later, at skews 0, 128 and 94
+     - both frames whole, no discard, the last byte within 2,500 cycles
+   * - ``+test=status_reset +seed=1``
+     - status reads whose header comes at the first, second or third ring edge after
+       ``core_rst_n`` falls
+     - every such read returns 0x80000000
+
 Unit tests
 ----------
 
@@ -517,6 +567,11 @@ the ports:
    * - SRAM wrappers (``tests/unit/sram/run.sh``)
      - every edge at each macro clock pin and input register clock against a cycle model, and the
        read data through run stops and ``scan_en``, for both wrappers and without held inputs
+   * - reset crossings (``tests/unit/crossings/run.sh``)
+     - on ``lohja_demod``, that a lane reset while ``CONTROL.run`` = 0 leaves no elastic buffer word
+       loaded less than two core cycles after its write, twice, or from before the reset once the
+       reset has ended, and that ``u_ring_node.staging_bank`` holds from the fall of ``ring_rst_n``
+       until ``u_core_registers.config_request_sync`` has fallen
 
 SRAM wrapper unit bench
 ~~~~~~~~~~~~~~~~~~~~~~~
