@@ -499,12 +499,12 @@ Lost symbol testbench
 The second top-level testbench (``lohja_demod_loss_tb`` in ``tb/lohja_demod_loss_tb.sv``) plays short
 frames with symbols lost in ways that the main bench does not reach, and checks at the ports that no
 byte of a lost or damaged symbol leaves and that ``FRAME_COUNT`` counts only whole frames. The sign-off
-configuration lists it as an extra bench. You run its eleven runs with::
+configuration lists it as an extra bench. You run its twelve runs with::
 
     tests/bench/run_loss.sh
 
 The script is ``tests/bench/run.sh`` with ``TOP=lohja_demod_loss_tb``, and builds in
-``build/lohja_demod_loss_tb/``. The runs take about 2.2 s of simulation together.
+``build/lohja_demod_loss_tb/``. The runs take about 3.5 s of simulation together.
 
 The frames come from the ``loss`` case, eight frames of one to five data symbols, each on its own
 channel at 30 dB, written by ``python3 tests/cases/loss/make_case.py``. The generator checks that
@@ -542,6 +542,19 @@ most its first 72 (m - 1) - 12 bytes. Any other byte is a wrong byte and fails t
      - status reads whose header comes at the first, second or third ring edge after
        ``core_rst_n`` falls
      - every such read returns 0x80000000
+   * - ``+test=restart_sample +seed=1``
+     - ``CONTROL.run`` = 0 copied at the edge that loads index 0 of lane 0's first training symbol
+       into the front end's payload register, and 1 during the frame's first data symbol
+     - no byte of the stopped frame, the next two frames whole
+
+Run ``restart_sample`` places the stop to the cycle. It releases ``core_rst_n`` at a known time and
+the lanes carry no symbol before the stream, so every slot is unused and the stop comes at core edge
+6 + 256 n after the release, counting from the first edge after it (see Slots in the lane units). It
+sets lane 0's phase and offset so that the payload register of lane 0's front end takes index 0 at
+that edge, from the front end's latency of four core edges after the elastic buffer write. The restart
+must clear that sample. If it leaves the lane, the deskew admits it into a half that is never freed,
+and lane 0 refuses symbols from then on. A stop one cycle earlier or later holds no such sample, and
+the run then passes with that fault as well.
 
 Unit tests
 ----------

@@ -97,6 +97,7 @@ module lohja_demod_loss_tb;
   real         core_period;
   real         remote_period;
   real         watchdog_ns;
+  real         release_time;
   bit          clocks_ready;
   int          checks_passed;
   int          checks_failed;
@@ -647,7 +648,11 @@ module lohja_demod_loss_tb;
   // play the stream, which must be set by then.
   task automatic start_run();
     clocks_ready = 1'b1;
-    #(1000.0 + real'($urandom_range(999, 0)) / 10.0);
+    if (release_time > 0.0) begin
+      wait_until(release_time);
+    end else begin
+      #(1000.0 + real'($urandom_range(999, 0)) / 10.0);
+    end
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
     rx_rst_n = '{1'b1, 1'b1, 1'b1};
@@ -673,6 +678,11 @@ module lohja_demod_loss_tb;
     end
     #(4.0 * SYMBOL_SAMPLES * remote_period);
   endtask
+
+  // first rising edge of core_clk after a moment
+  function automatic real core_edge_after(input real moment);
+    return ($floor((moment - core_period / 2.0) / core_period) + 1.0) * core_period + core_period / 2.0;
+  endfunction
 
   // hold one lane reset from the launch of a sample of that lane
   task automatic reset_at(input int lane, input int sample, input real length);
@@ -867,6 +877,67 @@ module lohja_demod_loss_tb;
     check_range(counter(FRAME_COUNT), whole_frames(), whole_frames(), "FRAME_COUNT counts the whole frames only");
   endtask
 
+  // CONTROL.run = 0 copied at the very edge at which index 0 of lane 0's first training symbol enters
+  // the front end's payload register, and 1 again after the frame's second training symbol
+  task automatic run_restart_sample();
+    real first_core;
+    real stop_edge;
+    real target;
+    real phase;
+    real latest;
+    int  slot;
+    int  first_edge;
+    int  offset;
+    set_clocks(0.0, 0, 0, 0);
+    watchdog_ns = 0.5e6;
+    release_time = 1000.0 + real'($urandom_range(999, 0)) / 10.0;
+    first_core = core_edge_after(release_time);
+
+    // Count core edges from the first one after the reset release. The slot counter reads 0 after
+    // edge 2, so an unused slot copies the configuration at edge 6 + 256 n, and the data path takes no
+    // edge after that. The front end loads a word into its payload register at the fourth core edge
+    // after the lane writes it into the elastic buffer, two lane edges after its launch.
+    slot = 0;
+    offset = -1;
+    while (offset < 12) begin
+      slot++;
+      stop_edge = first_core + real'(5 + 256 * slot) * core_period;
+      target = stop_edge - 3.25 * core_period - 2.0 * remote_period;
+      phase = target - $floor((target - 1.0) / remote_period) * remote_period;
+      first_edge = int'($floor((release_time - phase) / remote_period)) + 1;
+      offset = int'($floor((target - 1.0) / remote_period)) - first_edge - LEAD_IDLE - 32;
+      if (stop_edge - release_time < 12_000.0) begin
+        offset = -1;
+      end
+    end
+    lane_phase = '{phase, phase, phase};
+    skew = '{offset, offset - 12, offset - 6};
+    set_stream(4, 1, 2);
+    abandon_frame(0, 1);
+    note($sformatf("data path stop due at %0.3f us, lane 0 offset %0d samples, phase %0.3f ns", stop_edge / 1000.0,
+                   offset, phase));
+    start_run();
+
+    // stop in the chosen slot
+    ring_write(CONTROL, 32'h0);
+    check($realtime < stop_edge - 2_000.0, "ring free before the stop commit");
+    wait_until(stop_edge - 2_000.0);
+    ring_write(COMMIT, 32'h0);
+    wait_copy(COPY_TIMEOUT, "stop");
+
+    // restart once every lane sends the frame's first data symbol
+    wait_all_lanes(0, TRAINING, latest);
+    wait_until(latest + 100.0 * remote_period);
+    note("CONTROL.run = 1 written 100 samples into the first data symbol");
+    ring_write(CONTROL, 32'h1);
+    ring_write(COMMIT, 32'h0);
+    wait_copy(COPY_TIMEOUT, "restart");
+    wait_released();
+    take_snapshot("final snapshot");
+    match_frames();
+    check_range(counter(FRAME_COUNT), whole_frames(), whole_frames(), "FRAME_COUNT counts the whole frames only");
+  endtask
+
   // Each lane clock stops two edges after the lane's last sample, and each lane reset follows from
   // 1 us to 10 us after that sample.
   task automatic run_lane_stop();
@@ -995,6 +1066,7 @@ module lohja_demod_loss_tb;
     override_count = '{0, 0, 0};
     burst_left = '{0, 0, 0};
     watchdog_ns = 1.0e6;
+    release_time = 0.0;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     rx_rst_n = '{1'b0, 1'b0, 1'b0};
@@ -1017,6 +1089,7 @@ module lohja_demod_loss_tb;
       "lane_resets":  run_lane_resets();
       "refused_loss": run_refused_loss();
       "restart":      run_restart();
+      "restart_sample": run_restart_sample();
       "lane_stop":    run_lane_stop();
       "status_reset": run_status_reset();
       default: begin

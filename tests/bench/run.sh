@@ -45,6 +45,7 @@ if [ "$top" = lohja_demod_loss_tb ]; then
     "+test=lane_stop +seed=1"
     "+test=lane_stop +seed=3"
     "+test=status_reset +seed=1"
+    "+test=restart_sample +seed=1"
   )
 fi
 if [ $# -gt 0 ]; then
