@@ -556,6 +556,31 @@ must clear that sample. If it leaves the lane, the deskew admits it into a half 
 and lane 0 refuses symbols from then on. A stop one cycle earlier or later holds no such sample, and
 the run then passes with that fault as well.
 
+Lane clock stop testbench
+-------------------------
+
+The third top-level testbench (``lohja_demod_stop_tb`` in ``tb/lohja_demod_stop_tb.sv``) covers the
+one case in which the deinterleaver's idle timer ends a frame. Every lane clock stops two edges after
+the lane's last sample and no ``rx_rst_nN`` follows, so no lane reports the stop (see the interface,
+section Lanes). The frame must still end, later than the bound of 2,500 cycles, and both frames must
+leave whole. The run notes the last byte's delay and does not check it. The sign-off configuration
+lists the testbench as an extra bench. You run it with::
+
+    tests/bench/run_stop.sh
+
+It builds in ``build/lohja_demod_stop_tb/``. Each run plays case frames 1 and 2 of the ``loss`` case
+at a random remote offset within 150 ppm and random skews up to 128 samples, and takes about 0.3 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what the run does
+     - what must hold
+   * - ``+test=clock_stop``, seeds 2 and 5
+     - every lane clock stops two edges after its last sample, with no lane reset
+     - 288 bytes, equal to both frames, within 60 us of the last sample
+
 Unit tests
 ----------
 

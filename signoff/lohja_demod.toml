@@ -74,6 +74,14 @@ plusargs = ["+test=stray_marker +seed=1",
             "+test=status_reset +seed=1",
             "+test=restart_sample +seed=1"]
 
+# Lane clocks that stop two edges after the last sample with no lane reset, so that only the idle
+# timer ends the last frame.
+[[extra_bench]]
+top = "lohja_demod_stop_tb"
+files = ["tb/lohja_demod_stop_tb.sv"]
+plusargs = ["+test=clock_stop +seed=2",
+            "+test=clock_stop +seed=5"]
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"

@@ -3,8 +3,8 @@
 #
 # Usage: tests/bench/run.sh [plusargs entry ...]
 # With no arguments every run of the sign-off list is made. RTL=folder and TB=folder build another
-# copy of the RTL and the bench, and TOP=lohja_demod_loss_tb builds the lost symbol testbench with
-# its own runs.
+# copy of the RTL and the bench. TOP=lohja_demod_loss_tb builds the lost symbol testbench and
+# TOP=lohja_demod_stop_tb the lane clock stop testbench, each with its own runs.
 
 set -euo pipefail
 
@@ -46,6 +46,12 @@ if [ "$top" = lohja_demod_loss_tb ]; then
     "+test=lane_stop +seed=3"
     "+test=status_reset +seed=1"
     "+test=restart_sample +seed=1"
+  )
+fi
+if [ "$top" = lohja_demod_stop_tb ]; then
+  runs=(
+    "+test=clock_stop +seed=2"
+    "+test=clock_stop +seed=5"
   )
 fi
 if [ $# -gt 0 ]; then
