@@ -780,6 +780,47 @@ Six mutants survive. Two are in the logic that release 1.3 added, and each fails
      - in logic that release 1.3 did not change, as described under Earlier results
      - the deinterleaver unit test for mutant 107, none for the three that change no output
 
+With the lost symbol testbench the draw changed, and seven mutants survived on commit e4aadcb. Run
+``restart_sample`` of that testbench and the lane clock stop testbench were added for two of them. The
+sign-off command's function checks (``--only lock,design,bench,coverage,mutants``) then give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - commit e4aadcb
+     - with the two new tests
+     - bar
+   * - mutants, all modules
+     - 27 of 30, survivors 5, 9 and 21
+     - 27 of 30, survivors 5, 9 and 21
+     - 26 of 30
+   * - mutants, control logic
+     - 16 of 20, survivors 101, 105, 106 and 108
+     - 18 of 20, survivors 105 and 106
+     - 14 of 20
+
+Mutant 101 leaves ``sample_valid`` of lane 0's front end uncleared by ``restart``. Only a sample that
+the payload register holds when the data path stops can then leave, and only an index 0 sample changes
+anything, so ``restart_sample`` stops the data path at exactly that edge. Mutant 108 forces bit 3 of
+the idle timer in every load but the one at ``group_start``. The timer then never equals 1,792, no
+timer flush comes, and the last frame of a stream whose lane clocks stop after two edges loses its
+last 12 bytes, which run ``clock_stop`` reports at both seeds.
+
+Mutants 5, 9 and 21 are those described above as 4, 8 and 21. Mutant 106 is the half that never
+returns from reading to free. Mutant 105 inverts the first three terms of ``gap_start``, so that a
+group whose record carries a loss raises ``lost_event`` in every cycle but count 1 of its first
+slot. A record carries a loss only if a group still waits when the next one forms, since a loss is
+otherwise reported as soon as the queue empties. That waiting group holds a half of every lane, and
+the new group the other, and its slots free those halves at counts 0, 256 and 512 after its start. A
+lane sends the index 0 of its next symbol about 124 cycles after its own completion, so the lanes in
+positions 1 and 2 refuse it and the symbol after the carrier is dropped. If the carrier is a frame's
+first training group, that frame is therefore abandoned in any case. The extra aborts queue behind
+halves that the loss abandons already, or behind the training half, which gives no frame end because
+no step has been delivered since the abort, and the next training half stops the discard. No port
+run has been found that shows this mutant, and none of the loss testbench's runs at seeds 1 to 15,
+or of ``refused_loss`` at holds of 2,000 to 12,000 cycles, forms a group whose record carries a loss.
+
 Earlier results
 ---------------
 
