@@ -147,3 +147,11 @@ script. A flow script is not edited while a stage that reads it runs.
 The release run (record 45) wrote ``route_global.odb`` and ``downsized.odb`` equal byte for byte to
 this run's, so the downsizing stage that was stamped by hand here gives what a full run of the stage
 gives.
+
+End of the run
+--------------
+
+The machine that held this run's build folder was replaced while the second func round was in its
+detailed route, and the folder was not kept. The run was not resumed. Run 46 lays out the same
+commit's flow inputs again from an empty build folder on the new machine, to measure the ECO rounds
+and the late-leaf split (``runs/46_release13_eco_rounds.rst``).

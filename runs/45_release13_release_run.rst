@@ -1,5 +1,5 @@
-Run 45: release 1.3's release run, in progress
-==============================================
+Run 45: release 1.3's release run, stopped
+==========================================
 
 The release run is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of the main line beside
 the locked copy, so that the sign-off command's ``lock`` check applies, with an empty build folder of
@@ -31,5 +31,7 @@ script that no stage before the ECO rounds reads.
      - running at the stop
      -
 
-The run is resumed in the same build folder, and this record is completed with the verdict, the
-project's own checks and every figure of the README's target table.
+The machine that held the clone and its build folder was replaced during the detailed route, and
+neither was kept, so the run ended there without a verdict. It was not resumed. The main line has
+since corrected how symbols are lost and how resets meet held data, which changes the RTL, so the
+next release run is made at the corrected commit (run 47, ``runs/47_release13_corrected.rst``).

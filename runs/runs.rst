@@ -360,7 +360,8 @@ measure are left empty.
      - 0 router violations; 276 antenna nets left for the closing stage
      - 30,946 cells resized, 154,750 um2 less cell area, no cell added or removed
    * - 44, release 1.3's layout on the main line's build, downsizing ahead of the detailed route
-     - the func ECO round, run again with the late-leaf split after a script edit stopped it
+     - the func ECO round, run again with the late-leaf split after a script edit stopped it; lost in
+       its detailed route with the machine, not resumed
      - func -0.222 ns (ss, routed), +0.024 ns after the first func round's repair
      -
      - func -0.482 / -0.224 ns (ss / ff, routed, before repair)
@@ -369,8 +370,8 @@ measure are left empty.
      - 30,317 cells downsized, cell area 994,379 to 839,177 um2; ``core_clk`` insertion 3.515 ns
        at ss on the filled database
    * - 45, ``make signoff SIGNOFF_FLAGS=--record`` of release 1.3 from an empty build folder
-     - in progress at the stop: detailed route; every database up to ``downsized.odb`` equal byte
-       for byte to run 44's
+     - detailed route, lost with the machine and not resumed; every database up to ``downsized.odb``
+       equal byte for byte to run 44's
      -
      -
      -

@@ -19,34 +19,51 @@ pins, pin order, outline and LEF. Each SRAM port's clock is gated by its registe
 eight wide register banks and the SRAM input registers have gates of their own, and a downsizing
 stage runs after timing closure at global route (Lohja-DEMOD specification, section Power).
 
-Release 1.3 is not signed off. Its layout has been built on the main line's own build folder
-into its func ECO round (`runs/44_release13_layout.rst`), and its release run, `make signoff
-SIGNOFF_FLAGS=--record` in a clean checkout with an empty build folder (run 45), has reached detailed
-routing (`runs/45_release13_release_run.rst`). Its databases up to the downsized global route are
-byte for byte those of run 44. The `core_clk`
-insertion delay is at risk: on run 44's filled database, timed on the func round's extraction, the
-latest sinks arrived at 3.515 ns at ss against the 3.5 ns limit (release 1.1's tree read 3.437 ns
-there and 3.438 ns at sign-off). The func ECO round now splits the leaves that arrive after
-3.45 ns, and no run has yet measured the tree after that split.
+The main line's RTL also corrects how symbols are lost and how resets meet held data (commits
+c3748e0 and 80b7b16, the flow inputs of the layout in progress):
 
-What is closed on the main line, at commit 0dde879, from CI's run on this machine: the
-locked bench's 12 runs (1,079.5 core cycles a symbol), line and branch coverage of 99.44% and
-98.72%, mutants 26 of 30 and 18 of 20, the gating check (no clock edge on 20 SRAM ports and 28
-gated banks while their select or load enable is off), the SRAM wrapper unit bench, the flow to
-global placement with its checks and the early sign-off run. What is open: the release 1.3 layout,
-its sign-off run and its power goal, the `core_clk` insertion delay above, and the hand-off of
-release 1.3.
+- A loss is ordered behind the groups formed before it and reported to the decoder as soon as they
+  have started, so a stray marker or a lane reset on every lane abandons the frame before the idle
+  timer can end it as good. A lane reset after a symbol's marker loses that symbol, before its
+  index 0 too.
+- A pairing window that times out with refused members counts one drop and abandons the frame.
+- A restart after `CONTROL.run` = 0 clears every lane's alignment and skips the words that the
+  elastic buffer kept across the stop.
+- A lane reset keeps the symbol that the lane completed before it, and it also clears the lane's
+  read side while `CONTROL.run` is 0.
+- The staging bank holds while the ring node is in reset, and a status read during `core_rst_n`
+  returns 0x80000000.
+
+Each correction has a run in the loss testbench (`tb/lohja_demod_loss_tb.sv`) or the reset crossing
+unit test that fails on the RTL before it, and the specification, interface and unit sections state
+the new behaviour (Lohja-DEMOD verification, section Lost symbol testbench).
+
+Release 1.3 is not signed off. The layouts of runs 44 and 45 were lost with the machine that ran
+them, before their ECO rounds, and they were not resumed. On this machine the main line is laid out
+twice from empty build folders, each in a clone of its own: run 46 at commit 14ddaa4, without the
+corrections, to measure the ECO rounds and the `core_clk` tree after the func round's late-leaf split
+(`runs/46_release13_eco_rounds.rst`), and run 47 at commit 80b7b16, with them, which is to become the
+release run (`runs/47_release13_corrected.rst`). The `core_clk` insertion delay stays at risk: on run
+44's filled database the latest sinks arrived at 3.515 ns at ss against the 3.5 ns limit.
+
+What is closed on the main line, from CI's run on this machine at commit COMMIT_CI: the locked
+bench's 12 runs (1,079.5 core cycles a symbol), the loss bench's 12 runs and the clock stop bench's 2,
+line and branch coverage of 99.45% and 98.72%, mutants 27 of 30 and 18 of 20, the unit tests, the
+gating check (no clock edge on 20 SRAM ports and 28 gated banks while their select or load enable is
+off), the flow to global placement with its checks and the early sign-off run. What is open: the
+release 1.3 layout, its sign-off run and its power goal (152.61 mW estimated on run 47's clock tree
+database), the `core_clk` insertion delay, and the hand-off of release 1.3.
 
 | release | commit | what it is | verdict |
 |---|---|---|---|
-| 1.1 | 4622856 (flow inputs), 03f693e (documents) | the signed-off design | SIGNOFF PASS, run 38; again in run 41 on this machine |
-| 1.2 | cc0452a (flow inputs), 03f693e (documents) | the clearing snapshot as a functional ECO on release 1.1's routed layout | SIGNOFF PASS, run 40; again in run 41 on this machine |
-| 1.3 | main line | release 1.2's function at lower power | not signed off; layout through the ECO rounds in run 44, release run 45 in progress |
+| 1.1 | 4622856 (flow inputs), 03f693e (documents) | the signed-off design | SIGNOFF PASS, run 38; again in run 41 |
+| 1.2 | cc0452a (flow inputs), 03f693e (documents) | the clearing snapshot as a functional ECO on release 1.1's routed layout | SIGNOFF PASS, run 40; again in run 41 |
+| 1.3 | main line, 80b7b16 (flow inputs) | release 1.2's function at lower power, with the lost-symbol and reset corrections | not signed off; layouts of runs 46 and 47 in progress |
 
 Releases 1.1 and 1.2 are rebuilt by `make signoff` in a checkout of commit 03f693e, which builds
 release 1.1 to GDS, release 1.2 as its ECO, and runs the sign-off command and the project's own
 checks on both layouts (`runs/38_release_from_empty.rst`, `runs/40_eco1_release.rst`), and
-`make handoff` there writes release 1.2's hand-off. On this machine, which is new, the same
+`make handoff` there writes release 1.2's hand-off. On the machine before this one, the same
 `make signoff` of 03f693e from an empty build folder (run 41, `runs/41_release12_rebuild.rst`)
 read for release 1.1
 
@@ -69,25 +86,26 @@ The table gives the power on the workload at tt by group, from `scripts/power_wo
 activity of the locked bench's workload from the first byte out (95,240 core cycles). Release 1.2 is
 measured on its final layout with the sign-off run's parasitics (run 41,
 `runs/41_release12_rebuild.rst`, where its macro figure is reconciled instance by instance).
-Release 1.3 has no final layout yet, so its column is the estimate of `make power_cts` on its clock
-tree database, with placement parasitics, before the downsizing (record 42, run again with the
-ports' selects read at the rising edge, with the same total). Only the sign-off run of the release 1.3 layout decides the goal.
+Release 1.3 has no final layout yet, so its columns are the estimates of `make power_cts` on its clock
+tree database, with placement parasitics, before the downsizing: record 42's, run again with the
+ports' selects read at the rising edge, and run 47's with the corrected RTL. Only the sign-off run of
+the release 1.3 layout decides the goal.
 
-| group, mW | release 1.2, final layout (run 41) | release 1.3, clock tree database, estimate |
-|---|---|---|
-| SRAM macros, views | 35.38 | 15.74 |
-| SRAM macros, the limits' fixed 5 mW each | 50.00 | 50.00 |
-| clock network | 31.18 | 19.81 |
-| registers | 33.50 | 26.29 |
-| combinational | 44.21 | 41.07 |
-| total | 194.27 (sign-off's whole run: 191.79) | 152.91 |
+| group, mW | release 1.2, final layout (run 41) | release 1.3, clock tree database, estimate (record 42) | release 1.3 with the corrections, clock tree database, estimate (run 47) |
+|---|---|---|---|
+| SRAM macros, views | 35.38 | 15.74 | 15.74 |
+| SRAM macros, the limits' fixed 5 mW each | 50.00 | 50.00 | 50.00 |
+| clock network | 31.18 | 19.81 | 19.83 |
+| registers | 33.50 | 26.29 | 26.29 |
+| combinational | 44.21 | 41.07 | 40.76 |
+| total | 194.27 (sign-off's whole run: 191.79) | 152.91 | 152.61 |
 
 On release 1.1's clock tree database the same estimate reads 182.14 mW, and its sign-off figure
 191.8 mW lies 9.7 mW above that, from the routed wires.
 
 ### Targets
 
-| target | limit | release 1.1, run 38, commit 4622856 | release 1.2, run 40, commit cc0452a | release 1.2, run 41, commit 03f693e, this machine | release 1.3, run 44, main line | source |
+| target | limit | release 1.1, run 38, commit 4622856 | release 1.2, run 40, commit cc0452a | release 1.2, run 41, commit 03f693e | release 1.3, run 44, main line | source |
 |---|---|---|---|---|---|---|
 | throughput, core cycles per decoded symbol, remote clock 150 ppm fast of `core_clk` | at most 1,080 | 1,079.55 | 1,079.55 | 1,079.55 | 1,079.5 (RTL, CI) | sign-off `bench`, run `workload` |
 | 40-symbol hand-off run, skews up to 128 samples, remote 150 ppm fast | no bit error | 2,880 of 2,880 bytes, 0 bit errors | 2,880 of 2,880 bytes, 0 bit errors, on the patched copy | not run (no hand-off in run 41) | not run | `make handoff`, `runs/35_handoff_run.txt`, the same in run 38; `runs/40_handoff_run.txt` |
