@@ -507,7 +507,7 @@ The script is ``tests/bench/run.sh`` with ``TOP=lohja_demod_loss_tb``, and build
 ``build/lohja_demod_loss_tb/``. The runs take about 3.5 s of simulation together.
 
 The frames come from the ``loss`` case, eight frames of one to five data symbols, each on its own
-channel at 30 dB, written by ``python3 tests/cases/loss/make_case.py``. The generator checks that
+channel at 30 dB, written by ``python3 tests/cases/loss/make_cases.py``. The generator checks that
 every frame decodes to its payload on the bit-accurate chain. A run builds one stream of two or three
 of these frames and applies its own lane skews. Its checker matches the received bytes to the stream's
 frames in order. A whole frame must arrive complete, and a frame that loses data symbol m may give at

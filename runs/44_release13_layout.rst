@@ -152,6 +152,6 @@ End of the run
 --------------
 
 The machine that held this run's build folder was replaced while the second func round was in its
-detailed route, and the folder was not kept. The run was not resumed. Run 46 lays out the same
-commit's flow inputs again from an empty build folder on the new machine, to measure the ECO rounds
-and the late-leaf split (``runs/46_release13_eco_rounds.rst``).
+detailed route, and the folder was not kept. The run was not resumed. On the new machine, run 46 laid out the same
+flow inputs again from an empty build folder as far as the global route, and run 47 continues with the
+corrected RTL (``runs/47_release13_corrected.rst``).

@@ -39,11 +39,11 @@ unit test that fails on the RTL before it, and the specification, interface and 
 the new behaviour (Lohja-DEMOD verification, section Lost symbol testbench).
 
 Release 1.3 is not signed off. The layouts of runs 44 and 45 were lost with the machine that ran
-them, before their ECO rounds, and they were not resumed. On this machine the main line is laid out
-twice from empty build folders, each in a clone of its own: run 46 at commit 14ddaa4, without the
-corrections, to measure the ECO rounds and the `core_clk` tree after the func round's late-leaf split
-(`runs/46_release13_eco_rounds.rst`), and run 47 at commit 80b7b16, with them, which is to become the
-release run (`runs/47_release13_corrected.rst`). The `core_clk` insertion delay stays at risk: on run
+them, before their ECO rounds, and they were not resumed. On this machine the main line was laid out
+from empty build folders, each in a clone of its own: run 46 at commit 14ddaa4, without the
+corrections, which was stopped after its global route once run 47 had reached the same stage, and
+run 47 at commit 80b7b16, with them, which is to become the release run
+(`runs/47_release13_corrected.rst`). The `core_clk` insertion delay stays at risk: on run
 44's filled database the latest sinks arrived at 3.515 ns at ss against the 3.5 ns limit.
 
 What is closed on the main line, from CI's run on this machine at commit COMMIT_CI: the locked
