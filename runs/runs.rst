@@ -378,3 +378,22 @@ measure are left empty.
      - 0
      -
      -
+   * - 46, the main line before the lost-symbol corrections (commit 14ddaa4), ``make gds`` from an
+       empty build folder on a new machine
+     - downsizing, stopped once run 47 had reached the same stage
+     - func +0.567 ns (ss, guides, after the route repair); +0.256 ns downsized, as run 44
+     -
+     - func -0.113 / -0.310 ns (ss / ff, guides, before the ECO rounds)
+     - 0 after the route repair
+     -
+     - 30,317 cells downsized, as run 44
+   * - 47, release 1.3 with the lost-symbol and reset corrections (flow inputs 80b7b16), ``make gds``
+       from an empty build folder, to be completed by ``make signoff``
+     - in progress at the stop: detailed route
+     - func +0.607 ns (ss, guides, after the route repair)
+     -
+     - func +0.277 / -0.086 ns (ss / ff, guides); shift -0.913 ns (ss), before the ECO rounds
+     - 0 after the route repair (14 before it)
+     -
+     - no cell downsized (the shift check undid all 30,026 changes); 152.61 mW estimated on the
+       clock tree database

@@ -105,32 +105,32 @@ On release 1.1's clock tree database the same estimate reads 182.14 mW, and its 
 
 ### Targets
 
-| target | limit | release 1.1, run 38, commit 4622856 | release 1.2, run 40, commit cc0452a | release 1.2, run 41, commit 03f693e | release 1.3, run 44, main line | source |
+| target | limit | release 1.1, run 38, commit 4622856 | release 1.2, run 40, commit cc0452a | release 1.2, run 41, commit 03f693e | release 1.3 with the corrections, run 47 (flow inputs 80b7b16) and CI | source |
 |---|---|---|---|---|---|---|
 | throughput, core cycles per decoded symbol, remote clock 150 ppm fast of `core_clk` | at most 1,080 | 1,079.55 | 1,079.55 | 1,079.55 | 1,079.5 (RTL, CI) | sign-off `bench`, run `workload` |
 | 40-symbol hand-off run, skews up to 128 samples, remote 150 ppm fast | no bit error | 2,880 of 2,880 bytes, 0 bit errors | 2,880 of 2,880 bytes, 0 bit errors, on the patched copy | not run (no hand-off in run 41) | not run | `make handoff`, `runs/35_handoff_run.txt`, the same in run 38; `runs/40_handoff_run.txt` |
 | last byte after the last sample of a frame | 2,160 cycles | 2,339 cycles, open | 2,339 cycles, open | 2,339 cycles, open | 2,339 cycles (RTL, CI), open | sign-off `bench`, run `handoff` |
-| mutants caught, all modules / control | 85% / 70% | 93% / 90% | 93% / 90% | 93% / 90% | 87% / 90% (CI) | sign-off `mutants` |
-| line and branch coverage | 90% | 99.44% / 99.40% | 99.44% / 99.41% | 99.44% / 99.41% | 99.44% / 98.72% (CI) | sign-off `coverage` |
+| mutants caught, all modules / control | 85% / 70% | 93% / 90% | 93% / 90% | 93% / 90% | 90% / 90% (27 of 30, 18 of 20; the locked bench alone 90% / 80%) (CI) | sign-off `mutants` |
+| line and branch coverage | 90% | 99.44% / 99.40% | 99.44% / 99.41% | 99.44% / 99.41% | 99.45% / 98.72% (CI) | sign-off `coverage` |
 | gate-level bench, equivalence, LVS | pass | pass | pass (24 of 24 gate-level items; 8,838 of 8,838 registers equal to the resynthesized netlist) | pass | not run | sign-off `gatesim`, `equiv`, `lvs` |
 | RTL comparison of every register's next state | pass | 8,790 of 8,798 proved; 8 fed by the retimed delay line equal in 64 random runs of 20,000 cycles | 8,808 of 8,808 proved equal to the patched RTL | pass | not run | sign-off `rtl` |
 | die area, fixed at RTL freeze | 6,951,000 um2 | 6,950,893 um2 | 6,950,893 um2, outline kept (`frozen`) | 6,950,893 um2 | 6,950,893 um2, same floorplan | sign-off `goals` |
-| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.01% / 50.04% | 45.01% / 50.07% | 45.01% / 50.07% | 45.01% / not measured | `scripts/check_floorplan.py` |
-| setup WNS / TNS, `func`, ss | 0 ns | +0.083 / 0 ns | +0.083 / 0 ns | +0.083 / 0 ns | not signed off; +0.024 ns after the first func ECO round's repair, on its own extraction | sign-off `slack` |
-| hold WNS, `func`, ss / ff | 0 ns | +0.173 / +0.021 ns | +0.173 / +0.021 ns | +0.173 / +0.021 ns | not signed off | sign-off `slack` |
+| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.01% / 50.04% | 45.01% / 50.07% | 45.01% / 50.07% | UTIL / not measured | `scripts/check_floorplan.py` |
+| setup WNS / TNS, `func`, ss | 0 ns | +0.083 / 0 ns | +0.083 / 0 ns | +0.083 / 0 ns | not signed off; +0.607 ns on the global route's guides after its repair | sign-off `slack` |
+| hold WNS, `func`, ss / ff | 0 ns | +0.173 / +0.021 ns | +0.173 / +0.021 ns | +0.173 / +0.021 ns | not signed off; +0.277 / -0.086 ns on the guides, before the ECO rounds | sign-off `slack` |
 | setup WNS / TNS, `shift`, ss | 0 ns | +20.258 / 0 ns | +20.258 / 0 ns | +20.258 / 0 ns | not signed off | sign-off `slack` |
-| hold / removal WNS, `shift`, ss | 0 ns | +0.060 / +0.634 ns | +0.065 / +0.636 ns | +0.065 / +0.636 ns | not signed off | sign-off `slack` |
+| hold / removal WNS, `shift`, ss | 0 ns | +0.060 / +0.634 ns | +0.065 / +0.636 ns | +0.065 / +0.636 ns | not signed off; hold -0.913 ns on the guides, before the shift ECO round | sign-off `slack` |
 | hold / removal WNS, `shift`, ff | 0 ns | +0.021 / +0.227 ns | +0.021 / +0.228 ns | +0.021 / +0.228 ns | not signed off | sign-off `slack` |
-| `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 3.438 / 0.547 ns | 3.438 / 0.547 ns | 3.438 / 0.547 ns | 3.515 ns on the filled database before the ECO rounds, over the limit; not signed off | `scripts/clock_report.py` |
+| `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 3.438 / 0.547 ns | 3.438 / 0.547 ns | 3.438 / 0.547 ns | not measured; 3.515 ns on run 44's filled database, over the limit | `scripts/clock_report.py` |
 | each `rx_clkN` insertion / skew at ss, routed | 3.0 / 0.5 ns | 1.937 / 0.036 ns | 1.937 / 0.036 ns | 1.937 / 0.036 ns | not measured routed | `scripts/clock_report.py` |
 | Gray pointer buses at ss and ff, source to first synchronizer / spread | 6.0 / 1.0 ns | 2.564 / 0.420 ns | 2.564 / 0.420 ns | 2.564 / 0.420 ns | not measured routed | `scripts/gray_report.py` |
 | static IR drop per rail, fed at the met5 strap ends | 3% | 0.535% | 0.535% | 0.535% | not run | sign-off `ir` |
-| power on the workload, tt |  | 191.8 mW | 191.8 mW | 191.79 mW | 152.91 mW estimate on the clock tree database; not signed off | sign-off `power` |
-| routing | clean | 0 router violations | 0 router violations | 0 router violations | 0 router violations after the detailed route | sign-off `routing` |
+| power on the workload, tt |  | 191.8 mW | 191.8 mW | 191.79 mW | 152.61 mW estimate on the clock tree database; not signed off | sign-off `power` |
+| routing | clean | 0 router violations | 0 router violations | 0 router violations | detailed route in progress | sign-off `routing` |
 | DRC | clean | 0 markers | 0 markers | 0 markers | not run | sign-off `drc` |
 | global route after the routing stage's repair | no overflow | 0 | 0 | 0 | 0 | routing stage; for release 1.2 the incremental routes of its ECO stages, which stop on any overflow |
 | antennas | clean | 0 nets | 0 nets | 0 nets | not run | sign-off `antenna` |
-| slew and capacitance | clean | 0 pins | 0 pins | 0 pins | not signed off | sign-off `electrical` |
+| slew and capacitance | clean | 0 pins | 0 pins | 0 pins | 110 slew and 1 capacitance pins on the guides after the route repair; not signed off | sign-off `electrical` |
 | register clock-pin slew at tt | 150 ps | 121 ps | 121 ps | 121 ps | not run | sign-off `clocks` |
 
 The ECO's `[frozen]` figures against release 1.1's final layout, from sign-off `frozen` of run 40,
