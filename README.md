@@ -46,7 +46,7 @@ run 47 at commit 80b7b16, with them, which is to become the release run
 (`runs/47_release13_corrected.rst`). The `core_clk` insertion delay stays at risk: on run
 44's filled database the latest sinks arrived at 3.515 ns at ss against the 3.5 ns limit.
 
-What is closed on the main line, from CI's run on this machine at commit COMMIT_CI: the locked
+What is closed on the main line, from CI's run on this machine at commit ec6a5eb: the locked
 bench's 12 runs (1,079.5 core cycles a symbol), the loss bench's 12 runs and the clock stop bench's 2,
 line and branch coverage of 99.45% and 98.72%, mutants 27 of 30 and 18 of 20, the unit tests, the
 gating check (no clock edge on 20 SRAM ports and 28 gated banks while their select or load enable is
@@ -115,7 +115,7 @@ On release 1.1's clock tree database the same estimate reads 182.14 mW, and its 
 | gate-level bench, equivalence, LVS | pass | pass | pass (24 of 24 gate-level items; 8,838 of 8,838 registers equal to the resynthesized netlist) | pass | not run | sign-off `gatesim`, `equiv`, `lvs` |
 | RTL comparison of every register's next state | pass | 8,790 of 8,798 proved; 8 fed by the retimed delay line equal in 64 random runs of 20,000 cycles | 8,808 of 8,808 proved equal to the patched RTL | pass | not run | sign-off `rtl` |
 | die area, fixed at RTL freeze | 6,951,000 um2 | 6,950,893 um2 | 6,950,893 um2, outline kept (`frozen`) | 6,950,893 um2 | 6,950,893 um2, same floorplan | sign-off `goals` |
-| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.01% / 50.04% | 45.01% / 50.07% | 45.01% / 50.07% | UTIL / not measured | `scripts/check_floorplan.py` |
+| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.01% / 50.04% | 45.01% / 50.07% | 45.01% / 50.07% | 45.11% / not measured | `scripts/check_floorplan.py` |
 | setup WNS / TNS, `func`, ss | 0 ns | +0.083 / 0 ns | +0.083 / 0 ns | +0.083 / 0 ns | not signed off; +0.607 ns on the global route's guides after its repair | sign-off `slack` |
 | hold WNS, `func`, ss / ff | 0 ns | +0.173 / +0.021 ns | +0.173 / +0.021 ns | +0.173 / +0.021 ns | not signed off; +0.277 / -0.086 ns on the guides, before the ECO rounds | sign-off `slack` |
 | setup WNS / TNS, `shift`, ss | 0 ns | +20.258 / 0 ns | +20.258 / 0 ns | +20.258 / 0 ns | not signed off | sign-off `slack` |
