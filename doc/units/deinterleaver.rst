@@ -98,7 +98,8 @@ The timeout is derived from two bounds, the same as when it was the only end of 
   150 ppm slow. A group waits up to 256 cycles for an FFT slot (see Throughput), so two starts in a
   running stream can be 1,080 + 256 = 1,336 cycles apart, or 1,337 when the remote is slow. The
   timeout must be longer, or it cuts a running frame.
-- When a symbol is lost, its loss is known only when its pairing window closes without it. The first
+- When a symbol is lost on one or two lanes, its loss is known only when its pairing window closes
+  without it. A loss on every lane is reported sooner, once the groups before it have started. The first
   lane completes the lost symbol at most 1,080 cycles after the previous group's first completion, and
   the window closes 540 cycles later. The previous group started no earlier than that first
   completion, so ``stream_gap`` comes at most 1,620 cycles after the last ``group_start``. The timeout
@@ -116,9 +117,9 @@ last, a group that starts in the same cycle included, while that half is in flig
 half is reserved, the abort is due at once. When the read side reaches it, ``frame_end`` is raised with
 ``frame_abort`` high if steps have been delivered since the last frame end.
 
-Data halves that arrive after the abort belong to the abandoned frame, because their groups were formed
-before the loss was found. They are released without being read until the next training half, so the
-decoder never starts a frame in the middle of the code's trellis. ``group_event`` still counts them. A
+Data halves that arrive after the abort belong to the abandoned frame, because they follow the lost
+symbol, or were formed before a discard or drop was found. They are released without being read until
+the next training half, so the decoder never starts a frame in the middle of the code's trellis. ``group_event`` still counts them. A
 flush and an abort that are queued behind one half give a single frame end, with ``frame_abort`` high.
 
 Unit test
