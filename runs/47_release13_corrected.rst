@@ -63,14 +63,111 @@ stage's rule it undid every change::
 So this layout goes on at the clock tree's sizes. Run 46, with the RTL before the corrections, passed
 the same check. The floors of those endpoints are their own routed shift hold slacks (down to
 -0.913 ns at ss, which the shift ECO round mends), and a change that neither lies on the path nor loads
-it, nor sits in its fan-in cone, is never blamed, so the stage falls back on undoing all. Why these five
-endpoints stay below with every blamed cell undone has not been diagnosed.
+it, nor sits in its fan-in cone, is never blamed, so the stage falls back on undoing all. The next
+section gives the cause.
 
 The downsizing saved 16.4 mW on a flat estimate in record 43. Without it, the power goal rests on the
 clock tree estimate of 152.61 mW and the wires added by the route, which put release 1.1's sign-off
 figure 9.7 mW above its own clock tree estimate. The routed timing should be close to that of record 42's
 layout, which was not downsized (setup +0.976 ns at ss and 397 slew pins after the detailed route, in
 record 44's table), against -0.222 ns and 3,773 pins for run 44's downsized layout.
+
+The shift check's five endpoints
+--------------------------------
+
+The five endpoints are shift hold checks at ff from lane 2's buffer words to its frontend's word
+registers, all on ``test_clk``. Each floor is the endpoint's own routed slack, and each endpoint ends
+0.6 to 0.7 ps below it once the blamed cells of rounds 1 and 2 are undone (slacks in ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint (``g_lane[2].u_frontend/``)
+     - startpoint (``g_lane[2].u_capture/``)
+     - floor
+     - round 1
+     - rounds 2 and 3
+   * - ``word[13]$_DFFE_PN_/D``
+     - ``buffer_data[55]``
+     - -0.0048
+     - -0.0049
+     - -0.0055
+   * - ``word[17]$_DFFE_PN_/D``
+     - ``buffer_data[80]``
+     - 0.0026
+     - at its floor
+     - 0.0019
+   * - ``word[18]$_DFFE_PN_/D``
+     - ``buffer_data[60]``
+     - 0.0146
+     - at its floor
+     - 0.0139
+   * - ``word[20]$_DFFE_PN_/D``
+     - ``buffer_data[146]``
+     - 0.0308
+     - 0.0302
+     - 0.0302
+   * - ``word[15]$_DFFE_PN_/D``
+     - ``buffer_data[57]``
+     - 0.0404
+     - at its floor
+     - 0.0397
+
+The data paths are equal with and without the remaining 30,026 changes. What moves is the capture
+clock. The output slew of ``u_core_clock_mux/u_cell`` at ff rises from 0.0709 to 0.0728 ns with
+the same delay (0.1472 ns), and every later stage of the core tree is 0.7 ps late at the word
+registers. The cause is ``wire5596``, a repeater of the ``test_mode`` tree that the func passes took
+from ``buf_16`` to ``buf_6``. It drives the select of ``u_core_clock_mux`` and of lane 2's clock mux,
+whose slew at ff grows from 0.211 to 0.351 ns. Case analysis disables the select arc, but OpenSTA
+still takes the mux output slew over it, and at the ``mux2_8`` of the core that slew is the larger
+one. Undoing all other changes leaves the five slacks as they are, and undoing ``wire5596`` alone
+puts all five exactly back on their floors. The parasitics estimate plays no part, since the slacks
+are the same with the changes undone before and after ``estimate_parasitics -global_routing``. The
+cell lies on no clock net, so ``path_culprits`` could not name it, and ``get_fanin`` does not pass
+the disabled select.
+
+A change to ``path_culprits``, kept beside this record as ``runs/47_downsize_clock_side.diff`` and
+not applied to this run's flow, names as its last resort the resized cells on the side inputs of the
+endpoint's launch and capture clock paths. It walks from both registers' clock pins back through the
+mode's clock network, and for each input off that network with an arc to the clock cell's output it
+names the cells of that net and the drivers of its driver, as the rule for pins over a limit does.
+Tried on this database with run 47's func sizes (30,073 cells, the same as the run), the shift check
+undid ``wire5596`` and ``wire5597`` in round 2 and passed after round 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure on the guides
+     - run 47
+     - with the change
+   * - cells resized
+     - 0
+     - 30,024
+   * - cell area
+     - 984,594 um2
+     - 832,636 um2
+   * - func setup / hold at ss
+     - +0.622 / +0.286 ns
+     - +0.262 / +0.286 ns
+   * - func setup / hold at ff
+     - +4.843 / +0.051 ns
+     - +4.766 / +0.051 ns
+   * - shift setup / hold at ss
+     - +19.939 / -0.913 ns
+     - +19.676 / -0.806 ns
+   * - shift setup / hold at ff
+     - +22.060 / -0.288 ns
+     - +21.984 / -0.235 ns
+   * - pins over a slew, capacitance or fanout limit
+     - 63
+     - 87
+
+The func setup at ss falls under the 0.3 ns margin after the incremental global route, as in run 44
+(+0.256 ns), and the stage reports it. The steps ran by hand in the work tree with the settings of
+``flow/config.mk``, not through ``make downsize``. The database did not go on to the detailed route
+or the ECO rounds. Why run 46 passed the same check was not measured. Its lane 2 word registers
+probably sat further above their floors. ``wire5597`` is undone too, although ``wire5596`` alone is
+enough.
 
 What is not yet known
 ---------------------
