@@ -552,15 +552,39 @@ proc hold_clock_wires {} {
         $encoder addPoint {*}[lindex $points 1]
         $encoder end
         $copy append $wire
-        lappend held $net $wire
+        lappend held $net $wire [wire_shapes $copy]
     }
     return $held
 }
 
+proc wire_shapes {wire} {
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    set shapes {}
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $shape]} {
+            set box [$shape cget -shape]
+            lappend shapes [list [[$shape cget -layer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return [lsort -unique $shapes]
+}
+
+# Put each clock net's own wire back, unless the detailed router changed the copy. The router
+# can still rip up and reroute the copy's unfixed paths to clear a short with a new wire, and the
+# old wire would bring that short back (run 47's LVS found one on a deskew clock leaf).
 proc release_clock_wires {held} {
-    foreach {net wire} $held {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+    foreach {net wire shapes} $held {
+        set current [$net getWire]
+        if {$current ne "NULL" && [wire_shapes $current] ne $shapes} {
+            figure "clock net [$net getName] was routed again by the detailed router, and its new wire is kept"
+            odb::dbWire_destroy $wire
+            continue
+        }
+        if {$current ne "NULL"} {
+            odb::dbWire_destroy $current
         }
         $wire attach $net
     }
