@@ -37,9 +37,27 @@ Stages
    * - ``downsize``
      - 21:46
      - no cell resized, see below
-   * - ``route_detail``
-     - running at the stop
+   * - ``route_detail``, ``fill``
+     - 22:05
+     - 19 minutes, 0 router violations; 151 antenna nets left for the closing stage
+   * - ``eco_func``
+     - 22:30
+     - routed func setup +0.065 ns and hold +0.219 / +0.047 ns (ss / ff), 215 slew pins and 1
+       capacitance pin; 6 late ``core_clk`` leaves split; 93 nets changed, setup +0.341 ns after the
+       edits
+   * - ``eco_shift``
+     - 23:31
+     - routed shift hold -0.952 / -0.240 ns (ss / ff) before its hold repair, 119 slew pins
+   * - ``close``
+     - 00:02
+     - three rounds; round 3 finds nothing over a limit, with func setup +0.917 ns and hold +0.228 /
+       +0.040 ns (ss / ff) on its extraction
+   * - ``final``, ``gds``
+     - 00:03
      -
+   * - ``make signoff SIGNOFF_FLAGS=--record`` (sign-off run and own checks)
+     - 00:53
+     - SIGNOFF FAIL on one short; the project's clock report fails on ``core_clk``
 
 The global route's own lines::
 
@@ -169,8 +187,69 @@ or the ECO rounds. Why run 46 passed the same check was not measured. Its lane 2
 probably sat further above their floors. ``wire5597`` is undone too, although ``wire5596`` alone is
 enough.
 
-What is not yet known
----------------------
+Sign-off
+--------
 
-The detailed route, the ECO rounds with the late-leaf split of ``core_clk``, the closing rounds, the
-sign-off run and the project's own checks are still to come. This record is completed with them.
+After ``make gds`` the clone moved to commit ae6c613, which changes no flow input (only documents,
+tests and the sign-off configuration's extra benches), and ``make signoff SIGNOFF_FLAGS=--record`` ran
+in the same folder with every stage kept. The sign-off command read::
+
+    FAIL  routing      4 of 6 items passed
+        fail rules/Short/met1: 3 ... deskew_clk_c0112_2_leaf and net6644 at 379.730 1535.270 um ...
+        fail shorts: 1 shorts: deskew_clk_c0112_2_leaf to net6644 on met1 at 380.420 1535.270 um
+    FAIL  lvs          10 of 11 items passed
+        fail shorts: 1 shorts: deskew_clk_c0112_2_leaf [u_deskew/ahead[0]$_DFF_PN0_/CLK ...] with net6644
+            [ANTENNA_834/DIODE ...]
+    SIGNOFF FAIL lohja_demod (not signed off): 27 passed; failed: routing, lvs; not applicable: frozen,
+        rebuilt, levels, faults, record
+
+Every other check passed, the power goal among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 47
+   * - power on the workload at tt (goal at most 170 mW)
+     - 160.59 mW (clock 26.40, registers 25.47, combinational 43.24, macros 65.47)
+   * - setup WNS, func, ss / hold WNS, func, ss / ff
+     - +0.917 / +0.228 / +0.040 ns
+   * - setup WNS, shift, ss / hold WNS, shift, ss / ff
+     - +19.843 / +0.154 / +0.040 ns
+   * - slew, capacitance, fanout; antennas; DRC
+     - 0 pins; 0 nets; 0 markers
+   * - static IR drop, VDD / VSS
+     - 0.480% / 0.466%
+   * - gate-level bench, equivalence, RTL comparison, mutants, coverage
+     - pass; 24 of 24, 6 of 6, 7 of 7, 90% / 90%, 99.45% / 98.72%
+   * - cell area; utilization as routed
+     - 916,635 um2; 50.07% of the core less the keep-out
+   * - ``core_clk`` insertion / skew at ss (project's clock report)
+     - 3.634 / 0.735 ns, over the 3.5 / 0.6 ns limits
+   * - each ``rx_clkN`` insertion / skew at ss
+     - at most 1.923 / 0.019 ns
+   * - Gray pointer buses, source to first stage / spread, worst at ss
+     - 2.518 / 0.998 ns (``write1`` spread, 2 ps inside the 1.0 ns limit)
+
+The short is one met1 segment of the clock leaf ``deskew_clk_c0112_2_leaf`` at y = 1535.27 um lying
+over the new wire of ``net6644``, which the closing stage's round 1 made for a repeater beside
+``u_deskew/ahead[0]``'s reset pin and two antenna diodes. The closing rounds hand the detailed router a
+copy of each clock net whose first segment is fixed, and put the clock net's own wire back after the
+route. Round 2's route reported a met1 short in its early passes and none at its end, so the router had
+moved the clock leaf's unfixed segment, and putting the old wire back brought the short back. The
+closing stage now keeps a clock net's new wire where the router changed it (commit dd7b1d8), and a
+trial of the closing stage with that change on this run's ``eco.odb`` is described below.
+
+The ``core_clk`` tree is late at ss on 31 sinks, all below gate copies at the block's west side:
+``u_fft_gate/u_cell_c0005_2`` (9 sinks, 3.634 ns), ``u_fft_gate/u_cell_c0005_1`` (9, 3.617 ns),
+``u_deskew_gate/u_cell_c0107_1`` (8, 3.526 ns) and ``u_fft_gate/u_cell_c0107_4`` (18, 3.508 ns), with
+the lane 2 front end's gate copies just under the limit. The earliest sink is
+``u_equalizer/u_store_high/read_address_q[6]`` at 2.620 ns. The func ECO round split six late leaves on
+its own extraction, and the final extraction still reads 3.634 ns, so the split by itself does not
+bring the tree inside its limits. This is the open item of the clock tree.
+
+What is open
+------------
+
+The short and the ``core_clk`` insertion and skew. The release run is made again from the stage that their mends
+change, and until then this record's other figures stand for the layout.
