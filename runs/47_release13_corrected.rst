@@ -253,3 +253,5 @@ What is open
 
 The short and the ``core_clk`` insertion and skew. The release run is made again from the stage that their mends
 change, and until then this record's other figures stand for the layout.
+
+``runs/47_final.png`` is the final layout, drawn by ``make layout-image-final`` in the run's folder.

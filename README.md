@@ -8,7 +8,7 @@ soft bits across the lanes and decodes them with a 64-state Viterbi decoder. Byt
 valid/ready link at the 75 MHz core clock. The block is one flat level, `lohja_demod`, in sky130hd
 with ten SRAM macros.
 
-![Routed layout, with the clock trunk and H-tree in red](runs/35_final.png)
+![Routed layout of release 1.3 from run 47, not signed off: clock tree in red, SRAM port gates green, register bank gates yellow](runs/47_final.png)
 
 ## Status
 
