@@ -237,8 +237,12 @@ over the new wire of ``net6644``, which the closing stage's round 1 made for a r
 copy of each clock net whose first segment is fixed, and put the clock net's own wire back after the
 route. Round 2's route reported a met1 short in its early passes and none at its end, so the router had
 moved the clock leaf's unfixed segment, and putting the old wire back brought the short back. The
-closing stage now keeps a clock net's new wire where the router changed it (commit dd7b1d8), and a
-trial of the closing stage with that change on this run's ``eco.odb`` is described below.
+closing stage now keeps a clock net's new wire where the router changed it (commit dd7b1d8). A trial of
+the closing stage with that change on this run's ``eco.odb`` (``make -o eco close`` in a work tree)
+ran its three rounds with the same figures, kept no clock wire, and its ``closed.odb`` holds the same
+two met1 segments at y = 1535.27 um, so the router left the copy unchanged and the short has another
+cause. The change stays, since it can do no harm, and the short is open. Neither DRC nor LVS was run on
+the trial.
 
 The ``core_clk`` tree is late at ss on 31 sinks, all below gate copies at the block's west side:
 ``u_fft_gate/u_cell_c0005_2`` (9 sinks, 3.634 ns), ``u_fft_gate/u_cell_c0005_1`` (9, 3.617 ns),

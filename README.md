@@ -52,8 +52,9 @@ so did timing in both modes at every corner, slew, capacitance, antennas, DRC, I
 bench, equivalence and the RTL comparison. Of the project's own checks, the clock report fails: the
 `core_clk` tree reaches 3.634 ns of insertion and 0.735 ns of skew at ss, against 3.5 and 0.6 ns, on
 31 late sinks below gate copies at the west side. The closing stage now keeps a clock net's wire
-where the detailed router moved it (commit dd7b1d8), which removes the cause of the short. The clock
-tree is the open item, and the release run is made again once both are mended. The downsizing stage
+where the detailed router moved it (commit dd7b1d8), but a trial of the closing stage with that change on
+run 47's `eco.odb` kept no clock wire and drew the same short, so the short is not mended. The short and
+the clock tree are open, and the release run is made again once both are mended. The downsizing stage
 resized no cell in run 47, because its shift check found five endpoints below their floors with nothing
 to blame. The cause and a trial change are in record 47, and the change is not applied.
 
