@@ -590,6 +590,186 @@ proc release_clock_wires {held} {
     }
 }
 
+# Find the clock nets' shapes on li1, mcon and met1, on a 10 um grid. The closing rounds keep
+# every clock wire fixed, so a new or moved cell under one of these shapes has no pin access
+# that the router can clear, and the router then ends with the short in place. In run 47 a
+# repair buffer legalized under a deskew clock leaf's met1 wire shorted its input to the leaf.
+proc clock_low_shapes {} {
+    set grid [expr {round(10 * $::dbu)}]
+    set shapes {}
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [set wire [$net getWire]] eq "NULL"} {
+            continue
+        }
+        $iterator begin $wire
+        while {[$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $shape]} {
+                if {[[$shape cget -layer] getName] ni {li1 mcon met1}} {
+                    continue
+                }
+                set box [$shape cget -shape]
+                set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $net]
+                for {set x [expr {[$box xMin] / $grid}]} {$x <= [$box xMax] / $grid} {incr x} {
+                    for {set y [expr {[$box yMin] / $grid}]} {$y <= [$box yMax] / $grid} {incr y} {
+                        dict lappend shapes $x,$y $entry
+                    }
+                }
+            }
+        }
+    }
+    return $shapes
+}
+
+# Name the clock nets whose low shapes overlap a box, leaving out the nets of the cell itself.
+proc clock_nets_over {shapes x1 y1 x2 y2 own} {
+    set grid [expr {round(10 * $::dbu)}]
+    set found {}
+    for {set x [expr {$x1 / $grid}]} {$x <= $x2 / $grid} {incr x} {
+        for {set y [expr {$y1 / $grid}]} {$y <= $y2 / $grid} {incr y} {
+            if {![dict exists $shapes $x,$y]} {
+                continue
+            }
+            foreach entry [dict get $shapes $x,$y] {
+                lassign $entry sx1 sy1 sx2 sy2 net
+                if {$sx2 > $x1 && $sx1 < $x2 && $sy2 > $y1 && $sy1 < $y2 && $net ni $own} {
+                    dict set found $net 1
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# Move each new or moved cell that lies under a clock net's low shapes to the nearest free place
+# in its own row or the two rows on either side, within 20 um, clear of every clock shape and
+# inside the same fence. A tie cell keeps a free site on both sides, as separate_ties gives it.
+# Where no such place is found, the clock net loses its wire and is routed again with the
+# changed nets. The clock nets routed again are returned.
+proc clear_clock_wires {} {
+    set block [ord::get_db_block]
+    set shapes [clock_low_shapes]
+    set cells [row_cells]
+    set obstacles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set fences {}
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$region getName]]
+        }
+    }
+    set rerouted {}
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[unchanged $inst] || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set own [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? [continue] : [$iterm getNet]}}]
+        set box [$inst getBBox]
+        set over [clock_nets_over $shapes [$box xMin] [$box yMin] [$box xMax] [$box yMax] $own]
+        if {[llength $over] == 0} {
+            continue
+        }
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set origin_x [$box xMin]
+        set origin_y [$box yMin]
+        set tie [expr {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"}]
+        set region [expr {[$inst getGroup] eq "NULL" || [[$inst getGroup] getRegion] eq "NULL" ? "" :
+                          [[[$inst getGroup] getRegion] getName]}]
+        set best ""
+        set best_cost [expr {20.0 * $::dbu}]
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {abs([$row_box yMin] - $origin_y) > 2 * [$row_box dy] + 1} {
+                continue
+            }
+            set site [[$row getSite] getWidth]
+            set pad [expr {$tie ? $site : 0}]
+            lassign [$row getOrigin] row_x row_y
+            set taken {}
+            if {[dict exists $cells [$row_box yMin]]} {
+                foreach entry [dict get $cells [$row_box yMin]] {
+                    if {[lindex $entry 2] ne $inst} {
+                        lappend taken [lrange $entry 0 1]
+                    }
+                }
+            }
+            foreach obstacle $obstacles {
+                lassign $obstacle x1 y1 x2 y2
+                if {$y1 < [$row_box yMax] && $y2 > [$row_box yMin]} {
+                    lappend taken [list $x1 $x2]
+                }
+            }
+            set steps [expr {int(20.0 * $::dbu / $site)}]
+            set start [expr {$row_x + round(double($origin_x - $row_x) / $site) * $site}]
+            for {set step 0} {$step <= 2 * $steps} {incr step} {
+                set x [expr {$start + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site}]
+                set cost [expr {abs($x - $origin_x) + abs([$row_box yMin] - $origin_y)}]
+                if {$cost >= $best_cost || $x < [$row_box xMin] || $x + $width > [$row_box xMax]} {
+                    continue
+                }
+                set free 1
+                foreach span $taken {
+                    lassign $span x1 x2
+                    if {$x1 < $x + $width + $pad && $x2 > $x - $pad} {
+                        set free 0
+                        break
+                    }
+                }
+                if {!$free} {
+                    continue
+                }
+                set inside ""
+                foreach fence $fences {
+                    lassign $fence x1 y1 x2 y2 name
+                    if {$x < $x2 && $x + $width > $x1 && [$row_box yMin] < $y2 && [$row_box yMax] > $y1} {
+                        set inside $name
+                    }
+                }
+                if {$inside ne $region} {
+                    continue
+                }
+                if {[llength [clock_nets_over $shapes $x [$row_box yMin] [expr {$x + $width}] [$row_box yMax] $own]] > 0} {
+                    continue
+                }
+                set best [list $x $row_y [$row getOrient]]
+                set best_cost $cost
+            }
+        }
+        if {$best eq ""} {
+            foreach net $over {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                dict set rerouted $net 1
+            }
+            figure "[$inst getName]: no free place within 20 um clear of clock wires,\
+                [join [lmap net $over {$net getName}] {, }] routed again"
+            continue
+        }
+        lassign $best x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        set cells [row_cells]
+        incr moved
+        figure [format "%s: moved %.2f um from under the wire of %s" [$inst getName] \
+            [expr {$best_cost / $::dbu}] [join [lmap net $over {$net getName}] {, }]]
+    }
+    figure "$moved cells moved from under clock wires, [dict size $rerouted] clock nets routed again"
+    return [dict keys $rerouted]
+}
+
 # Legalize the edits with the unchanged cells locked, route the changed nets globally, and route
 # in detail only those and the nets whose wires on li1 and met1 cross a new or moved cell, since
 # those wires would block its pins. Clock nets keep their wires, but for one that got a diode.
@@ -607,6 +787,7 @@ proc reroute_changed {work} {
         $inst setPlacementStatus PLACED
     }
     separate_ties
+    set clock_rerouted [clear_clock_wires]
 
     # Keep the clock nets' wires out of the routers' reach. The global router removes the wires
     # of every net that it routes again, and the detailed router rips up any wire that is not
@@ -662,6 +843,9 @@ proc reroute_changed {work} {
         }
     }
     set changed_count [dict size $changed]
+    foreach net $clock_rerouted {
+        dict set changed $net 1
+    }
 
     # Add the nets whose low wires cross a changed cell.
     set iterator [odb::dbWirePathItr]
