@@ -235,11 +235,13 @@ route_global: cts
 	    env ROUTE_STEP=global INPUT_DB=$(FLOW)/cts.odb OUTPUT_DB=$(FLOW)/route_global.odb \
 	    $(OPENROAD) flow/route.tcl
 
+# The H-tree drivers whose global route runs round a macro move first, and then every net is
+# routed in detail.
 route_detail: downsize
 	@$(STAGE) route_detail --output $(FLOW)/routed.odb \
-	    --inputs $(FLOW)/downsized.odb flow/route.tcl flow/repair.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
-	    env ROUTE_STEP=detail INPUT_DB=$(FLOW)/downsized.odb OUTPUT_DB=$(FLOW)/routed.odb \
-	    $(ROUTER) flow/route.tcl
+	    --inputs $(FLOW)/downsized.odb flow/tree.tcl flow/route.tcl flow/repair.tcl $(TIMED) --settings $(ROUTE_SETTINGS) -- \
+	    sh -c 'env INPUT_DB=$(FLOW)/downsized.odb OUTPUT_DB=$(FLOW)/tree.odb $(OPENROAD) flow/tree.tcl && \
+	        env ROUTE_STEP=detail INPUT_DB=$(FLOW)/tree.odb OUTPUT_DB=$(FLOW)/routed.odb $(ROUTER) flow/route.tcl'
 
 fill: route_detail
 	@$(STAGE) fill --output $(FLOW)/filled.odb \
