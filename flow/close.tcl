@@ -766,6 +766,7 @@ proc clear_clock_wires {} {
         figure [format "%s: moved %.2f um from under the wire of %s" [$inst getName] \
             [expr {$best_cost / $::dbu}] [join [lmap net $over {$net getName}] {, }]]
     }
+    set ::cells_cleared $moved
     figure "$moved cells moved from under clock wires, [dict size $rerouted] clock nets routed again"
     return [dict keys $rerouted]
 }
@@ -783,11 +784,17 @@ proc reroute_changed {work} {
         }
     }
     detailed_placement
+    set moved [separate_ties]
+    set clock_rerouted [clear_clock_wires]
+
+    # Legalize again after those moves, since the legalizer's own record of the rows still holds
+    # the old places, and the fillers would go on the moved cells (DPL-0005 in a trial).
+    if {$moved + $::cells_cleared > 0} {
+        detailed_placement
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    separate_ties
-    set clock_rerouted [clear_clock_wires]
 
     # Keep the clock nets' wires out of the routers' reach. The global router removes the wires
     # of every net that it routes again, and the detailed router rips up any wire that is not
