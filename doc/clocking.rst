@@ -186,7 +186,14 @@ gate, and that inverter drives the wire to the quarter's centre, where the next 
 inverters of the last level drive the clock pins of the gates in their cell. Every path from the pin
 to a gate therefore passes six inverters. The script stops if a change of cells makes that count
 odd, because the gates' latches would then open on the wrong phase. A centre that would fall on a
-macro or its halo moves to the nearest free place. The trunk and every H-tree net have a non-default
+macro or its halo moves to the nearest free place. The cells ignore the macros between a centre
+and the centres of its quarters, so a wire can run round a macro. Before the detailed route
+(``flow/tree.tcl``), a driver of the second or third level whose guides are over twice the distance
+to its loads' centre, and over 500 um longer, moves to the corner of the macro in its way that is
+nearest to both its loads and its own driver, 30 um outside the macro. Both of its wires then run
+in channels. In run 47 the driver for the cell west of the lane 2 buffer sat below that macro with
+its loads above it, its wire ran 1,684 um round the macro's west end for 839 um, and its sinks
+arrived 0.25 ns after the rest of the tree. The trunk and every H-tree net have a non-default
 rule of double width and spacing on met3 and met4. No stage has paralleled cells, because OpenSTA
 credits their drive at the driver pins but not in the slew that it passes to the next stage (run 13).
 

@@ -788,7 +788,13 @@ whose li1 or met1 wires cross a changed cell are routed again, and the antennas 
 mended once more in the same session. Clock nets without a new diode keep their wires: the global router removes the
 wires of every net that it routes again and the detailed router rips up any wire that is not fixed,
 so each clock wire is detached during the global route and replaced by a copy that opens with a
-FIXED path during the detailed route. A round that finds nothing over a limit ends the stage, and
+FIXED path during the detailed route. The router can't move a fixed wire, so a new or moved cell
+under a clock net's li1, mcon or met1 shape would keep a pin shorted to it, and the router reports
+no violation for it. Run 47's layout had such a short between a repair buffer's input and a deskew
+clock leaf. Each such cell therefore moves, before the global route, to the nearest free place
+within 20 um in its own row or the two rows on either side, clear of every clock shape and inside
+its own fence. Where there is none, the clock net loses its wire and is routed again with the
+changed nets. A round that finds nothing over a limit ends the stage, and
 the fourth round only measures. On run 25's database the stage took 25 minutes and left no
 violation (runs, record 28).
 
