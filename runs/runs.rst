@@ -388,12 +388,13 @@ measure are left empty.
      -
      - 30,317 cells downsized, as run 44
    * - 47, release 1.3 with the lost-symbol and reset corrections (flow inputs 80b7b16), ``make gds``
-       from an empty build folder, to be completed by ``make signoff``
-     - in progress at the stop: detailed route
-     - func +0.607 ns (ss, guides, after the route repair)
+       from an empty build folder and ``make signoff SIGNOFF_FLAGS=--record``
+     - GDS; SIGNOFF FAIL on one met1 short (routing, lvs); ``core_clk`` insertion 3.634 ns and skew
+       0.735 ns at ss, over
+     - func +0.917 ns (ss, closing round 3); +0.607 ns on the guides after the route repair
      -
-     - func +0.277 / -0.086 ns (ss / ff, guides); shift -0.913 ns (ss), before the ECO rounds
+     - func +0.228 / +0.040 ns (ss / ff, closing round 3)
      - 0 after the route repair (14 before it)
-     -
-     - no cell downsized (the shift check undid all 30,026 changes); 152.61 mW estimated on the
-       clock tree database
+     - 0 markers; 1 short
+     - no cell downsized (the shift check undid all 30,026 changes); 916,635 um2 cells, 50.07% as
+       routed; 160.59 mW at sign-off
