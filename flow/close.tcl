@@ -544,17 +544,50 @@ proc hold_clock_wires {} {
         if {[llength $points] < 2} {
             continue
         }
+        set wide [wide_segments $wire]
         $wire detach
         set copy [odb::dbWire_create $net]
         $encoder begin $copy
         $encoder newPath $layer FIXED
         $encoder addPoint {*}[lindex $points 0]
         $encoder addPoint {*}[lindex $points 1]
+        foreach box $wide {
+            lassign $box wide_layer x1 y1 x2 y2
+            set x [expr {($x1 + $x2) / 2}]
+            set y [expr {($y1 + $y2) / 2}]
+            $encoder newPath $wide_layer FIXED
+            $encoder addPoint $x $y
+            $encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
+        }
         $encoder end
         $copy append $wire
         lappend held $net $wire [wire_shapes $copy]
     }
     return $held
+}
+
+# List the segments of a wire that are wider than their layer's default width, which the trunk and
+# H-tree nets' non-default rule gives them. The detailed router reads a routed segment at the
+# layer's default width whatever its rule, so a net routed beside a held trunk wire kept only the
+# default spacing to the narrow wire that the router saw. In run 48 a repeater's net ran 0.23 um
+# from the 0.6 um met3 wire of core_branch_2_0102, against 0.3 um (m3.2). Each such segment goes
+# into the held copy once more as a rectangle, which the router reads at its real size.
+proc wide_segments {wire} {
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    set boxes {}
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $shape]} {
+            set box [$shape cget -shape]
+            set layer [$shape cget -layer]
+            if {![$box isVia] && min([$box getDX], [$box getDY]) > [$layer getWidth]} {
+                lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $boxes
 }
 
 proc wire_shapes {wire} {
