@@ -398,3 +398,13 @@ measure are left empty.
      - 0 markers; 1 short
      - no cell downsized (the shift check undid all 30,026 changes); 916,635 um2 cells, 50.07% as
        routed; 160.59 mW at sign-off
+   * - 48, run 47 from the detailed route with the H-tree detour and the closing short mended (flow
+       inputs 7c1b8ce), ``make signoff SIGNOFF_FLAGS=--record``
+     - GDS; SIGNOFF FAIL on one met3 spacing (routing, drc); every project check passes, ``core_clk``
+       insertion 3.381 ns and skew 0.478 ns at ss
+     - func +0.863 ns (ss, sign-off)
+     -
+     - func +0.207 / +0.016 ns, shift +0.131 / +0.016 ns (ss / ff, sign-off)
+     - 0
+     - 1 marker (m3.2)
+     - 916,733 um2 cells; 160.45 mW at sign-off
