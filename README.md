@@ -38,39 +38,37 @@ Each correction has a run in the loss testbench (`tb/lohja_demod_loss_tb.sv`) or
 unit test that fails on the RTL before it, and the specification, interface and unit sections state
 the new behaviour (Lohja-DEMOD verification, section Lost symbol testbench).
 
-Release 1.3 is not signed off. The layouts of runs 44 and 45 were lost with the machine that ran
-them, and they were not resumed. On this machine run 47 laid out the main line with the corrections
-(flow inputs 80b7b16) from an empty build folder to GDS in 3 hours 20 minutes, and `make signoff
-SIGNOFF_FLAGS=--record` then read, at commit ae6c613 (`runs/47_release13_corrected.rst`):
+Release 1.3 is not signed off. Run 48 laid out the main line (flow inputs 7c1b8ce) from run 47's
+downsized database, which its inputs left unchanged, and `make signoff SIGNOFF_FLAGS=--record`
+read (`runs/48_release13_tree_and_short.rst`):
 
-    SIGNOFF FAIL lohja_demod (not signed off): 27 passed; failed: routing, lvs; not applicable: frozen,
+    SIGNOFF FAIL lohja_demod (not signed off): 27 passed; failed: routing, drc; not applicable: frozen,
         rebuilt, levels, faults, record
 
-Both failures are one met1 short between a `core_clk` leaf of the deskew and a net that the closing
-stage added. Power, the goal of release 1.3, passed at 160.59 mW on the workload (at most 170 mW), and
-so did timing in both modes at every corner, slew, capacitance, antennas, DRC, IR drop, the gate-level
-bench, equivalence and the RTL comparison. Of the project's own checks, the clock report fails: the
-`core_clk` tree reaches 3.634 ns of insertion and 0.735 ns of skew at ss, against 3.5 and 0.6 ns, on
-31 late sinks below gate copies at the west side. The closing stage now keeps a clock net's wire
-where the detailed router moved it (commit dd7b1d8), but a trial of the closing stage with that change on
-run 47's `eco.odb` kept no clock wire and drew the same short, so the short is not mended. The short and
-the clock tree are open, and the release run is made again once both are mended. The downsizing stage
-resized no cell in run 47, because its shift check found five endpoints below their floors with nothing
-to blame. The cause and a trial change are in record 47, and the change is not applied.
+Both failures are one met3 spacing of 0.23 um (0.3 um wanted) between a net that the closing stage
+routed again and a 0.6 um wide H-tree wire, which the detailed router read at the default width.
+Every project check passed: the clock report now reads 3.381 ns of `core_clk` insertion and 0.478 ns
+of skew at ss, after the one H-tree driver whose wire ran round the lane 2 buffer moved to that
+macro's corner before the detailed route (run 47: 3.634 and 0.735 ns). Run 47's met1 short is gone,
+since the closing rounds now move a new cell from under a held clock wire, and LVS passed. Power passed
+at 160.45 mW on the workload (at most 170 mW). The closing rounds now give the router the held
+wires' real widths (commit ca94a10), and the release run is made again from the closing stage. The
+downsizing stage resized no cell in run 47 and run 48, because its shift check found five endpoints
+below their floors with nothing to blame. The cause and a trial change are in record 47, and the change
+is not applied.
 
 What is closed on the main line, from CI's run on this machine at commit ec6a5eb: the locked
 bench's 12 runs (1,079.5 core cycles a symbol), the loss bench's 12 runs and the clock stop bench's 2,
 line and branch coverage of 99.45% and 98.72%, mutants 27 of 30 and 18 of 20, the unit tests, the
 gating check (no clock edge on 20 SRAM ports and 28 gated banks while their select or load enable is
-off), the flow to global placement with its checks and the early sign-off run. What is open: the
-`core_clk` insertion delay and skew, a layout without the short, the sign-off of release 1.3 and its
-hand-off.
+off), the flow to global placement with its checks and the early sign-off run. What is open: a
+layout without the met3 spacing, the sign-off of release 1.3 and its hand-off.
 
 | release | commit | what it is | verdict |
 |---|---|---|---|
 | 1.1 | 4622856 (flow inputs), 03f693e (documents) | the signed-off design | SIGNOFF PASS, run 38; again in run 41 |
 | 1.2 | cc0452a (flow inputs), 03f693e (documents) | the clearing snapshot as a functional ECO on release 1.1's routed layout | SIGNOFF PASS, run 40; again in run 41 |
-| 1.3 | main line | release 1.2's function at lower power, with the lost-symbol and reset corrections | not signed off; run 47 (flow inputs 80b7b16): SIGNOFF FAIL on one short, `core_clk` insertion and skew over, power 160.59 mW |
+| 1.3 | main line | release 1.2's function at lower power, with the lost-symbol and reset corrections | not signed off; run 48 (flow inputs 7c1b8ce): SIGNOFF FAIL on one met3 spacing, every project check passed, power 160.45 mW |
 
 Releases 1.1 and 1.2 are rebuilt by `make signoff` in a checkout of commit 03f693e, which builds
 release 1.1 to GDS, release 1.2 as its ECO, and runs the sign-off command and the project's own
@@ -120,29 +118,29 @@ On release 1.1's clock tree database the same estimate reads 182.14 mW, and its 
 
 ### Targets
 
-| target | limit | release 1.1, run 38, commit 4622856 | release 1.2, run 40, commit cc0452a | release 1.2, run 41, commit 03f693e | release 1.3 with the corrections, run 47 (flow inputs 80b7b16, sign-off at ae6c613) and CI (ec6a5eb) | source |
+| target | limit | release 1.1, run 38, commit 4622856 | release 1.2, run 40, commit cc0452a | release 1.2, run 41, commit 03f693e | release 1.3 with the corrections, run 48 (flow inputs 7c1b8ce) and CI (7c1b8ce) | source |
 |---|---|---|---|---|---|---|
 | throughput, core cycles per decoded symbol, remote clock 150 ppm fast of `core_clk` | at most 1,080 | 1,079.55 | 1,079.55 | 1,079.55 | 1,079.5 (RTL, CI) | sign-off `bench`, run `workload` |
 | 40-symbol hand-off run, skews up to 128 samples, remote 150 ppm fast | no bit error | 2,880 of 2,880 bytes, 0 bit errors | 2,880 of 2,880 bytes, 0 bit errors, on the patched copy | not run (no hand-off in run 41) | not run | `make handoff`, `runs/35_handoff_run.txt`, the same in run 38; `runs/40_handoff_run.txt` |
 | last byte after the last sample of a frame | 2,160 cycles | 2,339 cycles, open | 2,339 cycles, open | 2,339 cycles, open | 2,339 cycles (RTL, CI), open | sign-off `bench`, run `handoff` |
 | mutants caught, all modules / control | 85% / 70% | 93% / 90% | 93% / 90% | 93% / 90% | 90% / 90% (27 of 30, 18 of 20; the locked bench alone 90% / 80%) (CI) | sign-off `mutants` |
 | line and branch coverage | 90% | 99.44% / 99.40% | 99.44% / 99.41% | 99.44% / 99.41% | 99.45% / 98.72% (CI) | sign-off `coverage` |
-| gate-level bench, equivalence, LVS | pass | pass | pass (24 of 24 gate-level items; 8,838 of 8,838 registers equal to the resynthesized netlist) | pass | pass (24 of 24 gate-level items), pass, FAIL: one short (clock leaf `deskew_clk_c0112_2_leaf` to `net6644`) | sign-off `gatesim`, `equiv`, `lvs` |
+| gate-level bench, equivalence, LVS | pass | pass | pass (24 of 24 gate-level items; 8,838 of 8,838 registers equal to the resynthesized netlist) | pass | pass (24 of 24 gate-level items), pass, pass | sign-off `gatesim`, `equiv`, `lvs` |
 | RTL comparison of every register's next state | pass | 8,790 of 8,798 proved; 8 fed by the retimed delay line equal in 64 random runs of 20,000 cycles | 8,808 of 8,808 proved equal to the patched RTL | pass | pass, 7 of 7 items | sign-off `rtl` |
 | die area, fixed at RTL freeze | 6,951,000 um2 | 6,950,893 um2 | 6,950,893 um2, outline kept (`frozen`) | 6,950,893 um2 | 6,950,893 um2, same floorplan | sign-off `goals` |
-| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.01% / 50.04% | 45.01% / 50.07% | 45.01% / 50.07% | 45.11% / 50.07% | `scripts/check_floorplan.py` |
-| setup WNS / TNS, `func`, ss | 0 ns | +0.083 / 0 ns | +0.083 / 0 ns | +0.083 / 0 ns | +0.917 / 0 ns | sign-off `slack` |
-| hold WNS, `func`, ss / ff | 0 ns | +0.173 / +0.021 ns | +0.173 / +0.021 ns | +0.173 / +0.021 ns | +0.228 / +0.040 ns | sign-off `slack` |
-| setup WNS / TNS, `shift`, ss | 0 ns | +20.258 / 0 ns | +20.258 / 0 ns | +20.258 / 0 ns | +19.843 / 0 ns | sign-off `slack` |
-| hold / removal WNS, `shift`, ss | 0 ns | +0.060 / +0.634 ns | +0.065 / +0.636 ns | +0.065 / +0.636 ns | +0.154 ns hold; removal passed | sign-off `slack` |
-| hold / removal WNS, `shift`, ff | 0 ns | +0.021 / +0.227 ns | +0.021 / +0.228 ns | +0.021 / +0.228 ns | +0.040 ns hold; removal passed | sign-off `slack` |
-| `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 3.438 / 0.547 ns | 3.438 / 0.547 ns | 3.438 / 0.547 ns | 3.634 / 0.735 ns, FAIL | `scripts/clock_report.py` |
-| each `rx_clkN` insertion / skew at ss, routed | 3.0 / 0.5 ns | 1.937 / 0.036 ns | 1.937 / 0.036 ns | 1.937 / 0.036 ns | 1.923 / 0.019 ns (worst of the three) | `scripts/clock_report.py` |
-| Gray pointer buses at ss and ff, source to first synchronizer / spread | 6.0 / 1.0 ns | 2.564 / 0.420 ns | 2.564 / 0.420 ns | 2.564 / 0.420 ns | 2.518 / 0.998 ns | `scripts/gray_report.py` |
+| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.01% / 50.04% | 45.01% / 50.07% | 45.01% / 50.07% | 45.11% / 50.07% (run 48) | `scripts/check_floorplan.py` |
+| setup WNS / TNS, `func`, ss | 0 ns | +0.083 / 0 ns | +0.083 / 0 ns | +0.083 / 0 ns | +0.863 / 0 ns | sign-off `slack` |
+| hold WNS, `func`, ss / ff | 0 ns | +0.173 / +0.021 ns | +0.173 / +0.021 ns | +0.173 / +0.021 ns | +0.207 / +0.016 ns | sign-off `slack` |
+| setup WNS / TNS, `shift`, ss | 0 ns | +20.258 / 0 ns | +20.258 / 0 ns | +20.258 / 0 ns | +19.782 / 0 ns | sign-off `slack` |
+| hold / removal WNS, `shift`, ss | 0 ns | +0.060 / +0.634 ns | +0.065 / +0.636 ns | +0.065 / +0.636 ns | +0.141 / +0.131 ns | sign-off `slack` |
+| hold / removal WNS, `shift`, ff | 0 ns | +0.021 / +0.227 ns | +0.021 / +0.228 ns | +0.021 / +0.228 ns | +0.016 / +0.143 ns | sign-off `slack` |
+| `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 3.438 / 0.547 ns | 3.438 / 0.547 ns | 3.438 / 0.547 ns | 3.381 / 0.478 ns | `scripts/clock_report.py` |
+| each `rx_clkN` insertion / skew at ss, routed | 3.0 / 0.5 ns | 1.937 / 0.036 ns | 1.937 / 0.036 ns | 1.937 / 0.036 ns | 1.923 / 0.023 ns (worst of the three) | `scripts/clock_report.py` |
+| Gray pointer buses at ss and ff, source to first synchronizer / spread | 6.0 / 1.0 ns | 2.564 / 0.420 ns | 2.564 / 0.420 ns | 2.564 / 0.420 ns | 2.511 / 0.998 ns | `scripts/gray_report.py` |
 | static IR drop per rail, fed at the met5 strap ends | 3% | 0.535% | 0.535% | 0.535% | 0.480% | sign-off `ir` |
-| power on the workload, tt |  | 191.8 mW | 191.8 mW | 191.79 mW | 160.59 mW, pass (goal 170 mW) | sign-off `power` |
-| routing | clean | 0 router violations | 0 router violations | 0 router violations | FAIL: 3 met1 short markers of the one short | sign-off `routing` |
-| DRC | clean | 0 markers | 0 markers | 0 markers | 0 markers | sign-off `drc` |
+| power on the workload, tt |  | 191.8 mW | 191.8 mW | 191.79 mW | 160.45 mW, pass (goal 170 mW) | sign-off `power` |
+| routing | clean | 0 router violations | 0 router violations | 0 router violations | FAIL: 3 met3 spacing markers of one spacing (`core_branch_2_0102` to `net4850`) | sign-off `routing` |
+| DRC | clean | 0 markers | 0 markers | 0 markers | FAIL: 1 marker (m3.2 at 1050.30, 1247.05 um) | sign-off `drc` |
 | global route after the routing stage's repair | no overflow | 0 | 0 | 0 | 0 | routing stage; for release 1.2 the incremental routes of its ECO stages, which stop on any overflow |
 | antennas | clean | 0 nets | 0 nets | 0 nets | 0 nets | sign-off `antenna` |
 | slew and capacitance | clean | 0 pins | 0 pins | 0 pins | 0 pins | sign-off `electrical` |
