@@ -494,6 +494,8 @@ extraction, the latest sinks arrived at 3.515 ns at ss, over the limit (runs, re
 ``clkinv_16`` drivers at the last level made it worse on a trial tree, because their inputs load the
 level above. The func ECO round therefore splits each ``core_clk`` leaf whose register clock pins
 arrive after 3.45 ns, which adds only a ``clkbuf_16`` input to the gate copy's output (Lohja-DEMOD
-physical design, section Routing). The tree of release 1.3 after that split is measured by the same
-report on the final layout of the release run still to come.
+physical design, section Routing). On run 47's final layout the latest sinks still arrived at
+3.634 ns at ss, with 0.735 ns of skew, all below the one second-level driver whose wire ran round the
+lane 2 buffer. With that driver moved to the macro's corner (see the H-tree above), run 48's final
+layout reads 2.903 to 3.381 ns and 0.478 ns of skew at ss, and the func ECO round splits no leaf.
 

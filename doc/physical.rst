@@ -794,7 +794,10 @@ no violation for it. Run 47's layout had such a short between a repair buffer's 
 clock leaf. Each such cell therefore moves, before the global route, to the nearest free place
 within 20 um in its own row or the two rows on either side, clear of every clock shape and inside
 its own fence. Where there is none, the clock net loses its wire and is routed again with the
-changed nets. A round that finds nothing over a limit ends the stage, and
+changed nets. The router also reads a routed segment at its layer's default width whatever the
+net's non-default rule, so the held copy carries each wide trunk or H-tree segment once more as a
+rectangle, which the router reads at its real size. Without it, run 48's closing rounds routed a net
+0.23 um from a 0.6 um met3 H-tree wire (m3.2 wants 0.3 um). A round that finds nothing over a limit ends the stage, and
 the fourth round only measures. On run 25's database the stage took 25 minutes and left no
 violation (runs, record 28).
 
