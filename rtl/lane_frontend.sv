@@ -26,7 +26,11 @@ module lane_frontend (
   logic [7:0][20:0] buffer_words;
   logic [3:0]       read_binary;
   logic [3:0]       read_binary_next;
+  logic [3:0]       write_binary;
+  logic [3:0]       held_words;
   logic             buffer_empty;
+  logic             read_word;
+  logic [1:0]       refresh;
 
   logic             word_valid;
   logic [20:0]      word;
@@ -63,8 +67,11 @@ module lane_frontend (
   // step the Gray read pointer
   assign buffer_words     = buffer_data;
   assign buffer_empty     = (read_pointer == write_pointer_sync);
+  assign read_word        = ~buffer_empty & ~restart & (refresh == 2'd0);
   assign read_binary      = read_pointer ^ (read_pointer >> 1) ^ (read_pointer >> 2) ^ (read_pointer >> 3);
   assign read_binary_next = read_binary + 4'd1;
+  assign write_binary     = write_pointer_sync ^ (write_pointer_sync >> 1) ^ (write_pointer_sync >> 2) ^ (write_pointer_sync >> 3);
+  assign held_words       = write_binary - read_binary;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -74,8 +81,8 @@ module lane_frontend (
       read_pointer <= 4'd0;
       word_valid   <= 1'b0;
     end else begin
-      word_valid <= ~buffer_empty;
-      if (!buffer_empty) begin
+      word_valid <= read_word;
+      if (read_word) begin
         read_pointer <= read_binary_next ^ (read_binary_next >> 1);
       end
     end
@@ -84,21 +91,29 @@ module lane_frontend (
   // Load the word only while the synchronized pointer says it is written, so the capture never
   // samples a word that the lane side may be changing.
   always_ff @(posedge clk) begin
-    if (!buffer_empty) begin
+    if (read_word) begin
       word <= buffer_words[read_binary[2:0]];
     end
   end
 
-  // The elastic buffer still holds the eight words that it took after the data path stopped, and
-  // the words after them were dropped while it was full. Skip them after a restart, so that no
-  // symbol is aligned across the gap.
+  // Skip the words that the buffer holds at a restart, because the words after a full buffer were
+  // dropped while the data path stood. The write pointer synchronizer stood with the clock, so reading
+  // waits two cycles for it to show the buffer as it was at the restart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle <= 4'd0;
+      refresh <= 2'd0;
+      settle  <= 4'd0;
     end else if (lane_clear) begin
-      settle <= 4'd0;
+      refresh <= 2'd0;
+      settle  <= 4'd0;
     end else if (restart) begin
-      settle <= 4'd8;
+      refresh <= 2'd2;
+      settle  <= 4'd0;
+    end else if (refresh == 2'd1) begin
+      refresh <= 2'd0;
+      settle  <= held_words;
+    end else if (refresh != 2'd0) begin
+      refresh <= refresh - 2'd1;
     end else if (word_valid && settle != 4'd0) begin
       settle <= settle - 4'd1;
     end
