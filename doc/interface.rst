@@ -447,4 +447,6 @@ and no further byte is offered until ``run`` is 1 again. The frame in progress w
 stops is abandoned when it starts again. The core registers and the synchronizers keep running, so a
 later copy with ``run`` = 1 starts the data path again where it stopped. The lanes realign at the next
 frame marker after the restart. Every symbol that a lane had begun when the data path stopped is lost,
-with the symbols that the elastic buffers could not hold while stopped.
+with the symbols that the elastic buffers could not hold while stopped. The words that a buffer holds
+at the restart are dropped, and every sample that a lane takes after the restart is aligned, so a
+marker that rises on the first of them is found.

@@ -125,10 +125,13 @@ same depth, so the core sees both within one cycle of each other. A word read in
 before it leaves the unit. The unit's clock gate is enabled by ``CONTROL.run`` or ``lane_clear``, so a
 lane reset while the data path stands clears the read side as well, and both pointers start again at 0.
 
-``restart`` clears the alignment and the sample outputs as ``lane_clear`` does, but leaves the read
-pointer running. The buffer then still holds the eight words that it took after the data path stopped,
-and the words after them were lost while it was full. The unit skips the next eight words that it
-takes, so no symbol is aligned across that gap, and waits for a rising edge after them.
+``restart`` clears the alignment and the sample outputs as ``lane_clear`` does, and the read pointer
+then holds for two cycles. The write pointer synchronizer stood with the unit's clock, and in those
+cycles it comes to show the buffer as it was at the restart. The unit then skips as many words as the
+buffer holds (the synchronized write pointer less the read pointer, 0 to 8). Those words were taken
+before the restart, and when the buffer was full the lane dropped the words after them, so no symbol
+is aligned across that gap. Every word that the lane takes after the restart is aligned, and the unit
+waits for a rising edge.
 
 .. rubric:: Marker alignment
 
