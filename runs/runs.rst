@@ -408,3 +408,12 @@ measure are left empty.
      - 0
      - 1 marker (m3.2)
      - 916,733 um2 cells; 160.45 mW at sign-off
+   * - 49, run 48 from the closing stage with the wide trunk segments held (flow inputs ca94a10),
+       ``make signoff SIGNOFF_FLAGS=--record``
+     - GDS; SIGNOFF PASS, 29 passed; every project check passes
+     - func +0.863 ns (ss, sign-off)
+     -
+     - func +0.207 / +0.016 ns, shift +0.130 / +0.016 ns (ss / ff, sign-off)
+     - 0
+     - 0
+     - 916,733 um2 cells; 160.45 mW at sign-off
