@@ -581,6 +581,87 @@ at a random remote offset within 150 ppm and random skews up to 128 samples, and
      - every lane clock stops two edges after its last sample, with no lane reset
      - 288 bytes, equal to both frames, within 60 us of the last sample
 
+Lane restart testbench
+----------------------
+
+The fourth top-level testbench (``lohja_demod_restart_tb`` in ``tb/lohja_demod_restart_tb.sv``) stops
+the data path between two streams and starts it again, and checks that every lane finds the first
+marker that rises after the restart (see the interface, section Core configuration). A run plays four
+streams with a restart before each of the last three (``+restarts=N`` gives another number). Each
+stream holds two frames of the ``loss`` case, chosen at random among those with one to three data
+symbols, and the remote offset is random within 150 ppm. ``byte_ready`` stays high. The sign-off
+configuration lists the testbench as an extra bench. You run it with::
+
+    tests/bench/run_restart.sh
+
+It builds in ``build/lohja_demod_restart_tb/``. Each run simulates about 0.7 ms and takes 0.6 to 1.1 s.
+After each stream the testbench waits for the stream's bytes, takes a snapshot and compares the
+counters with the previous snapshot. At the end its checker matches the received bytes to the frames
+of all streams in order, as in the lost symbol testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what the run does
+     - what must hold
+   * - ``+test=clock_return``, seeds 1 and 2
+     - every lane clock stands while ``CONTROL.run`` = 0 and 1 are copied, and returns 2 to 12
+       samples before its lane's next marker
+     - after each stream every byte has left, ``FRAME_COUNT`` has risen by 2, and ``DROP_COUNT`` and
+       ``DISCARD_COUNT0`` to ``2`` have not risen. Every frame leaves whole
+   * - ``+test=lane_reset``, seeds 1 and 2
+     - the lane clocks run on, and one lane reset ends 2 to 6.5 samples before the restart copy
+     - as for ``clock_return``
+
+In ``clock_return`` each lane clock runs three to seven edges after the lane's last sample, with the
+marker low, and then stops. Once every byte has left, ``CONTROL.run`` = 0 is committed, and 100 to
+2,000 core cycles after its copy ``CONTROL.run`` = 1 is committed. When that copy has completed, the
+clocks return at skews of 0 to 12 samples. A lane first takes the two samples that its capture held
+when its clock stopped, so a clock that returns k samples before the marker puts the marker on the
+(k + 3)th word taken after the restart. One lane returns 2 to 5 samples before its marker, and another
+7 to 12. This is needed because a training symbol lost on all three lanes at once leaves the frame
+whole and counts no discard.
+
+In ``lane_reset`` the lane clocks keep running with the marker low between streams, so the buffers
+are full while the data path stands. One lane's ``rx_rst_nN`` is held low for 200 to 300 ns during
+the stop and released 2 to 6.5 samples before the restart copy lands. That lane's marker is the
+second or third word that it takes after the restart. The other lanes' markers follow 8 to 12 samples
+later, because a full buffer takes no word until the front end has read the held words. The
+testbench places the restart from the commit: it sends the commit's header at a planned ring edge,
+and the copy raises the restart at the third core edge after the ring edge that takes the commit's
+second data word. It checks that the header was taken at the planned edge. The core's part of the
+latency can't be seen at the ports. In a copy of the testbench that followed the top level's
+``restart``, all 90 restarts of seeds 1 to 30 landed at the predicted core edge.
+
+Each run fails on the front end of commit 99e4dbe's parent, which skipped eight words after every
+restart. With a copy of the RTL that holds that front end, given by ``RTL=folder``, every restart of
+the four runs raises ``DISCARD_COUNTn`` on one or two lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - main line
+     - front end of commit 99e4dbe's parent
+   * - ``clock_return``, seed 1
+     - 53 passed, 0 failed
+     - 47 passed, 6 failed. After the three restarts ``DISCARD_COUNTn`` read 1 1 0, 1 2 1 and
+       2 2 2
+   * - ``clock_return``, seed 2
+     - 53 passed, 0 failed
+     - 50 passed, 3 failed
+   * - ``lane_reset``, seed 1
+     - 50 passed, 0 failed
+     - 44 passed, 6 failed
+   * - ``lane_reset``, seed 2
+     - 50 passed, 0 failed
+     - 44 passed, 6 failed
+
+Seeds 1 to 30 of both tests pass on the main line, and every restart of each fails on the old front
+end. Every frame still leaves whole with the old front end, since the lane that misses a training
+symbol aligns on the second one. Only the discard counters show the fault.
+
 Unit tests
 ----------
 
@@ -689,6 +770,11 @@ What is not checked
   forms a group and its bytes are sent as good. The specification requires the clock recovery to
   assert the lane reset on loss of lock, and the ``reset_min`` trial with all three lane resets covers
   the reset that follows.
+- A marker on the first word that a lane takes after a restart is not run when the word before it
+  was held at the restart and dropped. The interface says that such a marker is found. In a copy of
+  ``lane_reset`` that put the reset lane's marker on that word, the main line's front end missed it at
+  every restart of seeds 1 to 3, and the other lanes counted discards. The restart sets the front
+  end's previous marker bit high, and the dropped words leave it there.
 - A marker missing on all three lanes at once is not run. The specification states that the frame is
   then ended as a good frame behind the last whole symbol, and its last bytes, traced back from state
   0, can differ from the payload.

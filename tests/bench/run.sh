@@ -4,7 +4,8 @@
 # Usage: tests/bench/run.sh [plusargs entry ...]
 # With no arguments every run of the sign-off list is made. RTL=folder and TB=folder build another
 # copy of the RTL and the bench. TOP=lohja_demod_loss_tb builds the lost symbol testbench and
-# TOP=lohja_demod_stop_tb the lane clock stop testbench, each with its own runs.
+# TOP=lohja_demod_stop_tb the lane clock stop testbench and TOP=lohja_demod_restart_tb the lane restart
+# testbench, each with its own runs.
 
 set -euo pipefail
 
@@ -52,6 +53,14 @@ if [ "$top" = lohja_demod_stop_tb ]; then
   runs=(
     "+test=clock_stop +seed=2"
     "+test=clock_stop +seed=5"
+  )
+fi
+if [ "$top" = lohja_demod_restart_tb ]; then
+  runs=(
+    "+test=clock_return +seed=1"
+    "+test=clock_return +seed=2"
+    "+test=lane_reset +seed=1"
+    "+test=lane_reset +seed=2"
   )
 fi
 if [ $# -gt 0 ]; then
