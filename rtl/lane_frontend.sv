@@ -31,6 +31,7 @@ module lane_frontend (
   logic             buffer_empty;
   logic             read_word;
   logic [1:0]       refresh;
+  logic             skip_gap;
 
   logic             word_valid;
   logic [20:0]      word;
@@ -101,17 +102,21 @@ module lane_frontend (
   // waits two cycles for it to show the buffer as it was at the restart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      refresh <= 2'd0;
-      settle  <= 4'd0;
+      refresh  <= 2'd0;
+      settle   <= 4'd0;
+      skip_gap <= 1'b0;
     end else if (lane_clear) begin
-      refresh <= 2'd0;
-      settle  <= 4'd0;
+      refresh  <= 2'd0;
+      settle   <= 4'd0;
+      skip_gap <= 1'b0;
     end else if (restart) begin
-      refresh <= 2'd2;
-      settle  <= 4'd0;
+      refresh  <= 2'd2;
+      settle   <= 4'd0;
+      skip_gap <= 1'b0;
     end else if (refresh == 2'd1) begin
-      refresh <= 2'd0;
-      settle  <= held_words;
+      refresh  <= 2'd0;
+      settle   <= held_words;
+      skip_gap <= held_words[3];
     end else if (refresh != 2'd0) begin
       refresh <= refresh - 2'd1;
     end else if (word_valid && settle != 4'd0) begin
@@ -136,8 +141,20 @@ module lane_frontend (
       payload_valid     <= 1'b0;
       payload_abort     <= 1'b0;
       align_error_event <= 1'b0;
-    end else if (lane_clear || restart) begin
+    end else if (lane_clear) begin
       marker_previous   <= 1'b1;
+      locked            <= 1'b0;
+      count             <= 9'd0;
+      symbol_training   <= 1'b0;
+      payload_valid     <= 1'b0;
+      payload_abort     <= 1'b0;
+      align_error_event <= 1'b0;
+    end else if (restart) begin
+      // Keep the previous marker through the stop and the skipped words, since the lane's words
+      // run on unbroken unless the buffer was full. After a full buffer the word before is unknown.
+      if (word_valid) begin
+        marker_previous <= marker;
+      end
       locked            <= 1'b0;
       count             <= 9'd0;
       symbol_training   <= 1'b0;
@@ -159,6 +176,8 @@ module lane_frontend (
         if (!marker_rise && count == 9'd31) begin
           symbol_training <= marker;
         end
+      end else if (word_valid) begin
+        marker_previous <= marker | skip_gap;
       end
     end
   end

@@ -131,7 +131,9 @@ cycles it comes to show the buffer as it was at the restart. The unit then skips
 buffer holds (the synchronized write pointer less the read pointer, 0 to 8). Those words were taken
 before the restart, and when the buffer was full the lane dropped the words after them, so no symbol
 is aligned across that gap. Every word that the lane takes after the restart is aligned, and the unit
-waits for a rising edge.
+waits for a rising edge. The previous marker value is kept through the restart and follows the
+skipped words, because the lane's words run on unbroken unless the buffer was full, so a marker that
+rises on the first word after them is found. After a full buffer the previous value is set to 1.
 
 .. rubric:: Marker alignment
 
