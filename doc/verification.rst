@@ -594,7 +594,7 @@ configuration lists the testbench as an extra bench. You run it with::
 
     tests/bench/run_restart.sh
 
-It builds in ``build/lohja_demod_restart_tb/``. Each run simulates about 0.7 ms and takes 0.6 to 1.1 s.
+It builds in ``build/lohja_demod_restart_tb/``. Each run simulates about 0.7 ms and takes 0.6 to 1.2 s.
 After each stream the testbench waits for the stream's bytes, takes a snapshot and compares the
 counters with the previous snapshot. At the end its checker matches the received bytes to the frames
 of all streams in order, as in the lost symbol testbench.
@@ -612,6 +612,10 @@ of all streams in order, as in the lost symbol testbench.
        ``DISCARD_COUNT0`` to ``2`` have not risen. Every frame leaves whole
    * - ``+test=lane_reset``, seeds 1 and 2
      - the lane clocks run on, and one lane reset ends 2 to 6.5 samples before the restart copy
+     - as for ``clock_return``
+   * - ``+test=lane_reset_first``, seeds 1 and 2
+     - as ``lane_reset``, with the reset lane's marker on the first word that it takes after the
+       restart
      - as for ``clock_return``
 
 In ``clock_return`` each lane clock runs three to seven edges after the lane's last sample, with the
@@ -634,33 +638,59 @@ second data word. It checks that the header was taken at the planned edge. The c
 latency can't be seen at the ports. In a copy of the testbench that followed the top level's
 ``restart``, all 90 restarts of seeds 1 to 30 landed at the predicted core edge.
 
-Each run fails on the front end of commit 99e4dbe's parent, which skipped eight words after every
-restart. With a copy of the RTL that holds that front end, given by ``RTL=folder``, every restart of
-the four runs raises ``DISCARD_COUNTn`` on one or two lanes:
+``lane_reset_first`` runs as ``lane_reset``, but the reset lane's marker is the first word that the
+lane takes after the restart. The words that the lane's buffer holds at the restart are skipped, and
+they carry the marker low. The testbench draws the release again until the lane has written at least
+one word by the restart, because a marker on the first sample after a lane reset is not a rising
+edge (see the interface, section Lanes). Over seeds 1 to 30 the lane held one to four words at the
+restart, and the log gives the number for each restart.
+
+Two older front ends fail these runs. You can run the testbench on a copy of the RTL that holds one
+of them with ``RTL=folder``. The front end of commit 99e4dbe's parent skipped eight words after every
+restart and fails all six runs. The front end of commit 9f4f04c set its previous marker bit high at
+the restart and left it there through the skipped words, so it missed a marker on the first word
+after them. It fails only ``lane_reset_first``. In every failing run each restart raises
+``DISCARD_COUNTn`` on one or two lanes:
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - main line
+     - front end of commit 9f4f04c
      - front end of commit 99e4dbe's parent
    * - ``clock_return``, seed 1
+     - 53 passed, 0 failed
      - 53 passed, 0 failed
      - 47 passed, 6 failed. After the three restarts ``DISCARD_COUNTn`` read 1 1 0, 1 2 1 and
        2 2 2
    * - ``clock_return``, seed 2
      - 53 passed, 0 failed
+     - 53 passed, 0 failed
      - 50 passed, 3 failed
    * - ``lane_reset``, seed 1
+     - 50 passed, 0 failed
      - 50 passed, 0 failed
      - 44 passed, 6 failed
    * - ``lane_reset``, seed 2
      - 50 passed, 0 failed
+     - 50 passed, 0 failed
+     - 44 passed, 6 failed
+   * - ``lane_reset_first``, seed 1
+     - 50 passed, 0 failed
+     - 44 passed, 6 failed. After the three restarts ``DISCARD_COUNTn`` read 1 0 1, 1 1 2 and
+       2 2 2
+     - 44 passed, 6 failed
+   * - ``lane_reset_first``, seed 2
+     - 50 passed, 0 failed
+     - 44 passed, 6 failed
      - 44 passed, 6 failed
 
-Seeds 1 to 30 of both tests pass on the main line, and every restart of each fails on the old front
-end. Every frame still leaves whole with the old front end, since the lane that misses a training
-symbol aligns on the second one. Only the discard counters show the fault.
+Seeds 1 to 30 of all three tests pass on the main line. Every restart of ``clock_return`` and
+``lane_reset`` in seeds 1 to 30 fails on the front end of 99e4dbe's parent, and every restart of
+``lane_reset_first`` in seeds 1 to 30 fails on that of 9f4f04c. Every frame still leaves whole with
+the older front ends, since the lane that misses a training symbol aligns on the second one. Only the
+discard counters show the fault.
 
 Unit tests
 ----------
@@ -770,11 +800,12 @@ What is not checked
   forms a group and its bytes are sent as good. The specification requires the clock recovery to
   assert the lane reset on loss of lock, and the ``reset_min`` trial with all three lane resets covers
   the reset that follows.
-- A marker on the first word that a lane takes after a restart is not run when the word before it
-  was held at the restart and dropped. The interface says that such a marker is found. In a copy of
-  ``lane_reset`` that put the reset lane's marker on that word, the main line's front end missed it at
-  every restart of seeds 1 to 3, and the other lanes counted discards. The restart sets the front
-  end's previous marker bit high, and the dropped words leave it there.
+- A marker on the first word that a lane takes after a restart is run only after a lane reset with
+  one to four words held (``lane_reset_first``). Two cases are not run, because the front end treats
+  the marker as no rising edge in both. After a full buffer, words may have been dropped while the
+  data path stood, so the front end sets its previous marker bit high after the skipped words. After
+  a lane reset that leaves no word in the buffer at the restart, the first word taken is also the
+  first sample after the reset. In ``clock_return`` the nearest marker is the fifth word taken.
 - A marker missing on all three lanes at once is not run. The specification states that the frame is
   then ended as a good frame behind the last whole symbol, and its last bytes, traced back from state
   0, can differ from the payload.

@@ -83,13 +83,16 @@ plusargs = ["+test=clock_stop +seed=2",
             "+test=clock_stop +seed=5"]
 
 # Restarts with every lane clock stood, or just after a lane reset, and markers soon after the restart.
+# In lane_reset_first the reset lane's marker is the first word that it takes after its held words.
 [[extra_bench]]
 top = "lohja_demod_restart_tb"
 files = ["tb/lohja_demod_restart_tb.sv"]
 plusargs = ["+test=clock_return +seed=1",
             "+test=clock_return +seed=2",
             "+test=lane_reset +seed=1",
-            "+test=lane_reset +seed=2"]
+            "+test=lane_reset +seed=2",
+            "+test=lane_reset_first +seed=1",
+            "+test=lane_reset_first +seed=2"]
 
 # clock-domain crossings
 [[crossing]]

@@ -288,6 +288,15 @@ module lohja_demod_restart_tb;
     return after_restart > after_release ? after_restart : after_release;
   endfunction
 
+  // words that a lane released from reset has written when the restart samples its write pointer
+  function automatic int held_words(input int lane, input real release_moment, input real restart_moment);
+    int after_restart;
+    int after_release;
+    after_restart = edge_after(lane, restart_moment + core_period);
+    after_release = edge_after(lane, release_moment) + 3;
+    return after_restart > after_release ? after_restart - after_release : 0;
+  endfunction
+
   function automatic real core_edge_after(input real moment);
     return ($floor((moment - core_period / 2.0) / core_period) + 1.0) * core_period + core_period / 2.0;
   endfunction
@@ -737,11 +746,16 @@ module lohja_demod_restart_tb;
   // 2 to 6.5 samples before the restart copy lands, and that lane's marker is taken as the second or
   // third word after the restart. The other lanes hold full buffers, so their markers follow 8 to 12
   // samples later, once the skip has freed room.
-  task automatic run_lane_reset();
+  //
+  // With first_word set the marker is the first word taken after the restart. The release is then
+  // drawn again until the lane holds at least one marker-low word at the restart, because a marker on
+  // the first sample after a lane reset is not a rising edge.
+  task automatic run_lane_reset(input bit first_word);
     int          lane;
     int          gap;
     int          rising;
     int          words;
+    int          held;
     int          ring_edge;
     int          skew [3];
     real         copied;
@@ -783,6 +797,16 @@ module lohja_demod_restart_tb;
       release_time = landing - lead_samples * remote_period;
       length = real'($urandom_range(300, 200));
       words = $urandom_range(3, 2);
+
+      // hold at least one word for the first-word marker
+      if (first_word) begin
+        words = 1;
+        while (held_words(lane, release_time, landing) == 0) begin
+          lead_samples = real'($urandom_range(650, 200)) / 100.0;
+          release_time = landing - lead_samples * remote_period;
+        end
+      end
+      held = held_words(lane, release_time, landing);
       rising = first_write(lane, release_time, landing) + words - 1;
       marker_edge[lane] = rising - 2;
       skew[lane] = 0;
@@ -796,8 +820,8 @@ module lohja_demod_restart_tb;
       note($sformatf("stream %0d of case frames %0d and %0d at skews %0d %0d %0d, restart due at %0.3f us (%0d cycles)",
                      stream + 1, lane_first[0], lane_second[0], skew[0], skew[1], skew[2], landing / 1000.0,
                      int'((landing - copied) / core_period)));
-      note($sformatf("rx_rst_n%0d low for %0.0f ns up to %0.2f samples before the restart, marker on word %0d after it",
-                     lane, length, lead_samples, words));
+      note($sformatf("rx_rst_n%0d low for %0.0f ns up to %0.2f samples before the restart, %0d held word%s, marker on word %0d after it",
+                     lane, length, lead_samples, held, held == 1 ? "" : "s", words));
 
       fork
         begin
@@ -861,8 +885,9 @@ module lohja_demod_restart_tb;
     end
 
     case (test_name)
-      "clock_return": run_clock_return();
-      "lane_reset":   run_lane_reset();
+      "clock_return":     run_clock_return();
+      "lane_reset":       run_lane_reset(1'b0);
+      "lane_reset_first": run_lane_reset(1'b1);
       default: begin
         check(0, $sformatf("known test name (%s)", test_name));
       end

@@ -61,6 +61,8 @@ if [ "$top" = lohja_demod_restart_tb ]; then
     "+test=clock_return +seed=2"
     "+test=lane_reset +seed=1"
     "+test=lane_reset +seed=2"
+    "+test=lane_reset_first +seed=1"
+    "+test=lane_reset_first +seed=2"
   )
 fi
 if [ $# -gt 0 ]; then
