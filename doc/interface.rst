@@ -448,5 +448,7 @@ stops is abandoned when it starts again. The core registers and the synchronizer
 later copy with ``run`` = 1 starts the data path again where it stopped. The lanes realign at the next
 frame marker after the restart. Every symbol that a lane had begun when the data path stopped is lost,
 with the symbols that the elastic buffers could not hold while stopped. The words that a buffer holds
-at the restart are dropped, and every sample that a lane takes after the restart is aligned, so a
-marker that rises on the first of them is found.
+at the restart are dropped, and every sample that a lane takes after the restart is aligned. The
+marker of the first such sample rises when the lane's sample before it, dropped or taken, had the
+marker low. After a full buffer, which may have lost samples, and after a lane reset that left no
+sample in the buffer, a marker that is already high on the first sample is not a rising edge.
