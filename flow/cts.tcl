@@ -720,6 +720,57 @@ foreach port {rx_clk0 rx_clk1 rx_clk2 ring_clk} {
         $port [latest_arrival $sinks] $core_latest $added]
 }
 repair_timing -hold -hold_margin 0.05 -verbose
+
+# Even out the bits of each Gray pointer bus. The shift hold repair puts a delay cell on some bits
+# of a bus and not on others, but in func the bits cross to another clock and must arrive within
+# 1.0 ns of each other (run 50's clock tree had 1.09 ns on write1). A bit more than 0.6 ns ahead
+# of its bus's latest bit gets a delay cell before its first synchronizer stage, which only adds
+# to its shift hold slack.
+proc gray_delay {pin} {
+    set path [[lindex [find_timing_paths -to $pin -path_delay max] 0] path]
+    foreach step [$path pins] {
+        if {[get_property $step direction] eq "input" && [get_property $step lib_pin_name] eq "CLK"} {
+            set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+            return [expr {$arrival - [get_property $step arrival_max_rise]}]
+        }
+    }
+    error "cts: no source flop ahead of [get_full_name $pin]"
+}
+
+set gray_cell sky130_fd_sc_hd__dlygate4sd3_1
+foreach lane {0 1 2} {
+    foreach pattern [list g_lane?$lane?.u_frontend/u_write_pointer_sync/stage1*/D \
+                          g_lane?$lane?.u_capture/u_read_pointer_sync/stage1*/D] {
+        for {set round 0} {$round < 2} {incr round} {
+            set delays [lmap pin [get_pins $pattern] {list $pin [gray_delay $pin]}]
+            if {[llength $delays] != 4} {
+                error "cts: [llength $delays] bits match $pattern"
+            }
+            set latest [tcl::mathfunc::max {*}[lmap entry $delays {lindex $entry 1}]]
+            set added 0
+            foreach entry $delays {
+                lassign $entry pin delay
+                if {$latest - $delay <= 0.6} {
+                    continue
+                }
+                set iterm [sta::sta_to_db_pin $pin]
+                set inserted [insert_buffer -load_pins $pin -buffer_cell $gray_cell \
+                    -location [pin_point $iterm] -buffer_name gray_balance -net_name gray_balance_net]
+                set group [[$iterm getInst] getGroup]
+                if {$group ne "NULL"} {
+                    $group addInst [sta::sta_to_db_inst $inserted]
+                }
+                note [format "gray: %s at %.3f ns against %.3f ns, delay cell added" [get_full_name $pin] $delay $latest]
+                incr added
+            }
+            if {$added == 0} {
+                break
+            }
+            estimate_parasitics -placement
+        }
+    }
+}
+
 detailed_placement
 check_placement
 estimate_parasitics -placement
