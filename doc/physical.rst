@@ -932,6 +932,13 @@ cycle, so that the synchronized pointer changes one bit at a time. The first sta
 ``stage1`` registers under each lane's ``u_frontend`` and ``u_capture``. Generate-block names hold
 escaped brackets, so the SDC matches them as ``g_lane?N?``.
 
+The bound does not hold the bits of a bus together, and in shift the same paths are hold checks
+between the lane and core trees, which the clock tree stage mends with delay cells on some bits
+only. That stage therefore evens out each bus after its shift hold repair. A bit that arrives more
+than 0.6 ns before the latest bit of its bus, by the placement estimate at ss, gets a
+``dlygate4sd3_1`` in front of its first stage, in the fence of that stage, so that the spread stays
+well under the specification's 1.0 ns.
+
 Derates and limits
 ~~~~~~~~~~~~~~~~~~
 
