@@ -499,12 +499,12 @@ Lost symbol testbench
 The second top-level testbench (``lohja_demod_loss_tb`` in ``tb/lohja_demod_loss_tb.sv``) plays short
 frames with symbols lost in ways that the main bench does not reach, and checks at the ports that no
 byte of a lost or damaged symbol leaves and that ``FRAME_COUNT`` counts only whole frames. The sign-off
-configuration lists it as an extra bench. You run its twelve runs with::
+configuration lists it as an extra bench. You run its fourteen runs with::
 
     tests/bench/run_loss.sh
 
 The script is ``tests/bench/run.sh`` with ``TOP=lohja_demod_loss_tb``, and builds in
-``build/lohja_demod_loss_tb/``. The runs take about 3.5 s of simulation together.
+``build/lohja_demod_loss_tb/``. The runs take about 4 s of simulation together.
 
 The frames come from the ``loss`` case, eight frames of one to five data symbols, each on its own
 channel at 30 dB, written by ``python3 tests/cases/loss/make_cases.py``. The generator checks that
@@ -546,6 +546,10 @@ most its first 72 (m - 1) - 12 bytes. Any other byte is a wrong byte and fails t
      - ``CONTROL.run`` = 0 copied at the edge that loads index 0 of lane 0's first training symbol
        into the front end's payload register, and 1 during the frame's first data symbol
      - no byte of the stopped frame, the next two frames whole
+   * - ``+test=restart_marker``, seeds 1 and 2
+     - as ``restart_sample``, with the stop at the edge at which lane 0's write pointer synchronizer
+       comes to show the marker word of the first training symbol, before the front end reads it
+     - as for ``restart_sample``, and ``ALIGN_COUNT0`` to ``2`` read 0
 
 Run ``restart_sample`` places the stop to the cycle. It releases ``core_rst_n`` at a known time and
 the lanes carry no symbol before the stream, so every slot is unused and the stop comes at core edge
@@ -555,6 +559,19 @@ that edge, from the front end's latency of four core edges after the elastic buf
 must clear that sample. If it leaves the lane, the deskew admits it into a half that is never freed,
 and lane 0 refuses symbols from then on. A stop one cycle earlier or later holds no such sample, and
 the run then passes with that fault as well.
+
+Run ``restart_marker`` uses the same placement, with lane 0's first marker word written into the
+elastic buffer 1.5 core cycles before the stop edge. The write pointer synchronizer shows the word
+from the stop edge on, and the front end would read it at the next edge, which the stopped clock
+does not give. The lane clocks run on while the data path stands, so at the restart the buffer is
+full and the marker word is the oldest of the eight words held. The front end must skip it with the
+other seven (see Reading the buffer in the lane units). A front end that reads it in the restart
+cycle takes it as a rising edge and leaves it out of the count of held words. Its symbol count then
+stands while the seven words are skipped, and the next marker comes as an alignment error, so
+``ALIGN_COUNT0`` reads 1. The frames and the other counters are the same in both cases. With the
+write 2.5 or 0.5 cycles before the stop edge, the synchronizer shows the word in time for the last
+read before the stop or only after the restart, and the run passes with that fault. At 1.5 cycles
+all of seeds 1 to 20 fail with it.
 
 Lane clock stop testbench
 -------------------------
@@ -937,6 +954,30 @@ halves that the loss abandons already, or behind the training half, which gives 
 no step has been delivered since the abort, and the next training half stops the discard. No port
 run has been found that shows this mutant, and none of the loss testbench's runs at seeds 1 to 15,
 or of ``refused_loss`` at holds of 2,000 to 12,000 cycles, forms a group whose record carries a loss.
+
+The draw has changed again since then, and on commit 388ad6c a new control mutant survived. Mutant
+105 of that draw holds ``~restart`` at 1 in ``read_word`` of lane 0's front end
+(``rtl/lane_frontend.sv:71``), so that the front end reads the buffer in the restart cycle. A word
+is read there only if the write pointer synchronizer showed it at the stop edge and the front end
+had not read it yet. That word is then taken, since the skip count is loaded two cycles later and no
+longer holds it. Run ``restart_marker`` was added for this mutant, and it places lane 0's first
+marker word there. Mutants 106 and 107 of this draw are those numbered 105 and 106 above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - commit 388ad6c
+     - with ``restart_marker``
+     - bar
+   * - mutants, all modules
+     - 27 of 30, survivors 5, 9 and 21
+     - 27 of 30, survivors 5, 9 and 21
+     - 26 of 30
+   * - mutants, control logic
+     - 17 of 20, survivors 105, 106 and 107
+     - 18 of 20, survivors 106 and 107
+     - 14 of 20
 
 Earlier results
 ---------------

@@ -55,9 +55,9 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 # Lost symbols at the ports: stray markers and resets on every lane, a symbol lost on one lane while
-# the lanes refuse symbols, a restart after CONTROL.run = 0 (one of them with a sample held in the front
-# end), lane clocks that stop before a late lane reset, and status reads in the first ring cycles of
-# core_rst_n.
+# the lanes refuse symbols, a restart after CONTROL.run = 0 (in restart_sample with a sample held in
+# the front end, in restart_marker with an unread marker word in its pointer synchronizer), lane clocks
+# that stop before a late lane reset, and status reads in the first ring cycles of core_rst_n.
 [[extra_bench]]
 top = "lohja_demod_loss_tb"
 files = ["tb/lohja_demod_loss_tb.sv"]
@@ -72,7 +72,9 @@ plusargs = ["+test=stray_marker +seed=1",
             "+test=lane_stop +seed=1",
             "+test=lane_stop +seed=3",
             "+test=status_reset +seed=1",
-            "+test=restart_sample +seed=1"]
+            "+test=restart_sample +seed=1",
+            "+test=restart_marker +seed=1",
+            "+test=restart_marker +seed=2"]
 
 # Lane clocks that stop two edges after the last sample with no lane reset, so that only the idle
 # timer ends the last frame.

@@ -877,45 +877,44 @@ module lohja_demod_loss_tb;
     check_range(counter(FRAME_COUNT), whole_frames(), whole_frames(), "FRAME_COUNT counts the whole frames only");
   endtask
 
-  // CONTROL.run = 0 copied at the very edge at which index 0 of lane 0's first training symbol enters
-  // the front end's payload register, and 1 again after the frame's second training symbol
-  task automatic run_restart_sample();
+  // Count core edges from the first one after the reset release. The slot counter reads 0 after
+  // edge 2, so an unused slot copies the configuration at edge 6 + 256 n, and the data path takes no
+  // edge after that. Lane 0 writes the sample at a given count of its first training symbol into the
+  // elastic buffer a given number of core cycles before that edge, two lane edges after its launch.
+  task automatic place_stop(input real write_lead, input int count, output real stop_edge);
     real first_core;
-    real stop_edge;
     real target;
     real phase;
-    real latest;
     int  slot;
     int  first_edge;
     int  offset;
-    set_clocks(0.0, 0, 0, 0);
-    watchdog_ns = 0.5e6;
     release_time = 1000.0 + real'($urandom_range(999, 0)) / 10.0;
     first_core = core_edge_after(release_time);
-
-    // Count core edges from the first one after the reset release. The slot counter reads 0 after
-    // edge 2, so an unused slot copies the configuration at edge 6 + 256 n, and the data path takes no
-    // edge after that. The front end loads a word into its payload register at the fourth core edge
-    // after the lane writes it into the elastic buffer, two lane edges after its launch.
     slot = 0;
     offset = -1;
     while (offset < 12) begin
       slot++;
       stop_edge = first_core + real'(5 + 256 * slot) * core_period;
-      target = stop_edge - 3.25 * core_period - 2.0 * remote_period;
+      target = stop_edge - write_lead * core_period - 2.0 * remote_period;
       phase = target - $floor((target - 1.0) / remote_period) * remote_period;
       first_edge = int'($floor((release_time - phase) / remote_period)) + 1;
-      offset = int'($floor((target - 1.0) / remote_period)) - first_edge - LEAD_IDLE - 32;
+      offset = int'($floor((target - 1.0) / remote_period)) - first_edge - LEAD_IDLE - count;
       if (stop_edge - release_time < 12_000.0) begin
         offset = -1;
       end
     end
     lane_phase = '{phase, phase, phase};
     skew = '{offset, offset - 12, offset - 6};
-    set_stream(4, 1, 2);
-    abandon_frame(0, 1);
     note($sformatf("data path stop due at %0.3f us, lane 0 offset %0d samples, phase %0.3f ns", stop_edge / 1000.0,
                    offset, phase));
+  endtask
+
+  // Stop the data path at the planned edge during frame a, and restart it once every lane sends the
+  // frame's first data symbol. Frame a is lost and the next two must leave whole.
+  task automatic stop_in_slot(input real stop_edge);
+    real latest;
+    set_stream(4, 1, 2);
+    abandon_frame(0, 1);
     start_run();
 
     // stop in the chosen slot
@@ -925,7 +924,7 @@ module lohja_demod_loss_tb;
     ring_write(COMMIT, 32'h0);
     wait_copy(COPY_TIMEOUT, "stop");
 
-    // restart once every lane sends the frame's first data symbol
+    // restart 100 samples into the first data symbol
     wait_all_lanes(0, TRAINING, latest);
     wait_until(latest + 100.0 * remote_period);
     note("CONTROL.run = 1 written 100 samples into the first data symbol");
@@ -936,6 +935,36 @@ module lohja_demod_loss_tb;
     take_snapshot("final snapshot");
     match_frames();
     check_range(counter(FRAME_COUNT), whole_frames(), whole_frames(), "FRAME_COUNT counts the whole frames only");
+  endtask
+
+  // CONTROL.run = 0 copied at the very edge at which index 0 of lane 0's first training symbol enters
+  // the front end's payload register. The front end loads a word into that register at the fourth
+  // core edge after the buffer write.
+  task automatic run_restart_sample();
+    real stop_edge;
+    set_clocks(0.0, 0, 0, 0);
+    watchdog_ns = 0.5e6;
+    place_stop(3.25, 32, stop_edge);
+    stop_in_slot(stop_edge);
+  endtask
+
+  // CONTROL.run = 0 copied while lane 0's write pointer synchronizer shows the marker word of the
+  // first training symbol and the front end has not yet read it. The synchronizer shows a word at the
+  // second core edge after the buffer write, and the read would come at the third.
+  task automatic run_restart_marker();
+    real stop_edge;
+    set_clocks(0.0, 0, 0, 0);
+    watchdog_ns = 0.5e6;
+    place_stop(1.5, 0, stop_edge);
+    stop_in_slot(stop_edge);
+
+    // The stale marker word must be skipped with the held words. A front end that takes it starts
+    // a symbol across the words dropped during the stop, and its next marker is an alignment error.
+    note($sformatf("ALIGN_COUNT %0d %0d %0d", counter(ALIGN_COUNT0), counter(ALIGN_COUNT0 + 8'd1),
+                   counter(ALIGN_COUNT0 + 8'd2)));
+    for (int lane = 0; lane < 3; lane++) begin
+      check_range(counter(ALIGN_COUNT0 + 8'(lane)), 0, 0, $sformatf("ALIGN_COUNT%0d", lane));
+    end
   endtask
 
   // Each lane clock stops two edges after the lane's last sample, and each lane reset follows from
@@ -1090,6 +1119,7 @@ module lohja_demod_loss_tb;
       "refused_loss": run_refused_loss();
       "restart":      run_restart();
       "restart_sample": run_restart_sample();
+      "restart_marker": run_restart_marker();
       "lane_stop":    run_lane_stop();
       "status_reset": run_status_reset();
       default: begin

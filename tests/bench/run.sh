@@ -47,6 +47,8 @@ if [ "$top" = lohja_demod_loss_tb ]; then
     "+test=lane_stop +seed=3"
     "+test=status_reset +seed=1"
     "+test=restart_sample +seed=1"
+    "+test=restart_marker +seed=1"
+    "+test=restart_marker +seed=2"
   )
 fi
 if [ "$top" = lohja_demod_stop_tb ]; then
