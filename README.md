@@ -8,7 +8,7 @@ soft bits across the lanes and decodes them with a 64-state Viterbi decoder. Byt
 valid/ready link at the 75 MHz core clock. The block is one flat level, `lohja_demod`, in sky130hd
 with ten SRAM macros.
 
-![Routed layout of release 1.3 from run 47, not signed off: clock tree in red, SRAM port gates green, register bank gates yellow](runs/47_final.png)
+![Routed layout of release 1.3 from run 47, the same floorplan and clock structure as runs 48 and 49: clock tree in red, SRAM port gates green, register bank gates yellow](runs/47_final.png)
 
 ## Status
 
@@ -20,55 +20,53 @@ eight wide register banks and the SRAM input registers have gates of their own, 
 stage runs after timing closure at global route (Lohja-DEMOD specification, section Power).
 
 The main line's RTL also corrects how symbols are lost and how resets meet held data (commits
-c3748e0 and 80b7b16, the flow inputs of the layout in progress):
+c3748e0, 80b7b16, 99e4dbe and 4d82823):
 
 - A loss is ordered behind the groups formed before it and reported to the decoder as soon as they
   have started, so a stray marker or a lane reset on every lane abandons the frame before the idle
   timer can end it as good. A lane reset after a symbol's marker loses that symbol, before its
   index 0 too.
 - A pairing window that times out with refused members counts one drop and abandons the frame.
-- A restart after `CONTROL.run` = 0 clears every lane's alignment and skips the words that the
-  elastic buffer kept across the stop.
+- A restart after `CONTROL.run` = 0 clears every lane's alignment and skips only the words that the
+  elastic buffer holds at the restart, so the first marker that rises after it is found.
 - A lane reset keeps the symbol that the lane completed before it, and it also clears the lane's
   read side while `CONTROL.run` is 0.
 - The staging bank holds while the ring node is in reset, and a status read during `core_rst_n`
   returns 0x80000000.
 
-Each correction has a run in the loss testbench (`tb/lohja_demod_loss_tb.sv`) or the reset crossing
-unit test that fails on the RTL before it, and the specification, interface and unit sections state
-the new behaviour (Lohja-DEMOD verification, section Lost symbol testbench).
+Each correction has a run in the loss testbench (`tb/lohja_demod_loss_tb.sv`), the lane restart
+testbench (`tb/lohja_demod_restart_tb.sv`) or the reset crossing unit test that fails on the RTL
+before it, and the specification, interface and unit sections state the new behaviour
+(Lohja-DEMOD verification, sections Lost symbol testbench and Lane restart testbench).
 
-Release 1.3 is not signed off. Run 48 laid out the main line (flow inputs 7c1b8ce) from run 47's
-downsized database, which its inputs left unchanged, and `make signoff SIGNOFF_FLAGS=--record`
-read (`runs/48_release13_tree_and_short.rst`):
+Release 1.3 is not signed off at the main line's RTL. Run 49 laid out the main line as it was
+before the restart skip correction (flow inputs ca94a10, RTL of commit 80b7b16), continuing run 48
+from its closing stage, and `make signoff SIGNOFF_FLAGS=--record` read
+(`runs/49_release13_signed_off.rst`):
 
-    SIGNOFF FAIL lohja_demod (not signed off): 27 passed; failed: routing, drc; not applicable: frozen,
-        rebuilt, levels, faults, record
+    SIGNOFF PASS lohja_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Both failures are one met3 spacing of 0.23 um (0.3 um wanted) between a net that the closing stage
-routed again and a 0.6 um wide H-tree wire, which the detailed router read at the default width.
-Every project check passed: the clock report now reads 3.381 ns of `core_clk` insertion and 0.478 ns
-of skew at ss, after the one H-tree driver whose wire ran round the lane 2 buffer moved to that
-macro's corner before the detailed route (run 47: 3.634 and 0.735 ns). Run 47's met1 short is gone,
-since the closing rounds now move a new cell from under a held clock wire, and LVS passed. Power passed
-at 160.45 mW on the workload (at most 170 mW). The closing rounds now give the router the held
-wires' real widths (commit ca94a10), and the release run is made again from the closing stage. The
-downsizing stage resized no cell in run 47 and run 48, because its shift check found five endpoints
-below their floors with nothing to blame. The cause and a trial change are in record 47, and the change
-is not applied.
+with every project check passing: the scan shift, the clock report (`core_clk` 3.380 ns of insertion
+and 0.478 ns of skew at ss), the Gray pointer report (worst spread 0.998 ns, `write1` at ss), the
+floorplan check and the four-state simulation. Power is 160.45 mW on the workload (at most 170 mW).
+Run 50 lays out the main line with the correction (flow inputs 79ba77e, `runs/50_release13_restart_skip.rst`),
+and its sign-off is open. Its clock tree stage now evens out the Gray pointer buses, which put
+`write1` back at 0.222 ns of spread by the placement estimate. The downsizing stage resized no cell in
+runs 47 and 50, because its shift check found endpoints below their floors with nothing to blame. The
+cause and a trial change are in record 47, and the change is not applied.
 
-What is closed on the main line, from CI's run on this machine at commit ec6a5eb: the locked
-bench's 12 runs (1,079.5 core cycles a symbol), the loss bench's 12 runs and the clock stop bench's 2,
-line and branch coverage of 99.45% and 98.72%, mutants 27 of 30 and 18 of 20, the unit tests, the
-gating check (no clock edge on 20 SRAM ports and 28 gated banks while their select or load enable is
-off), the flow to global placement with its checks and the early sign-off run. What is open: a
-layout without the met3 spacing, the sign-off of release 1.3 and its hand-off.
+What is closed on the main line, from CI's run on this machine at commit 8db5f87: the locked
+bench's 12 runs (1,079.5 core cycles a symbol), the loss bench's 14 runs, the clock stop bench's 2 and
+the lane restart bench's 6, line and branch coverage of 99.46% and 98.73%, mutants 27 of 30 and 18
+of 20, the unit tests, the gating check (no clock edge on 20 SRAM ports and 28 gated banks while their
+select or load enable is off), the flow to global placement with its checks and the early sign-off
+run. What is open: the sign-off of release 1.3 at the main line's RTL (run 50) and its hand-off.
 
 | release | commit | what it is | verdict |
 |---|---|---|---|
 | 1.1 | 4622856 (flow inputs), 03f693e (documents) | the signed-off design | SIGNOFF PASS, run 38; again in run 41 |
 | 1.2 | cc0452a (flow inputs), 03f693e (documents) | the clearing snapshot as a functional ECO on release 1.1's routed layout | SIGNOFF PASS, run 40; again in run 41 |
-| 1.3 | main line | release 1.2's function at lower power, with the lost-symbol and reset corrections | not signed off; run 48 (flow inputs 7c1b8ce): SIGNOFF FAIL on one met3 spacing, every project check passed, power 160.45 mW |
+| 1.3 | main line | release 1.2's function at lower power, with the lost-symbol and reset corrections | not signed off at the main line's RTL; run 49 (flow inputs ca94a10, RTL before the restart skip correction): SIGNOFF PASS, every project check passed, power 160.45 mW |
 
 Releases 1.1 and 1.2 are rebuilt by `make signoff` in a checkout of commit 03f693e, which builds
 release 1.1 to GDS, release 1.2 as its ECO, and runs the sign-off command and the project's own
@@ -118,29 +116,29 @@ On release 1.1's clock tree database the same estimate reads 182.14 mW, and its 
 
 ### Targets
 
-| target | limit | release 1.1, run 38, commit 4622856 | release 1.2, run 40, commit cc0452a | release 1.2, run 41, commit 03f693e | release 1.3 with the corrections, run 48 (flow inputs 7c1b8ce) and CI (7c1b8ce) | source |
+| target | limit | release 1.1, run 38, commit 4622856 | release 1.2, run 40, commit cc0452a | release 1.2, run 41, commit 03f693e | release 1.3, run 49 (flow inputs ca94a10, RTL before the restart skip correction) and CI (8db5f87) | source |
 |---|---|---|---|---|---|---|
 | throughput, core cycles per decoded symbol, remote clock 150 ppm fast of `core_clk` | at most 1,080 | 1,079.55 | 1,079.55 | 1,079.55 | 1,079.5 (RTL, CI) | sign-off `bench`, run `workload` |
 | 40-symbol hand-off run, skews up to 128 samples, remote 150 ppm fast | no bit error | 2,880 of 2,880 bytes, 0 bit errors | 2,880 of 2,880 bytes, 0 bit errors, on the patched copy | not run (no hand-off in run 41) | not run | `make handoff`, `runs/35_handoff_run.txt`, the same in run 38; `runs/40_handoff_run.txt` |
 | last byte after the last sample of a frame | 2,160 cycles | 2,339 cycles, open | 2,339 cycles, open | 2,339 cycles, open | 2,339 cycles (RTL, CI), open | sign-off `bench`, run `handoff` |
-| mutants caught, all modules / control | 85% / 70% | 93% / 90% | 93% / 90% | 93% / 90% | 90% / 90% (27 of 30, 18 of 20; the locked bench alone 90% / 80%) (CI) | sign-off `mutants` |
-| line and branch coverage | 90% | 99.44% / 99.40% | 99.44% / 99.41% | 99.44% / 99.41% | 99.45% / 98.72% (CI) | sign-off `coverage` |
+| mutants caught, all modules / control | 85% / 70% | 93% / 90% | 93% / 90% | 93% / 90% | 90% / 90% (27 of 30, 18 of 20; the locked bench alone 90% / 75%) (CI) | sign-off `mutants` |
+| line and branch coverage | 90% | 99.44% / 99.40% | 99.44% / 99.41% | 99.44% / 99.41% | 99.46% / 98.73% (CI) | sign-off `coverage` |
 | gate-level bench, equivalence, LVS | pass | pass | pass (24 of 24 gate-level items; 8,838 of 8,838 registers equal to the resynthesized netlist) | pass | pass (24 of 24 gate-level items), pass, pass | sign-off `gatesim`, `equiv`, `lvs` |
 | RTL comparison of every register's next state | pass | 8,790 of 8,798 proved; 8 fed by the retimed delay line equal in 64 random runs of 20,000 cycles | 8,808 of 8,808 proved equal to the patched RTL | pass | pass, 7 of 7 items | sign-off `rtl` |
 | die area, fixed at RTL freeze | 6,951,000 um2 | 6,950,893 um2 | 6,950,893 um2, outline kept (`frozen`) | 6,950,893 um2 | 6,950,893 um2, same floorplan | sign-off `goals` |
-| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.01% / 50.04% | 45.01% / 50.07% | 45.01% / 50.07% | 45.11% / 50.07% (run 48) | `scripts/check_floorplan.py` |
+| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.01% / 50.04% | 45.01% / 50.07% | 45.01% / 50.07% | 45.11% / 50.07% (run 49) | `scripts/check_floorplan.py` |
 | setup WNS / TNS, `func`, ss | 0 ns | +0.083 / 0 ns | +0.083 / 0 ns | +0.083 / 0 ns | +0.863 / 0 ns | sign-off `slack` |
 | hold WNS, `func`, ss / ff | 0 ns | +0.173 / +0.021 ns | +0.173 / +0.021 ns | +0.173 / +0.021 ns | +0.207 / +0.016 ns | sign-off `slack` |
 | setup WNS / TNS, `shift`, ss | 0 ns | +20.258 / 0 ns | +20.258 / 0 ns | +20.258 / 0 ns | +19.782 / 0 ns | sign-off `slack` |
-| hold / removal WNS, `shift`, ss | 0 ns | +0.060 / +0.634 ns | +0.065 / +0.636 ns | +0.065 / +0.636 ns | +0.141 / +0.131 ns | sign-off `slack` |
-| hold / removal WNS, `shift`, ff | 0 ns | +0.021 / +0.227 ns | +0.021 / +0.228 ns | +0.021 / +0.228 ns | +0.016 / +0.143 ns | sign-off `slack` |
-| `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 3.438 / 0.547 ns | 3.438 / 0.547 ns | 3.438 / 0.547 ns | 3.381 / 0.478 ns | `scripts/clock_report.py` |
+| hold / removal WNS, `shift`, ss | 0 ns | +0.060 / +0.634 ns | +0.065 / +0.636 ns | +0.065 / +0.636 ns | +0.130 ns, the lower of the two | sign-off `slack` |
+| hold / removal WNS, `shift`, ff | 0 ns | +0.021 / +0.227 ns | +0.021 / +0.228 ns | +0.021 / +0.228 ns | +0.016 ns, the lower of the two | sign-off `slack` |
+| `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 3.438 / 0.547 ns | 3.438 / 0.547 ns | 3.438 / 0.547 ns | 3.380 / 0.478 ns | `scripts/clock_report.py` |
 | each `rx_clkN` insertion / skew at ss, routed | 3.0 / 0.5 ns | 1.937 / 0.036 ns | 1.937 / 0.036 ns | 1.937 / 0.036 ns | 1.923 / 0.023 ns (worst of the three) | `scripts/clock_report.py` |
 | Gray pointer buses at ss and ff, source to first synchronizer / spread | 6.0 / 1.0 ns | 2.564 / 0.420 ns | 2.564 / 0.420 ns | 2.564 / 0.420 ns | 2.511 / 0.998 ns | `scripts/gray_report.py` |
 | static IR drop per rail, fed at the met5 strap ends | 3% | 0.535% | 0.535% | 0.535% | 0.480% | sign-off `ir` |
 | power on the workload, tt |  | 191.8 mW | 191.8 mW | 191.79 mW | 160.45 mW, pass (goal 170 mW) | sign-off `power` |
-| routing | clean | 0 router violations | 0 router violations | 0 router violations | FAIL: 3 met3 spacing markers of one spacing (`core_branch_2_0102` to `net4850`) | sign-off `routing` |
-| DRC | clean | 0 markers | 0 markers | 0 markers | FAIL: 1 marker (m3.2 at 1050.30, 1247.05 um) | sign-off `drc` |
+| routing | clean | 0 router violations | 0 router violations | 0 router violations | 0 router violations | sign-off `routing` |
+| DRC | clean | 0 markers | 0 markers | 0 markers | 0 markers | sign-off `drc` |
 | global route after the routing stage's repair | no overflow | 0 | 0 | 0 | 0 | routing stage; for release 1.2 the incremental routes of its ECO stages, which stop on any overflow |
 | antennas | clean | 0 nets | 0 nets | 0 nets | 0 nets | sign-off `antenna` |
 | slew and capacitance | clean | 0 pins | 0 pins | 0 pins | 0 pins | sign-off `electrical` |
