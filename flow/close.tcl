@@ -288,9 +288,13 @@ proc separate_ties {} {
             figure "[$tie getName]: no free place within 20 um away from [$other getName]"
             continue
         }
+        # Unlock a tie that the legalizing around the edits holds, to move it, and lock it again.
+        set status [$tie getPlacementStatus]
+        $tie setPlacementStatus PLACED
         lassign $best x y orient
         $tie setOrient $orient
         $tie setLocation $x $y
+        $tie setPlacementStatus $status
         incr moved
         figure [format "%s: moved %.2f um off %s (%s)" [$tie getName] [expr {$best_cost / $::dbu}] \
             [$other getName] [string map {sky130_fd_sc_hd__ {}} [[$other getMaster] getName]]]
