@@ -49,9 +49,14 @@ from its closing stage, and `make signoff SIGNOFF_FLAGS=--record` read
 with every project check passing: the scan shift, the clock report (`core_clk` 3.380 ns of insertion
 and 0.478 ns of skew at ss), the Gray pointer report (worst spread 0.998 ns, `write1` at ss), the
 floorplan check and the four-state simulation. Power is 160.45 mW on the workload (at most 170 mW).
-Run 50 lays out the main line with the correction (flow inputs 79ba77e, `runs/50_release13_restart_skip.rst`),
-and its sign-off is open. Its clock tree stage now evens out the Gray pointer buses, which put
-`write1` back at 0.222 ns of spread by the placement estimate. The downsizing stage resized no cell in
+Run 50 lays out the main line with the correction from an empty build folder (flow inputs 79ba77e,
+`runs/50_release13_restart_skip.rst`). Its clock tree stage now evens out the Gray pointer buses,
+which put `write1` back at 0.222 ns of spread by the placement estimate. The run passed its global
+route (no overflow), detailed route (0 violations) and ECO rounds, and its closing stage stopped in
+round 1 on moving a locked tie cell (ODB-0359). That is mended in commit f26269d, and the closing
+stage, the GDS and the sign-off of run 50 are open, so release 1.3 at the main line's RTL is not
+signed off. Func setup is thin on this layout: +0.025 ns at ss in closing round 1, against +0.863 ns
+in run 49. The downsizing stage resized no cell in
 runs 47 and 50, because its shift check found endpoints below their floors with nothing to blame. The
 cause and a trial change are in record 47, and the change is not applied.
 
@@ -60,7 +65,8 @@ bench's 12 runs (1,079.5 core cycles a symbol), the loss bench's 14 runs, the cl
 the lane restart bench's 6, line and branch coverage of 99.46% and 98.73%, mutants 27 of 30 and 18
 of 20, the unit tests, the gating check (no clock edge on 20 SRAM ports and 28 gated banks while their
 select or load enable is off), the flow to global placement with its checks and the early sign-off
-run. What is open: the sign-off of release 1.3 at the main line's RTL (run 50) and its hand-off.
+run. What is open: the closing stage, GDS and sign-off of release 1.3 at the main line's RTL (run 50),
+and its hand-off.
 
 | release | commit | what it is | verdict |
 |---|---|---|---|
