@@ -65,7 +65,14 @@ Round 1 added 37 repeaters, 10 antenna buffers and 57 diodes, and then stopped::
 The rounds move ties off cells that break npc.2 after legalizing the edits, while every unchanged
 cell is locked (commit d4be4e1 put the move there). Runs 48 and 49 found no such tie, so the move of
 an unchanged, locked tie had not been run. The rounds now unlock the tie for the move and lock it
-again (commit f26269d), and the closing stage runs again on the same ``eco.odb``.
+again (commit f26269d), and the closing stage ran again on the same ``eco.odb``. In that second
+start round 1 moved the tie and went on to route its changed nets::
+
+    close: g_lane\[2\].u_rx_reset_sync/stage1$_DFF_PN0__13: moved 0.46 um off g_lane\[2\].u_frontend/_1015_ (o21ai_0)
+    close: 110 changed nets, 110 nets without wires after the global route and 175 nets over changed cells routed again
+    close: round 1, pass 1: 7 gates over a ratio on the new wires
+
+The run was stopped there, in round 1's second antenna pass.
 
 Timing margins
 --------------
@@ -83,7 +90,7 @@ What is open
 ------------
 
 The closing stage, the final database, the GDS and ``make signoff SIGNOFF_FLAGS=--record`` of this
-run are still to be run to the end, so nothing of this layout is signed off, and the project's own
+run are still to be run to the end (about 35, 5 and 40 minutes), so nothing of this layout is signed off, and the project's own
 checks have not run on it. Every stage up to ``eco.odb`` is kept in its build folder, and since the
 stages redo themselves only when the content of their inputs changes, the run resumes at the closing
 stage.

@@ -53,8 +53,9 @@ Run 50 lays out the main line with the correction from an empty build folder (fl
 `runs/50_release13_restart_skip.rst`). Its clock tree stage now evens out the Gray pointer buses,
 which put `write1` back at 0.222 ns of spread by the placement estimate. The run passed its global
 route (no overflow), detailed route (0 violations) and ECO rounds, and its closing stage stopped in
-round 1 on moving a locked tie cell (ODB-0359). That is mended in commit f26269d, and the closing
-stage, the GDS and the sign-off of run 50 are open, so release 1.3 at the main line's RTL is not
+round 1 on moving a locked tie cell (ODB-0359). That is mended in commit f26269d, with which round 1
+moved the tie and went on until the run was stopped. The closing stage, the GDS and the sign-off of
+run 50 are open, so release 1.3 at the main line's RTL is not
 signed off. Func setup is thin on this layout: +0.025 ns at ss in closing round 1, against +0.863 ns
 in run 49. The downsizing stage resized no cell in
 runs 47 and 50, because its shift check found endpoints below their floors with nothing to blame. The
