@@ -72,7 +72,20 @@ start round 1 moved the tie and went on to route its changed nets::
     close: 110 changed nets, 110 nets without wires after the global route and 175 nets over changed cells routed again
     close: round 1, pass 1: 7 gates over a ratio on the new wires
 
-The run was stopped there, in round 1's second antenna pass.
+Round 2 then timed the routed result of round 1, and func setup had gone negative::
+
+    close: round 2 ss: setup WNS -0.004 ns, hold WNS 0.173 ns
+    close: round 2 ff: setup WNS 4.972 ns, hold WNS 0.035 ns
+    close: round 2: 3 antenna nets with 3 gates over a ratio, 14 slew pins, 0 capacitance pins at ss, 0 tie cells abutting a cell that breaks npc.2
+
+The worst path, from ``u_viterbi/u_acs/decision_valid`` to ``u_viterbi/u_acs/metric[175]`` (D), runs
+along the decoder's metric update enable, which is repeated six times across the metric registers. One
+of those repeaters came in round 1 for slew (``close_repeater_1_86788``, buf_8, 0.724 ns on the path at
+ss, timed on round 1's database with round 2's extraction). The closing rounds repair slew without
+looking at the setup slack of the paths through the net, which on this layout had only +0.025 ns, so
+the round turned a slew pin into a setup miss of 4 ps. The run was stopped during round 2. Its next
+work is to weigh a repeater against the setup slack of its net in the closing rounds, or to leave the
+route stage with more setup margin, before the closing stage runs again.
 
 Timing margins
 --------------

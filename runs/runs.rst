@@ -419,12 +419,12 @@ measure are left empty.
      - 916,733 um2 cells; 160.45 mW at sign-off
    * - 50, release 1.3 with the restart skip corrected (flow inputs 79ba77e, then f26269d for the
        closing stage), ``make gds`` from an empty build folder
-     - ECO rounds; the closing stage stopped in round 1 on a locked tie (ODB-0359 in ``close.tcl``),
-       mended and started again
+     - closing round 2, stopped there; the first start of the closing stage stopped in round 1 on a
+       locked tie (ODB-0359 in ``close.tcl``), mended
      - func +0.206 ns (ss, guides, after the route repair); +0.03 ns on the routed ``eco_func.odb``;
-       +0.025 ns in closing round 1
+       +0.025 ns in closing round 1; -0.004 ns in closing round 2
      -
-     - func +0.169 / +0.032 ns (ss / ff, closing round 1)
+     - func +0.173 / +0.035 ns (ss / ff, closing round 2)
      - 0 after the route repair
      - 0 router violations after the detailed route
      - no cell downsized (the shift check undid all 29,367 changes)

@@ -54,10 +54,12 @@ Run 50 lays out the main line with the correction from an empty build folder (fl
 which put `write1` back at 0.222 ns of spread by the placement estimate. The run passed its global
 route (no overflow), detailed route (0 violations) and ECO rounds, and its closing stage stopped in
 round 1 on moving a locked tie cell (ODB-0359). That is mended in commit f26269d, with which round 1
-moved the tie and went on until the run was stopped. The closing stage, the GDS and the sign-off of
-run 50 are open, so release 1.3 at the main line's RTL is not
+moved the tie and went on, but round 2 timed func setup at -0.004 ns at ss, since a repeater that
+round 1 put on the decoder's metric update enable for slew lies on a path that had +0.025 ns. The
+run was stopped in round 2. The closing stage (which must weigh such repeaters against setup), the
+GDS and the sign-off of run 50 are open, so release 1.3 at the main line's RTL is not
 signed off. Func setup is thin on this layout: +0.025 ns at ss in closing round 1, against +0.863 ns
-in run 49. The downsizing stage resized no cell in
+in run 49, after a route stage repair that left +0.206 ns on the guides (run 47: +0.607 ns). The downsizing stage resized no cell in
 runs 47 and 50, because its shift check found endpoints below their floors with nothing to blame. The
 cause and a trial change are in record 47, and the change is not applied.
 
