@@ -298,10 +298,10 @@ downsize-power:
 	    grep "^power:" $(FLOW)/logs/power_flat_$$name.log; \
 	done
 
-# Closing of the antenna, slew and capacitance violations that the ECO rounds leave. Each round
-# extracts the routed wires in a session of its own and mends in the next, with only the changed
-# nets routed again. A round that finds nothing over a limit ends the stage, and the last round
-# only measures. Round 2 mends what round 1's new wires brought, and round 3 what is left of
+# Closing of the antenna, slew and capacitance violations that the ECO rounds leave, and of the
+# last setup misses at ss, by sizing. Each round extracts the routed wires in a session of its own
+# and mends in the next, with only the changed nets routed again. A round that finds nothing over
+# a limit and setup met ends the stage, and the last round only measures. Round 2 mends what round 1's new wires brought, and round 3 what is left of
 # that.
 CLOSE_ROUNDS := 4
 

@@ -377,14 +377,17 @@ dict for {name pins} $slow_nets {
 close $classes
 figure "classification written to $work/classes.rpt"
 
-# Stop where nothing is over a limit. The last round only measures what the one before left.
-if {[llength $antennas] == 0 && [dict size $slow_nets] == 0 && [llength $tie_pairs] == 0} {
-    figure "round $round: nothing over a limit"
+# Stop where nothing is over a limit and setup is met at ss. The last round only measures what
+# the one before left.
+set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+if {[llength $antennas] == 0 && [dict size $slow_nets] == 0 && [llength $tie_pairs] == 0 && $setup >= 0.0} {
+    figure "round $round: nothing over a limit, setup met"
     close [open $work/clean w]
     exit
 }
 if {$round == $::env(CLOSE_ROUNDS)} {
-    figure "round $round: last round, the pins and gates above stay over their limits"
+    figure [format "round %d: last round, the pins and gates above stay over their limits, setup WNS %.3f ns at ss" \
+        $round $setup]
     exit
 }
 
@@ -1078,6 +1081,50 @@ proc functional_clock {iterm} {
 remove_fillers
 global_route -start_incremental -allow_congestion
 note_layout
+
+# Size up the cells of the paths that have less than 0.05 ns of setup at ss on the extracted
+# wires. A repeater that an earlier round put on a slow net takes setup from the paths through it:
+# in record 50 one buf_8 on the decoder's metric update enable took a path from +0.025 to
+# -0.005 ns. Sizing keeps every net and its extracted wire, so the resizer times each move on the
+# wires as routed, where a new buffer would bring a net that this session can only estimate.
+# Every cell with a pin on a clock net is held, registers and clock gates among them: a new master
+# moves the clock pin, and these rounds keep the clock wires as routed. The rounds time func
+# only; shift is timed by the sign-off.
+if {$setup < 0.05} {
+    set held {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                dict set held $inst 1
+                break
+            }
+        }
+    }
+    foreach cell [all_registers] {
+        dict set held [sta::sta_to_db_inst $cell] 1
+    }
+    set held [lmap inst [dict keys $held] {expr {[$inst isDoNotTouch] ? [continue] : $inst}}]
+    foreach inst $held {
+        $inst setDoNotTouch 1
+    }
+    repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_pin_swap \
+        -skip_buffer_removal -skip_size_down -verbose
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+    set resized 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $cells_before [$inst getName]] &&
+            [lindex [dict get $cells_before [$inst getName]] 0] ne [$inst getMaster]} {
+            incr resized
+            figure [format "%s: %s to %s for setup" [$inst getName] \
+                [string map {sky130_fd_sc_hd__ {}} [[lindex [dict get $cells_before [$inst getName]] 0] getName]] \
+                [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]]
+        }
+    }
+    figure [format "round %d: setup WNS %.3f ns at ss after %d cells sized up, %d cells on clock nets held" \
+        $round [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] $resized [llength $held]]
+}
 set repeaters 0
 set upsized 0
 foreach name [dict keys $slow_nets] {
