@@ -260,8 +260,9 @@ Bit-accurate chain
 ~~~~~~~~~~~~~~~~~~
 
 With ``--bit-accurate`` the receiver keeps its own front end, deskew and frame assembly but replaces
-steps 4 to 7 with the unit models ``model/fft.py`` (at ``DSP_WIDTH`` = 12), ``model/equalizer.py``
-(at the reset values of ``TRACKING``) and ``model/viterbi.py``. The slots of a group are fed to the
+steps 4 to 7 with the unit models ``model/fft.py`` and ``model/equalizer.py``, at the block's
+``DSP_WIDTH`` of 11 (``DSP_WIDTH`` in ``model/receiver.py``) and the reset values of ``TRACKING``, and
+``model/viterbi.py``. The slots of a group are fed to the
 equalizer in the order in which their lane symbols completed, and the soft values are deinterleaved
 into decoder steps as the specification gives. The equalizer model is started afresh for every frame,
 which matches the block as long as the training symbols are not blanked.

@@ -827,7 +827,8 @@ What is not checked
   then ended as a good frame behind the last whole symbol, and its last bytes, traced back from state
   0, can differ from the payload.
 - The exact bytes of a frame with decoder errors are checked only in the ``slow`` run, and only at
-  ``DSP_WIDTH`` = 12 and the reset values of ``TRACKING``, where the model chain is bit-accurate.
+  the top level's ``DSP_WIDTH`` of 11 and the reset values of ``TRACKING``, the settings at which the
+  model chain is run.
 - ``HANDOFF bit_errors`` is a figure for the hand-off report and decides nothing, since the byte
   checker fails the run on any lost, extra or wrong byte. Its alignment holds across at most eight lost
   or eight extra bytes in a row. After a longer gap every later byte is compared by its place in the
