@@ -417,15 +417,33 @@ proc unchanged {inst} {
           [dict get $::cells_before [$inst getName]] eq [list [$inst getMaster] [$inst getLocation]]}
 }
 
+# A new diode starts on the site grid of the row under the gate's pin, and is joined to its net
+# only once the edits are legalized. Joined during the incremental global route, at the gate's
+# pin and off the site grid, its pin was given no access point (DRT-0073), which ended the
+# session.
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set diodes_added 0
+set pending_diodes {}
 proc add_diodes {iterm count} {
     lassign [$iterm getAvgXY] found x y
+    set orient R0
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {$y >= [$box yMin] && $y < [$box yMax]} {
+            set site [[$row getSite] getWidth]
+            lassign [$row getOrigin] row_x row_y
+            set x [expr {$row_x + round(double($x - $row_x) / $site) * $site}]
+            set y $row_y
+            set orient [$row getOrient]
+            break
+        }
+    }
     for {set index 0} {$index < $count} {incr index} {
         set diode [odb::dbInst_create [ord::get_db_block] $::diode_master close_diode_${::round}_[incr ::diodes_added]]
+        $diode setOrient $orient
         $diode setLocation [expr {round($x)}] [expr {round($y)}]
         $diode setPlacementStatus PLACED
-        [$diode findITerm DIODE] connect [$iterm getNet]
+        lappend ::pending_diodes $diode [$iterm getNet]
     }
 }
 
@@ -835,6 +853,10 @@ proc reroute_changed {work} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    foreach {diode net} $::pending_diodes {
+        [$diode findITerm DIODE] connect $net
+    }
+    set ::pending_diodes {}
 
     # Keep the clock nets' wires out of the routers' reach. The global router removes the wires
     # of every net that it routes again, and the detailed router rips up any wire that is not
