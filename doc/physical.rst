@@ -73,7 +73,7 @@ stage.
      - ECO round in ``func``, then in ``shift``
      - ``eco_func.odb``, ``eco.odb``
    * - ``make close``
-     - the antenna, slew and capacitance violations that are left
+     - the antenna, slew and capacitance violations that are left, and the last setup misses at ss
      - ``closed.odb``
    * - ``make final``, ``make gds``
      - final database, DEF, netlists and abstract, then the GDS
@@ -546,8 +546,8 @@ Routing starts from the clock tree's database (see the clock tree guide) and run
      - the ECO rounds on the routed database, one for each mode
      - ``eco_func.odb``, ``eco.odb``, ``eco_func/``, ``eco_shift/``
    * - ``close``
-     - antenna, slew and capacitance violations mended at their cause, with only the changed nets
-       routed again, in up to three rounds
+     - antenna, slew and capacitance violations mended at their cause and setup at ss mended by
+       sizing, with only the changed nets routed again, in up to three rounds
      - ``closed.odb``, ``close/round_N/classes.rpt``, ``close/round_N/antennas.rpt``
    * - ``final``
      - the final database, DEF, netlists and abstract
@@ -763,6 +763,19 @@ drives the loads beyond that point with their diodes. Its input gets a diode, be
 wire of up to 1.5 mm. A driver below its largest size on a net without diodes is upsized instead,
 unless it is a register.
 
+Before those edits, a round whose extracted wires leave less than 0.05 ns of func setup at ss sizes
+up the cells of the paths concerned with ``repair_timing``, sizing only: no buffer is added or
+removed and no pin swapped, so every net keeps its extracted wire and each move is timed on the
+wires as routed. Every cell with a pin on a clock net is held, registers and clock gates among
+them, because a new master moves the clock pin and the rounds keep the clock wires. A slew repeater
+lies on the paths through its net, so a later round can take back the setup that it costs: on run
+50's layout one ``buf_8`` repeater on the decoder's metric update enable turned +0.025 ns into
+-0.005 ns at sign-off. The rounds time only ``func``; ``shift`` is judged by the sign-off.
+
+A new diode starts on the site grid of the row under its gate's pin and joins its net only after
+the edits are legalized. Joined during the incremental global route at the gate's pin, off the
+site grid, a diode got no access point (DRT-0073), which ends the session.
+
 A gate on a clock net gets diodes by the same rule, but never a buffer, which would add a level to
 one branch of the tree. One ``diode_2`` adds about 1 fF to a net that a ``clkinv_16`` drives. Such a
 net is routed again without its non-default rule in the global route, as in the ECO rounds,
@@ -797,8 +810,8 @@ its own fence. Where there is none, the clock net loses its wire and is routed a
 changed nets. The router also reads a routed segment at its layer's default width whatever the
 net's non-default rule, so the held copy carries each wide trunk or H-tree segment once more as a
 rectangle, which the router reads at its real size. Without it, run 48's closing rounds routed a net
-0.23 um from a 0.6 um met3 H-tree wire (m3.2 wants 0.3 um). A round that finds nothing over a limit ends the stage, and
-the fourth round only measures. On run 25's database the stage took 25 minutes and left no
+0.23 um from a 0.6 um met3 H-tree wire (m3.2 wants 0.3 um). A round that finds nothing over a limit with setup met at ss ends the
+stage, and the fourth round only measures. On run 25's database the stage took 25 minutes and left no
 violation (runs, record 28).
 
 The resizer leaves alone every net that a mode holds constant by case analysis, and this left the
