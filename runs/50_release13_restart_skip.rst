@@ -53,6 +53,16 @@ Stages
      - round 1 timed func setup +0.025 ns and hold +0.169 / +0.032 ns (ss / ff), and found 25
        antenna nets, 140 slew pins and one tie cell abutting a cell that breaks npc.2; it stopped
        while moving that tie, see below
+   * - ``close``, second start (f26269d)
+     - three rounds, func setup -0.005 ns at ss at the end; final, GDS and sign-off: SIGNOFF FAIL on
+       setup, see below
+   * - ``close``, third start (69faf07)
+     - setup sizing in round 1; the session ended on DRT-0073 for a new diode
+   * - ``close``, fourth start (28c3c1e)
+     - three rounds, func setup +0.106 ns and hold +0.173 / +0.035 ns at the end, nothing over a
+       limit
+   * - ``final``, ``gds``, sign-off
+     - SIGNOFF PASS, 29 passed; every project check passed
 
 The closing stage
 -----------------
@@ -80,12 +90,138 @@ Round 2 then timed the routed result of round 1, and func setup had gone negativ
 
 The worst path, from ``u_viterbi/u_acs/decision_valid`` to ``u_viterbi/u_acs/metric[175]`` (D), runs
 along the decoder's metric update enable, which is repeated six times across the metric registers. One
-of those repeaters came in round 1 for slew (``close_repeater_1_86788``, buf_8, 0.724 ns on the path at
-ss, timed on round 1's database with round 2's extraction). The closing rounds repair slew without
-looking at the setup slack of the paths through the net, which on this layout had only +0.025 ns, so
-the round turned a slew pin into a setup miss of 4 ps. The run was stopped during round 2. Its next
-work is to weigh a repeater against the setup slack of its net in the closing rounds, or to leave the
-route stage with more setup margin, before the closing stage runs again.
+of those repeaters came in round 1 for slew (``close_repeater_1_86788``, buf_8, 0.723 ns on the path at
+ss). The closing rounds repaired slew without looking at the setup slack of the paths through the
+net, which on this layout had only +0.025 ns, so the round turned a slew pin into a setup miss.
+Round 3 found nothing over a limit and timed -0.005 ns, and the stage wrote ``closed.odb``; the run
+was stopped in the final stage.
+
+Sign-off of the second start
+----------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` then ran the final stage, the GDS and the sign-off on that
+``closed.odb`` (flow inputs f26269d; later commits to 2bce4d7 changed records only)::
+
+    FAIL  slack        47 of 48 items passed, 1213 s
+            fail setup/func/ss_100C_1v60: -0.004917 ns (at least 0), u_viterbi/u_acs/decision_valid$_DFF_PN0_/Q to u_viterbi/u_acs/metric[175]$_DFFE_PN0P_/D; 1 of 20901 endpoints miss, by 0.004917 ns in all
+    SIGNOFF FAIL lohja_demod (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check of the command passed, and so did every project check (scan shift, clock
+report, Gray pointer report, floorplan check, four-state simulation). Power was 160.54 mW. The
+closing stage's last figure and sign-off's agreed to the picosecond, as in run 49.
+
+The closing rounds now size up the cells of every path with less than 0.05 ns of setup at ss on the
+extracted wires, with ``repair_timing`` restricted to sizing and every cell on a clock net held, and
+a round ends the stage only with setup met (commit 69faf07).
+
+Third start: a diode without an access point
+--------------------------------------------
+
+With that change round 1 sized one cell up (``u_viterbi/u_acs/_30243_``, nor2_4 to nor2_8, setup
+from +0.025 to +0.071 ns on the round's extraction) and went on with the same repeaters as before,
+but the session ended in its second antenna pass::
+
+    [ERROR DRT-0073] No access point for close_diode_1_60/DIODE (sky130_fd_sc_hd__diode_2).
+    terminate called after throwing an instance of 'std::runtime_error'
+
+A copy of the round in a scratch folder, with the same inputs and threads, ended in the same place:
+right after the third diode of that pass was added and joined to its net, at its gate's pin and off
+the site grid, while the incremental global route was open, and before the edits were legalized.
+New diodes now start on the site grid of the row under the gate's pin and are joined to their nets
+only after the edits are legalized (commit 28c3c1e).
+
+Fourth start
+------------
+
+The closing stage ran again on the same ``eco.odb`` (flow inputs 28c3c1e)::
+
+    close: round 1: setup WNS 0.071 ns at ss after 1 cells sized up, 10637 cells on clock nets held
+    close: round 1: 37 repeaters, 0 drivers upsized, 9 antenna buffers, 58 diodes
+    close: round 2 ss: setup WNS 0.002 ns, hold WNS 0.173 ns
+    close: u_viterbi/u_acs/_27629_: clkbuf_8 to buf_8 for setup
+    close: u_viterbi/u_acs/_29165_: buf_4 to buf_6 for setup
+    close: round 2: setup WNS 0.109 ns at ss after 2 cells sized up, 10637 cells on clock nets held
+    close: round 2: 2 repeaters, 1 drivers upsized, 1 antenna buffers, 3 diodes
+    close: round 3 ss: setup WNS 0.106 ns, hold WNS 0.173 ns
+    close: round 3 ff: setup WNS 4.972 ns, hold WNS 0.035 ns
+    close: round 3: nothing over a limit, setup met
+
+Round 1's slew repeaters again took the decoder's enable paths down to +0.002 ns, and round 2's
+sizing gave back 0.107 ns.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` in the same clone at commit 28c3c1e ran the final stage, the
+GDS, the sign-off command and the project's own checks::
+
+    PASS  slack        48 of 48 items passed, 650 s
+    PASS  drc          3 of 3 items passed, 2105 s
+    SIGNOFF PASS lohja_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    signoff: the command and every own check passed
+
+The own checks are the scan shift through the 12 chains (and the broken copy failing on chain 3
+alone), the clock report, the Gray pointer report at ss and ff, the floorplan check and the
+four-state simulation. The run renewed ``runs/signoff.csv``. The layout picture is
+``runs/50_final.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 49 (RTL of 80b7b16)
+     - run 50, second start (sign-off FAIL)
+     - run 50, fourth start
+   * - func setup at ss
+     - +0.863 ns
+     - -0.005 ns
+     - +0.106 ns
+   * - func hold at ss / ff
+     - +0.207 / +0.016 ns
+     - +0.173 / +0.035 ns
+     - +0.173 / +0.035 ns
+   * - shift hold / removal at ss
+     - +0.130 ns, the lower
+     - +0.156 / +0.053 ns
+     - +0.157 / +0.068 ns
+   * - shift hold / removal at ff
+     - +0.016 ns, the lower
+     - +0.020 / +0.105 ns
+     - +0.020 / +0.109 ns
+   * - ``core_clk`` insertion and skew at ss (clock report)
+     - 3.380 / 0.478 ns
+     - 3.412 / 0.457 ns
+     - 3.413 / 0.458 ns
+   * - ``rx_clkN`` worst insertion / skew at ss
+     - 1.923 / 0.023 ns
+     - 1.946 / 0.026 ns
+     - 1.946 / 0.026 ns
+   * - Gray pointer buses, worst delay / spread
+     - 2.511 / 0.998 ns
+     - 2.468 / 0.356 ns
+     - 2.468 ns (``write1``, ss) / 0.356 ns (``read2``, ss)
+   * - power at sign-off
+     - 160.45 mW
+     - 160.54 mW
+     - 160.53 mW
+   * - static IR drop
+     - 0.480%
+     - 0.484% (VDD), 0.474% (VSS)
+     - 0.484% (VDD), 0.474% (VSS)
+   * - cell area
+     - 916,733 um2
+     - 916,919 um2
+     - 916,878 um2
+   * - routing and DRC
+     - 0
+     - 0
+     - 0
+
+The worst func setup path at ss now ends on the enable of a decoder metric gate copy
+(``u_metric_gate/u_cell_c1103_2``) from ``u_viterbi/u_acs/decision_valid``, the path that closing
+round 2 sized. The Gray pointer spread falls from 0.998 to 0.356 ns with the clock tree stage's
+balance step. Fast-corner hold stays thin, +0.020 ns in shift (``scan_in[1]`` into the FFT's flop
+delay line) and +0.035 ns in func.
 
 Timing margins
 --------------
@@ -102,8 +238,6 @@ stage's delay cells hold ``write1`` within about 0.22 ns.
 What is open
 ------------
 
-The closing stage, the final database, the GDS and ``make signoff SIGNOFF_FLAGS=--record`` of this
-run are still to be run to the end (about 35, 5 and 40 minutes), so nothing of this layout is signed off, and the project's own
-checks have not run on it. Every stage up to ``eco.odb`` is kept in its build folder, and since the
-stages redo themselves only when the content of their inputs changes, the run resumes at the closing
-stage.
+This layout carries every correction of the main line's RTL and is release 1.3's signed-off layout.
+``make handoff`` has not run on it, so release 1.3 has no hand-off yet (views, 40-symbol run
+report, integration notes). The downsizing stage still resizes no cell.

@@ -417,14 +417,18 @@ measure are left empty.
      - 0
      - 0
      - 916,733 um2 cells; 160.45 mW at sign-off
-   * - 50, release 1.3 with the restart skip corrected (flow inputs 79ba77e, then f26269d for the
-       closing stage), ``make gds`` from an empty build folder
-     - closing round 2, stopped there; the first start of the closing stage stopped in round 1 on a
-       locked tie (ODB-0359 in ``close.tcl``), mended
-     - func +0.206 ns (ss, guides, after the route repair); +0.03 ns on the routed ``eco_func.odb``;
-       +0.025 ns in closing round 1; -0.004 ns in closing round 2
+   * - 50, release 1.3 with the restart skip corrected (flow inputs 79ba77e; closing stage at
+       f26269d, 69faf07 and 28c3c1e), ``make gds`` from an empty build folder, then
+       ``make signoff SIGNOFF_FLAGS=--record``
+     - GDS; SIGNOFF PASS, 29 passed; every project check passes. Earlier: the closing stage's first
+       start stopped on a locked tie (ODB-0359), its second start signed off FAIL on func setup
+       (-0.005 ns), its third ended on DRT-0073 for a new diode; each mended
+     - func +0.206 ns (ss, guides, after the route repair); +0.025 ns in closing round 1; +0.106 ns
+       (ss, sign-off)
      -
-     - func +0.173 / +0.035 ns (ss / ff, closing round 2)
+     - func +0.173 / +0.035 ns, shift +0.068 / +0.020 ns, the lower of hold and removal (ss / ff,
+       sign-off)
      - 0 after the route repair
-     - 0 router violations after the detailed route
-     - no cell downsized (the shift check undid all 29,367 changes)
+     - 0
+     - 916,878 um2 cells; 160.53 mW at sign-off; no cell downsized (the shift check undid all
+       29,367 changes)
