@@ -8,7 +8,7 @@ soft bits across the lanes and decodes them with a 64-state Viterbi decoder. Byt
 valid/ready link at the 75 MHz core clock. The block is one flat level, `lohja_demod`, in sky130hd
 with ten SRAM macros.
 
-![Routed layout of release 1.3 from run 47, the same floorplan and clock structure as runs 48 and 49: clock tree in red, SRAM port gates green, register bank gates yellow](runs/47_final.png)
+![Routed layout of release 1.3 from run 50, the signed-off layout: clock tree in red, SRAM port gates green, register bank gates yellow](runs/50_final.png)
 
 ## Status
 
@@ -39,43 +39,53 @@ testbench (`tb/lohja_demod_restart_tb.sv`) or the reset crossing unit test that 
 before it, and the specification, interface and unit sections state the new behaviour
 (Lohja-DEMOD verification, sections Lost symbol testbench and Lane restart testbench).
 
-Release 1.3 is not signed off at the main line's RTL. Run 49 laid out the main line as it was
-before the restart skip correction (flow inputs ca94a10, RTL of commit 80b7b16), continuing run 48
-from its closing stage, and `make signoff SIGNOFF_FLAGS=--record` read
-(`runs/49_release13_signed_off.rst`):
+Release 1.3 is signed off at the main line's RTL. Run 50 laid out the main line with every
+correction above from an empty build folder, and `make signoff SIGNOFF_FLAGS=--record` at commit
+28c3c1e, the flow inputs of release 1.3, read (`runs/50_release13_restart_skip.rst`):
 
     SIGNOFF PASS lohja_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    signoff: the command and every own check passed
 
-with every project check passing: the scan shift, the clock report (`core_clk` 3.380 ns of insertion
-and 0.478 ns of skew at ss), the Gray pointer report (worst spread 0.998 ns, `write1` at ss), the
-floorplan check and the four-state simulation. Power is 160.45 mW on the workload (at most 170 mW).
-Run 50 lays out the main line with the correction from an empty build folder (flow inputs 79ba77e,
-`runs/50_release13_restart_skip.rst`). Its clock tree stage now evens out the Gray pointer buses,
-which put `write1` back at 0.222 ns of spread by the placement estimate. The run passed its global
-route (no overflow), detailed route (0 violations) and ECO rounds, and its closing stage stopped in
-round 1 on moving a locked tie cell (ODB-0359). That is mended in commit f26269d, with which round 1
-moved the tie and went on, but round 2 timed func setup at -0.004 ns at ss, since a repeater that
-round 1 put on the decoder's metric update enable for slew lies on a path that had +0.025 ns. The
-run was stopped in round 2. The closing stage (which must weigh such repeaters against setup), the
-GDS and the sign-off of run 50 are open, so release 1.3 at the main line's RTL is not
-signed off. Func setup is thin on this layout: +0.025 ns at ss in closing round 1, against +0.863 ns
-in run 49, after a route stage repair that left +0.206 ns on the guides (run 47: +0.607 ns). The downsizing stage resized no cell in
-runs 47 and 50, because its shift check found endpoints below their floors with nothing to blame. The
-cause and a trial change are in record 47, and the change is not applied.
+The project's own checks are the scan shift through the 12 chains, the clock report (`core_clk`
+3.413 ns of insertion and 0.458 ns of skew at ss), the Gray pointer report (worst spread 0.356 ns,
+`read2` at ss), the floorplan check and the four-state simulation. Func setup is +0.106 ns at ss,
+and power is 160.53 mW on the workload (at most 170 mW). Later commits change documents, records
+and the kept scripts of release 1.2's ECO only, none of them a flow input.
 
-What is closed on the main line, from CI's run on this machine at commit 8db5f87: the locked
+The clock tree stage evens out each Gray pointer bus after its hold repair, and the closing stage
+sizes up the cells of paths with less than 0.05 ns of setup at ss and joins new diodes to their nets
+only after legalizing. Without the sizing, a slew repeater that closing round 1 put on the decoder's
+metric update enable left that path at -0.005 ns, and that layout failed sign-off on setup alone.
+The downsizing stage resized no cell in runs 47 and 50, because its shift check found endpoints
+below their floors with nothing to blame. The cause and a trial change are in record 47, and the
+change is not applied.
+
+Run 49 (flow inputs ca94a10) signed off the main line as it was before the restart skip correction
+(RTL of commit 80b7b16), and is not a release.
+
+What is closed on the main line, from CI's run on this machine at commit 28c3c1e: the locked
 bench's 12 runs (1,079.5 core cycles a symbol), the loss bench's 14 runs, the clock stop bench's 2 and
 the lane restart bench's 6, line and branch coverage of 99.46% and 98.73%, mutants 27 of 30 and 18
 of 20, the unit tests, the gating check (no clock edge on 20 SRAM ports and 28 gated banks while their
 select or load enable is off), the flow to global placement with its checks and the early sign-off
-run. What is open: the closing stage, GDS and sign-off of release 1.3 at the main line's RTL (run 50),
-and its hand-off.
+run; and from run 50, the layout and sign-off of release 1.3. What is open: release 1.3's hand-off
+(`make handoff`, with its 40-symbol run), its release notes, and the integration notes, which still
+describe release 1.2.
+
+Release 1.2's functional ECO (patches, stages and sign-off configuration) is kept in
+`eco/release_1.2`, as it was at commit 03f693e, where it runs; the main line does not run it.
 
 | release | commit | what it is | verdict |
 |---|---|---|---|
 | 1.1 | 4622856 (flow inputs), 03f693e (documents) | the signed-off design | SIGNOFF PASS, run 38; again in run 41 |
 | 1.2 | cc0452a (flow inputs), 03f693e (documents) | the clearing snapshot as a functional ECO on release 1.1's routed layout | SIGNOFF PASS, run 40; again in run 41 |
-| 1.3 | main line | release 1.2's function at lower power, with the lost-symbol and reset corrections | not signed off at the main line's RTL; run 49 (flow inputs ca94a10, RTL before the restart skip correction): SIGNOFF PASS, every project check passed, power 160.45 mW |
+| 1.3 | 28c3c1e (flow inputs) | release 1.2's function at lower power, with the lost-symbol and reset corrections | SIGNOFF PASS, run 50, every project check passed, power 160.53 mW; no hand-off yet |
+
+Release 1.3 is rebuilt by `make signoff` in a checkout of commit 28c3c1e. Run 50 built it from an
+empty build folder, with its stages up to the ECO rounds run at flow inputs 79ba77e and kept, since
+the later commits up to 28c3c1e changed only the closing stage's script, and each stage redoes
+itself only when the content of its inputs changes; a rebuild at 28c3c1e from an empty folder has not
+been run.
 
 Releases 1.1 and 1.2 are rebuilt by `make signoff` in a checkout of commit 03f693e, which builds
 release 1.1 to GDS, release 1.2 as its ECO, and runs the sign-off command and the project's own
@@ -103,10 +113,11 @@ The table gives the power on the workload at tt by group, from `scripts/power_wo
 activity of the locked bench's workload from the first byte out (95,240 core cycles). Release 1.2 is
 measured on its final layout with the sign-off run's parasitics (run 41,
 `runs/41_release12_rebuild.rst`, where its macro figure is reconciled instance by instance).
-Release 1.3 has no final layout yet, so its columns are the estimates of `make power_cts` on its clock
-tree database, with placement parasitics, before the downsizing: record 42's, run again with the
-ports' selects read at the rising edge, and run 47's with the corrected RTL. Only the sign-off run of
-the release 1.3 layout decides the goal.
+Release 1.3's columns are the estimates of `make power_cts` on its clock tree database, with
+placement parasitics, before the downsizing: record 42's, run again with the ports' selects read at
+the rising edge, and run 47's with the corrected RTL. `scripts/power_workload.py` was not run on
+run 50's final layout; the sign-off run's own figures for it follow the table, and they decide the
+goal.
 
 | group, mW | release 1.2, final layout (run 41) | release 1.3, clock tree database, estimate (record 42) | release 1.3 with the corrections, clock tree database, estimate (run 47) |
 |---|---|---|---|
@@ -117,41 +128,42 @@ the release 1.3 layout decides the goal.
 | combinational | 44.21 | 41.07 | 40.76 |
 | total | 194.27 (sign-off's whole run: 191.79) | 152.91 | 152.61 |
 
-On run 47's final layout the sign-off command reads 160.59 mW for the whole workload run (clock 26.40,
-registers 25.47, combinational 43.24 and macros 65.47 mW, the fixed 50 mW included).
+On run 50's final layout, release 1.3's signed-off layout, the sign-off command reads 160.53 mW for
+the whole workload run (clock 26.13, registers 25.55, combinational 43.37 and macros 65.48 mW, the
+fixed 50 mW included), within the goal of 170 mW. On run 47's final layout it read 160.59 mW.
 
 On release 1.1's clock tree database the same estimate reads 182.14 mW, and its sign-off figure
 191.8 mW lies 9.7 mW above that, from the routed wires.
 
 ### Targets
 
-| target | limit | release 1.1, run 38, commit 4622856 | release 1.2, run 40, commit cc0452a | release 1.2, run 41, commit 03f693e | release 1.3, run 49 (flow inputs ca94a10, RTL before the restart skip correction) and CI (8db5f87) | source |
+| target | limit | release 1.1, run 38, commit 4622856 | release 1.2, run 40, commit cc0452a | release 1.2, run 41, commit 03f693e | release 1.3, run 50 (flow inputs 28c3c1e) and CI (28c3c1e) | source |
 |---|---|---|---|---|---|---|
-| throughput, core cycles per decoded symbol, remote clock 150 ppm fast of `core_clk` | at most 1,080 | 1,079.55 | 1,079.55 | 1,079.55 | 1,079.5 (RTL, CI) | sign-off `bench`, run `workload` |
+| throughput, core cycles per decoded symbol, remote clock 150 ppm fast of `core_clk` | at most 1,080 | 1,079.55 | 1,079.55 | 1,079.55 | 1,079.5 (RTL, CI; sign-off `bench` in run 50 too) | sign-off `bench`, run `workload` |
 | 40-symbol hand-off run, skews up to 128 samples, remote 150 ppm fast | no bit error | 2,880 of 2,880 bytes, 0 bit errors | 2,880 of 2,880 bytes, 0 bit errors, on the patched copy | not run (no hand-off in run 41) | not run | `make handoff`, `runs/35_handoff_run.txt`, the same in run 38; `runs/40_handoff_run.txt` |
 | last byte after the last sample of a frame | 2,160 cycles | 2,339 cycles, open | 2,339 cycles, open | 2,339 cycles, open | 2,339 cycles (RTL, CI), open | sign-off `bench`, run `handoff` |
-| mutants caught, all modules / control | 85% / 70% | 93% / 90% | 93% / 90% | 93% / 90% | 90% / 90% (27 of 30, 18 of 20; the locked bench alone 90% / 75%) (CI) | sign-off `mutants` |
-| line and branch coverage | 90% | 99.44% / 99.40% | 99.44% / 99.41% | 99.44% / 99.41% | 99.46% / 98.73% (CI) | sign-off `coverage` |
+| mutants caught, all modules / control | 85% / 70% | 93% / 90% | 93% / 90% | 93% / 90% | 90% / 90% (27 of 30, 18 of 20; the locked bench alone 90% / 75%) (CI and run 50) | sign-off `mutants` |
+| line and branch coverage | 90% | 99.44% / 99.40% | 99.44% / 99.41% | 99.44% / 99.41% | 99.46% / 98.73% (CI and run 50) | sign-off `coverage` |
 | gate-level bench, equivalence, LVS | pass | pass | pass (24 of 24 gate-level items; 8,838 of 8,838 registers equal to the resynthesized netlist) | pass | pass (24 of 24 gate-level items), pass, pass | sign-off `gatesim`, `equiv`, `lvs` |
 | RTL comparison of every register's next state | pass | 8,790 of 8,798 proved; 8 fed by the retimed delay line equal in 64 random runs of 20,000 cycles | 8,808 of 8,808 proved equal to the patched RTL | pass | pass, 7 of 7 items | sign-off `rtl` |
 | die area, fixed at RTL freeze | 6,951,000 um2 | 6,950,893 um2 | 6,950,893 um2, outline kept (`frozen`) | 6,950,893 um2 | 6,950,893 um2, same floorplan | sign-off `goals` |
-| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.01% / 50.04% | 45.01% / 50.07% | 45.01% / 50.07% | 45.11% / 50.07% (run 49) | `scripts/check_floorplan.py` |
-| setup WNS / TNS, `func`, ss | 0 ns | +0.083 / 0 ns | +0.083 / 0 ns | +0.083 / 0 ns | +0.863 / 0 ns | sign-off `slack` |
-| hold WNS, `func`, ss / ff | 0 ns | +0.173 / +0.021 ns | +0.173 / +0.021 ns | +0.173 / +0.021 ns | +0.207 / +0.016 ns | sign-off `slack` |
-| setup WNS / TNS, `shift`, ss | 0 ns | +20.258 / 0 ns | +20.258 / 0 ns | +20.258 / 0 ns | +19.782 / 0 ns | sign-off `slack` |
-| hold / removal WNS, `shift`, ss | 0 ns | +0.060 / +0.634 ns | +0.065 / +0.636 ns | +0.065 / +0.636 ns | +0.130 ns, the lower of the two | sign-off `slack` |
-| hold / removal WNS, `shift`, ff | 0 ns | +0.021 / +0.227 ns | +0.021 / +0.228 ns | +0.021 / +0.228 ns | +0.016 ns, the lower of the two | sign-off `slack` |
-| `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 3.438 / 0.547 ns | 3.438 / 0.547 ns | 3.438 / 0.547 ns | 3.380 / 0.478 ns | `scripts/clock_report.py` |
-| each `rx_clkN` insertion / skew at ss, routed | 3.0 / 0.5 ns | 1.937 / 0.036 ns | 1.937 / 0.036 ns | 1.937 / 0.036 ns | 1.923 / 0.023 ns (worst of the three) | `scripts/clock_report.py` |
-| Gray pointer buses at ss and ff, source to first synchronizer / spread | 6.0 / 1.0 ns | 2.564 / 0.420 ns | 2.564 / 0.420 ns | 2.564 / 0.420 ns | 2.511 / 0.998 ns | `scripts/gray_report.py` |
-| static IR drop per rail, fed at the met5 strap ends | 3% | 0.535% | 0.535% | 0.535% | 0.480% | sign-off `ir` |
-| power on the workload, tt |  | 191.8 mW | 191.8 mW | 191.79 mW | 160.45 mW, pass (goal 170 mW) | sign-off `power` |
+| utilization, cells, taps and macros over the core less the keep-out, at the floorplan / as routed | 45% | 45.01% / 50.04% | 45.01% / 50.07% | 45.01% / 50.07% | 45.09% / 50.07% | `scripts/check_floorplan.py` |
+| setup WNS / TNS, `func`, ss | 0 ns | +0.083 / 0 ns | +0.083 / 0 ns | +0.083 / 0 ns | +0.106 / 0 ns | sign-off `slack` |
+| hold WNS, `func`, ss / ff | 0 ns | +0.173 / +0.021 ns | +0.173 / +0.021 ns | +0.173 / +0.021 ns | +0.173 / +0.035 ns | sign-off `slack` |
+| setup WNS / TNS, `shift`, ss | 0 ns | +20.258 / 0 ns | +20.258 / 0 ns | +20.258 / 0 ns | +20.130 / 0 ns | sign-off `slack` |
+| hold / removal WNS, `shift`, ss | 0 ns | +0.060 / +0.634 ns | +0.065 / +0.636 ns | +0.065 / +0.636 ns | +0.157 / +0.068 ns | sign-off `slack` |
+| hold / removal WNS, `shift`, ff | 0 ns | +0.021 / +0.227 ns | +0.021 / +0.228 ns | +0.021 / +0.228 ns | +0.020 / +0.109 ns | sign-off `slack` |
+| `core_clk` insertion / skew at ss, routed | 3.5 / 0.6 ns | 3.438 / 0.547 ns | 3.438 / 0.547 ns | 3.438 / 0.547 ns | 3.413 / 0.458 ns | `scripts/clock_report.py` |
+| each `rx_clkN` insertion / skew at ss, routed | 3.0 / 0.5 ns | 1.937 / 0.036 ns | 1.937 / 0.036 ns | 1.937 / 0.036 ns | 1.946 / 0.026 ns (worst of the three) | `scripts/clock_report.py` |
+| Gray pointer buses at ss and ff, source to first synchronizer / spread | 6.0 / 1.0 ns | 2.564 / 0.420 ns | 2.564 / 0.420 ns | 2.564 / 0.420 ns | 2.468 / 0.356 ns | `scripts/gray_report.py` |
+| static IR drop per rail, fed at the met5 strap ends | 3% | 0.535% | 0.535% | 0.535% | 0.484% | sign-off `ir` |
+| power on the workload, tt |  | 191.8 mW | 191.8 mW | 191.79 mW | 160.53 mW, pass (goal 170 mW) | sign-off `power` |
 | routing | clean | 0 router violations | 0 router violations | 0 router violations | 0 router violations | sign-off `routing` |
 | DRC | clean | 0 markers | 0 markers | 0 markers | 0 markers | sign-off `drc` |
 | global route after the routing stage's repair | no overflow | 0 | 0 | 0 | 0 | routing stage; for release 1.2 the incremental routes of its ECO stages, which stop on any overflow |
 | antennas | clean | 0 nets | 0 nets | 0 nets | 0 nets | sign-off `antenna` |
 | slew and capacitance | clean | 0 pins | 0 pins | 0 pins | 0 pins | sign-off `electrical` |
-| register clock-pin slew at tt | 150 ps | 121 ps | 121 ps | 121 ps | 121 ps (project's clock report; sign-off `clocks` passed, 22 of 22 items) | sign-off `clocks` |
+| register clock-pin slew at tt | 150 ps | 121 ps | 121 ps | 121 ps | 116 ps (project's clock report; sign-off `clocks` passed, 22 of 22 items) | sign-off `clocks` |
 
 The ECO's `[frozen]` figures against release 1.1's final layout, from sign-off `frozen` of run 40,
 against the goals that its sign-off configuration at commit 03f693e derives from the edit's measured size:
