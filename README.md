@@ -12,7 +12,7 @@ with ten SRAM macros.
 
 ## Status
 
-The main line is release 1.3 in progress: release 1.2's function, with the clearing snapshot
+The main line is release 1.3: release 1.2's function, with the clearing snapshot
 (`SNAPSHOT_CLEAR` at 0x0A, `ID` 0x4C4A0002) in `rtl/` and its bench in `tb/`, implemented anew to
 draw at most 170 mW on the workload at tt, against release 1.2's 191.8 mW, with the same ports,
 pins, pin order, outline and LEF. Each SRAM port's clock is gated by its registered chip select,
@@ -83,7 +83,8 @@ Release 1.2's functional ECO (patches, stages and sign-off configuration) is kep
 
 Release 1.3 is rebuilt by `make signoff` in a checkout of commit 28c3c1e. Run 50 built it from an
 empty build folder, with its stages up to the ECO rounds run at flow inputs 79ba77e and kept, since
-the later commits up to 28c3c1e changed only the closing stage's script, and each stage redoes
+of the flow stages' inputs the later commits up to 28c3c1e changed only the closing stage's
+script, and each stage redoes
 itself only when the content of its inputs changes; a rebuild at 28c3c1e from an empty folder has not
 been run.
 
