@@ -235,9 +235,23 @@ stage's last figure and sign-off's agreed to the picosecond. The Gray pointer bu
 arrive at their first stages between 2.23 and 2.47 ns at ss on that extraction, so the clock tree
 stage's delay cells hold ``write1`` within about 0.22 ns.
 
+Hand-off
+--------
+
+``make handoff`` then ran in the same clone at commit 98a2b66, whose changes after 28c3c1e are
+documents, records and the kept release 1.2 ECO files, so every stage was kept. It wrote every view
+and report in about 17 minutes, and its manifest check found every file. Its own timing of the
+views read func setup +0.106 ns at ss, hold +0.173 / +0.035 ns (ss / ff), and shift hold +0.067 /
++0.023 ns. The 40-symbol run sent and received 2,880 of 2,880 bytes with 0 bit errors, and its last
+byte came 2,339 cycles after the last sample, the pending row. Copies of its run, clock and Gray
+pointer reports are ``runs/50_handoff_run.txt``, ``runs/50_clock_report.txt`` and
+``runs/50_gray_report.txt``.
+
 What is open
 ------------
 
 This layout carries every correction of the main line's RTL and is release 1.3's signed-off layout.
-``make handoff`` has not run on it, so release 1.3 has no hand-off yet (views, 40-symbol run
-report, integration notes). The downsizing stage still resizes no cell.
+The release notes and integration notes of release 1.3 are not written: ``make release-notes``
+states a release run of ``make signoff`` and ``make handoff`` in one clean checkout of one commit,
+and run 50's sign-off ran at 28c3c1e and its hand-off at 98a2b66, on stages kept from earlier
+commits. The downsizing stage still resizes no cell.

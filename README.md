@@ -68,9 +68,11 @@ bench's 12 runs (1,079.5 core cycles a symbol), the loss bench's 14 runs, the cl
 the lane restart bench's 6, line and branch coverage of 99.46% and 98.73%, mutants 27 of 30 and 18
 of 20, the unit tests, the gating check (no clock edge on 20 SRAM ports and 28 gated banks while their
 select or load enable is off), the flow to global placement with its checks and the early sign-off
-run; and from run 50, the layout and sign-off of release 1.3. What is open: release 1.3's hand-off
-(`make handoff`, with its 40-symbol run), its release notes, and the integration notes, which still
-describe release 1.2.
+run; and from run 50, the layout, sign-off and hand-off of release 1.3 (`make handoff` at commit
+98a2b66 in run 50's clone: every view and report written, the 40-symbol run with 2,880 of 2,880
+bytes and 0 bit errors, `runs/50_handoff_run.txt`). What is open: release 1.3's release notes and
+the integration notes, which still describe release 1.2, since run 50's sign-off and hand-off ran
+at two commits on kept stages rather than as one release run from a clean checkout.
 
 Release 1.2's functional ECO (patches, stages and sign-off configuration) is kept in
 `eco/release_1.2`, as it was at commit 03f693e, where it runs; the main line does not run it.
@@ -79,7 +81,7 @@ Release 1.2's functional ECO (patches, stages and sign-off configuration) is kep
 |---|---|---|---|
 | 1.1 | 4622856 (flow inputs), 03f693e (documents) | the signed-off design | SIGNOFF PASS, run 38; again in run 41 |
 | 1.2 | cc0452a (flow inputs), 03f693e (documents) | the clearing snapshot as a functional ECO on release 1.1's routed layout | SIGNOFF PASS, run 40; again in run 41 |
-| 1.3 | 28c3c1e (flow inputs) | release 1.2's function at lower power, with the lost-symbol and reset corrections | SIGNOFF PASS, run 50, every project check passed, power 160.53 mW; no hand-off yet |
+| 1.3 | 28c3c1e (flow inputs) | release 1.2's function at lower power, with the lost-symbol and reset corrections | SIGNOFF PASS, run 50, every project check passed, power 160.53 mW; hand-off written in run 50 |
 
 Release 1.3 is rebuilt by `make signoff` in a checkout of commit 28c3c1e. Run 50 built it from an
 empty build folder, with its stages up to the ECO rounds run at flow inputs 79ba77e and kept, since
@@ -141,7 +143,7 @@ On release 1.1's clock tree database the same estimate reads 182.14 mW, and its 
 | target | limit | release 1.1, run 38, commit 4622856 | release 1.2, run 40, commit cc0452a | release 1.2, run 41, commit 03f693e | release 1.3, run 50 (flow inputs 28c3c1e) and CI (28c3c1e) | source |
 |---|---|---|---|---|---|---|
 | throughput, core cycles per decoded symbol, remote clock 150 ppm fast of `core_clk` | at most 1,080 | 1,079.55 | 1,079.55 | 1,079.55 | 1,079.5 (RTL, CI; sign-off `bench` in run 50 too) | sign-off `bench`, run `workload` |
-| 40-symbol hand-off run, skews up to 128 samples, remote 150 ppm fast | no bit error | 2,880 of 2,880 bytes, 0 bit errors | 2,880 of 2,880 bytes, 0 bit errors, on the patched copy | not run (no hand-off in run 41) | not run | `make handoff`, `runs/35_handoff_run.txt`, the same in run 38; `runs/40_handoff_run.txt` |
+| 40-symbol hand-off run, skews up to 128 samples, remote 150 ppm fast | no bit error | 2,880 of 2,880 bytes, 0 bit errors | 2,880 of 2,880 bytes, 0 bit errors, on the patched copy | not run (no hand-off in run 41) | 2,880 of 2,880 bytes, 0 bit errors (run 50) | `make handoff`, `runs/35_handoff_run.txt`, the same in run 38; `runs/40_handoff_run.txt`; `runs/50_handoff_run.txt` |
 | last byte after the last sample of a frame | 2,160 cycles | 2,339 cycles, open | 2,339 cycles, open | 2,339 cycles, open | 2,339 cycles (RTL, CI), open | sign-off `bench`, run `handoff` |
 | mutants caught, all modules / control | 85% / 70% | 93% / 90% | 93% / 90% | 93% / 90% | 90% / 90% (27 of 30, 18 of 20; the locked bench alone 90% / 75%) (CI and run 50) | sign-off `mutants` |
 | line and branch coverage | 90% | 99.44% / 99.40% | 99.44% / 99.41% | 99.44% / 99.41% | 99.46% / 98.73% (CI and run 50) | sign-off `coverage` |
